@@ -1,0 +1,401 @@
+.. ============================================================================
+.. specification.rst : lufira-gcr block specification
+.. ============================================================================
+
+=========================================
+lufira-gcr ghost canceller: specification
+=========================================
+
+1 Design
+========
+
+lufira-gcr removes post-echoes (ghosts and reflections) from the decimated
+samples of two analog-HD coax video channels. It is a flat hard macro,
+``lufira_gcr``, on IHP SG13G2, clocked by ``core_clk`` at 160 MHz, with eight
+two-port SRAMs. Each channel has its own sync detector, echo estimator,
+feedback filter and LMS tracker, and the two channels share one tap
+selector and the register port.
+
+Each channel takes one 10-bit sample per enabled cycle, subtracts
+coefficient-weighted past outputs in a feedback filter of four tap groups,
+and delivers 10-bit corrected video five cycles later. The estimator
+correlates each line's sync edge with the input over 768 lags during the
+vertical interval. The selector reads the result, places the three far tap
+groups on the strongest reachable echoes and loads their starting
+coefficients. A sign-sign LMS tracker refines every coefficient during the
+sync and blanking of every line.
+
+Every behaviour below is stated per sample. Sample ``n`` of a channel is the
+``n``-th sample accepted since the last core reset, counting from 0. Because
+the block is exactly five cycles deep whatever the gaps between samples, all
+outputs are a function of the sample sequence and of the register writes
+alone. The reference model (``model/gcr_model.sv``) implements this
+specification sample by sample, and the RTL matches it bit for bit.
+
+2 Number formats
+================
+
+The formats are listed in the table below. ``TAPS`` is the number of taps in
+each group (planned 8, accepted 4 to 10).
+
+============  =====  =======================================================
+Quantity      Bits   Format
+============  =====  =======================================================
+``x``         10     input sample, two's complement integer
+``y``         12     filter output, two's complement, two fraction bits
+``c``         12     coefficient, two's complement, eleven fraction bits
+``acc``       20     LMS accumulator, two's complement; ``c = acc[19:8]``
+``S``         30     exact filter sum, 13 fraction bits relative to ``x``
+``v``         10     video output, two's complement integer
+``r``         19     correlator output
+``s``         24     estimator sum per lag, saturating
+============  =====  =======================================================
+
+Arithmetic right shifts (``>>>``) round towards minus infinity.
+``sat_k(a)`` clamps ``a`` to the range of a ``k``-bit two's complement value.
+``sgn(a)`` is +1, 0 or -1 for positive, zero and negative ``a``.
+
+3 Feedback filter
+=================
+
+3.1 Output
+----------
+
+For each sample ``n`` the filter forms, with integer ``y`` values
+(quarter codes) and integer coefficients ``c`` (units of 2^-11):
+
+.. code-block:: text
+
+   S(n) = x(n) * 2^13 - sum over taps d of c_d(n) * y(n - d)
+   y(n) = sat12((S(n) + 2^10) >>> 11)
+   v(n) = sat10((y(n) + 2) >>> 2)
+
+``y(m)`` for ``m < 0`` is 0. With every coefficient zero, ``y(n) = 4 x(n)``
+and ``v(n) = x(n)``.
+
+3.2 Tap groups
+--------------
+
+The channel has four groups of ``TAPS`` taps. The near group covers delays 2
+to ``TAPS + 1``. Far groups A, B and C follow segment lengths ``LA``, ``LB``
+and ``LC``, each 0 to 255, and start at the delays
+
+.. code-block:: text
+
+   DA = TAPS + 2 + LA
+   DB = DA + TAPS + LB
+   DC = DB + TAPS + LC
+
+Tap ``t`` (0 to ``TAPS - 1``) of group ``g`` has delay ``Dg + t``. With
+``TAPS = 8`` group A starts at 10 to 265 and group C ends at most at
+``9 + 3 * (255 + 8) = 798``. Each far group is either in use or unused. An
+unused group contributes nothing, takes no LMS update and has its
+accumulators cleared.
+
+3.3 Coefficient age
+-------------------
+
+The accumulators change once per sample (section 6). ``acc_d^(i)`` denotes
+accumulator ``d`` after the update step of sample ``i``. The product of
+delay ``d`` in ``S(n)`` uses the coefficient of an earlier step, fixed per tap
+by the pipeline, as given below.
+
+=====================================  =====================  ================
+Tap                                    Coefficient used       Age ``A``
+=====================================  =====================  ================
+delay 2                                ``acc^(n-1)[19:8]``    1
+delay 3                                ``acc^(n-2)[19:8]``    2
+delays 4 to ``TAPS + 1``               ``acc^(n-3)[19:8]``    3
+far groups A, B, C, every tap          ``acc^(n-7)[19:8]``    7
+=====================================  =====================  ================
+
+``acc^(i)`` for ``i < 0`` is the reset value 0. A far group that is unused or
+held (section 3.4) at step ``n - 7`` contributes 0 to ``S(n)``. The segment
+lengths that give the delay of a far product are those in effect at step
+``n - 7``.
+
+3.4 Placement changes
+---------------------
+
+A placement (lengths ``LA``, ``LB``, ``LC`` and a use bit per far group)
+takes effect at a step ``p``: the step given in section 5.6 for an
+estimate, or the first sample after a host placement command (see the
+interface description, ``PLACE_CMD``). Let ``g0`` be the first far group, in the order A, B, C, whose
+segment length differs from the one in effect before. Every group from
+``g0`` on is held for ``HOLD_LEN = 1024`` steps, ``p`` to ``p + 1023``: it
+contributes 0 and takes no LMS update. A hold already running is restarted.
+1024 samples exceed the longest delay (798) plus the pipeline, so when the
+hold ends, every tap holds only samples that passed through the new
+lengths. A core reset starts a hold of every far group, so that no SRAM word
+is used before it has been written.
+
+4 Sync detector
+===============
+
+4.1 Line timing
+---------------
+
+The detector slices each input sample at the register threshold
+``SYNC_THRESH``: ``low(n) = x(n) < SYNC_THRESH``, with ``low(-1) = 0``. A
+falling edge at ``n`` is ``low(n) = 1`` and ``low(n - 1) = 0``. The line
+counter ``lag(n)`` counts samples since the last line start: it is 0 at a
+line start and ``lag(n - 1) + 1`` otherwise, saturating at 4095. Let
+``q = lag(n - 1) + 1`` (4095 at most), the line period if sample ``n`` starts
+a line. After reset ``lag`` is 4095 and the detector is unlocked.
+
+The table gives the line-start rules. ``LEN`` is the locked line length.
+
+=============  =================================================  ====================
+State          Sample ``n`` starts a line when                    Kind of line start
+=============  =================================================  ====================
+unlocked       falling edge and ``q >= 1024``                     real
+locked         falling edge and ``q >= LEN - 4``                  real
+locked         no such edge and ``q = LEN + 4``                   flywheel
+=============  =================================================  ====================
+
+The detector locks at a real line start whose period ``q`` and the period of
+the previous real line start, both from real starts in unlocked state, are
+within 4 of each other and both in 1024 to 4094; ``LEN`` becomes ``q``.
+While locked, every real line start sets ``LEN = q`` and clears the miss
+count, and every flywheel start adds one to the miss count. At eight
+consecutive flywheel starts the detector unlocks. A line is *real* when it
+began at a real line start while locked.
+
+4.2 Sync width and vertical interval
+------------------------------------
+
+From a line start on, the detector counts the run of consecutive ``low``
+samples that begins at it (the line-start sample counts as 1), up to 4095.
+When the run ends, a run of ``BROAD_MIN`` or more marks the line as broad
+(a vertical sync line). A shorter run sets ``SYNC_WIDTH = min(run, 255)``.
+``W``, the sync width used by a line, is ``SYNC_WIDTH`` as it stood at that
+line's start.
+
+The vertical line count ``vline`` is set at every line start: to 0 if the
+previous line was broad, else to ``vline + 1``, saturating at 255. A line is
+*eligible* for estimation when it is real, ``vline >= 1``, and
+``VI_START <= vline < VI_START + VI_COUNT``. ``VI_START`` reads back at
+least 1.
+
+5 Echo estimator and tap selector
+=================================
+
+5.1 Correlator
+--------------
+
+The correlator is a 16-tap matched filter with a fixed edge template
+``T``: ``r(n) = sum over k of T(k) * x(n - k)``, k = 0 to 15, with
+``x(m) = 0`` for ``m < 0``.
+
+============  ===========================================================
+k             0    1    2    3    4    5    6    7    8 to 12  13  14  15
+============  ===========================================================
+``T(k)``      -8  -16  -24  -31  -31  -31  -31  -31   31       24  16  8
+============  ===========================================================
+
+A falling step that first reaches the low level at sample ``e`` gives its
+peak at ``r(e + 7)``. Lag ``L`` of a line that starts at sample ``n0``
+takes ``r(n0 + L + 5)``, so that the direct sync edge lands near lag 2.
+
+5.2 Passes
+----------
+
+An estimate consists of three passes. Pass ``p`` accumulates lags ``256p``
+to ``256p + 255`` into words ``L - 256p`` of the channel's 256x32 SRAM, over
+``N`` eligible lines. Each word holds a saturating 24-bit sum and six
+check bits. On the first line of a pass each word is written with
+``sext24(r)``. On every later line of the pass it is read, corrected,
+increased by ``r`` as ``sat24(s + r)``, coded again and written.
+
+The schedule counts eligible lines. While ``EST_EN`` is set and the
+detector is locked, an estimate runs as: pass 0 on ``N`` lines, one skip
+line, pass 1 on ``N`` lines, one skip line, pass 2 on ``N`` lines, one
+selection line. The next estimate begins with the next eligible line.
+``N`` and ``W`` are latched at the first line of pass 0, so that all
+three passes sum the same number of lines. The selector reads pass ``p``
+during the eligible line after it (the skip or selection line), and the
+estimator leaves the SRAM alone during that line. An estimate is
+abandoned, and the schedule starts again at pass 0, when ``EST_EN`` is
+cleared or the detector unlocks.
+
+5.3 Error coding
+----------------
+
+The 30-bit code word is an extended Hamming code. Code positions 1 to 29
+hold check bits ``c0`` to ``c4`` at positions 1, 2, 4, 8 and 16 and data
+bits ``s[0]`` to ``s[23]`` at the other positions in ascending order.
+``c_j`` is the parity of the data bits whose position has bit ``j`` set,
+and ``c5`` is the parity of all 29 positions. An SRAM word holds ``s`` in
+bits 23:0, ``c0`` to ``c5`` in bits 29:24, and zeros in bits 31:30.
+
+Every read for an accumulate or by the selector is decoded. The syndrome
+is the five recomputed check bits against ``c0`` to ``c4``, and the parity
+is that of all 30 bits. The outcomes are listed below.
+
+=========  ========  ==========================================================
+Syndrome   Parity    Outcome
+=========  ========  ==========================================================
+0          even      no error
+any        odd       single error: the bit at the syndrome's position (``c5``
+                     for 0) is corrected and ``ECC_CORR`` counts it; a
+                     syndrome above 29 is uncorrectable instead
+nonzero    even      uncorrectable: ``ECC_UNCORR`` counts it
+=========  ========  ==========================================================
+
+An uncorrectable word fails the estimate. The estimate completes its
+schedule with the data bits as read, but its placement is not applied and
+the coefficients are kept. Both counters saturate at 65535.
+
+An error can be injected by the register port alone. When
+``ECC_INJ_CTRL`` is armed, the next write to the selected word of the
+selected channel has the code word inverted in the bits set in
+``ECC_INJ_MASK`` (bits 29:0), and the arm bit clears.
+
+5.4 Peak analysis
+-----------------
+
+The selector reads the words of each pass in ascending lag order, ``s(0)``
+to ``s(767)`` over the three passes, and decides every rule below in that
+order.
+
+1. Main peak. ``Lm`` is the first lag in 0 to 7 with the largest ``s``, and
+   ``M = s(Lm)``. The estimate fails if ``M <= 0``. The threshold is
+   ``TH = M >>> PEAK_SHIFT``.
+2. Local peaks. Lag ``L`` from ``Lm + 10`` to 767 is a local peak when
+   ``|s(L)| > |s(L - 1)|`` and ``|s(L)| >= |s(L + 1)|``, with
+   ``s(768) = 0``.
+3. Trailing edges. Each sync edge or echo at lag ``q`` is followed by the
+   opposite edge of its pulse at ``q + W``, of the same size and opposite
+   sign. The selector therefore keeps the eight most recent resolved peaks
+   (lag and remainder), starting with ``(Lm, M)``. For a local peak at
+   ``L``, the remainder is ``u = s(L) + a``, where ``a`` is the remainder
+   of the latest resolved peak whose lag lies within 1 of ``L - W``, or 0
+   if there is none.
+4. A local peak with ``|u| >= TH`` is resolved. It joins the recent list
+   and is offered to the candidate list, which keeps the six largest
+   ``|u|``, ties going to the lower lag. Its delay is ``L - Lm``.
+
+This cancels the sync pulse's own trailing edge at ``Lm + W`` exactly,
+whatever the noise, and it keeps a real echo that coincides with a
+trailing edge while dropping that echo's own trailing edge.
+
+5.5 Placement
+-------------
+
+A placement is reachable when ``DA <= TAPS + 2 + 255``, each group starts
+``TAPS`` to ``TAPS + 255`` samples after the one before, and every peak of
+the set lies within its group. The selector searches every nonempty set
+of at most three candidates, in ascending order of the bit mask over the
+candidate list (bit 0 for the largest), and keeps the first set with the
+largest sum of ``|u|``. For one set, sorted by delay, the group
+assignments are tried in the order below, and the first reachable one is
+taken.
+
+=========  =======================================================
+Set size   Assignments, in order
+=========  =======================================================
+3          (A, B, C)
+2          (A, B), (A, C), (B, C)
+1          (A), (B), (C)
+=========  =======================================================
+
+Groups are placed from A to C. ``Dmin`` and ``Dmax`` of group A are
+``TAPS + 2`` and ``TAPS + 257``, and of a later group ``Dprev + TAPS`` and
+``Dprev + TAPS + 255``. An unused group is placed at ``Dmax`` (segment 255).
+A group assigned to a peak of delay ``d`` is placed at
+``D = min(max(d - 2, lo), hi)``, with ``lo = max(d - TAPS + 1, Dmin)`` and
+``hi = min(d, Dmax)``; the assignment is unreachable when ``lo > hi``.
+With no reachable set, every far group is unused.
+
+For each used group the starting coefficient at tap ``d - D`` is
+``c = sgn(u) * min(2047, (|u| * 4096 + M) div (2M))`` and the group's other
+taps start at 0. The accumulator is loaded with ``c * 256``.
+
+5.6 Applying a placement
+------------------------
+
+A successful estimate takes effect at step ``p``, the sample that follows
+the first line start after the start of the selection line, when
+``AUTO_PLACE`` is set; otherwise only the results are reported. At that
+step, for each far group:
+
+- an unused group has its accumulators cleared;
+- a used group whose start delay changed, or that was unused, has its
+  accumulators loaded with the starting coefficients;
+- a used group with an unchanged start delay keeps its accumulators.
+
+The hold of section 3.4 then applies. A failed estimate changes nothing
+but the status registers.
+
+6 LMS tracker
+=============
+
+For a sample ``m`` on a real line of a locked channel, with ``l = lag(m)``
+and the line's sync width ``W``, the window and the reference level are:
+
+==========================================  =====================
+Lags                                        Reference ``ref(m)``
+==========================================  =====================
+``4 <= l < W - 4``                          ``SYNC_TIP``
+``W + 4 <= l < BLANK_END``                  0 (blanking)
+==========================================  =====================
+
+Samples arrive with blanking at code 0, so the blanking reference is 0.
+The error is ``e(m) = y(m) - ref(m)``. With ``LMS_EN`` set, the update
+step of sample ``i`` for a tap of delay ``d`` is
+
+.. code-block:: text
+
+   m = i - Q
+   acc_d^(i) = sat20(acc_d^(i-1) + MU * sgn(e(m)) * sgn(y(m - d)))   if m is in the window
+   acc_d^(i) = acc_d^(i-1)                                            otherwise
+
+with ``Q = 3`` for the near group and ``Q = 6`` for the far groups, whose
+error sign travels further. Held and unused far groups take no update.
+``sgn(0) = 0`` for both the error and the regressor, so a zero sample
+moves nothing. A host write to a coefficient sets
+``acc_d^(k) = c * 256`` for the last step ``k`` before it.
+
+7 Ports, pipeline and resets
+============================
+
+7.1 Pipeline
+------------
+
+The table gives the pipeline of one sample, edge ``k`` being the first
+``core_clk`` edge at which ``sample_en`` is high.
+
+=====  ===========================  =====================================
+Edge   Register                     Work before the edge
+=====  ===========================  =====================================
+k      input ``x``, ``en_q``        port to flop
+k+1    partial sum                  ``x``, taps 3 and beyond, far sums
+k+2    output ``y``                 adds the product of delay 2, rounds,
+                                    saturates
+k+3    video transport              rounds to 10 bits
+k+4    video output                 east edge
+=====  ===========================  =====================================
+
+``video_valid`` is ``sample_en`` delayed by exactly five cycles, and
+``video_ch0`` and ``video_ch1`` carry ``v(n)`` in the cycle where
+``video_valid`` marks sample ``n``. Between samples they hold their last
+value. The loop from ``y`` through the delay-2 tap is two cycles.
+
+7.2 Resets
+----------
+
+The resets and their effects are listed below.
+
+=================  ===================================================
+Reset              Effect
+=================  ===================================================
+``core_rst_n``     Clears every ``core_clk`` flop, the registers to
+                   their reset values and the model's state. While it
+                   is active ``video_valid`` is 0, ``sample_en`` is
+                   ignored and no register request is served.
+``reg_rst_n``      Clears the ``reg_clk`` side of the register port.
+                   ``reg_ack`` and ``reg_rdata`` are 0. A request in
+                   flight is completed or dropped by the core whole.
+=================  ===================================================
+
+The minimum length of each reset is four ``reg_clk`` cycles (148 ns).
