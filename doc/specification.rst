@@ -155,18 +155,19 @@ locked         no such edge and ``q = LEN + 4``                   flywheel
 
 The detector locks at a real line start whose period ``q`` and the period of
 the previous real line start, both from real starts in unlocked state, are
-within 4 of each other and both in 1024 to 4094; ``LEN`` becomes ``q``.
-While locked, every real line start sets ``LEN = q`` and clears the miss
-count, and every flywheel start adds one to the miss count. At eight
+within 4 of each other and both in 1024 to 4000; ``LEN`` becomes ``q``.
+While locked, every real line start sets ``LEN`` to ``q`` clamped to 1024
+to 4000 and clears the miss count, and every flywheel start adds one to the miss count. At eight
 consecutive flywheel starts the detector unlocks. A line is *real* when it
 began at a real line start while locked.
 
 4.2 Sync width and vertical interval
 ------------------------------------
 
-From a line start on, the detector counts the run of consecutive ``low``
-samples that begins at it (the line-start sample counts as 1), up to 4095.
-When the run ends, a run of ``BROAD_MIN`` or more marks the line as broad
+From each real line start on, the detector counts the run of consecutive
+``low`` samples that begins at it (the line-start sample counts as 1), up
+to 4095. A run still going at the next line start ends there. When the run
+ends, a run of ``BROAD_MIN`` or more marks the line as broad
 (a vertical sync line). A shorter run sets ``SYNC_WIDTH = min(run, 255)``.
 ``W``, the sync width used by a line, is ``SYNC_WIDTH`` as it stood at that
 line's start.
@@ -389,8 +390,9 @@ The resets and their effects are listed below.
 =================  ===================================================
 Reset              Effect
 =================  ===================================================
-``core_rst_n``     Clears every ``core_clk`` flop, the registers to
-                   their reset values and the model's state. While it
+``core_rst_n``     Clears every ``core_clk`` flop but the register
+                   port's read-data word and returns the registers to
+                   their reset values. While it
                    is active ``video_valid`` is 0, ``sample_en`` is
                    ignored and no register request is served.
 ``reg_rst_n``      Clears the ``reg_clk`` side of the register port.

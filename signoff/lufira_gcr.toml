@@ -1,0 +1,59 @@
+# ============================================================================
+# lufira_gcr.toml : sign-off configuration of the lufira_gcr block
+# ============================================================================
+
+include  = "signoff/lufira_gcr.limits.toml"
+design   = "design.json"
+patience = 3
+
+# ---------------------------------------------------------------- views
+[files]
+synth = "build/flow/results/ihp-sg13g2/lufira_gcr/base/1_synth.v"
+def   = "build/flow/results/ihp-sg13g2/lufira_gcr/base/6_final.def"
+gds   = "build/flow/results/ihp-sg13g2/lufira_gcr/base/6_final.gds"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, released through a synchronizer of each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "scan shift bypasses the reset synchronizers and drives each reset from its port"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.req_level_q", "u_reg_port.ack_level_q", "u_reg_port.core_alive_q"]
+reason = "register-port request, acknowledge and core-alive levels"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.cmd_write_q", "u_reg_port.cmd_addr_q", "u_reg_port.cmd_wdata_q", "u_reg_port.core_rdata_q"]
+reason = "held command and read-data words, stable while the synchronized request or acknowledge qualifies them"
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
