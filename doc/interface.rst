@@ -69,18 +69,19 @@ The table states what each reset does to a transfer.
 ==========================  ==================================================
 Event                       Outcome
 ==========================  ==================================================
-``core_rst_n`` active       No request is served and ``reg_ack`` stays low.
-                            A request raised during the reset, or one that
-                            was in flight, is served once the reset ends,
-                            with the register values after reset. The
-                            ``reg_clk`` side and ``reg_rdata`` are not reset
-                            by it.
-acknowledge in flight at    If the acknowledge had already reached the
-a core reset                ``reg_clk`` side, it completes the transfer with
-                            the read data captured before the reset, and the
-                            request is withdrawn from the core. Otherwise the
-                            request is served again after the reset. In both
-                            cases the host sees exactly one acknowledge.
+``core_rst_n`` active       No request is served and ``reg_ack`` does not
+                            rise. A request raised during the reset, or one
+                            that was in flight, is served once the reset
+                            ends, with the register values after reset. The
+                            reset clears the ``reg_clk`` copy of the core's
+                            alive flag at once, and touches no other
+                            ``reg_clk`` flop and not ``reg_rdata``.
+acknowledge in flight at    If ``reg_ack`` had risen before the reset, the
+a core reset                transfer completes with the read data captured
+                            before it, and the request has already been
+                            withdrawn from the core. Otherwise the request
+                            is served again after the reset. In both cases
+                            the host sees exactly one acknowledge.
 ``reg_rst_n`` active        The handshake on the ``reg_clk`` side is cleared,
                             ``reg_ack`` and ``reg_rdata`` are 0, and no new
                             request is accepted. The held command words keep
