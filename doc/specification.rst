@@ -269,9 +269,14 @@ order.
    opposite edge of its pulse at ``q + W``, of the same size and opposite
    sign. The selector therefore keeps the eight most recent resolved peaks
    (lag and remainder), starting with ``(Lm, M)``. For a local peak at
-   ``L``, the remainder is ``u = s(L) + a``, where ``a`` is the remainder
-   of the latest resolved peak whose lag lies within 1 of ``L - W``, or 0
-   if there is none.
+   ``L``, the remainder is ``u = s(L) + a``. ``a`` is the remainder of the
+   latest resolved peak whose lag lies within 2 of ``L - W``, provided
+   that ``s(L)`` and ``a`` have opposite signs and ``2 |s(L)| >= |a|``.
+   Otherwise ``a`` is 0. The window of 2 allows for an echo a few samples
+   from a trailing edge, whose response overlaps it and moves its peak.
+   The sign and size conditions keep a small noise peak from taking over
+   a remainder, which would otherwise start a chain of false peaks one
+   sync width apart.
 4. A local peak with ``|u| >= TH`` is resolved. It joins the recent list
    and is offered to the candidate list, which keeps the six largest
    ``|u|``, ties going to the lower lag. Its delay is ``L - Lm``.
@@ -338,8 +343,15 @@ and the line's sync width ``W``, the window and the reference level are:
 Lags                                        Reference ``ref(m)``
 ==========================================  =====================
 ``4 <= l < W - 4``                          ``SYNC_TIP``
-``W + 4 <= l < BLANK_END``                  0 (blanking)
+``W + 4 <= l < BLANK_END``, short run       0 (blanking)
 ==========================================  =====================
+
+The blanking part applies only on a line whose initial run of ``low``
+samples (section 4.2) was shorter than ``W + 4``. On a broad-pulse line
+the signal is still at the sync tip there, and a blanking reference would
+pull every near coefficient the same way. ``LMS_EN`` and ``MU`` are taken
+at the update step ``i``, and ``SYNC_TIP`` and ``BLANK_END`` at sample
+``m``.
 
 Samples arrive with blanking at code 0, so the blanking reference is 0.
 The error is ``e(m) = y(m) - ref(m)``. With ``LMS_EN`` set, the update

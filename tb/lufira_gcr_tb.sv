@@ -1,0 +1,1663 @@
+// ============================================================================
+// lufira_gcr_tb.sv : self-checking top-level testbench of the canceller
+// ============================================================================
+
+module lufira_gcr_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import gcr_model_pkg::*;
+  import gcr_tb_pkg::*;
+
+  localparam int TAPS = 8;
+
+  typedef gcr_model #(TAPS) model_t;
+
+  // expected output of one accepted sample
+  typedef struct packed {
+    logic [31:0] index;
+    logic [15:0] line;
+    logic [15:0] lag;
+    logic [9:0]  x0;
+    logic [9:0]  x1;
+    logic [9:0]  v0;
+    logic [9:0]  v1;
+  } sample_t;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic        core_clk;
+  logic        core_rst_n;
+  logic        sample_en;
+  logic [9:0]  sample_ch0;
+  logic [9:0]  sample_ch1;
+  wire         video_valid;
+  wire  [9:0]  video_ch0;
+  wire  [9:0]  video_ch1;
+  logic        reg_clk;
+  logic        reg_rst_n;
+  logic        reg_req;
+  logic        reg_write;
+  logic [7:0]  reg_addr;
+  logic [15:0] reg_wdata;
+  wire         reg_ack;
+  wire  [15:0] reg_rdata;
+  logic        scan_mode;
+  logic        scan_en;
+  logic [15:0] scan_in;
+  wire  [15:0] scan_out;
+
+  lufira_gcr dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .sample_en   (sample_en),
+    .sample_ch0  (sample_ch0),
+    .sample_ch1  (sample_ch1),
+    .video_valid (video_valid),
+    .video_ch0   (video_ch0),
+    .video_ch1   (video_ch1),
+    .reg_clk     (reg_clk),
+    .reg_rst_n   (reg_rst_n),
+    .reg_req     (reg_req),
+    .reg_write   (reg_write),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata),
+    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  localparam real REG_PERIOD_NS = 37.037;
+  localparam real RESET_MIN_NS  = 4.0 * REG_PERIOD_NS;
+
+  localparam int GAP_NONE     = 0;
+  localparam int GAP_WORKLOAD = 1;
+  localparam int GAP_RANDOM   = 2;
+
+  localparam int ACK_TIMEOUT  = 400;
+
+  string       test_name;
+  int          test_case;
+  int unsigned seed;
+  real         core_period_ns;
+  real         reg_phase_ns;
+  real         watchdog_us;
+
+  model_t      model;
+  gcr_random   random;
+  gcr_video    video [2];
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  // traffic
+  bit          traffic;
+  int          gap_mode;
+  int          stop_count;
+  int          stop_before;
+  int          idle_cycles;
+  int          holdoff;
+  bit          reset_noise;
+  bit          period_mask [320];
+  int          period_cycle;
+  int          period_count;
+  int          random_burst;
+
+  // checking
+  bit          checking;
+  logic [4:0]  enable_history;
+  bit          sample_issued;
+  sample_t     expected [$];
+  bit          recording;
+  bit          replaying;
+  logic [19:0] recorded [$];
+  int          replay_index;
+  bit          clean_check [2];
+  int          outputs_seen;
+
+  // throughput window, in cycles counted at the rising edges
+  int          cycle_count;
+  bit          window_request;
+  bit          window_done;
+  int          window_first;
+  int          window_cycles;
+  int          window_valids;
+  int          window_enables;
+  realtime     window_start;
+  realtime     window_end;
+
+  // register host
+  bit          host_waiting;
+  bit          host_abort;
+  int          ack_rises;
+  realtime     ack_rise_time;
+  realtime     req_rise_time;
+  event        req_raised;
+  bit          ack_seen_before_abort;
+  int          host_hold_max;
+  realtime     core_reset_time;
+  string       step_note;
+
+  // ==========================================================================
+  // Failure report
+  // ==========================================================================
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL: %s (t = %0.3f ns)", message, $realtime);
+    $error("%s", message);
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    core_clk  = 1'b0;
+    reg_clk   = 1'b0;
+    core_period_ns = 6.25;
+    if ($value$plusargs("period_ns=%f", core_period_ns)) begin
+      if (core_period_ns <= 0.0)
+        core_period_ns = 6.25;
+    end
+    #(0.5);
+    fork
+      forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+      begin
+        // the register clock is asynchronous, its phase is drawn per seed
+        wait (reg_phase_ns > 0.0);
+        #(reg_phase_ns);
+        forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
+      end
+    join
+  end
+
+  // ==========================================================================
+  // Sample driver
+  // ==========================================================================
+
+  function automatic bit next_enable();
+    case (gap_mode)
+      GAP_WORKLOAD: begin
+        bit enable;
+        if (period_cycle == 0)
+          draw_period();
+        enable = period_mask[period_cycle];
+        period_cycle = (period_cycle + 1) % 320;
+        return enable;
+      end
+      GAP_RANDOM: begin
+        if (random_burst > 0) begin
+          random_burst--;
+          return 0;
+        end
+        if (random.chance(3)) begin
+          random_burst = random.range(1, 40);
+          return 0;
+        end
+        return random.chance(65);
+      end
+      default: return 1;
+    endcase
+  endfunction
+
+  // 297 enables in every 320 cycles, gaps drawn afresh for each period
+  function automatic void draw_period();
+    int placed;
+    foreach (period_mask[i])
+      period_mask[i] = 1;
+    placed = 0;
+    while (placed < 23) begin
+      int position;
+      position = random.range(0, 319);
+      if (period_mask[position]) begin
+        period_mask[position] = 0;
+        placed++;
+      end
+    end
+    period_count++;
+  endfunction
+
+  task automatic drive_cycle();
+    bit      enable;
+    int      x0;
+    int      x1;
+    int      v0;
+    int      v1;
+    sample_t entry;
+    bit      drawn;
+
+    enable = 0;
+    drawn  = 0;
+    if (core_rst_n !== 1'b1) begin
+      // ignored during a core reset, so the enable toggles at random
+      sample_en  = reset_noise ? random.chance(50) : 1'b0;
+      sample_issued = 0;
+      sample_ch0 = 10'(random.next());
+      sample_ch1 = 10'(random.next());
+      idle_cycles++;
+      return;
+    end
+
+    if (holdoff > 0)
+      holdoff--;
+    else if (traffic && stop_count == 0 && (stop_before < 0 || model.samples() < stop_before)) begin
+      enable = next_enable();
+      drawn  = 1;
+    end
+    idle_cycles = enable ? 0 : idle_cycles + 1;
+
+    if (enable) begin
+      entry.line = 16'(video[0].line);
+      entry.lag  = 16'(video[0].lag);
+      x0 = video[0].next();
+      x1 = video[1].next();
+      entry.index = 32'(model.samples());
+      model.step(x0, x1, v0, v1);
+      entry.x0 = 10'(x0);
+      entry.x1 = 10'(x1);
+      entry.v0 = 10'(v0);
+      entry.v1 = 10'(v1);
+      expected.push_back(entry);
+      sample_ch0 = 10'(x0);
+      sample_ch1 = 10'(x1);
+    end else begin
+      sample_ch0 = 10'(random.next());
+      sample_ch1 = 10'(random.next());
+    end
+    sample_en     = enable;
+    sample_issued = enable;
+
+    // the window opens where a period of the enable pattern begins
+    if (window_request && window_first < 0 && drawn && gap_mode == GAP_WORKLOAD && period_cycle == 1)
+      window_first = cycle_count + 1;
+    if (window_first >= 0 && cycle_count + 1 >= window_first && cycle_count + 1 < window_first + window_cycles && enable)
+      window_enables++;
+  endtask
+
+  always @(negedge core_clk)
+    drive_cycle();
+
+  // ==========================================================================
+  // Output monitor
+  // ==========================================================================
+
+  task automatic check_output();
+    sample_t entry;
+    cycle_count++;
+    if (window_first >= 0) begin
+      if (cycle_count == window_first + 5)
+        window_start = $realtime;
+      if (cycle_count == window_first + 5 + window_cycles) begin
+        window_end  = $realtime;
+        window_done = 1;
+      end
+    end
+    if (!checking)
+      return;
+    if (core_rst_n !== 1'b1) begin
+      if (video_valid !== 1'b0)
+        fail("video_valid is not low during the core reset");
+      enable_history = '0;
+      return;
+    end
+
+    if (video_valid !== enable_history[4])
+      fail($sformatf("video_valid is %b, sample_en five cycles earlier was %b", video_valid, enable_history[4]));
+    enable_history = {enable_history[3:0], sample_issued};
+
+    if (video_valid === 1'b1) begin
+      if (window_first >= 0 && cycle_count >= window_first + 5 && cycle_count < window_first + 5 + window_cycles)
+        window_valids++;
+      if (expected.size() == 0)
+        fail("video_valid with no sample outstanding");
+      entry = expected.pop_front();
+      outputs_seen++;
+      if (video_ch0 !== entry.v0)
+        fail($sformatf("sample %0d (line %0d, lag %0d): video_ch0 expected %0d, actual %0d (input %0d)",
+                       entry.index, entry.line, entry.lag, $signed(entry.v0), $signed(video_ch0), $signed(entry.x0)));
+      if (video_ch1 !== entry.v1)
+        fail($sformatf("sample %0d (line %0d, lag %0d): video_ch1 expected %0d, actual %0d (input %0d)",
+                       entry.index, entry.line, entry.lag, $signed(entry.v1), $signed(video_ch1), $signed(entry.x1)));
+      if (clean_check[0] && video_ch0 !== entry.x0)
+        fail($sformatf("sample %0d: clean channel 0 video %0d differs from input %0d", entry.index, $signed(video_ch0), $signed(entry.x0)));
+      if (clean_check[1] && video_ch1 !== entry.x1)
+        fail($sformatf("sample %0d: clean channel 1 video %0d differs from input %0d", entry.index, $signed(video_ch1), $signed(entry.x1)));
+      if (recording)
+        recorded.push_back({video_ch1, video_ch0});
+      if (replaying) begin
+        if (replay_index >= recorded.size())
+          fail("gapped run has more outputs than the gap-free run");
+        if ({video_ch1, video_ch0} !== recorded[replay_index])
+          fail($sformatf("sample %0d: gapped output %h differs from gap-free output %h",
+                         replay_index, {video_ch1, video_ch0}, recorded[replay_index]));
+        replay_index++;
+      end
+    end
+  endtask
+
+  always @(posedge core_clk)
+    check_output();
+
+  // ==========================================================================
+  // Register port monitor
+  // ==========================================================================
+
+  always @(posedge reg_ack) begin
+    if (checking && reg_rst_n === 1'b1) begin
+      ack_rises++;
+      ack_rise_time = $realtime;
+      if (core_rst_n !== 1'b1)
+        fail($sformatf("reg_ack rose while the core is in reset, %0.3f ns after it was asserted and %0.3f ns after the request%s",
+                       $realtime - core_reset_time, $realtime - req_rise_time, step_note));
+      if (!host_waiting)
+        fail("reg_ack rose with no request waiting");
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    if (checking && reg_rst_n === 1'b0) begin
+      if (reg_ack !== 1'b0)
+        fail("reg_ack is not low during the register reset");
+      if (reg_rdata !== 16'h0000)
+        fail($sformatf("reg_rdata is %h during the register reset", reg_rdata));
+    end
+  end
+
+  // ==========================================================================
+  // Register host
+  // ==========================================================================
+
+  // One four-phase transfer. With traffic running the samples are stopped
+  // around it, so that the model sees the access between two known samples.
+  // The transfer runs in its own thread, which keeps one copy of it.
+  bit cmd_pending;
+  bit cmd_write;
+  int cmd_address;
+  int cmd_data;
+  bit cmd_synchronize;
+  int cmd_rdata;
+  bit cmd_completed;
+
+  initial begin : host
+    cmd_pending = 0;
+    forever begin
+      wait (cmd_pending);
+      host_transfer_body();
+      cmd_pending = 0;
+    end
+  end
+
+  task automatic host_transfer(input  bit  write,
+                               input  int  address,
+                               input  int  data,
+                               output int  rdata,
+                               output bit  completed,
+                               input  bit  synchronize = 1);
+    cmd_write       = write;
+    cmd_address     = address;
+    cmd_data        = data;
+    cmd_synchronize = synchronize;
+    cmd_pending     = 1;
+    wait (!cmd_pending);
+    rdata     = cmd_rdata;
+    completed = cmd_completed;
+  endtask
+
+  task automatic host_transfer_body();
+    int  wait_cycles;
+    bit  stopped;
+    int  rises_before;
+    bit  write;
+    int  address;
+    int  data;
+
+    write         = cmd_write;
+    address       = cmd_address;
+    data          = cmd_data;
+    cmd_completed = 0;
+    cmd_rdata     = 0;
+    stopped       = 0;
+    if (traffic && cmd_synchronize) begin
+      stop_count++;
+      stopped = 1;
+      while (idle_cycles < 8)
+        @(negedge core_clk);
+    end
+
+    @(negedge reg_clk);
+    reg_write     = write;
+    reg_addr      = 8'(address);
+    reg_wdata     = 16'(data);
+    reg_req       = 1'b1;
+    host_waiting  = 1;
+    rises_before  = ack_rises;
+    req_rise_time = $realtime;
+    ->req_raised;
+
+    wait_cycles = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (host_abort)
+        break;
+      if (reg_ack === 1'b1)
+        break;
+      wait_cycles++;
+      if (wait_cycles > ACK_TIMEOUT)
+        fail($sformatf("no reg_ack for the %s of address %02h", write ? "write" : "read", address));
+    end
+
+    if (!host_abort) begin
+      cmd_rdata    = int'(reg_rdata);
+      host_waiting = 0;
+      if (ack_rises != rises_before + 1)
+        fail($sformatf("%0d acknowledges for one request to address %02h", ack_rises - rises_before, address));
+      if (write && reg_rdata !== 16'h0000)
+        fail($sformatf("reg_rdata is %h on a write acknowledge", reg_rdata));
+      if (write)
+        model.write(address, data);
+      cmd_completed = 1;
+
+      // a host may hold the request for a while after the acknowledge
+      repeat (random.range(0, host_hold_max))
+        @(negedge reg_clk);
+      @(negedge reg_clk);
+      reg_req = 1'b0;
+      wait_cycles = 0;
+      forever begin
+        @(posedge reg_clk);
+        if (host_abort || reg_ack === 1'b0)
+          break;
+        wait_cycles++;
+        if (wait_cycles > ACK_TIMEOUT)
+          fail($sformatf("reg_ack stays high after the request to %02h was dropped", address));
+      end
+    end
+    if (stopped)
+      stop_count--;
+  endtask
+
+  task automatic reg_write_value(input int address, input int data);
+    int rdata;
+    bit completed;
+    host_transfer(1, address, data, rdata, completed);
+  endtask
+
+  task automatic reg_read_value(input int address, output int data, input bit synchronize = 1);
+    bit completed;
+    host_transfer(0, address, 0, data, completed, synchronize);
+  endtask
+
+  // read and compare with the model at the same sample
+  task automatic reg_check(input int address);
+    int      actual;
+    int      wanted;
+    bit      unknown;
+    bit      completed;
+    bit      stopped;
+    stopped = 0;
+    if (traffic) begin
+      stop_count++;
+      stopped = 1;
+    end
+    unknown = model.read_is_unknown(address);
+    host_transfer(0, address, 0, actual, completed);
+    wanted = model.read(address);
+    if (stopped)
+      stop_count--;
+    if (!unknown && actual != wanted)
+      fail($sformatf("register %02h reads %04h, expected %04h", address, actual, wanted));
+  endtask
+
+  task automatic reg_expect(input int address, input int wanted, input string what);
+    int actual;
+    reg_read_value(address, actual);
+    if (actual != wanted)
+      fail($sformatf("%s: register %02h reads %04h, expected %04h", what, address, actual, wanted));
+  endtask
+
+  // several accesses between the same two samples
+  task automatic stop_traffic();
+    stop_count++;
+    while (idle_cycles < 8)
+      @(negedge core_clk);
+  endtask
+
+  task automatic resume_traffic();
+    stop_count--;
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic core_reset_assert();
+    core_rst_n = 1'b0;
+    core_reset_time = $realtime;
+    expected.delete();
+  endtask
+
+  task automatic core_reset_release();
+    core_rst_n = 1'b1;
+    model.reset();
+    holdoff = 12;
+  endtask
+
+  // The enable is held low for the last cycles of a reset, where the release
+  // of the core's reset synchronizer decides whether a sample is taken.
+  task automatic core_reset_pulse(input real length_ns);
+    bit noise;
+    noise = reset_noise;
+    core_reset_assert();
+    #(length_ns - 20.0);
+    reset_noise = 0;
+    #(20.0);
+    core_reset_release();
+    reset_noise = noise;
+  endtask
+
+  task automatic start_simulation();
+    core_rst_n   = 1'b1;
+    reg_rst_n    = 1'b1;
+    sample_en    = 1'b0;
+    sample_ch0   = '0;
+    sample_ch1   = '0;
+    reg_req      = 1'b0;
+    reg_write    = 1'b0;
+    reg_addr     = '0;
+    reg_wdata    = '0;
+    scan_mode    = 1'b0;
+    scan_en      = 1'b0;
+    scan_in      = '0;
+    #(1.0);
+    core_rst_n   = 1'b0;
+    reg_rst_n    = 1'b0;
+    #(RESET_MIN_NS + 50.0);
+    reg_rst_n    = 1'b1;
+    #(13.0);
+    core_reset_release();
+    repeat (16)
+      @(posedge core_clk);
+    checking = 1;
+  endtask
+
+  // ==========================================================================
+  // Video setup
+  // ==========================================================================
+
+  task automatic new_video(input int blank_lines, input int picture_lines);
+    for (int c = 0; c < 2; c++) begin
+      video[c] = new(seed * 2 + unsigned'(c) + 1);
+      video[c].blank_lines   = blank_lines;
+      video[c].picture_lines = picture_lines;
+      video[c].noise         = 1;
+      video[c].restart();
+    end
+  endtask
+
+  task automatic set_echo(input int channel, input int delays [$], input int gains [$]);
+    video[channel].set_echoes(delays, gains);
+  endtask
+
+  // estimator and LMS settings used by the video runs
+  task automatic configure_channels(input int lines_per_pass, input int vi_count, input int ctrl0, input int ctrl1);
+    for (int c = 0; c < 2; c++) begin
+      int base;
+      base = (c == 0) ? CH_BASE_0 : CH_BASE_1;
+      reg_write_value(base + REG_SYNC_THRESH, -150 & 'hFFFF);
+      reg_write_value(base + REG_BLANK_END, 196);
+      reg_write_value(base + REG_LINES_PER_PASS, lines_per_pass);
+      reg_write_value(base + REG_VI_START, 1);
+      reg_write_value(base + REG_VI_COUNT, vi_count);
+      reg_write_value(base + REG_CTRL, (c == 0) ? ctrl0 : ctrl1);
+    end
+  endtask
+
+  task automatic wait_samples(input int count);
+    int target;
+    target = model.samples() + count;
+    while (model.samples() < target)
+      @(negedge core_clk);
+  endtask
+
+  task automatic wait_position(input int line, input int lag);
+    while (video[0].line < line || (video[0].line == line && video[0].lag < lag))
+      @(negedge core_clk);
+  endtask
+
+  // waits for a line of the estimator schedule of one channel
+  task automatic wait_schedule(input int channel, input int stage, input int line, input int lag);
+    int guard;
+    guard = 0;
+    forever begin
+      @(negedge core_clk);
+      if (model.channel[channel].schedule_stage() == stage &&
+          model.channel[channel].line_in_stage() == line &&
+          model.channel[channel].line_scheduled &&
+          model.channel[channel].lag >= lag)
+        break;
+      guard++;
+      if (guard > 400000)
+        fail($sformatf("channel %0d never reached stage %0d line %0d", channel, stage, line));
+    end
+  endtask
+
+  task automatic drain_outputs();
+    int guard;
+    stop_count++;
+    guard = 0;
+    while (expected.size() > 0) begin
+      @(posedge core_clk);
+      guard++;
+      if (guard > 100)
+        fail("outputs missing at the end of traffic");
+    end
+    stop_count--;
+  endtask
+
+  // ==========================================================================
+  // Placement checks
+  // ==========================================================================
+
+  function automatic int channel_base(input int channel);
+    return (channel == 0) ? CH_BASE_0 : CH_BASE_1;
+  endfunction
+
+  function automatic int coef_address(input int channel, input int group, input int tap);
+    return COEF_BASE + 'h40 * channel + 'h10 * group + tap;
+  endfunction
+
+  // placed lengths against the model and the echoes of the channel
+  task automatic check_placement(input int channel, input int lengths [3], input int used_bits);
+    int base;
+    int start;
+    int length [3];
+    int actual_use;
+    base = channel_base(channel);
+    for (int g = 0; g < 3; g++) begin
+      reg_check(base + REG_SEL_LEN_A + g);
+      reg_check(base + REG_PLACE_LEN_A + g);
+      reg_read_value(base + REG_PLACE_LEN_A + g, length[g]);
+      if (length[g] > 255)
+        fail($sformatf("channel %0d: segment %0d length %0d above 255", channel, g, length[g]));
+    end
+    reg_check(base + REG_SEL_USE);
+    reg_check(base + REG_PLACE_USE);
+    reg_read_value(base + REG_PLACE_USE, actual_use);
+    if (lengths[0] >= 0) begin
+      if (length[0] != lengths[0] || length[1] != lengths[1] || length[2] != lengths[2] || actual_use != used_bits)
+        fail($sformatf("channel %0d placed %0d %0d %0d use %03b, expected %0d %0d %0d use %03b", channel,
+                       length[0], length[1], length[2], actual_use, lengths[0], lengths[1], lengths[2], used_bits));
+    end
+
+    // every used group on an echo, every other group at zero
+    start = TAPS + 2 + length[0];
+    for (int g = 0; g < 3; g++) begin
+      if (g > 0)
+        start = start + TAPS + length[g];
+      if (actual_use[g]) begin
+        bit on_peak;
+        on_peak = 0;
+        foreach (video[channel].echo_delay[k]) begin
+          if (video[channel].echo_delay[k] >= start && video[channel].echo_delay[k] < start + TAPS)
+            on_peak = 1;
+        end
+        if (!on_peak)
+          fail($sformatf("channel %0d: group %0d at delay %0d covers no echo", channel, g, start));
+      end else begin
+        for (int t = 0; t < TAPS; t++)
+          reg_expect(coef_address(channel, g + 1, t), 0, $sformatf("channel %0d unused group %0d", channel, g));
+      end
+    end
+    $display("channel %0d: segments %0d %0d %0d, use %03b", channel, length[0], length[1], length[2], actual_use);
+  endtask
+
+  task automatic check_coefficients(input int channel);
+    for (int g = 0; g < 4; g++)
+      for (int t = 0; t < TAPS; t++)
+        reg_check(coef_address(channel, g, t));
+  endtask
+
+  task automatic check_status(input int channel);
+    int base;
+    base = channel_base(channel);
+    reg_check(base + REG_STATUS);
+    reg_check(base + REG_LINE_LEN);
+    reg_check(base + REG_SYNC_WIDTH);
+    reg_check(base + REG_ECC_CORR);
+    reg_check(base + REG_ECC_UNCORR);
+    reg_check(base + REG_EST_DONE);
+    reg_check(base + REG_EST_FAILED);
+    reg_check(base + REG_MAIN_PEAK);
+  endtask
+
+  // ==========================================================================
+  // Run: sustained workload
+  // ==========================================================================
+
+  task automatic run_workload();
+    int  fields;
+    int  periods;
+    real rate;
+    new_video(10, 5);
+    set_echo(0, '{40, 250, 520}, '{31, -26, 15});
+    set_echo(1, '{90, 330}, '{38, 26});
+    configure_channels(2, 9, 7, 7);
+    gap_mode = GAP_WORKLOAD;
+    traffic  = 1;
+
+    // rate over whole periods of the second field, with no register access
+    fields = 2;
+    wait_position(video[0].field_line(1) + 2, 0);
+    periods        = 40;
+    window_cycles  = periods * 320;
+    window_request = 1;
+    wait (window_done);
+    if (window_enables != 297 * periods)
+      fail($sformatf("%0d enables in %0d periods", window_enables, periods));
+    rate = real'(window_valids) * 1.0e6 / (window_end - window_start);
+    $display("FIGURE throughput_ksps %0d", $rtoi(rate + 1.0e-6));
+
+    wait_position(video[0].field_line(fields), 0);
+    for (int c = 0; c < 2; c++) begin
+      check_status(c);
+      check_coefficients(c);
+      for (int g = 0; g < 3; g++)
+        reg_check(channel_base(c) + REG_PLACE_LEN_A + g);
+      reg_check(channel_base(c) + REG_PLACE_USE);
+    end
+    drain_outputs();
+  endtask
+
+  // ==========================================================================
+  // Run: enable gaps against the gap-free output
+  // ==========================================================================
+
+  task automatic gaps_half(input int mode);
+    new_video(10, 3);
+    set_echo(0, '{60, 310}, '{38, -26});
+    set_echo(1, '{25, 200, 430}, '{-31, 26, 20});
+    configure_channels(2, 9, 7, 7);
+    gap_mode = mode;
+    traffic  = 1;
+
+    // coefficient writes at a fixed sample
+    wait_samples(3000);
+    stop_traffic();
+    reg_write_value(coef_address(0, 0, 1), 'h040);
+    reg_write_value(coef_address(1, 0, 0), 'hFC0);
+    resume_traffic();
+    wait_position(video[0].field_line(1) - 1, 400);
+    drain_outputs();
+    traffic = 0;
+  endtask
+
+  task automatic run_gaps();
+    recording = 1;
+    gaps_half(GAP_NONE);
+    recording = 0;
+    $display("gap-free pass: %0d outputs", recorded.size());
+
+    core_reset_pulse(RESET_MIN_NS);
+    repeat (20)
+      @(posedge core_clk);
+
+    replaying    = 1;
+    replay_index = 0;
+    gaps_half(GAP_RANDOM);
+    replaying = 0;
+    if (replay_index != recorded.size())
+      fail($sformatf("gapped run gave %0d outputs, gap-free run %0d", replay_index, recorded.size()));
+    $display("gapped pass: %0d outputs equal", replay_index);
+  endtask
+
+  // ==========================================================================
+  // Run: resets in mid-traffic
+  // ==========================================================================
+
+  task automatic check_reset_values();
+    for (int address = 0; address < 'h60; address++) begin
+      if (address == CH_BASE_0 + REG_EST_RD_LO || address == CH_BASE_1 + REG_EST_RD_LO)
+        continue;
+      reg_check(address);
+    end
+    reg_check(coef_address(0, 0, 0));
+    reg_check(coef_address(1, 3, TAPS - 1));
+  endtask
+
+  task automatic resets_traffic();
+    new_video(18, 4);
+    set_echo(0, '{80}, '{26});
+    set_echo(1, '{30, 400}, '{-20, 20});
+    traffic  = 1;
+    gap_mode = GAP_WORKLOAD;
+  endtask
+
+  task automatic run_resets();
+    int value;
+    reset_noise = 1;
+    resets_traffic();
+    reg_write_value(REG_SCRATCH, 'hA5C3);
+    reg_write_value(CH_BASE_0 + REG_LMS_MU, 24);
+    wait_position(3, 500);
+
+    // core reset alone, register access in the first cycle after it
+    @(negedge reg_clk);
+    #(3.1);
+    core_reset_pulse(RESET_MIN_NS);
+    resets_traffic();
+    reg_read_value(REG_SCRATCH, value, 0);
+    if (value != 0)
+      fail($sformatf("SCRATCH reads %04h after the core reset", value));
+    check_reset_values();
+    wait_position(4, 300);
+
+    // register reset alone, core and traffic carry on
+    reg_write_value(REG_SCRATCH, 'h3C5A);
+    @(posedge core_clk);
+    #(1.7);
+    reg_rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    reg_rst_n = 1'b1;
+    reg_read_value(REG_SCRATCH, value, 0);
+    if (value != 'h3C5A)
+      fail($sformatf("SCRATCH reads %04h after the register reset, expected 3c5a", value));
+    reg_check(CH_BASE_0 + REG_STATUS);
+    wait_position(5, 900);
+
+    // both together
+    reg_write_value(CH_BASE_1 + REG_VI_COUNT, 5);
+    @(negedge core_clk);
+    #(0.9);
+    fork
+      core_reset_pulse(RESET_MIN_NS);
+      begin
+        reg_rst_n = 1'b0;
+        #(RESET_MIN_NS);
+        reg_rst_n = 1'b1;
+      end
+    join
+    resets_traffic();
+    reg_read_value(CH_BASE_1 + REG_VI_COUNT, value, 0);
+    if (value != 16)
+      fail($sformatf("VI_COUNT reads %0d after both resets, expected 16", value));
+    check_reset_values();
+
+    // traffic after the resets, compared with a restarted model
+    wait_position(video[0].field_line(1) + 1, 0);
+    check_status(0);
+    check_status(1);
+    drain_outputs();
+    traffic = 0;
+  endtask
+
+  // ==========================================================================
+  // Run: resets swept over register transfers
+  // ==========================================================================
+
+  int early_count;
+  int late_count;
+
+  // a core reset at every core cycle of a read and of a write
+  task automatic sweep_core_reset(input bit write, input int span);
+    for (int offset = 0; offset < span; offset++) begin
+      int      value;
+      int      rdata;
+      bit      completed;
+      bit      early;
+      realtime reset_time;
+      int      old_value;
+      int      new_value;
+
+      old_value = 'h1200 + offset;
+      new_value = 'h5A00 + offset;
+      step_note = $sformatf(", core reset %0d cycles into a %s", offset, write ? "write" : "read");
+      reg_write_value(REG_SCRATCH, old_value);
+      reg_write_value(REG_ECC_INJ_MASK_LO, 'h0F0F);
+      ack_rise_time = 0;
+
+      fork
+        host_transfer(write, REG_SCRATCH, new_value, rdata, completed);
+        begin
+          @(req_raised);
+          #(offset * core_period_ns + 0.37);
+          reset_time = $realtime;
+          core_reset_pulse(RESET_MIN_NS);
+        end
+      join
+
+      // the acknowledge decides which side of the reset served the request
+      early = (ack_rise_time > 0) && (ack_rise_time < reset_time);
+      if (early)
+        early_count++;
+      else
+        late_count++;
+      if (!write) begin
+        if (early && rdata != old_value)
+          fail($sformatf("offset %0d: read completed before the core reset returned %04h, expected %04h", offset, rdata, old_value));
+        if (!early && rdata != 0)
+          fail($sformatf("offset %0d: read served after the core reset returned %04h, expected 0", offset, rdata));
+      end
+      repeat (16)
+        @(posedge core_clk);
+      reg_read_value(REG_SCRATCH, value);
+      if (value != model.read(REG_SCRATCH))
+        fail($sformatf("offset %0d: SCRATCH reads %04h after the %s, expected %04h (acknowledge %s the reset)",
+                       offset, value, write ? "write" : "read", model.read(REG_SCRATCH), early ? "before" : "after"));
+      reg_expect(REG_ECC_INJ_MASK_LO, 0, $sformatf("offset %0d", offset));
+      reg_expect(REG_ID, ID_VALUE, $sformatf("offset %0d", offset));
+    end
+  endtask
+
+  // a register reset at every register cycle of a transfer
+  task automatic sweep_register_reset(input bit write, input int span);
+    for (int offset = 0; offset < span; offset++) begin
+      int  value;
+      int  rdata;
+      bit  completed;
+      int  old_value;
+      int  new_value;
+      int  acks_before;
+
+      old_value = 'h2400 + offset;
+      new_value = 'h6B00 + offset;
+      step_note = $sformatf(", register reset %0d cycles into a %s", offset, write ? "write" : "read");
+      reg_write_value(REG_SCRATCH, old_value);
+      acks_before = ack_rises;
+      ack_seen_before_abort = 0;
+
+      fork
+        host_transfer(write, REG_SCRATCH, new_value, rdata, completed);
+        begin
+          @(req_raised);
+          #(offset * REG_PERIOD_NS + 5.3);
+          ack_seen_before_abort = (ack_rises != acks_before);
+          reg_rst_n  = 1'b0;
+          host_abort = 1;
+          reg_req    = 1'b0;
+          host_waiting = 0;
+          #(RESET_MIN_NS);
+          reg_rst_n  = 1'b1;
+        end
+      join
+      host_abort = 0;
+
+      // first cycle after the reset: a fresh request must be served once
+      reg_expect(REG_ID, ID_VALUE, $sformatf("offset %0d, first read after the register reset", offset));
+      reg_read_value(REG_SCRATCH, value);
+      if (write) begin
+        if (value != old_value && value != new_value)
+          fail($sformatf("offset %0d: SCRATCH reads %04h, expected %04h or %04h", offset, value, old_value, new_value));
+        if (ack_seen_before_abort && value != new_value)
+          fail($sformatf("offset %0d: acknowledged write lost by the register reset", offset));
+        if (value == new_value)
+          model.write(REG_SCRATCH, new_value);
+      end else if (value != old_value) begin
+        fail($sformatf("offset %0d: SCRATCH reads %04h after an interrupted read", offset, value));
+      end
+    end
+  endtask
+
+  task automatic run_regsweep();
+    int      rdata;
+    bit      completed;
+    realtime begin_time;
+    int      core_span;
+    int      reg_span;
+
+    // length of an undisturbed transfer
+    reg_write_value(REG_SCRATCH, 'h0001);
+    @(negedge reg_clk);
+    begin_time = $realtime;
+    host_transfer(0, REG_SCRATCH, 0, rdata, completed);
+    core_span = int'(($realtime - begin_time) / core_period_ns) + 8;
+    reg_span  = int'(($realtime - begin_time) / REG_PERIOD_NS) + 3;
+    $display("transfer takes %0.1f ns: %0d core cycles swept, %0d register cycles swept",
+             $realtime - begin_time, core_span, reg_span);
+
+    early_count   = 0;
+    late_count    = 0;
+    host_hold_max = 6;
+    sweep_core_reset(0, core_span);
+    sweep_core_reset(1, core_span);
+    $display("core reset sweep: %0d transfers acknowledged before the reset, %0d after", early_count, late_count);
+    sweep_register_reset(1, reg_span);
+    sweep_register_reset(0, reg_span);
+    step_note = "";
+  endtask
+
+  // ==========================================================================
+  // Run: register map
+  // ==========================================================================
+
+  function automatic bit is_read_write(input int address);
+    int offset;
+    if (address == REG_SCRATCH || address == REG_ECC_INJ_MASK_LO ||
+        address == REG_ECC_INJ_MASK_HI || address == REG_ECC_INJ_CTRL)
+      return 1;
+    if (address >= COEF_BASE)
+      return 1;
+    if (address < CH_BASE_0 || address >= CH_BASE_1 + 'h20)
+      return 0;
+    offset = address & 'h1F;
+    return offset <= REG_PLACE_USE || offset == REG_EST_RD_ADDR;
+  endfunction
+
+  task automatic check_all_registers();
+    for (int address = 0; address < 256; address++) begin
+      if (address == CH_BASE_0 + REG_EST_RD_LO || address == CH_BASE_1 + REG_EST_RD_LO)
+        continue;
+      reg_check(address);
+    end
+  endtask
+
+  task automatic run_regs();
+    int patterns [6];
+    int value;
+
+    // reset values of the whole map
+    check_all_registers();
+
+    // every writable register with wide and signed patterns
+    patterns = '{'hFFFF, 'h0000, 'h5AA5, 'hA55A, 'h8001, 'h7FFE};
+    for (int address = 0; address < COEF_BASE; address++) begin
+      if (!is_read_write(address))
+        continue;
+      for (int p = 0; p < 3; p++) begin
+        reg_write_value(address, patterns[(p + address) % 6]);
+        reg_check(address);
+      end
+    end
+
+    // one value into every coefficient address, taps at and above TAPS read 0
+    for (int address = COEF_BASE; address < 256; address++)
+      reg_write_value(address, ((address & 'hF) < TAPS) ? int'(random.next() & 'hFFFF) : 'hFFFF);
+    for (int address = COEF_BASE; address < 256; address++)
+      reg_check(address);
+
+    // clamps and floors
+    begin
+      int counts [9];
+      counts = '{0, 1, 2, 17, 32, 33, 63, 'h8000, 'hFFFF};
+      foreach (counts[i]) begin
+        reg_write_value(CH_BASE_0 + REG_LINES_PER_PASS, counts[i]);
+        reg_check(CH_BASE_0 + REG_LINES_PER_PASS);
+        reg_write_value(CH_BASE_1 + REG_LINES_PER_PASS, counts[i]);
+        reg_check(CH_BASE_1 + REG_LINES_PER_PASS);
+      end
+    end
+    begin
+      int starts [4];
+      starts = '{0, 'h100, 1, 'h1FF};
+      foreach (starts[i]) begin
+        reg_write_value(CH_BASE_0 + REG_VI_START, starts[i]);
+        reg_check(CH_BASE_0 + REG_VI_START);
+        reg_write_value(CH_BASE_1 + REG_VI_START, starts[i]);
+        reg_check(CH_BASE_1 + REG_VI_START);
+      end
+    end
+
+    // sign extension of the signed fields
+    reg_write_value(CH_BASE_0 + REG_SYNC_THRESH, 'h0200);
+    reg_expect(CH_BASE_0 + REG_SYNC_THRESH, 'hFE00, "SYNC_THRESH bit 9");
+    reg_write_value(CH_BASE_0 + REG_SYNC_THRESH, 'hFDFF);
+    reg_expect(CH_BASE_0 + REG_SYNC_THRESH, 'h01FF, "SYNC_THRESH bits 15:10 ignored");
+    reg_write_value(CH_BASE_1 + REG_SYNC_TIP, 'h0800);
+    reg_expect(CH_BASE_1 + REG_SYNC_TIP, 'hF800, "SYNC_TIP bit 11");
+    reg_write_value(coef_address(0, 2, 3), 'h0800);
+    reg_expect(coef_address(0, 2, 3), 'hF800, "coefficient bit 11");
+    reg_write_value(coef_address(1, 0, 7), 'hF7FF);
+    reg_expect(coef_address(1, 0, 7), 'h07FF, "coefficient bits 15:12 ignored");
+
+    // unmapped and read-only addresses ignore writes
+    for (int address = 0; address < COEF_BASE; address++) begin
+      if (is_read_write(address) || (address & 'h1F) == REG_PLACE_CMD)
+        continue;
+      if (address == CH_BASE_0 + REG_EST_RD_LO || address == CH_BASE_1 + REG_EST_RD_LO)
+        continue;
+      reg_write_value(address, 'hFFFF);
+    end
+    for (int address = 0; address < COEF_BASE; address++) begin
+      if (address == CH_BASE_0 + REG_EST_RD_LO || address == CH_BASE_1 + REG_EST_RD_LO)
+        continue;
+      reg_check(address);
+    end
+    reg_check(coef_address(0, 1, 0));
+    reg_check(coef_address(1, 3, TAPS - 1));
+
+    // injection arm bit reads back and is cleared by a write of zero
+    reg_write_value(REG_ECC_INJ_CTRL, 'h81FE);
+    reg_expect(REG_ECC_INJ_CTRL, 'h81FE, "ECC_INJ_CTRL armed");
+    reg_write_value(REG_ECC_INJ_CTRL, 'h01FE);
+    reg_expect(REG_ECC_INJ_CTRL, 'h01FE, "ECC_INJ_CTRL disarmed");
+    reg_write_value(REG_ECC_INJ_CTRL, 'h0000);
+
+    // placement registers read the placement in effect
+    core_reset_pulse(RESET_MIN_NS);
+    repeat (20)
+      @(posedge core_clk);
+    new_video(10, 2);
+    reg_write_value(CH_BASE_0 + REG_CTRL, 0);
+    reg_write_value(CH_BASE_1 + REG_CTRL, 0);
+    reg_write_value(CH_BASE_0 + REG_PLACE_LEN_A, 5);
+    reg_write_value(CH_BASE_0 + REG_PLACE_LEN_B, 'h1FE);
+    reg_write_value(CH_BASE_0 + REG_PLACE_USE, 'hFF);
+    reg_expect(CH_BASE_0 + REG_PLACE_LEN_A, 255, "PLACE_LEN_A before PLACE_CMD");
+    reg_expect(CH_BASE_0 + REG_PLACE_USE, 0, "PLACE_USE before PLACE_CMD");
+    reg_write_value(CH_BASE_0 + REG_PLACE_CMD, 'h1234);
+    gap_mode = GAP_NONE;
+    traffic  = 1;
+    wait_samples(40);
+    reg_expect(CH_BASE_0 + REG_PLACE_LEN_A, 5, "PLACE_LEN_A after PLACE_CMD");
+    reg_expect(CH_BASE_0 + REG_PLACE_LEN_B, 'hFE, "PLACE_LEN_B after PLACE_CMD");
+    reg_expect(CH_BASE_0 + REG_PLACE_USE, 7, "PLACE_USE after PLACE_CMD");
+    reg_expect(CH_BASE_1 + REG_PLACE_USE, 0, "PLACE_USE of the other channel");
+    reg_check(CH_BASE_0 + REG_STATUS);
+    reg_check(CH_BASE_0 + REG_PLACE_CMD);
+    wait_samples(2000);
+    reg_check(CH_BASE_0 + REG_STATUS);
+    reg_check(CH_BASE_1 + REG_STATUS);
+    drain_outputs();
+    traffic = 0;
+  endtask
+
+  // ==========================================================================
+  // Run: error injection
+  // ==========================================================================
+
+  // arms one injection in the line before the target line of the schedule
+  task automatic inject(input int channel, input int stage, input int line, input int word, input int mask);
+    wait_schedule(channel, stage, line - 1, 900);
+    stop_traffic();
+    reg_write_value(REG_ECC_INJ_MASK_LO, mask & 'hFFFF);
+    reg_write_value(REG_ECC_INJ_MASK_HI, (mask >> 16) & 'h3FFF);
+    reg_write_value(REG_ECC_INJ_CTRL, 'h8000 | (channel << 8) | word);
+    reg_check(REG_ECC_INJ_CTRL);
+    resume_traffic();
+  endtask
+
+  task automatic check_raw_words(input int channel, input int words [$]);
+    foreach (words[i]) begin
+      reg_write_value(channel_base(channel) + REG_EST_RD_ADDR, words[i]);
+      reg_check(channel_base(channel) + REG_EST_RD_LO);
+      reg_check(channel_base(channel) + REG_EST_RD_HI);
+    end
+  endtask
+
+  task automatic run_ecc();
+    int lengths [2][3];
+    int coef [2][3];
+    new_video(13, 3);
+    set_echo(0, '{70, 320}, '{38, 26});
+    set_echo(1, '{120}, '{45});
+    for (int c = 0; c < 2; c++)
+      video[c].noise = 2;
+    configure_channels(3, 12, 5, 5);
+    gap_mode = GAP_NONE;
+    traffic  = 1;
+
+    // field 1: single errors, in a middle line and in a last line
+    inject(0, 0, 1, 40, 1 << 5);
+    wait_schedule(0, 2, 0, 950);
+    stop_traffic();
+    reg_write_value(REG_ECC_INJ_MASK_LO, 'h0003);
+    reg_write_value(REG_ECC_INJ_CTRL, 'h80FA);
+    reg_write_value(REG_ECC_INJ_CTRL, 'h00FA);
+    reg_check(REG_ECC_INJ_CTRL);
+    resume_traffic();
+    inject(1, 2, 2, 100, 1 << 29);
+    wait_position(video[0].field_line(0) + video[0].broad_lines + video[0].blank_lines + 2, 0);
+    for (int c = 0; c < 2; c++) begin
+      check_status(c);
+      check_coefficients(c);
+      reg_expect(channel_base(c) + REG_ECC_CORR, 1, $sformatf("channel %0d corrected words", c));
+      reg_expect(channel_base(c) + REG_ECC_UNCORR, 0, $sformatf("channel %0d uncorrectable words", c));
+      reg_expect(channel_base(c) + REG_EST_DONE, 1, $sformatf("channel %0d estimates", c));
+      for (int g = 0; g < 3; g++) begin
+        reg_read_value(channel_base(c) + REG_PLACE_LEN_A + g, lengths[c][g]);
+        reg_read_value(coef_address(c, g + 1, 2), coef[c][g]);
+      end
+    end
+    check_raw_words(0, '{0, 40, 255});
+    check_raw_words(1, '{100, 101});
+
+    // field 2: echoes move, double and triple errors fail the estimates
+    wait_position(video[0].field_line(1), 0);
+    set_echo(0, '{90, 350}, '{38, 26});
+    set_echo(1, '{160}, '{45});
+    inject(1, 0, 1, 10, (1 << 0) | (1 << 22));
+    inject(1, 2, 1, 20, (1 << 29) | (1 << 23) | (1 << 0));
+    inject(0, 4, 2, 200, (1 << 3) | (1 << 17));
+    wait_position(video[0].field_line(1) + video[0].broad_lines + video[0].blank_lines + 2, 0);
+    for (int c = 0; c < 2; c++) begin
+      check_status(c);
+      check_coefficients(c);
+      reg_expect(channel_base(c) + REG_EST_FAILED, 1, $sformatf("channel %0d failed estimates", c));
+      reg_expect(channel_base(c) + REG_ECC_UNCORR, c == 0 ? 1 : 2, $sformatf("channel %0d uncorrectable words", c));
+      reg_expect(channel_base(c) + REG_STATUS, model.read(channel_base(c) + REG_STATUS), "status after a failed estimate");
+      for (int g = 0; g < 3; g++) begin
+        int value;
+        reg_read_value(channel_base(c) + REG_PLACE_LEN_A + g, value);
+        if (value != lengths[c][g])
+          fail($sformatf("channel %0d: segment %0d moved to %0d after a failed estimate", c, g, value));
+        reg_read_value(coef_address(c, g + 1, 2), value);
+        if (value != coef[c][g])
+          fail($sformatf("channel %0d: coefficient of group %0d changed after a failed estimate", c, g));
+      end
+    end
+    check_raw_words(0, '{200, 199, 201, 0});
+    check_raw_words(1, '{10, 20, 128});
+    drain_outputs();
+    traffic = 0;
+  endtask
+
+  // ==========================================================================
+  // Run: host placement with short and long segments
+  // ==========================================================================
+
+  task automatic host_place(input int channel, input int a, input int b, input int c, input int used_bits);
+    int base;
+    base = channel_base(channel);
+    reg_write_value(base + REG_PLACE_LEN_A, a);
+    reg_write_value(base + REG_PLACE_LEN_B, b);
+    reg_write_value(base + REG_PLACE_LEN_C, c);
+    reg_write_value(base + REG_PLACE_USE, used_bits);
+    reg_write_value(base + REG_PLACE_CMD, 1);
+  endtask
+
+  task automatic write_coefficients(input int channel);
+    int taps [4];
+    taps = '{0, 1, 2, TAPS - 1};
+    for (int g = 0; g < 4; g++) begin
+      foreach (taps[i]) begin
+        int value;
+        value = random.range(-160, 160);
+        if (g == 0)
+          value = value / 2;
+        reg_write_value(coef_address(channel, g, taps[i]), value & 'hFFF);
+      end
+    end
+  endtask
+
+  task automatic run_segments();
+    int plans [5][2][4];
+    new_video(10, 2);
+    for (int c = 0; c < 2; c++) begin
+      video[c].picture_mode = PICTURE_RANDOM;
+      video[c].random_low   = -200;
+      video[c].random_high  = 200;
+    end
+    for (int c = 0; c < 2; c++) begin
+      reg_write_value(channel_base(c) + REG_CTRL, 0);
+      reg_write_value(channel_base(c) + REG_SYNC_THRESH, -150 & 'hFFFF);
+    end
+    plans = '{'{'{0, 1, 2, 7},       '{255, 254, 0, 7}},
+              '{'{254, 255, 1, 7},   '{1, 2, 255, 5}},
+              '{'{2, 0, 254, 3},     '{0, 0, 0, 7}},
+              '{'{255, 255, 255, 7}, '{254, 1, 2, 6}},
+              '{'{1, 254, 0, 5},     '{2, 255, 1, 1}}};
+    gap_mode = GAP_RANDOM;
+    traffic  = 1;
+    wait_samples(1200);
+
+    for (int p = 0; p < 5; p++) begin
+      stop_traffic();
+      for (int c = 0; c < 2; c++)
+        host_place(c, plans[p][c][0], plans[p][c][1], plans[p][c][2], plans[p][c][3]);
+      resume_traffic();
+      wait_samples(100);
+
+      // coefficients written while the groups are held
+      stop_traffic();
+      for (int c = 0; c < 2; c++) begin
+        reg_check(channel_base(c) + REG_STATUS);
+        reg_check(channel_base(c) + REG_PLACE_LEN_A);
+        reg_check(channel_base(c) + REG_PLACE_LEN_B);
+        reg_check(channel_base(c) + REG_PLACE_LEN_C);
+        reg_check(channel_base(c) + REG_PLACE_USE);
+        write_coefficients(c);
+      end
+      resume_traffic();
+      wait_samples(HOLD_LEN + 1100);
+      for (int c = 0; c < 2; c++) begin
+        reg_check(channel_base(c) + REG_STATUS);
+        check_coefficients(c);
+      end
+    end
+    drain_outputs();
+    traffic = 0;
+  endtask
+
+  // ==========================================================================
+  // Runs: estimator placement cases
+  // ==========================================================================
+
+  task automatic run_place();
+    int none [$];
+    int fields;
+    int sync_width;
+    new_video(10, 4);
+    fields = 1;
+    if (!$value$plusargs("sync_width=%d", sync_width))
+      sync_width = 36;
+    case (test_case)
+      1: begin
+        // the delay-50 echo ends 6 samples after a 44-sample sync, which the
+        // trailing-edge rule cannot resolve, so this case uses a 36-sample sync
+        for (int c = 0; c < 2; c++)
+          video[c].sync_width = sync_width;
+        set_echo(0, '{12, 300, 600}, '{38, 31, 20});
+        set_echo(1, '{50, 700}, '{38, 51});
+        configure_channels(2, 9, 7, 7);
+      end
+      2: begin
+        set_echo(0, '{150, 400, 700}, '{38, 31, 20});
+        set_echo(1, none, none);
+        video[1].noise = 0;
+        clean_check[1] = 1;
+        configure_channels(2, 9, 7, 5);
+      end
+      default: begin
+        video[0].picture_mode = PICTURE_EDGE;
+        video[0].edge_lag     = 450;
+        set_echo(0, '{200}, '{64});
+        set_echo(1, '{100, 300}, '{38, 31});
+        configure_channels(2, 9, 7, 7);
+        fields = 2;
+      end
+    endcase
+    gap_mode = GAP_WORKLOAD;
+    traffic  = 1;
+
+    wait_position(video[0].field_line(0) + video[0].broad_lines + video[0].blank_lines + 2, 0);
+    case (test_case)
+      1: begin
+        check_placement(0, '{0, 255, 17}, 3'b101);
+        check_placement(1, '{255, 255, 162}, 3'b100);
+      end
+      2: begin
+        check_placement(0, '{138, 242, 255}, 3'b011);
+        check_placement(1, '{255, 255, 255}, 3'b000);
+      end
+      default: begin
+        check_placement(0, '{188, 255, 255}, 3'b001);
+        check_placement(1, '{88, 192, 255}, 3'b011);
+      end
+    endcase
+    for (int c = 0; c < 2; c++) begin
+      check_status(c);
+      check_coefficients(c);
+    end
+
+    // group A moves, group B keeps its delay
+    if (fields == 2) begin
+      int start_b;
+      int coef_b;
+      start_b = model.channel[1].group_start(1);
+      wait_position(video[0].field_line(1), 0);
+      set_echo(1, '{110, 300}, '{38, 31});
+      wait_position(video[0].field_line(1) + video[0].broad_lines + video[0].blank_lines, 10);
+      reg_check(channel_base(1) + REG_STATUS);
+      if (model.channel[1].group_start(1) != start_b)
+        fail("group B moved with group A");
+      wait_position(video[0].field_line(1) + video[0].broad_lines + video[0].blank_lines + 2, 0);
+      check_placement(1, '{98, 182, 255}, 3'b011);
+      check_status(1);
+      check_coefficients(1);
+    end
+    wait_position(video[0].field_line(fields), 0);
+    for (int c = 0; c < 2; c++)
+      check_coefficients(c);
+    drain_outputs();
+    traffic = 0;
+  endtask
+
+  // ==========================================================================
+  // Run: lost sync, flywheel, unlock and relock
+  // ==========================================================================
+
+  task automatic run_sync();
+    int base;
+    new_video(10, 8);
+    for (int c = 0; c < 2; c++) begin
+      video[c].glitch_lag   = 600;
+      video[c].nosync_first = 15;
+      video[c].nosync_last  = 16;
+      video[c].other_first  = 18;
+      video[c].other_last   = 18;
+    end
+    set_echo(0, '{45, 260}, '{31, -20});
+    set_echo(1, '{140}, '{38});
+    configure_channels(2, 9, 7, 3);
+    reg_write_value(CH_BASE_1 + REG_PEAK_SHIFT, 2);
+    gap_mode = GAP_RANDOM;
+    traffic  = 1;
+
+    // two missing sync pulses, then one shorter line
+    wait_position(16, 600);
+    if (model.channel[0].miss != 2 || !model.channel[0].locked)
+      fail("two missing sync pulses did not give two flywheel starts");
+    check_status(0);
+    wait_position(18, 600);
+    check_status(1);
+    wait_position(20, 100);
+    for (int c = 0; c < 2; c++) begin
+      check_status(c);
+      for (int g = 0; g < 3; g++) begin
+        reg_check(channel_base(c) + REG_SEL_LEN_A + g);
+        reg_check(channel_base(c) + REG_PLACE_LEN_A + g);
+      end
+      reg_check(channel_base(c) + REG_SEL_USE);
+      reg_check(channel_base(c) + REG_PLACE_USE);
+    end
+
+    // an estimate abandoned in its second pass, and restarted
+    for (int c = 0; c < 2; c++) begin
+      video[c].nosync_first = video[0].field_line(1) + 13;
+      video[c].nosync_last  = video[0].field_line(1) + 20;
+    end
+    wait_schedule(0, 2, 0, 500);
+    base = channel_base(0);
+    reg_write_value(base + REG_CTRL, 6);
+    wait_samples(200);
+    if (model.channel[0].running)
+      fail("clearing EST_EN left the estimate running");
+    check_status(0);
+    reg_write_value(base + REG_CTRL, 7);
+    check_status(0);
+
+    // eight missing sync pulses unlock both channels, the next field relocks
+    wait_position(video[0].field_line(1) + 20, 1000);
+    if (model.channel[0].locked || model.channel[1].locked)
+      fail("eight missing sync pulses left a channel locked");
+    check_status(0);
+    check_status(1);
+    wait_position(video[0].field_line(2) + 1, 500);
+    check_status(0);
+    check_status(1);
+    wait_position(video[0].field_line(2) + 16, 0);
+    if (!model.channel[0].locked || !model.channel[1].locked)
+      fail("the channels did not lock again");
+    for (int c = 0; c < 2; c++) begin
+      check_status(c);
+      check_coefficients(c);
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: requests that meet on one resource
+  // ==========================================================================
+
+  task automatic run_concurrent();
+    int line_start;
+    int step;
+    new_video(10, 4);
+    set_echo(0, '{75, 330}, '{38, 26});
+    set_echo(1, '{30, 180}, '{-31, 31});
+    configure_channels(2, 9, 7, 7);
+    gap_mode = GAP_WORKLOAD;
+    traffic  = 1;
+
+    // host reads of the estimator SRAM while the accumulate and the selector use it
+    wait_schedule(0, 2, 0, 300);
+    reg_write_value(CH_BASE_0 + REG_EST_RD_ADDR, 30);
+    reg_check(CH_BASE_0 + REG_EST_RD_LO);
+    reg_check(CH_BASE_0 + REG_EST_RD_HI);
+
+    // a new line count during an estimate is used from the next pass 0
+    wait_schedule(0, 2, 1, 900);
+    reg_write_value(CH_BASE_0 + REG_LINES_PER_PASS, 3);
+    if (model.channel[0].n_latched != 2)
+      fail("the running estimate took the new line count");
+
+    wait_schedule(1, 3, 0, 40);
+    reg_write_value(CH_BASE_1 + REG_EST_RD_ADDR, 200);
+    reg_check(CH_BASE_1 + REG_EST_RD_LO);
+    reg_check(CH_BASE_1 + REG_EST_RD_HI);
+
+    // a host placement during an estimate
+    wait_schedule(1, 4, 0, 900);
+    stop_traffic();
+    host_place(1, 40, 200, 3, 3'b011);
+    resume_traffic();
+    wait_samples(50);
+    check_status(1);
+
+    // a host placement at the very sample of the estimate's placement
+    wait_schedule(1, 5, 0, 20);
+    line_start = model.samples() - 1 - model.channel[1].lag;
+    step       = line_start + video[0].line_length + 1;
+    stop_before = step;
+    while (model.samples() < step || idle_cycles < 8)
+      @(negedge core_clk);
+    stop_traffic();
+    stop_before = -1;
+    if (model.channel[1].apply_step != step)
+      fail($sformatf("estimate placement expected at sample %0d, model has %0d", step, model.channel[1].apply_step));
+    host_place(1, 10, 20, 30, 3'b111);
+    resume_traffic();
+    wait_samples(20);
+    for (int c = 0; c < 2; c++) begin
+      check_status(c);
+      for (int g = 0; g < 3; g++)
+        reg_check(channel_base(c) + REG_PLACE_LEN_A + g);
+      reg_check(channel_base(c) + REG_PLACE_USE);
+      check_coefficients(c);
+    end
+
+    // the second field runs with the new line count on channel 0
+    wait_position(video[0].field_line(1) + video[0].broad_lines + 3, 0);
+    if (model.channel[0].n_latched != 3)
+      fail("the next estimate did not take the new line count");
+    wait_position(video[0].field_line(2), 0);
+    for (int c = 0; c < 2; c++) begin
+      check_status(c);
+      check_coefficients(c);
+    end
+  endtask
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  initial begin
+    watchdog_us = 3000.0;
+    if ($value$plusargs("watchdog_us=%f", watchdog_us)) begin
+    end
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: run %s did not end within %0.0f us", test_name, watchdog_us));
+  end
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin
+    int unsigned phase;
+
+    checking       = 0;
+    traffic        = 0;
+    gap_mode       = GAP_NONE;
+    stop_count     = 0;
+    stop_before    = -1;
+    idle_cycles    = 0;
+    holdoff        = 0;
+    reset_noise    = 0;
+    period_cycle   = 0;
+    period_count   = 0;
+    random_burst   = 0;
+    enable_history = '0;
+    sample_issued  = 0;
+    recording      = 0;
+    replaying      = 0;
+    replay_index   = 0;
+    clean_check    = '{0, 0};
+    outputs_seen   = 0;
+    cycle_count    = 0;
+    window_request = 0;
+    window_done    = 0;
+    window_first   = -1;
+    window_cycles  = 0;
+    window_valids  = 0;
+    window_enables = 0;
+    host_waiting   = 0;
+    host_abort     = 0;
+    host_hold_max  = 1;
+    core_reset_time = 0;
+    step_note      = "";
+    ack_rises      = 0;
+    ack_rise_time  = 0;
+    req_rise_time  = 0;
+    reg_phase_ns   = 0.0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("case=%d", test_case))
+      test_case = 1;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = $urandom;
+    random = new(seed);
+    phase  = random.next() % 37000;
+    reg_phase_ns = 0.001 * real'(phase + 1);
+    model = new();
+    new_video(10, 4);
+    $display("run %s case %0d seed %0d, core period %0.3f ns, register clock phase %0.3f ns",
+             test_name, test_case, seed, core_period_ns, reg_phase_ns);
+
+    start_simulation();
+    case (test_name)
+      "workload":  run_workload();
+      "gaps":      run_gaps();
+      "resets":    run_resets();
+      "regsweep":  run_regsweep();
+      "regs":      run_regs();
+      "ecc":       run_ecc();
+      "segments":  run_segments();
+      "place":     run_place();
+      "sync":      run_sync();
+      "concurrent": run_concurrent();
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+    traffic = 0;
+    drain_outputs();
+    repeat (10)
+      @(posedge core_clk);
+    if (expected.size() != 0)
+      fail($sformatf("%0d samples never reached the output", expected.size()));
+    $display("%0d samples compared, %0d register acknowledges", outputs_seen, ack_rises);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
