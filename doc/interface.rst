@@ -58,7 +58,7 @@ them stable until it sees ``reg_ack``. The block raises ``reg_ack`` with
 block drops ``reg_ack``. A new request may be raised once ``reg_ack`` is
 low. The register file runs on ``core_clk``, so the request, the
 acknowledge and the held words cross between the clocks. A read or write
-takes about eight ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``. A read
+takes about five ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``. A read
 of ``EST_RD_LO`` can take up to one video line longer.
 
 2.2 Resets
