@@ -159,7 +159,9 @@ within 4 of each other and both in 1024 to 4000; ``LEN`` becomes ``q``.
 While locked, every real line start sets ``LEN`` to ``q`` clamped to 1024
 to 4000 and clears the miss count, and every flywheel start adds one to the miss count. At eight
 consecutive flywheel starts the detector unlocks. A line is *real* when it
-began at a real line start while locked.
+began at a real line start while locked, so the line that begins at the
+start where the detector locks is not real. A flywheel start begins no
+run (section 4.2).
 
 4.2 Sync width and vertical interval
 ------------------------------------
@@ -330,8 +332,24 @@ step, for each far group:
   accumulators loaded with the starting coefficients;
 - a used group with an unchanged start delay keeps its accumulators.
 
-The hold of section 3.4 then applies. A failed estimate changes nothing
-but the status registers.
+The hold of section 3.4 then applies. A clear or load at step ``p``
+replaces that step's LMS update. A host placement clears the groups that
+it leaves unused and keeps the accumulators of the groups that it uses.
+When a host placement and an estimate's placement fall on one step, the
+host's is applied first.
+
+5.7 Status and counters
+-----------------------
+
+An estimate's results, ``EST_DONE``, ``EST_FAILED``, ``MAIN_PEAK`` and the
+``SEL_*`` registers change at step ``p``. A failed estimate changes only
+``STATUS`` and ``EST_FAILED``, so ``MAIN_PEAK`` and ``SEL_*`` keep the
+last successful estimate. Errors found by the selector's reads count at
+the start of the line in which it reads them. ``PEAK_SHIFT`` is taken
+when pass 0 is read. The pass field of ``STATUS`` reads 0 while no
+estimate runs, keeps the last pass between eligible lines, and reads 3 on
+the selection line. An estimate is abandoned at once when ``EST_EN`` is
+cleared or the detector unlocks, a pending result included.
 
 6 LMS tracker
 =============
