@@ -77,7 +77,7 @@ names are the testbench's ``+test=`` values.
    * - R11
      - With W = 100 and no echo, noise makes the rising edge outrank the main peak in half of the estimates, and a real echo at W is dropped while its trailing edge is kept.
      - high
-     - The remainder of each local peak adds the remainder of the resolved peak one sync width earlier (within one sample). Only remainders at or above ``M >>> k`` rank.
+     - The remainder of each local peak adds the remainder of the resolved peak one sync width earlier (within two samples), when it has the opposite sign and at least half the size. Only remainders at or above ``M >>> k`` rank.
      - ``clean``; the W-delay echo case
    * - R12
      - With blanking away from code 0 all near accumulators take the same step. With blanking at 0, sign(0) is undefined.

@@ -12,7 +12,7 @@ package gcr_model_pkg;
   localparam int LAGS       = 768;
   localparam int LAG_MAX    = 4095;
   localparam int LINE_MIN   = 1024;
-  localparam int LINE_MAX   = 4094;
+  localparam int LINE_MAX   = 4000;
   localparam int EST_OFFSET = 5;
   localparam int RECENT     = 8;
   localparam int CANDIDATES = 6;
@@ -216,10 +216,16 @@ package gcr_model_pkg;
     int     start  [3];
     int     tap    [3];
     int     coef   [3];
+    int     main_lag;
+    int     ranked;
+    int     rank_lag [CANDIDATES];
+    longint rank_u   [CANDIDATES];
 
     function new();
-      success = 0;
+      success   = 0;
       main_peak = 0;
+      main_lag  = 0;
+      ranked    = 0;
       for (int g = 0; g < 3; g++) begin
         length[g] = 255;
         used[g]   = 0;
@@ -604,6 +610,7 @@ package gcr_model_pkg;
         end
       end
       outcome.main_peak = main_value;
+      outcome.main_lag  = main_lag;
       if (main_value <= 0) begin
         outcome.success = 0;
         return outcome;
@@ -629,8 +636,11 @@ package gcr_model_pkg;
           for (int i = recent_count - 1; i >= 0; i--) begin
             int distance;
             distance = recent_lag[i] - (l - w_latched);
-            if (distance >= -1 && distance <= 1) begin
-              remainder = recent_rem[i];
+            // Only the latest peak in the window is tried. When its sign or
+            // size does not match, no remainder is taken from an older one.
+            if (distance >= -2 && distance <= 2) begin
+              if (sgn(recent_rem[i]) == -sgn(sums[l]) && 2 * abs_long(sums[l]) >= abs_long(recent_rem[i]))
+                remainder = recent_rem[i];
               break;
             end
           end
@@ -664,6 +674,12 @@ package gcr_model_pkg;
             end
           end
         end
+      end
+
+      outcome.ranked = cand_count;
+      for (int i = 0; i < cand_count; i++) begin
+        outcome.rank_lag[i] = cand_lag[i];
+        outcome.rank_u[i]   = cand_u[i];
       end
 
       // set search
@@ -812,6 +828,14 @@ package gcr_model_pkg;
     // Sync detector
     // ========================================================================
 
+    function void end_run();
+      run_active = 0;
+      if (run >= broad_min)
+        broad = 1;
+      else
+        sync_width = min_int(run, 255);
+    endfunction
+
     function void detect(input int x);
       bit low;
       bit fall;
@@ -850,7 +874,7 @@ package gcr_model_pkg;
           period_prev  = period;
           period_valid = 1;
         end else if (real_start) begin
-          line_len    = period;
+          line_len    = min_int(max_int(period, LINE_MIN), LINE_MAX);
           miss        = 0;
           begins_real = 1;
         end else begin
@@ -861,26 +885,27 @@ package gcr_model_pkg;
             period_valid = 0;
           end
         end
+
+        // A run still going ends here, before vline and W of the new line
+        // are set from it.
+        if (run_active)
+          end_run();
         lag           = 0;
         vline         = broad ? 0 : min_int(vline + 1, 255);
         broad         = 0;
         line_w        = sync_width;
-        run_active    = low;
-        run           = low ? 1 : 0;
+        run_active    = real_start;
+        if (real_start)
+          run = 1;
         line_real     = begins_real;
         line_eligible = line_real && vline >= 1 && vline >= vi_start && vline < vi_start + vi_count;
       end else begin
         lag = period;
         if (run_active) begin
-          if (low) begin
+          if (low)
             run = min_int(run + 1, LAG_MAX);
-          end else begin
-            run_active = 0;
-            if (run >= broad_min)
-              broad = 1;
-            else
-              sync_width = min_int(run, 255);
-          end
+          else
+            end_run();
         end
       end
       low_prev = low;
@@ -1015,7 +1040,10 @@ package gcr_model_pkg;
       // line timing and LMS window of this sample
       detect(x);
       in_sync  = locked && line_real && lag >= 4 && lag < line_w - 4;
-      in_blank = locked && line_real && lag >= line_w + 4 && lag < blank_end;
+
+      // A run still counting at W + 4 or later exceeds W + 3, so the test
+      // of run leaves blanking only to lines with a short initial run.
+      in_blank = locked && line_real && lag >= line_w + 4 && lag < blank_end && run < line_w + 4;
       win_hist[n & 7]   = in_sync || in_blank;
       esign_hist[n & 7] = sgn(y - (in_sync ? sync_tip : 0));
 

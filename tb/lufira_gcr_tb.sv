@@ -23,6 +23,8 @@ module lufira_gcr_tb;
     logic [9:0]  x1;
     logic [9:0]  v0;
     logic [9:0]  v1;
+    logic [9:0]  clean0;
+    logic [9:0]  clean1;
   } sample_t;
 
   // ==========================================================================
@@ -125,6 +127,8 @@ module lufira_gcr_tb;
   int          replay_index;
   bit          clean_check [2];
   int          outputs_seen;
+  int          ghost_channel;
+  longint      edge_ghost [int];
 
   // throughput window, in cycles counted at the rising edges
   int          cycle_count;
@@ -269,6 +273,8 @@ module lufira_gcr_tb;
       entry.x1 = 10'(x1);
       entry.v0 = 10'(v0);
       entry.v1 = 10'(v1);
+      entry.clean0 = 10'(video[0].clean_at(video[0].sample - 1));
+      entry.clean1 = 10'(video[1].clean_at(video[1].sample - 1));
       expected.push_back(entry);
       sample_ch0 = 10'(x0);
       sample_ch1 = 10'(x1);
@@ -334,6 +340,8 @@ module lufira_gcr_tb;
         fail($sformatf("sample %0d: clean channel 0 video %0d differs from input %0d", entry.index, $signed(video_ch0), $signed(entry.x0)));
       if (clean_check[1] && video_ch1 !== entry.x1)
         fail($sformatf("sample %0d: clean channel 1 video %0d differs from input %0d", entry.index, $signed(video_ch1), $signed(entry.x1)));
+      if (ghost_channel >= 0)
+        add_edge_ghost(entry, (ghost_channel == 0) ? video_ch0 : video_ch1);
       if (recording)
         recorded.push_back({video_ch1, video_ch0});
       if (replaying) begin
@@ -349,6 +357,26 @@ module lufira_gcr_tb;
 
   always @(posedge core_clk)
     check_output();
+
+  // Ghost energy per blank line, summed over the 16 samples after each sync
+  // edge, from the video output against the clean source.
+  function automatic void add_edge_ghost(input sample_t entry, input logic [9:0] video_out);
+    int     line;
+    int     lag;
+    int     width;
+    longint error;
+    line  = int'(entry.line);
+    lag   = int'(entry.lag);
+    width = video[ghost_channel].sync_width;
+    if (video[ghost_channel].line_kind(line) != KIND_BLANK)
+      return;
+    if (!(lag < 16 || (lag >= width && lag < width + 16)))
+      return;
+    error = longint'($signed(video_out)) - longint'($signed((ghost_channel == 0) ? entry.clean0 : entry.clean1));
+    if (!edge_ghost.exists(line))
+      edge_ghost[line] = 0;
+    edge_ghost[line] += error * error;
+  endfunction
 
   // ==========================================================================
   // Register port monitor
@@ -708,6 +736,7 @@ module lufira_gcr_tb;
         start = start + TAPS + length[g];
       if (actual_use[g]) begin
         bit on_peak;
+        int peak;
         on_peak = 0;
         foreach (video[channel].echo_delay[k]) begin
           if (video[channel].echo_delay[k] >= start && video[channel].echo_delay[k] < start + TAPS)
@@ -715,12 +744,48 @@ module lufira_gcr_tb;
         end
         if (!on_peak)
           fail($sformatf("channel %0d: group %0d at delay %0d covers no echo", channel, g, start));
+        peak = model.channel[channel].result.start[g] + model.channel[channel].result.tap[g];
+        if (!echo_near(channel, peak, model.channel[channel].result.coef[g]))
+          fail($sformatf("channel %0d: group %0d loaded at delay %0d, which is no echo", channel, g, peak));
       end else begin
         for (int t = 0; t < TAPS; t++)
           reg_expect(coef_address(channel, g + 1, t), 0, $sformatf("channel %0d unused group %0d", channel, g));
       end
     end
     $display("channel %0d: segments %0d %0d %0d, use %03b", channel, length[0], length[1], length[2], actual_use);
+  endtask
+
+  // An echo of the channel lies within two samples of the delay, with the
+  // sign of the value given.
+  function automatic bit echo_near(input int channel, input int delay, input longint value);
+    foreach (video[channel].echo_delay[k]) begin
+      if (video[channel].echo_delay[k] >= delay - 2 && video[channel].echo_delay[k] <= delay + 2 &&
+          sgn(value) == sgn(video[channel].echo_gain[k]))
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // Every peak ranked by the last estimate is an echo, so no trailing edge
+  // or noise peak competes for a group.
+  task automatic check_ranked(input int channel);
+    gcr_estimate #(TAPS) result;
+    string               ranks;
+    result = model.channel[channel].result;
+    ranks  = "";
+    for (int i = 0; i < result.ranked; i++) begin
+      int delay;
+      int width;
+      delay = result.rank_lag[i] - result.main_lag;
+      width = video[channel].sync_width;
+      ranks = {ranks, $sformatf(" %0d (%0.3f)", delay, real'(result.rank_u[i]) / real'(result.main_peak))};
+      if (!echo_near(channel, delay, result.rank_u[i])) begin
+        if (delay >= width - 2 && delay <= width + 2)
+          fail($sformatf("channel %0d: the trailing edge of the sync ranks at delay %0d", channel, delay));
+        fail($sformatf("channel %0d: peak at delay %0d ranks and is no echo", channel, delay));
+      end
+    end
+    $display("channel %0d: W %0d, ranked delays:%s", channel, model.channel[channel].w_latched, ranks);
   endtask
 
   task automatic check_coefficients(input int channel);
@@ -746,13 +811,68 @@ module lufira_gcr_tb;
   // Run: sustained workload
   // ==========================================================================
 
+  // The channel carries a near echo of gain / 256. On the flat sync tip every
+  // regressor has the same sign, so the tracker brings the sum of the near
+  // coefficients to the echo's gain, within 10%. The window leaves out the
+  // samples next to each sync edge, which is where the taps differ, so the
+  // tap at the echo's delay is not expected to stand out. The taps must
+  // still differ, and the ghost after the sync edges must fall to a quarter.
+  task automatic check_near_echo(input int channel, input int gain, input int fields);
+    int     total;
+    int     high;
+    int     low;
+    int     target;
+    string  taps;
+    longint early;
+    longint late;
+    int     first;
+    int     last;
+
+    total = 0;
+    high  = -4096;
+    low   = 4096;
+    taps  = "";
+    for (int t = 0; t < TAPS; t++) begin
+      int value;
+      reg_read_value(coef_address(channel, 0, t), value);
+      value = int'($signed(16'(value)));
+      total += value;
+      high   = (value > high) ? value : high;
+      low    = (value < low) ? value : low;
+      taps   = {taps, $sformatf(" %0d", value)};
+    end
+    target = gain * 8;
+    $display("channel %0d: near coefficients (delays 2 to %0d):%s, sum %0d for a gain of %0d", channel, TAPS + 1, taps, total, target);
+    if (total < target - target / 10 || total > target + target / 10)
+      fail($sformatf("channel %0d: near coefficients sum to %0d, expected %0d within 10%%", channel, total, target));
+    if (high - low < 8)
+      fail($sformatf("channel %0d: near coefficients %0d to %0d took the same steps", channel, low, high));
+
+    // ghost on the first three blank lines against the last three
+    first = video[channel].field_line(0) + video[channel].broad_lines;
+    last  = video[channel].field_line(fields - 1) + video[channel].broad_lines + video[channel].blank_lines - 1;
+    early = 0;
+    late  = 0;
+    for (int i = 0; i < 3; i++) begin
+      if (!edge_ghost.exists(first + i) || !edge_ghost.exists(last - i))
+        fail($sformatf("channel %0d: no ghost measured on line %0d or %0d", channel, first + i, last - i));
+      early += edge_ghost[first + i];
+      late  += edge_ghost[last - i];
+    end
+    $display("channel %0d: ghost energy after the sync edges %0d on lines %0d to %0d, %0d on lines %0d to %0d",
+             channel, early, first, first + 2, late, last - 2, last);
+    if (late * 4 > early)
+      fail($sformatf("channel %0d: ghost after the sync edges fell from %0d only to %0d", channel, early, late));
+  endtask
+
   task automatic run_workload();
     int  fields;
     int  periods;
     real rate;
     new_video(10, 5);
     set_echo(0, '{40, 250, 520}, '{31, -26, 15});
-    set_echo(1, '{90, 330}, '{38, 26});
+    set_echo(1, '{5, 90, 330}, '{61, 38, 26});
+    ghost_channel = 1;
     configure_channels(2, 9, 7, 7);
     gap_mode = GAP_WORKLOAD;
     traffic  = 1;
@@ -777,6 +897,7 @@ module lufira_gcr_tb;
         reg_check(channel_base(c) + REG_PLACE_LEN_A + g);
       reg_check(channel_base(c) + REG_PLACE_USE);
     end
+    check_near_echo(1, 61, fields);
     drain_outputs();
   endtask
 
@@ -1343,20 +1464,36 @@ module lufira_gcr_tb;
   // Runs: estimator placement cases
   // ==========================================================================
 
+  // Channel 0 runs with a 100-sample sync from field 1 on: three fields with
+  // no echo and more noise, then an echo of +0.3 at a delay of exactly W.
+  task automatic wide_sync_fields();
+    int none [$];
+    for (int field = 1; field < 5; field++) begin
+      wait_position(video[0].field_line(field), 0);
+      video[0].sync_width = 100;
+      video[0].noise      = 3;
+      if (field == 4)
+        set_echo(0, '{100}, '{77});
+      else
+        set_echo(0, none, none);
+      wait_position(video[0].field_line(field) + video[0].broad_lines + video[0].blank_lines + 2, 0);
+      check_ranked(0);
+      if (field == 4)
+        check_placement(0, '{88, 255, 255}, 3'b001);
+      else
+        check_placement(0, '{255, 255, 255}, 3'b000);
+      reg_expect(CH_BASE_0 + REG_EST_DONE, field + 1, "channel 0 estimates");
+      check_status(0);
+    end
+  endtask
+
   task automatic run_place();
     int none [$];
     int fields;
-    int sync_width;
     new_video(10, 4);
     fields = 1;
-    if (!$value$plusargs("sync_width=%d", sync_width))
-      sync_width = 36;
     case (test_case)
       1: begin
-        // the delay-50 echo ends 6 samples after a 44-sample sync, which the
-        // trailing-edge rule cannot resolve, so this case uses a 36-sample sync
-        for (int c = 0; c < 2; c++)
-          video[c].sync_width = sync_width;
         set_echo(0, '{12, 300, 600}, '{38, 31, 20});
         set_echo(1, '{50, 700}, '{38, 51});
         configure_channels(2, 9, 7, 7);
@@ -1366,7 +1503,8 @@ module lufira_gcr_tb;
         set_echo(1, none, none);
         video[1].noise = 0;
         clean_check[1] = 1;
-        configure_channels(2, 9, 7, 5);
+        configure_channels(2, 9, 7, 7);
+        fields = 5;
       end
       default: begin
         video[0].picture_mode = PICTURE_EDGE;
@@ -1385,10 +1523,14 @@ module lufira_gcr_tb;
       1: begin
         check_placement(0, '{0, 255, 17}, 3'b101);
         check_placement(1, '{255, 255, 162}, 3'b100);
+        check_ranked(0);
+        check_ranked(1);
       end
       2: begin
         check_placement(0, '{138, 242, 255}, 3'b011);
         check_placement(1, '{255, 255, 255}, 3'b000);
+        check_ranked(0);
+        check_ranked(1);
       end
       default: begin
         check_placement(0, '{188, 255, 255}, 3'b001);
@@ -1400,10 +1542,12 @@ module lufira_gcr_tb;
       check_coefficients(c);
     end
 
+    if (test_case == 2)
+      wide_sync_fields();
+
     // group A moves, group B keeps its delay
-    if (fields == 2) begin
+    if (test_case == 3) begin
       int start_b;
-      int coef_b;
       start_b = model.channel[1].group_start(1);
       wait_position(video[0].field_line(1), 0);
       set_echo(1, '{110, 300}, '{38, 31});
@@ -1419,6 +1563,15 @@ module lufira_gcr_tb;
     wait_position(video[0].field_line(fields), 0);
     for (int c = 0; c < 2; c++)
       check_coefficients(c);
+
+    // A clean channel with LMS on meets both references exactly, so no
+    // coefficient ever moves and the video equals the input.
+    if (test_case == 2) begin
+      for (int g = 0; g < 4; g++)
+        for (int t = 0; t < TAPS; t++)
+          reg_expect(coef_address(1, g, t), 0, $sformatf("clean channel 1, group %0d tap %0d", g, t));
+      reg_expect(CH_BASE_1 + REG_EST_DONE, fields, "clean channel 1 estimates");
+    end
     drain_outputs();
     traffic = 0;
   endtask
@@ -1604,6 +1757,7 @@ module lufira_gcr_tb;
     replay_index   = 0;
     clean_check    = '{0, 0};
     outputs_seen   = 0;
+    ghost_channel  = -1;
     cycle_count    = 0;
     window_request = 0;
     window_done    = 0;
