@@ -1,0 +1,57 @@
+# ============================================================================
+# eqcheck.mk : routed netlist against the RTL with eqcheck
+# ============================================================================
+
+EQ_EXE     ?= eqcheck
+EQ_REF_EXE ?= gatesyn
+EQ_DIR     := $(FLOW_ROOT)/build/checks/eqcheck
+EQ_WALL_S  ?= 1800
+EQ_CELLS   := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+EQ_SRAMS   := $(foreach cell,RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,$(SRAM_VIEWS)/lib/$(cell)_slow_1p08V_125C.lib)
+EQ_LIBS    := $(EQ_CELLS) $(EQ_SRAMS)
+EQ_COMMA   := ,
+EQ_SPACE   := $(EQ_EMPTY) $(EQ_EMPTY)
+EQ_LIB_YML := $(subst $(EQ_SPACE),$(EQ_COMMA)$(EQ_SPACE),$(strip $(foreach lib,$(EQ_LIBS),'$(lib)')))
+
+.PHONY: eqcheck
+
+# The checker refuses a path through a link and inputs in its own folder, so
+# it runs in the real folder with its inputs one level below. The scan
+# outputs leave the reference and a copy of the netlist, scan is held off,
+# and with two clocks the pulse rule is off, so crossings go unchecked here.
+# The SRAMs are compared at their pins. Only exit 0 is a pass: 2 is no answer.
+eqcheck:
+	@test -f $(ORFS_RESULTS)/6_final.v || { echo "eqcheck: no $(ORFS_RESULTS)/6_final.v (run make final)"; exit 1; }
+	@test -d $(SYNTH_DIR)/stages || { echo "eqcheck: no $(SYNTH_DIR)/stages (run make synth)"; exit 1; }
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	cd $$(realpath $(EQ_DIR)) && $(EQ_REF_EXE) ref --top $(FLOW_TOP) \
+	  $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
+	  --blackbox RM_IHPSG13_2P_256x16_c2_bm_bist --blackbox RM_IHPSG13_2P_256x32_c2_bm_bist \
+	  --remove-port scan_out --findings in/findings.txt --threads $(FLOW_CORES) \
+	  -o in/ref.v $(RTL_FILES) > ref.log 2>&1 || { tail -5 ref.log; exit 1; }
+	python3 $(FLOW_ROOT)/scripts/drop_output_ports.py $(ORFS_RESULTS)/6_final.v \
+	  $(EQ_DIR)/in/net.v $(FLOW_TOP) scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	printf '%s\n' \
+	  "input_paths: ['in/ref.v', 'in/net.v']" \
+	  "verilog_design1_top: '$(FLOW_TOP)'" \
+	  "verilog_design2_top: '$(FLOW_TOP)'" \
+	  "liberty_files: [$(EQ_LIB_YML)]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [core_clk, reg_clk]" \
+	  "constants: {scan_en: 0, scan_mode: 0}" \
+	  "reset: {core_rst_n: 0, reg_rst_n: 0}" \
+	  "reset_cycles: 4" \
+	  "control_rule: off" \
+	  "hints: ['in/stages']" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'eqcheck.log'" \
+	  "threads: $(FLOW_CORES)" \
+	  "budget_wall_s: $(EQ_WALL_S)" > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && $(EQ_EXE) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -h "Verdict" run.log; \
+	  if [ $$status -ne 0 ]; then tail -15 run.log; echo "EQCHECK FAIL (exit $$status)"; exit 1; fi
+	@echo "EQCHECK PASS"
