@@ -1,0 +1,137 @@
+# ============================================================================
+# shift.sdc : scan shift mode constraints for lufira_gcr
+# ============================================================================
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+# Both clock ports run at the 25 MHz shift clock. Chains 0 to 14 shift on
+# core_clk and chain 15 on reg_clk.
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+create_clock -name reg_clk  -period 40.0 [get_ports reg_clk]
+
+set_clock_uncertainty -setup 0.19 [get_clocks {core_clk reg_clk}]
+set_clock_uncertainty -hold  0.05 [get_clocks {core_clk reg_clk}]
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Shift mode holds scan_mode high, which bypasses both reset synchronizers
+# and opens every clock gate.
+set_case_analysis 1 [get_ports scan_mode]
+# Shift mode holds scan_en high, which selects the scan input of every flop.
+set_case_analysis 1 [get_ports scan_en]
+
+# ============================================================================
+# Derates
+# ============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ============================================================================
+# Port groups
+# ============================================================================
+
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan_in  [get_ports scan_in[$chain]]
+  lappend core_scan_out [get_ports scan_out[$chain]]
+}
+
+set core_inputs  [concat [get_ports {sample_en sample_ch0[*] sample_ch1[*]}] $core_scan_in]
+set reg_inputs   [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[15]}]
+set core_outputs [concat [get_ports {video_valid video_ch0[*] video_ch1[*]}] $core_scan_out]
+set reg_outputs  [get_ports {reg_ack reg_rdata[*] scan_out[15]}]
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {core_clk reg_clk core_rst_n reg_rst_n}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $core_inputs
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $reg_inputs
+
+set_load 0.020 $core_outputs
+set_load 0.020 $reg_outputs
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# Budgets count from the mean clock arrival at the registers once the tree
+# is built, and from the clock edge before that.
+source /opt/signoff/sdc.tcl
+set core_reference [at_mean_arrival core_clk]
+set reg_reference  [at_mean_arrival reg_clk]
+
+set_input_delay  {*}$core_reference -max 8.0 $core_inputs
+set_input_delay  {*}$core_reference -min 0.0 $core_inputs
+set_output_delay {*}$core_reference -max 8.0 $core_outputs
+set_output_delay {*}$core_reference -min 0.0 $core_outputs
+
+set_input_delay  {*}$reg_reference  -max 8.0 $reg_inputs
+set_input_delay  {*}$reg_reference  -min 0.0 $reg_inputs
+set_output_delay {*}$reg_reference  -max 8.0 $reg_outputs
+set_output_delay {*}$reg_reference  -min 0.0 $reg_outputs
+
+# Resets: their paths are bounded below, and the delays keep check_setup clean
+set_input_delay  {*}$core_reference -max 8.0 [get_ports core_rst_n]
+set_input_delay  {*}$core_reference -min 0.0 [get_ports core_rst_n]
+set_input_delay  {*}$reg_reference  -max 8.0 [get_ports reg_rst_n]
+set_input_delay  {*}$reg_reference  -min 0.0 [get_ports reg_rst_n]
+
+# ============================================================================
+# Asynchronous resets
+# ============================================================================
+
+# In shift mode each reset goes from its port to every flop of its domain
+# and is held inactive while the chains shift, so its paths need only a
+# bound of one shift period.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+# No hold relation exists between a reset pin and any clock.
+set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+
+# ============================================================================
+# Register port crossings
+# ============================================================================
+
+# The functional data pins stay timed in shift mode, so the crossings of the
+# register port keep their functional bounds.
+set command_words [get_cells {u_reg_port.cmd_write_q* u_reg_port.cmd_addr_q* u_reg_port.cmd_wdata_q*}]
+set read_word     [get_cells u_reg_port.core_rdata_q*]
+
+# The command words are held while the request level passes the two core_clk
+# stages of u_req_sync, so one core_clk period bounds their skew.
+set_max_delay 6.25 -ignore_clock_latency -from $command_words -to [get_clocks core_clk]
+# The command words are stable when core_clk reads them, so hold is not timed.
+set_false_path -hold -from $command_words -to [get_clocks core_clk]
+
+# The request level enters the first stage of u_req_sync, and one core_clk
+# period keeps its own delay out of the synchronizer's settling time.
+set_max_delay 6.25 -ignore_clock_latency -from [get_cells u_reg_port.req_level_q*] -to [get_clocks core_clk]
+# The synchronizer takes the request level at any phase, so hold is not timed.
+set_false_path -hold -from [get_cells u_reg_port.req_level_q*] -to [get_clocks core_clk]
+
+# The acknowledge level enters the first stage of u_ack_sync, and one reg_clk
+# period keeps its own delay out of the synchronizer's settling time.
+set_max_delay 37.037 -ignore_clock_latency -from [get_cells u_reg_port.ack_level_q*] -to [get_clocks reg_clk]
+# The synchronizer takes the acknowledge level at any phase, so hold is not timed.
+set_false_path -hold -from [get_cells u_reg_port.ack_level_q*] -to [get_clocks reg_clk]
+
+# The read-data word is held while the acknowledge level passes the two
+# reg_clk stages of u_ack_sync, so one reg_clk period bounds its skew.
+set_max_delay 37.037 -ignore_clock_latency -from $read_word -to [get_clocks reg_clk]
+# The read-data word is stable when reg_clk reads it, so hold is not timed.
+set_false_path -hold -from $read_word -to [get_clocks reg_clk]
+
+# The alive flag enters the first stage of u_alive_sync, and one reg_clk
+# period keeps its own delay out of the synchronizer's settling time.
+set_max_delay 37.037 -ignore_clock_latency -from [get_cells u_reg_port.core_alive_q*] -to [get_clocks reg_clk]
+# The synchronizer takes the alive flag at any phase, so hold is not timed.
+set_false_path -hold -from [get_cells u_reg_port.core_alive_q*] -to [get_clocks reg_clk]

@@ -1,0 +1,57 @@
+# ============================================================================
+# cts_repair.tcl : port budgets and timing repair on the built tree
+# ============================================================================
+
+# Port budgets count from the mean register arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+
+# ============================================================================
+# SRAM clock advance
+# ============================================================================
+
+# Late arrival of the rising core_clk edge at the slow corner.
+proc rise_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+  if {[regexp {\(core_clk \^\) r -?[0-9][0-9.]*:(-?[0-9][0-9.]*)} $text -> late]} {
+    return $late
+  }
+  return ""
+}
+
+set mean   [mean_clock_arrival core_clk slow]
+set advance $::env(SRAM_CLOCK_ADVANCE)
+set report [open $::env(REPORTS_DIR)/4_sram_clock.txt w]
+puts $report [format "mean register arrival %.3f ns at the slow corner, planned advance %.3f ns" $mean $advance]
+puts $report [format "%-44s %8s %8s" "SRAM clock pin" arrival advance]
+set pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach name {A_CLK B_CLK} {
+      lappend pins [get_pins [string map {\\ {}} [$inst getName]]/$name]
+    }
+  }
+}
+foreach pin $pins {
+  set arrival [rise_arrival $pin]
+  if {$arrival eq ""} {
+    utl::error FLW 973 "clock tree: core_clk does not reach [get_full_name $pin]"
+  }
+  set achieved [expr {$mean - $arrival}]
+  puts $report [format "%-44s %8.3f %8.3f" [get_full_name $pin] $arrival $achieved]
+  if {abs($achieved - $advance) > 0.1} {
+    utl::warn FLW 974 [format "clock tree: %s is early by %.3f ns, planned %.3f ns" [get_full_name $pin] $achieved $advance]
+  }
+}
+close $report
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
