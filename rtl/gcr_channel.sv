@@ -111,6 +111,7 @@ module gcr_channel
   logic [LAG_W-1:0] lag;
   logic [7:0]       w_line;
   logic             eligible;
+  logic             short_run;
 
   gcr_sync_detect u_sync (
     .clk         (clk),
@@ -128,7 +129,8 @@ module gcr_channel
     .locked      (locked),
     .eligible    (eligible),
     .line_len    (line_len),
-    .sync_width  (sync_width)
+    .sync_width  (sync_width),
+    .short_run   (short_run)
   );
 
   // ---------------------------------------------------------------- estimator
@@ -271,6 +273,7 @@ module gcr_channel
     .w_line                  (w_line),
     .line_real               (line_real),
     .locked                  (locked),
+    .short_run               (short_run),
     .y_lag2                  (y_lag2),
     .near_regressor_negative (near_regressor_negative),
     .near_regressor_nonzero  (near_regressor_nonzero),

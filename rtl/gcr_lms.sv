@@ -19,6 +19,7 @@ module gcr_lms
   input  logic [7:0]                    w_line,
   input  logic                          line_real,
   input  logic                          locked,
+  input  logic                          short_run,
   input  logic [Y_W-1:0]                y_lag2,
   input  logic [TAPS-1:0]               near_regressor_negative,
   input  logic [TAPS-1:0]               near_regressor_nonzero,
@@ -55,7 +56,7 @@ module gcr_lms
   assign lag_wide     = {1'b0, lag};
   assign width_wide   = {{(LAG_W-7){1'b0}}, w_line};
   assign tip_window   = line_real && locked && (lag_wide >= 13'd4) && (lag_wide + 13'd4 < width_wide);
-  assign blank_window = line_real && locked && (lag_wide >= width_wide + 13'd4) && (lag < blank_end_q);
+  assign blank_window = line_real && locked && short_run && (lag_wide >= width_wide + 13'd4) && (lag < blank_end_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

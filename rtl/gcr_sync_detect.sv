@@ -20,7 +20,8 @@ module gcr_sync_detect
   output logic             locked,
   output logic             eligible,
   output logic [LAG_W-1:0] line_len,
-  output logic [7:0]       sync_width
+  output logic [7:0]       sync_width,
+  output logic             short_run
 );
 
   localparam logic [LAG_W-1:0] LAG_MAX = '1;
@@ -46,6 +47,10 @@ module gcr_sync_detect
   assign period   = (lag == LAG_MAX) ? LAG_MAX : lag + 1'b1;
   assign lag_wide = {1'b0, lag};
   assign len_wide = {1'b0, line_len};
+
+  logic [LAG_W-1:0] len_clamped;
+
+  assign len_clamped = (period < LAG_W'(1024)) ? LAG_W'(1024) : (period > LAG_W'(4000)) ? LAG_W'(4000) : period;
 
   // ---------------------------------------------------------------- line starts
   // The period q is lag + 1 below saturation, so the tests on q are made on
@@ -84,7 +89,7 @@ module gcr_sync_detect
 
   assign period_diff  = $signed(lag_wide) - $signed({1'b0, period_q});
   assign period_close = (period_diff >= -13'sd5) && (period_diff <= 13'sd3);
-  assign lock_now     = !locked && real_start && period_close && (lag <= LAG_W'(4093)) && (period_q != LAG_MAX);
+  assign lock_now     = !locked && real_start && period_close && (lag <= LAG_W'(3999)) && (period_q <= LAG_W'(4000));
   assign unlock_now   = flywheel_start && (miss_q == 3'd7);
   assign locked_next  = lock_now || (locked && !unlock_now);
 
@@ -92,11 +97,16 @@ module gcr_sync_detect
   logic       run_end;
   logic       broad_mark;
   logic       line_broad;
+  logic       run_short;
   logic [7:0] width_next;
 
   assign run_end    = run_active_q && !low;
   assign broad_mark = run_end && (run_q >= broad_min);
   assign line_broad = broad_q || broad_mark;
+
+  // The longest short run, W + 3 samples, ends at lag W + 3 and sets the
+  // flag with that sample, in time for the blanking window at lag W + 4.
+  assign run_short  = (run_q < {4'd0, w_line} + 12'd4);
 
   always_comb begin
     width_next = sync_width;
@@ -134,6 +144,7 @@ module gcr_sync_detect
       eligible     <= 1'b0;
       line_len     <= '0;
       sync_width   <= '0;
+      short_run    <= 1'b0;
     end else if (en_q) begin
       low_q      <= low;
       line_start <= start;
@@ -142,7 +153,7 @@ module gcr_sync_detect
       sync_width <= width_next;
 
       if (real_start && locked_next) begin
-        line_len <= period;
+        line_len <= len_clamped;
       end
 
       if (real_start && !locked) begin
@@ -159,18 +170,22 @@ module gcr_sync_detect
 
       if (start) begin
         run_q        <= 12'd1;
-        run_active_q <= low;
+        run_active_q <= low && real_start;
         broad_q      <= 1'b0;
         vline_q      <= vline_next;
         line_real    <= real_next;
         w_line       <= width_next;
         eligible     <= eligible_next;
+        short_run    <= 1'b0;
       end else begin
         if (run_active_q && low && (run_q != LAG_MAX)) begin
           run_q <= run_q + 12'd1;
         end
         if (run_end) begin
           run_active_q <= 1'b0;
+        end
+        if (run_end && run_short) begin
+          short_run <= 1'b1;
         end
         if (broad_mark) begin
           broad_q <= 1'b1;

@@ -59,9 +59,12 @@ module gcr_tap_select
   output logic [EST_W-1:0] res_main_1
 );
 
-  // A remainder chains at most 385 sums of 24 bits, one every second lag
-  // from the main peak to lag 767, so 33 bits hold it exactly.
-  localparam int REM_W      = 33;
+  // A remainder takes a only when s(L) and a have opposite signs and
+  // |a| <= 2 |s(L)|, which leaves |u| <= |s(L)|. Every remainder therefore
+  // fits the width of a sum.
+  localparam int REM_W      = EST_W;
+  localparam int LINK_SPAN  = 2;
+  localparam int TARGETS    = 2 * LINK_SPAN + 1;
   localparam int MAG_W      = 32;
   localparam int SET_W      = 34;
   localparam int RECENT     = 8;
@@ -234,12 +237,12 @@ module gcr_tap_select
   // ---------------------------------------------------------------- local peak
   // The word at mag_lag_q decides lag L = mag_lag_q - 1. prev_rising holds
   // |s(L)| > |s(L - 1)|, which is all that lag L - 1 is still needed for.
-  logic                    peak_found;
-  logic                    peak_valid_q;
-  logic [9:0]              peak_lag_q;
-  logic signed [EST_W-1:0] peak_s_q;
-  logic [2:0][10:0]        peak_target_q;
-  logic signed [10:0]      target_centre;
+  logic                     peak_found;
+  logic                     peak_valid_q;
+  logic [9:0]               peak_lag_q;
+  logic signed [EST_W-1:0]  peak_s_q;
+  logic [TARGETS-1:0][10:0] peak_target_q;
+  logic signed [10:0]       target_centre;
 
   assign peak_found = mag_valid_q
                    && (mag_lag_q >= 10'(work_q.main_lag) + 10'd11)
@@ -257,11 +260,11 @@ module gcr_tap_select
     end else begin
       peak_valid_q <= peak_found;
       if (peak_found) begin
-        peak_lag_q       <= mag_lag_q - 10'd1;
-        peak_s_q         <= $signed(work_q.prev_s);
-        peak_target_q[0] <= 11'(target_centre - 11'sd1);
-        peak_target_q[1] <= 11'(target_centre);
-        peak_target_q[2] <= 11'(target_centre + 11'sd1);
+        peak_lag_q <= mag_lag_q - 10'd1;
+        peak_s_q   <= $signed(work_q.prev_s);
+        for (int k = 0; k < TARGETS; k++) begin
+          peak_target_q[k] <= 11'(target_centre + 11'(k - LINK_SPAN));
+        end
       end
     end
   end
@@ -275,10 +278,12 @@ module gcr_tap_select
   logic signed [REM_W-1:0] remainder_q;
   logic                    resolve_now;
 
-  function automatic logic near_target(input logic [9:0] lag_value, input logic [2:0][10:0] targets);
-    logic [10:0] lag_wide;
-    lag_wide    = {1'b0, lag_value};
-    near_target = (lag_wide == targets[0]) || (lag_wide == targets[1]) || (lag_wide == targets[2]);
+  // A target below lag 0 wraps above 1023 and so matches no lag.
+  function automatic logic near_target(input logic [9:0] lag_value, input logic [TARGETS-1:0][10:0] targets);
+    near_target = 1'b0;
+    for (int k = 0; k < TARGETS; k++) begin
+      near_target = near_target || ({1'b0, lag_value} == targets[k]);
+    end
   endfunction
 
   logic [RECENT-1:0]       link_match;
@@ -309,28 +314,53 @@ module gcr_tap_select
   assign link_forward = resolve_now && near_target(remainder_lag_q, peak_target_q);
   assign link_value   = link_forward ? remainder_q : link_listed;
 
+  // 2 |s(L)| is formed here, beside the link, for the size test that follows.
   logic                    link_valid_q;
   logic [9:0]              link_lag_q;
   logic signed [EST_W-1:0] link_s_q;
+  logic [EST_W:0]          link_twice_q;
   logic signed [REM_W-1:0] link_q;
+  logic [EST_W-1:0]        peak_abs;
+
+  assign peak_abs = peak_s_q[EST_W-1] ? EST_W'(-peak_s_q) : EST_W'(peak_s_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       link_valid_q <= 1'b0;
       link_lag_q   <= '0;
       link_s_q     <= '0;
+      link_twice_q <= '0;
       link_q       <= '0;
     end else begin
       link_valid_q <= peak_valid_q;
       if (peak_valid_q) begin
-        link_lag_q <= peak_lag_q;
-        link_s_q   <= peak_s_q;
-        link_q     <= link_value;
+        link_lag_q   <= peak_lag_q;
+        link_s_q     <= peak_s_q;
+        link_twice_q <= {peak_abs, 1'b0};
+        link_q       <= link_value;
       end
     end
   end
 
   // ---------------------------------------------------------------- remainder
+  // The margin 2 |s(L)| - |a| is formed as 2 |s(L)| + a for a positive s(L)
+  // and 2 |s(L)| - a for a negative one, which is exact wherever the signs
+  // differ. A zero a passes the sign test only beside a negative s(L), where
+  // it adds nothing.
+  logic signed [EST_W+1:0] link_wide;
+  logic signed [EST_W+1:0] link_operand;
+  logic signed [EST_W+1:0] size_margin;
+  logic                    signs_differ;
+  logic                    link_taken;
+  logic signed [REM_W-1:0] link_sum;
+
+  assign link_wide    = (EST_W + 2)'(link_q);
+  assign link_operand = link_wide ^ {(EST_W + 2){link_s_q[EST_W-1]}};
+  assign size_margin  = $signed({1'b0, link_twice_q}) + link_operand + (EST_W + 2)'(link_s_q[EST_W-1]);
+  assign signs_differ = link_q[REM_W-1] != link_s_q[EST_W-1];
+  assign link_taken   = signs_differ && !size_margin[EST_W+1];
+  assign link_sum     = REM_W'(link_s_q) + link_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       remainder_valid_q <= 1'b0;
@@ -340,7 +370,7 @@ module gcr_tap_select
       remainder_valid_q <= link_valid_q;
       if (link_valid_q) begin
         remainder_lag_q <= link_lag_q;
-        remainder_q     <= REM_W'(link_s_q) + link_q;
+        remainder_q     <= link_taken ? link_sum : REM_W'(link_s_q);
       end
     end
   end
@@ -358,7 +388,7 @@ module gcr_tap_select
   assign thresh_wide        = (REM_W + 1)'($signed(work_q.thresh));
   assign negative_test      = remainder_wide + thresh_wide;
   assign remainder_negative = remainder_q[REM_W-1];
-  assign remainder_abs      = remainder_negative ? MAG_W'(-remainder_q) : MAG_W'(remainder_q);
+  assign remainder_abs      = remainder_negative ? MAG_W'(-remainder_wide) : MAG_W'(remainder_wide);
   assign resolve_now        = remainder_valid_q && (remainder_negative ? (negative_test <= 0) : (remainder_wide >= thresh_wide));
 
   logic             resolved_valid_q;
