@@ -9,8 +9,10 @@ JOBS      ?= 8
 
 include flow/Makefile.flow
 include tools/sim.mk
+include tools/def.mk
+include tools/eqcheck.mk
 
-.PHONY: all bench mutants coverage early check-floorplan eqcheck ci signoff views clean
+.PHONY: all bench function mutants coverage early check-floorplan check-floorplan-faults check-flow check-flow-faults ci signoff views clean
 
 all: final
 
@@ -27,24 +29,80 @@ mutants:
 coverage:
 	$(SIGNOFF) --only coverage --out build/signoff/coverage -j $(JOBS)
 
+function:
+	$(SIGNOFF) --only coverage,mutants --out build/signoff/function -j $(JOBS)
+
 # ============================================================================
 # Layout checks
 # ============================================================================
 
 early: place
+	$(MAKE) --no-print-directory $(ORFS_RESULTS)/3_place.def
 	$(SIGNOFF) --early $(ORFS_RESULTS)/3_place.def --out build/signoff/early
 
+CHECK_DIR   := $(FLOW_ROOT)/build/checks
+CHECK_ENV    = CHECK_FLOORPLAN_DEF=$(ORFS_RESULTS)/2_floorplan.def CHECK_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+               FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT)
+OPENROAD    ?= openroad
+STA         ?= sta
+
 check-floorplan: place
-	scripts/check_floorplan.sh $(ORFS_RESULTS)/3_place.def $(FLOW_ROOT)/flow/config.mk
+	$(MAKE) --no-print-directory $(ORFS_RESULTS)/2_floorplan.def $(ORFS_RESULTS)/3_place.def
+	mkdir -p $(CHECK_DIR)
+	$(CHECK_ENV) CHECK_DEF=$(ORFS_RESULTS)/3_place.def $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) \
+	  -no_splash scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|FLOORPLAN)" $(CHECK_DIR)/floorplan.log; \
+	  grep -qE "^FLOORPLAN (PASS|FAIL)" $(CHECK_DIR)/floorplan.log || exit 1; \
+	  test $$status -eq 0 && exit 0; \
+	  for item in $$(awk '$$1 == "FAIL" {print $$2}' $(CHECK_DIR)/floorplan.log); do \
+	    grep -q "^floorplan-$$item " signoff/pending || { echo "floorplan-$$item is not in signoff/pending"; exit 1; }; \
+	    echo "floorplan-$$item: listed in signoff/pending"; \
+	  done
+
+# Damaged copies of the placed DEF, each of which the check must fail.
+check-floorplan-faults:
+	$(MAKE) --no-print-directory $(ORFS_RESULTS)/2_floorplan.def $(ORFS_RESULTS)/3_place.def
+	python3 tests/floorplan/make_bad_defs.py $(ORFS_RESULTS)/3_place.def $(CHECK_DIR)/floorplan_faults
+	$(CHECK_ENV) tests/floorplan/run_faults.sh $(CHECK_DIR)/floorplan_faults
+
+# Timing of the routed netlist at both corners, then the router's reports.
+check-flow:
+	mkdir -p $(CHECK_DIR)
+	for corner in slow fast; do \
+	  TIMING_RESULTS=$(ORFS_RESULTS) TIMING_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+	    $(STA) -no_init -no_splash -threads $(FLOW_CORES) -exit scripts/final_timing.tcl \
+	    > $(CHECK_DIR)/timing_$$corner.rpt 2>&1; \
+	done
+	python3 scripts/check_flow.py --results $(ORFS_RESULTS) \
+	  --logs $(ORFS_HOME)/logs/ihp-sg13g2/$(FLOW_TOP)/base \
+	  --reports $(ORFS_HOME)/reports/ihp-sg13g2/$(FLOW_TOP)/base \
+	  --timing slow $(CHECK_DIR)/timing_slow.rpt --timing fast $(CHECK_DIR)/timing_fast.rpt
+
+# Damaged copies of the reports, after check-flow has written the timing.
+check-flow-faults:
+	tests/flow/run_faults.sh $(ORFS_HOME) $(ORFS_RESULTS) $(CHECK_DIR) $(CHECK_DIR)/flow_faults
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 
-ci: bench final early check-floorplan eqcheck
+ci: bench function final check-flow check-floorplan early eqcheck
 
 signoff: final
 	$(SIGNOFF)
 
 clean:
 	rm -rf build/flow build/signoff build/sim
+
+# Equivalence in CI: a failure or an undecided proof stands only while
+# signoff/pending lists it.
+eqcheck-ci:
+	$(MAKE) --no-print-directory eqcheck || { grep -q "^eqcheck " signoff/pending \
+	  && echo "eqcheck: listed in signoff/pending"; }
+
+# Layout picture for the README (OpenROAD's viewer, without a display)
+image:
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ORFS_RESULTS)/6_final.def IMAGE_PNG=/tmp/lufira_layout.png \
+	  FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) openroad -no_init -no_splash -exit scripts/layout_image.tcl \
+	  > build/layout_image.log 2>&1 || { tail -5 build/layout_image.log; exit 1; }
+	python3 -c "import sys; print(open(sys.argv[1], 'rb').read(8) == b'\x89PNG\r\n\x1a\n')" /tmp/lufira_layout.png

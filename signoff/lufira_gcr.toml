@@ -8,9 +8,9 @@ patience = 3
 
 # ---------------------------------------------------------------- views
 [files]
-synth = "build/flow/results/ihp-sg13g2/lufira_gcr/base/1_synth.v"
-def   = "build/flow/results/ihp-sg13g2/lufira_gcr/base/6_final.def"
-gds   = "build/flow/results/ihp-sg13g2/lufira_gcr/base/6_final.gds"
+synth = "build/flow/synth/lufira_gcr.v"
+def   = "build/flow/orfs/results/ihp-sg13g2/lufira_gcr/base/6_final.def"
+gds   = "build/flow/orfs/results/ihp-sg13g2/lufira_gcr/base/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
