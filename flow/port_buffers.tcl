@@ -59,12 +59,18 @@ foreach bterm [$block getBTerms] {
     if {$driver ne "NULL" && [llength $iterms] == 1 && [is_buffer [$driver getInst]]} {
       continue
     }
-    set outer [odb::dbNet_create $block ${name}_buffered]
-    $bterm disconnect
-    $bterm connect $outer
+    # The port keeps its net, whose name is the port's; the driver and any
+    # other loads move to a new inner net. A net left with the port's name
+    # but cut from the port reads as the port itself in a flat view of the
+    # DEF (a loop through the buffer and two drivers on the port).
+    set inner [odb::dbNet_create $block ${name}_unbuffered]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
     set inst [odb::dbInst_create $block $buffer port_buffer_$added]
-    [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $outer
+    [$inst findITerm A] connect $inner
+    [$inst findITerm X] connect $net
   }
   $inst setLocation {*}[pin_location $bterm]
   $inst setPlacementStatus PLACED

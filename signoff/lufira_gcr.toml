@@ -36,6 +36,12 @@ modes  = ["func"]
 reason = "asynchronous resets, released through a synchronizer of each domain"
 
 [[crossing]]
+scheme = "reset"
+from   = ["u_core_rst_sync.u_sync.stage2"]
+modes  = ["func"]
+reason = "the synchronized core reset also clears the reg_clk core-alive synchronizer; it is released while core_alive_q is still 0, so the synchronizer samples no change"
+
+[[crossing]]
 scheme = "other"
 from   = ["core_rst_n", "reg_rst_n"]
 modes  = ["shift"]
