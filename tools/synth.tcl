@@ -62,7 +62,13 @@ set_design_rules -same_polarity
 # Design
 # ============================================================================
 
-read_rtl -top $top {*}$::env(SYNTH_FILES)
+# SYNTH_TAPS, where set, overrides the top's TAPS for the cell-count sweep.
+set params {}
+if {[info exists ::env(SYNTH_TAPS)] && $::env(SYNTH_TAPS) ne ""} {
+  lappend params -parameter TAPS=$::env(SYNTH_TAPS)
+  puts "TAPS set to $::env(SYNTH_TAPS)"
+}
+read_rtl -top $top {*}$params {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # An instantiated clock gate whose enable is held open would be swept.
