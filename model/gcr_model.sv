@@ -240,7 +240,7 @@ package gcr_model_pkg;
   // One channel
   // ==========================================================================
 
-  class gcr_channel #(int TAPS = 8);
+  class gcr_channel_ref #(int TAPS = 8);
 
     typedef gcr_estimate #(TAPS) estimate_t;
 
@@ -1267,7 +1267,7 @@ package gcr_model_pkg;
 
   class gcr_model #(int TAPS = 8);
 
-    typedef gcr_channel #(TAPS) channel_t;
+    typedef gcr_channel_ref #(TAPS) channel_t;
 
     gcr_injection injection;
     channel_t     channel [2];

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module lufira_gcr #(
-  parameter int TAPS = 8
+  parameter int TAPS = 9
 ) (
   // core clock and samples
   input  logic        core_clk,

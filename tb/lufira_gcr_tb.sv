@@ -10,7 +10,7 @@ module lufira_gcr_tb;
   import gcr_model_pkg::*;
   import gcr_tb_pkg::*;
 
-  localparam int TAPS = 8;
+  localparam int TAPS = 9;
 
   typedef gcr_model #(TAPS) model_t;
 
@@ -707,6 +707,9 @@ module lufira_gcr_tb;
   endfunction
 
   // placed lengths against the model and the echoes of the channel
+  // The expected lengths in the runs follow the placement rule: a used group
+  // starts two samples before its echo and an unused one takes length 255,
+  // so each length is an echo delay less 2 and the bases ahead of it.
   task automatic check_placement(input int channel, input int lengths [3], input int used_bits);
     int base;
     int start;
@@ -1479,7 +1482,7 @@ module lufira_gcr_tb;
       wait_position(video[0].field_line(field) + video[0].broad_lines + video[0].blank_lines + 2, 0);
       check_ranked(0);
       if (field == 4)
-        check_placement(0, '{88, 255, 255}, 3'b001);
+        check_placement(0, '{96 - TAPS, 255, 255}, 3'b001);
       else
         check_placement(0, '{255, 255, 255}, 3'b000);
       reg_expect(CH_BASE_0 + REG_EST_DONE, field + 1, "channel 0 estimates");
@@ -1521,20 +1524,20 @@ module lufira_gcr_tb;
     wait_position(video[0].field_line(0) + video[0].broad_lines + video[0].blank_lines + 2, 0);
     case (test_case)
       1: begin
-        check_placement(0, '{0, 255, 17}, 3'b101);
-        check_placement(1, '{255, 255, 162}, 3'b100);
+        check_placement(0, '{0, 255, 41 - 3 * TAPS}, 3'b101);
+        check_placement(1, '{255, 255, 186 - 3 * TAPS}, 3'b100);
         check_ranked(0);
         check_ranked(1);
       end
       2: begin
-        check_placement(0, '{138, 242, 255}, 3'b011);
+        check_placement(0, '{146 - TAPS, 250 - TAPS, 255}, 3'b011);
         check_placement(1, '{255, 255, 255}, 3'b000);
         check_ranked(0);
         check_ranked(1);
       end
       default: begin
-        check_placement(0, '{188, 255, 255}, 3'b001);
-        check_placement(1, '{88, 192, 255}, 3'b011);
+        check_placement(0, '{196 - TAPS, 255, 255}, 3'b001);
+        check_placement(1, '{96 - TAPS, 200 - TAPS, 255}, 3'b011);
       end
     endcase
     for (int c = 0; c < 2; c++) begin
@@ -1556,7 +1559,7 @@ module lufira_gcr_tb;
       if (model.channel[1].group_start(1) != start_b)
         fail("group B moved with group A");
       wait_position(video[0].field_line(1) + video[0].broad_lines + video[0].blank_lines + 2, 0);
-      check_placement(1, '{98, 182, 255}, 3'b011);
+      check_placement(1, '{106 - TAPS, 190 - TAPS, 255}, 3'b011);
       check_status(1);
       check_coefficients(1);
     end
