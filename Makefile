@@ -42,6 +42,7 @@ early: place
 
 CHECK_DIR   := $(FLOW_ROOT)/build/checks
 CHECK_ENV    = CHECK_FLOORPLAN_DEF=$(ORFS_RESULTS)/2_floorplan.def CHECK_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+               CHECK_SYNTH_AREA=$(SYNTH_DIR)/synth_area.txt \
                FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT)
 OPENROAD    ?= openroad
 STA         ?= sta
@@ -63,7 +64,7 @@ check-floorplan: place
 check-floorplan-faults:
 	$(MAKE) --no-print-directory $(ORFS_RESULTS)/2_floorplan.def $(ORFS_RESULTS)/3_place.def
 	python3 tests/floorplan/make_bad_defs.py $(ORFS_RESULTS)/3_place.def $(CHECK_DIR)/floorplan_faults
-	$(CHECK_ENV) tests/floorplan/run_faults.sh $(CHECK_DIR)/floorplan_faults
+	$(CHECK_ENV) tests/floorplan/run_faults.sh $(CHECK_DIR)/floorplan_faults $(ORFS_RESULTS)/3_place.def
 
 # Timing of the routed netlist at both corners, then the router's reports.
 check-flow:

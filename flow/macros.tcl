@@ -79,7 +79,8 @@ proc place_sram {inst x y orientation} {
 # ============================================================================
 
 # The pins face south, towards the band's logic. The register port pins use
-# the gap between segments A and B.
+# the gap between segments A and B. Segment C stands turned at the east end
+# of the band, as in the south strip, where the strip does not fit.
 lassign [macro_size [dict get $strips 1 estimator]] estimator_width estimator_height
 lassign [macro_size [dict get $strips 1 segment_a]] segment_width segment_height
 
@@ -91,9 +92,15 @@ place_sram [dict get $strips 1 segment_a] $x $y R0
 set x [expr {$x + $segment_width + $reg_gap}]
 place_sram [dict get $strips 1 segment_b] $x $y R0
 set x [expr {$x + $segment_width + $gap}]
-place_sram [dict get $strips 1 segment_c] $x $y R0
-if {$x + $segment_width > $core_ux} {
-  utl::error FLW 924 "macros: the north strip ends at [expr {$x + $segment_width}] um, past the core"
+
+if {$x + $segment_width <= $core_ux} {
+  place_sram [dict get $strips 1 segment_c] $x $y R0
+} else {
+  set turned_x [expr {$core_ux - $segment_height}]
+  if {$turned_x < $x} {
+    utl::error FLW 924 "macros: segment C of channel 1 fits neither at the end of the strip nor turned"
+  }
+  place_sram [dict get $strips 1 segment_c] $turned_x [expr {$core_uy - $segment_width}] R270
 }
 
 # ============================================================================

@@ -56,9 +56,10 @@ set width  [expr {$aspect * $height}]
 # Room for the SRAM strips
 # ============================================================================
 
-# North strip: estimator, segment A, the register port gap, segments B and C.
-set north_width [expr {2 * $margin + $estimator_width + $gap + 3 * $segment_width \
-                       + $reg_gap + $gap}]
+# North strip: estimator, segment A, the register port gap, segment B, and
+# segment C turned at the band's east end.
+set north_width [expr {2 * $margin + $estimator_width + $gap + 2 * $segment_width \
+                       + $reg_gap + $gap + $segment_height}]
 
 # South strip east of the keep-out, with segment C turned at the band's east
 # end, which is the shortest arrangement.
