@@ -11,8 +11,9 @@ include flow/Makefile.flow
 include tools/sim.mk
 include tools/def.mk
 include tools/eqcheck.mk
+include tools/views.mk
 
-.PHONY: all bench function mutants coverage early check-floorplan check-floorplan-faults check-flow check-flow-faults ci signoff views clean
+.PHONY: all bench function mutants coverage early check-floorplan check-floorplan-faults check-flow check-flow-faults ci signoff clean
 
 all: final
 
