@@ -12,6 +12,7 @@ include tools/sim.mk
 include tools/def.mk
 include tools/eqcheck.mk
 include tools/views.mk
+include tools/gatesim.mk
 
 .PHONY: all bench function mutants coverage early check-floorplan check-floorplan-faults check-flow check-flow-faults ci signoff clean
 
@@ -94,7 +95,7 @@ signoff: final
 	$(SIGNOFF)
 
 clean:
-	rm -rf build/flow build/signoff build/sim
+	rm -rf build/flow build/signoff build/sim build/gate build/own build/views
 
 # Equivalence in CI: a failure or an undecided proof stands only while
 # signoff/pending lists it.
