@@ -36,7 +36,8 @@ specification sample by sample, and the RTL matches it bit for bit.
 ================
 
 The formats are listed in the table below. ``TAPS`` is the number of taps in
-each group (planned 8, accepted 4 to 10).
+each group. The design accepts 4 to 10 and is built with 9, the value
+that comes nearest 100,000 cells (run T1).
 
 ============  =====  =======================================================
 Quantity      Bits   Format
@@ -87,8 +88,8 @@ and ``LC``, each 0 to 255, and start at the delays
    DC = DB + TAPS + LC
 
 Tap ``t`` (0 to ``TAPS - 1``) of group ``g`` has delay ``Dg + t``. With
-``TAPS = 8`` group A starts at 10 to 265 and group C ends at most at
-``9 + 3 * (255 + 8) = 798``. Each far group is either in use or unused. An
+``TAPS = 9`` group A starts at 11 to 266 and group C ends at most at
+``10 + 3 * (255 + 9) = 802``. Each far group is either in use or unused. An
 unused group contributes nothing, takes no LMS update and has its
 accumulators cleared.
 
@@ -421,8 +422,9 @@ The resets and their effects are listed below.
 Reset              Effect
 =================  ===================================================
 ``core_rst_n``     Clears every ``core_clk`` flop but the register
-                   port's read-data word and returns the registers to
-                   their reset values. While it
+                   port's read-data word and the estimators' SRAM
+                   read-capture words, which load at every edge, and
+                   returns the registers to their reset values. While it
                    is active ``video_valid`` is 0, ``sample_en`` is
                    ignored and no register request is served.
 ``reg_rst_n``      Clears the ``reg_clk`` side of the register port.
@@ -430,4 +432,130 @@ Reset              Effect
                    flight is completed or dropped by the core whole.
 =================  ===================================================
 
-The minimum length of each reset is four ``reg_clk`` cycles (148 ns).
+The minimum length of each reset is four ``reg_clk`` cycles (148 ns). The
+bound covers the request and acknowledge synchronizers and the two-cycle
+release of each reset synchronizer. Its derivation, and the outcome of a
+reset in the middle of a register transfer, are given in the interface
+description, section 2.2.
+
+8 Clocking and scan
+===================
+
+8.1 Clocks
+----------
+
+The block has two clocks, which are asynchronous to each other. The table
+lists them.
+
+=============  ==========  ===========  ==========================================
+Clock          Period      Pin          Registers
+=============  ==========  ===========  ==========================================
+``core_clk``   6.25 ns     west         datapath, estimator, selector, register
+                                        file, core side of the register port
+``reg_clk``    37.037 ns   north        host side of the register port (75 flops)
+=============  ==========  ===========  ==========================================
+
+In scan shift both clocks run at 40 ns. The ``core_clk`` tree starts at its
+west pin and ends in leaf clusters of at most eight sinks, since the
+cells' Liberty limits every driver to a fanout of eight. The SRAM clock
+pins are planned 0.5 ns ahead of the mean arrival at the registers. The
+lead gives the read capture (clock-to-output 5.10 to 5.25 ns at the slow
+corner) room in the 6.25 ns period, and it also covers the SRAMs' input
+hold of about 0.85 ns. The registers on port paths stand within 500 ps of
+the mean arrival, because the port budgets count from it. ``reg_clk`` has
+a small tree of its own.
+
+Clock gates (``gcr_clock_gate``) are enabled by ``en_q`` for the pipeline
+state, by the LMS window for the accumulators and by the lag window for
+the estimator. Their test enable is ``scan_mode``.
+
+8.2 Crossings
+-------------
+
+Only the register port crosses between the clocks. The request, acknowledge
+and core-alive levels each pass a two-flop synchronizer (``gcr_sync2``).
+The command words and the read-data word are held stable while the
+synchronized level that qualifies them is high, so they cross without a
+synchronizer. Each reset is asserted asynchronously and released through a
+two-flop reset synchronizer of its own clock.
+
+8.3 Scan
+--------
+
+Every flop is replaced by a scan flop after the floorplan and stitched by
+location after global placement into sixteen chains. Chains 0 to 14 hold
+the ``core_clk`` flops and chain 15 the ``reg_clk`` flops alone, so no
+chain changes clock. No chain ends on the first stage of a synchronizer.
+With ``scan_mode`` high the reset synchronizers are bypassed, so both
+resets come from their ports, and the clock gates are open. ``scan_en``
+selects the scan data.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The outline is 1.5 wide by 1 tall. The south-west corner is kept out, 300
+um square, for the chip's PLL and guard ring, and no cell, wire or supply
+shape enters it. The core stands ``m = 30.24`` um inside the die. The
+outline is sized so that the synthesized cells and SRAMs take 62% of the
+core less the keep-out. With ``A`` the synthesized area, ``H`` the die
+height and ``k = 300`` um the keep-out, the outline solves::
+
+   (1.5 H - 2 m) (H - 2 m) - (k - m)^2 = A / 0.62
+
+The core is then rounded up to whole sites (0.48 um) and rows (3.78 um).
+The figures are given in the table below, from the layout run L4 (the run
+records name it).
+
+===============================  ===============
+Quantity                         Value
+===============================  ===============
+cells at synthesis               1,384,873 um2
+SRAMs (two 256x32, six 256x16)   537,657 um2
+``A``                            1,922,530 um2
+die                              2257.92 x 1508.22 um
+core                             2197.44 x 1447.74 um
+core less keep-out               3,108,551 um2
+utilization                      61.8%
+===============================  ===============
+
+9.2 SRAM strips
+---------------
+
+Each channel's four SRAMs stand in a strip along its outer edge, with
+their pins facing the channel's logic: channel 0 along the south edge
+(mirrored, pins north) and channel 1 along the north edge (pins south).
+An SRAM is 702.56 um wide (256x32) or 419.84 by 137.28 um (256x16), with
+40 um between neighbours. A strip in a row would not fit this outline, so
+each segment C stands turned by 90 degrees at the east end of its band,
+pins facing west. The north strip then needs::
+
+   2 m + 702.56 + 40 + 2 x 419.84 + 220 + 40 + 137.28 = 2040.0 um
+
+and the south strip, which starts east of the keep-out::
+
+   300 + 40 + 702.56 + 2 x (40 + 419.84) + 40 + 137.28 + m = 2169.8 um
+
+both inside the 2257.92 um die. The 220 um gap between segments A and B of
+channel 1 holds the register port pins. The table gives the placement.
+
+==========  ============  ==================  ==================  ===================
+Channel     Estimator     Segment A           Segment B           Segment C
+==========  ============  ==================  ==================  ===================
+0 (south)   339.84, MX    1082.40, MX         1542.72, MX         2090.40, 30.24, R270
+1 (north)   30.24, R0     772.80, R0          1412.64, R0         2090.40, 1057.98, R270
+==========  ============  ==================  ==================  ===================
+
+9.3 Pins and supply
+-------------------
+
+The west edge holds ``core_clk`` and ``core_rst_n`` just north of the
+keep-out, then the channel 0 samples, ``sample_en``, the channel 1 samples
+and the scan inputs. The east edge holds the video outputs and the scan
+outputs, between the two turned SRAMs. The north edge holds the register
+port. The supply grid uses Metal1 rails, Metal5 straps over the SRAMs,
+which join their Metal4 supply pins, and TopMetal1 straps, which are the
+block's supply pins. TopMetal2 belongs to the chip and carries no shape of
+the block.
