@@ -105,7 +105,8 @@ eqcheck-ci:
 
 # Layout picture for the README (OpenROAD's viewer, without a display)
 image:
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ORFS_RESULTS)/6_final.def IMAGE_PNG=/tmp/lufira_layout.png \
+	mkdir -p doc/img build
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ORFS_RESULTS)/6_final.def IMAGE_PNG=$(FLOW_ROOT)/doc/img/layout.png \
 	  FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) openroad -no_init -no_splash -exit scripts/layout_image.tcl \
 	  > build/layout_image.log 2>&1 || { tail -5 build/layout_image.log; exit 1; }
-	python3 -c "import sys; print(open(sys.argv[1], 'rb').read(8) == b'\x89PNG\r\n\x1a\n')" /tmp/lufira_layout.png
+	python3 -c "import sys; print(open(sys.argv[1], 'rb').read(8) == b'\x89PNG\r\n\x1a\n')" doc/img/layout.png

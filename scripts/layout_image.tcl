@@ -14,4 +14,4 @@ gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Layers/TopMetal1" visible true
 gui::set_display_controls "Layers/Metal5" visible true
-save_image -resolution 1.0 $::env(IMAGE_PNG)
+save_image -resolution 4.0 $::env(IMAGE_PNG)
