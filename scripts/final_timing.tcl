@@ -21,11 +21,6 @@ foreach macro {RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} 
   read_liberty $sram_lib/${macro}_${sram_corner}.lib
 }
 
-# The constraints name the slow library in set_driving_cell. Cells link to the
-# library read first, so the slow one is read last only to serve that name.
-if {$corner ne "slow"} {
-  read_liberty $platform/sg13g2_stdcell_slow_1p08V_125C.lib
-}
 
 # ============================================================================
 # Routed design
@@ -33,7 +28,20 @@ if {$corner ne "slow"} {
 
 read_verilog $results/6_final.v
 link_design lufira_gcr
-read_sdc $results/6_final.sdc
+# The written constraints name the slow library in set_driving_cell. A second
+# library of the same cells would give the fast corner slow delays, so the
+# name is changed to the corner's own library in a copy.
+set sdc_in [open $results/6_final.sdc]
+set sdc_text [read $sdc_in]
+close $sdc_in
+set sdc_file [file join [pwd] final_timing_$corner.sdc]
+if {[info exists ::env(TIMING_WORK)]} {
+  set sdc_file [file join $::env(TIMING_WORK) final_timing_$corner.sdc]
+}
+set sdc_out [open $sdc_file w]
+puts $sdc_out [string map [list sg13g2_stdcell_slow_1p08V_125C $cell_lib] $sdc_text]
+close $sdc_out
+read_sdc $sdc_file
 read_spef $results/6_final.spef
 
 # ============================================================================
