@@ -13,6 +13,7 @@ include tools/def.mk
 include tools/eqcheck.mk
 include tools/views.mk
 include tools/gatesim.mk
+include scripts/checks.mk
 
 .PHONY: all bench function mutants coverage early check-floorplan check-floorplan-faults check-flow check-flow-faults ci signoff clean
 
@@ -72,7 +73,7 @@ check-floorplan-faults:
 check-flow:
 	mkdir -p $(CHECK_DIR)
 	for corner in slow fast; do \
-	  TIMING_RESULTS=$(ORFS_RESULTS) TIMING_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+	  TIMING_RESULTS=$(ORFS_RESULTS) TIMING_CORNER=$$corner TIMING_WORK=$(CHECK_DIR) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
 	    $(STA) -no_init -no_splash -threads $(FLOW_CORES) -exit scripts/final_timing.tcl \
 	    > $(CHECK_DIR)/timing_$$corner.rpt 2>&1; \
 	done
@@ -91,8 +92,15 @@ check-flow-faults:
 
 ci: bench function final check-flow check-floorplan early eqcheck
 
+# The whole sign-off run, then every own check on the same layout. Each one
+# runs even where an earlier one failed, and any failure fails the target.
 signoff: final
-	$(SIGNOFF)
+	status=0; \
+	$(SIGNOFF) || status=1; \
+	for target in check-floorplan check-flow gate-checks own-checks; do \
+	  $(MAKE) --no-print-directory $$target || { echo "$$target: FAIL"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff build/sim build/gate build/own build/views

@@ -1,0 +1,107 @@
+# ============================================================================
+# checks.mk : own sign-off checks for electromigration and enable nets
+# ============================================================================
+
+OWN_DIR      ?= $(FLOW_ROOT)/build/own
+SIGNOFF_RUN  ?= $(FLOW_ROOT)/build/signoff/lufira_gcr
+OWN_THREADS  ?= 2
+OWN_STA      ?= sta
+OWN_OPENROAD ?= openroad
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+EM_DEF       ?= $(ORFS_RESULTS)/6_final.def
+EM_TECH_LEF  ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+EM_CELL_LEFS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+                $(SRAM_VIEWS)/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef \
+                $(SRAM_VIEWS)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+NETS_NETLIST ?= $(ORFS_RESULTS)/6_final.v
+NETS_SDC     ?= $(FLOW_ROOT)/constraints/func.sdc
+NETS_FAULT   ?= $(FLOW_ROOT)/tests/own/enable_nets_fault.sdc
+NETS_CORNERS ?= slow fast
+
+EM_CHECK = python3 $(FLOW_ROOT)/scripts/em_check.py --def $(EM_DEF) --tech-lef $(EM_TECH_LEF) \
+	$(foreach lef,$(EM_CELL_LEFS),--cell-lef $(lef))
+
+# One corner per timer session. The sign-off run's parasitics of the corner
+# are used where it has them and they are newer than the netlist, else the
+# router's own SPEF, and the report says which. A run older than the netlist
+# judged an earlier layout. $(1) is the corner, $(2) the SDC files, $(3) the
+# report.
+define run_enable_nets
+	case $(1) in slow) scene=slow_1p08V_125C ;; fast) scene=fast_1p32V_m40C ;; *) echo "unknown corner $(1)"; exit 1 ;; esac; \
+	spef=$(SIGNOFF_RUN)/parasitics/$$scene.spef; \
+	test $$spef -nt $(NETS_NETLIST) || spef=$(ORFS_RESULTS)/6_final.spef; \
+	rm -f $(3); \
+	NETS_NETLIST=$(NETS_NETLIST) NETS_SPEF=$$spef NETS_SDC="$(2)" NETS_CORNER=$(1) NETS_REPORT=$(3) \
+	  FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+	  $(OWN_STA) -no_init -no_splash -threads $(OWN_THREADS) -exit $(FLOW_ROOT)/scripts/enable_nets.tcl \
+	  > $(3:.rpt=.log) 2>&1; \
+	status=$$?; \
+	test -f $(3) || { echo "enable nets at $(1): no report, timer exit $$status"; tail -5 $(3:.rpt=.log); }
+endef
+
+.PHONY: em-check em-check-fault em-currents enable-nets enable-nets-fault own-checks
+
+# ============================================================================
+# Electromigration
+# ============================================================================
+
+em-check:
+	mkdir -p $(OWN_DIR)
+	$(EM_CHECK) $(SIGNOFF_RUN) > $(OWN_DIR)/em_check.rpt 2>&1; \
+	  status=$$?; grep -E "^(EM |FAIL|note)" $(OWN_DIR)/em_check.rpt; exit $$status
+
+# The heaviest Metal1 wire row of the run, a hundred times over, must fail.
+em-check-fault:
+	mkdir -p $(OWN_DIR)
+	rm -rf $(OWN_DIR)/em_fault
+	python3 $(FLOW_ROOT)/tests/own/em_fault.py $(SIGNOFF_RUN) $(OWN_DIR)/em_fault > $(OWN_DIR)/em_fault.item
+	$(EM_CHECK) $(OWN_DIR)/em_fault > $(OWN_DIR)/em_fault.rpt 2>&1; \
+	  status=$$?; item="$$(cat $(OWN_DIR)/em_fault.item)"; \
+	  if [ $$status -eq 1 ] && grep -qF "FAIL    $$item:" $(OWN_DIR)/em_fault.rpt; then \
+	    echo "caught  em fault: $$(grep -F "FAIL    $$item:" $(OWN_DIR)/em_fault.rpt)"; \
+	  else \
+	    echo "MISSED  em fault on $$item (exit $$status)"; exit 1; \
+	  fi
+
+# Currents from a flat-activity grid analysis, laid out like a sign-off run
+# (make em-check SIGNOFF_RUN=$(OWN_DIR)/grid), for when no run has ir/.
+em-currents:
+	mkdir -p $(OWN_DIR)/grid
+	GRID_DEF=$(EM_DEF) GRID_SDC=$(ORFS_RESULTS)/6_final.sdc GRID_OUT=$(OWN_DIR)/grid/ir \
+	  FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+	  $(OWN_OPENROAD) -no_init -no_splash -threads $(OWN_THREADS) -exit $(FLOW_ROOT)/tests/own/grid_currents.tcl \
+	  > $(OWN_DIR)/grid/grid_currents.log 2>&1 || { tail -5 $(OWN_DIR)/grid/grid_currents.log; exit 1; }
+	ls $(OWN_DIR)/grid/ir/VDD.current.csv $(OWN_DIR)/grid/ir/VSS.current.csv
+
+# ============================================================================
+# Enable and broadcast nets
+# ============================================================================
+
+enable-nets:
+	mkdir -p $(OWN_DIR)
+	for corner in $(NETS_CORNERS); do \
+	  $(call run_enable_nets,$$corner,$(NETS_SDC),$(OWN_DIR)/enable_nets_$$corner.rpt); \
+	done
+	status=0; for corner in $(NETS_CORNERS); do \
+	  report=$(OWN_DIR)/enable_nets_$$corner.rpt; \
+	  grep -E "^(corner|parasitics|  FAIL|ENABLE)" $$report || echo "enable nets at $$corner: no report"; \
+	  grep -qx "ENABLE NETS PASS" $$report || status=1; \
+	done; exit $$status
+
+# A multicycle path through the en_q tree of channel 1 must be reported.
+enable-nets-fault:
+	mkdir -p $(OWN_DIR)
+	$(call run_enable_nets,slow,$(NETS_SDC) $(NETS_FAULT),$(OWN_DIR)/enable_nets_fault_slow.rpt)
+	if grep -q "^  FAIL en_q_ch1: covered by set_multicycle_path" $(OWN_DIR)/enable_nets_fault_slow.rpt \
+	  && grep -q "^ENABLE NETS FAIL" $(OWN_DIR)/enable_nets_fault_slow.rpt; then \
+	  echo "caught  enable nets fault: $$(grep "^  FAIL en_q_ch1" $(OWN_DIR)/enable_nets_fault_slow.rpt)"; \
+	else \
+	  echo "MISSED  enable nets fault"; exit 1; \
+	fi
+
+own-checks: em-check enable-nets em-check-fault enable-nets-fault
