@@ -18,11 +18,15 @@ Run    Design               Stage reached         WNS (ns)            TNS    Hol
 S1     TAPS 8               synthesis             -3.08 (estimate)    n/a    n/a             n/a       n/a          1.30 (cells)    ``first_layout.rst``
 S2     TAPS 8               synthesis             +0.01 (estimate)    0      n/a             n/a       n/a          1.30 (cells)    ``first_layout.rst``
 L1     TAPS 8               GDS, sign-off timing  +0.242 (sign-off)   0      +0.045          0         0 (router)   1.52 (cells)    ``first_layout.rst``
-L2     TAPS 8, b9dd1bd      GDS, full sign-off    +0.319 (flow)       0      +0.114 (flow)   0         0            2.055           ``full_signoff_1.rst``
+L2     TAPS 8, b9dd1bd      GDS, full sign-off    +0.319 (flow)       0      +0.114 (flow*)  0         0            2.055           ``full_signoff_1.rst``
 T1     TAPS 6 to 10         synthesis             +0.007 to +0.03     n/a    n/a             n/a       n/a          1.66 to 2.01    ``taps_sweep.rst``
-L3     TAPS 9, die 2323 um  GDS                   +0.404 (flow)       0      +0.174 (flow)   0         0 (router)   2.153           ``floorplan_outline.rst``
-L4     TAPS 9, die 2258 um  GDS, full sign-off    +0.432 (flow)       0      +0.149 (flow)   0         0            2.158           ``full_signoff_2.rst``
+L3     TAPS 9, die 2323 um  GDS                   +0.404 (flow)       0      +0.174 (flow*)  0         0 (router)   2.153           ``floorplan_outline.rst``
+L4     TAPS 9, die 2258 um  GDS, full sign-off    +0.432 (flow)       0      +0.057 (flow)   0         0            2.158           ``full_signoff_2.rst``
 =====  ===================  ====================  ==================  =====  ==============  ========  ===========  ==============  =========================
 
 The DRC of L2 is the main deck of the sign-off run, which was stopped
 during the optional rules. T1's area includes the SRAMs at synthesis.
+Hold figures marked * were read by the flow check before it was mended:
+its fast corner then took the slow library's delays, so they are not
+fast-corner figures. At sign-off, L4 reads +0.362 ns setup and +0.042 ns
+hold.

@@ -7,8 +7,8 @@ Run L2: first full sign-off run
 
 The layout of commit ``b9dd1bd`` (``TAPS = 8``, die 2323.20 x 1549.80 um)
 reached GDS with no router DRC violation and no global-route overflow.
-The flow's own timing read +0.319 ns setup at the slow corner and +0.114
-ns hold. The whole sign-off command was then run on it (8 cores). It was
+The flow's own timing read +0.319 ns setup at the slow corner (its hold
+figure of +0.114 ns was read with slow delays, as the runs table notes). The whole sign-off command was then run on it (8 cores). It was
 stopped after 40 minutes, during the optional rules of the DRC deck, once
 the faults below were known. The main DRC deck had finished with no
 violation.
