@@ -57,6 +57,18 @@ scheme = "qualified"
 from   = ["u_reg_port.cmd_write_q", "u_reg_port.cmd_addr_q", "u_reg_port.cmd_wdata_q", "u_reg_port.core_rdata_q"]
 reason = "held command and read-data words, stable while the synchronized request or acknowledge qualifies them"
 
+# ---------------------------------------------------------------- register polarity
+# The kit has no flop with an asynchronous set, so synthesis keeps every
+# register that resets to 1 as its complement in a reset flop.
+[[retimed]]
+registers = ["u_regs.est_en*", "u_regs.lms_en*", "u_regs.auto_place*", "u_regs.sync_thresh*",
+             "u_regs.sync_tip*", "u_regs.blank_end*", "u_regs.lms_mu*", "u_regs.lines_per_pass*",
+             "u_regs.vi_start*", "u_regs.vi_count*", "u_regs.broad_min*", "u_regs.peak_shift*",
+             "u_regs.place_len_*", "u_ch*.u_place.cur_len*", "u_ch*.u_place.sel_len*",
+             "u_ch*.u_place.hold_count*", "u_ch*.u_sync.period_q*", "u_ch*.u_sync.lag*",
+             "u_ch*.u_est.lag_offset_q*", "u_sel.res_len_q*"]
+reason    = "registers that reset to 1 are held inverted in reset flops, which the name-by-name comparison reads as a different next state; the equivalence tool proves the final netlist equal to the RTL from reset"
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0 }
