@@ -1133,6 +1133,50 @@ module lufira_gcr_tb;
     end
   endtask
 
+  // ID read, request to acknowledge in reg_clk cycles
+  task automatic timed_read(output int cycles);
+    int rdata;
+    bit completed;
+    host_transfer(0, REG_ID, 0, rdata, completed);
+    if (rdata != ID_VALUE)
+      fail($sformatf("ID reads %04h in a timed read", rdata));
+    cycles = $rtoi((ack_rise_time - req_rise_time) / REG_PERIOD_NS + 0.5);
+  endtask
+
+  // The register side leaves reset two reg_clk cycles after reg_rst_n rises,
+  // so a request raised at the release is acknowledged at least two cycles
+  // later than on an idle port. The idle reference is raised 26 cycles
+  // earlier, because 27 reg_clk cycles are 160 core_clk cycles to within
+  // 30 ps. Its request level then crosses at the core_clk phase of a
+  // request taken two cycles early, which keeps the crossing's one-cycle
+  // spread out of the bound.
+  task automatic check_register_release();
+    int      reference;
+    int      released;
+    realtime request_time;
+
+    @(negedge reg_clk);
+    timed_read(reference);
+    request_time = req_rise_time;
+
+    while ($realtime < request_time + 13.5 * REG_PERIOD_NS)
+      @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    while ($realtime < request_time + 24.5 * REG_PERIOD_NS)
+      @(negedge reg_clk);
+    #(0.75 * REG_PERIOD_NS);
+    reg_rst_n = 1'b1;
+    timed_read(released);
+
+    $display("register reset release: acknowledge after %0d reg_clk cycles, %0d on the idle port",
+             released, reference);
+    if (req_rise_time < request_time + 25.5 * REG_PERIOD_NS || req_rise_time > request_time + 26.5 * REG_PERIOD_NS)
+      fail("the request after the register reset missed its reg_clk edge");
+    if (released < reference + 2)
+      fail($sformatf("request raised at the release of reg_rst_n acknowledged after %0d reg_clk cycles, %0d on an idle port",
+                     released, reference));
+  endtask
+
   task automatic run_regsweep();
     int      rdata;
     bit      completed;
@@ -1159,6 +1203,11 @@ module lufira_gcr_tb;
     sweep_register_reset(1, reg_span);
     sweep_register_reset(0, reg_span);
     step_note = "";
+
+    // short holds, so that each reference read ends before its reset
+    host_hold_max = 1;
+    repeat (3)
+      check_register_release();
   endtask
 
   // ==========================================================================
@@ -1382,8 +1431,56 @@ module lufira_gcr_tb;
     end
     check_raw_words(0, '{200, 199, 201, 0});
     check_raw_words(1, '{10, 20, 128});
+    unusual_main_peaks(lengths);
     drain_outputs();
     traffic = 0;
+  endtask
+
+  // Field 3. On channel 0 an echo of +0.4 at delay 2 and a slicer level that
+  // only the echo reaches make each sync fall in two steps, and the line
+  // starts at the second, so the main peak lies at lag 0. On channel 1 an
+  // echo of -2 at delay 1 leaves a one-sample sync and a positive pulse, so
+  // the estimate fails on its main peak with no code error. That channel
+  // then has no broad pulses, and VI_COUNT = 255 keeps its lines eligible.
+  task automatic unusual_main_peaks(input int lengths [2][3]);
+    int coef [3];
+    int peak;
+    for (int g = 0; g < 3; g++)
+      reg_read_value(coef_address(1, g + 1, 2), coef[g]);
+    reg_read_value(CH_BASE_1 + REG_MAIN_PEAK, peak);
+
+    stop_traffic();
+    set_echo(0, '{2, 90, 340}, '{102, 38, 31});
+    set_echo(1, '{1}, '{-512});
+    reg_write_value(CH_BASE_0 + REG_SYNC_THRESH, -360 & 'hFFFF);
+    reg_write_value(CH_BASE_1 + REG_VI_COUNT, 255);
+    resume_traffic();
+
+    // placement from a main peak at lag 0
+    wait_position(video[0].field_line(2) + video[0].broad_lines + video[0].blank_lines + 2, 0);
+    if (model.channel[0].result.main_lag != 0)
+      fail($sformatf("channel 0: main peak at lag %0d, the case needs lag 0", model.channel[0].result.main_lag));
+    if (model.channel[1].result.main_peak > 0)
+      fail("channel 1: the estimate found a positive main peak, the case needs none");
+    check_status(0);
+    check_placement(0, '{86 - TAPS, 250 - TAPS, 255}, 3'b011);
+    check_coefficients(0);
+
+    // a failed estimate leaves the placement and the results alone
+    check_status(1);
+    reg_expect(CH_BASE_1 + REG_EST_DONE, 1, "channel 1 estimates after a failed one");
+    reg_expect(CH_BASE_1 + REG_EST_FAILED, 2, "channel 1 failed estimates");
+    reg_expect(CH_BASE_1 + REG_MAIN_PEAK, peak, "channel 1 main peak after a failed estimate");
+    for (int g = 0; g < 3; g++) begin
+      int value;
+      reg_read_value(CH_BASE_1 + REG_PLACE_LEN_A + g, value);
+      if (value != lengths[1][g])
+        fail($sformatf("channel 1: segment %0d moved to %0d after a failed estimate", g, value));
+      reg_read_value(coef_address(1, g + 1, 2), value);
+      if (value != coef[g])
+        fail($sformatf("channel 1: coefficient of group %0d changed after a failed estimate", g));
+    end
+    check_coefficients(1);
   endtask
 
   // ==========================================================================
@@ -1414,8 +1511,19 @@ module lufira_gcr_tb;
     end
   endtask
 
+  task automatic group_loaded(input int channel, input int group, output bit loaded);
+    loaded = 0;
+    for (int t = 0; t < TAPS; t++) begin
+      int value;
+      reg_read_value(coef_address(channel, group, t), value);
+      if (value != 0)
+        loaded = 1;
+    end
+  endtask
+
   task automatic run_segments();
     int plans [5][2][4];
+    int cleared [2];
     new_video(10, 2);
     for (int c = 0; c < 2; c++) begin
       video[c].picture_mode = PICTURE_RANDOM;
@@ -1431,19 +1539,38 @@ module lufira_gcr_tb;
               '{'{2, 0, 254, 3},     '{0, 0, 0, 7}},
               '{'{255, 255, 255, 7}, '{254, 1, 2, 6}},
               '{'{1, 254, 0, 5},     '{2, 255, 1, 1}}};
+    cleared = '{0, 0};
     gap_mode = GAP_RANDOM;
     traffic  = 1;
     wait_samples(1200);
 
     for (int p = 0; p < 5; p++) begin
+      bit loaded [2][3];
       stop_traffic();
+      for (int c = 0; c < 2; c++)
+        for (int g = 0; g < 3; g++)
+          if (!plans[p][c][3][g])
+            group_loaded(c, g + 1, loaded[c][g]);
       for (int c = 0; c < 2; c++)
         host_place(c, plans[p][c][0], plans[p][c][1], plans[p][c][2], plans[p][c][3]);
       resume_traffic();
       wait_samples(100);
 
-      // coefficients written while the groups are held
+      // groups left unused are cleared
       stop_traffic();
+      for (int c = 0; c < 2; c++) begin
+        for (int g = 0; g < 3; g++) begin
+          if (plans[p][c][3][g])
+            continue;
+          for (int t = 0; t < TAPS; t++)
+            reg_expect(coef_address(c, g + 1, t), 0,
+                       $sformatf("plan %0d, channel %0d, group %0d left unused by the host", p, c, g));
+          if (loaded[c][g])
+            cleared[c]++;
+        end
+      end
+
+      // coefficients written while the groups are held
       for (int c = 0; c < 2; c++) begin
         reg_check(channel_base(c) + REG_STATUS);
         reg_check(channel_base(c) + REG_PLACE_LEN_A);
@@ -1459,6 +1586,9 @@ module lufira_gcr_tb;
         check_coefficients(c);
       end
     end
+    for (int c = 0; c < 2; c++)
+      if (cleared[c] == 0)
+        fail($sformatf("channel %0d: no host placement left a loaded group unused", c));
     drain_outputs();
     traffic = 0;
   endtask
@@ -1574,9 +1704,47 @@ module lufira_gcr_tb;
         for (int t = 0; t < TAPS; t++)
           reg_expect(coef_address(1, g, t), 0, $sformatf("clean channel 1, group %0d tap %0d", g, t));
       reg_expect(CH_BASE_1 + REG_EST_DONE, fields, "clean channel 1 estimates");
+      zero_regressor_group();
     end
     drain_outputs();
     traffic = 0;
+  endtask
+
+  // Group C of the clean channel 1 sits at delay 100, so its taps look from
+  // the sync window into the quiet end of the line before, where the picture
+  // now stops at lag 900. Every regressor is zero and the group must stay at
+  // 0, while a sync tip reference off the signal gives every window sample
+  // an error that moves the near group.
+  task automatic zero_regressor_group();
+    int base;
+    int near_moved;
+    base = channel_base(1);
+    clean_check[1]       = 0;
+    video[1].picture_end = 900;
+    stop_traffic();
+    reg_write_value(base + REG_CTRL, 2);
+    reg_write_value(base + REG_BLANK_END, 0);
+    reg_write_value(base + REG_SYNC_TIP, -1000 & 'hFFF);
+    host_place(1, 0, 0, 100 - 3 * TAPS - 2, 3'b100);
+    resume_traffic();
+
+    // eight lines of updates after the hold
+    wait_samples(HOLD_LEN + 8 * video[1].line_length);
+    stop_traffic();
+    reg_check(base + REG_STATUS);
+    reg_expect(base + REG_PLACE_USE, 3'b100, "channel 1 group C in use");
+    near_moved = 0;
+    for (int t = 0; t < TAPS; t++) begin
+      int value;
+      reg_read_value(coef_address(1, 0, t), value);
+      if (value != 0)
+        near_moved++;
+      reg_expect(coef_address(1, 3, t), 0, $sformatf("channel 1 group C tap %0d, zero regressor", t));
+    end
+    if (near_moved == 0)
+      fail("channel 1: no near coefficient moved, so the window had no error");
+    check_coefficients(1);
+    resume_traffic();
   endtask
 
   // ==========================================================================
