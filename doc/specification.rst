@@ -559,3 +559,16 @@ port. The supply grid uses Metal1 rails, Metal5 straps over the SRAMs,
 which join their Metal4 supply pins, and TopMetal1 straps, which are the
 block's supply pins. TopMetal2 belongs to the chip and carries no shape of
 the block.
+
+10 RTL freeze
+=============
+
+The RTL is frozen at commit ``f1e5994``, with ``TAPS = 9``. The frozen set
+is this specification, the reference model, the RTL, the testbench and
+the outline of section 9.1: a die of 2257.92 um by 1508.22 um with the core
+30.24 um inside it. The outline comes from the synthesized area of the
+frozen RTL (1,922,530 um2 with the SRAMs) at 62% of the core less the
+keep-out. After the freeze, a change to the RTL needs a reason from a
+report, a review or a failing test, and its commit names that reason. New
+checks in the testbench that add no function, such as tests for surviving
+mutants, are not RTL changes.
