@@ -33,12 +33,12 @@ names are the testbench's ``+test=`` values.
      - Peaks at 12, 300 and 600 need segments of 280 and 292, which an 8-bit length wraps. Echoes at 50 and 700 cannot both be reached.
      - high
      - Reachable placements only (group A at 265 or less, at most 263 between groups). Unused groups relay at length 255. No length above 255 is loaded.
-     - ``place_*`` runs with {12, 300, 600}, {50, 700} and {150, 400, 700}
+     - ``place`` cases 1 and 2, with echoes at {12, 300, 600}, {50, 700} and {150, 400, 700}
    * - R3
      - The sync pulse's rising edge ranks as an echo of about -1 at delay W, which puts a pole on the unit circle. Picture edges outrank echoes on active lines.
      - high
      - The trailing edge of each resolved peak is cancelled in rising lag order (R11). Only vertical-interval lines are summed.
-     - ``clean`` and the static picture edge case
+     - ``place`` case 2 (clean channel 1) and case 3 (static picture edge at lag 450)
    * - R4
      - Lines per pass is not range-checked or latched, so passes sum different line counts.
      - medium
@@ -58,12 +58,12 @@ names are the testbench's ``+test=`` values.
      - Moving group A corrupts group B for about 149 samples while B keeps its delay.
      - medium
      - Every group from the first changed segment on is held for 1024 samples.
-     - ``move``
+     - ``place`` case 3 (group A moves, group B keeps its delay)
    * - R8
      - A west-rooted tree leaves the video outputs no room under the 3.1 ns output delay.
      - none
      - Not accepted: the port budgets count from the mean clock arrival, so the latency cancels. Port registers stay within 500 ps of the mean and behind no late gate.
-     - flow run: ``func`` slow-corner timing to ``video_*`` after the clock tree
+     - sign-off slack of run L4 at the slow corner, 3.1 ns budget on ``video_*``
    * - R9
      - The south SRAM strip fits only with 1.74 mm2 of cells or more.
      - medium
@@ -73,12 +73,12 @@ names are the testbench's ``+test=`` values.
      - The register port's 17 ns budgets are never timed.
      - medium
      - Every ``reg_`` pin is captured or launched by a ``reg_clk`` flop; held words cross with a bounded maximum delay.
-     - ``func`` slow-corner report through every ``reg_`` pin
+     - sign-off slack and constrained checks of run L4 on every ``reg_`` pin
    * - R11
      - With W = 100 and no echo, noise makes the rising edge outrank the main peak in half of the estimates, and a real echo at W is dropped while its trailing edge is kept.
      - high
      - The remainder of each local peak adds the remainder of the resolved peak one sync width earlier (within two samples), when it has the opposite sign and at least half the size. Only remainders at or above ``M >>> k`` rank.
-     - ``clean``; the W-delay echo case
+     - ``place`` case 2: the clean channel, and the fields with W = 100, one with an echo at delay 100
    * - R12
      - With blanking away from code 0 all near accumulators take the same step. With blanking at 0, sign(0) is undefined.
      - medium
