@@ -22,6 +22,7 @@ L2     TAPS 8, b9dd1bd      GDS, full sign-off    +0.319 (flow)       0      +0.
 T1     TAPS 6 to 10         synthesis             +0.007 to +0.03     n/a    n/a             n/a       n/a          1.66 to 2.01    ``taps_sweep.rst``
 L3     TAPS 9, die 2323 um  GDS                   +0.404 (flow)       0      +0.174 (flow*)  0         0 (router)   2.153           ``floorplan_outline.rst``
 L4     TAPS 9, die 2258 um  GDS, full sign-off    +0.432 (flow)       0      +0.057 (flow)   0         0            2.158           ``full_signoff_2.rst``
+L4     same layout          SIGNOFF PASS          +0.362 (sign-off)   0      +0.042          0         0            2.158           ``signoff_pass.rst``
 =====  ===================  ====================  ==================  =====  ==============  ========  ===========  ==============  =========================
 
 The DRC of L2 is the main deck of the sign-off run, which was stopped

@@ -12,12 +12,17 @@ each sample.
 
 ## Status
 
-The design is not signed off yet. The figures below are from run L4
-(commit `d5e7d30`, layout of `TAPS = 9`), read by the sign-off command
-and by the project's own checks. The runs are described in `runs/`.
+The sign-off command gives SIGNOFF PASS on the layout of run L4, and
+every own check of `make signoff` passes on the same layout. The layout
+was built from commit `d5e7d30` (`TAPS = 9`), and the recorded sign-off
+run was made at commit `1a8edad`, whose RTL, bench, constraints and flow
+are those of the layout (`runs/signoff_pass.rst`, `runs/signoff.csv`).
+The figures below are from that run and from the own checks. The runs are
+described in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, none open | L4, sign-off |
 | Core clock, setup at 1.08 V, 125 C, 5% OCV | 6.25 ns, 190 ps uncertainty | +0.362 ns worst slack (func) | L4, sign-off |
 | Hold at the fast corner | 50 ps uncertainty | +0.042 ns worst slack | L4, sign-off |
 | Register clock, scan shift | 37.037 ns, 40 ns | slack pass in both modes (shift setup +4.68 ns) | L4, sign-off |
@@ -28,37 +33,41 @@ and by the project's own checks. The runs are described in `runs/`.
 | Layers | Metal1 to TopMetal1 | 0 shapes on TopMetal2; routing check pass | L4 |
 | Throughput | 148,500 ksps | 148,500 ksps | sign-off bench |
 | Latency and gaps | five cycles; random gaps equal to gap-free | bench runs pass | sign-off bench |
+| Power, workload, typical corner | none | 115.7 mW | L4, sign-off |
 | Static IR drop | 3% per rail | 0.08% VDD, 0.10% VSS, static, fed at the TopMetal1 pins | L4, sign-off |
 | DC electromigration | technology LEF | worst item at 0.173 of its limit (Metal1 rail) | L4, own script |
 | Enable and broadcast nets | single-cycle, no exception, slack and transition reported | no exception; worst +0.477 ns setup, +0.137 ns hold, transition up to 0.60 ns | L4, own script |
 | DRC and LVS | no violation | 0 DRC violations (main deck and optional rules); LVS matches, SRAMs as black boxes | L4, sign-off |
-| Coverage and mutants | 90% lines and branches; mutant bars | pass (seven survivors listed below) | sign-off |
+| Coverage and mutants | 90% lines and branches; mutant bars | lines 99.6%, branches 99.0%; 29 of 30 caught, 20 of 20 in control logic (one more proved equivalent) | L4, sign-off |
 
 ## Closed and open
 
 Closed: the whole RTL at full size passes its testbench against the
 reference model, with coverage and mutants in CI. The design is placed and
-routed on the designed floorplan with scan chains and clock gates, and the
-flow's last netlist is proved equal to the RTL. Timing meets at both
-corners in both modes.
+routed on the designed floorplan with scan chains and clock gates, the
+flow's last netlist is proved equal to the RTL, and timing meets at both
+corners in both modes. The whole sign-off run passes, with DRC and LVS
+clean, and so do the own checks: floorplan, flow, scan flush, four-state
+reset, DC electromigration and the enable nets.
 
 Open:
 
-- Sign-off: STATUS_SIGNOFF
-- Two mutants survive the testbench, and neither is visible at the ports.
-  A read of channel 0's segment A SRAM at length 2 lands only in capture
-  registers, which the hold after a length change clears before use, and
-  channel 1's coefficient reload on every cycle is equivalent to the
-  design, because the selector changes the coefficients only together
-  with a result. The mutant bars are met (29 of 30, 19 of 20 in control
-  logic).
+- `make signoff` has not been run from a clean checkout as one call. Its
+  parts (the flow, the sign-off command and each own check) were run on
+  the build of L4.
+- One mutant of the recorded run survives, and it is not visible at the
+  ports: a read of channel 0's segment A SRAM at length 2 lands only in
+  capture registers, which the hold after a length change clears before
+  they are used. A second one of earlier draws, channel 1's coefficient
+  reload on every cycle, the sign-off command proved equivalent to the
+  design.
 - The sign-off rtl check rests 1,761 of 33,156 points on random cycles,
   and lists the registers that reset to 1 under `[[retimed]]`, since
   synthesis holds them inverted (the kit has no flop with a set). The
   equivalence tool proves the final netlist equal to the RTL from reset.
 - Antennas are judged by the router's check and the sign-off antenna check.
-  The kit's antenna deck, in a stricter copy that credits only a diode on the net itself, was run
-  once by hand on the GDS of L4 (25 minutes) and found no violation; it is
+  The kit's antenna deck, in a stricter copy that credits only a diode on
+  the net itself, was run once by hand on the GDS of L4 (25 minutes) and found no violation; it is
   not part of `make signoff`.
 - The hand-off Liberty models and LEF abstract are written by `make views`
   but have not been compared with sign-off timing in a chip-level session.
