@@ -61,6 +61,10 @@ Open:
   they are used. A second one of earlier draws, channel 1's coefficient
   reload on every cycle, the sign-off command proved equivalent to the
   design.
+- The LMS tracker tells the near taps apart only where their regressors
+  differ, which is near the sync edges of each line's window. The bench
+  compares it with the model bit for bit, but its settling time on a near
+  echo has not been measured.
 - The sign-off rtl check rests 1,761 of 33,156 points on random cycles,
   and lists the registers that reset to 1 under `[[retimed]]`, since
   synthesis holds them inverted (the kit has no flop with a set). The
