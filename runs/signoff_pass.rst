@@ -56,5 +56,12 @@ scan flush of all sixteen chains, the four-state reset test on the RTL and
 the netlist, DC electromigration on this run's currents (worst item at
 0.173 of its limit) and the enable and broadcast nets at both corners
 (worst +0.477 ns setup, +0.137 ns hold). Each of their fault runs failed
-as it should. ``make signoff`` runs the same command and checks in one
-call; it has not been run from a clean checkout as one call.
+as it should.
+
+``make signoff`` was then run as one call on a clean checkout of commit
+``cd24f19``. It rebuilt the same layout from the RTL (the figures equal
+those above), and the command ended in ``SIGNOFF PASS lufira_gcr: 30
+passed; not applicable: frozen, rebuilt, levels, faults``, the record
+check now comparing with ``runs/signoff.csv`` (16 of 16). Every own check
+and fault run that the target calls passed. The call took 73 minutes,
+about an hour of it in the DRC deck.

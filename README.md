@@ -12,8 +12,10 @@ each sample.
 
 ## Status
 
-The sign-off command gives SIGNOFF PASS on the layout of run L4, and
-every own check of `make signoff` passes on the same layout. The layout
+The design is signed off. `make signoff` on a clean checkout of commit
+`cd24f19` rebuilt the layout of run L4 from the RTL, and the sign-off
+command gave SIGNOFF PASS (30 checks, lock and record included, none
+open), and every own check passed. The layout
 was built from commit `d5e7d30` (`TAPS = 9`), and the recorded sign-off
 run was made at commit `1a8edad`, whose RTL, bench, constraints and flow
 are those of the layout (`runs/signoff_pass.rst`, `runs/signoff.csv`).
@@ -52,9 +54,6 @@ reset, DC electromigration and the enable nets.
 
 Open:
 
-- `make signoff` has not been run from a clean checkout as one call. Its
-  parts (the flow, the sign-off command and each own check) were run on
-  the build of L4.
 - One mutant of the recorded run survives, and it is not visible at the
   ports: a read of channel 0's segment A SRAM at length 2 lands only in
   capture registers, which the hold after a length change clears before
