@@ -15,12 +15,11 @@ each sample.
 The design is signed off. `make signoff` on a clean checkout of commit
 `cd24f19` rebuilt the layout of run L4 from the RTL, and the sign-off
 command gave SIGNOFF PASS (30 checks, lock and record included, none
-open), and every own check passed. The layout
-was built from commit `d5e7d30` (`TAPS = 9`), and the recorded sign-off
-run was made at commit `1a8edad`, whose RTL, bench, constraints and flow
-are those of the layout (`runs/signoff_pass.rst`, `runs/signoff.csv`).
-The figures below are from that run and from the own checks. The runs are
-described in `runs/`.
+open), and every own check passed. The layout was built from commit
+`d5e7d30` (`TAPS = 9`), and the recorded sign-off run was made at commit
+`1a8edad`, whose RTL, bench, constraints and flow are those of the layout
+(`runs/signoff_pass.rst`, `runs/signoff.csv`). The figures below are from
+that run and from the own checks. The runs are described in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
