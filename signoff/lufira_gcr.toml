@@ -75,3 +75,10 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# ---------------------------------------------------------------- power
+# Power is averaged over field 1 of the workload, in which estimates,
+# placement and the LMS tracker run, after the register set-up of field 0.
+[power]
+from_ns = "steady_from_ns"
+to_ns   = "steady_to_ns"

@@ -141,6 +141,10 @@ module lufira_gcr_tb;
   realtime     window_start;
   realtime     window_end;
 
+  // steady power window, whole fields of the workload
+  realtime     field_start_ns [int];
+  realtime     field_end_ns [int];
+
   // register host
   bit          host_waiting;
   bit          host_abort;
@@ -233,6 +237,15 @@ module lufira_gcr_tb;
     period_count++;
   endfunction
 
+  // field whose first line this is, else -1
+  function automatic int field_of_line(input int line);
+    int position;
+    position = line - video[0].lead_lines;
+    if (position < 0 || position % video[0].field_lines() != 0)
+      return -1;
+    return position / video[0].field_lines();
+  endfunction
+
   task automatic drive_cycle();
     bit      enable;
     int      x0;
@@ -267,7 +280,11 @@ module lufira_gcr_tb;
       entry.lag  = 16'(video[0].lag);
       x0 = video[0].next();
       x1 = video[1].next();
+      if (video[0].lag == 0 && field_of_line(video[0].line) > 0)
+        field_end_ns[field_of_line(video[0].line) - 1] = $realtime + core_period_ns;
       entry.index = 32'(model.samples());
+      if (entry.lag == 0 && field_of_line(int'(entry.line)) >= 0)
+        field_start_ns[field_of_line(int'(entry.line))] = $realtime;
       model.step(x0, x1, v0, v1);
       entry.x0 = 10'(x0);
       entry.x1 = 10'(x1);
@@ -902,6 +919,14 @@ module lufira_gcr_tb;
     end
     check_near_echo(1, 61, fields);
     drain_outputs();
+
+    // Field 0 holds the register set-up and the lock, so the steady window
+    // is field 1. It opens at the falling edge that drives the field's first
+    // sample and closes one cycle after the edge that drives its last one.
+    if (!field_start_ns.exists(1) || !field_end_ns.exists(1))
+      fail("no start or end time of field 1");
+    $display("FIGURE steady_from_ns %0.3f", field_start_ns[1]);
+    $display("FIGURE steady_to_ns %0.3f", field_end_ns[1]);
   endtask
 
   // ==========================================================================
