@@ -1,5 +1,5 @@
 # ============================================================================
-# formal.mk : proofs that mutant 13 of segment A is invisible
+# formal.mk : proofs that mutants 13 and 94 are invisible
 # ============================================================================
 
 FORMAL_ROOT    ?= $(CURDIR)
@@ -9,6 +9,7 @@ SBY            ?= sby
 
 SEGMENT_SBY   := $(FORMAL_ROOT)/tests/formal/mutant_13.sby
 PLACEMENT_SBY := $(FORMAL_ROOT)/tests/formal/placement_hold.sby
+MUTANT_94_SBY := $(FORMAL_ROOT)/tests/formal/mutant_94.sby
 MUTANT_RTL    := $(FORMAL_DIR)/rtl
 
 # ============================================================================
@@ -27,6 +28,34 @@ define make_mutant
 	  | grep -c '^[<>]' | grep -qx 4 || { echo "mutant copy: substitution missed"; exit 1; }
 	grep -q "^  assign use_ram   = {length\[7:1\], 1'b1} > 8'd2;$$" $(MUTANT_RTL)/gcr_segment_mutant.sv \
 	  || { echo "mutant copy: use_ram line not mutated"; exit 1; }
+endef
+
+# ============================================================================
+# Mutated placement
+# ============================================================================
+
+# Mutant 94 loads load_coef on every cycle out of reset. The copy keeps the
+# res_valid branch as it is and turns the estimate_step branch into a plain
+# else that also loads load_coef, so no other register changes its
+# condition. The diff must match the expected lines exactly.
+define make_mutant_94
+	mkdir -p $(MUTANT_RTL)
+	sed -e 's/^module gcr_placement$$/module gcr_placement_mutant/' \
+	    -e '/^    end else if (estimate_step) begin$$/N' \
+	    -e "s/^    end else if (estimate_step) begin\n      result_pending <= 1'b0;$$/    end else begin\n      load_coef      <= res_coef;\n      if (estimate_step) result_pending <= 1'b0;/" \
+	    $(FORMAL_ROOT)/rtl/gcr_placement.sv > $(MUTANT_RTL)/gcr_placement_mutant.sv
+	printf '%s\n' \
+	  '< module gcr_placement' \
+	  '> module gcr_placement_mutant' \
+	  '<     end else if (estimate_step) begin' \
+	  "<       result_pending <= 1'b0;" \
+	  '>     end else begin' \
+	  '>       load_coef      <= res_coef;' \
+	  ">       if (estimate_step) result_pending <= 1'b0;" \
+	  > $(MUTANT_RTL)/gcr_placement_mutant.expected
+	diff $(FORMAL_ROOT)/rtl/gcr_placement.sv $(MUTANT_RTL)/gcr_placement_mutant.sv \
+	  | grep '^[<>]' | cmp -s $(MUTANT_RTL)/gcr_placement_mutant.expected - \
+	  || { echo "mutant 94 copy: diff is not the load_coef change alone"; exit 1; }
 endef
 
 # ============================================================================
@@ -59,12 +88,21 @@ mutant-proof:
 	$(call run_sby,$(PLACEMENT_SBY),hold_a,PASS)
 	$(call run_sby,$(PLACEMENT_SBY),hold_b,PASS)
 	$(call run_sby,$(PLACEMENT_SBY),hold_c,PASS)
+	$(make_mutant_94)
+	$(call run_sby,$(MUTANT_94_SBY),select,PASS)
+	$(call run_sby,$(MUTANT_94_SBY),proof,PASS)
+	$(call run_sby,$(MUTANT_94_SBY),reach,PASS)
 	@echo "mutant-proof: PASS"
 
-# A claim one enabled step short of the segment proof, and a hold of group A
-# claimed after a change of segment B alone, must both give counterexamples.
+# A claim one enabled step short of the segment proof, a hold of group A
+# claimed after a change of segment B alone, the mutant 94 miter without its
+# premise, and channel 1's coefficients paired with channel 0's res_valid
+# must all give counterexamples.
 mutant-proof-fault:
 	$(make_mutant)
 	$(call run_sby,$(SEGMENT_SBY),fault,FAIL)
 	$(call run_sby,$(PLACEMENT_SBY),fault,FAIL)
+	$(make_mutant_94)
+	$(call run_sby,$(MUTANT_94_SBY),fault,FAIL)
+	$(call run_sby,$(MUTANT_94_SBY),select_fault,FAIL)
 	@echo "mutant-proof-fault: PASS"
