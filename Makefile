@@ -18,6 +18,7 @@ include tools/performance.mk
 include scripts/checks.mk
 include scripts/formal.mk
 include tools/window.mk
+include scripts/power.mk
 include scripts/performance.mk
 
 .PHONY: all bench function mutants coverage early check-floorplan check-floorplan-faults check-flow check-flow-faults ci signoff performance-listed clean
