@@ -697,6 +697,63 @@ therefore built to a slew aim of 0.20 ns at the slow corner.
 one, but the hold and clock-to-Q sensitivity of its flops does not scale
 with the period.
 
+8.5 Power window
+----------------
+
+Power is signed off as the average over field 1 of the testbench's
+workload run, between the figures ``steady_from_ns`` and ``steady_to_ns``
+that the run prints. The window opens at the falling edge of ``core_clk``
+that drives the field's first sample and closes one cycle after the edge
+that drives its last one. Field 0 holds the reset, the register set-up and
+the detector's lock, and is left out. Field 1 has 18 lines of 1100
+samples (3 broad, 10 blank and 5 picture lines), which arrive at 297
+enables in 320 cycles, so the window holds 19,800 samples in 21,334
+cycles (137,800.5 to 271,138.0 ns). Both channels run with
+``LINES_PER_PASS`` 2, ``VI_START`` 1, ``VI_COUNT`` 9 and ``CTRL`` 7
+(estimate, LMS tracker and automatic placement on). The window therefore
+holds one estimate of each channel with its placement, the LMS tracker on
+every line, and no register access.
+
+A real field is longer, and every activity that occurs once per field
+takes a smaller share of it. The real field is taken as the 1125 lines of
+a 1080-line format at the line timing of section 6.2 (1100 samples,
+``W = 44``), with 5 broad, 40 blank and 1080 picture lines, the same
+registers and the same enable pattern, which gives 1,333,333 cycles. The
+table gives each unit's activity as a share of core cycles, counted in
+the window by an activity monitor of the workload run, and derived for
+the real field from the window's costs per line and per estimate.
+
+=========================  ==================================  ========  ==========  =====
+Unit                       Activity                            Window    Real field  Ratio
+=========================  ==================================  ========  ==========  =====
+Both channels              sample enable                       92.79%    92.81%      1.00
+Estimator, each channel    SRAM write, accumulating            7.20%     0.115%      62.5
+Estimator, each channel    SRAM read, accumulate and selector  7.20%     0.115%      62.5
+Tap selector, shared       working, out of idle                7.97%     0.128%      62.5
+LMS tracker, channel 0     update step                         11.35%    15.04%      0.75
+LMS tracker, channel 1     update step                         9.67%     10.06%      0.96
+Placement, each channel    estimate step, far group load       0.005%    0.0001%     62.5
+Register port              access                              0         0
+=========================  ==================================  ========  ==========  =====
+
+Each estimate accumulates on 6 of the 9 eligible lines, with 256 SRAM
+writes and, after the first line of each pass, 256 reads per line. The
+selector reads the 768 words of each estimate and takes 851 cycles for
+channel 0 and 850 for channel 1, and one cycle of each channel's
+placement applies it. The window thus overstates the estimator, the
+selector and the placement by the ratio of the field lengths, 62.5. The
+LMS tracker steps in the window of every real line (section 6.1), and the
+number of steps on a line depends on its kind and on the line before it.
+A picture line of channel 0 takes 180 steps against 143 for a blank line,
+so the real field, which is mostly picture lines, has the larger share.
+The derivation takes the steps per line of each kind, the selector's
+cycles per estimate and the error statistics of the tracker from the
+window, with one seed and the tracker 18 to 36 lines after reset. It
+assumes one estimate per field, no host access and no hold of a far
+group, as in the window. The monitor ran in the project's simulator,
+whose run of the same bench opens the window 106 ns later and holds
+21,338 cycles.
+
 9 Floorplan
 ===========
 
