@@ -107,7 +107,8 @@ signoff: final
 	status=0; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	for target in check-floorplan check-flow gate-checks own-checks mutant-proof performance-listed \
-	              views-check views-check-faults liberty-check liberty-check-fault; do \
+	              views-check views-check-faults liberty-check liberty-check-fault \
+	              window-shares power-units power-units-fault; do \
 	  $(MAKE) --no-print-directory $$target || { echo "$$target: FAIL"; status=1; }; \
 	done; \
 	exit $$status
