@@ -1366,8 +1366,65 @@ module lufira_gcr_tb;
     wait_samples(2000);
     reg_check(CH_BASE_0 + REG_STATUS);
     reg_check(CH_BASE_1 + REG_STATUS);
+    lms_ceiling();
     drain_outputs();
     traffic = 0;
+  endtask
+
+  // Channel 1 gets the largest coefficient on its delay-10 tap just before
+  // the first line with a sync window. That tap cancels the sync from lag 10
+  // on, and with a positive sync tip reference every window sample from there
+  // steps it up. Channel 0 gets the smallest coefficient but one during a
+  // picture line, which it integrates to a positive level, so the first
+  // window samples of the next line step it down. Steps of 64 and 60 cannot
+  // land on either end of the range, so an accumulator found there has
+  // saturated.
+  task automatic lms_ceiling();
+    int base;
+    int value;
+    base = channel_base(1);
+    wait_position(3, 1000);
+    stop_traffic();
+    reg_write_value(base + REG_LMS_MU, 64);
+    reg_write_value(base + REG_SYNC_TIP, 400);
+    reg_write_value(base + REG_BLANK_END, 0);
+    reg_write_value(base + REG_CTRL, 2);
+    reg_write_value(coef_address(1, 0, TAPS - 1), 'h7FF);
+    resume_traffic();
+
+    wait_position(4, 60);
+    stop_traffic();
+    value = model.channel[1].acc[0][TAPS - 1];
+    if (value != (1 << 19) - 1)
+      fail($sformatf("channel 1: accumulator of tap %0d is %0d after the sync window, the phase needs the ceiling %0d",
+                     TAPS - 1, value, (1 << 19) - 1));
+    reg_expect(coef_address(1, 0, TAPS - 1), 'h7FF, "channel 1 coefficient at the accumulator ceiling");
+    check_coefficients(1);
+    reg_check(base + REG_STATUS);
+    reg_write_value(base + REG_CTRL, 0);
+    resume_traffic();
+
+    // floor, on channel 0
+    base = channel_base(0);
+    wait_position(video[0].field_line(0) + video[0].broad_lines + video[0].blank_lines, 600);
+    stop_traffic();
+    reg_write_value(base + REG_LMS_MU, 60);
+    reg_write_value(base + REG_SYNC_TIP, 'h7FF);
+    reg_write_value(base + REG_BLANK_END, 0);
+    reg_write_value(base + REG_CTRL, 2);
+    reg_write_value(coef_address(0, 0, TAPS - 1), 'h801);
+    resume_traffic();
+
+    wait_position(video[0].field_line(0) + video[0].broad_lines + video[0].blank_lines + 1, 25);
+    stop_traffic();
+    value = model.channel[0].acc[0][TAPS - 1];
+    if (value != -(1 << 19))
+      fail($sformatf("channel 0: accumulator of tap %0d is %0d after the sync window, the phase needs the floor %0d",
+                     TAPS - 1, value, -(1 << 19)));
+    reg_expect(coef_address(0, 0, TAPS - 1), 'hF800, "channel 0 coefficient at the accumulator floor");
+    check_coefficients(0);
+    reg_check(base + REG_STATUS);
+    resume_traffic();
   endtask
 
   // ==========================================================================
@@ -1457,8 +1514,67 @@ module lufira_gcr_tb;
     check_raw_words(0, '{200, 199, 201, 0});
     check_raw_words(1, '{10, 20, 128});
     unusual_main_peaks(lengths);
+    estimator_ceiling();
     drain_outputs();
     traffic = 0;
+  endtask
+
+  // Field 4. An uncorrectable error that sets data bits 22 down to k of the
+  // main-peak word on the first line of pass 0 leaves it within the first
+  // line's r of the ceiling, and the next lines of the pass add r to it, so
+  // the sum must hold at +2^23 - 1. k is the lowest bit above 5/4 of one
+  // line's r, so the first line stays below 2^k and three lines reach it.
+  task automatic estimator_ceiling();
+    int          word;
+    longint      per_line;
+    int          low_bit;
+    logic [29:0] mask;
+    logic [23:0] data;
+    int          outcome;
+    int          low;
+    int          high;
+    int          uncorrectable;
+
+    word     = model.channel[0].result.main_lag;
+    per_line = model.channel[0].result.main_peak / model.channel[0].n_latched;
+    low_bit  = 0;
+    while ((longint'(1) << low_bit) * 4 <= per_line * 5)
+      low_bit++;
+    if (low_bit > 22)
+      fail($sformatf("channel 0: main peak of %0d a line leaves no data bit to set", per_line));
+    mask = '0;
+    for (int b = low_bit; b <= 22; b++)
+      mask[b] = 1'b1;
+    if ((23 - low_bit) % 2 == 1)
+      mask[29] = 1'b1;
+    ecc_decode(ecc_encode(24'(per_line)) ^ {2'b00, mask}, data, outcome);
+    if (outcome != ECC_UNCORRECTABLE)
+      fail($sformatf("injection mask %08h is not uncorrectable, outcome %0d", mask, outcome));
+    $display("channel 0: main peak word %0d, %0d a line, injection mask %08h", word, per_line, mask);
+
+    stop_traffic();
+    reg_read_value(CH_BASE_0 + REG_ECC_UNCORR, uncorrectable);
+    reg_write_value(REG_ECC_INJ_MASK_LO, int'(mask[15:0]));
+    reg_write_value(REG_ECC_INJ_MASK_HI, int'(mask[29:16]));
+    reg_write_value(REG_ECC_INJ_CTRL, 'h8000 | word);
+    reg_check(REG_ECC_INJ_CTRL);
+    resume_traffic();
+
+    // the word after pass 0, read during the skip line
+    wait_schedule(0, 1, 0, 100);
+    reg_write_value(CH_BASE_0 + REG_EST_RD_ADDR, word);
+    reg_check(CH_BASE_0 + REG_EST_RD_LO);
+    reg_check(CH_BASE_0 + REG_EST_RD_HI);
+    reg_read_value(CH_BASE_0 + REG_EST_RD_LO, low);
+    reg_read_value(CH_BASE_0 + REG_EST_RD_HI, high);
+    if (((high & 'hFF) << 16 | low) != 'h7FFFFF)
+      fail($sformatf("channel 0: estimator word %0d holds %06h after pass 0, expected the ceiling 7fffff",
+                     word, (high & 'hFF) << 16 | low));
+    reg_expect(CH_BASE_0 + REG_ECC_UNCORR, uncorrectable + 1, "channel 0 uncorrectable words after the injection");
+
+    wait_position(video[0].field_line(3) + video[0].broad_lines + video[0].blank_lines + 2, 0);
+    check_status(0);
+    check_coefficients(0);
   endtask
 
   // Field 3. On channel 0 an echo of +0.4 at delay 2 and a slicer level that
@@ -1614,8 +1730,54 @@ module lufira_gcr_tb;
     for (int c = 0; c < 2; c++)
       if (cleared[c] == 0)
         fail($sformatf("channel %0d: no host placement left a loaded group unused", c));
+    vline_ceiling();
     drain_outputs();
     traffic = 0;
+  endtask
+
+  // Blank lines of 1024 samples take the vertical line count to 255. With
+  // VI_START = 254 and VI_COUNT = 2 only the lines from there on are
+  // eligible, so an estimate can end only if the count holds at 255. The far
+  // groups are left unused and the noise off to keep the run short.
+  task automatic vline_ceiling();
+    int finished [2];
+    int guard;
+    stop_traffic();
+    for (int c = 0; c < 2; c++) begin
+      video[c].picture_mode  = PICTURE_SEGMENTS;
+      video[c].line_length   = 1024;
+      video[c].broad_lines   = 0;
+      video[c].picture_lines = 0;
+      video[c].noise         = 0;
+      host_place(c, 255, 255, 255, 3'b000);
+      reg_write_value(channel_base(c) + REG_LINES_PER_PASS, 2);
+      reg_write_value(channel_base(c) + REG_VI_START, 254);
+      reg_write_value(channel_base(c) + REG_VI_COUNT, 2);
+      reg_write_value(channel_base(c) + REG_CTRL, 1);
+      reg_read_value(channel_base(c) + REG_EST_DONE, finished[c]);
+    end
+    gap_mode = GAP_NONE;
+    resume_traffic();
+
+    guard = 0;
+    while (model.channel[0].vline < 254 || model.channel[1].vline < 254) begin
+      @(negedge core_clk);
+      guard++;
+      if (guard > 300 * 1100)
+        fail($sformatf("vline reached only %0d and %0d", model.channel[0].vline, model.channel[1].vline));
+    end
+    // Read mid-line. Right after a line start the pass field of STATUS
+    // changes one sample later in the design than in the model, which the
+    // status run shows.
+    wait_samples(10 * 1024 + 300);
+    for (int c = 0; c < 2; c++) begin
+      if (model.channel[c].vline != 255 || !model.channel[c].locked)
+        fail($sformatf("channel %0d: vline %0d, locked %0b, the phase needs a locked count of 255",
+                       c, model.channel[c].vline, model.channel[c].locked));
+      check_status(c);
+      reg_expect(channel_base(c) + REG_EST_DONE, finished[c] + 1,
+                 $sformatf("channel %0d estimates on lines at vline 255", c));
+    end
   endtask
 
   // ==========================================================================
@@ -1831,6 +1993,50 @@ module lufira_gcr_tb;
       fail("channel 1: no near coefficient moved, so the window had no error");
     check_coefficients(1);
     resume_traffic();
+  endtask
+
+  // ==========================================================================
+  // Run: STATUS read at a line start
+  // ==========================================================================
+
+  // Traffic stops after the first and after the second sample of each line
+  // from before the lock to the end of the first estimate, and STATUS of
+  // both channels is read there. Every mismatch is listed before the run
+  // fails.
+  task automatic run_status();
+    int    actual;
+    int    wanted;
+    int    misses;
+    string report;
+
+    new_video(10, 5);
+    configure_channels(2, 9, 1, 1);
+    gap_mode = GAP_WORKLOAD;
+    traffic  = 1;
+    misses   = 0;
+    report   = "";
+    for (int line = 1; line <= video[0].field_line(1) + 1; line++) begin
+      for (int lag = 0; lag < 2; lag++) begin
+        stop_before = line * video[0].line_length + lag + 1;
+        while (model.samples() < stop_before || idle_cycles < 8)
+          @(negedge core_clk);
+        stop_traffic();
+        stop_before = -1;
+        for (int c = 0; c < 2; c++) begin
+          if (model.channel[c].locked && model.channel[c].lag != lag)
+            fail($sformatf("channel %0d: lag %0d after sample %0d of line %0d", c, model.channel[c].lag, lag, line));
+          reg_read_value(channel_base(c) + REG_STATUS, actual);
+          wanted = model.read(channel_base(c) + REG_STATUS);
+          if (actual != wanted) begin
+            misses++;
+            report = {report, $sformatf(" %0d/%0d/%0d %02h %02h", line, lag, c, actual, wanted)};
+          end
+        end
+        resume_traffic();
+      end
+    end
+    if (misses > 0)
+      fail($sformatf("STATUS differs from the model in %0d reads (line/lag/channel, read, model):%s", misses, report));
   endtask
 
   // ==========================================================================
@@ -2366,6 +2572,7 @@ module lufira_gcr_tb;
       "sync":      run_sync();
       "concurrent": run_concurrent();
       "ghost":     run_ghost();
+      "status":    run_status();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     traffic = 0;
