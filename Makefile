@@ -19,6 +19,7 @@ include scripts/checks.mk
 include scripts/formal.mk
 include tools/window.mk
 include scripts/power.mk
+include scripts/listed.mk
 include scripts/performance.mk
 
 .PHONY: all bench function mutants coverage early check-floorplan check-floorplan-faults check-flow check-flow-faults ci signoff performance-listed clean
@@ -108,7 +109,7 @@ signoff: final
 	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	for target in check-floorplan check-flow gate-checks own-checks mutant-proof performance-listed \
 	              views-check views-check-faults liberty-check liberty-check-fault \
-	              window-shares power-units power-units-fault; do \
+	              window-shares power-units power-units-fault status-listed; do \
 	  $(MAKE) --no-print-directory $$target || { echo "$$target: FAIL"; status=1; }; \
 	done; \
 	exit $$status
