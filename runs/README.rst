@@ -44,3 +44,9 @@ one site and one row smaller than the frozen outline. L6 is L5 with the
 outline held at the frozen figures, and it is the release layout. The
 ghost runs P1 and P2 are simulations and have their own record
 (``performance.rst``).
+
+B1 is a sign-off run of L6's layout with the testbench of ``c9a2a47`` and
+the power window of the specification, section 8.5: bench, gate-level
+simulation, coverage, mutants and power, 133.4 mW (``power_baseline.rst``,
+``release_1_0.rst``). The mutant runs F1, M1, S1 and M2 are compared with
+it in ``mutant_94.rst``.

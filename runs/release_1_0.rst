@@ -204,3 +204,51 @@ which holds the new mutant phase of the testbench, in about 15 minutes.
 - The enable net ``en_q_ch1`` has a transition of up to 1.25 ns at the slow
   corner, inside the library limits that the sign-off electrical check
   applies.
+
+7 Bench and power record on the release layout
+==============================================
+
+The testbench gained new phases after the release (the porch-level phase
+of ``mutants_2.rst``, and phases that reach the LMS accumulator's range
+ends, the estimator sum's ceiling and the vertical line count's ceiling),
+and the power check now averages over the steady window of the
+specification, section 8.5. The layout, its views and the release commit
+of the layout stay as they are. Run B1 is ``signoff run
+signoff/lufira_gcr.toml --only bench,gatesim,coverage,mutants,power
+--record -j 8`` in a clean clone of commit ``c9a2a47``, whose ``make
+final`` rebuilt L6 with the same MD5 sums of the final DEF and netlist.
+Its verdict lines follow::
+
+   PASS  bench        16 of 16 items passed, 46 s
+   PASS  coverage     3 of 3 items passed, 54 s
+           note: 8 points in constant functions, or in code that constants switch off, are not counted
+   PASS  power        4 of 4 items passed, 494 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: activity is counted from 137800 to 271138 ns of the run's 308579
+   PASS  gatesim      24 of 24 items passed, 631 s
+   PASS  mutants      2 of 2 items passed, 692 s
+           note: survivor 14 (all): rtl/gcr_segment.sv:56: u_ch0.u_filter.u_seg_a.length[0] stuck at 1 in 'length > 8'd2', in the logic of u_ch0.u_filter.u_seg_a.use_ram (Yosys's $gt, pin A, bit 0 of 8)
+   N/A   record       4 figures were written to runs/signoff.csv, not compared
+   figures: bench_throughput_ksps=1.485e+05 bench_steady_from_ns=1.378e+05 bench_steady_to_ns=2.7114e+05 power_mw=133.4
+   SIGNOFF PARTIAL lufira_gcr (not signed off): 5 passed; not applicable: record; not run: lock, design, size, ...
+
+``runs/signoff.csv`` holds B1's four figures, with the other figures of
+the release run unchanged. The table compares B1 with the release run.
+
+=========================  ===================  ===================
+Figure                     L6 release run       B1
+=========================  ===================  ===================
+power, typical             113.2 mW, whole run  133.4 mW, field 1
+lines, branches            99.6%, 99.0%         99.9%, 99.7%
+mutants caught             28 of 30             29 of 30
+control mutants caught     19 of 20             20 of 20
+=========================  ===================  ===================
+
+B1's mutant check proved mutant 94 equivalent and drew another in its
+place. The same proof needs nearly all of its CPU limit, and in other
+runs it stayed undecided and the mutant counted as a survivor, which
+``mutant_94.rst`` records. The power by unit
+and kind is in ``power_baseline.rst``. Coverage now misses only the
+negative saturation of the video output, which cannot be reached, and the
+scan-mode bypass of the reset synchronizer. ``signoff/pending`` now lists
+``mutant-94`` and ``status-line-start`` (README, Closed and open).
