@@ -17,10 +17,14 @@ signoff` on a clean checkout of commit `0a18e30` rebuilt it from the RTL,
 and the sign-off command gave SIGNOFF PASS with both goals and none open,
 and every own check passed (`runs/release_1_0.rst`). On the same build,
 `signoff run --release` also gave SIGNOFF PASS, with the record check
-within 2% of the recorded figures. The figures below are from that run,
-recorded in `runs/signoff.csv`; commits after `0a18e30` change only
-`README.md`, `doc/`, `runs/` and the testbench's new mutant tests (see
-Closed and open).
+within 2% of the recorded figures. Since then the testbench has new
+phases, and power is averaged over a steady window of the workload (the
+specification, section 8.5). Run B1 ran the bench, gate-level, coverage,
+mutant and power checks of the sign-off command with them on a clean
+build of L6 at commit `c9a2a47`, and all passed. The figures below are
+from the release run and, for coverage, mutants and power, from B1, all
+recorded in `runs/signoff.csv`. Commits after `0a18e30` change no RTL,
+constraint or flow file.
 
 The table gives the targets of the specification against the release
 layout, run L6. "sign-off" figures come from the sign-off command's run in
@@ -42,12 +46,12 @@ target (`runs/release_1_0.rst`).
 | Latency and gaps | five cycles; random gaps equal to gap-free | every output exactly five cycles after its sample; 16,900 gapped outputs equal to the gap-free run | L6, sign-off bench (`gaps`) |
 | Ghost residual and settling | specification, section 6.2 | six of six channel cases met, residual -33.7 to -46.4 dB against -30 dB | P2, L6 `make signoff` |
 | Clock tree transition | 0.30 ns (specification, section 8.4) | worst 0.241 ns at slow; skew 0.259 ns; SRAM lead 0.48 to 0.61 ns (plan 0.5) | L6, own script |
-| Power, workload, typical corner | none | 113.2 mW | L6, sign-off |
+| Power, workload, typical corner | none | 133.4 mW over the steady window, field 1 (113.2 mW over the whole run at release) | B1, sign-off; by unit in `runs/power_baseline.rst` |
 | Static IR drop | 3% per rail, block share 0.5% | 0.12% worst rail, static, fed at the TopMetal1 pins | L6, sign-off |
 | DC electromigration | technology LEF | worst item at 0.196 of its limit (Metal1, VSS) | L6, own script |
 | Enable and broadcast nets | single-cycle, no exception, slack and transition reported | no exception; worst +0.775 ns setup, +0.108 ns hold, transition up to 1.25 ns (table below) | L6, own script |
 | DRC and LVS | no violation | 0 DRC violations; LVS matches, SRAMs as black boxes | L6, sign-off |
-| Coverage and mutants | 90% lines and branches; mutant bars | lines 99.6%, branches 99.0%; 28 of 30 caught (93.3%), control 95%; with the tests added after it, 29 of 30 and control 100% | L6, sign-off; `make function` |
+| Coverage and mutants | 90% lines and branches; mutant bars | lines 99.9%, branches 99.7%; 29 of 30 caught (96.7%), control 20 of 20 (100%), mutant 94 proved equivalent; 19 of 20 in runs where that proof runs out of time | B1, sign-off; `runs/mutant_94.rst` |
 
 
 The two deliverables of the requirements are shown on L6. The enable and
@@ -90,19 +94,42 @@ every pin, and `make clock-tree` reports insertion delay, skew, port
 spread, SRAM lead, depth and gating (`runs/clock_tree.rst`). The hand-off
 views are built by `make views` and read back or compared by their own
 checks, each seen to fail on a damaged input.
+Power is signed off over field 1 of the workload, where estimates,
+placement and the LMS tracker run and no register is accessed, and the
+specification, section 8.5, gives each unit's share of cycles there and
+in a 1125-line field (`make window-shares`). `make power-units` splits the
+sign-off power by unit and kind: of B1's 133.4 mW the filters take 77.5
+mW, the shared selector 21.2 mW (17.2 mW in 2,635 flops clocked in every
+cycle, while it works in 8.0% of the window's cycles), the estimators 13.8
+mW and the shared clock tree 7.1 mW (`runs/power_baseline.rst`).
 
 Open:
 
-- The mutant run of L6's sign-off left three survivors. Two came with the
-  RTL changes after freeze (11, channel 1's regressor level, and 106, a
-  bound of the near-peak rule), and a new phase of the `place` bench run
-  catches both (`runs/mutants_2.rst`, `make function` after it: 29 of 30,
-  control 100%). The third is channel 0's segment A, which also reads its
-  SRAM at length 2. No port sequence shows it. A formal
-  proof that the mutated segment equals the design's after two steady
-  steps, and a proof that every length change holds the groups for 1024
-  steps, stand in for a test (`runs/mutant_13.rst`). The step from the
-  segment to the ports is argued, not proved.
+- Mutant 14, channel 0's segment A also reading its SRAM at length 2,
+  survives every run. No port sequence shows it. A formal proof that the
+  mutated segment equals the design's after two steady steps, and a proof
+  that every length change holds the groups for 1024 steps, stand in for
+  a test (`runs/mutant_13.rst`). The step from the segment to the ports
+  is argued, not proved.
+- Mutant 94 (channel 1's coefficient load register loaded in every cycle)
+  changes no output, and no test can catch it. The sign-off command's own
+  proof of it runs under a fixed CPU limit of 25 s and needs 21 to 25 s
+  on this machine, so it decided in three runs and stayed undecided in
+  three (among them a whole `make signoff` at 8 jobs and a mutant run
+  alone), where the mutant counts as a survivor, 19 of 20 in the control
+  draw against 20 of 20. This is listed in `signoff/pending` as a fault of
+  the check ('tool:'), and `make mutant-proof` proves the mutant
+  equivalent (`runs/mutant_94.rst`).
+- The running bit and pass field of `STATUS` change one sample after a
+  line start in the design and at the line start in the model, so a read
+  right after a line start differs. The run `+test=status`, outside the
+  twelve sign-off runs, shows it in 10 of 76 reads and stays in as a
+  listed miss (`make status-listed`, `signoff/pending`). It needs an RTL
+  change after freeze, which the release layout does not carry.
+- The window's field has 18 lines, so it holds the estimator, selector
+  and placement work 62.5 times as often as a 1125-line field would, and
+  the power figure overstates them. The real field's shares are derived
+  from the window, not simulated, and rest on one seed.
 - The ghost runs use one picture and one seed per case. On a near echo
   alone the near taps end about 4 LSB rms off, above the 2 LSB that the
   derived residual assumes, though the measured residual meets its figure.
@@ -117,9 +144,13 @@ Open:
 - The timer ignores `set_max_transition -clock_path`, so the clock
   transition limit is held by `make clock-tree` alone. The typical corner
   of the tree was not reported.
-- Power is read from a zero-delay run of the workload, so glitch power is
-  left out, and the IR drop is static with ideal supplies at the
-  TopMetal1 pins.
+- Power is read from a zero-delay run of the workload at the typical
+  corner, so glitch power is left out, and the IR drop is static with
+  ideal supplies at the TopMetal1 pins. The IR drop and electromigration
+  figures are from the whole-run power of the release run.
+- Coverage misses the negative saturation of the video output, which the
+  12-bit saturation of section 3.1 makes unreachable, and the scan-mode
+  bypass of the reset synchronizers, which only the scan flush runs.
 
 ## Release 1.0
 
@@ -132,7 +163,8 @@ SIGNOFF_FLAGS="--record -j 8"` gave SIGNOFF PASS with every own check
 passing, and `signoff run signoff/lufira_gcr.toml --release` on the same
 build gave SIGNOFF PASS (29 checks passed, record included). The verdict
 lines and the own check results are in `runs/release_1_0.rst`, and the
-figures in `runs/signoff.csv`. `signoff/pending` is empty.
+figures in `runs/signoff.csv`. `signoff/pending` was empty at the release
+and now lists the two items found since (Closed and open).
 
 The views are rebuilt by `make views` into `build/views`, and
 `doc/integration.rst` describes each one and how it is checked:
@@ -147,9 +179,11 @@ The views are rebuilt by `make views` into `build/views`, and
 | constraints | `lufira_gcr_func.sdc`, `lufira_gcr_shift.sdc` (stand-alone, mean clock arrivals as figures) |
 | scan | `lufira_gcr_scan.csv`, `lufira_gcr_scan.def` |
 
-Commits after `0a18e30` add records and documents, and the testbench
-phase that catches mutants 11 and 106 (`runs/mutants_2.rst`); they change
-no RTL, constraint or flow file.
+Commits after `0a18e30` add records, documents and own checks, the
+testbench phases and the status run, and the power window of the
+sign-off configuration; they change no RTL, constraint or flow file. Run
+B1 on L6 with the testbench of `c9a2a47` is in `runs/release_1_0.rst`,
+section 7.
 
 ## Documents
 
@@ -172,7 +206,10 @@ SG13G2 kit. `build/` holds every result and is never committed.
 | `make bench` | `signoff run signoff/lufira_gcr.toml --only lock,design,bench` |
 | `make function` | coverage and mutants by the sign-off command |
 | `make performance` | the ghost runs: residual and settling against the specification (`make -k -j3`) |
-| `make mutant-proof` | formal proof that answers the surviving mutant, with its fault run |
+| `make mutant-proof`, `make mutant-proof-fault` | formal proofs for mutants 14 and 94, and their fault runs |
+| `make window-shares` | the workload with an activity monitor: each unit's share of the power window and of a 1125-line field |
+| `make power-units` | the sign-off power report summed by unit and kind, with `make power-units-fault` |
+| `make status-listed` | the `STATUS` run that stands as a listed miss, with `make status-listed-fault` |
 | `make final` | synthesis, floorplan, scan, placement, clock tree, routing, GDS |
 | `make check-floorplan` | own check of the placed design against the floorplan and scan targets |
 | `make check-flow` | own check of the layout's DRC, routing and slack against `signoff/pending` |
@@ -187,5 +224,6 @@ SG13G2 kit. `build/` holds every result and is never committed.
 
 CI runs `.ci/run`: tool presence, bench, coverage and mutants, the flow
 through detailed routing, the flow and floorplan checks, the early
-sign-off, equivalence, the gate-level checks and the enable nets.
+sign-off, equivalence, the gate-level checks, the enable nets, the mutant
+proofs, the window shares and the listed misses.
 `make signoff` runs outside CI.
