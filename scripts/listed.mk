@@ -28,12 +28,12 @@ status-listed: $(LISTED_DIR)/files.f
 	    echo "status-listed: FAIL, the run passes and status-line-start must leave signoff/pending"; exit 1; \
 	  fi; \
 	  echo "status-listed: PASS"; \
-	elif grep -q "^BENCH FAIL: STATUS differs from the model" $$log; then \
+	elif grep -q "^BENCH FAIL: status registers differ from the model" $$log; then \
 	  grep -q "^status-line-start " $(LISTED_PENDING) \
 	    || { echo "status-listed: FAIL, not in signoff/pending"; exit 1; }; \
 	  echo "status-listed: miss listed in signoff/pending: $$(grep -m1 '^BENCH FAIL' $$log | cut -c1-150)"; \
 	else \
-	  tail -5 $$log; echo "status-listed: FAIL, no STATUS verdict in the log"; exit 1; \
+	  tail -5 $$log; echo "status-listed: FAIL, no verdict of the status run in the log"; exit 1; \
 	fi
 
 # With an empty pending list the miss must fail the target.

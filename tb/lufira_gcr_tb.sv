@@ -1996,23 +1996,30 @@ module lufira_gcr_tb;
   endtask
 
   // ==========================================================================
-  // Run: STATUS read at a line start
+  // Run: status registers read at a line start
   // ==========================================================================
 
   // Traffic stops after the first and after the second sample of each line
-  // from before the lock to the end of the first estimate, and STATUS of
-  // both channels is read there. Every mismatch is listed before the run
-  // fails.
+  // from before the lock to the end of the first estimate, and every status
+  // and placement register of both channels is read there. Every mismatch
+  // is listed before the run fails.
   task automatic run_status();
+    int    addresses [$];
     int    actual;
     int    wanted;
+    int    reads;
     int    misses;
     string report;
 
+    addresses = '{REG_PLACE_LEN_A, REG_PLACE_LEN_B, REG_PLACE_LEN_C, REG_PLACE_USE,
+                  REG_STATUS, REG_LINE_LEN, REG_SYNC_WIDTH, REG_ECC_CORR, REG_ECC_UNCORR,
+                  REG_EST_DONE, REG_EST_FAILED, REG_MAIN_PEAK,
+                  REG_SEL_LEN_A, REG_SEL_LEN_B, REG_SEL_LEN_C, REG_SEL_USE};
     new_video(10, 5);
-    configure_channels(2, 9, 1, 1);
+    configure_channels(2, 9, 5, 5);
     gap_mode = GAP_WORKLOAD;
     traffic  = 1;
+    reads    = 0;
     misses   = 0;
     report   = "";
     for (int line = 1; line <= video[0].field_line(1) + 1; line++) begin
@@ -2025,18 +2032,23 @@ module lufira_gcr_tb;
         for (int c = 0; c < 2; c++) begin
           if (model.channel[c].locked && model.channel[c].lag != lag)
             fail($sformatf("channel %0d: lag %0d after sample %0d of line %0d", c, model.channel[c].lag, lag, line));
-          reg_read_value(channel_base(c) + REG_STATUS, actual);
-          wanted = model.read(channel_base(c) + REG_STATUS);
-          if (actual != wanted) begin
-            misses++;
-            report = {report, $sformatf(" %0d/%0d/%0d %02h %02h", line, lag, c, actual, wanted)};
+          foreach (addresses[i]) begin
+            reg_read_value(channel_base(c) + addresses[i], actual);
+            wanted = model.read(channel_base(c) + addresses[i]);
+            reads++;
+            if (actual != wanted) begin
+              misses++;
+              report = {report, $sformatf(" %0d/%0d/%0d/%02h %04h %04h", line, lag, c, addresses[i], actual, wanted)};
+            end
           end
         end
         resume_traffic();
       end
     end
+    $display("%0d status register reads, %0d differ", reads, misses);
     if (misses > 0)
-      fail($sformatf("STATUS differs from the model in %0d reads (line/lag/channel, read, model):%s", misses, report));
+      fail($sformatf("status registers differ from the model in %0d of %0d reads (line/lag/channel/address, read, model):%s",
+                     misses, reads, report));
   endtask
 
   // ==========================================================================

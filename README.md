@@ -123,8 +123,10 @@ Open:
 - The running bit and pass field of `STATUS` change one sample after a
   line start in the design and at the line start in the model, so a read
   right after a line start differs. The run `+test=status`, outside the
-  twelve sign-off runs, shows it in 10 of 76 reads and stays in as a
-  listed miss (`make status-listed`, `signoff/pending`). It needs an RTL
+  twelve sign-off runs, reads every status and placement register after
+  the first and second sample of each line of an estimate. 10 of its 1216
+  reads differ, all of them `STATUS` at a line start, and it stays in as
+  a listed miss (`make status-listed`, `signoff/pending`). It needs an RTL
   change after freeze, which the release layout does not carry.
 - The window's field has 18 lines, so it holds the estimator, selector
   and placement work 62.5 times as often as a 1125-line field would, and
