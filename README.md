@@ -24,7 +24,8 @@ mutant and power checks of the sign-off command with them on a clean
 build of L6 at commit `c9a2a47`, and all passed. The figures below are
 from the release run and, for coverage, mutants and power, from B1, all
 recorded in `runs/signoff.csv`. Commits after `0a18e30` change no RTL,
-constraint or flow file.
+constraint or flow file, and commits after `c9a2a47` leave the twelve
+sign-off runs of the testbench as B1 ran them.
 
 The table gives the targets of the specification against the release
 layout, run L6. "sign-off" figures come from the sign-off command's run in
