@@ -90,7 +90,8 @@ chip, supply to the TopMetal1 pins         2.5%        chip's own
 The power of the workload at the typical corner (1.2 V, 25 C) is 133.4 mW
 over its steady window, field 1 (run B1), and 113.2 mW over the whole run
 (run L6), from a zero-delay simulation, so glitch power is left out. The
-IR drop above is at the whole-run figure. The specification, section 8.5,
+IR drop above is at the whole-run figure, and at the window's power it is
+0.135% (run G2). The specification, section 8.5,
 gives the activity of each unit in the window and in a 1125-line field,
 where the estimators and the selector work 62.5 times less often.
 

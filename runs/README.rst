@@ -48,5 +48,7 @@ ghost runs P1 and P2 are simulations and have their own record
 B1 is a sign-off run of L6's layout with the testbench of ``c9a2a47`` and
 the power window of the specification, section 8.5: bench, gate-level
 simulation, coverage, mutants and power, 133.4 mW (``power_baseline.rst``,
-``release_1_0.rst``). The mutant runs F1, M1, S1 and M2 are compared with
-it in ``mutant_94.rst``.
+``release_1_0.rst``). G2 is a whole ``make signoff`` on the same layout at
+``eb296c4``, SIGNOFF PASS with every own check (``release_1_0.rst``). The
+mutant runs F1, M1, G1, M2 and M3 are compared with B1 and G2 in
+``mutant_94.rst``.

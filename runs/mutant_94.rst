@@ -49,21 +49,22 @@ Run    What ran                                         Jobs   Proof of mutant 9
 F1     ``make function`` at ``730291b``, whose RTL      4      proved in 18.90 s               20 of 20
        and bench are those of ``8da9b4a``
 M1     mutants alone at ``8da9b4a``, patience 6         4      proved in 15.79 s               20 of 20
-S1     whole ``make signoff`` at ``8da9b4a``            8      undecided, survivor             19 of 20
+G1     whole ``make signoff`` at ``8da9b4a``            8      undecided, survivor             19 of 20
 M2     mutants, three other runs on the machine         4      undecided, survivor             19 of 20
 B1     bench, gatesim, coverage, mutants and power      8      proved in 20.24 s               20 of 20
        at ``c9a2a47``
 M3     mutants alone at ``c9a2a47``                     4      undecided, survivor             19 of 20
+G2     whole ``make signoff`` at ``eb296c4``            8      proved in 20.29 s               20 of 20
 =====  ===============================================  =====  ==============================  ========
 
-The lines of F1 and S1 are these. Both ran the RTL and bench of
-``8da9b4a``, F1 as ``make function`` at 4 jobs and S1 as a whole ``make
+The lines of F1 and G1 are these. Both ran the RTL and bench of
+``8da9b4a``, F1 as ``make function`` at 4 jobs and G1 as a whole ``make
 signoff`` on a clean checkout at 8 jobs::
 
    F1  94,control,equivalent,,"rtl/gcr_placement.sv:87: u_ch1.u_place.res_valid stuck at 1 ..."
        control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
        spread94.log: Property proved.  Time =    18.90 sec
-   S1  survivor 94 (control): rtl/gcr_placement.sv:87: u_ch1.u_place.res_valid stuck at 1 ...
+   G1  survivor 94 (control): rtl/gcr_placement.sv:87: u_ch1.u_place.res_valid stuck at 1 ...
        control: 19 of 20
 
 M3 ran alone on an otherwise idle machine, from the same clean clone as

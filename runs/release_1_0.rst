@@ -252,3 +252,15 @@ and kind is in ``power_baseline.rst``. Coverage now misses only the
 negative saturation of the video output, which cannot be reached, and the
 scan-mode bypass of the reset synchronizer. ``signoff/pending`` now lists
 ``mutant-94`` and ``status-line-start`` (README, Closed and open).
+
+Run G2 is ``make signoff SIGNOFF_FLAGS="-j 8"`` in the same clone at
+commit ``eb296c4``, after ``make views``. The flow redid only the GDS
+merge, and the sign-off command gave ``SIGNOFF PASS lufira_gcr: 29
+passed; not applicable: lock, frozen, rebuilt, levels, faults``, with the
+record check at 18 of 18 against ``runs/signoff.csv``. Every own check of
+the target passed, among them the new ones: ``WINDOW PASS``, ``POWER
+PASS: 133.399 mW in 211310 instances``, ``FAULT PASS: 39 of 39 damaged
+inputs rejected`` and the status run as a listed miss. At the window's
+power the static IR drop is 0.135% (1.62 mV) and the worst
+electromigration item 0.210 of its limit. Its mutant check proved mutant
+94 equivalent (20.29 s), 29 of 30 and 20 of 20.

@@ -21,9 +21,12 @@ within 2% of the recorded figures. Since then the testbench has new
 phases, and power is averaged over a steady window of the workload (the
 specification, section 8.5). Run B1 ran the bench, gate-level, coverage,
 mutant and power checks of the sign-off command with them on a clean
-build of L6 at commit `c9a2a47`, and all passed. The figures below are
-from the release run and, for coverage, mutants and power, from B1, all
-recorded in `runs/signoff.csv`. Commits after `0a18e30` change no RTL,
+build of L6 at commit `c9a2a47`, and all passed. Run G2, `make signoff`
+on a clean clone of commit `eb296c4`, then gave SIGNOFF PASS again, with
+the record check within its bounds and every own check passing. The
+figures below are from the release run and, for coverage, mutants and
+power, from B1, all recorded in `runs/signoff.csv`; IR drop and
+electromigration at the window's power are from G2. Commits after `0a18e30` change no RTL,
 constraint or flow file, and commits after `c9a2a47` leave the twelve
 sign-off runs of the testbench as B1 ran them.
 
@@ -34,7 +37,7 @@ target (`runs/release_1_0.rst`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, none open; both goals pass | L6, sign-off |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, none open; both goals pass; again with the power window, 29 passed, record included | L6, sign-off; G2 |
 | Core clock, setup at 1.08 V, 125 C, 5% OCV | 6.25 ns, 190 ps uncertainty | +0.496 ns worst slack (func) | L6, sign-off |
 | Hold at the fast corner | 50 ps uncertainty | +0.049 ns worst slack (both modes) | L6, sign-off |
 | Register clock, scan shift | 37.037 ns, 40 ns | slack pass in both modes (shift setup +4.50 ns) | L6, sign-off |
@@ -48,8 +51,8 @@ target (`runs/release_1_0.rst`).
 | Ghost residual and settling | specification, section 6.2 | six of six channel cases met, residual -33.7 to -46.4 dB against -30 dB | P2, L6 `make signoff` |
 | Clock tree transition | 0.30 ns (specification, section 8.4) | worst 0.241 ns at slow; skew 0.259 ns; SRAM lead 0.48 to 0.61 ns (plan 0.5) | L6, own script |
 | Power, workload, typical corner | none | 133.4 mW over the steady window, field 1 (113.2 mW over the whole run at release) | B1, sign-off; by unit in `runs/power_baseline.rst` |
-| Static IR drop | 3% per rail, block share 0.5% | 0.12% worst rail, static, fed at the TopMetal1 pins | L6, sign-off |
-| DC electromigration | technology LEF | worst item at 0.196 of its limit (Metal1, VSS) | L6, own script |
+| Static IR drop | 3% per rail, block share 0.5% | 0.135% worst rail at 133.4 mW (0.12% at the release's 113.2 mW), static, fed at the TopMetal1 pins | G2, sign-off |
+| DC electromigration | technology LEF | worst item at 0.210 of its limit (Metal1, VSS), at 133.4 mW | G2, own script |
 | Enable and broadcast nets | single-cycle, no exception, slack and transition reported | no exception; worst +0.775 ns setup, +0.108 ns hold, transition up to 1.25 ns (table below) | L6, own script |
 | DRC and LVS | no violation | 0 DRC violations; LVS matches, SRAMs as black boxes | L6, sign-off |
 | Coverage and mutants | 90% lines and branches; mutant bars | lines 99.9%, branches 99.7%; 29 of 30 caught (96.7%), control 20 of 20 (100%), mutant 94 proved equivalent; 19 of 20 in runs where that proof runs out of time | B1, sign-off; `runs/mutant_94.rst` |
@@ -115,7 +118,7 @@ Open:
 - Mutant 94 (channel 1's coefficient load register loaded in every cycle)
   changes no output, and no test can catch it. The sign-off command's own
   proof of it runs under a fixed CPU limit of 25 s and needs 21 to 25 s
-  on this machine, so it decided in three runs and stayed undecided in
+  on this machine, so it decided in four runs and stayed undecided in
   three (among them a whole `make signoff` at 8 jobs and a mutant run
   alone), where the mutant counts as a survivor, 19 of 20 in the control
   draw against 20 of 20. This is listed in `signoff/pending` as a fault of
@@ -149,8 +152,7 @@ Open:
   of the tree was not reported.
 - Power is read from a zero-delay run of the workload at the typical
   corner, so glitch power is left out, and the IR drop is static with
-  ideal supplies at the TopMetal1 pins. The IR drop and electromigration
-  figures are from the whole-run power of the release run.
+  ideal supplies at the TopMetal1 pins.
 - Coverage misses the negative saturation of the video output, which the
   12-bit saturation of section 3.1 makes unreachable, and the scan-mode
   bypass of the reset synchronizers, which only the scan flush runs.
