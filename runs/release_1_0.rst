@@ -41,7 +41,7 @@ same commit. Later commits change only ``doc/``, ``runs/`` and ``README.md``.
 command and every own check. The command's verdict lines follow::
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no lock folder beside the clone, so nothing was compared)
    N/A   frozen       the configuration freezes nothing
    PASS  design       14 of 14 items passed, 2 s
    PASS  size         2 of 2 items passed, 27 s
