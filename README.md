@@ -26,9 +26,9 @@ on a clean clone of commit `eb296c4`, then gave SIGNOFF PASS again, with
 the record check within its bounds and every own check passing. The
 figures below are from the release run and, for coverage, mutants and
 power, from B1, all recorded in `runs/signoff.csv`; IR drop and
-electromigration at the window's power are from G2. Commits after `0a18e30` change no RTL,
-constraint or flow file, and commits after `c9a2a47` leave the twelve
-sign-off runs of the testbench as B1 ran them.
+electromigration at the window's power are from G2. Commits after
+`0a18e30` change no RTL, constraint or flow file, and commits after
+`c9a2a47` leave the twelve sign-off runs of the testbench as B1 ran them.
 
 The table gives the targets of the specification against the release
 layout, run L6. "sign-off" figures come from the sign-off command's run in
