@@ -21,6 +21,8 @@ include tools/window.mk
 include scripts/power.mk
 include scripts/listed.mk
 include scripts/performance.mk
+include tools/eco.mk
+include scripts/eco_checks.mk
 
 .PHONY: all bench function mutants coverage early check-floorplan check-floorplan-faults check-flow check-flow-faults ci signoff performance-listed clean
 
@@ -99,17 +101,22 @@ check-flow-faults:
 
 ci: bench function final check-flow check-floorplan early equivalence
 
-# The whole sign-off run, then every own check on the same layout. Each one
-# runs even where an earlier one failed, and any failure fails the target.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+# Release 1.0 from the frozen sources and release 1.1, its ECO, then each
+# configuration's whole sign-off run and every own check on its layout. Each
+# one runs even where an earlier one failed, and any failure fails the
+# target. SIGNOFF_FLAGS=--record renews runs/signoff.csv from these runs.
 SIGNOFF_FLAGS ?=
 
-signoff: final
+signoff: final eco
 	status=0; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	for target in check-floorplan check-flow gate-checks own-checks mutant-proof performance-listed \
 	              views-check views-check-faults liberty-check liberty-check-fault \
 	              window-shares power-units power-units-fault status-listed; do \
+	  $(MAKE) --no-print-directory $$target || { echo "$$target: FAIL"; status=1; }; \
+	done; \
+	$(ECO_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
+	for target in eco-checks views-checks-1.1 views-lef-compare; do \
 	  $(MAKE) --no-print-directory $$target || { echo "$$target: FAIL"; status=1; }; \
 	done; \
 	exit $$status
@@ -127,13 +134,53 @@ performance-listed:
 	  done
 
 clean:
-	rm -rf build/flow build/signoff build/sim build/gate build/own build/views build/formal build/perf
+	rm -rf build/flow build/signoff build/sim build/gate build/own build/views build/formal build/perf \
+	  build/eco build/checks_1_1 build/own_1_1 build/gate_1_1 build/power_1_1 build/views_1_1
 
 # Equivalence in CI: a failure or an undecided proof stands only while
 # signoff/pending lists it.
 equivalence-ci:
 	$(MAKE) --no-print-directory equivalence || { grep -q "^equivalence " signoff/pending \
 	  && echo "equivalence: listed in signoff/pending"; }
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# make views writes release 1.1's views from the ECO's database, make
+# views-1.0 release 1.0's from the release flow, each with its own checks.
+VIEWS_1_0_DIR := $(FLOW_ROOT)/build/views
+VIEWS_1_1_DIR := $(FLOW_ROOT)/build/views_1_1
+VIEWS_1_1     = ORFS_RESULTS=$(ECO_RESULTS) VIEW_DIR=$(VIEWS_1_1_DIR) CONFIG=$(ECO_CONFIG) \
+                DESIGN_JSON=$(ECO_SRC)/design.json
+
+.PHONY: views views-1.0 views-checks-1.1 views-lef-compare
+
+views: eco
+	$(MAKE) --no-print-directory view-set $(VIEWS_1_1)
+
+views-1.0: final
+	$(MAKE) --no-print-directory view-set
+
+# The view checks and Liberty checks on release 1.1's views.
+views-checks-1.1: views
+	status=0; \
+	for target in views-check views-check-faults liberty-check liberty-check-fault; do \
+	  $(MAKE) --no-print-directory $$target $(VIEWS_1_1) || { echo "$$target on release 1.1: FAIL"; status=1; }; \
+	done; exit $$status
+
+# Pins and outline are frozen, so release 1.1's abstract must equal release
+# 1.0's byte for byte. A copy with one pin moved must differ.
+views-lef-compare:
+	$(MAKE) --no-print-directory $(VIEWS_1_0_DIR)/lufira_gcr.lef
+	$(MAKE) --no-print-directory $(VIEWS_1_1_DIR)/lufira_gcr.lef $(VIEWS_1_1)
+	cmp $(VIEWS_1_0_DIR)/lufira_gcr.lef $(VIEWS_1_1_DIR)/lufira_gcr.lef \
+	  && echo "views-lef-compare: release 1.1's LEF equals release 1.0's ($$(md5sum < $(VIEWS_1_1_DIR)/lufira_gcr.lef | cut -c1-32))"
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); print(re.sub(r"(RECT\s+)(\d+\.?\d*)", lambda m: m.group(1) + str(float(m.group(2)) + 0.48), text, count=1), end="")' \
+	  $(VIEWS_1_1_DIR)/lufira_gcr.lef > $(VIEWS_1_1_DIR)/lufira_gcr_moved_pin.lef
+	if cmp -s $(VIEWS_1_0_DIR)/lufira_gcr.lef $(VIEWS_1_1_DIR)/lufira_gcr_moved_pin.lef; then \
+	  echo "MISSED  views-lef-compare fault: a moved pin compares equal"; exit 1; \
+	fi; echo "caught  views-lef-compare fault: a LEF with one pin rectangle moved by 0.48 um differs"
 
 # Layout picture for the README (OpenROAD's viewer, without a display)
 image:

@@ -184,7 +184,10 @@ placement in effect, which equals them only after a ``PLACE_CMD`` or
 differs after an estimate has placed the groups. ``STATUS`` holds: [0]
 locked, [1] an estimate is running, [3:2] the pass being accumulated or
 read (3 on the selection line), [4] the last estimate failed, [7:5] the
-hold of groups A, B and C.
+hold of groups A, B and C. Bits [3:1] change with the sample that starts a
+line: a read after the first sample of a line returns the line's own
+running bit and pass. Release 1.0 returns them one sample late, until the
+line's second sample; release 1.1 has this corrected.
 
 3.4 Coefficients
 ----------------

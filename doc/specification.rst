@@ -365,6 +365,15 @@ estimate runs, keeps the last pass between eligible lines, and reads 3 on
 the selection line. An estimate is abandoned at once when ``EST_EN`` is
 cleared or the detector unlocks, a pending result included.
 
+The running bit and the pass field change with the sample that starts a
+line (``lag`` 0): a read after that sample and before the next returns the
+values of the line that it starts, so the running bit is set from the
+first sample of an estimate's first line, the pass field steps on the
+first sample of each pass's first line and of the selection line, and
+both return to 0 from the first sample of the line after the selection
+line unless a new estimate starts there. Release 1.0 changes them one
+sample later, with the line's second sample; release 1.1 corrects this.
+
 6 LMS tracker
 =============
 

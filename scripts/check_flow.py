@@ -55,6 +55,25 @@ def overflow(global_route_log):
     return int(total.group(3))
 
 
+# An ECO routes incrementally, so no stage prints a congestion table. Its
+# violations are the last count of each detailed route and the DRC report's
+# entries; overflow is each warning of overflow that the incremental global
+# route added and could not mend (GRT-1288, GRT-0232).
+def eco_routing(logs, drc_report):
+    if not drc_report:
+        raise Unreadable("--eco-route-logs needs --eco-drc")
+    drc = len(re.findall(r"^\s*violation type:", read_text(drc_report), re.M))
+    added = 0
+    for log in logs:
+        text = read_text(log)
+        counts = re.findall(r"Number of violations = (\d+)", text)
+        if not counts:
+            raise Unreadable(f"no detailed route count in {log}")
+        drc = max(drc, int(counts[-1]))
+        added += len(re.findall(r"GRT-(?:1288|0232)", text))
+    return drc, added
+
+
 # Nets with two or more connections and no routed wire, from the final DEF.
 def unrouted_nets(def_path):
     text = read_text(def_path)
@@ -133,13 +152,19 @@ def main():
     parser.add_argument("--timing", nargs=2, action="append", metavar=("CORNER", "REPORT"), required=True,
                         help="a timing report of final_timing.tcl and its corner")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--eco-route-logs", nargs="+",
+                        help="an ECO's routing stage logs, read in place of the flow's route metrics and congestion report")
+    parser.add_argument("--eco-drc", help="the DRC report of an ECO's last detailed route")
     args = parser.parse_args()
 
     keys = pending_keys(args.pending)
     faults = []
     try:
-        drc = drc_count(read_metrics(f"{args.logs}/5_2_route.json"), f"{args.reports}/5_route_drc.rpt")
-        congestion = overflow(f"{args.logs}/5_1_grt.log")
+        if args.eco_route_logs:
+            drc, congestion = eco_routing(args.eco_route_logs, args.eco_drc)
+        else:
+            drc = drc_count(read_metrics(f"{args.logs}/5_2_route.json"), f"{args.reports}/5_route_drc.rpt")
+            congestion = overflow(f"{args.logs}/5_1_grt.log")
         unrouted = unrouted_nets(f"{args.results}/6_final.def")
         finish = read_metrics(f"{args.logs}/6_report.json")
         cell_area = finish["finish__design__instance__area"] - finish.get(
