@@ -10,10 +10,12 @@ VIEW_LIBS_slow = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V
 VIEW_LIBS_fast = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                  $(call VIEW_SRAM,fast_1p32V_m55C)
 
-.PHONY: views view-gds view-lef view-lib-slow view-lib-fast view-netlist view-spef view-sdc view-scan \
+.PHONY: view-set view-gds view-lef view-lib-slow view-lib-fast view-netlist view-spef view-sdc view-scan \
         views-check views-check-faults
 
-views: view-gds view-lef view-lib-slow view-lib-fast view-netlist view-spef view-sdc view-scan
+# The views of the layout in ORFS_RESULTS, written to VIEW_DIR. The Makefile
+# calls it for each release.
+view-set: view-gds view-lef view-lib-slow view-lib-fast view-netlist view-spef view-sdc view-scan
 	ls -l $(VIEW_DIR)
 
 $(VIEW_DIR)/func_view.sdc: $(FLOW_SDC)

@@ -1,0 +1,189 @@
+# ============================================================================
+# eco.mk : the functional ECO of release 1.1 on the routed release layout
+# ============================================================================
+
+# make eco applies the patches of eco/ to a copy of the frozen sources,
+# synthesizes that copy with the release's synthesis script and settings,
+# finds the changed register inputs and their cones (eco/cone.py), and runs
+# the ECO stages of eco/ on the routed release database in the stock flow's
+# environment (a flow variant of its own), then the flow's final report and
+# GDS steps. Each stage saves its database in ECO_RESULTS.
+
+ECO_DIR      := $(FLOW_ROOT)/build/eco
+ECO_SRC      := $(ECO_DIR)/src
+ECO_PATCHES  := $(sort $(wildcard $(FLOW_ROOT)/eco/*.patch))
+ECO_SYNTH    := $(ECO_DIR)/synth
+ECO_NETLIST  := $(ECO_SYNTH)/$(FLOW_TOP).v
+ECO_HOME     := $(ECO_DIR)/orfs
+ECO_VARIANT  := eco
+ECO_RESULTS  := $(ECO_HOME)/results/ihp-sg13g2/$(FLOW_TOP)/$(ECO_VARIANT)
+ECO_LOGS     := $(ECO_HOME)/logs/ihp-sg13g2/$(FLOW_TOP)/$(ECO_VARIANT)
+ECO_REPORTS  := $(ECO_HOME)/reports/ihp-sg13g2/$(FLOW_TOP)/$(ECO_VARIANT)
+ECO_PREFIX   := eco1_
+
+# The router's repair sizes all cells together unless told to change only
+# those of failing paths.
+ECO_REPAIR_ARGS := -few_cells
+
+# Setup margin of the ECO's repair, in ns: on the ECO's worst path the
+# router read 0.234 ns of slack where the sign-off timing read -0.004 (the
+# development runs of the ECO), so the repair aims higher than the flow's
+# 0.05 ns.
+ECO_SETUP_MARGIN := 0.35
+
+# Rounds in which the new cells move towards their drivers and loads.
+ECO_PLACE_ROUNDS := 40
+
+# The frozen sources that the patches may touch, copied as they are.
+ECO_COPIED   := rtl model tb tests/cases design.json flow constraints doc/specification.rst
+
+ECO_RTL_FILES = $(shell python3 -c 'import json, os, sys; root = os.path.dirname(os.path.abspath(sys.argv[1])); print(" ".join(os.path.join(root, name) for name in json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json 2>/dev/null)
+
+.PHONY: eco eco-src eco-synth eco-cone eco-clean
+
+# ----------------------------------------------------------------------------
+# Patched sources and their netlist
+# ----------------------------------------------------------------------------
+
+$(ECO_SRC)/design.json: $(ECO_PATCHES) $(RTL_FILES) $(DESIGN_JSON)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cd $(FLOW_ROOT) && cp -r --parents $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	@echo "eco: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
+
+eco-src: $(ECO_SRC)/design.json
+
+# The release's synthesis script and settings, on the patched copy.
+$(ECO_NETLIST): SYNTH_DIR := $(ECO_SYNTH)
+$(ECO_NETLIST): RTL_FILES = $(ECO_RTL_FILES)
+$(ECO_NETLIST): $(ECO_SRC)/design.json $(FLOW_SDC) $(SYNTH_SCRIPT)
+	rm -rf $(ECO_SYNTH)
+	mkdir -p $(ECO_SYNTH)
+	$(run_synthesis)
+
+eco-synth: $(ECO_NETLIST)
+
+# ----------------------------------------------------------------------------
+# The cone
+# ----------------------------------------------------------------------------
+
+ECO_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+            $(foreach cell,RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,$(SRAM_VIEWS)/lef/$(cell).lef)
+ECO_LIB  := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+$(ECO_DIR)/patch.tcl: $(FLOW_ROOT)/eco/cone.py $(ECO_NETLIST) $(NETLIST) $(ORFS_RESULTS)/6_final.v
+	python3 $(FLOW_ROOT)/eco/cone.py --old $(NETLIST) --new $(ECO_NETLIST) --layout $(ORFS_RESULTS)/6_final.v \
+	  --lef $(ECO_LEFS) --liberty $(ECO_LIB) \
+	  --json $(ECO_DIR)/patch.json --report $(ECO_DIR)/patch.txt --tcl $@.tmp > $(ECO_DIR)/cone.log 2>&1 \
+	  || { tail -5 $(ECO_DIR)/cone.log; exit 1; }
+	mv $@.tmp $@
+	cat $(ECO_DIR)/patch.txt
+
+eco-cone: $(ECO_DIR)/patch.tcl
+
+# ----------------------------------------------------------------------------
+# Stages on the routed database
+# ----------------------------------------------------------------------------
+
+# One stage: $(1) the script of eco/, $(2) its input database, $(3) its
+# output database, in ECO_RESULTS. The router runs it in the stock flow's
+# environment, with the release's configuration.
+ECO_ORFS = $(MAKE) --no-print-directory -C $(ECO_DIR) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+	WORK_HOME=$(ECO_HOME) \
+	FLOW_VARIANT=$(ECO_VARIANT) \
+	FLOW_ROOT=$(FLOW_ROOT) \
+	SYNTH_NETLIST=$(ECO_NETLIST) \
+	NUM_CORES=$(FLOW_CORES) \
+	$(PNR_VARIABLES)
+
+define eco_stage
+	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/eco/$(1) RUN_LOG_NAME_STEM=$(basename $(3)) \
+	  ECO_START=$(2) ECO_IN=$(2) ECO_OUT=$(3) ECO_SDC=eco_0_start.sdc \
+	  ECO_PATCH_TCL=$(ECO_DIR)/patch.tcl ECO_PREFIX=$(ECO_PREFIX) ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" \
+	  ECO_PLACE_ROUNDS=$(ECO_PLACE_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_FIGURES=$(ECO_REPORTS)/$(basename $(3)).txt > /dev/null
+	@grep -E "^\[ERROR|^Error" $(ECO_LOGS)/$(basename $(3)).log && exit 1 || true
+	@test -f $(ECO_RESULTS)/$(3) || { tail -20 $(ECO_LOGS)/$(basename $(3)).log; echo "eco: $(3) not written"; exit 1; }
+	@cat $(ECO_REPORTS)/$(basename $(3)).txt | grep -v "^removed "
+endef
+
+$(ECO_RESULTS)/eco_0_start.odb: $(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.sdc
+	rm -rf $(ECO_HOME)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_0_start.sdc
+	cp $(ORFS_RESULTS)/6_final.odb $@
+
+$(ECO_RESULTS)/eco_1_patch.odb: $(ECO_RESULTS)/eco_0_start.odb $(ECO_DIR)/patch.tcl $(FLOW_ROOT)/eco/eco_patch.tcl
+	$(call eco_stage,eco_patch.tcl,eco_0_start.odb,eco_1_patch.odb)
+
+$(ECO_RESULTS)/eco_2_place.odb: $(ECO_RESULTS)/eco_1_patch.odb $(FLOW_ROOT)/eco/eco_place.tcl
+	$(call eco_stage,eco_place.tcl,eco_1_patch.odb,eco_2_place.odb)
+
+$(ECO_RESULTS)/eco_3_route.odb: $(ECO_RESULTS)/eco_2_place.odb $(FLOW_ROOT)/eco/eco_route.tcl
+	$(call eco_stage,eco_route.tcl,eco_2_place.odb,eco_3_route.odb)
+
+# Setup repair on the extracted ECO, and routing of what it changed.
+$(ECO_RESULTS)/eco_4_repair.odb: $(ECO_RESULTS)/eco_3_route.odb $(FLOW_ROOT)/eco/eco_repair.tcl
+	$(call eco_stage,eco_repair.tcl,eco_3_route.odb,eco_4_repair.odb)
+
+$(ECO_RESULTS)/eco_5_route.odb: $(ECO_RESULTS)/eco_4_repair.odb $(FLOW_ROOT)/eco/eco_route.tcl
+	$(call eco_stage,eco_route.tcl,eco_4_repair.odb,eco_5_route.odb)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_5_route.odb $(FLOW_ROOT)/eco/eco_fill.tcl
+	$(call eco_stage,eco_fill.tcl,eco_5_route.odb,6_1_fill.odb)
+	cp $(ECO_RESULTS)/eco_0_start.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/eco_0_start.sdc $(ECO_RESULTS)/5_route.sdc
+
+# The flow's final report (extraction, final database, DEF and netlist) and
+# its GDS merge, on the ECO's fill database.
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	rm -f $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_1_merged.gds
+	$(ECO_ORFS) do-6_final.sdc do-6_report > $(ECO_LOGS)/eco_final.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/eco_final.log; exit 1; }
+	$(ECO_ORFS) do-gds > $(ECO_LOGS)/eco_gds.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_gds.log; exit 1; }
+	@ls $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef > /dev/null
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+eco-clean:
+	rm -rf $(ECO_DIR)
+
+# ----------------------------------------------------------------------------
+# The status run on the ECO
+# ----------------------------------------------------------------------------
+
+# The status run on the patched RTL and on the ECO's routed netlist (cells
+# from their models, zero delay, from X), each of which must end in BENCH
+# PASS with none of its 1216 reads differing. The fault target runs it on the
+# release 1.0 netlist, which must fail with the reads that differ.
+ECO_STATUS_DIR := $(ECO_DIR)/status
+ECO_BENCH      := $(ECO_SRC)/model/gcr_model.sv $(ECO_SRC)/tb/gcr_tb_pkg.sv $(ECO_SRC)/tb/lufira_gcr_tb.sv
+ECO_STATUS_ARGS := +test=status +seed=13 +period_ns=6.25
+
+# $(1) run folder, $(2) design files.
+define eco_status_run
+	rm -rf $(1)
+	mkdir -p $(1)
+	printf '%s\n' $(2) $(ECO_BENCH) $(foreach model,$(GATE_MODELS),-v $(model)) +define+FUNCTIONAL -I $(1) > $(1)/files.f
+	cd $(1) && { $(SIM_EXE) sim -f files.f --top lufira_gcr_tb -nospecify --threads $(SIM_THREADS) \
+	  --seed 1 $(ECO_STATUS_ARGS) > sim.log 2>&1; echo $$? > sim.status; }
+endef
+
+.PHONY: status-eco status-eco-fault
+
+status-eco: $(ECO_SRC)/design.json $(ECO_RESULTS)/6_final.gds
+	$(call eco_status_run,$(ECO_STATUS_DIR)/rtl,$(ECO_RTL_FILES))
+	$(call gate_expect_pass,$(ECO_STATUS_DIR)/rtl,BENCH PASS)
+	@grep -m1 "status register reads" $(ECO_STATUS_DIR)/rtl/sim.log | sed 's/^/status-eco rtl: /'
+	$(call eco_status_run,$(ECO_STATUS_DIR)/gate,$(ECO_RESULTS)/6_final.v)
+	$(call gate_expect_pass,$(ECO_STATUS_DIR)/gate,BENCH PASS)
+	@grep -m1 "status register reads" $(ECO_STATUS_DIR)/gate/sim.log | sed 's/^/status-eco gate: /'
+	@echo "status-eco: PASS on the patched RTL and on the ECO's netlist"
+
+status-eco-fault: $(ECO_SRC)/design.json
+	$(call eco_status_run,$(ECO_STATUS_DIR)/release_gate,$(ORFS_RESULTS)/6_final.v)
+	$(call gate_expect_fail,$(ECO_STATUS_DIR)/release_gate,status registers differ from the model in 10 of 1216 reads)
