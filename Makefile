@@ -116,7 +116,7 @@ signoff: final eco
 	  $(MAKE) --no-print-directory $$target || { echo "$$target: FAIL"; status=1; }; \
 	done; \
 	$(ECO_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
-	for target in eco-checks views-checks-1.1 views-lef-compare; do \
+	for target in eco-checks views-checks-1.1 views-lef-compare views-model-compare; do \
 	  $(MAKE) --no-print-directory $$target || { echo "$$target: FAIL"; status=1; }; \
 	done; \
 	exit $$status
@@ -151,10 +151,9 @@ equivalence-ci:
 # views-1.0 release 1.0's from the release flow, each with its own checks.
 VIEWS_1_0_DIR := $(FLOW_ROOT)/build/views
 VIEWS_1_1_DIR := $(FLOW_ROOT)/build/views_1_1
-VIEWS_1_1     = ORFS_RESULTS=$(ECO_RESULTS) VIEW_DIR=$(VIEWS_1_1_DIR) CONFIG=$(ECO_CONFIG) \
-                DESIGN_JSON=$(ECO_SRC)/design.json
+VIEWS_1_1     = ORFS_RESULTS=$(ECO_RESULTS) VIEW_DIR=$(VIEWS_1_1_DIR) CONFIG=$(ECO_CONFIG)
 
-.PHONY: views views-1.0 views-checks-1.1 views-lef-compare
+.PHONY: views views-1.0 views-checks-1.1 views-lef-compare views-model-compare
 
 views: eco
 	$(MAKE) --no-print-directory view-set $(VIEWS_1_1)
@@ -170,17 +169,33 @@ views-checks-1.1: views
 	done; exit $$status
 
 # Pins and outline are frozen, so release 1.1's abstract must equal release
-# 1.0's byte for byte. A copy with one pin moved must differ.
+# 1.0's byte for byte, but for the generator's comment lines, which name the
+# source files. A copy with one pin moved must differ.
 views-lef-compare:
 	$(MAKE) --no-print-directory $(VIEWS_1_0_DIR)/lufira_gcr.lef
 	$(MAKE) --no-print-directory $(VIEWS_1_1_DIR)/lufira_gcr.lef $(VIEWS_1_1)
-	cmp $(VIEWS_1_0_DIR)/lufira_gcr.lef $(VIEWS_1_1_DIR)/lufira_gcr.lef \
-	  && echo "views-lef-compare: release 1.1's LEF equals release 1.0's ($$(md5sum < $(VIEWS_1_1_DIR)/lufira_gcr.lef | cut -c1-32))"
-	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); print(re.sub(r"(RECT\s+)(\d+\.?\d*)", lambda m: m.group(1) + str(float(m.group(2)) + 0.48), text, count=1), end="")' \
-	  $(VIEWS_1_1_DIR)/lufira_gcr.lef > $(VIEWS_1_1_DIR)/lufira_gcr_moved_pin.lef
-	if cmp -s $(VIEWS_1_0_DIR)/lufira_gcr.lef $(VIEWS_1_1_DIR)/lufira_gcr_moved_pin.lef; then \
+	grep -v '^#' $(VIEWS_1_0_DIR)/lufira_gcr.lef > $(VIEWS_1_1_DIR)/lef_1_0.body
+	grep -v '^#' $(VIEWS_1_1_DIR)/lufira_gcr.lef > $(VIEWS_1_1_DIR)/lef_1_1.body
+	cmp $(VIEWS_1_1_DIR)/lef_1_0.body $(VIEWS_1_1_DIR)/lef_1_1.body
+	@echo "views-lef-compare: release 1.1's LEF equals release 1.0's, $$(wc -l < $(VIEWS_1_1_DIR)/lef_1_1.body) lines ($$(md5sum < $(VIEWS_1_1_DIR)/lef_1_1.body | cut -c1-32))"
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); print(re.sub(r"(RECT\s+)(\d+\.?\d*)", lambda m: m.group(1) + str(round(float(m.group(2)) + 0.48, 3)), text, count=1), end="")' \
+	  $(VIEWS_1_1_DIR)/lef_1_1.body > $(VIEWS_1_1_DIR)/lef_moved_pin.body
+	@if cmp -s $(VIEWS_1_1_DIR)/lef_1_0.body $(VIEWS_1_1_DIR)/lef_moved_pin.body; then \
 	  echo "MISSED  views-lef-compare fault: a moved pin compares equal"; exit 1; \
 	fi; echo "caught  views-lef-compare fault: a LEF with one pin rectangle moved by 0.48 um differs"
+
+# Timing models of both releases, table by table, for the integration notes.
+# A copy of release 1.1's slow model with one pin renamed must fail.
+views-model-compare:
+	for corner in slow fast; do \
+	  echo "$$corner corner:"; \
+	  python3 scripts/compare_models.py $(VIEWS_1_0_DIR)/lufira_gcr_$$corner.lib $(VIEWS_1_1_DIR)/lufira_gcr_$$corner.lib || exit 1; \
+	done
+	sed 's/pin("video_valid")/pin("video_valid_renamed")/' $(VIEWS_1_1_DIR)/lufira_gcr_slow.lib > $(VIEWS_1_1_DIR)/renamed_pin_slow.lib
+	@if python3 scripts/compare_models.py $(VIEWS_1_0_DIR)/lufira_gcr_slow.lib $(VIEWS_1_1_DIR)/renamed_pin_slow.lib \
+	    > $(VIEWS_1_1_DIR)/renamed_pin.log; then \
+	  echo "MISSED  views-model-compare fault: a renamed pin compares"; exit 1; \
+	fi; echo "caught  views-model-compare fault: $$(head -c 100 $(VIEWS_1_1_DIR)/renamed_pin.log)"
 
 # Layout picture for the README (OpenROAD's viewer, without a display)
 image:

@@ -13,8 +13,8 @@ ECO_CHECK_DIR   := $(FLOW_ROOT)/build/checks_1_1
 
 ECO_CHECK_VARS = \
 	ORFS_RESULTS=$(ECO_RESULTS) \
-	DESIGN_JSON=$(ECO_SRC)/design.json \
-	SYNTH_DIR=$(ECO_SYNTH) \
+	RTL_FILES="$(ECO_RTL_FILES)" \
+	EQ_STAGES=$(ECO_SYNTH)/stages \
 	SIGNOFF_RUN=$(ECO_SIGNOFF_RUN) \
 	OWN_DIR=$(FLOW_ROOT)/build/own_1_1 \
 	CHECK_DIR=$(ECO_CHECK_DIR) \
@@ -27,17 +27,19 @@ ECO_CHECK_VARS = \
 .PHONY: eco-bench eco-check-floorplan eco-check-flow eco-own-checks eco-frozen-except eco-frozen-except-fault eco-checks
 
 # The ECO configuration's lock, design and bench, for CI.
-eco-bench: $(ECO_SRC)/design.json
+eco-bench: $(ECO_DESIGN)
 	$(ECO_SIGNOFF) --only lock,design,bench --out build/signoff/bench_1_1
 
 # ----------------------------------------------------------------------------
 # Floorplan and flow
 # ----------------------------------------------------------------------------
 
-# The ECO's placement against the release's floorplan.
+# The ECO's placement against the release's floorplan. The check reads a
+# placed design, so the routed DEF goes in without its signal wires.
 eco-check-floorplan: $(ECO_RESULTS)/6_final.gds
 	mkdir -p $(ECO_CHECK_DIR)
-	CHECK_DEF=$(ECO_RESULTS)/6_final.def CHECK_FLOORPLAN_DEF=$(ORFS_RESULTS)/2_floorplan.def \
+	python3 scripts/placed_def.py $(ECO_RESULTS)/6_final.def $(ECO_CHECK_DIR)/placed.def
+	CHECK_DEF=$(ECO_CHECK_DIR)/placed.def CHECK_FLOORPLAN_DEF=$(ECO_BASE)/2_floorplan.def \
 	  CHECK_CONFIG=$(FLOW_ROOT)/flow/config.mk CHECK_SYNTH_AREA=$(ECO_SYNTH)/synth_area.txt \
 	  FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) \
 	  -no_splash scripts/check_floorplan.tcl > $(ECO_CHECK_DIR)/floorplan.log 2>&1; \

@@ -3,12 +3,13 @@
 # ============================================================================
 
 # Release 1.1 is the functional ECO of release 1.0 (STATUS at the line
-# start): the patched RTL and bench that make eco-src writes, the patched
+# start): the patched RTL and bench that make eco-src writes (its design
+# file names them from the project's root, as the command reads it), the patched
 # RTL's netlist from the release's synthesis script, and the ECO's layout
 # on the routed release database (make eco). The limits are the release's.
 
 include  = "signoff/lufira_gcr.limits.toml"
-design   = "build/eco/src/design.json"
+design   = "build/eco/design.json"
 patience = 3
 
 # ---------------------------------------------------------------- views
