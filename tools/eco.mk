@@ -10,6 +10,11 @@
 # GDS steps. Each stage saves its database in ECO_RESULTS.
 
 ECO_DIR      := $(FLOW_ROOT)/build/eco
+
+# The release's own results and netlist, named apart from ORFS_RESULTS and
+# NETLIST, which the checks of release 1.1 point at the ECO.
+ECO_BASE         := $(ORFS_HOME)/results/ihp-sg13g2/$(FLOW_TOP)/base
+ECO_BASE_NETLIST := $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 ECO_SRC      := $(ECO_DIR)/src
 ECO_PATCHES  := $(sort $(wildcard $(FLOW_ROOT)/eco/*.patch))
 ECO_SYNTH    := $(ECO_DIR)/synth
@@ -37,7 +42,11 @@ ECO_PLACE_ROUNDS := 40
 # The frozen sources that the patches may touch, copied as they are.
 ECO_COPIED   := rtl model tb tests/cases design.json flow constraints doc/specification.rst
 
-ECO_RTL_FILES = $(shell python3 -c 'import json, os, sys; root = os.path.dirname(os.path.abspath(sys.argv[1])); print(" ".join(os.path.join(root, name) for name in json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json 2>/dev/null)
+# The sign-off command reads a design file's paths from the project's root,
+# so the ECO's design file (build/eco/design.json) names the patched copy
+# by root-relative paths.
+ECO_DESIGN    := $(ECO_DIR)/design.json
+ECO_RTL_FILES  = $(shell python3 -c 'import json, os, sys; print(" ".join(os.path.join(sys.argv[2], name) for name in json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN) $(FLOW_ROOT) 2>/dev/null)
 
 .PHONY: eco eco-src eco-synth eco-cone eco-clean
 
@@ -45,7 +54,8 @@ ECO_RTL_FILES = $(shell python3 -c 'import json, os, sys; root = os.path.dirname
 # Patched sources and their netlist
 # ----------------------------------------------------------------------------
 
-$(ECO_SRC)/design.json: $(ECO_PATCHES) $(RTL_FILES) $(DESIGN_JSON)
+$(ECO_SRC)/design.json: $(ECO_PATCHES) $(wildcard $(FLOW_ROOT)/rtl/*.sv $(FLOW_ROOT)/tb/*.sv $(FLOW_ROOT)/model/*.sv) \
+                        $(FLOW_ROOT)/design.json
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cd $(FLOW_ROOT) && cp -r --parents $(ECO_COPIED) $(ECO_SRC)/
@@ -54,12 +64,21 @@ $(ECO_SRC)/design.json: $(ECO_PATCHES) $(RTL_FILES) $(DESIGN_JSON)
 	done
 	@echo "eco: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
 
-eco-src: $(ECO_SRC)/design.json
+# The patched copy's design file with the RTL, model and testbench paths
+# taken from the project's root.
+$(ECO_DESIGN): $(ECO_SRC)/design.json
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = lambda n: sys.argv[2] + "/" + n; \
+	  d["files"] = [p(n) for n in d["files"]]; d["bench"]["files"] = [p(n) for n in d["bench"]["files"]]; \
+	  d["model"] = p(d["model"]); json.dump(d, open(sys.argv[3], "w"), indent=2); print()' \
+	  $< build/eco/src $@
+	@echo "eco: $@ names the patched copy from the project's root"
+
+eco-src: $(ECO_DESIGN)
 
 # The release's synthesis script and settings, on the patched copy.
 $(ECO_NETLIST): SYNTH_DIR := $(ECO_SYNTH)
 $(ECO_NETLIST): RTL_FILES = $(ECO_RTL_FILES)
-$(ECO_NETLIST): $(ECO_SRC)/design.json $(FLOW_SDC) $(SYNTH_SCRIPT)
+$(ECO_NETLIST): $(ECO_DESIGN) $(FLOW_SDC) $(SYNTH_SCRIPT)
 	rm -rf $(ECO_SYNTH)
 	mkdir -p $(ECO_SYNTH)
 	$(run_synthesis)
@@ -74,8 +93,8 @@ ECO_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
             $(foreach cell,RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,$(SRAM_VIEWS)/lef/$(cell).lef)
 ECO_LIB  := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-$(ECO_DIR)/patch.tcl: $(FLOW_ROOT)/eco/cone.py $(ECO_NETLIST) $(NETLIST) $(ORFS_RESULTS)/6_final.v
-	python3 $(FLOW_ROOT)/eco/cone.py --old $(NETLIST) --new $(ECO_NETLIST) --layout $(ORFS_RESULTS)/6_final.v \
+$(ECO_DIR)/patch.tcl: $(FLOW_ROOT)/eco/cone.py $(ECO_NETLIST) $(ECO_BASE_NETLIST) $(ECO_BASE)/6_final.v
+	python3 $(FLOW_ROOT)/eco/cone.py --old $(ECO_BASE_NETLIST) --new $(ECO_NETLIST) --layout $(ECO_BASE)/6_final.v \
 	  --lef $(ECO_LEFS) --liberty $(ECO_LIB) \
 	  --json $(ECO_DIR)/patch.json --report $(ECO_DIR)/patch.txt --tcl $@.tmp > $(ECO_DIR)/cone.log 2>&1 \
 	  || { tail -5 $(ECO_DIR)/cone.log; exit 1; }
@@ -111,11 +130,11 @@ define eco_stage
 	@cat $(ECO_REPORTS)/$(basename $(3)).txt | grep -v "^removed "
 endef
 
-$(ECO_RESULTS)/eco_0_start.odb: $(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.sdc
+$(ECO_RESULTS)/eco_0_start.odb: $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.sdc
 	rm -rf $(ECO_HOME)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
-	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_0_start.sdc
-	cp $(ORFS_RESULTS)/6_final.odb $@
+	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/eco_0_start.sdc
+	cp $(ECO_BASE)/6_final.odb $@
 
 $(ECO_RESULTS)/eco_1_patch.odb: $(ECO_RESULTS)/eco_0_start.odb $(ECO_DIR)/patch.tcl $(FLOW_ROOT)/eco/eco_patch.tcl
 	$(call eco_stage,eco_patch.tcl,eco_0_start.odb,eco_1_patch.odb)
@@ -175,7 +194,7 @@ endef
 
 .PHONY: status-eco status-eco-fault
 
-status-eco: $(ECO_SRC)/design.json $(ECO_RESULTS)/6_final.gds
+status-eco: $(ECO_DESIGN) $(ECO_RESULTS)/6_final.gds
 	$(call eco_status_run,$(ECO_STATUS_DIR)/rtl,$(ECO_RTL_FILES))
 	$(call gate_expect_pass,$(ECO_STATUS_DIR)/rtl,BENCH PASS)
 	@grep -m1 "status register reads" $(ECO_STATUS_DIR)/rtl/sim.log | sed 's/^/status-eco rtl: /'
@@ -184,6 +203,6 @@ status-eco: $(ECO_SRC)/design.json $(ECO_RESULTS)/6_final.gds
 	@grep -m1 "status register reads" $(ECO_STATUS_DIR)/gate/sim.log | sed 's/^/status-eco gate: /'
 	@echo "status-eco: PASS on the patched RTL and on the ECO's netlist"
 
-status-eco-fault: $(ECO_SRC)/design.json
-	$(call eco_status_run,$(ECO_STATUS_DIR)/release_gate,$(ORFS_RESULTS)/6_final.v)
+status-eco-fault: $(ECO_DESIGN)
+	$(call eco_status_run,$(ECO_STATUS_DIR)/release_gate,$(ECO_BASE)/6_final.v)
 	$(call gate_expect_fail,$(ECO_STATUS_DIR)/release_gate,status registers differ from the model in 10 of 1216 reads)

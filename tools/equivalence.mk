@@ -4,8 +4,9 @@
 
 EQ_EXE     ?= eqcheck
 EQ_REF_EXE ?= gatesyn
-EQ_DIR     := $(FLOW_ROOT)/build/checks/eqcheck
+EQ_DIR     ?= $(FLOW_ROOT)/build/checks/eqcheck
 EQ_WALL_S  ?= 1800
+EQ_STAGES  ?= $(SYNTH_DIR)/stages
 EQ_CELLS   := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 EQ_SRAMS   := $(foreach cell,RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,$(SRAM_VIEWS)/lib/$(cell)_slow_1p08V_125C.lib)
 EQ_LIBS    := $(EQ_CELLS) $(EQ_SRAMS)
@@ -22,7 +23,7 @@ EQ_LIB_YML := $(subst $(EQ_SPACE),$(EQ_COMMA)$(EQ_SPACE),$(strip $(foreach lib,$
 # The SRAMs are compared at their pins. Only exit 0 is a pass: 2 is no answer.
 equivalence:
 	@test -f $(ORFS_RESULTS)/6_final.v || { echo "equivalence: no $(ORFS_RESULTS)/6_final.v (run make final)"; exit 1; }
-	@test -d $(SYNTH_DIR)/stages || { echo "equivalence: no $(SYNTH_DIR)/stages (run make synth)"; exit 1; }
+	@test -d $(EQ_STAGES) || { echo "equivalence: no $(EQ_STAGES) (run make synth)"; exit 1; }
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	cd $$(realpath $(EQ_DIR)) && $(EQ_REF_EXE) ref --top $(FLOW_TOP) \
@@ -32,7 +33,7 @@ equivalence:
 	  -o in/ref.v $(RTL_FILES) > ref.log 2>&1 || { tail -5 ref.log; exit 1; }
 	python3 $(FLOW_ROOT)/scripts/drop_output_ports.py $(ORFS_RESULTS)/6_final.v \
 	  $(EQ_DIR)/in/net.v $(FLOW_TOP) scan_out
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
 	printf '%s\n' \
 	  "input_paths: ['in/ref.v', 'in/net.v']" \
 	  "verilog_design1_top: '$(FLOW_TOP)'" \
