@@ -104,8 +104,10 @@ ci: bench function final check-flow check-floorplan early equivalence
 # Release 1.0 from the frozen sources and release 1.1, its ECO, then each
 # configuration's whole sign-off run and every own check on its layout. Each
 # one runs even where an earlier one failed, and any failure fails the
-# target. SIGNOFF_FLAGS=--record renews runs/signoff.csv from these runs.
+# target. SIGNOFF_FLAGS=--record renews runs/signoff.csv from these runs;
+# ECO_SIGNOFF_FLAGS, where given, replaces it for release 1.1.
 SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 signoff: final eco
 	status=0; \
@@ -115,7 +117,7 @@ signoff: final eco
 	              window-shares power-units power-units-fault status-listed; do \
 	  $(MAKE) --no-print-directory $$target || { echo "$$target: FAIL"; status=1; }; \
 	done; \
-	$(ECO_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
+	$(ECO_SIGNOFF) $(ECO_SIGNOFF_FLAGS) || status=1; \
 	for target in eco-checks views-checks-1.1 views-lef-compare views-model-compare; do \
 	  $(MAKE) --no-print-directory $$target || { echo "$$target: FAIL"; status=1; }; \
 	done; \

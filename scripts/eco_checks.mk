@@ -15,6 +15,7 @@ ECO_CHECK_VARS = \
 	ORFS_RESULTS=$(ECO_RESULTS) \
 	RTL_FILES="$(ECO_RTL_FILES)" \
 	EQ_STAGES=$(ECO_SYNTH)/stages \
+	EQ_NETLIST=$(ECO_NETLIST) \
 	SIGNOFF_RUN=$(ECO_SIGNOFF_RUN) \
 	OWN_DIR=$(FLOW_ROOT)/build/own_1_1 \
 	CHECK_DIR=$(ECO_CHECK_DIR) \
@@ -66,8 +67,13 @@ eco-check-flow: $(ECO_RESULTS)/6_final.gds
 # ----------------------------------------------------------------------------
 
 # Scan flush, four-state reset, EM, enable and broadcast nets, clock tree,
-# power by unit, and the ECO's netlist against the patched RTL. EM and power
-# read the ECO's sign-off run.
+# power by unit, and equivalence. EM and power read the ECO's sign-off run.
+# The equivalence tool proves the patched RTL's netlist (files.synth) equal
+# to the patched RTL, and the sign-off run's equiv check proves the ECO's
+# routed netlist equal to that netlist. Compared with the RTL directly, the
+# routed netlist left 12 points undecided in the tool's 1800 s (its hints
+# describe the resynthesized netlist, not the release netlist that the ECO
+# changed), so the proof is made in these two steps.
 eco-own-checks: $(ECO_RESULTS)/6_final.gds
 	status=0; \
 	for target in gate-checks own-checks power-units power-units-fault equivalence; do \

@@ -1,0 +1,177 @@
+.. ==========================================================================
+.. release_1_1.rst : run E1, the functional ECO of release 1.1
+.. ==========================================================================
+
+Run E1: release 1.1, STATUS at the line start
+=============================================
+
+1 The miss and the patch
+========================
+
+The status run of the testbench (``+test=status``) reads every status and
+placement register of both channels after the first and the second sample
+of lines 1 to 19. On release 1.0 (run L6) 10 of its 1216 reads differ from
+the model, each of them ``STATUS`` right after the first sample of a line
+where an estimate starts, changes pass or ends::
+
+   BENCH FAIL: status registers differ from the model in 10 of 1216 reads
+   (line/lag/channel/address, read, model): 4/0/0/10 0001 0003 ...
+
+The estimator's phase register takes a line start only with the line's
+second sample, since ``line_start`` stands from the first sample to the next
+and the register updates under the sample enable. The specification
+(status and counters) now states that the running bit and the pass field
+change with the sample that starts a line, as the model has it, and that
+release 1.0 changes them one sample later. The interface description
+(``STATUS``) says the same.
+
+``eco/status_line_start.patch`` changes ``rtl/gcr_estimator.sv`` alone: the
+status outputs read the phase and pass that the pending line start gives,
+computed from the phase register, ``line_start``, ``eligible``,
+``abandon`` and ``pass_end``. The phase register and all that it drives
+are unchanged, and no register is added. On the patched RTL the status run
+reads 0 of 1216 differing, and the twelve sign-off runs pass unchanged.
+
+2 The cone
+==========
+
+``make eco-synth`` synthesizes the patched copy with the release's script
+and settings (4 threads): 101,398 cells against the release's 101,479.
+Synthesis restructures logic far from the change, so the cone finder
+(``eco/cone.py``) compares the two netlists by function. It simulates
+both, and the routed release netlist, on the same 262,144 random values of
+every register, macro output and input port, and compares the 33,478
+inputs of registers, macros and output ports::
+
+   changed inputs: 3
+     reg u_regs.bus_rdata[1] D: differs in 66 of 262144 patterns
+     reg u_regs.bus_rdata[2] D: differs in 41 of 262144 patterns
+     reg u_regs.bus_rdata[3] D: differs in 40 of 262144 patterns
+   patch cells (cells_added before placement repair): 182
+   layout nets reused: 191
+   nets whose pins change (nets_rerouted estimate): 580
+   old cone left dead (cells_removed estimate): 119
+
+The changed registers are the register file's read data bits 3 to 1, which
+``STATUS`` feeds. The patch is the patched netlist's cone of those inputs
+above the nets that the routed layout already has. A layout net is reused
+only if it is no more than one gate level deeper than the patched
+netlist's net of the same value. A first version reused the shallowest
+equal net regardless of depth and gave a cone of 162 cells that reached a
+reused net 4.2 ns into the sync detector's lag logic; its slow-corner
+setup was -3.65 ns.
+
+The bounds of the configuration's goals come from these figures before the
+run: ``cells_added`` at most 209 (the 182 cells and 15% for repair buffers,
+diodes and ties, above the 11.6% that the release's own repair added to
+its synthesized cells), ``cells_removed`` at most 119, ``cells_moved`` 0,
+and ``nets_rerouted`` at most 1160 (twice the 580 nets whose pins change,
+since the router moves neighbours' wires too).
+
+3 The stages
+============
+
+``make eco`` runs the stages of ``eco/`` on the routed release database
+(``6_final.odb`` of ``make final``) in the stock flow's environment, each
+saving its database in ``build/eco/orfs/results/ihp-sg13g2/lufira_gcr/eco``,
+and then the flow's final report (extraction, DEF, netlist) and GDS steps.
+The table gives each stage's figures (its ``reports/.../eco/*.txt``).
+
+=========================  =================================================================
+Stage                      Figures
+=========================  =================================================================
+``eco_patch.tcl``          3 register inputs moved, 182 cells added, 119 removed, 461 nets touched
+``eco_place.tcl``          182 cells placed, 113,125 cells locked, largest legalization move 16.1 um
+``eco_route.tcl``          461 nets rerouted (279 had wires), 0 unrouted, 0 antenna violations
+``eco_repair.tcl``         router's setup slack 0.234 ns before; 14 buffers added, 3 cells resized, 1 moved
+``eco_route.tcl``          30 nets rerouted, 0 unrouted, 0 antenna violations, 0 DRC
+``eco_fill.tcl``           98,031 fill cells, 211,360 instances
+=========================  =================================================================
+
+The new cells start at the mean of their drivers' and loads' places and
+move there over 40 rounds, so that a chain of new cells spreads between its
+ends. With the centroid of the placed neighbours alone, run E1's first
+version had 0.11 pF nets out of minimum-size gates and -1.68 ns of setup.
+The router's own timing read the repaired path 0.24 ns better than the
+sign-off timing, so the repair aims at 0.35 ns (``ECO_SETUP_MARGIN``). Its
+repair sizes every cell of the design together unless told to change only
+cells of failing paths: without that it resized 7,033 cells and removed
+2,195 buffers in one try, and the stage now passes the option.
+
+L6 has no spare cells, so a metal-only ECO is not possible on this base.
+The ECO adds 196 base-layer cells (182 of the cone and 14 repair buffers)
+and removes 119, with fill placed again around them.
+
+4 Frozen check
+==============
+
+The configuration's ``[frozen]`` table starts from the release DEF and
+keeps ports, pins, pin order, outline, placement and the clock tree. The
+119 removed gates of the old cone are its exceptions, written by
+``eco/frozen_except.py`` from the cone finder's estimate, and ``make
+eco-frozen-except`` passes only while the list, the estimate and the patch
+stage's removed cells agree (its fault run drops one name). Lines of run
+R2::
+
+   PASS  frozen       7 of 7 items passed
+        pass ports: 0 changes
+        pass pins: 0 changes
+        pass pin_order: 0 changes
+        pass outline: 0 changes
+        pass placement: 0 changes
+        pass clock_tree: 0 changes
+        pass listed: 0 frozen.except names that match no change
+   figures: cells_added 196, cells_removed 119, cells_resized 2, cells_moved 0, nets_rerouted 679
+
+5 Timing
+========
+
+The table compares the sign-off command's slack of release 1.0 (run L6)
+with that of release 1.1 (run R1), and the flow check's figures.
+
+==============================  ==============  ==============
+Figure                          Release 1.0     Release 1.1
+==============================  ==============  ==============
+setup, slow corner (sign-off)   +0.496 ns       +0.187 ns
+hold, fast corner (sign-off)    +0.049 ns       +0.048 ns
+setup, slow (flow check)        +0.432 ns       +0.085 ns
+hold, fast (flow check)         +0.057 ns       +0.041 ns
+==============================  ==============  ==============
+
+The worst setup path of release 1.1 runs from ``u_reg_port.bus_addr[2]``
+to ``u_regs.bus_rdata[1]`` through the patch. The new loads on the
+register file's address decode also slowed the coefficient read-back
+(``u_reg_port.bus_addr[3]`` to ``u_ch0.u_lms.coef_rdata[2]``, +0.103 ns in
+the flow check).
+
+6 Sign-off
+==========
+
+Run R1 was the whole sign-off run of the 1.1 configuration on E1. It
+passed every layout, timing, power and DRC check, and failed rtl, coverage
+and mutants: the command reads a design file's paths from the project's
+root, and the first design file named the patched copy relative to its own
+folder, so these checks read the release RTL. The design file now names
+the patched copy from the root (``build/eco/design.json``), and run R2
+repeated the checks that read the RTL. The record check needs the
+configuration's own row, which only a run with ``--record`` writes.
+
+7 Own checks
+============
+
+=====================================  ===================================================
+Check                                  Result on release 1.1
+=====================================  ===================================================
+status run, RTL and ECO netlist        1216 reads, 0 differ, at RTL and on the routed netlist
+status run on the release netlist      fails as it must, 10 of 1216 (``status-eco-fault``)
+floorplan                              pass, 0 objects in the keep-out, 0 pins on a wrong edge
+flow                                   WNS +0.085 ns, hold +0.041 ns, DRC 0, unrouted 0
+scan flush, four-state reset           pass, with fault runs
+EM                                     worst ratio 0.210 (Metal1 wire, VSS)
+LEF against release 1.0                equal but for the generator's comment lines
+timing models against release 1.0      same pins, arcs and tables; port arcs within 7.5 ps
+=====================================  ===================================================
+
+The floorplan check reads the ECO's DEF without its signal wires, since it
+was written for a placed design; its utilization after placement then
+counts the fill cells (98.0%).
