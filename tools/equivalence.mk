@@ -7,6 +7,7 @@ EQ_REF_EXE ?= gatesyn
 EQ_DIR     ?= $(FLOW_ROOT)/build/checks/eqcheck
 EQ_WALL_S  ?= 1800
 EQ_STAGES  ?= $(SYNTH_DIR)/stages
+EQ_NETLIST ?= $(ORFS_RESULTS)/6_final.v
 EQ_CELLS   := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 EQ_SRAMS   := $(foreach cell,RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,$(SRAM_VIEWS)/lib/$(cell)_slow_1p08V_125C.lib)
 EQ_LIBS    := $(EQ_CELLS) $(EQ_SRAMS)
@@ -22,7 +23,7 @@ EQ_LIB_YML := $(subst $(EQ_SPACE),$(EQ_COMMA)$(EQ_SPACE),$(strip $(foreach lib,$
 # and with two clocks the pulse rule is off, so crossings go unchecked here.
 # The SRAMs are compared at their pins. Only exit 0 is a pass: 2 is no answer.
 equivalence:
-	@test -f $(ORFS_RESULTS)/6_final.v || { echo "equivalence: no $(ORFS_RESULTS)/6_final.v (run make final)"; exit 1; }
+	@test -f $(EQ_NETLIST) || { echo "equivalence: no $(EQ_NETLIST) (run make final)"; exit 1; }
 	@test -d $(EQ_STAGES) || { echo "equivalence: no $(EQ_STAGES) (run make synth)"; exit 1; }
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
@@ -31,7 +32,7 @@ equivalence:
 	  --blackbox RM_IHPSG13_2P_256x16_c2_bm_bist --blackbox RM_IHPSG13_2P_256x32_c2_bm_bist \
 	  --remove-port scan_out --findings in/findings.txt --threads $(FLOW_CORES) \
 	  -o in/ref.v $(RTL_FILES) > ref.log 2>&1 || { tail -5 ref.log; exit 1; }
-	python3 $(FLOW_ROOT)/scripts/drop_output_ports.py $(ORFS_RESULTS)/6_final.v \
+	python3 $(FLOW_ROOT)/scripts/drop_output_ports.py $(EQ_NETLIST) \
 	  $(EQ_DIR)/in/net.v $(FLOW_TOP) scan_out
 	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
 	printf '%s\n' \
