@@ -501,7 +501,45 @@ chain. Run L6 passes. ``make views-check-faults`` runs it on a table with
 two neighbours swapped, a table with one flop left out, and a netlist with
 one scan input tied to ``scan_en``, and each one fails.
 
-13 Known limitations
+13 Release 1.1
+===============
+
+Release 1.1 is a functional ECO of release 1.0 on its routed layout (run
+E1, ``runs/release_1_1.rst``). Its views are built by ``make views`` into
+``build/views_1_1``, and ``make views-1.0`` still builds release 1.0's
+into ``build/views``.
+
+The only change the chip can observe is a register read. The running bit
+and the pass field of ``STATUS`` (bits 3 to 1) now change with the sample
+that starts a line, as the interface description states, where release
+1.0 changed them one sample later. Software that polls ``STATUS`` between
+lines sees no difference.
+
+Nothing changes at the boundary. Pins, outline, obstructions and supply
+straps are frozen, and release 1.1's LEF equals release 1.0's line for line
+but for the generator's comment lines (``make views-lef-compare``). The
+ECO adds 196 cells and removes 119 inside the block, moves no other cell
+and leaves the clock tree as it was, so the tree's insertion delays and
+port budgets of section 5 stand. The table compares the timing models of
+the two releases (``make views-model-compare``), with each table read at
+the corners of the index range that both share.
+
+======  ====================  =====================  ==================================
+Model   Port arcs and checks  ``core_clk`` period     ``reg_clk`` period
+======  ====================  =====================  ==================================
+slow    within 7.5 ps         5.754 to 6.065 ns      4.035 ns in both
+fast    within 2.7 ps         2.368 to 2.377 ns      2.211 ns in both
+======  ====================  =====================  ==================================
+
+The block's own least core clock period at the slow corner rises to
+6.065 ns, from the register file's read path through the patch, and stays
+under the 6.25 ns clock with 0.187 ns of setup slack at sign-off. Both
+models again agree with the block's own timing within 25.6 ps at slow and
+17.7 ps at fast (``make views-checks-1.1``). The hand-off SDCs, scan
+chains and netlist are rebuilt from the ECO's layout and pass their
+read-back checks.
+
+14 Known limitations
 ====================
 
 The items below are open or were not checked, and the chip team should

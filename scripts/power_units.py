@@ -40,10 +40,11 @@ C_FLOP, C_LATCH, C_GATE, C_SRAM, C_BUF, C_INV, C_TIE, C_PHYS, C_LOGIC = range(9)
 REGISTER_LIKE = {C_FLOP, C_LATCH, C_GATE, C_SRAM}
 COMBINATIONAL = {C_BUF, C_INV, C_TIE, C_LOGIC}
 
-# Names that synthesis and the layout flow give to cells they create
-SYNTH_NAME = re.compile(r"_\d+_")
+# Names that synthesis and the layout flow give to cells they create; an
+# ECO's cells carry its prefix (eco1_) before the synthesized name
+SYNTH_NAME = re.compile(r"(eco\d+_)?_\d+_")
 FLOW_NAME = re.compile(r"clkbuf_\S+|clkload\d+|(rebuffer|fanout|remap|hold|input|output|split|wire)\d+"
-                       r"|load_slew\d+|scan_(in|out)_buffer_\d+|port_buffer_\d+"
+                       r"|load_slew\d+|scan_(in|out)_buffer_\d+|port_buffer_\d+|eco\d+_tie_\d"
                        r"|(FILLER|TAP|ANTENNA|PHY_EDGE_ROW)_\w+")
 CLOCK_BUFFER_NAME = re.compile(r"clkbuf_\S+")
 
