@@ -27,7 +27,12 @@ C0     P1 RTL, platform RC  GDS, sign-off timing  +0.350 (flow)       0      +0.
 C1     same, sign-off RC    GDS, sign-off timing  +0.127 (sign-off)   0      +0.047          6         0 (router)   2.182           ``flow_correlation.rst``
 L5     RTL af0148d, grid    GDS, sign-off to rtl  +0.494 (flow)       0      +0.040 (flow)   0         0 (router)   2.177           ``release_1_0.rst``
 L6     L5, frozen outline   GDS, SIGNOFF PASS     +0.496 (sign-off)   0      +0.049          0         0            2.182           ``release_1_0.rst``
+E1     L6, STATUS ECO       GDS, sign-off pass    +0.187 (sign-off)   0      +0.048          0 (inc.)  0            2.183           ``release_1_1.rst``
 =====  ===================  ====================  ==================  =====  ==============  ========  ===========  ==============  =========================
+
+E1 is the functional ECO of L6 for release 1.1. Its routing is
+incremental, so its overflow is the count of overflow warnings that the
+incremental global route added (none), not a congestion table.
 
 The DRC of L2 is the main deck of the sign-off run, which was stopped
 during the optional rules. T1's area includes the SRAMs at synthesis.
