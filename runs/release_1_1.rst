@@ -127,15 +127,16 @@ R2::
 ========
 
 The table compares the sign-off command's slack of release 1.0 (run L6)
-with that of release 1.1 (run R1), and the flow check's figures.
+with that of release 1.1 (run R1), and the flow check's figures
+(``make check-flow`` on L6 and ``make eco-check-flow`` on E1).
 
 ==============================  ==============  ==============
 Figure                          Release 1.0     Release 1.1
 ==============================  ==============  ==============
 setup, slow corner (sign-off)   +0.496 ns       +0.187 ns
 hold, fast corner (sign-off)    +0.049 ns       +0.048 ns
-setup, slow (flow check)        +0.432 ns       +0.085 ns
-hold, fast (flow check)         +0.057 ns       +0.041 ns
+setup, slow (flow check)        +0.515 ns       +0.085 ns
+hold, fast (flow check)         +0.041 ns       +0.041 ns
 ==============================  ==============  ==============
 
 The worst setup path of release 1.1 runs from ``u_reg_port.bus_addr[2]``
@@ -147,14 +148,61 @@ the flow check).
 6 Sign-off
 ==========
 
-Run R1 was the whole sign-off run of the 1.1 configuration on E1. It
-passed every layout, timing, power and DRC check, and failed rtl, coverage
-and mutants: the command reads a design file's paths from the project's
-root, and the first design file named the patched copy relative to its own
-folder, so these checks read the release RTL. The design file now names
-the patched copy from the root (``build/eco/design.json``), and run R2
-repeated the checks that read the RTL. The record check needs the
-configuration's own row, which only a run with ``--record`` writes.
+Run R1 was the whole sign-off run of the 1.1 configuration on E1 (the
+working build, with the sources of commit ``d3cb2ec`` but for the goals,
+which came in later; 8 jobs). It passed every layout, timing,
+power and DRC check, and failed rtl, coverage and mutants: the command
+reads a design file's paths from the project's root, and the first design
+file named the patched copy relative to its own folder, so these checks
+read the release RTL (rtl then found ``u_regs.bus_rdata[3:1]`` different,
+and the status run failed as on release 1.0). The design file now names
+the patched copy from the root (``build/eco/design.json``, commit
+``f98b3cb``), and run R2 repeated every check that reads the RTL, with the
+ECO's goals. Lines of R1 (layout) and R2 (RTL)::
+
+   R1  PASS  lock         1 of 1 items passed
+   R1  PASS  size         2 of 2 items passed
+   R1  PASS  structure    6 of 6 items passed
+   R1  PASS  placement    3 of 3 items passed
+   R1  PASS  crossings    7 of 7 items passed
+   R1  PASS  antenna      1 of 1 items passed
+   R1  PASS  grid         7 of 7 items passed
+   R1  PASS  equiv        6 of 6 items passed
+   R1  PASS  parasitics   3 of 3 items passed
+   R1  PASS  electrical   19 of 19 items passed
+   R1  PASS  slack        39 of 39 items passed
+   R1  PASS  corners      12 of 12 items passed
+   R1  PASS  macros       11 of 11 items passed
+   R1  PASS  frozen       7 of 7 items passed
+   R1  PASS  constrained  19 of 19 items passed
+   R1  PASS  clocks       16 of 16 items passed
+   R1  PASS  sdc          21 of 21 items passed
+   R1  PASS  exceptions   3 of 3 items passed
+   R1  PASS  power        4 of 4 items passed
+   R1  PASS  routing      6 of 6 items passed
+   R1  PASS  lvs          11 of 11 items passed
+   R1  PASS  gatesim      24 of 24 items passed
+   R1  PASS  ir           2 of 2 items passed
+   R1  PASS  drc          3 of 3 items passed
+   R2  PASS  design       14 of 14 items passed
+   R2  PASS  bench        16 of 16 items passed
+   R2  PASS  coverage     3 of 3 items passed
+   R2  PASS  mutants      2 of 2 items passed
+   R2  PASS  rtl          7 of 7 items passed
+   R2  goals: cells_added 196 (at most 209), cells_removed 119 (at most 119),
+       cells_moved 0 (at most 0), nets_rerouted 679 (at most 1160)
+
+R2's coverage is 99.9% of lines and 99.7% of branches, its mutants 29 of 30
+and 20 of 20 in control logic, with mutant 94 proved equivalent in this
+run. Its rtl check found 0 differences in 64 random runs of 20,000 cycles.
+R2's goals check also named ``die_area_um2``, a figure that only a whole
+run measures (R1: 3,405,440 um2, at most 3,405,500). The record check
+needs the configuration's own row, which run R3 (``--record``) wrote.
+
+CI (``.ci/run``) passed on a clean clone of commit ``327a771`` in 20.5
+minutes, 16 steps of 16, with the ECO stage in 271 s. Its ``make final``
+rebuilt L6 bit for bit (DEF MD5 ``bb1f8419...``), and its ``make eco``
+gave the ECO's DEF of the working build bit for bit (MD5 ``bd9ec05e...``).
 
 7 Own checks
 ============
