@@ -15,3 +15,19 @@ lufira_gcr,setup_slack_ns,0.495727
 lufira_gcr,synth_cells,101471
 lufira_gcr,timed_endpoints,63196
 lufira_gcr,wire_length_um,4.37676e+06
+lufira_gcr_1_1,bench_steady_from_ns,137800
+lufira_gcr_1_1,bench_steady_to_ns,271138
+lufira_gcr_1_1,bench_throughput_ksps,148500
+lufira_gcr_1_1,cell_area_um2,1.64547e+06
+lufira_gcr_1_1,core_area_um2,3.18132e+06
+lufira_gcr_1_1,die_area_um2,3.40544e+06
+lufira_gcr_1_1,excepted_endpoints,20832
+lufira_gcr_1_1,exceptions,32
+lufira_gcr_1_1,hold_slack_ns,0.04761
+lufira_gcr_1_1,max_delays_ns,83.287
+lufira_gcr_1_1,period_ns,6.25
+lufira_gcr_1_1,power_mw,133.406
+lufira_gcr_1_1,setup_slack_ns,0.186821
+lufira_gcr_1_1,synth_cells,101390
+lufira_gcr_1_1,timed_endpoints,63196
+lufira_gcr_1_1,wire_length_um,4.3913e+06
