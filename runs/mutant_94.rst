@@ -125,3 +125,12 @@ to ``u_ch1.u_place`` is plain wiring on one clock and reset, and was read
 rather than proved. The mutated copy is made from the RTL by the recipe
 in ``scripts/formal.mk`` from the check's description of the mutant, not
 from the check's own mutated netlist.
+
+Tried again with release 1.1
+============================
+
+The mutant checks of release 1.1's configuration (runs R2 and R3, 8 jobs,
+with the patched RTL, whose change does not touch ``gcr_placement``)
+proved mutant 94 equivalent in both, 20 of 20 in the control draw. Two
+more decisions do not show that the limit is met in every run, so the
+'tool:' row stays in ``signoff/pending``.

@@ -196,8 +196,24 @@ R2's coverage is 99.9% of lines and 99.7% of branches, its mutants 29 of 30
 and 20 of 20 in control logic, with mutant 94 proved equivalent in this
 run. Its rtl check found 0 differences in 64 random runs of 20,000 cycles.
 R2's goals check also named ``die_area_um2``, a figure that only a whole
-run measures (R1: 3,405,440 um2, at most 3,405,500). The record check
-needs the configuration's own row, which run R3 (``--record``) wrote.
+run measures (R1: 3,405,440 um2, at most 3,405,500).
+
+Run R3 was the whole sign-off run again, with ``--record``, on the working
+build of commit ``327a771`` (the same E1 layout, since later commits touch
+no source of it), and wrote the configuration's row of
+``runs/signoff.csv``. The command refuses ``--release`` and ``--record``
+in one run, so the release run of the 1.1 configuration is part of
+``make signoff`` (run G3). R3's verdict::
+
+   PASS  lock, design, size, structure, placement, grid, antenna, crossings,
+         bench, parasitics, electrical, macros, equiv, slack, corners,
+         frozen, coverage, constrained, clocks, sdc, exceptions, routing,
+         power, lvs, ir, gatesim, mutants, rtl, drc
+   PASS  goals        6 of 6 items passed
+   N/A   rebuilt, levels, faults; record (16 figures written, not compared)
+   SIGNOFF PASS lufira_gcr_1_1: 30 passed
+   figures: power_mw 133.41, setup_slack_ns 0.18682, hold_slack_ns 0.04761,
+            die_area_um2 3.4054e+06, synth_cells 101390
 
 CI (``.ci/run``) passed on a clean clone of commit ``327a771`` in 20.5
 minutes, 16 steps of 16, with the ECO stage in 271 s. Its ``make final``
