@@ -14,7 +14,7 @@ VIEW_LIBS_fast = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V
         views-check views-check-faults
 
 # The views of the layout in ORFS_RESULTS, written to VIEW_DIR. The Makefile
-# calls it for each release.
+# calls it for each release, after the layout is built.
 view-set: view-gds view-lef view-lib-slow view-lib-fast view-netlist view-spef view-sdc view-scan
 	ls -l $(VIEW_DIR)
 
@@ -55,20 +55,18 @@ $(VIEW_DIR)/lufira_gcr_%.lib: $(ORFS_RESULTS)/6_final.odb $(VIEW_DIR)/func_view.
 view-lib-slow: $(VIEW_DIR)/lufira_gcr_slow.lib
 view-lib-fast: $(VIEW_DIR)/lufira_gcr_fast.lib
 
-view-gds: final
+view-gds: $(ORFS_RESULTS)/6_final.gds
 	mkdir -p $(VIEW_DIR)
 	cp $(ORFS_RESULTS)/6_final.gds $(VIEW_DIR)/lufira_gcr.gds
 
-view-netlist: final
-	$(MAKE) --no-print-directory $(VIEW_DIR)/lufira_gcr.v
+view-netlist: $(VIEW_DIR)/lufira_gcr.v
 
 $(VIEW_DIR)/lufira_gcr.v: $(ORFS_RESULTS)/6_final.v
 	mkdir -p $(VIEW_DIR)
 	cp $< $@
 
 # The SPEF views hold the sign-off extraction of each corner.
-view-spef: final
-	$(MAKE) --no-print-directory $(VIEW_DIR)/lufira_gcr_slow.spef $(VIEW_DIR)/lufira_gcr_fast.spef
+view-spef: $(VIEW_DIR)/lufira_gcr_slow.spef $(VIEW_DIR)/lufira_gcr_fast.spef
 
 
 # ============================================================================
