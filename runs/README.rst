@@ -33,6 +33,9 @@ E1     L6, STATUS ECO       GDS, sign-off pass    +0.187 (sign-off)   0      +0.
 E1 is the functional ECO of L6 for release 1.1. Its routing is
 incremental, so its overflow is the count of overflow warnings that the
 incremental global route added (none), not a congestion table.
+G3 is a whole ``make signoff`` on a clean clone of ``2bd6217``: it rebuilt
+L6 and E1 bit for bit, and both configurations gave SIGNOFF PASS (release
+1.1's with ``--release``) with every own check (``release_1_1.rst``).
 
 The DRC of L2 is the main deck of the sign-off run, which was stopped
 during the optional rules. T1's area includes the SRAMs at synthesis.

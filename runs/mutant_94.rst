@@ -131,6 +131,8 @@ Tried again with release 1.1
 
 The mutant checks of release 1.1's configuration (runs R2 and R3, 8 jobs,
 with the patched RTL, whose change does not touch ``gcr_placement``)
-proved mutant 94 equivalent in both, 20 of 20 in the control draw. Two
-more decisions do not show that the limit is met in every run, so the
-'tool:' row stays in ``signoff/pending``.
+proved mutant 94 equivalent in both, 20 of 20 in the control draw. In run
+G3 (``make signoff`` on a clean clone on a newly installed machine, 8
+jobs) the checks of both configurations proved it again. Decisions in
+these runs do not show that the limit is met in every run, so the 'tool:'
+row stays in ``signoff/pending``.

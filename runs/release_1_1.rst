@@ -220,6 +220,43 @@ minutes, 16 steps of 16, with the ECO stage in 271 s. Its ``make final``
 rebuilt L6 bit for bit (DEF MD5 ``bb1f8419...``), and its ``make eco``
 gave the ECO's DEF of the working build bit for bit (MD5 ``bd9ec05e...``).
 
+Run G3 is ``make signoff SIGNOFF_FLAGS="-j 8" ECO_SIGNOFF_FLAGS="--release -j 8"``
+on a clean clone of commit ``2bd6217``, with an empty home folder and an
+empty ``build/``, on a freshly installed machine; it took 151 minutes. It
+rebuilt L6 bit for bit (DEF MD5 ``bb1f8419...``, netlist ``9a789b36...``)
+and the ECO bit for bit (DEF MD5 ``bd9ec05e...``), ran the release
+configuration and its own checks, then the 1.1 configuration with
+``--release`` and its own checks and views, and ended without an error.
+Its verdict lines::
+
+   SIGNOFF PASS lufira_gcr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS lufira_gcr_1_1: 30 passed; not applicable: lock, rebuilt, levels, faults
+   lufira_gcr_1_1 (--release, report.json "release": true):
+     PASS  frozen 7 of 7 (placement: frozen.except allows 119 changes)
+     PASS  goals 6 of 6, record 18 of 18 (against R3's row of runs/signoff.csv)
+     figures: power_mw 133.41, setup_slack_ns 0.18682, hold_slack_ns 0.04761,
+              cells_added 196, cells_removed 119, cells_resized 2,
+              cells_moved 0, nets_rerouted 679, synth_cells 101390,
+              lines 99.86%, branches 99.66%, mutants 96.7% (control 100%)
+   lufira_gcr: setup_slack_ns 0.49573, hold_slack_ns 0.048891, power_mw 133.40
+
+The clone stood outside the project's own folder, so both runs found no
+lock to compare and printed the lock check as not applicable. ``signoff
+lock`` in the working checkout of the same commit printed LOCK PASS, 0 of
+55 locked files missing or changed. Both configurations' mutant checks
+proved mutant 94 equivalent in G3.
+
+G3's own checks on release 1.1 all passed, each fault run caught:
+frozen exceptions (119, each named by the cone estimate), the status run
+(0 of 1216 at RTL and on the ECO's netlist; the release netlist fails with
+10), floorplan, flow (WNS +0.085 ns, hold +0.041 ns, DRC 0, unrouted 0),
+scan flush and four-state reset, EM (0.210), enable and broadcast nets,
+clock tree (both modes at both corners), power by unit, equivalence of the
+ECO's netlist with the patched RTL (EQUIVALENT), the views and Liberty
+checks on the release 1.1 views, the LEF comparison (2723 lines equal,
+body MD5 ``cf4723ad...``) and the model comparison. Release 1.0's own
+checks in the same run passed as in G2.
+
 7 Own checks
 ============
 

@@ -22,27 +22,29 @@ Release 1.1 is a functional ECO of L6 (run E1, `runs/release_1_1.rst`): the
 running bit and pass field of `STATUS` now change with the sample that
 starts a line, as specified. The patch in `eco/` changes three register
 inputs; the ECO adds 196 cells, removes 119 and moves none, and keeps pins,
-outline, placement and clock tree. Its sign-off configuration,
-`signoff/lufira_gcr_1_1.toml`, passed every check in runs R1 and R2 at
-commit `f98b3cb`, and run R3 recorded its figures. The figures below are
-from those runs and the own checks on the same layout; the picture is
-L6, which the ECO changes by 0.2% of its cells.
+outline, placement and clock tree. Run G3, `make signoff` on a clean clone
+of commit `2bd6217`, rebuilt L6 and the ECO bit for bit and gave SIGNOFF
+PASS for both configurations, release 1.1's (`signoff/lufira_gcr_1_1.toml`)
+with `--release`, and every own check of both passed. Run R3 recorded
+release 1.1's figures in `runs/signoff.csv`. The figures below are G3's
+unless named otherwise; the picture is L6, which the ECO changes by 0.2%
+of its cells.
 
 | Target | Required | Release 1.1 | Run |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | every check passes (R1 layout, R2 RTL checks after the design file fix) | R1, R2 |
-| Core clock setup, 1.08 V, 125 C, 5% OCV | 6.25 ns | +0.187 ns (release 1.0: +0.496 ns) | R1 |
-| Hold, fast corner | 50 ps uncertainty | +0.048 ns (release 1.0: +0.049 ns) | R1 |
-| ECO bounds from the cone | added 209, removed 119, moved 0, rerouted 1160 | 196, 119, 0, 679 | R1, R2 |
-| Frozen | ports, pins, pin order, outline, placement, clock tree | 0 changes, 119 listed removals | R2 |
-| `STATUS` at a line start | 0 of 1216 reads differ | 0 at RTL and on the routed netlist (release 1.0: 10) | E1, `make status-eco` |
-| Cells, outline | about 100,000; 2257.92 x 1508.22 um | 101,390 synthesized; outline unchanged | R1 |
-| Throughput and latency | 148,500 ksps, five cycles | met in every bench run | R2 |
-| Coverage and mutants | 90% lines and branches; mutant bars | lines 99.9%, branches 99.7%; 29 of 30, control 20 of 20 (mutant 94 proved equivalent) | R2 |
-| Power, workload window, typical | none | 133.4 mW | R1 |
-| Static IR drop, electromigration | 0.5% block share; LEF limits | 0.135%; worst item 0.210 of its limit | R1, own check |
-| Clock tree transition | 0.30 ns | 109 ps typical; tree unchanged from L6 | R1 |
-| Views | LEF unchanged; models agree with the block | LEF equal to 1.0's; models within 25.6 ps | `make views-checks-1.1` |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks, with `--release` (release 1.0: 29); the clone had no lock to compare, `signoff lock` passes in the checkout | G3 |
+| Core clock setup, 1.08 V, 125 C, 5% OCV | 6.25 ns | +0.187 ns (release 1.0: +0.496 ns) | G3 |
+| Hold, fast corner | 50 ps uncertainty | +0.048 ns (release 1.0: +0.049 ns) | G3 |
+| ECO bounds from the cone | added 209, removed 119, moved 0, rerouted 1160 | 196, 119, 0, 679 | G3 |
+| Frozen | ports, pins, pin order, outline, placement, clock tree | 0 changes, 119 listed removals | G3 |
+| `STATUS` at a line start | 0 of 1216 reads differ | 0 at RTL and on the routed netlist (release 1.0: 10) | E1, G3 (`make status-eco`) |
+| Cells, outline | about 100,000; 2257.92 x 1508.22 um | 101,390 synthesized; outline unchanged | G3 |
+| Throughput and latency | 148,500 ksps, five cycles | met in every bench run | G3 |
+| Coverage and mutants | 90% lines and branches; mutant bars | lines 99.9%, branches 99.7%; 29 of 30, control 20 of 20 (mutant 94 proved equivalent) | G3 |
+| Power, workload window, typical | none | 133.4 mW | G3 |
+| Static IR drop, electromigration | 0.5% block share; LEF limits | 0.135%; worst item 0.210 of its limit | G3, own check |
+| Clock tree transition | 0.30 ns | 109 ps typical; tree unchanged from L6 | G3 |
+| Views | LEF unchanged; models agree with the block | LEF equal to 1.0's; models within 25.6 ps | G3, `make views-checks-1.1` |
 | Ghost residual | specification, section 6.2 | six of six cases on release 1.0 (P2); the ECO changes no filter path | P2 |
 
 ## Open
