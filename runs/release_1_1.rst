@@ -219,6 +219,9 @@ CI (``.ci/run``) passed on a clean clone of commit ``327a771`` in 20.5
 minutes, 16 steps of 16, with the ECO stage in 271 s. Its ``make final``
 rebuilt L6 bit for bit (DEF MD5 ``bb1f8419...``), and its ``make eco``
 gave the ECO's DEF of the working build bit for bit (MD5 ``bd9ec05e...``).
+CI passed again on a clean clone of commit ``d8b5089`` (the G3 records),
+on the newly installed machine with no home folder set: 16 steps of 16 in
+17.5 minutes.
 
 Run G3 is ``make signoff SIGNOFF_FLAGS="-j 8" ECO_SIGNOFF_FLAGS="--release -j 8"``
 on a clean clone of commit ``2bd6217``, with an empty home folder and an
