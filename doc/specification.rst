@@ -372,7 +372,8 @@ first sample of an estimate's first line, the pass field steps on the
 first sample of each pass's first line and of the selection line, and
 both return to 0 from the first sample of the line after the selection
 line unless a new estimate starts there. Release 1.0 changes them one
-sample later, with the line's second sample; release 1.1 corrects this.
+sample later, with the line's second sample. Release 1.1 corrects this by
+a change in metal, and release 2.0 carries the correction in its RTL.
 
 6 LMS tracker
 =============
@@ -627,7 +628,9 @@ a small tree of its own.
 
 Clock gates (``gcr_clock_gate``) are enabled by ``en_q`` for the pipeline
 state, by the LMS window for the accumulators and by the lag window for
-the estimator. Their test enable is ``scan_mode``.
+the estimator. From release 2.0 the units that work only part of the time
+have a gate of their own (section 8.6). The test enable of every gate is
+``scan_mode``.
 
 8.2 Crossings
 -------------
@@ -762,6 +765,122 @@ assumes one estimate per field, no host access and no hold of a far
 group, as in the window. The monitor ran in the project's simulator,
 whose run of the same bench opens the window 106 ns later and holds
 21,338 cycles.
+
+8.6 Unit clock gating
+---------------------
+
+Release 2.0 gates the clock of the units that stand idle for most of a
+field. Each gated unit has one latch-based gate (``u_cg_unit``, an
+instance of ``gcr_clock_gate``) that clocks every register of the group
+in the table below. Its enable is high in every cycle in which one of
+those registers can take a new value, so a closed gate never holds a
+register that would have changed and the function is that of release 1.1.
+The enable is a combination of the unit's own registers and its inputs,
+all on ``core_clk``, and it is sampled by the gate's latch while the clock
+is low. The pipeline, the five-cycle latency, the two-cycle loop and the
+sample enable's flops are not changed. The table lists the groups, with
+their flop counts from synthesis.
+
+=========================  =====  ===================================================
+Group                      Flops  Enable (any of)
+=========================  =====  ===================================================
+Tap selector (``u_sel``)   2,635  a request of either channel, a service out of
+                                  ``S_IDLE``
+Estimator, each channel    334    a sample at a line start, an abandon that clears a
+                                  running phase or line, an accumulate issue or any
+                                  of its four stages, an SRAM write or injection
+                                  pulse, the channel's selector request or its reads,
+                                  a host read from request to done pulse, a decoded
+                                  error flag
+Placement, each channel    230    a host command or its pending step, a selector
+                                  result, an estimate step or its counting pulses, a
+                                  hold that counts or is shown
+Register file (``u_regs``) 477    a bus request, a waiting or finished access, a
+                                  command pulse, an injection done pulse, a counting
+                                  pulse of either channel
+=========================  =====  ===================================================
+
+Every enable is also high while the unit's reset is asserted. The reset
+clears the registers without a clock, but a simulator that sees no reset
+edge at power-up clears them only on a clock edge, and the open gate gives
+it one.
+
+Why each enable is exact:
+
+- Selector. In ``S_IDLE`` the word stream, the search and the divider are
+  empty, the pulse registers read 0 and every stage loads only under its
+  own valid bit, so no register changes until ``begin_service``, which
+  needs a request. From then on the gate stays open until the service has
+  returned to ``S_IDLE``.
+- Estimator. The correlator (``broadcast*``, ``tap_sum_q``,
+  ``lag_offset_q``) and the sample-aligned copies of the registers
+  (``est_en_q``, ``lines_q``, ``arm_*``) change in nearly every sample and
+  stay on the free clock. An estimate's first lags read the end of the
+  line before, so no enable of the correlator is exact. The pass schedule
+  changes only at a sample's line start or when an abandon clears it. The
+  read-modify-write stages copy the stage before them, so each stage
+  changes only in the cycle after the one before it was valid. The word
+  register and the sum follow the selector's reads, which come only while
+  the channel's request stands.
+- Placement. Every register loads on a command, a result, an estimate
+  step or a counting hold, each of which is an enable term. The hold
+  counters start at 1024 after a reset, so the gate is open until the
+  reset hold has run out.
+- Register file. Every register loads on a bus request, the access state
+  it leaves, or a pulse that has to return to 0. A write reaches the gate
+  in the cycle of its request, so no write is dropped, and reads are taken
+  from the register values without a clock.
+
+The LMS trackers' ungated flops, the sync detectors and the channel tops
+are not gated. They work in every sample (``en_q``, 92.8% of the cycles),
+so a gate would save at most 7% of their 1.0 to 2.3 mW. The register
+port is not gated either: most of its flops are on ``reg_clk`` and its
+core side takes 0.06 mW.
+
+In scan shift ``scan_mode`` is high, so every gate is open and each chain
+shifts through the gated registers as through the others. A reset does
+not depend on the gates, because it clears the flops directly.
+
+Each gate is placed among the flops of its unit, and the clock tree is
+built below it to those flops alone. The placer puts the units where
+release 1.0 had them, so the table gives the centroid of each group's
+flops in run L6 as the gate's expected site.
+
+==============================  ====================  ==============================
+Group                           Centroid (x, y), um   Flops' extent (x by y), um
+==============================  ====================  ==============================
+Tap selector                    330, 757              30-1638 by 302-1297
+Estimator, channel 0            530, 470              333-1032 by 178-873
+Estimator, channel 1            493, 1166             48-713 by 786-1323
+Placement, channel 0            973, 684              524-1677 by 469-847
+Placement, channel 1            943, 932              516-1858 by 782-1312
+Register file                   766, 833              528-1734 by 472-1043
+==============================  ====================  ==============================
+
+The enable paths start at the unit's registers and end at the gate's
+latch, which is clocked at the gate's own arrival, ahead of the leaf
+registers by the depth of the subtree below it.
+
+The table gives the expected power of the gated units over the window of
+section 8.5, from the baseline of release 1.0 (run B1). A flop behind a
+closed gate takes about 0.55 uW against 6.5 to 7.4 uW for one clocked in
+every cycle (the LMS trackers' gated flops in B1), and the subtree below a
+closed gate does not switch. The open shares are from the activity table
+of section 8.5, the selector's widened for the cycles in which a request
+waits.
+
+==========================  =========  ==========  =============
+Unit                        B1, mW     Open share  Expected, mW
+==========================  =========  ==========  =============
+Tap selector                21.16      10%         3.7
+Estimator, each channel     6.78/6.99  15%         4.5/4.7
+Placement, each channel     1.68/1.65  below 1%    0.2
+Register file               3.50       below 1%    0.3
+All other units             (unchanged)            (unchanged)
+Block                       133.40                 about 105
+==========================  =========  ==========  =============
+
+The sign-off goal is a power of at most 110 mW over the same window.
 
 9 Floorplan
 ===========
