@@ -140,6 +140,7 @@ module gcr_channel
   gcr_estimator u_est (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_mode       (scan_mode),
     .en_q            (en_q),
     .x               (x_q),
     .line_start      (line_start),
@@ -187,6 +188,7 @@ module gcr_channel
   gcr_placement u_place (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_mode       (scan_mode),
     .en_q            (en_q),
     .place_cmd       (place_cmd),
     .place_len       ({place_len_c, place_len_b, place_len_a}),

@@ -7,6 +7,7 @@ module gcr_estimator
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_mode,
   input  logic             en_q,
   input  logic [X_W-1:0]   x,
   input  logic             line_start,
@@ -137,6 +138,17 @@ module gcr_estimator
   end
 
   // ============================================================================
+  // Unit clock gate
+  // ============================================================================
+
+  // The correlator and the sample-aligned inputs above change in every
+  // sample and stay on the free clock. Every register from here on is
+  // clocked through u_cg_unit, whose enable (at the end of the module) is
+  // high in each cycle in which one of them can change (the specification,
+  // unit clock gating).
+  logic clk_g;
+
+  // ============================================================================
   // Pass schedule
   // ============================================================================
 
@@ -167,7 +179,7 @@ module gcr_estimator
   // that follows the selection line start.
   assign est_apply = en_q && !abandon && line_start && (phase_q == PHASE_SELECT);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       phase_q         <= PHASE_IDLE;
       pass_q          <= '0;
@@ -217,12 +229,45 @@ module gcr_estimator
     end
   end
 
-  assign est_running     = (phase_q != PHASE_IDLE);
-  assign est_pass_status = (phase_q == PHASE_SELECT) ? 2'd3 : ((phase_q == PHASE_IDLE) ? 2'd0 : pass_q);
+  // STATUS reads the phase that a line start gives from the line's first
+  // sample on: line_start stands from that sample to the next, and the
+  // phase register takes it only with the next one.
+  phase_t     phase_status;
+  logic [1:0] pass_status;
+
+  always_comb begin
+    phase_status = phase_q;
+    pass_status  = pass_q;
+    if (line_start) begin
+      if (abandon) begin
+        phase_status = PHASE_IDLE;
+      end else if (eligible) begin
+        case (phase_q)
+          PHASE_ACCUMULATE: begin
+            if (pass_end)
+              phase_status = (pass_q == 2'd2) ? PHASE_SELECT : PHASE_SKIP;
+          end
+          PHASE_SKIP: begin
+            phase_status = PHASE_ACCUMULATE;
+            pass_status  = pass_q + 2'd1;
+          end
+          default: begin
+            phase_status = PHASE_ACCUMULATE;
+            pass_status  = '0;
+          end
+        endcase
+      end else if (phase_q == PHASE_SELECT) begin
+        phase_status = PHASE_IDLE;
+      end
+    end
+  end
+
+  assign est_running     = (phase_status != PHASE_IDLE);
+  assign est_pass_status = (phase_status == PHASE_SELECT) ? 2'd3 : ((phase_status == PHASE_IDLE) ? 2'd0 : pass_status);
 
   // The request stays up until the selector finishes, even if the estimate
   // is abandoned meanwhile, so the selector never loses a handshake.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       sel_req  <= 1'b0;
       sel_pass <= '0;
@@ -249,7 +294,7 @@ module gcr_estimator
   assign acc_want   = en_q && acc_line_q && (lag_offset_q[LAG_W-1:8] == {2'b00, pass_q});
   assign issue_read = issue_valid_q && !issue_first_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid_q <= 1'b0;
       issue_first_q <= 1'b0;
@@ -287,7 +332,7 @@ module gcr_estimator
   assign ram_rd_en   = sel_rd_en || issue_read || host_go;
   assign ram_rd_addr = sel_rd_en ? sel_rd_addr : (issue_read ? issue_addr_q : host_addr_q);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       host_pending_q <= 1'b0;
       host_addr_q    <= '0;
@@ -323,7 +368,7 @@ module gcr_estimator
   logic [7:0]              stage1_addr_q;
   logic signed [COR_W-1:0] stage1_r_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       read_sel_q     <= 1'b0;
       read_acc_q     <= 1'b0;
@@ -350,7 +395,7 @@ module gcr_estimator
   // feed this register alone.
   logic [31:0] raw_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_g) begin
     raw_q <= ram_rd_data;
   end
 
@@ -363,7 +408,7 @@ module gcr_estimator
   logic [7:0]              stage2_addr_q;
   logic signed [COR_W-1:0] stage2_r_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       capture_sel_q  <= 1'b0;
       capture_acc_q  <= 1'b0;
@@ -413,7 +458,7 @@ module gcr_estimator
   logic [7:0]              stage3_addr_q;
   logic signed [COR_W-1:0] stage3_r_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       word_q         <= '0;
       word_corr_q    <= 1'b0;
@@ -474,7 +519,7 @@ module gcr_estimator
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       sum_q          <= '0;
       stage4_valid_q <= 1'b0;
@@ -499,7 +544,7 @@ module gcr_estimator
 
   assign inject = stage4_valid_q && stage4_armed_q && (stage4_addr_q == inj_addr);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       wr_en_q   <= 1'b0;
       wr_addr_q <= '0;
@@ -521,7 +566,7 @@ module gcr_estimator
 
   // Cleared when the next estimate begins, which is after the step at which
   // the channel reads it.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       est_uncorr_seen <= 1'b0;
     end else if (estimate_begin) begin
@@ -530,5 +575,32 @@ module gcr_estimator
       est_uncorr_seen <= 1'b1;
     end
   end
+
+  // ============================================================================
+  // Unit clock gate enable
+  // ============================================================================
+
+  // The schedule changes at a sample's line start, or when an abandon
+  // clears a running phase or line. The accumulate stream changes while an
+  // issue or one of its stages is valid, the selector's reads while this
+  // channel's request stands, and the host read from its request until its
+  // done pulse has ended. The status flag follows the decoded flags. The
+  // reset opens the gate as well.
+  logic unit_enable;
+
+  assign unit_enable = !rst_n || (en_q && (line_start || (abandon && ((phase_q != PHASE_IDLE) || acc_line_q))))
+                    || acc_want || issue_valid_q || stage1_valid_q || stage2_valid_q || stage3_valid_q
+                    || stage4_valid_q || wr_en_q || inj_done
+                    || sel_req || sel_done || sel_rd_en || read_sel_q || read_acc_q
+                    || capture_sel_q || capture_acc_q
+                    || word_corr_q || word_uncorr_q || sel_corr_q || sel_uncorr_q
+                    || est_rd_req || host_pending_q || read_host_q || capture_host_q || host_done_q;
+
+  gcr_clock_gate u_cg_unit (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_g)
+  );
 
 endmodule

@@ -7,6 +7,7 @@ module gcr_placement
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_mode,
   input  logic                en_q,
   input  logic                place_cmd,
   input  logic [2:0][7:0]     place_len,
@@ -40,12 +41,17 @@ module gcr_placement
 
   localparam int HOLD_W = $clog2(HOLD_LEN) + 1;
 
+  // Every register of the unit is clocked through u_cg_unit, whose enable
+  // (at the end of the module) is high in each cycle in which one of them
+  // can change (the specification, unit clock gating).
+  logic clk_g;
+
   // ---------------------------------------------------------------- host command
   logic            host_pending;
   logic [2:0][7:0] host_len;
   logic [2:0]      host_use;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       host_pending <= 1'b0;
       host_len     <= '0;
@@ -75,7 +81,7 @@ module gcr_placement
   assign estimate_step = en_q && est_apply;
   assign estimate_good = result_pending && !result_fail && !est_uncorr_seen;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       result_pending <= 1'b0;
       result_fail    <= 1'b0;
@@ -97,7 +103,7 @@ module gcr_placement
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       est_done_inc    <= 1'b0;
       est_fail_inc    <= 1'b0;
@@ -167,7 +173,7 @@ module gcr_placement
 
   assign next_use = apply_estimate ? result_use : host_stage_use;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       cur_len <= {3{8'd255}};
       cur_use <= '0;
@@ -193,7 +199,7 @@ module gcr_placement
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       for (int g = 0; g < 3; g++) begin
         hold_count[g] <= HOLD_W'(HOLD_LEN);
@@ -214,5 +220,30 @@ module gcr_placement
   assign hold_active = held_q;
   assign far_active  = cur_use & ~held_q;
   assign far_update  = next_use & ~held_next;
+
+  // ---------------------------------------------------------------- unit clock gate
+  // A host command and its pending step, a selector result, a step of an
+  // estimate and the counting pulses it leaves, and a hold that is counting
+  // or still shown, and the reset. The hold counters start at HOLD_LEN
+  // after a reset, so the gate stays open as the reset ends.
+  logic unit_enable;
+  logic hold_counting;
+
+  always_comb begin
+    hold_counting = 1'b0;
+    for (int g = 0; g < 3; g++) begin
+      hold_counting = hold_counting || (hold_count[g] != '0);
+    end
+  end
+
+  assign unit_enable = !rst_n || place_cmd || host_pending || res_valid || est_apply
+                    || est_done_inc || est_fail_inc || (|held_q) || hold_counting;
+
+  gcr_clock_gate u_cg_unit (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_g)
+  );
 
 endmodule

@@ -7,6 +7,7 @@ module gcr_reg_file #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
 
   // core-side bus
   input  logic        bus_req,
@@ -359,6 +360,32 @@ module gcr_reg_file #(
   assign est_channel      = channel_space[1];
 
   // ==========================================================================
+  // Unit clock gate
+  // ==========================================================================
+
+  // Every register of the file is clocked through u_cg_unit. A register
+  // changes only with a bus request, the access that it leaves waiting or
+  // done, a command pulse that has to end, an injection's done pulse, or a
+  // counting pulse, so the gate is open in exactly those cycles and while
+  // the reset is asserted (the specification, unit clock gating).
+  logic clk_g;
+  logic unit_enable;
+
+  assign unit_enable = !rst_n || bus_req || bus_done || coef_wait || est_wait
+                    || inj_done_0 || inj_done_1
+                    || place_cmd_q[0] || place_cmd_q[1] || coef_wr_q[0] || coef_wr_q[1]
+                    || est_rd_req_q[0] || est_rd_req_q[1]
+                    || ecc_corr_inc_0 || ecc_corr_inc_1 || ecc_uncorr_inc_0 || ecc_uncorr_inc_1
+                    || est_done_inc_0 || est_done_inc_1 || est_fail_inc_0 || est_fail_inc_1;
+
+  gcr_clock_gate u_cg_unit (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_g)
+  );
+
+  // ==========================================================================
   // Global registers
   // ==========================================================================
 
@@ -369,7 +396,7 @@ module gcr_reg_file #(
   logic        inj_channel;
   logic        inj_armed;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       scratch     <= '0;
       inj_mask_lo <= '0;
@@ -427,7 +454,7 @@ module gcr_reg_file #(
     assign coef_write    = write_strobe & coef_space & (coef_channel == 1'(c)) & coef_valid;
 
     // configuration and staging
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_g or negedge rst_n) begin
       if (!rst_n) begin
         est_en[c]         <= CTRL_RESET[0];
         lms_en[c]         <= CTRL_RESET[1];
@@ -512,7 +539,7 @@ module gcr_reg_file #(
     end
 
     // command pulses
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_g or negedge rst_n) begin
       if (!rst_n) begin
         place_cmd_q[c]  <= 1'b0;
         coef_wr_q[c]    <= 1'b0;
@@ -525,7 +552,7 @@ module gcr_reg_file #(
     end
 
     // counters
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_g or negedge rst_n) begin
       if (!rst_n) begin
         ecc_corr_count[c]   <= '0;
         ecc_uncorr_count[c] <= '0;
@@ -548,7 +575,7 @@ module gcr_reg_file #(
     end
 
     // estimator word, high half
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_g or negedge rst_n) begin
       if (!rst_n) begin
         est_rd_hi[c] <= '0;
       end else if (est_wait && (est_channel == 1'(c)) && est_rd_done[c]) begin
@@ -641,7 +668,7 @@ module gcr_reg_file #(
   // Most accesses finish one cycle after bus_req. A coefficient read waits
   // one more cycle because the channel may register coef_rdata, and a read
   // of EST_RD_LO waits for the estimator to free its SRAM read port.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       coef_wait <= 1'b0;
       est_wait  <= 1'b0;

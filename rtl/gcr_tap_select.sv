@@ -9,6 +9,7 @@ module gcr_tap_select
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_mode,
   input  logic [3:0]       peak_shift_0,
   input  logic [3:0]       peak_shift_1,
 
@@ -90,6 +91,7 @@ module gcr_tap_select
   } state_t;
 
   state_t     state_q;
+  logic       clk_g;
   logic       channel_q;
   logic [1:0] pass_q;
   logic [7:0] width_q;
@@ -111,6 +113,22 @@ module gcr_tap_select
   logic       divide_end;
 
   assign begin_service = (state_q == S_IDLE) && (sel_req_0 || sel_req_1);
+
+  // Every register of the selector, the divider's too, is clocked through
+  // u_cg_unit. In S_IDLE every stream, search and divide stage is empty and
+  // no register changes until a request begins a service, so the gate is
+  // open while a request stands or the service runs, and while the reset
+  // is asserted (the specification, unit clock gating).
+  logic unit_enable;
+
+  assign unit_enable = !rst_n || sel_req_0 || sel_req_1 || (state_q != S_IDLE);
+
+  gcr_clock_gate u_cg_unit (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_g)
+  );
   assign begin_channel = !sel_req_0;
   assign begin_pass    = begin_channel ? sel_pass_1 : sel_pass_0;
 
@@ -176,7 +194,7 @@ module gcr_tap_select
   assign return_take       = return_valid_q[SEL_RD_LAT-1];
   assign return_is_phantom = return_phantom_q[SEL_RD_LAT-1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       return_valid_q   <= '0;
       return_phantom_q <= '0;
@@ -192,7 +210,7 @@ module gcr_tap_select
   logic [9:0]              in_lag_q;
   logic [9:0]              next_lag_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       in_valid_q <= 1'b0;
       in_s_q     <= '0;
@@ -218,7 +236,7 @@ module gcr_tap_select
   logic [EST_W-1:0]        mag_q;
   logic [9:0]              mag_lag_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       mag_valid_q <= 1'b0;
       mag_s_q     <= '0;
@@ -254,7 +272,7 @@ module gcr_tap_select
 
   assign target_centre = $signed({1'b0, mag_lag_q}) - 11'sd1 - $signed({3'b000, width_q});
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       peak_valid_q  <= 1'b0;
       peak_lag_q    <= '0;
@@ -327,7 +345,7 @@ module gcr_tap_select
 
   assign peak_abs = peak_s_q[EST_W-1] ? EST_W'(-peak_s_q) : EST_W'(peak_s_q);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       link_valid_q <= 1'b0;
       link_lag_q   <= '0;
@@ -364,7 +382,7 @@ module gcr_tap_select
   assign link_taken   = signs_differ && !size_margin[EST_W+1];
   assign link_sum     = REM_W'(link_s_q) + link_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       remainder_valid_q <= 1'b0;
       remainder_lag_q   <= '0;
@@ -399,7 +417,7 @@ module gcr_tap_select
   logic             resolved_neg_q;
   logic [MAG_W-1:0] resolved_mag_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       resolved_valid_q <= 1'b0;
       resolved_lag_q   <= '0;
@@ -441,7 +459,7 @@ module gcr_tap_select
   // Analysis state update
   // ============================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       work_q  <= '0;
       park_q  <= '0;
@@ -540,7 +558,7 @@ module gcr_tap_select
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       cand_count_q  <= '0;
       sort_key_q    <= '0;
@@ -588,7 +606,7 @@ module gcr_tap_select
   assign gen_last     = (gen_size >= 3'd3) || (gen_choice_q == 2'd2);
   assign search_end   = (state_q == S_SEARCH) && !gen_in_range;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       gen_mask_q   <= '0;
       gen_choice_q <= '0;
@@ -609,7 +627,7 @@ module gcr_tap_select
   logic [CANDIDATES-1:0] set_mask_q;
   logic [1:0]            set_choice_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       set_valid_q  <= 1'b0;
       set_mask_q   <= '0;
@@ -714,7 +732,7 @@ module gcr_tap_select
   logic [2:0]     order_index_q [3];
   logic [MAG_W:0] order_pair_q  [3];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       order_valid_q <= 1'b0;
       order_used_q  <= '0;
@@ -754,7 +772,7 @@ module gcr_tap_select
   logic [9:0]       item_delay_q [3];
   logic [SET_W-1:0] item_sum_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       item_valid_q <= 1'b0;
       item_used_q  <= '0;
@@ -838,7 +856,7 @@ module gcr_tap_select
 
   assign place_a = place_group(BASE_A, item_used_q[0], item_delay_q[0]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       group_a_valid_q    <= 1'b0;
       group_a_reach_q    <= 1'b0;
@@ -882,7 +900,7 @@ module gcr_tap_select
 
   assign place_b = place_group(group_a_base_q, group_a_used_q[1], group_a_delay_q[0]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       group_b_valid_q    <= 1'b0;
       group_b_reach_q    <= 1'b0;
@@ -926,7 +944,7 @@ module gcr_tap_select
 
   assign place_c = place_group(group_b_base_q, group_b_used_q[2], group_b_delay_q);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       group_c_valid_q <= 1'b0;
       group_c_reach_q <= 1'b0;
@@ -969,7 +987,7 @@ module gcr_tap_select
 
   assign best_take = group_c_valid_q && group_c_reach_q && (!best_valid_q || (group_c_sum_q > best_sum_q));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       best_valid_q <= 1'b0;
       best_used_q  <= '0;
@@ -1038,7 +1056,7 @@ module gcr_tap_select
   gcr_divider #(
     .MAG_W (MAG_W)
   ) u_divider (
-    .clk       (clk),
+    .clk       (clk_g),
     .rst_n     (rst_n),
     .start     (divide_start),
     .magnitude (divide_mag),
@@ -1047,7 +1065,7 @@ module gcr_tap_select
     .quotient  (quotient)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       divide_group_q <= '0;
       divide_wait_q  <= 1'b0;
@@ -1078,7 +1096,7 @@ module gcr_tap_select
   // Service sequence
   // ============================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       state_q        <= S_IDLE;
       channel_q      <= 1'b0;
@@ -1175,7 +1193,7 @@ module gcr_tap_select
   assign result_load = ((state_q == S_DRAIN) && !stream_busy && (pass_q == 2'd2) && work_q.main_fail)
                     || divide_end;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < 2; c++) begin
         res_fail_q[c] <= 1'b0;

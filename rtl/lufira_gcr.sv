@@ -238,6 +238,7 @@ module lufira_gcr #(
   ) u_regs (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
+    .scan_mode         (scan_mode),
     .bus_req           (bus_req),
     .bus_write         (bus_write),
     .bus_addr          (bus_addr),
@@ -527,6 +528,7 @@ module lufira_gcr #(
   ) u_sel (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
+    .scan_mode       (scan_mode),
     .peak_shift_0    (peak_shift_0),
     .peak_shift_1    (peak_shift_1),
     .sel_req_0       (sel_req_0),
