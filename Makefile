@@ -22,6 +22,7 @@ include scripts/power.mk
 include scripts/listed.mk
 include scripts/performance.mk
 include tools/eco.mk
+include tools/gating.mk
 include scripts/eco_checks.mk
 
 .PHONY: all bench function mutants coverage early check-floorplan check-floorplan-faults check-flow check-flow-faults ci signoff performance-listed clean
