@@ -36,12 +36,14 @@ status-listed: $(LISTED_DIR)/files.f
 	  tail -5 $$log; echo "status-listed: FAIL, no verdict of the status run in the log"; exit 1; \
 	fi
 
-# With an empty pending list the miss must fail the target.
+# The run passes, so a pending list that still holds the row must fail the
+# target.
 status-listed-fault:
-	@: > $(LISTED_DIR)/empty_pending
-	@if $(MAKE) --no-print-directory status-listed LISTED_PENDING=$(LISTED_DIR)/empty_pending > $(LISTED_DIR)/fault.log 2>&1; then \
-	  cat $(LISTED_DIR)/fault.log; echo "status-listed-fault: MISSED, an unlisted miss passed"; exit 1; \
+	@mkdir -p $(LISTED_DIR)
+	@echo "status-line-start  row left behind" > $(LISTED_DIR)/stale_pending
+	@if $(MAKE) --no-print-directory status-listed LISTED_PENDING=$(LISTED_DIR)/stale_pending > $(LISTED_DIR)/fault.log 2>&1; then \
+	  cat $(LISTED_DIR)/fault.log; echo "status-listed-fault: MISSED, a stale row passed"; exit 1; \
 	fi; \
-	grep -q "status-listed: FAIL, not in signoff/pending" $(LISTED_DIR)/fault.log \
+	grep -q "status-listed: FAIL, the run passes and status-line-start must leave signoff/pending" $(LISTED_DIR)/fault.log \
 	  || { cat $(LISTED_DIR)/fault.log; echo "status-listed-fault: MISSED, wrong failure"; exit 1; }; \
-	echo "status-listed-fault: caught an unlisted miss"
+	echo "status-listed-fault: caught a row left in signoff/pending after the run passed"

@@ -82,3 +82,23 @@ reason = "scan flops are swapped after the floorplan and stitched after global p
 [power]
 from_ns = "steady_from_ns"
 to_ns   = "steady_to_ns"
+
+# ---------------------------------------------------------------- goals
+# Release 2.0 gates the idle units' clocks (the specification, unit clock
+# gating). Release 1.0 took 133.4 mW over this window (run B1), 38 mW of it
+# in the flops and subtrees of the selector, the estimators' streams, the
+# register file and the placement units, which work a few percent of the
+# window. The goal is 17.5% under B1: 133.4 x (1 - 0.175) = 110.1 mW,
+# rounded down.
+[[goal]]
+figure = "power_mw"
+max    = 110
+
+# ---------------------------------------------------------------- extra runs
+# The status run reads STATUS and the placement registers at every line
+# start of an estimate. Its plusargs make a thirteenth run, and the bench
+# holds twelve at most.
+[[extra_bench]]
+top      = "lufira_gcr_tb"
+files    = ["model/gcr_model.sv", "tb/gcr_tb_pkg.sv", "tb/lufira_gcr_tb.sv"]
+plusargs = ["+test=status +seed=13"]
