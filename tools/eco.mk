@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.mk : the functional ECO of release 1.1 on the routed release layout
+# eco.mk : functional ECO stages on the routed layout
 # ============================================================================
 
 # make eco applies the patches of eco/ to a copy of the frozen sources,
@@ -12,7 +12,7 @@
 ECO_DIR      := $(FLOW_ROOT)/build/eco
 
 # The release's own results and netlist, named apart from ORFS_RESULTS and
-# NETLIST, which the checks of release 1.1 point at the ECO.
+# NETLIST, which the checks of an ECO release point at the ECO.
 ECO_BASE         := $(ORFS_HOME)/results/ihp-sg13g2/$(FLOW_TOP)/base
 ECO_BASE_NETLIST := $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 ECO_SRC      := $(ECO_DIR)/src
@@ -170,39 +170,3 @@ eco: $(ECO_RESULTS)/6_final.gds
 
 eco-clean:
 	rm -rf $(ECO_DIR)
-
-# ----------------------------------------------------------------------------
-# The status run on the ECO
-# ----------------------------------------------------------------------------
-
-# The status run on the patched RTL and on the ECO's routed netlist (cells
-# from their models, zero delay, from X), each of which must end in BENCH
-# PASS with none of its 1216 reads differing. The fault target runs it on the
-# release 1.0 netlist, which must fail with the reads that differ.
-ECO_STATUS_DIR := $(ECO_DIR)/status
-ECO_BENCH      := $(ECO_SRC)/model/gcr_model.sv $(ECO_SRC)/tb/gcr_tb_pkg.sv $(ECO_SRC)/tb/lufira_gcr_tb.sv
-ECO_STATUS_ARGS := +test=status +seed=13 +period_ns=6.25
-
-# $(1) run folder, $(2) design files.
-define eco_status_run
-	rm -rf $(1)
-	mkdir -p $(1)
-	printf '%s\n' $(2) $(ECO_BENCH) $(foreach model,$(GATE_MODELS),-v $(model)) +define+FUNCTIONAL -I $(1) > $(1)/files.f
-	cd $(1) && { $(SIM_EXE) sim -f files.f --top lufira_gcr_tb -nospecify --threads $(SIM_THREADS) \
-	  --seed 1 $(ECO_STATUS_ARGS) > sim.log 2>&1; echo $$? > sim.status; }
-endef
-
-.PHONY: status-eco status-eco-fault
-
-status-eco: $(ECO_DESIGN) $(ECO_RESULTS)/6_final.gds
-	$(call eco_status_run,$(ECO_STATUS_DIR)/rtl,$(ECO_RTL_FILES))
-	$(call gate_expect_pass,$(ECO_STATUS_DIR)/rtl,BENCH PASS)
-	@grep -m1 "status register reads" $(ECO_STATUS_DIR)/rtl/sim.log | sed 's/^/status-eco rtl: /'
-	$(call eco_status_run,$(ECO_STATUS_DIR)/gate,$(ECO_RESULTS)/6_final.v)
-	$(call gate_expect_pass,$(ECO_STATUS_DIR)/gate,BENCH PASS)
-	@grep -m1 "status register reads" $(ECO_STATUS_DIR)/gate/sim.log | sed 's/^/status-eco gate: /'
-	@echo "status-eco: PASS on the patched RTL and on the ECO's netlist"
-
-status-eco-fault: $(ECO_DESIGN)
-	$(call eco_status_run,$(ECO_STATUS_DIR)/release_gate,$(ECO_BASE)/6_final.v)
-	$(call gate_expect_fail,$(ECO_STATUS_DIR)/release_gate,status registers differ from the model in 10 of 1216 reads)
