@@ -23,7 +23,6 @@ include scripts/listed.mk
 include scripts/performance.mk
 include tools/eco.mk
 include tools/gating.mk
-include scripts/eco_checks.mk
 
 .PHONY: all bench function mutants coverage early check-floorplan check-floorplan-faults check-flow check-flow-faults ci signoff performance-listed clean
 
@@ -102,24 +101,18 @@ check-flow-faults:
 
 ci: bench function final check-flow check-floorplan early equivalence
 
-# Release 1.0 from the frozen sources and release 1.1, its ECO, then each
-# configuration's whole sign-off run and every own check on its layout. Each
-# one runs even where an earlier one failed, and any failure fails the
-# target. SIGNOFF_FLAGS=--record renews runs/signoff.csv from these runs;
-# ECO_SIGNOFF_FLAGS, where given, replaces it for release 1.1.
+# Release 2.0 from the sources, its whole sign-off run and every own check
+# on its layout. Each one runs even where an earlier one failed, and any
+# failure fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
-signoff: final eco
+signoff: final
 	status=0; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	for target in check-floorplan check-flow gate-checks own-checks mutant-proof performance-listed \
-	              views-check views-check-faults liberty-check liberty-check-fault \
-	              window-shares power-units power-units-fault status-listed; do \
-	  $(MAKE) --no-print-directory $$target || { echo "$$target: FAIL"; status=1; }; \
-	done; \
-	$(ECO_SIGNOFF) $(ECO_SIGNOFF_FLAGS) || status=1; \
-	for target in eco-checks views-checks-1.1 views-lef-compare views-model-compare; do \
+	              views-check views-check-faults liberty-check liberty-check-fault views-lef-compare \
+	              window-shares power-units power-units-fault status-listed status-listed-fault \
+	              gate-check gate-check-fault; do \
 	  $(MAKE) --no-print-directory $$target || { echo "$$target: FAIL"; status=1; }; \
 	done; \
 	exit $$status
@@ -138,7 +131,7 @@ performance-listed:
 
 clean:
 	rm -rf build/flow build/signoff build/sim build/gate build/own build/views build/formal build/perf \
-	  build/eco build/checks_1_1 build/own_1_1 build/gate_1_1 build/power_1_1 build/views_1_1
+	  build/eco build/gating build/listed build/power
 
 # Equivalence in CI: a failure or an undecided proof stands only while
 # signoff/pending lists it.
@@ -150,55 +143,50 @@ equivalence-ci:
 # Hand-off views
 # ============================================================================
 
-# make views writes release 1.1's views from the ECO's database, make
-# views-1.0 release 1.0's from the release flow, each with its own checks.
-VIEWS_1_0_DIR := $(FLOW_ROOT)/build/views
-VIEWS_1_1_DIR := $(FLOW_ROOT)/build/views_1_1
-VIEWS_1_1     = ORFS_RESULTS=$(ECO_RESULTS) VIEW_DIR=$(VIEWS_1_1_DIR) CONFIG=$(ECO_CONFIG)
+# make views writes release 2.0's views from the layout, with their checks
+# in make signoff.
+VIEWS_DIR := $(FLOW_ROOT)/build/views
 
-.PHONY: views views-1.0 views-checks-1.1 views-lef-compare views-model-compare
+.PHONY: views views-lef-compare views-model-compare
 
-views: eco
-	$(MAKE) --no-print-directory view-set $(VIEWS_1_1)
-
-views-1.0: final
+views: final
 	$(MAKE) --no-print-directory view-set
 
-# The view checks and Liberty checks on release 1.1's views.
-views-checks-1.1: views
-	status=0; \
-	for target in views-check views-check-faults liberty-check liberty-check-fault; do \
-	  $(MAKE) --no-print-directory $$target $(VIEWS_1_1) || { echo "$$target on release 1.1: FAIL"; status=1; }; \
-	done; exit $$status
+# Pins, pin order and outline stay those of release 1.1, whose abstract is
+# kept in tests/views/release_1_1.lef. The bodies must be equal byte for
+# byte, but for the comment lines, which name the source files. A copy with
+# one pin moved must differ.
+VIEWS_LEF_BEFORE := $(FLOW_ROOT)/tests/views/release_1_1.lef
 
-# Pins and outline are frozen, so release 1.1's abstract must equal release
-# 1.0's byte for byte, but for the generator's comment lines, which name the
-# source files. A copy with one pin moved must differ.
 views-lef-compare:
-	$(MAKE) --no-print-directory $(VIEWS_1_0_DIR)/lufira_gcr.lef
-	$(MAKE) --no-print-directory $(VIEWS_1_1_DIR)/lufira_gcr.lef $(VIEWS_1_1)
-	grep -v '^#' $(VIEWS_1_0_DIR)/lufira_gcr.lef > $(VIEWS_1_1_DIR)/lef_1_0.body
-	grep -v '^#' $(VIEWS_1_1_DIR)/lufira_gcr.lef > $(VIEWS_1_1_DIR)/lef_1_1.body
-	cmp $(VIEWS_1_1_DIR)/lef_1_0.body $(VIEWS_1_1_DIR)/lef_1_1.body
-	@echo "views-lef-compare: release 1.1's LEF equals release 1.0's, $$(wc -l < $(VIEWS_1_1_DIR)/lef_1_1.body) lines ($$(md5sum < $(VIEWS_1_1_DIR)/lef_1_1.body | cut -c1-32))"
+	$(MAKE) --no-print-directory $(VIEWS_DIR)/lufira_gcr.lef
+	grep -v '^#' $(VIEWS_LEF_BEFORE) > $(VIEWS_DIR)/lef_1_1.body
+	grep -v '^#' $(VIEWS_DIR)/lufira_gcr.lef > $(VIEWS_DIR)/lef_2_0.body
+	cmp $(VIEWS_DIR)/lef_1_1.body $(VIEWS_DIR)/lef_2_0.body
+	@echo "views-lef-compare: release 2.0's LEF equals release 1.1's, $$(wc -l < $(VIEWS_DIR)/lef_2_0.body) lines ($$(md5sum < $(VIEWS_DIR)/lef_2_0.body | cut -c1-32))"
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); print(re.sub(r"(RECT\s+)(\d+\.?\d*)", lambda m: m.group(1) + str(round(float(m.group(2)) + 0.48, 3)), text, count=1), end="")' \
-	  $(VIEWS_1_1_DIR)/lef_1_1.body > $(VIEWS_1_1_DIR)/lef_moved_pin.body
-	@if cmp -s $(VIEWS_1_1_DIR)/lef_1_0.body $(VIEWS_1_1_DIR)/lef_moved_pin.body; then \
+	  $(VIEWS_DIR)/lef_2_0.body > $(VIEWS_DIR)/lef_moved_pin.body
+	@if cmp -s $(VIEWS_DIR)/lef_1_1.body $(VIEWS_DIR)/lef_moved_pin.body; then \
 	  echo "MISSED  views-lef-compare fault: a moved pin compares equal"; exit 1; \
 	fi; echo "caught  views-lef-compare fault: a LEF with one pin rectangle moved by 0.48 um differs"
 
-# Timing models of both releases, table by table, for the integration notes.
-# A copy of release 1.1's slow model with one pin renamed must fail.
+# Timing models of an earlier release against release 2.0's, table by table,
+# for the integration notes. MODELS_BEFORE names the folder of the earlier
+# models, which are built at that release's commit. A copy of the slow
+# model with one pin renamed must fail.
+MODELS_BEFORE ?=
+
 views-model-compare:
+	@test -n "$(MODELS_BEFORE)" || { echo "views-model-compare: give MODELS_BEFORE, the folder of the earlier release's models"; exit 1; }
 	for corner in slow fast; do \
 	  echo "$$corner corner:"; \
-	  python3 scripts/compare_models.py $(VIEWS_1_0_DIR)/lufira_gcr_$$corner.lib $(VIEWS_1_1_DIR)/lufira_gcr_$$corner.lib || exit 1; \
+	  python3 scripts/compare_models.py $(MODELS_BEFORE)/lufira_gcr_$$corner.lib $(VIEWS_DIR)/lufira_gcr_$$corner.lib || exit 1; \
 	done
-	sed 's/pin("video_valid")/pin("video_valid_renamed")/' $(VIEWS_1_1_DIR)/lufira_gcr_slow.lib > $(VIEWS_1_1_DIR)/renamed_pin_slow.lib
-	@if python3 scripts/compare_models.py $(VIEWS_1_0_DIR)/lufira_gcr_slow.lib $(VIEWS_1_1_DIR)/renamed_pin_slow.lib \
-	    > $(VIEWS_1_1_DIR)/renamed_pin.log; then \
+	sed 's/pin("video_valid")/pin("video_valid_renamed")/' $(VIEWS_DIR)/lufira_gcr_slow.lib > $(VIEWS_DIR)/renamed_pin_slow.lib
+	@if python3 scripts/compare_models.py $(MODELS_BEFORE)/lufira_gcr_slow.lib $(VIEWS_DIR)/renamed_pin_slow.lib \
+	    > $(VIEWS_DIR)/renamed_pin.log; then \
 	  echo "MISSED  views-model-compare fault: a renamed pin compares"; exit 1; \
-	fi; echo "caught  views-model-compare fault: $$(head -c 100 $(VIEWS_1_1_DIR)/renamed_pin.log)"
+	fi; echo "caught  views-model-compare fault: $$(head -c 100 $(VIEWS_DIR)/renamed_pin.log)"
 
 # Layout picture for the README (OpenROAD's viewer, without a display)
 image:
