@@ -94,3 +94,106 @@ names are the testbench's ``+test=`` values.
      - medium
      - The command words have no reset and load only when a request is accepted, so a write is made as requested or not at all.
      - ``regsweep``
+
+2 Release 2.0 clock gating
+==========================
+
+The clocking plan of release 2.0 (the specification, section 8.6) was
+reviewed before its RTL was merged by a reviewer who had no part in it,
+given only the requirements and the plan. The table gives each case with
+the reviewer's severity, the fix or the reason for none, and the check or
+run that covers it. The gate check is ``make gate-check``: every bench run
+and the status run with the unit gates opened, comparing every register
+behind a gate across each edge at which the gate would have been closed,
+and its fault, ``make gate-check-fault``, which must fail every group with
+the enables one cycle late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - An abandon between the selector's result and step ``p`` leaves the result pending in the closed placement unit, which applies it later.
+     - high
+     - No fault: placement registers do not change at an abandon in either release. The step needs the selection phase, which the abandon ends, and the next result replaces the pending one. The plan now says so.
+     - gate check, ``resets`` and ``regs`` runs (``EST_EN`` cleared during estimates)
+   * - G2
+     - Step ``p`` comes one sample after a line start, and a gap in ``sample_en`` separates them while the gate is closed.
+     - medium
+     - No fault: the estimate step is a combinational term of the enable, the same one the step's registers load on. No register holds a step across a gap.
+     - gate check, ``gaps`` run (random gaps)
+   * - G3
+     - A done or result pulse set on the edge into ``S_IDLE`` stays set behind the closed gate.
+     - medium
+     - No fault: the selector sets them on entry to ``S_DONE`` and clears them on the edge into ``S_IDLE``. Stated in the plan. A pulse left set would change at the next edge with the gates opened, which the check fails.
+     - gate check, all runs
+   * - G4
+     - A gated flop whose reset value is not its idle value never makes its first change after the reset ends.
+     - medium
+     - Only the placement's hold counters do so, and they are an enable term. The gate check is active from the first edge after the reset.
+     - gate check, ``resets`` run at the minimum reset length
+   * - G5
+     - An enable term decoded from a register without reset makes the gate and 334 flops unknown.
+     - medium
+     - Every term comes from a flop with a reset or another unit's port. The decode flags are registered and qualified. The estimator SRAM stays on the free clock with its lead.
+     - four-state reset check on RTL and netlist (``make gate-checks``)
+   * - G6
+     - The estimator's expected power assumed the gate closed in every cycle.
+     - medium
+     - Recomputed with the open share: 4.8 and 5.1 mW.
+     - the specification, section 8.6; power by unit of the release 2.0 layout
+   * - G7
+     - The block's expected power mixes two methods and may exceed 110 mW.
+     - medium
+     - One method for every unit, which gives 106 to 110 mW. The power is measured on the layout before sign-off.
+     - sign-off power and goal of the release 2.0 layout
+   * - G8
+     - The per-flop figures name the wrong flops.
+     - low
+     - Named: 6.5 to 7.4 uW for flops clocked in every cycle, 0.55 uW for the LMS trackers' gated flops.
+     - the specification, section 8.6
+   * - G9
+     - The enable paths to the gates' latches have no budget, with the gate ahead of its leaves by its subtree.
+     - medium
+     - Budget added (about 4.5 ns less the latch setup for the selector). The layout record gives each gate's gating slack.
+     - sign-off slack (gating) of the release 2.0 layout
+   * - G10
+     - A gate site at its flops' centroid has no timing meaning, and gated subtrees may not balance with the free tree.
+     - medium
+     - The placer and tree builder place the gate and balance its subtree. Skew and insertion delay are reported before and after.
+     - clock tree report of the release 2.0 layout
+   * - G11
+     - With ``scan_mode`` as test enable the gates are open in capture, so a stuck enable escapes test.
+     - medium
+     - Fixed: the unit gates take ``scan_en``, open in shift and working in capture.
+     - scan flush (``make gate-checks``), shift-mode sign-off
+   * - G12
+     - Scanned-in state freezes behind a closed gate where release 1.1 would drain it.
+     - low
+     - The block is reset after scan before use, stated in the plan.
+     - the specification, section 8.6
+   * - G13
+     - Copied and host-written registers are not listed per unit.
+     - low
+     - Each is covered by a listed term (commands, results, the bus request). The gate check reads every flop on each gated clock from the netlist, so none is left out.
+     - gate check, all runs
+   * - G14
+     - The reset term serves only the simulator.
+     - low
+     - Kept: without it the sign-off simulator left gated flops at their power-up values (all twelve runs failed before it was added).
+     - ``make bench``
+   * - G15
+     - The window's cycle count differs between simulators.
+     - low
+     - No change: section 8.5 already names both counts, and power uses the sign-off run's window.
+     - sign-off power window
+   * - G16
+     - Exactness rests on prose only.
+     - medium
+     - The gate check compares every gated register in every run, including the reset and gap runs, and is seen to fail on a late enable.
+     - ``make gate-check``, ``make gate-check-fault``

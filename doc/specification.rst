@@ -629,8 +629,8 @@ a small tree of its own.
 Clock gates (``gcr_clock_gate``) are enabled by ``en_q`` for the pipeline
 state, by the LMS window for the accumulators and by the lag window for
 the estimator. From release 2.0 the units that work only part of the time
-have a gate of their own (section 8.6). The test enable of every gate is
-``scan_mode``.
+have a gate of their own (section 8.6). The test enable of the older
+gates is ``scan_mode`` and that of the unit gates ``scan_en``.
 
 8.2 Crossings
 -------------
@@ -650,8 +650,8 @@ location after global placement into sixteen chains. Chains 0 to 14 hold
 the ``core_clk`` flops and chain 15 the ``reg_clk`` flops alone, so no
 chain changes clock. No chain ends on the first stage of a synchronizer.
 With ``scan_mode`` high the reset synchronizers are bypassed, so both
-resets come from their ports, and the clock gates are open. ``scan_en``
-selects the scan data.
+resets come from their ports, and the older clock gates are open.
+``scan_en`` selects the scan data and opens the unit clock gates.
 
 8.4 Clock tree
 --------------
@@ -790,8 +790,8 @@ Estimator, each channel    334    a sample at a line start, an abandon that clea
                                   running phase or line, an accumulate issue or any
                                   of its four stages, an SRAM write or injection
                                   pulse, the channel's selector request or its reads,
-                                  a host read from request to done pulse, a decoded
-                                  error flag
+                                  a host read from request to done pulse, a
+                                  registered decode flag
 Placement, each channel    230    a host command or its pending step, a selector
                                   result, an estimate step or its counting pulses, a
                                   hold that counts or is shown
@@ -803,7 +803,8 @@ Register file (``u_regs``) 477    a bus request, a waiting or finished access, a
 Every enable is also high while the unit's reset is asserted. The reset
 clears the registers without a clock, but a simulator that sees no reset
 edge at power-up clears them only on a clock edge, and the open gate gives
-it one.
+it one. Every enable term comes from a flop with a reset or from a port of
+another unit, so no enable is unknown after reset.
 
 Why each enable is exact:
 
@@ -821,15 +822,38 @@ Why each enable is exact:
   read-modify-write stages copy the stage before them, so each stage
   changes only in the cycle after the one before it was valid. The word
   register and the sum follow the selector's reads, which come only while
-  the channel's request stands.
+  the channel's request stands. The SRAM's capture register has no reset
+  and loads after every read, which a stage or a read flag covers. The
+  SRAM itself stays on the free clock, so its clock lead of section 8.1 is
+  unchanged.
 - Placement. Every register loads on a command, a result, an estimate
-  step or a counting hold, each of which is an enable term. The hold
-  counters start at 1024 after a reset, so the gate is open until the
-  reset hold has run out.
+  step or a counting hold, each of which is an enable term. The estimate
+  step is the same combinational term that the step's registers load on,
+  so a gap in the samples cannot separate them. An abandon changes no
+  register here: a pending result is never applied, because the step needs
+  the selection phase that the abandon ends, and the next result replaces
+  it. The hold counters start at 1024 after a reset, so the gate is open
+  until the reset hold has run out.
 - Register file. Every register loads on a bus request, the access state
   it leaves, or a pulse that has to return to 0. A write reaches the gate
   in the cycle of its request, so no write is dropped, and reads are taken
   from the register values without a clock.
+
+A pulse register that is set on the edge at which its unit goes idle
+would stay set behind the closed gate. No such register exists: the
+selector sets its done and result pulses on entry to ``S_DONE`` and clears
+them on the edge into ``S_IDLE``, and every other pulse is itself an enable
+term. A register whose reset value is not its idle value would change
+after the reset ends with the gate closed, which only the placement's
+hold counters do, and they are an enable term.
+
+Exactness is checked by simulation rather than by argument alone. The
+gate check runs every bench run and the status run with the unit gates
+opened and compares, at every clock edge at which a gate would have been
+closed, all registers behind that gate with their values before the edge.
+The register list is read from the synthesized netlist, so it holds every
+flop on the gated clock. The check must also fail on every group when each
+enable is taken one cycle late.
 
 The LMS trackers' ungated flops, the sync detectors and the channel tops
 are not gated. They work in every sample (``en_q``, 92.8% of the cycles),
@@ -837,9 +861,13 @@ so a gate would save at most 7% of their 1.0 to 2.3 mW. The register
 port is not gated either: most of its flops are on ``reg_clk`` and its
 core side takes 0.06 mW.
 
-In scan shift ``scan_mode`` is high, so every gate is open and each chain
-shifts through the gated registers as through the others. A reset does
-not depend on the gates, because it clears the flops directly.
+The test enable of each unit gate is ``scan_en``. In scan shift it is
+high, so every unit gate is open and each chain shifts through the gated
+registers as through the others. In capture it is low and the gates work
+from their enables, so the enable logic is tested like any other logic.
+The older gates keep ``scan_mode`` as their test enable. A reset does not
+depend on the gates, because it clears the flops directly, and the block is
+reset after scan before it is used again.
 
 Each gate is placed among the flops of its unit, and the clock tree is
 built below it to those flops alone. The placer puts the units where
@@ -862,23 +890,30 @@ latch, which is clocked at the gate's own arrival, ahead of the leaf
 registers by the depth of the subtree below it.
 
 The table gives the expected power of the gated units over the window of
-section 8.5, from the baseline of release 1.0 (run B1). A flop behind a
-closed gate takes about 0.55 uW against 6.5 to 7.4 uW for one clocked in
-every cycle (the LMS trackers' gated flops in B1), and the subtree below a
-closed gate does not switch. The open shares are from the activity table
-of section 8.5, the selector's widened for the cycles in which a request
-waits.
+section 8.5, from the baseline of release 1.0 (run B1). In B1 a flop
+clocked in every cycle takes 6.5 to 7.4 uW (the selector, estimator,
+register file and placement flops), and a flop behind the LMS trackers'
+gates, which are open in 10 to 15% of the cycles, takes about 0.55 uW.
+A gated flop is taken as 0.55 uW plus its open share of the ungated
+figure, and the subtree below a closed gate as not switching. The open
+shares are from the activity table of section 8.5, the selector's widened
+for the cycles in which a request waits (about 12 to 16% for the channel
+served second).
 
 ==========================  =========  ==========  =============
 Unit                        B1, mW     Open share  Expected, mW
 ==========================  =========  ==========  =============
-Tap selector                21.16      10%         3.7
-Estimator, each channel     6.78/6.99  15%         4.5/4.7
+Tap selector                21.16      10%         4.9 to 7.0
+Estimator, each channel     6.78/6.99  15%         4.8/5.1
 Placement, each channel     1.68/1.65  below 1%    0.2
 Register file               3.50       below 1%    0.3
 All other units             (unchanged)            (unchanged)
-Block                       133.40                 about 105
+Block                       133.40                 106 to 110
 ==========================  =========  ==========  =============
+
+The estimate leaves little room under the goal, so the power is measured
+on the layout with the workload run's activity before the release is
+signed off.
 
 The sign-off goal is a power of at most 110 mW over the same window.
 

@@ -11,6 +11,7 @@ module gcr_channel
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_mode,
+  input  logic             scan_en,
   input  logic             sample_en,
   input  logic [X_W-1:0]   sample_in,
   output logic             video_valid,
@@ -140,7 +141,7 @@ module gcr_channel
   gcr_estimator u_est (
     .clk             (clk),
     .rst_n           (rst_n),
-    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
     .en_q            (en_q),
     .x               (x_q),
     .line_start      (line_start),
@@ -188,7 +189,7 @@ module gcr_channel
   gcr_placement u_place (
     .clk             (clk),
     .rst_n           (rst_n),
-    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
     .en_q            (en_q),
     .place_cmd       (place_cmd),
     .place_len       ({place_len_c, place_len_b, place_len_a}),

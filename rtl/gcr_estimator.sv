@@ -7,7 +7,7 @@ module gcr_estimator
 (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_mode,
+  input  logic             scan_en,
   input  logic             en_q,
   input  logic [X_W-1:0]   x,
   input  logic             line_start,
@@ -599,7 +599,7 @@ module gcr_estimator
   gcr_clock_gate u_cg_unit (
     .clk         (clk),
     .enable      (unit_enable),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_g)
   );
 

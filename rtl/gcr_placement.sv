@@ -7,7 +7,7 @@ module gcr_placement
 (
   input  logic                clk,
   input  logic                rst_n,
-  input  logic                scan_mode,
+  input  logic                scan_en,
   input  logic                en_q,
   input  logic                place_cmd,
   input  logic [2:0][7:0]     place_len,
@@ -242,7 +242,7 @@ module gcr_placement
   gcr_clock_gate u_cg_unit (
     .clk         (clk),
     .enable      (unit_enable),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_g)
   );
 

@@ -7,7 +7,7 @@ module gcr_reg_file #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_mode,
+  input  logic        scan_en,
 
   // core-side bus
   input  logic        bus_req,
@@ -381,7 +381,7 @@ module gcr_reg_file #(
   gcr_clock_gate u_cg_unit (
     .clk         (clk),
     .enable      (unit_enable),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_g)
   );
 

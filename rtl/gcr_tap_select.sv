@@ -9,7 +9,7 @@ module gcr_tap_select
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_mode,
+  input  logic             scan_en,
   input  logic [3:0]       peak_shift_0,
   input  logic [3:0]       peak_shift_1,
 
@@ -126,7 +126,7 @@ module gcr_tap_select
   gcr_clock_gate u_cg_unit (
     .clk         (clk),
     .enable      (unit_enable),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_g)
   );
   assign begin_channel = !sel_req_0;

@@ -238,7 +238,7 @@ module lufira_gcr #(
   ) u_regs (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
-    .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
     .bus_req           (bus_req),
     .bus_write         (bus_write),
     .bus_addr          (bus_addr),
@@ -356,6 +356,7 @@ module lufira_gcr #(
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
     .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
     .sample_en       (sample_en),
     .sample_in       (sample_ch0),
     .video_valid     (video_valid),
@@ -441,6 +442,7 @@ module lufira_gcr #(
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
     .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
     .sample_en       (sample_en),
     .sample_in       (sample_ch1),
     .video_valid     (),
@@ -528,7 +530,7 @@ module lufira_gcr #(
   ) u_sel (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
-    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
     .peak_shift_0    (peak_shift_0),
     .peak_shift_1    (peak_shift_1),
     .sel_req_0       (sel_req_0),
@@ -582,7 +584,8 @@ module lufira_gcr #(
   // ==========================================================================
 
   // The chains are stitched after the floorplan, which drives scan_out and
-  // connects scan_in and scan_en, so the RTL leaves them unused.
+  // connects scan_in and the flops' scan_en, so the RTL leaves scan_in
+  // unused. scan_en opens the unit clock gates in shift.
   assign scan_out = '0;
 
 endmodule
