@@ -23,6 +23,7 @@ include scripts/listed.mk
 include scripts/performance.mk
 include tools/eco.mk
 include tools/gating.mk
+include tools/units.mk
 
 .PHONY: all bench function mutants coverage early check-floorplan check-floorplan-faults check-flow check-flow-faults ci signoff performance-listed clean
 
@@ -112,7 +113,7 @@ signoff: final
 	for target in check-floorplan check-flow gate-checks own-checks mutant-proof performance-listed \
 	              views-check views-check-faults liberty-check liberty-check-fault views-lef-compare \
 	              window-shares power-units power-units-fault status-listed status-listed-fault \
-	              gate-check gate-check-fault; do \
+	              gate-check gate-check-fault reg-file-counters reg-file-counters-fault; do \
 	  $(MAKE) --no-print-directory $$target || { echo "$$target: FAIL"; status=1; }; \
 	done; \
 	exit $$status
@@ -131,7 +132,7 @@ performance-listed:
 
 clean:
 	rm -rf build/flow build/signoff build/sim build/gate build/own build/views build/formal build/perf \
-	  build/eco build/gating build/listed build/power
+	  build/eco build/gating build/listed build/power build/units
 
 # Equivalence in CI: a failure or an undecided proof stands only while
 # signoff/pending lists it.
