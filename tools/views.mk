@@ -10,17 +10,19 @@ VIEW_LIBS_slow = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V
 VIEW_LIBS_fast = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                  $(call VIEW_SRAM,fast_1p32V_m55C)
 
-.PHONY: view-set view-gds view-lef view-lib-slow view-lib-fast view-netlist view-spef view-sdc view-scan \
-        views-check views-check-faults
+.PHONY: view-set view-gds view-lef view-lib view-lib-slow view-lib-fast view-lib-shift-slow view-lib-shift-fast \
+        view-netlist view-spef view-sdc view-scan views-check views-check-faults
 
 # The views of the layout in ORFS_RESULTS, written to VIEW_DIR. The Makefile
 # calls it for each release, after the layout is built.
-view-set: view-gds view-lef view-lib-slow view-lib-fast view-netlist view-spef view-sdc view-scan
+view-set: view-gds view-lef view-lib view-netlist view-spef view-sdc view-scan
 	ls -l $(VIEW_DIR)
 
-$(VIEW_DIR)/func_view.sdc: $(FLOW_SDC)
+# The sign-off constraints of a mode without set_driving_cell, which the
+# model writer would otherwise count into every arc of the model.
+$(VIEW_DIR)/%_view.sdc: $(FLOW_ROOT)/constraints/%.sdc
 	mkdir -p $(VIEW_DIR)
-	grep -v '^set_driving_cell' $(FLOW_SDC) > $@
+	grep -v '^set_driving_cell' $< > $@
 
 # ============================================================================
 # Timing models
@@ -44,16 +46,33 @@ $(VIEW_DIR)/lufira_gcr_%.spef: $(VIEW_SPEF_slow) $(VIEW_SPEF_fast)
 	cp $(VIEW_SPEF_$*) $@
 
 # The router writes the timing models and the abstract from its own database,
-# a session for each corner.
-$(VIEW_DIR)/lufira_gcr_%.lib: $(ORFS_RESULTS)/6_final.odb $(VIEW_DIR)/func_view.sdc $(FLOW_ROOT)/flow/views.tcl \
-                              $(VIEW_SPEF_slow) $(VIEW_SPEF_fast)
-	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_ODB=$(ORFS_RESULTS)/6_final.odb \
-	  VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_SDC=$(VIEW_DIR)/func_view.sdc VIEW_SPEF=$(VIEW_SPEF_$*) \
-	  $(PNR_EXE) -exit -threads $(VIEW_THREADS) $(FLOW_ROOT)/flow/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 \
-	  || { tail -20 $(VIEW_DIR)/views_$*.log; exit 1; }
+# a session for each mode and corner: with two corners loaded the fast model
+# takes slow delays, and a library holds one table for each arc, so the two
+# modes, whose reset checks differ, can't share a model. Each model is one
+# cell, lufira_gcr, with every port. The func models keep the names of
+# release 1.x; the shift models are lufira_gcr_shift_<corner>.lib, library
+# lufira_gcr_shift_<corner>.
+VIEW_MODES   := func shift
+VIEW_CORNERS := slow fast
+VIEW_MODEL    = $(VIEW_DIR)/lufira_gcr_$(if $(filter func,$(1)),,$(1)_)$(2).lib
+VIEW_MODELS   = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call VIEW_MODEL,$(mode),$(corner))))
 
-view-lib-slow: $(VIEW_DIR)/lufira_gcr_slow.lib
-view-lib-fast: $(VIEW_DIR)/lufira_gcr_fast.lib
+# $(1) mode, $(2) corner
+define view_model_rule
+$(call VIEW_MODEL,$(1),$(2)): $(ORFS_RESULTS)/6_final.odb $(VIEW_DIR)/$(1)_view.sdc $(FLOW_ROOT)/flow/views.tcl $(VIEW_SPEF_$(2))
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_MODEL=$$@ VIEW_LIBRARY=$$(basename $$(notdir $$@)) \
+	  VIEW_ODB=$(ORFS_RESULTS)/6_final.odb VIEW_LIBS="$(VIEW_LIBS_$(2))" VIEW_SDC=$(VIEW_DIR)/$(1)_view.sdc \
+	  VIEW_SPEF=$(VIEW_SPEF_$(2)) \
+	  $(PNR_EXE) -exit -threads $(VIEW_THREADS) $(FLOW_ROOT)/flow/views.tcl > $(VIEW_DIR)/views_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(VIEW_DIR)/views_$(1)_$(2).log; rm -f $$@; exit 1; }
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model_rule,$(mode),$(corner)))))
+
+view-lib: $(VIEW_MODELS)
+view-lib-slow: $(call VIEW_MODEL,func,slow)
+view-lib-fast: $(call VIEW_MODEL,func,fast)
+view-lib-shift-slow: $(call VIEW_MODEL,shift,slow)
+view-lib-shift-fast: $(call VIEW_MODEL,shift,fast)
 
 view-gds: $(ORFS_RESULTS)/6_final.gds
 	mkdir -p $(VIEW_DIR)
@@ -153,21 +172,27 @@ VIEW_CHECK_LEF = python3 $(FLOW_ROOT)/scripts/check_lef.py --def $(ORFS_RESULTS)
 VIEW_CHECK_SDC = $(VIEW_TIMER) python3 $(FLOW_ROOT)/scripts/check_handoff_sdc.py --netlist $(VIEW_NETLIST) \
 	--spef-slow $(VIEW_SPEF_slow) --spef-fast $(VIEW_SPEF_fast) --sta $(VIEW_STA) --threads $(VIEW_THREADS)
 VIEW_CHECK_SCAN = python3 $(FLOW_ROOT)/scripts/scan_chains.py check
+# The models' form; make liberty-check compares their timing with the block's.
+VIEW_CHECK_MODELS = python3 $(FLOW_ROOT)/scripts/check_models.py --netlist $(VIEW_DIR)/lufira_gcr.v \
+	$(foreach mode,$(VIEW_MODES),--sdc $(mode) $(VIEW_DIR)/lufira_gcr_$(mode).sdc)
+VIEW_MODEL_ARGS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),--model $(mode) $(corner) $(call VIEW_MODEL,$(mode),$(corner))))
 
 # Every check runs, and any failure fails the target.
 views-check: $(VIEW_DIR)/lufira_gcr.lef $(VIEW_DIR)/lufira_gcr_func.sdc $(VIEW_DIR)/lufira_gcr_shift.sdc \
-             $(VIEW_DIR)/lufira_gcr_scan.csv $(VIEW_DIR)/lufira_gcr.v
+             $(VIEW_DIR)/lufira_gcr_scan.csv $(VIEW_DIR)/lufira_gcr.v $(VIEW_MODELS)
 	status=0; \
 	$(VIEW_CHECK_LEF) --lef $(VIEW_DIR)/lufira_gcr.lef || status=1; \
-	for mode in func shift; do \
+	for mode in $(VIEW_MODES); do \
 	  $(VIEW_CHECK_SDC) --sdc $(VIEW_DIR)/lufira_gcr_$$mode.sdc --slack $(VIEW_DIR)/lufira_gcr_$$mode.sdc.slack \
 	    --log $(VIEW_DIR)/check_sdc_$$mode.log || status=1; \
 	done; \
 	$(VIEW_CHECK_SCAN) --table $(VIEW_DIR)/lufira_gcr_scan.csv --netlist $(VIEW_DIR)/lufira_gcr.v || status=1; \
+	$(VIEW_CHECK_MODELS) $(VIEW_MODEL_ARGS) || status=1; \
 	exit $$status
 
 # Damaged copies of the views, each of which its check must fail.
 views-check-faults: $(VIEW_DIR)/lufira_gcr.lef $(VIEW_DIR)/lufira_gcr_router.lef $(VIEW_DIR)/lufira_gcr_func.sdc \
-                    $(VIEW_DIR)/lufira_gcr_scan.csv $(VIEW_DIR)/lufira_gcr.v
+                    $(VIEW_DIR)/lufira_gcr_shift.sdc $(VIEW_DIR)/lufira_gcr_scan.csv $(VIEW_DIR)/lufira_gcr.v $(VIEW_MODELS)
 	python3 $(FLOW_ROOT)/tests/views/view_faults.py --views $(VIEW_DIR) --out $(VIEW_DIR)/faults \
-	  --check-lef "$(VIEW_CHECK_LEF)" --check-sdc "$(VIEW_CHECK_SDC)" --check-scan "$(VIEW_CHECK_SCAN)"
+	  --check-lef "$(VIEW_CHECK_LEF)" --check-sdc "$(VIEW_CHECK_SDC)" --check-scan "$(VIEW_CHECK_SCAN)" \
+	  --check-models "$(VIEW_CHECK_MODELS)" $(VIEW_MODEL_ARGS)
