@@ -172,22 +172,30 @@ views-lef-compare:
 	fi; echo "caught  views-lef-compare fault: a LEF with one pin rectangle moved by 0.48 um differs"
 
 # Timing models of an earlier release against release 2.0's, table by table,
-# for the integration notes. MODELS_BEFORE names the folder of the earlier
-# models, which are built at that release's commit. A copy of the slow
-# model with one pin renamed must fail.
+# for the integration notes: every model, one for each mode and corner. A
+# shift model that the earlier release lacks (release 1.x has none) is set
+# against release 2.0's func model of its corner: the same pins, and its
+# own arcs and tables listed. MODELS_BEFORE names the folder of the earlier
+# models, which are built at that release's commit. A copy of the func slow
+# model with one pin renamed must fail, and so must the models with one pin
+# of the shift slow model renamed.
 MODELS_BEFORE ?=
 
 views-model-compare:
 	@test -n "$(MODELS_BEFORE)" || { echo "views-model-compare: give MODELS_BEFORE, the folder of the earlier release's models"; exit 1; }
-	for corner in slow fast; do \
-	  echo "$$corner corner:"; \
-	  python3 scripts/compare_models.py $(MODELS_BEFORE)/lufira_gcr_$$corner.lib $(VIEWS_DIR)/lufira_gcr_$$corner.lib || exit 1; \
-	done
+	python3 scripts/compare_models.py --views $(MODELS_BEFORE) $(VIEWS_DIR)
 	sed 's/pin("video_valid")/pin("video_valid_renamed")/' $(VIEWS_DIR)/lufira_gcr_slow.lib > $(VIEWS_DIR)/renamed_pin_slow.lib
 	@if python3 scripts/compare_models.py $(MODELS_BEFORE)/lufira_gcr_slow.lib $(VIEWS_DIR)/renamed_pin_slow.lib \
 	    > $(VIEWS_DIR)/renamed_pin.log; then \
 	  echo "MISSED  views-model-compare fault: a renamed pin compares"; exit 1; \
 	fi; echo "caught  views-model-compare fault: $$(head -c 100 $(VIEWS_DIR)/renamed_pin.log)"
+	rm -rf $(VIEWS_DIR)/renamed_shift; mkdir -p $(VIEWS_DIR)/renamed_shift
+	cp $(VIEWS_DIR)/lufira_gcr_slow.lib $(VIEWS_DIR)/lufira_gcr_fast.lib $(VIEWS_DIR)/lufira_gcr_shift_fast.lib $(VIEWS_DIR)/renamed_shift/
+	sed 's/pin("scan_out\[3\]")/pin("scan_out_renamed[3]")/' $(VIEWS_DIR)/lufira_gcr_shift_slow.lib \
+	  > $(VIEWS_DIR)/renamed_shift/lufira_gcr_shift_slow.lib
+	@if python3 scripts/compare_models.py --views $(MODELS_BEFORE) $(VIEWS_DIR)/renamed_shift > $(VIEWS_DIR)/renamed_shift.log; then \
+	  echo "MISSED  views-model-compare fault: a renamed pin of the shift model compares"; exit 1; \
+	fi; echo "caught  views-model-compare fault: $$(grep -m1 '^MODELS DIFFER' $(VIEWS_DIR)/renamed_shift.log | head -c 100)"
 
 # Layout picture for the README (OpenROAD's viewer, without a display)
 image:

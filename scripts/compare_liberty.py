@@ -3,9 +3,10 @@
 # compare_liberty.py : port slacks of the block against its model
 # ============================================================================
 """Compare the port slacks that compare_liberty.tcl wrote for the routed block
-and for its Liberty model, one corner at a time.
+and for its Liberty model, one view (a mode at a corner) at a time.
 
 Usage: compare_liberty.py --tolerance NS --corner NAME BLOCK MODEL [--corner ...]
+NAME names the view in the report, as MODE_CORNER (func_slow, shift_fast).
 """
 import argparse
 import sys

@@ -10,8 +10,17 @@
 # the report gives the largest change of each kind of table and the arcs
 # that moved most. Usage:
 #   compare_models.py OLD.lib NEW.lib [--top N]
+#   compare_models.py --views OLD_DIR NEW_DIR [--top N]
+# The second form compares every model of the views, a model for each mode
+# and corner (tools/views.mk), with the same model of the older release. A
+# model that the older release lacks (the shift models, new in release 2.0)
+# is compared with the func model of its own release at the same corner
+# instead: it must have the same pins, and its arcs and tables that differ
+# from the func model's are listed. A model of the older release that the
+# newer one lacks fails.
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
@@ -102,14 +111,17 @@ def shared_points(a, b):
     return [(x, y) for x in points[0] for y in points[1]]
 
 
-def main():
-    ap = argparse.ArgumentParser()
-    ap.add_argument('old')
-    ap.add_argument('new')
-    ap.add_argument('--top', type=int, default=5)
-    args = ap.parse_args()
-    old = read_model(args.old)
-    new = read_model(args.new)
+# The models of the views: mode, corner and file name
+MODELS = [(mode, corner, f"lufira_gcr_{'' if mode == 'func' else mode + '_'}{corner}.lib")
+          for mode in ("func", "shift") for corner in ("slow", "fast")]
+
+
+def table_change(a, b):
+    return max(abs(lookup(a, x, y) - lookup(b, x, y)) for x, y in shared_points(a, b))
+
+
+def compare(old, new, top):
+    """Two models of one mode and corner, which must have the same tables."""
     if set(old) != set(new):
         only_old = sorted(set(old) - set(new))[:3]
         only_new = sorted(set(new) - set(old))[:3]
@@ -122,7 +134,7 @@ def main():
         if not a[2] or not b[2]:
             print(f'MODELS DIFFER IN FORM: table {key} is empty in one model')
             return 1
-        change = max(abs(lookup(a, x, y) - lookup(b, x, y)) for x, y in shared_points(a, b))
+        change = table_change(a, b)
         kind = key[2]
         if change >= worst[kind][0]:
             worst[kind] = (change, key)
@@ -132,9 +144,74 @@ def main():
         change, key = worst[kind]
         print(f'  {kind:28s} largest change {change:.4f} ({key[0]} {key[1]})')
     moves.sort(reverse=True)
-    for change, key in moves[:args.top]:
+    for change, key in moves[:top]:
         print(f'  moved {change:.4f}: {key[0]} / {key[1]} / {key[2]}')
     return 0
+
+
+def pins_of(tables):
+    return {key[0] for key in tables}
+
+
+def compare_modes(func, other, top):
+    """A mode's model against the func model of the same release and corner:
+    the same pins, with the arcs and tables that differ listed."""
+    status = 0
+    if pins_of(func) != pins_of(other):
+        print(f'MODELS DIFFER IN PINS: func only {sorted(pins_of(func) - pins_of(other))[:3]}, '
+              f'this mode only {sorted(pins_of(other) - pins_of(func))[:3]}')
+        status = 1
+    arcs = lambda tables: {key[:2] for key in tables}
+    for label, keys in (('arc only in the func model', arcs(func) - arcs(other)),
+                        ('arc only in this mode', arcs(other) - arcs(func))):
+        for pin, arc in sorted(keys):
+            print(f'  {label}: {pin} / {arc}')
+    moves = sorted(((table_change(func[key], other[key]), key) for key in set(func) & set(other)
+                    if func[key][2] and other[key][2]), reverse=True)
+    moved = [move for move in moves if move[0] > 0.001]
+    print(f'  {len(moves)} tables in both, {len(moved)} of them differ by more than 1 ps')
+    for change, key in moved[:top]:
+        print(f'  differs {change:.4f}: {key[0]} / {key[1]} / {key[2]}')
+    if status == 0:
+        print(f'same pins as the func model; {len(moves)} shared tables, {len(moved)} differ')
+    return status
+
+
+def compare_views(old_dir, new_dir, top):
+    status = 0
+    for mode, corner, name in MODELS:
+        old_path, new_path = os.path.join(old_dir, name), os.path.join(new_dir, name)
+        print(f'{mode} {corner} ({name}):')
+        if not os.path.exists(new_path):
+            if os.path.exists(old_path):
+                print(f'MODEL DROPPED: {old_path} has no counterpart in {new_dir}')
+                status = 1
+            else:
+                print('  in neither release')
+            continue
+        if os.path.exists(old_path):
+            status |= compare(read_model(old_path), read_model(new_path), top)
+            continue
+        func_path = os.path.join(new_dir, dict(((m, c), n) for m, c, n in MODELS)[('func', corner)])
+        print(f'  new in this release: against the func model {func_path}')
+        if mode == 'func' or not os.path.exists(func_path):
+            print(f'MODEL WITHOUT REFERENCE: no older {name} and no func model to compare it with')
+            status = 1
+            continue
+        status |= compare_modes(read_model(func_path), read_model(new_path), top)
+    return status
+
+
+def main():
+    ap = argparse.ArgumentParser()
+    ap.add_argument('old', help='older model, or with --views the older release\'s view folder')
+    ap.add_argument('new', help='newer model, or with --views the newer release\'s view folder')
+    ap.add_argument('--views', action='store_true', help='compare every model of two view folders')
+    ap.add_argument('--top', type=int, default=5)
+    args = ap.parse_args()
+    if args.views:
+        return compare_views(args.old, args.new, args.top)
+    return compare(read_model(args.old), read_model(args.new), args.top)
 
 
 if __name__ == '__main__':

@@ -2,24 +2,41 @@
 # liberty.mk : timing models against the block's own timing
 # ============================================================================
 
+# Each model of tools/views.mk, one for each mode and corner, is compared
+# with the routed block timed with that mode's sign-off SDC at that corner.
 LIBERTY_DIR       ?= $(VIEW_DIR)/liberty_check
 LIBERTY_NETLIST   ?= $(ORFS_RESULTS)/6_final.v
 LIBERTY_TOLERANCE ?= 0.030
 LIBERTY_THREADS   ?= 2
 LIBERTY_STA       ?= sta
-LIBERTY_CORNERS   := slow fast
+LIBERTY_MODES     := $(VIEW_MODES)
+LIBERTY_CORNERS   := $(VIEW_CORNERS)
+LIBERTY_VIEWS     := $(foreach mode,$(LIBERTY_MODES),$(foreach corner,$(LIBERTY_CORNERS),$(mode)_$(corner)))
 LIBERTY_WRAPPER   := $(FLOW_ROOT)/tests/views/lufira_gcr_wrapper.v
-LIBERTY_WRAP_SDC  := $(FLOW_ROOT)/tests/views/lufira_gcr_wrapper.sdc
 LIBERTY_SCRIPT    := $(FLOW_ROOT)/scripts/compare_liberty.tcl
 
-# One timer session: $(1) side, $(2) corner, $(3) libraries, $(4) report.
-# Other inputs come from the caller's environment.
+# The block's own constraints of each mode, and the same budgets, drivers
+# and loads at the wrapper's ports
+LIBERTY_SDC_func       := $(FLOW_SDC)
+LIBERTY_SDC_shift      := $(FLOW_ROOT)/constraints/shift.sdc
+LIBERTY_WRAP_SDC_func  := $(FLOW_ROOT)/tests/views/lufira_gcr_wrapper.sdc
+LIBERTY_WRAP_SDC_shift := $(FLOW_ROOT)/tests/views/lufira_gcr_wrapper_shift.sdc
+
+# One timer session: $(1) side, $(2) mode, $(3) corner, $(4) libraries,
+# $(5) report. Other inputs come from the caller's environment.
 define liberty_session
-	mkdir -p $(dir $(4)); rm -f $(4); \
-	COMPARE_SIDE=$(1) COMPARE_CORNER=$(2) COMPARE_LIBS="$(3)" COMPARE_REPORT=$(4) \
+	mkdir -p $(dir $(5)); rm -f $(5); \
+	COMPARE_SIDE=$(1) COMPARE_MODE=$(2) COMPARE_CORNER=$(3) COMPARE_LIBS="$(4)" COMPARE_REPORT=$(5) \
 	  $(LIBERTY_STA) -no_init -no_splash -threads $(LIBERTY_THREADS) -exit $(LIBERTY_SCRIPT) \
-	  > $(4:.txt=.log) 2>&1; \
-	  status=$$?; test -s $(4) || { echo "$(1) session at $(2): no report, timer exit $$status"; tail -5 $(4:.txt=.log); exit 1; }
+	  > $(5:.txt=.log) 2>&1; \
+	  status=$$?; test -s $(5) || { echo "$(1) session of $(2) at $(3): no report, timer exit $$status"; tail -5 $(5:.txt=.log); exit 1; }
+endef
+
+# The comparison of some views: $(1) a list of NAME BLOCK MODEL triples,
+# $(2) the report. It exits with the comparison's status.
+define liberty_compare
+	python3 $(FLOW_ROOT)/scripts/compare_liberty.py --tolerance $(LIBERTY_TOLERANCE) \
+	  $(foreach triple,$(1),--corner $(subst :, ,$(triple))) > $(2) 2>&1
 endef
 
 # ============================================================================
@@ -27,20 +44,27 @@ endef
 # ============================================================================
 
 # Kept after the check, for the record and the fault test
-.PRECIOUS: $(LIBERTY_DIR)/block_%.txt $(LIBERTY_DIR)/model_%.txt $(VIEW_DIR)/lufira_gcr_%.lib
+.PRECIOUS: $(LIBERTY_DIR)/block_%.txt $(LIBERTY_DIR)/model_%.txt $(VIEW_MODELS)
 
-# The routed block with the corner's sign-off parasitics and its own SDC.
-# It also writes the clock arrivals that the wrapper's budgets count from.
-$(LIBERTY_DIR)/block_%.txt: $(LIBERTY_NETLIST) $(VIEW_SPEF_slow) $(VIEW_SPEF_fast) $(FLOW_SDC) $(LIBERTY_SCRIPT)
-	export COMPARE_NETLIST=$(LIBERTY_NETLIST) COMPARE_SPEF=$(VIEW_SPEF_$*) COMPARE_SDC=$(FLOW_SDC) \
-	  COMPARE_ARRIVALS=$(LIBERTY_DIR)/arrivals_$*.tcl; \
-	$(call liberty_session,block,$*,$(VIEW_LIBS_$*),$@)
+# $(1) mode, $(2) corner.
+# The block: the routed netlist with the corner's sign-off parasitics and the
+# mode's own SDC. It also writes the clock arrivals that the wrapper's
+# budgets count from.
+# The model: the wrapper with the mode's model at the corner in place of the
+# block.
+define liberty_rules
+$(LIBERTY_DIR)/block_$(1)_$(2).txt: $(LIBERTY_NETLIST) $(VIEW_SPEF_slow) $(VIEW_SPEF_fast) $(LIBERTY_SDC_$(1)) $(LIBERTY_SCRIPT)
+	export COMPARE_NETLIST=$(LIBERTY_NETLIST) COMPARE_SPEF=$(VIEW_SPEF_$(2)) COMPARE_SDC=$(LIBERTY_SDC_$(1)) \
+	  COMPARE_ARRIVALS=$(LIBERTY_DIR)/arrivals_$(1)_$(2).tcl; \
+	$$(call liberty_session,block,$(1),$(2),$(VIEW_LIBS_$(2)),$$@)
 
-# The wrapper with the model in place of the block.
-$(LIBERTY_DIR)/model_%.txt: $(VIEW_DIR)/lufira_gcr_%.lib $(LIBERTY_DIR)/block_%.txt $(LIBERTY_WRAPPER) $(LIBERTY_WRAP_SDC)
-	export COMPARE_NETLIST=$(LIBERTY_WRAPPER) COMPARE_SDC=$(LIBERTY_WRAP_SDC) \
-	  COMPARE_ARRIVALS=$(LIBERTY_DIR)/arrivals_$*.tcl; \
-	$(call liberty_session,model,$*,$(firstword $(VIEW_LIBS_$*)) $(VIEW_DIR)/lufira_gcr_$*.lib,$@)
+$(LIBERTY_DIR)/model_$(1)_$(2).txt: $(call VIEW_MODEL,$(1),$(2)) $(LIBERTY_DIR)/block_$(1)_$(2).txt $(LIBERTY_WRAPPER) \
+                                    $(LIBERTY_WRAP_SDC_$(1))
+	export COMPARE_NETLIST=$(LIBERTY_WRAPPER) COMPARE_SDC=$(LIBERTY_WRAP_SDC_$(1)) \
+	  COMPARE_ARRIVALS=$(LIBERTY_DIR)/arrivals_$(1)_$(2).tcl; \
+	$$(call liberty_session,model,$(1),$(2),$(firstword $(VIEW_LIBS_$(2))) $(call VIEW_MODEL,$(1),$(2)),$$@)
+endef
+$(foreach mode,$(LIBERTY_MODES),$(foreach corner,$(LIBERTY_CORNERS),$(eval $(call liberty_rules,$(mode),$(corner)))))
 
 # ============================================================================
 # Checks
@@ -48,29 +72,49 @@ $(LIBERTY_DIR)/model_%.txt: $(VIEW_DIR)/lufira_gcr_%.lib $(LIBERTY_DIR)/block_%.
 
 .PHONY: liberty-check liberty-check-fault
 
-liberty-check: $(foreach corner,$(LIBERTY_CORNERS),$(LIBERTY_DIR)/model_$(corner).txt)
-	python3 $(FLOW_ROOT)/scripts/compare_liberty.py --tolerance $(LIBERTY_TOLERANCE) \
-	  $(foreach corner,$(LIBERTY_CORNERS),--corner $(corner) $(LIBERTY_DIR)/block_$(corner).txt $(LIBERTY_DIR)/model_$(corner).txt) \
-	  > $(LIBERTY_DIR)/liberty_check.rpt 2>&1; \
+liberty-check: $(foreach view,$(LIBERTY_VIEWS),$(LIBERTY_DIR)/model_$(view).txt)
+	$(call liberty_compare,$(foreach view,$(LIBERTY_VIEWS),$(view):$(LIBERTY_DIR)/block_$(view).txt:$(LIBERTY_DIR)/model_$(view).txt),$(LIBERTY_DIR)/liberty_check.rpt); \
 	  status=$$?; grep -E "^(corner|FAIL|LIBERTY)|worst difference" $(LIBERTY_DIR)/liberty_check.rpt; exit $$status
 
-# A slow model with one output's arcs 100 ps late and one input's checks
-# removed must fail on both ports.
+# Three damaged models, each of which must fail on the ports named:
+#   func_slow   the func slow model with one output's arcs 100 ps late and one
+#               input's checks removed (video_ch0[3], sample_ch1[4])
+#   shift_slow  the shift slow model damaged in the same way on the scan ports
+#               (scan_out[3], scan_in[4])
+#   shift_mode  the func slow model handed in as the shift slow one, whose
+#               reset recovery misses the shift mode's (core_rst_n)
 LIBERTY_FAULT_DIR := $(LIBERTY_DIR)/fault
 
-liberty-check-fault: $(VIEW_DIR)/lufira_gcr_slow.lib $(LIBERTY_DIR)/block_slow.txt
-	mkdir -p $(LIBERTY_FAULT_DIR)
-	python3 $(FLOW_ROOT)/tests/views/bad_arc.py $(VIEW_DIR)/lufira_gcr_slow.lib $(LIBERTY_FAULT_DIR)/lufira_gcr_slow.lib
-	export COMPARE_NETLIST=$(LIBERTY_WRAPPER) COMPARE_SDC=$(LIBERTY_WRAP_SDC) \
-	  COMPARE_ARRIVALS=$(LIBERTY_DIR)/arrivals_slow.tcl; \
-	$(call liberty_session,model,slow,$(firstword $(VIEW_LIBS_slow)) $(LIBERTY_FAULT_DIR)/lufira_gcr_slow.lib,$(LIBERTY_FAULT_DIR)/model_slow.txt)
-	python3 $(FLOW_ROOT)/scripts/compare_liberty.py --tolerance $(LIBERTY_TOLERANCE) \
-	  --corner slow $(LIBERTY_DIR)/block_slow.txt $(LIBERTY_FAULT_DIR)/model_slow.txt \
-	  > $(LIBERTY_FAULT_DIR)/liberty_check.rpt 2>&1; \
-	  status=$$?; report=$(LIBERTY_FAULT_DIR)/liberty_check.rpt; \
-	  if [ $$status -eq 1 ] && grep -q "^FAIL    slow video_ch0\[3\] setup: model" $$report \
-	    && grep -q "^FAIL    slow sample_ch1\[4\] setup: path only on the block side" $$report; then \
-	    echo "caught  liberty fault:"; grep "^FAIL" $$report; \
+# $(1) fault, $(2) mode of the block that it is compared with, $(3) faulty
+# model. LIBERTY_FAULT_LINES_$(1) are the lines that the report must hold,
+# each a regular expression.
+define liberty_fault
+	export COMPARE_NETLIST=$(LIBERTY_WRAPPER) COMPARE_SDC=$(LIBERTY_WRAP_SDC_$(2)) \
+	  COMPARE_ARRIVALS=$(LIBERTY_DIR)/arrivals_$(2)_slow.tcl; \
+	$(call liberty_session,model,$(2),slow,$(firstword $(VIEW_LIBS_slow)) $(3),$(LIBERTY_FAULT_DIR)/model_$(1).txt)
+	$(call liberty_compare,$(2)_slow:$(LIBERTY_DIR)/block_$(2)_slow.txt:$(LIBERTY_FAULT_DIR)/model_$(1).txt,$(LIBERTY_FAULT_DIR)/$(1).rpt); \
+	  status=$$?; report=$(LIBERTY_FAULT_DIR)/$(1).rpt; missed=""; \
+	  for line in $(LIBERTY_FAULT_LINES_$(1)); do grep -q "$$line" $$report || missed="$$missed $$line"; done; \
+	  if [ $$status -eq 1 ] && [ -z "$$missed" ]; then \
+	    echo "caught  liberty fault $(1):"; grep "^FAIL" $$report; \
 	  else \
-	    echo "MISSED  liberty fault (exit $$status)"; grep "^FAIL\|^LIBERTY" $$report; exit 1; \
+	    echo "MISSED  liberty fault $(1) (exit $$status, no line$$missed)"; grep "^FAIL\|^LIBERTY" $$report; exit 1; \
 	  fi
+endef
+
+LIBERTY_FAULT_LINES_func_slow  := '^FAIL    func_slow video_ch0\[3\] setup: model' \
+                                  '^FAIL    func_slow sample_ch1\[4\] setup: path only on the block side'
+LIBERTY_FAULT_LINES_shift_slow := '^FAIL    shift_slow scan_out\[3\] setup: model' \
+                                  '^FAIL    shift_slow scan_in\[4\] setup: path only on the block side'
+LIBERTY_FAULT_LINES_shift_mode := '^FAIL    shift_slow core_rst_n setup: model'
+
+liberty-check-fault: $(call VIEW_MODEL,func,slow) $(call VIEW_MODEL,shift,slow) \
+                     $(LIBERTY_DIR)/block_func_slow.txt $(LIBERTY_DIR)/block_shift_slow.txt $(FLOW_ROOT)/tests/views/bad_arc.py
+	rm -rf $(LIBERTY_FAULT_DIR); mkdir -p $(LIBERTY_FAULT_DIR)
+	python3 $(FLOW_ROOT)/tests/views/bad_arc.py $(call VIEW_MODEL,func,slow) $(LIBERTY_FAULT_DIR)/func_slow.lib \
+	  --late 'video_ch0[3]' --remove 'sample_ch1[4]'
+	$(call liberty_fault,func_slow,func,$(LIBERTY_FAULT_DIR)/func_slow.lib)
+	python3 $(FLOW_ROOT)/tests/views/bad_arc.py $(call VIEW_MODEL,shift,slow) $(LIBERTY_FAULT_DIR)/shift_slow.lib \
+	  --late 'scan_out[3]' --remove 'scan_in[4]'
+	$(call liberty_fault,shift_slow,shift,$(LIBERTY_FAULT_DIR)/shift_slow.lib)
+	$(call liberty_fault,shift_mode,shift,$(call VIEW_MODEL,func,slow))

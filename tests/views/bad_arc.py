@@ -2,13 +2,14 @@
 # ============================================================================
 # bad_arc.py : faulty copy of a block timing model
 # ============================================================================
-"""Copy a timing model with the delay tables of video_ch0[3] raised by 100 ps
-and every timing group of sample_ch1[4] removed."""
-import re
-import sys
+"""Copy a timing model with the delay tables of one output raised by 100 ps
+and every timing group of one input removed.
 
-SHIFTED = "video_ch0[3]"
-REMOVED = "sample_ch1[4]"
+Usage: bad_arc.py SOURCE TARGET [--late OUTPUT] [--remove INPUT]
+(by default video_ch0[3] and sample_ch1[4])"""
+import argparse
+import re
+
 SHIFT_NS = 0.100
 
 
@@ -26,7 +27,7 @@ def pin_span(text, name):
     raise SystemExit(f"unbalanced pin group of {name}")
 
 
-def shift_delays(group):
+def shift_delays(group, name):
     """Raise every value of the cell_rise and cell_fall tables."""
     def shift_table(match):
         values = re.sub(r"-?\d+\.?\d*(?:[eE][-+]?\d+)?",
@@ -35,11 +36,11 @@ def shift_delays(group):
         return match.group(1) + values
     changed, count = re.subn(r"(cell_(?:rise|fall)\([^)]*\)\s*\{\s*values\()([^;]*)", shift_table, group)
     if not count:
-        raise SystemExit(f"{SHIFTED} has no delay table")
+        raise SystemExit(f"{name} has no delay table")
     return changed
 
 
-def drop_timing(group):
+def drop_timing(group, name):
     """Remove every timing() group."""
     kept, count = [], 0
     position = 0
@@ -61,19 +62,24 @@ def drop_timing(group):
         position = end
         count += 1
     if not count:
-        raise SystemExit(f"{REMOVED} has no timing group")
+        raise SystemExit(f"{name} has no timing group")
     return "".join(kept)
 
 
 def main():
-    source, target = sys.argv[1:3]
-    text = open(source).read()
-    for name, edit in ((SHIFTED, shift_delays), (REMOVED, drop_timing)):
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("source")
+    parser.add_argument("target")
+    parser.add_argument("--late", default="video_ch0[3]", help="output whose delays are raised")
+    parser.add_argument("--remove", default="sample_ch1[4]", help="input whose timing groups are removed")
+    args = parser.parse_args()
+    text = open(args.source).read()
+    for name, edit in ((args.late, shift_delays), (args.remove, drop_timing)):
         start, end = pin_span(text, name)
-        text = text[:start] + edit(text[start:end]) + text[end:]
+        text = text[:start] + edit(text[start:end], name) + text[end:]
     text = text.replace("/* generated-by:", "/* faulty copy for the liberty check, from", 1)
-    open(target, "w").write(text)
-    print(f"{target}: {SHIFTED} delays +{SHIFT_NS * 1000:.0f} ps, {REMOVED} timing removed")
+    open(args.target, "w").write(text)
+    print(f"{args.target}: {args.late} delays +{SHIFT_NS * 1000:.0f} ps, {args.remove} timing removed")
 
 
 if __name__ == "__main__":

@@ -91,6 +91,72 @@ def sdc_faults(views, out):
         write(path, text)
         shutil.copy(os.path.join(views, "lufira_gcr_func.sdc.slack"), path + ".slack")
         paths[name] = (path, line)
+
+    # Mode shift: the scan_out[3] setup budget 0.5 ns larger
+    shift = read(os.path.join(views, "lufira_gcr_shift.sdc"))
+    line = re.search(r"^set_output_delay (\S+) -clock \[get_clocks \{core_clk\}\] -max .*\[get_ports \{scan_out\[3\]\}\]$",
+                     shift, re.M)
+    moved = line.group(0).replace(line.group(1), f"{float(line.group(1)) + 0.5:.4f}", 1)
+    path = os.path.join(out, "sdc_shift_budget_moved.sdc")
+    write(path, replace_once(shift, line.group(0), moved))
+    shutil.copy(os.path.join(views, "lufira_gcr_shift.sdc.slack"), path + ".slack")
+    paths["sdc_shift_budget_moved"] = (path, "port scan_out[3]")
+    return paths
+
+
+def group_span(text, start):
+    """End of the group whose opening brace follows start."""
+    depth = 0
+    for position in range(text.index("{", start), len(text)):
+        if text[position] == "{":
+            depth += 1
+        elif text[position] == "}":
+            depth -= 1
+            if depth == 0:
+                return position + 1
+    sys.exit("view_faults: unbalanced group in a model")
+
+
+def model_faults(models, out):
+    """Damaged model sets: {name: ({(mode, corner): path}, line)}."""
+    faults = {}
+
+    # One scan output left out of the shift slow model
+    good = read(models[("shift", "slow")])
+    start = good.index('pin("scan_out[7]")')
+    faults["model_missing_pin"] = ({("shift", "slow"): good[:start] + good[group_span(good, start):]},
+                                   "pin scan_out[7] of the netlist is missing")
+
+    # The setup and hold checks of one scan input left out of the shift slow model
+    start = good.index('pin("scan_in[4]")')
+    end = group_span(good, start)
+    group = good[start:end]
+    while "timing()" in group:
+        at = group.index("timing()")
+        group = group[:at] + group[group_span(group, at):]
+    faults["model_no_check"] = ({("shift", "slow"): good[:start] + group + good[end:]},
+                                "input scan_in[4] has no setup check")
+
+    # The func slow model handed in as the shift slow one
+    faults["model_wrong_mode"] = ({("shift", "slow"): read(models[("func", "slow")])},
+                                  "library lufira_gcr_slow, expected lufira_gcr_shift_slow")
+
+    # A shift fast model written with the slow corner loaded as well: the
+    # slow model's delays under the fast model's name and nominal values
+    fast = read(models[("shift", "fast")])
+    header = {key: re.search(rf"^\s*{key}\s*:.*$", fast, re.M).group(0) for key in ("nom_voltage", "nom_temperature")}
+    both = good.replace("library (lufira_gcr_shift_slow)", "library (lufira_gcr_shift_fast)", 1)
+    for key, line in header.items():
+        both = re.sub(rf"^\s*{key}\s*:.*$", line, both, count=1, flags=re.M)
+    faults["model_fast_slow_delays"] = ({("shift", "fast"): both}, "shift: fast delay not below the slow one")
+
+    paths = {}
+    for name, (texts, line) in faults.items():
+        damaged = dict(models)
+        for key, text in texts.items():
+            damaged[key] = os.path.join(out, f"{name}_{key[0]}_{key[1]}.lib")
+            write(damaged[key], text)
+        paths[name] = (damaged, line)
     return paths
 
 
@@ -156,7 +222,10 @@ def main():
     parser.add_argument("--check-lef", required=True)
     parser.add_argument("--check-sdc", required=True)
     parser.add_argument("--check-scan", required=True)
+    parser.add_argument("--check-models", required=True)
+    parser.add_argument("--model", nargs=3, action="append", required=True, metavar=("MODE", "CORNER", "LIB"))
     args = parser.parse_args()
+    models = {(mode, corner): path for mode, corner, path in args.model}
 
     shutil.rmtree(args.out, ignore_errors=True)
     os.makedirs(args.out)
@@ -173,6 +242,10 @@ def main():
         command = (f"{args.check_sdc} --sdc {shlex.quote(path)} --slack {shlex.quote(path + '.slack')} "
                    f"--log {shlex.quote(os.path.join(args.out, name + '_timer.log'))}")
         caught.append(run(name, command, line, args.out))
+
+    for name, (damaged, line) in model_faults(models, args.out).items():
+        listed = " ".join(f"--model {mode} {corner} {shlex.quote(path)}" for (mode, corner), path in damaged.items())
+        caught.append(run(name, f"{args.check_models} {listed}", line, args.out))
 
     print(f"VIEW FAULTS {'PASS' if all(caught) else 'FAIL'}: {sum(caught)} of {len(caught)} caught")
     return 0 if all(caught) else 1
