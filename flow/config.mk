@@ -96,12 +96,34 @@ export CTS_ARGS               = -sink_clustering_size $(CTS_CLUSTER_SIZE) $(PNR_
 # The SRAM clock pins are reached this far ahead of the mean register arrival
 # (ns), for the read path and the hold time of the SRAM inputs.
 export SRAM_CLOCK_ADVANCE     = 0.5
-export PRE_CTS_TCL            = $(FLOW_DIR)/cts_sram_advance.tcl
+
+# The unit clock gates (specification, section 8.6) are moved to the
+# centroid of their flops before the tree is built below them
+# (flow/cts_gates.tcl), and then the SRAM clock pins are planned.
+export CTS_GATE_PATTERN       = *.u_cg_unit.u_cell
+export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
+
+# Spare cells for metal-only ECOs (flow/spares.tcl, sourced first by
+# flow/pre_cts.tcl): one cluster at each point of a grid of columns by rows
+# over the core that keeps SPARE_CLEARANCE um from the macros and the
+# keep-out. A cluster holds a sixth of release 1.1's ECO cone in common
+# gates, its repair buffers, and one flop.
+export SPARE_GRID      = 11 7
+export SPARE_CLEARANCE = 20
+export SPARE_CLUSTER   = sg13g2_inv_1 7 sg13g2_a22oi_1 7 sg13g2_nand2_1 5 sg13g2_o21ai_1 5 \
+                         sg13g2_nor2_1 4 sg13g2_a21oi_1 3 sg13g2_nand3_1 2 sg13g2_a221oi_1 2 \
+                         sg13g2_nand4_1 1 sg13g2_nor3_1 1 sg13g2_xor2_1 1 sg13g2_nor4_1 1 \
+                         sg13g2_buf_2 3 sg13g2_dfrbpq_1 1
 
 # Port budgets follow the tree, so repair waits for the constraints to be
 # sourced again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+
+# Transition bound on the data paths of both clocks (ns, slow corner), set
+# after the tree in flow/cts_repair.tcl, from the setup tables of the flops
+# and clock gates.
+export DATA_SLEW_LIMIT        = 0.35
 export HOLD_SLACK_MARGIN      = 0.1
 export SETUP_SLACK_MARGIN     = 0.05
 
@@ -116,12 +138,22 @@ export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/grt_layers.tcl
 # tracks outside it, and the scan and selector nets that run along the
 # edge overflowed there. The grid is moved by 300 mod 7.2 = 4.8 um, so a
 # cell boundary lies on the keep-out edge.
+#
+# The router's -grid_origin turned out to move only the saved guides, not
+# its cells (the same cell overflowed with and without it in runs H0 to H4),
+# so the rows east of the keep-out now start at the next cell boundary
+# (ROUTE_CELL_SIZE, flow/rows.tcl).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -grid_origin {4800 4800}
+export ROUTE_CELL_SIZE   = 7.2
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
-# Decap cells break rule M1.b, so fill uses plain fillers only.
+# Decap cells placed as fill, after routing, break rule M1.b, so fill uses
+# plain fillers only. Decap goes in ahead of detailed routing instead, where
+# the router sees it (flow/decap.tcl).
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export DECAP_TARGET_PF      = 500
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
 
 export SKIP_REPORT_METRICS = 1
 

@@ -47,6 +47,27 @@ foreach pin $pins {
 close $report
 
 # ============================================================================
+# Data-net transition bound
+# ============================================================================
+
+# The Liberty limit of the cells' inputs is 2.5 ns, and broadcast nets such
+# as en_q reached 1.25 ns at the slow corner in run L6. A slow data edge
+# costs setup time at the flop or gate that it reaches: at the slow corner,
+# with a clock-pin slew of 0.20 ns, the setup of the scan flops' D, SCD and
+# SCE pins grows by 0.33 to 0.35 ns per ns of input slew, and that of the
+# clock gate's GATE pin (sg13g2_slgcp_1) by 0.37 to 0.38 ns per ns. The
+# bound (DATA_SLEW_LIMIT) is the slew at which the most sensitive of these
+# loses 2% of the 6.25 ns period (0.125 ns) against a sharp edge, as the
+# clock limit of section 8.4 is set: 0.352 ns at the GATE pin (rising),
+# 0.381 ns at the flops, so 0.35 ns. It binds the data paths of both clocks
+# in the flow's constraints from here on (the stages after this one read
+# them from the written SDC), and repair_design buffers and sizes to it
+# before timing repair. The sign-off constraints are not changed.
+set_max_transition -data_path $::env(DATA_SLEW_LIMIT) [get_clocks {core_clk reg_clk}]
+repair_design_helper
+estimate_parasitics -placement
+
+# ============================================================================
 # Repair
 # ============================================================================
 
