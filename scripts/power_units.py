@@ -23,8 +23,11 @@ CHANNEL_PARTS = [("u_filter", "filter"), ("u_est", "estimator"), ("u_lms", "LMS 
 UNITS = ([f"ch{channel} {label}" for channel in CHANNELS for label in
           [label for _, label in CHANNEL_PARTS] + ["channel top"]]
          + ["selector", "register file", "register port", "top level",
-            "shared clock tree", "physical"])
+            "shared clock tree", "spare cells", "physical"])
 TOP_UNITS = {"u_sel": "selector", "u_regs": "register file", "u_reg_port": "register port"}
+
+# Spare gates, flops and their tie cells (flow/spares.tcl)
+SPARE_NAME = re.compile(r"spare_\d+_\d+_\w+")
 
 FLOP_FREE = "flops, every cycle"
 FLOP_GATED = "flops, gated"
@@ -561,6 +564,8 @@ def trace_clocks(design, views):
 
 def unit_by_name(name):
     """The unit of a cell named by the RTL hierarchy, None for a synthesis or flow name."""
+    if SPARE_NAME.fullmatch(name):
+        return "spare cells"
     if "." in name:
         parts = name.split(".")
         found = re.fullmatch(r"u_ch(\d+)", parts[0])
