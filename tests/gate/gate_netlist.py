@@ -235,8 +235,12 @@ def command_chains(arguments):
     netlist = Netlist.read(arguments.netlist)
     chains, inversions, faults = walk_all(netlist)
 
+    # Spare flops (flow/spares.tcl) are placed after stitching, with their
+    # inputs tied, and belong to no chain until an ECO uses them.
     walked = [name for flops in chains for name in flops]
     every_flop = set(netlist.flops())
+    spares = {name for name in every_flop if name.startswith("spare_")}
+    every_flop -= spares
     if len(walked) != len(set(walked)):
         faults.append(f"{len(walked) - len(set(walked))} flops are walked twice")
     missing = every_flop - set(walked)
@@ -258,7 +262,7 @@ def command_chains(arguments):
             later += target_depth > source_depth
             gated += target_gated and not source_gated
     print(f"{later} links clock their target through more cells than their source, {gated} through a clock gate the source lacks")
-    print(f"walked {len(walked)} flops on {CHAIN_COUNT} chains, netlist has {len(every_flop)} flops")
+    print(f"walked {len(walked)} flops on {CHAIN_COUNT} chains, netlist has {len(every_flop)} flops and {len(spares)} spare flops")
 
     for fault in faults:
         print(f"FAIL {fault}")
