@@ -36,6 +36,7 @@ module placement_hold
   gcr_placement u_dut (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .en_q            (en_q),
     .place_cmd       (place_cmd),
     .place_len       (place_len),

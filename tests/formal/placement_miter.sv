@@ -45,6 +45,7 @@ module placement_miter
   gcr_placement u_original (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .en_q            (en_q),
     .place_cmd       (place_cmd),
     .place_len       (place_len),
@@ -79,6 +80,7 @@ module placement_miter
   gcr_placement_mutant u_mutated (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .en_q            (en_q),
     .place_cmd       (place_cmd),
     .place_len       (place_len),

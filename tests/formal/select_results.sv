@@ -32,6 +32,7 @@ module select_results
   ) u_dut (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .peak_shift_0    (peak_shift_0),
     .peak_shift_1    (peak_shift_1),
     .sel_req_0       (sel_req_0),
