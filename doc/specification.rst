@@ -1007,3 +1007,10 @@ error dead zone (section 6.1) and the resolving of near peaks (section
 5.4). The outline stays as frozen. The changed RTL
 synthesizes to 1,919,548 um2 with the SRAMs, which takes 61.8% of the core
 less the keep-out (run L6).
+
+Release 2.0 changes the RTL twice more, with the outline, pins and pin
+order kept. The status correction of release 1.1 (section 5.7) is folded
+into the estimator, because the status run found the miss. The unit clock
+gates of section 8.6 are added, because the power baseline (run B1) found
+38 mW in flops and subtrees of idle units. The RTL synthesizes to 1,923,428
+um2 with the SRAMs, 61.9% of the core less the keep-out.
