@@ -155,16 +155,19 @@ views: final
 
 # Pins, pin order and outline stay those of release 1.1, whose abstract is
 # kept in tests/views/release_1_1.lef. The bodies must be equal byte for
-# byte, but for the comment lines, which name the source files. A copy with
-# one pin moved must differ.
+# byte, but for the comment lines, which name the source files, and the
+# pins' antenna lines, which follow the new layout's routing (the layers a
+# pin's net reaches and their areas) and must be its own. A copy with one
+# pin moved must differ.
 VIEWS_LEF_BEFORE := $(FLOW_ROOT)/tests/views/release_1_1.lef
+VIEWS_LEF_SHAPES  = grep -v -e '^\#' -e '^ *ANTENNA' $(1) > $(2)
 
 views-lef-compare:
 	$(MAKE) --no-print-directory $(VIEWS_DIR)/lufira_gcr.lef
-	grep -v '^#' $(VIEWS_LEF_BEFORE) > $(VIEWS_DIR)/lef_1_1.body
-	grep -v '^#' $(VIEWS_DIR)/lufira_gcr.lef > $(VIEWS_DIR)/lef_2_0.body
+	$(call VIEWS_LEF_SHAPES,$(VIEWS_LEF_BEFORE),$(VIEWS_DIR)/lef_1_1.body)
+	$(call VIEWS_LEF_SHAPES,$(VIEWS_DIR)/lufira_gcr.lef,$(VIEWS_DIR)/lef_2_0.body)
 	cmp $(VIEWS_DIR)/lef_1_1.body $(VIEWS_DIR)/lef_2_0.body
-	@echo "views-lef-compare: release 2.0's LEF equals release 1.1's, $$(wc -l < $(VIEWS_DIR)/lef_2_0.body) lines ($$(md5sum < $(VIEWS_DIR)/lef_2_0.body | cut -c1-32))"
+	@echo "views-lef-compare: release 2.0's LEF equals release 1.1's, $$(wc -l < $(VIEWS_DIR)/lef_2_0.body) lines ($$(md5sum < $(VIEWS_DIR)/lef_2_0.body | cut -c1-32)), but for the antenna lines ($$(grep -c '^ *ANTENNA' $(VIEWS_DIR)/lufira_gcr.lef) against $$(grep -c '^ *ANTENNA' $(VIEWS_LEF_BEFORE)))"
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); print(re.sub(r"(RECT\s+)(\d+\.?\d*)", lambda m: m.group(1) + str(round(float(m.group(2)) + 0.48, 3)), text, count=1), end="")' \
 	  $(VIEWS_DIR)/lef_2_0.body > $(VIEWS_DIR)/lef_moved_pin.body
 	@if cmp -s $(VIEWS_DIR)/lef_1_1.body $(VIEWS_DIR)/lef_moved_pin.body; then \
