@@ -13,8 +13,12 @@ lufira-gcr ghost canceller: integration notes
 300 um square keep-out at its south-west corner, which holds the chip's
 video PLL and guard ring. The block draws no cell, wire or supply shape in
 the keep-out. It uses Metal1 to TopMetal1, and TopMetal2 is left to the
-chip. The figures in these notes are from the release layout, run L6 (see
-``runs/``), unless a section names another run.
+chip. The figures in these notes are from release 2.0's layout, run L7,
+as its sign-off run G4 reports them (see ``runs/``). Sections 5, 10 and 11
+still give figures of release 1.0's layout (run L6) where they name it,
+and those were not taken again for release 2.0: the outline, pins and
+supply are the same, and the clock's mean arrival at slow moved from 2.181
+to 2.157 ns.
 
 2 Views
 =======
@@ -22,26 +26,29 @@ chip. The figures in these notes are from the release layout, run L6 (see
 ``make views`` writes the hand-off views of the routed layout into
 ``build/views``. The table lists them and the section that describes each.
 
-==========================  ====================================================  =======
-File                        Content                                               Section
-==========================  ====================================================  =======
-``lufira_gcr.gds``          layout with the SRAMs merged                          1
-``lufira_gcr.lef``          abstract: outline, pins, supply straps, obstructions  10
-``lufira_gcr_slow.lib``     timing model, 1.08 V, 125 C                           8
-``lufira_gcr_fast.lib``     timing model, 1.32 V, -40 C                           8
-``lufira_gcr_slow.spef``    sign-off extraction at the slow corner                8
-``lufira_gcr_fast.spef``    sign-off extraction at the fast corner                8
-``lufira_gcr.v``            routed netlist, scan inserted                         12
-``lufira_gcr_func.sdc``     functional constraints, stand-alone                   11
-``lufira_gcr_shift.sdc``    scan shift constraints, stand-alone                   11
-``lufira_gcr_scan.csv``     scan chain table                                      12
-``lufira_gcr_scan.def``     scan chains as DEF ``SCANCHAINS``                     12
-==========================  ====================================================  =======
+============================  ======================================================  =======
+File                          Content                                                 Section
+============================  ======================================================  =======
+``lufira_gcr.gds``            layout with the SRAMs merged                            1
+``lufira_gcr.lef``            abstract: outline, pins, supply straps, obstructions    10
+``lufira_gcr_slow.lib``       timing model, mode func, 1.08 V, 125 C                  8
+``lufira_gcr_fast.lib``       timing model, mode func, 1.32 V, -40 C                  8
+``lufira_gcr_shift_slow.lib`` timing model, mode shift, 1.08 V, 125 C                 8
+``lufira_gcr_shift_fast.lib`` timing model, mode shift, 1.32 V, -40 C                 8
+``lufira_gcr_slow.spef``      sign-off extraction at the slow corner                  8
+``lufira_gcr_fast.spef``      sign-off extraction at the fast corner                  8
+``lufira_gcr.v``              routed netlist, scan inserted                           12
+``lufira_gcr_func.sdc``       functional constraints, stand-alone                     11
+``lufira_gcr_shift.sdc``      scan shift constraints, stand-alone                     11
+``lufira_gcr_scan.csv``       scan chain table                                        12
+``lufira_gcr_scan.def``       scan chains as DEF ``SCANCHAINS``                       12
+============================  ======================================================  =======
 
 Every view is rebuilt from a clean checkout by ``make views``, after the
 layout (``make final``). ``make views-check`` reads back the abstract, the
-hand-off constraints and the scan chains, and ``make liberty-check``
-compares the timing models with the block's own timing. ``make signoff``
+hand-off constraints, the scan chains and the form of the four timing
+models, and ``make liberty-check`` compares each model with the block's own
+timing in its mode. ``make signoff``
 runs both, with their fault inputs.
 
 3 Pins
@@ -81,17 +88,16 @@ the limit is shared out as given below. The block's figure is the static
 drop of the workload with the supplies ideal at the TopMetal1 pins.
 
 =========================================  ==========  ==============
-Share of the 3% per rail                   Allowed     Run L6
+Share of the 3% per rail                   Allowed     Run G4
 =========================================  ==========  ==============
-block, TopMetal1 pins to the cells         0.5%        0.12%
+block, TopMetal1 pins to the cells         0.5%        0.133%
 chip, supply to the TopMetal1 pins         2.5%        chip's own
 =========================================  ==========  ==============
 
-The power of the workload at the typical corner (1.2 V, 25 C) is 133.4 mW
-over its steady window, field 1 (run B1), and 113.2 mW over the whole run
-(run L6), from a zero-delay simulation, so glitch power is left out. The
-IR drop above is at the whole-run figure, and at the window's power it is
-0.135% (run G2). The specification, section 8.5,
+The power of the workload at the typical corner (1.2 V, 25 C) is 105.1 mW
+over its steady window, field 1 (run G4), against 133.4 mW in release 1.x
+(run B1), from a zero-delay simulation, so glitch power is left out. The
+IR drop above is at the window's power. The specification, section 8.5,
 gives the activity of each unit in the window and in a 1125-line field,
 where the estimators and the selector work 62.5 times less often.
 
@@ -187,26 +193,45 @@ write before enabling a channel are listed there with their reset values.
 8 Timing models
 ===============
 
-``lufira_gcr_slow.lib`` and ``lufira_gcr_fast.lib`` each hold one cell,
-``lufira_gcr``, written from the routed database of run L6 in a session
-that loads one corner alone. The table gives the corners.
+The block has four timing models, one for each mode and corner, each
+holding one cell, ``lufira_gcr``, with every port. ``lufira_gcr_slow.lib``
+and ``lufira_gcr_fast.lib`` hold mode func, and ``lufira_gcr_shift_slow.lib``
+and ``lufira_gcr_shift_fast.lib`` hold mode shift. Each was written from
+the routed database of run G4 in a session that loads one mode and one
+corner alone. The table gives the corners.
 
-======  =============  ========================  ===================  ===========
-Model   Cells          SRAM view                 Parasitics           Library
-======  =============  ========================  ===================  ===========
-slow    1.08 V, 125 C  1.08 V, 125 C             maximum RC           ``lufira_gcr_slow``
-fast    1.32 V, -40 C  1.32 V, -55 C             minimum RC           ``lufira_gcr_fast``
-======  =============  ========================  ===================  ===========
+======  =============  ========================  ===================  ===========================
+Model   Cells          SRAM view                 Parasitics           Library (func, shift)
+======  =============  ========================  ===================  ===========================
+slow    1.08 V, 125 C  1.08 V, 125 C             maximum RC           ``lufira_gcr_slow``,
+                                                                      ``lufira_gcr_shift_slow``
+fast    1.32 V, -40 C  1.32 V, -55 C             minimum RC           ``lufira_gcr_fast``,
+                                                                      ``lufira_gcr_shift_fast``
+======  =============  ========================  ===================  ===========================
 
 The fast corner uses the SRAMs' -55 C view, which is their nearest to
--40 C. Each model was made from the functional constraints without their
+-40 C. A chip times each mode with that mode's models: its functional
+scenarios read ``lufira_gcr_<corner>.lib`` and its shift scenarios
+``lufira_gcr_shift_<corner>.lib``. The cell and its pins are the same in
+both, so the netlist does not change. One library can't hold both modes,
+because the reset checks differ: shift bypasses the reset synchronizers, so
+each reset reaches every flop of its domain. In G4 the recovery check of
+``core_rst_n`` against ``core_clk`` is 4.62 ns later in shift at slow and
+1.80 ns at fast, and that of ``reg_rst_n`` 1.28 ns later at slow. Mode shift
+adds a check of ``core_rst_n`` against ``reg_clk``, and its ``reg_clk``
+minimum period is 0.91 ns shorter. All other tables agree within 1 ps, and
+the scan ports' arcs are in both pairs of models.
+
+Each model was made from its mode's sign-off constraints without their
 driving cells. It holds the setup and hold checks of each input against its
 clock pin as tables of input and clock-pin transition, the clock-to-output
 arcs as tables of clock-pin transition and load, the clock tree delay, the
 minimum period and pulse width, and the pin capacitances. The block's clock
 insertion delay is inside every arc. ``scan_en`` and ``scan_mode`` have no
-arcs, because functional mode holds them at 0, and shift mode is not
-modelled.
+arcs in any model, because both modes hold them by case analysis (0 in
+func, 1 in shift). ``make views-check`` checks each model's library name,
+corner, pins and arcs against the routed netlist, and that every
+clock-to-output delay of a fast model is below the slow one.
 
 The parasitics are the sign-off extraction of the routed layout, one SPEF
 for each corner, and the hand-off SPEF view should be these two files
@@ -219,8 +244,8 @@ each reset by one clock period with the clock latency ignored, which is
 tighter by about the insertion delay and can't be stated in a model. The
 chip must keep each reset within its port budget (2.5 ns for
 ``core_rst_n``, 17 ns for ``reg_rst_n``) after the mean clock arrival of
-section 5. Under that bound ``core_rst_n`` has 0.959 ns of slack at the
-slow corner.
+section 5. Under that bound ``core_rst_n`` had 0.959 ns of slack at the
+slow corner in run L6.
 
 Each model was compared with the block's own timing by timing a wrapper
 that holds the model, with the block's port budgets, drivers, loads,
@@ -230,36 +255,44 @@ measured at its reference registers. The worst setup and hold slack of
 every port bit must agree within 30 ps. This tolerance is below the 50 ps
 hold uncertainty of both clocks and under 0.5% of the ``core_clk`` period,
 and it is small beside the least port slack of either corner (49 ps, hold
-of ``sample_ch1[0]`` at fast). The table gives the result of run L6.
+of ``sample_ch1[0]`` at fast). Each mode is compared with its own
+constraints, the shift mode's through ``tests/views/lufira_gcr_wrapper_shift.sdc``.
+The table gives the result of run G4.
 
-======  ===========  ==========================  ===========
-Corner  Items        Worst difference            Verdict
-======  ===========  ==========================  ===========
-slow    236          -25.6 ps (``scan_in[15]``)  pass
-fast    236          -17.7 ps (``scan_in[15]``)  pass
-======  ===========  ==========================  ===========
+======  ======  =====  ==========================  =======
+Mode    Corner  Items  Worst difference            Verdict
+======  ======  =====  ==========================  =======
+func    slow    236    -13.3 ps (``video_ch1[9]``)  pass
+func    fast    236    -6.8 ps (``scan_out[12]``)   pass
+shift   slow    236    -12.5 ps (``video_ch1[9]``)  pass
+shift   fast    236    -6.8 ps (``scan_out[12]``)   pass
+======  ======  =====  ==========================  =======
 
-Every other port agrees within 15 ps at slow and 11 ps at fast. No path
-runs from an input port to an output port.
+No path runs from an input port to an output port.
 
-``make liberty-check`` rebuilds the extraction (about 7 minutes), both
+``make liberty-check`` rebuilds the extraction (about 7 minutes), the four
 models and the comparison from the routed layout, and ends with
 ``LIBERTY CHECK PASS`` or ``FAIL``. ``make liberty-check-fault`` runs it on
-a damaged copy of the slow model and must see it fail.
+three damaged models and must see each fail: the func slow model with one
+output 100 ps late and one input's checks removed, the shift slow model
+damaged the same way on ``scan_out[3]`` and ``scan_in[4]``, and the func
+slow model timed as the shift one.
 
 9 Clock tree
 ============
 
 Each clock has a tree of its own from its pin to the register and SRAM
-clock pins. The ``core_clk`` tree holds 1814 buffers and inverters and 30
-clock gates, and is 10 to 13 cells deep. It reaches 10,375 flops, 47.1% of
-them behind a clock gate, and the 16 SRAM clock pins. The ``reg_clk`` tree
-holds 22 buffers and inverters, is 4 cells deep and reaches the 75
-``reg_clk`` flops. Every pin of both trees is within the specification's
-transition limit of 0.30 ns.
+clock pins. The ``core_clk`` tree holds 1,867 buffers and inverters and 36
+clock gates, and is 9 to 13 cells deep. It reaches 10,432 flops (the 55
+spare flops included), 87.5% of them behind a clock gate, and the 16 SRAM
+clock pins. Six of the gates are the unit gates of release 2.0, each
+placed at the centroid of its flops with the subtree below it. The
+``reg_clk`` tree holds 17 buffers and inverters, is 4 cells deep and
+reaches the 75 ``reg_clk`` flops. Every pin of both trees is within the
+specification's transition limit of 0.30 ns.
 
-The table below gives the figures of run L6 in mode func, from the sign-off
-extraction. Arrivals are late arrivals with the 5% derate of the
+The table below gives the figures of run G4 in mode func, from the
+sign-off extraction. Arrivals are late arrivals with the 5% derate of the
 constraints, so the means are 5% above the nominal ones of section 5.
 The SRAM lead is the mean register arrival less the arrival at each SRAM
 clock pin, and the port spread covers the registers on paths from and to
@@ -269,19 +302,18 @@ the sample, video and register ports.
 Clock          Corner  Insertion delay (ns)    Skew   Port spread  SRAM lead     Worst slew
                        min / mean / max        (ns)   (ns)         (ns)          (ns)
 =============  ======  ======================  =====  ===========  ============  ==========
-``core_clk``   slow    2.041 / 2.181 / 2.299   0.259  0.166        0.48 to 0.61  0.241
-``core_clk``   fast    0.849 / 0.910 / 0.949   0.100  0.078        0.20 to 0.27  0.105
-``reg_clk``    slow    0.635 / 0.642 / 0.651   0.016  0.013        none          0.191
-``reg_clk``    fast    0.258 / 0.263 / 0.266   0.008  0.005        none          0.083
+``core_clk``   slow    1.984 / 2.157 / 2.238   0.254  0.127        0.46 to 0.60  0.202
+``core_clk``   fast    0.828 / 0.907 / 0.935   0.107  0.059        0.21 to 0.27  0.094
+``reg_clk``    slow    0.535 / 0.537 / 0.539   0.005  0.003        none          0.092
+``reg_clk``    fast    0.230 / 0.233 / 0.236   0.006  0.004        none          0.042
 =============  ======  ======================  =====  ===========  ============  ==========
 
 The SRAM lead is planned at 0.5 ns at the slow corner and shrinks with the
 cell delays at the fast one. Mode shift gives the same ``core_clk``
-figures. Its ``reg_clk`` arrivals are 0.042 ns earlier at the slow corner
-and 0.016 ns earlier at the fast one, because the shift constraints assume
-an ``sg13g2_buf_4`` driver at the pin in place of ``sg13g2_buf_2``. The
-typical corner was not run. ``make clock-tree`` writes these figures from
-the routed layout.
+figures, and its ``reg_clk`` arrivals are a few tens of picoseconds earlier,
+because the shift constraints assume an ``sg13g2_buf_4`` driver at the pin
+in place of ``sg13g2_buf_2``. The typical corner was not run. ``make
+clock-tree`` writes these figures from the routed layout.
 
 10 Abstract
 ===========
@@ -446,11 +478,12 @@ must fail.
 
 ``lufira_gcr.v`` is the routed netlist of the run, copied unchanged. It
 holds the ports ``scan_mode``, ``scan_en``, ``scan_in[15:0]`` and
-``scan_out[15:0]``, 10,450 scan flops (9,788 ``sg13g2_sdfrbpq_1`` and 662
+``scan_out[15:0]``, 10,452 scan flops (6,480 ``sg13g2_sdfrbpq_1`` and 3,972
 ``sg13g2_sdfrbpq_2``) and a buffer at each end of every chain. Every flop
 shifts from its ``SCD`` input to its ``Q`` output. ``scan_en`` selects
-``SCD`` on every flop, and ``scan_mode`` bypasses the reset synchronizers
-and opens the clock gates.
+``SCD`` on every flop and opens the six unit clock gates, and ``scan_mode``
+bypasses the reset synchronizers and opens the other clock gates. The 55
+spare flops (section 14) are plain flops on no chain.
 
 ``lufira_gcr_scan.csv`` lists every flop of every chain, one row each, in
 shift order from the scan input. Its first line is a comment that says it
@@ -470,12 +503,10 @@ Column                                    Content
 ``shift_scan_mode``, ``shift_scan_en``    held values in shift mode (1, 1)
 ========================================  =========================================================
 
-Chains 0 to 14 hold 691 or 692 ``core_clk`` flops each (10,375 in all)
-and chain 15 holds the 75 ``reg_clk`` flops. On 570 of the 10,450 links
-into a scan input the data passes only buffers or delay cells (the 16
-scan-in port buffers among them), and on 125 it passes pairs of inverters
-that repair took over from the functional logic, 26 of them with buffers
-as well. No link inverts the data.
+Chains 0 to 14 hold 691 or 692 ``core_clk`` flops each (10,377 in all)
+and chain 15 holds the 75 ``reg_clk`` flops. Some links into a scan input
+pass buffers, delay cells or pairs of inverters that repair took over from
+the functional logic. No link inverts the data.
 
 ``lufira_gcr_scan.def`` holds the same chains as a DEF ``SCANCHAINS``
 section. Each chain is ``ORDERED`` from ``START PIN scan_in[n]`` to
@@ -497,7 +528,7 @@ the flop before it in the table (the ``scan_in`` port for the first), and
 each ``scan_out`` port must reach the last flop, through buffers, delay
 cells and an even number of inverters. The check also requires the scan
 ports and requires every scan flop of the netlist to stand in exactly one
-chain. Run L6 passes. ``make views-check-faults`` runs it on a table with
+chain. Run G4 passes. ``make views-check-faults`` runs it on a table with
 two neighbours swapped, a table with one flop left out, and a netlist with
 one scan input tied to ``scan_en``, and each one fails.
 
@@ -505,9 +536,8 @@ one scan input tied to ``scan_en``, and each one fails.
 ===============
 
 Release 1.1 is a functional ECO of release 1.0 on its routed layout (run
-E1, ``runs/release_1_1.rst``). Its views are built by ``make views`` into
-``build/views_1_1``, and ``make views-1.0`` still builds release 1.0's
-into ``build/views``.
+E1, ``runs/release_1_1.rst``). Its views and release 1.0's are built at
+commit ``5bbdfdb`` (``make views`` and ``make views-1.0``).
 
 The only change the chip can observe is a register read. The running bit
 and the pass field of ``STATUS`` (bits 3 to 1) now change with the sample
@@ -535,11 +565,56 @@ The block's own least core clock period at the slow corner rises to
 6.065 ns, from the register file's read path through the patch, and stays
 under the 6.25 ns clock with 0.187 ns of setup slack at sign-off. Both
 models again agree with the block's own timing within 25.6 ps at slow and
-17.7 ps at fast (``make views-checks-1.1``). The hand-off SDCs, scan
+17.7 ps at fast (``make views-checks-1.1`` at ``5bbdfdb``). The hand-off SDCs, scan
 chains and netlist are rebuilt from the ECO's layout and pass their
 read-back checks.
 
-14 Known limitations
+14 Release 2.0
+==============
+
+Release 2.0 is a new layout of the block (run L7, ``runs/release_2_0.rst``)
+with the function of release 1.1. Its RTL carries release 1.1's ``STATUS``
+correction and gates the clock of the tap selector, each estimator's
+schedule and stream, each placement unit and the register file whenever
+none of their registers can change (the specification, unit clock gating).
+Nothing changes at the boundary: pins, pin order, outline, obstructions and
+supply straps are release 1.1's, and the LEF equals release 1.1's but for
+the pins' antenna lines, which follow the new routing (``make
+views-lef-compare``). The chip must take the new antenna figures.
+
+The workload's power falls from 133.4 mW to 105.1 mW at the typical corner
+(run G4), and the block's static drop stays at 0.133% with ideal supplies.
+The table gives the timing models against release 1.1's (``make
+views-model-compare``), with each table read at the corners of the index
+range that both share.
+
+======  =========================  =====================  ====================
+Model   Largest change of a table  ``core_clk`` period    ``reg_clk`` period
+======  =========================  =====================  ====================
+slow    0.80 ns                    6.065 to 5.717 ns      4.035 to 3.644 ns
+fast    0.31 ns                    2.377 to 2.408 ns      2.211 to 2.100 ns
+======  =========================  =====================  ====================
+
+The largest changes are the video outputs' clock-to-output and transition
+at the largest load of their tables, where the output buffers were sized
+anew. Every port keeps its budget of section 5, and both modes' models
+agree with the block's own timing within 13.3 ps at slow and 6.8 ps at
+fast. The shift models are new in this release.
+
+The layout holds 55 clusters of spare cells on a grid of 11 columns by 7
+rows, about 200 by 207 um apart, away from the SRAMs and the keep-out, for
+a change in metal the size of release 1.1's (182 gates and 14 buffers).
+Each cluster holds 7 ``sg13g2_inv_1``, 7 ``a22oi_1``, 5 ``nand2_1``, 5
+``o21ai_1``, 4 ``nor2_1``, 3 ``a21oi_1``, 2 ``nand3_1``, 2 ``a221oi_1``, one
+each of ``nand4_1``, ``nor3_1``, ``xor2_1`` and ``nor4_1``, 3 ``buf_2`` and
+one ``dfrbpq_1``, with inputs tied through ``tielo`` and ``tiehi`` cells
+and outputs open (3,190 cells in all, named ``spare_<column>_<row>_*``).
+The spare flops are clocked by ``core_clk`` with D tied low, and take
+0.46 mW. The flow writes their table (name, cell, place) as
+``4_spare_cells.txt`` in its reports. The layout also holds 14,119 decap
+cells (about 500 pF).
+
+15 Known limitations
 ====================
 
 The items below are open or were not checked, and the chip team should
@@ -555,9 +630,9 @@ know them before integration.
   exercised only by these runs. On a near echo alone, the near taps end
   about 4 LSB rms off, above the 2 LSB that the residual figure of the
   specification assumes, although the measured residual still meets it.
-- The timing models do not model shift mode, and the resets are modelled
-  as ordinary setup checks (section 8). The largest difference from the
-  block's own timing is on ``scan_in[15]``.
+- The resets are modelled as ordinary setup checks (section 8), and
+  ``scan_en`` and ``scan_mode`` are timed in neither mode, since both hold
+  them by case analysis.
 - The hand-off constraints serve flat timing of the block. The read-back
   compares each port's slack within the distance of the reference register
   from the mean arrival plus 20 ps, which would pass a budget error of
@@ -569,7 +644,9 @@ know them before integration.
   transition limit is checked only by ``make clock-tree``. The typical
   corner of the clock tree was not reported.
 - Power comes from a zero-delay simulation of the workload, and the IR drop
-  is static with ideal supplies at the TopMetal1 pins.
+  is static with ideal supplies at the TopMetal1 pins. The decap size is a
+  charge estimate, not the result of a dynamic drop analysis.
+- The spare cells have not been used in a trial change.
 - The flow's extraction gives about 4% more capacitance than the sign-off
   extraction on short nets, which leaves the flow's own setup figures
   slightly pessimistic (``runs/flow_correlation.rst``).

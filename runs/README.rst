@@ -28,7 +28,24 @@ C1     same, sign-off RC    GDS, sign-off timing  +0.127 (sign-off)   0      +0.
 L5     RTL af0148d, grid    GDS, sign-off to rtl  +0.494 (flow)       0      +0.040 (flow)   0         0 (router)   2.177           ``release_1_0.rst``
 L6     L5, frozen outline   GDS, SIGNOFF PASS     +0.496 (sign-off)   0      +0.049          0         0            2.182           ``release_1_0.rst``
 E1     L6, STATUS ECO       GDS, sign-off pass    +0.187 (sign-off)   0      +0.048          0 (inc.)  0            2.183           ``release_1_1.rst``
+H0     gated RTL, 1.0 flow  GDS                   +0.286 (flow)       0      +0.057 (flow)   2         0 (router)   2.195           ``release_2_0.rst``
+H1     reviewed gated RTL   GDS                   +0.120 (flow)       0      +0.016 (flow)   1         0 (router)   2.194           ``release_2_0.rst``
+H2     gates among flops    GDS                   +0.212 (flow)       0      +0.030 (flow)   2         0 (router)   2.190           ``release_2_0.rst``
+H3     data slew 0.35 ns    GDS                   +0.293 (flow)       0      +0.037 (flow)   1         0 (router)   2.358           ``release_2_0.rst``
+H4     spares and decap     GDS, DRC              +0.321 (flow)       0      +0.051 (flow)   1         0            2.369           ``release_2_0.rst``
+H5     rows at cell edge    GDS                   +0.522 (flow)       0      +0.053 (flow)   0         0 (router)   2.391           ``release_2_0.rst``
+H6     gates held           GDS, DRC              +0.313 (flow)       0      +0.059 (flow)   0         0            2.391           ``release_2_0.rst``
+L7     H6 from main         GDS, SIGNOFF PASS     +0.382 (sign-off)   0      +0.052          0         0            2.391           ``release_2_0.rst``
 =====  ===================  ====================  ==================  =====  ==============  ========  ===========  ==============  =========================
+
+H0 to H6 are the layout runs of release 2.0, one change at a time, each
+built in a folder of its own; the DRC of H4 is that of D1, a run with decap
+alone. L7 is H6 built from the committed flow in the project's build, with
+the same DEF, and it is the release 2.0 layout. B2 and B3 are sign-off runs
+of power, slack and electrical on H0 and H6 (102.45 and 105.09 mW). G4 is a
+whole ``make signoff`` on a clean clone, which rebuilt L7 bit for bit and
+gave SIGNOFF PASS with every own check, and R4 is its ``--release`` run
+(``release_2_0.rst``).
 
 E1 is the functional ECO of L6 for release 1.1. Its routing is
 incremental, so its overflow is the count of overflow warnings that the

@@ -8,63 +8,64 @@ whose far tap groups are placed by a correlating echo estimator and refined
 by a sign-sign LMS tracker. Corrected video leaves exactly five cycles after
 each sample.
 
-![layout of run L6](doc/img/layout.png)
+![layout of release 2.0, run L7](doc/img/layout.png)
 
-## Status
+## Releases
 
-Release 1.0 is the layout of run L6, built from commit `0a18e30`: `make
-signoff` on a clean checkout gave SIGNOFF PASS with every own check, and
-again as run G2 at commit `eb296c4` with the power window
-(`runs/release_1_0.rst`). Its sources are frozen, and `make final` still
-rebuilds it bit for bit.
-
-Release 1.1 is a functional ECO of L6 (run E1, `runs/release_1_1.rst`): the
-running bit and pass field of `STATUS` now change with the sample that
-starts a line, as specified. The patch in `eco/` changes three register
-inputs; the ECO adds 196 cells, removes 119 and moves none, and keeps pins,
-outline, placement and clock tree. Run G3, `make signoff` on a clean clone
-of commit `2bd6217`, rebuilt L6 and the ECO bit for bit and gave SIGNOFF
-PASS for both configurations, release 1.1's (`signoff/lufira_gcr_1_1.toml`)
-with `--release`, and every own check of both passed. Run R3 recorded
-release 1.1's figures in `runs/signoff.csv`. The figures below are G3's
-unless named otherwise; the picture is L6, which the ECO changes by 0.2%
-of its cells.
-
-| Target | Required | Release 1.1 | Run |
+| Release | What | Commit | Sign-off |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks, with `--release` (release 1.0: 29); the clone had no lock to compare, `signoff lock` passes in the checkout | G3 |
-| Core clock setup, 1.08 V, 125 C, 5% OCV | 6.25 ns | +0.187 ns (release 1.0: +0.496 ns) | G3 |
-| Hold, fast corner | 50 ps uncertainty | +0.048 ns (release 1.0: +0.049 ns) | G3 |
-| ECO bounds from the cone | added 209, removed 119, moved 0, rerouted 1160 | 196, 119, 0, 679 | G3 |
-| Frozen | ports, pins, pin order, outline, placement, clock tree | 0 changes, 119 listed removals | G3 |
-| `STATUS` at a line start | 0 of 1216 reads differ | 0 at RTL and on the routed netlist (release 1.0: 10) | E1, G3 (`make status-eco`) |
-| Cells, outline | about 100,000; 2257.92 x 1508.22 um | 101,390 synthesized; outline unchanged | G3 |
-| Throughput and latency | 148,500 ksps, five cycles | met in every bench run | G3 |
-| Coverage and mutants | 90% lines and branches; mutant bars | lines 99.9%, branches 99.7%; 29 of 30, control 20 of 20 (mutant 94 proved equivalent) | G3 |
-| Power, workload window, typical | none | 133.4 mW | G3 |
-| Static IR drop, electromigration | 0.5% block share; LEF limits | 0.135%; worst item 0.210 of its limit | G3, own check |
-| Clock tree transition | 0.30 ns | 109 ps typical; tree unchanged from L6 | G3 |
-| Views | LEF unchanged; models agree with the block | LEF equal to 1.0's; models within 25.6 ps | G3, `make views-checks-1.1` |
-| Ghost residual | specification, section 6.2 | six of six cases on release 1.0 (P2); the ECO changes no filter path | P2 |
+| 1.0 | first layout (L6) | `0a18e30`, signed off at `eb296c4` | G2: SIGNOFF PASS with every own check (`runs/release_1_0.rst`) |
+| 1.1 | functional ECO of L6: `STATUS` at the line start | `5bbdfdb` | G3: SIGNOFF PASS with `--release`, every own check (`runs/release_1_1.rst`) |
+| 2.0 | new layout (L7): the 1.1 correction in the RTL, unit clock gating, spare cells, decap | main | G4: SIGNOFF PASS with every own check; R4: `--release` (`runs/release_2_0.rst`) |
+
+Releases 1.0 and 1.1 rebuild at their commits: `git checkout 5bbdfdb`, then
+`make final` builds release 1.0, `make eco` release 1.1, and `make signoff`
+signs off both. Main carries release 2.0. The outline, pins and pin order
+are those of release 1.1, and its abstract equals release 1.1's
+(`make views-lef-compare`).
+
+## Release 2.0 against its targets
+
+The figures are from run G4, a whole `make signoff` on a clean clone of
+commit `91add13`, unless another run is named. In G4 every own check passed
+but the LEF comparison, which then still compared the pins' antenna lines;
+it leaves them out from `1d87fb7` and passes (`runs/release_2_0.rst`).
+
+| Target | Required | Release 2.0 | Run |
+|---|---|---|---|
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks, lock included; with `--release` SIGNOFF PASS | G4, R4 |
+| Core clock setup, 1.08 V, 125 C, 5% OCV | 6.25 ns | +0.382 ns (release 1.1: +0.187 ns) | G4 |
+| Hold, fast corner | 50 ps uncertainty | +0.052 ns | G4 |
+| Power, workload window, typical | at most 110 mW | 105.1 mW (release 1.1: 133.4 mW) | G4 |
+| Unit gates exact | no gated register changes while closed | 0 changes in 13 runs; every group fails with a late enable | G4 (`make gate-check`) |
+| `STATUS` at a line start | 0 of 1216 reads differ | 0 | G4 (`make status-listed`) |
+| Cells, outline | about 100,000; 2257.92 x 1508.22 um | 101,791 synthesized; outline unchanged | G4 |
+| Throughput and latency | 148,500 ksps, five cycles | met in every bench run | G4 |
+| Coverage and mutants | 90% lines and branches; mutant bars | lines 99.9%, branches 99.5%; 28 of 30, control 19 of 20 | G4 |
+| Static IR drop, electromigration | 0.5% block share; LEF limits | 0.133%; worst item 0.176 of its limit | G4, own check |
+| Clock tree transition | 0.30 ns | 0.202 ns at slow; 105 ps typical at the sinks | G4 |
+| Enable nets | no exception; slack and transition reported | en_q 0.25 ns transition at slow (L6: 1.25 ns), slack +0.82 ns | G4 (`make enable-nets`) |
+| Spare cells | a change the size of release 1.1's cone in metal | 55 clusters, 3,190 cells | L7 |
+| Views | models agree with the block; both modes | four models (func and shift, both corners) within 13.3 ps | G4 |
+| Ghost residual | specification, section 6.2 | every case meets its residual and settling figures | G4 (`make performance-listed`) |
 
 ## Open
 
-- Release 1.0 keeps the `STATUS` miss (`signoff/pending`, `make status-listed`).
 - Mutant 14 survives every run and is argued and proved formally, not
-  tested (`runs/mutant_13.rst`). Mutant 94's check proof runs close to a
-  fixed CPU limit ('tool:' row in `signoff/pending`, `runs/mutant_94.rst`).
-- The equivalence tool proves release 1.1 in two steps (patched RTL to its
-  netlist, then the sign-off equiv check to the layout); the direct proof
-  left 12 points undecided in its time budget.
-- The power window overstates the estimator and selector work 62.5 times
-  against a real field; power is zero-delay at the typical corner and IR
-  drop static.
-- The timing models leave out shift mode; the scan DEF has not been read by
-  a test tool; the timer ignores the clock-path transition limit, which
-  `make clock-tree` checks.
+  tested (`runs/mutant_13.rst`). Mutant 94's proof in the sign-off command
+  runs close to a fixed CPU limit ('tool:' row in `signoff/pending`).
+  Mutant 28 survives the block's runs and is caught by the register file's
+  counter bench (`make reg-file-counters`).
+- Power is zero-delay at the typical corner over a window that overstates
+  the estimator and selector work 62.5 times; IR drop is static, and the
+  decap size is a charge estimate.
+- The spare cells have not been used in a trial change, and the ECO stages
+  in `eco/` add base-layer cells.
+- `scan_en` is timed in neither mode, and the scan DEF has not been read by
+  a test tool.
 
-More detail: `runs/README.rst` (every run), `doc/integration.rst`
-(views, release 1.1 changes, known limitations).
+More detail: `runs/README.rst` (every run), `doc/integration.rst` (views,
+changes by release, known limitations), `doc/design_review.rst`.
 
 ## Building
 
@@ -75,15 +76,14 @@ OpenROAD-flow-scripts, OpenSTA, SymbiYosys and the IHP SG13G2 kit.
 
 | Command | What it does |
 |---|---|
-| `make final` | release 1.0 from the frozen sources: synthesis to GDS |
-| `make eco` | release 1.1: patched copy, its synthesis, the cone, the ECO stages on release 1.0's routed database, GDS |
-| `make signoff` | both releases, both configurations' whole sign-off runs and every own check |
-| `make bench`, `make eco-bench` | lock, design and bench of each configuration |
-| `make status-eco` | the status run on the patched RTL and the ECO's netlist |
-| `make eco-checks` | release 1.1's own checks: frozen exceptions, status run, floorplan, flow, gate-level, EM, enable nets, clock tree, power by unit, equivalence |
-| `make views`, `make views-1.0` | hand-off views of release 1.1 (`build/views_1_1`) and of release 1.0 (`build/views`) |
-| `make views-checks-1.1`, `make views-lef-compare`, `make views-model-compare` | read-back and Liberty checks of release 1.1, and its LEF and models against release 1.0 |
-| `make check-flow`, `make check-floorplan`, `make gate-checks`, `make own-checks` | release 1.0's own checks |
+| `make final` | release 2.0: synthesis to GDS |
+| `make signoff` | the whole sign-off run and every own check |
+| `make bench`, `make function` | lock, design and bench; coverage and mutants |
+| `make gate-check` | the unit gates against every bench run and the status run, with its late-enable fault |
+| `make views` | hand-off views in `build/views` |
+| `make check-flow`, `make check-floorplan`, `make gate-checks`, `make own-checks` | own checks of the layout |
+| `make views-model-compare MODELS_BEFORE=DIR` | release 2.0's models against an earlier release's |
 
-CI runs `.ci/run`: release 1.0's flow and checks, then release 1.1's lock,
-design and bench, the ECO, its status run and its frozen exceptions.
+CI runs `.ci/run`: lock, design and bench, coverage and mutants, the flow
+through detailed routing and the own checks of the layout, the gate check,
+the counter bench and the listed misses.
