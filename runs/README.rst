@@ -44,7 +44,9 @@ alone. L7 is H6 built from the committed flow in the project's build, with
 the same DEF, and it is the release 2.0 layout. B2 and B3 are sign-off runs
 of power, slack and electrical on H0 and H6 (102.45 and 105.09 mW). G4 is a
 whole ``make signoff`` on a clean clone, which rebuilt L7 bit for bit and
-gave SIGNOFF PASS with every own check, and R4 is its ``--release`` run
+gave SIGNOFF PASS with every own check but the LEF comparison, whose
+target was then mended, and R4 is its ``--release`` run. G5 and G6 are the
+same on later commits; G6, at ``09585e7``, passed every check
 (``release_2_0.rst``).
 
 E1 is the functional ECO of L6 for release 1.1. Its routing is

@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. release_2_0.rst : runs H0 to H6, L7 and G4, release 2.0 with unit gates
+.. release_2_0.rst : runs H0 to H6, L7, G4 to G6, release 2.0 with unit gates
 .. ==========================================================================
 
 Release 2.0: unit clock gating on a new layout with spare cells
@@ -308,7 +308,25 @@ line was equal. The target now leaves the antenna lines out, at commit
 Run R4 is the sign-off command with ``--release -j 8`` on G4's build, in a
 folder of its own: ``SIGNOFF PASS lufira_gcr: 30 passed``, with the record
 check comparing the figures that G4 wrote (18 of 18). Run G5, ``make
-signoff`` on a clean clone of ``1d87fb7``, @G5@
+signoff`` on a clean clone of ``1d87fb7``, rebuilt the same layout and passed
+29 checks, and failed the record check alone::
+
+   FAIL  record       14 of 18 items passed, 0 s
+         fail power_mw: 105.09, recorded as 133.4 (within 2.67)
+   SIGNOFF FAIL lufira_gcr (not signed off): 29 passed; failed: record
+
+At that commit ``runs/signoff.csv`` still held release 1.x's figures. G4's
+figures were committed after it (``314b427``), and R4 compares them and
+passes. Every own check of G5 passed, the LEF comparison included::
+
+   views-lef-compare: release 2.0's LEF equals release 1.1's, 1444 lines
+   (51a13d98e64199a06cfeccf51ebf9e6e), but for the antenna lines (1279 against 1279)
+   GATE CHECK PASS: 6 groups, 13 runs
+
+Run G6 is ``make signoff SIGNOFF_FLAGS="-j 8"`` on a clean clone of
+``09585e7``, with G4's figures committed. It rebuilt L7 with the same DEF
+and gave ``SIGNOFF PASS lufira_gcr: 30 passed`` (record 18 of 18, lock
+included), and every own check passed (``make signoff`` exit 0).
 
 The power goal of 110 mW is met with 4.9 mW to spare (``goals`` 3 of 3).
 The IR drop is 0.133% (1.59 mV) at the window's power, and the worst

@@ -16,7 +16,7 @@ each sample.
 |---|---|---|---|
 | 1.0 | first layout (L6) | `0a18e30`, signed off at `eb296c4` | G2: SIGNOFF PASS with every own check (`runs/release_1_0.rst`) |
 | 1.1 | functional ECO of L6: `STATUS` at the line start | `5bbdfdb` | G3: SIGNOFF PASS with `--release`, every own check (`runs/release_1_1.rst`) |
-| 2.0 | new layout (L7): the 1.1 correction in the RTL, unit clock gating, spare cells, decap | main | G4: SIGNOFF PASS with every own check; R4: `--release` (`runs/release_2_0.rst`) |
+| 2.0 | new layout (L7): the 1.1 correction in the RTL, unit clock gating, spare cells, decap | main (`09585e7` signed off) | G6: SIGNOFF PASS, 30 checks, with every own check; R4: `--release` SIGNOFF PASS (`runs/release_2_0.rst`) |
 
 Releases 1.0 and 1.1 rebuild at their commits: `git checkout 5bbdfdb`, then
 `make final` builds release 1.0, `make eco` release 1.1, and `make signoff`
@@ -26,14 +26,17 @@ are those of release 1.1, and its abstract equals release 1.1's
 
 ## Release 2.0 against its targets
 
-The figures are from run G4, a whole `make signoff` on a clean clone of
-commit `91add13`, unless another run is named. In G4 every own check passed
-but the LEF comparison, which then still compared the pins' antenna lines;
-it leaves them out from `1d87fb7` and passes (`runs/release_2_0.rst`).
+The figures are from run G4, a whole `make signoff --record` on a clean
+clone of commit `91add13`, unless another run is named. Run G6, the same
+on a clean clone of `09585e7`, rebuilt the layout bit for bit and gave
+SIGNOFF PASS (30 checks, the record of G4's figures included) with every
+own check. In G4 the LEF comparison still compared the pins' antenna lines
+and failed on them; it leaves them out from `1d87fb7`
+(`runs/release_2_0.rst`).
 
 | Target | Required | Release 2.0 | Run |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks, lock included; with `--release` SIGNOFF PASS | G4, R4 |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks, lock and record included; with `--release` SIGNOFF PASS | G6, R4 |
 | Core clock setup, 1.08 V, 125 C, 5% OCV | 6.25 ns | +0.382 ns (release 1.1: +0.187 ns) | G4 |
 | Hold, fast corner | 50 ps uncertainty | +0.052 ns | G4 |
 | Power, workload window, typical | at most 110 mW | 105.1 mW (release 1.1: 133.4 mW) | G4 |
