@@ -161,21 +161,28 @@ The SRAM clock pins lead the mean register arrival by 0.458 to 0.597 ns at
 slow (planned 0.5 ns; L6 0.480 to 0.613). Every pin of both trees is within
 the 0.30 ns limit in both modes and at both corners, and the typical
 clock-pin slew is 105 ps (sign-off, limit 150 ps). The table gives the
-setup and hold slack of each unit gate's enable at its latch at the slow
-corner, from one timer session on G4's sign-off extraction with the
-functional constraints (``find_timing_paths -to`` each gate's ``GATE``
-pin); the session's script was not kept in the project.
+slack and the transition at each unit gate's enable (``GATE`` pin) in ns,
+on G6's sign-off extraction with the functional constraints. It was written
+by ``make enable-nets``, which times the gates beside the enable nets and
+fails on a missing gate, a negative slack or a transition over the bound of
+section 5.
 
-=================  ============  ===========
-Gate               Setup (ns)    Hold (ns)
-=================  ============  ===========
-``u_sel``          2.978         1.731
-``u_regs``         0.896         1.518
-``u_ch0.u_est``    1.684         1.371
-``u_ch1.u_est``    1.800         1.585
-``u_ch0.u_place``  0.783         1.475
-``u_ch1.u_place``  2.277         1.183
-=================  ============  ===========
+=================  ==========  =========  =========  ==========  =========  =========
+Gate               Slow setup  Slow hold  Slow slew  Fast setup  Fast hold  Fast slew
+=================  ==========  =========  =========  ==========  =========  =========
+``u_sel``          2.978       1.731      0.089      4.814       0.672      0.034
+``u_regs``         0.896       1.518      0.080      4.006       0.601      0.030
+``u_ch0.u_est``    1.684       1.371      0.108      4.330       0.551      0.041
+``u_ch1.u_est``    1.800       1.585      0.096      4.360       0.624      0.036
+``u_ch0.u_place``  0.783       1.475      0.198      3.992       0.576      0.074
+``u_ch1.u_place``  2.277       1.183      0.139      4.567       0.468      0.055
+=================  ==========  =========  =========  ==========  =========  =========
+
+The slow figures equal those of an earlier timer session on G4, whose
+script was not kept. With a 0.1 ns maximum delay to the enable of ``u_ch0.u_place``
+on top of the functional constraints (``make enable-gates-fault``), the
+check fails on that gate's setup (-5.367 ns) and on no other gate. The
+typical corner and mode shift are not run for the gates.
 
 5 Enable nets
 =============

@@ -18,10 +18,12 @@ EM_CELL_LEFS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
                 $(SRAM_VIEWS)/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef \
                 $(SRAM_VIEWS)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
-NETS_NETLIST ?= $(ORFS_RESULTS)/6_final.v
-NETS_SDC     ?= $(FLOW_ROOT)/constraints/func.sdc
-NETS_FAULT   ?= $(FLOW_ROOT)/tests/own/enable_nets_fault.sdc
-NETS_CORNERS ?= slow fast
+NETS_NETLIST         ?= $(ORFS_RESULTS)/6_final.v
+NETS_SDC             ?= $(FLOW_ROOT)/constraints/func.sdc
+NETS_FAULT           ?= $(FLOW_ROOT)/tests/own/enable_nets_fault.sdc
+NETS_CORNERS         ?= slow fast
+NETS_GATE_FAULT      ?= $(FLOW_ROOT)/tests/own/enable_gates_fault.sdc
+NETS_GATE_SLEW_LIMIT ?= $(shell sed -n 's/^export DATA_SLEW_LIMIT *= *//p' $(FLOW_ROOT)/flow/config.mk)
 
 EM_CHECK = python3 $(FLOW_ROOT)/scripts/em_check.py --def $(EM_DEF) --tech-lef $(EM_TECH_LEF) \
 	$(foreach lef,$(EM_CELL_LEFS),--cell-lef $(lef))
@@ -37,14 +39,14 @@ define run_enable_nets
 	test $$spef -nt $(NETS_NETLIST) || spef=$(ORFS_RESULTS)/6_final.spef; \
 	rm -f $(3); \
 	NETS_NETLIST=$(NETS_NETLIST) NETS_SPEF=$$spef NETS_SDC="$(2)" NETS_CORNER=$(1) NETS_REPORT=$(3) \
-	  FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+	  NETS_GATE_SLEW_LIMIT="$(NETS_GATE_SLEW_LIMIT)" FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
 	  $(OWN_STA) -no_init -no_splash -threads $(OWN_THREADS) -exit $(FLOW_ROOT)/scripts/enable_nets.tcl \
 	  > $(3:.rpt=.log) 2>&1; \
 	status=$$?; \
 	test -f $(3) || { echo "enable nets at $(1): no report, timer exit $$status"; tail -5 $(3:.rpt=.log); }
 endef
 
-.PHONY: em-check em-check-fault em-currents enable-nets enable-nets-fault own-checks
+.PHONY: em-check em-check-fault em-currents enable-nets enable-nets-fault enable-gates-fault own-checks
 
 # ============================================================================
 # Electromigration
@@ -87,11 +89,14 @@ enable-nets:
 	for corner in $(NETS_CORNERS); do \
 	  $(call run_enable_nets,$$corner,$(NETS_SDC),$(OWN_DIR)/enable_nets_$$corner.rpt); \
 	done
-	status=0; for corner in $(NETS_CORNERS); do \
+	status=0; table=$(OWN_DIR)/enable_gates.txt; rm -f $$table; \
+	for corner in $(NETS_CORNERS); do \
 	  report=$(OWN_DIR)/enable_nets_$$corner.rpt; \
 	  grep -E "^(corner|parasitics|  FAIL|ENABLE)" $$report || echo "enable nets at $$corner: no report"; \
 	  grep -qx "ENABLE NETS PASS" $$report || status=1; \
-	done; exit $$status
+	  test -f $$table || grep -s -m 1 "^UNIT gate " $$report | cut -c 6- > $$table; \
+	  grep -s "^UNIT u_" $$report | cut -c 6- >> $$table; \
+	done; cat $$table; exit $$status
 
 # A multicycle path through the en_q tree of channel 1 must be reported.
 enable-nets-fault:
@@ -104,7 +109,20 @@ enable-nets-fault:
 	  echo "MISSED  enable nets fault"; exit 1; \
 	fi
 
-own-checks: em-check enable-nets clock-tree em-check-fault enable-nets-fault clock-tree-fault
+# A 0.1 ns max delay to the enable of the gate of u_ch0.u_place must fail
+# that gate's setup alone.
+enable-gates-fault:
+	mkdir -p $(OWN_DIR)
+	$(call run_enable_nets,slow,$(NETS_SDC) $(NETS_GATE_FAULT),$(OWN_DIR)/enable_gates_fault_slow.rpt); \
+	report=$(OWN_DIR)/enable_gates_fault_slow.rpt; \
+	if [ $$status -eq 1 ] && grep -q "^  FAIL gate u_ch0.u_place: negative setup slack" $$report \
+	  && [ $$(grep -c "^  FAIL gate " $$report) -eq 1 ]; then \
+	  echo "caught  enable gates fault: $$(grep "^UNIT u_ch0.u_place " $$report | cut -c 6-)"; \
+	else \
+	  echo "MISSED  enable gates fault (exit $$status)"; exit 1; \
+	fi
+
+own-checks: em-check enable-nets clock-tree em-check-fault enable-nets-fault enable-gates-fault clock-tree-fault
 
 # ============================================================================
 # Clock tree

@@ -1,14 +1,15 @@
 # ============================================================================
-# enable_nets.tcl : enable and broadcast nets at one corner
+# enable_nets.tcl : enable nets, broadcast nets and unit gates at one corner
 # ============================================================================
 
-set netlist   $::env(NETS_NETLIST)
-set spef      $::env(NETS_SPEF)
-set sdc_files $::env(NETS_SDC)
-set corner    $::env(NETS_CORNER)
-set report    $::env(NETS_REPORT)
-set platform  $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-set sram_lib  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set netlist    $::env(NETS_NETLIST)
+set spef       $::env(NETS_SPEF)
+set sdc_files  $::env(NETS_SDC)
+set corner     $::env(NETS_CORNER)
+set report     $::env(NETS_REPORT)
+set slew_limit $::env(NETS_GATE_SLEW_LIMIT)
+set platform   $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set sram_lib   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
 # ============================================================================
 # Libraries
@@ -242,6 +243,42 @@ foreach exception $held {
   [lindex $exception 0] {*}[lindex $exception 1]
 }
 
+# ============================================================================
+# Unit clock gates
+# ============================================================================
+
+set units {u_sel u_regs u_ch0.u_est u_ch1.u_est u_ch0.u_place u_ch1.u_place}
+
+proc gate_slack {delay pin} {
+  set ends [find_timing_paths -path_delay $delay -to $pin -group_path_count 1]
+  if {![llength $ends]} {
+    return ""
+  }
+  sta::time_sta_ui [[lindex $ends 0] slack]
+}
+
+set gate_rows {}
+foreach unit $units {
+  set name $unit.u_cg_unit.u_cell
+  set cell [get_cells -quiet $name]
+  set pin [get_pins -quiet $name/GATE]
+  if {$cell eq "" || $pin eq ""} {
+    lappend gate_rows [list $unit - "" "" ""]
+    continue
+  }
+  lappend gate_rows [list $unit [get_name [get_property $cell liberty_cell]] \
+    [gate_slack max $pin] [gate_slack min $pin] [get_property $pin slew_max]]
+}
+
+# A figure to a fixed number of places. The format goes through if and not
+# expr, which would turn 4.3600 back into 4.36.
+proc shown {value {places 4}} {
+  if {[string is double -strict $value]} {
+    return [format %.${places}f $value]
+  }
+  return "-"
+}
+
 set out [open $report w]
 puts $out "corner $corner  netlist $netlist"
 puts $out "parasitics $spef"
@@ -269,10 +306,7 @@ foreach {group patterns} $groups {
   if {[llength $found]} {
     lappend marks "covered by [join $found {; }]"
   }
-  set shown {}
-  foreach value [list $setup $hold $slew] {
-    lappend shown [expr {$value eq "" ? "-" : [format %.4f $value]}]
-  }
+  set shown [lmap value [list $setup $hold $slew] { shown $value }]
   puts $out [format "%-16s %6d %12s %12s %12s  %s" $group [llength $nets] {*}$shown \
     [expr {[llength $found] ? [llength $found] : "none"}]]
   foreach mark $marks {
@@ -280,6 +314,43 @@ foreach {group patterns} $groups {
     incr failed
   }
 }
+
+puts $out ""
+puts $out "unit gate enable (GATE pin), transition bound $slew_limit ns"
+puts $out [format "UNIT %-16s %-6s %-16s %10s %10s %10s" gate corner cell "setup ns" "hold ns" "slew ns"]
+if {![string is double -strict $slew_limit]} {
+  puts $out "  FAIL unit gates: no transition bound"
+  incr failed
+}
+foreach row $gate_rows {
+  lassign $row unit cell setup hold slew
+  if {$cell eq "-"} {
+    puts $out [format "UNIT %-16s %-6s %-16s %10s %10s %10s" $unit $corner - - - -]
+    puts $out "  FAIL gate $unit: no $unit.u_cg_unit.u_cell/GATE in the netlist"
+    incr failed
+    continue
+  }
+  set marks {}
+  foreach {figure value} [list setup $setup hold $hold] {
+    if {$value eq ""} {
+      lappend marks "no $figure path"
+    } elseif {$value < 0} {
+      lappend marks "negative $figure slack"
+    }
+  }
+  if {![string is double -strict $slew]} {
+    lappend marks "no transition"
+  } elseif {[string is double -strict $slew_limit] && $slew > $slew_limit} {
+    lappend marks [format "transition %.4f ns over %s ns" $slew $slew_limit]
+  }
+  set shown [lmap value [list $setup $hold $slew] { shown $value 3 }]
+  puts $out [format "UNIT %-16s %-6s %-16s %10s %10s %10s" $unit $corner $cell {*}$shown]
+  foreach mark $marks {
+    puts $out "  FAIL gate $unit: $mark"
+    incr failed
+  }
+}
+
 puts $out ""
 puts $out [expr {$failed ? "ENABLE NETS FAIL ($failed)" : "ENABLE NETS PASS"}]
 close $out
