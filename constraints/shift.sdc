@@ -7,7 +7,9 @@
 # ============================================================================
 
 # Both clock ports run at the 25 MHz shift clock. Chains 0 to 14 shift on
-# core_clk and chain 15 on reg_clk.
+# core_clk and chain 15 on reg_clk. Capture pulses both on the same edge, so
+# paths between them are timed as synchronous at 40 ns, apart from the
+# register port crossings, which keep their own bounds below.
 create_clock -name core_clk -period 40.0 [get_ports core_clk]
 create_clock -name reg_clk  -period 40.0 [get_ports reg_clk]
 
@@ -22,10 +24,12 @@ set_max_transition -clock_path 0.30 [get_clocks {core_clk reg_clk}]
 # ============================================================================
 
 # Shift mode holds scan_mode high, which bypasses both reset synchronizers
-# and opens every clock gate.
+# and opens the clock gates whose test enable is scan_mode.
 set_case_analysis 1 [get_ports scan_mode]
-# Shift mode holds scan_en high, which selects the scan input of every flop.
-set_case_analysis 1 [get_ports scan_en]
+
+# scan_en is left free, so this mode times the shift paths, the capture
+# paths at the shift clock, and scan_en itself to every scan enable and to
+# the unit clock gates' test enables.
 
 # ============================================================================
 # Derates
@@ -47,7 +51,7 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_out [get_ports scan_out[$chain]]
 }
 
-set core_inputs  [concat [get_ports {sample_en sample_ch0[*] sample_ch1[*]}] $core_scan_in]
+set core_inputs  [concat [get_ports {sample_en sample_ch0[*] sample_ch1[*] scan_en}] $core_scan_in]
 set reg_inputs   [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[15]}]
 set core_outputs [concat [get_ports {video_valid video_ch0[*] video_ch1[*]}] $core_scan_out]
 set reg_outputs  [get_ports {reg_ack reg_rdata[*] scan_out[15]}]
@@ -104,8 +108,8 @@ set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 # Register port crossings
 # ============================================================================
 
-# The functional data pins stay timed in shift mode, so the crossings of the
-# register port keep their functional bounds.
+# Capture times the functional data pins at the shift clock, so the
+# crossings of the register port keep their functional bounds.
 set command_words [get_cells {u_reg_port.cmd_write_q* u_reg_port.cmd_addr_q* u_reg_port.cmd_wdata_q*}]
 set read_word     [get_cells u_reg_port.core_rdata_q*]
 

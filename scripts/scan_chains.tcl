@@ -13,16 +13,22 @@ set block [ord::get_db_block]
 # Mode holds from the hand-off constraints
 # ============================================================================
 
+# A port that the mode leaves free, with an input delay in place of a hold,
+# is written as free: shift mode times scan_en between shift and capture.
 proc case_values {sdc_file} {
   set handle [open $sdc_file]
   set text [read $handle]
   close $handle
   set found {}
   foreach port {scan_mode scan_en} {
-    if {![regexp "set_case_analysis (\[01\]) \\\[get_ports \\{?$port\\}?\\\]" $text -> value]} {
-      error "scan chains: $sdc_file holds no case analysis on $port"
+    set ports "\\\[get_ports \\{?$port\\}?\\\]"
+    if {[regexp "set_case_analysis (\[01\]) $ports" $text -> value]} {
+      dict set found $port $value
+    } elseif {[regexp -line "^set_input_delay .*-max .*$ports" $text]} {
+      dict set found $port free
+    } else {
+      error "scan chains: $sdc_file neither holds $port nor gives it an input delay"
     }
-    dict set found $port $value
   }
   return $found
 }
