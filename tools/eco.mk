@@ -40,7 +40,7 @@ ECO_SETUP_MARGIN := 0.35
 ECO_PLACE_ROUNDS := 40
 
 # The frozen sources that the patches may touch, copied as they are.
-ECO_COPIED   := rtl model tb tests/cases design.json flow constraints doc/specification.rst
+ECO_COPIED   := rtl model tb tests/cases tests/units design.json flow constraints doc/specification.rst
 
 # The sign-off command reads a design file's paths from the project's root,
 # so the ECO's design file (build/eco/design.json) names the patched copy
@@ -54,7 +54,7 @@ ECO_RTL_FILES  = $(shell python3 -c 'import json, os, sys; print(" ".join(os.pat
 # Patched sources and their netlist
 # ----------------------------------------------------------------------------
 
-$(ECO_SRC)/design.json: $(ECO_PATCHES) $(wildcard $(FLOW_ROOT)/rtl/*.sv $(FLOW_ROOT)/tb/*.sv $(FLOW_ROOT)/model/*.sv) \
+$(ECO_SRC)/design.json: $(ECO_PATCHES) $(wildcard $(FLOW_ROOT)/rtl/*.sv $(FLOW_ROOT)/tb/*.sv $(FLOW_ROOT)/model/*.sv $(FLOW_ROOT)/tests/units/*.sv) \
                         $(FLOW_ROOT)/design.json
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
@@ -170,3 +170,136 @@ eco: $(ECO_RESULTS)/6_final.gds
 
 eco-clean:
 	rm -rf $(ECO_DIR)
+
+# ----------------------------------------------------------------------------
+# Metal-only ECO on the spare cells
+# ----------------------------------------------------------------------------
+
+# The same patch and cone, mapped onto the routed layout's free spare cells
+# (eco/spare_map.py), then the spares rewired (eco/spare_rewire.tcl) and
+# the changed nets routed (eco/eco_route.tcl with no diode repair). No cell
+# is added, removed, moved or resized, and fill and decap stay. The stages
+# run in a flow variant and home of their own, beside the stages above.
+
+METAL_HOME    := $(ECO_DIR)/metal
+METAL_VARIANT := metal
+METAL_RESULTS := $(METAL_HOME)/results/ihp-sg13g2/$(FLOW_TOP)/$(METAL_VARIANT)
+METAL_LOGS    := $(METAL_HOME)/logs/ihp-sg13g2/$(FLOW_TOP)/$(METAL_VARIANT)
+METAL_REPORTS := $(METAL_HOME)/reports/ihp-sg13g2/$(FLOW_TOP)/$(METAL_VARIANT)
+METAL_SPARES  := $(ECO_DIR)/spares
+
+# A spare is taken up to this distance (um) from its gate's drivers and
+# loads: the grid's pitch and a half, so that three or four clusters serve
+# each gate.
+METAL_REACH := 350
+
+.PHONY: eco-spares eco-metal
+
+# The cone for spares keeps each changed input's old logic where one gate
+# and a new select can correct it (cone.py --rectify).
+$(METAL_SPARES)/patch.tcl: $(FLOW_ROOT)/eco/cone.py $(ECO_NETLIST) $(ECO_BASE_NETLIST) $(ECO_BASE)/6_final.v
+	mkdir -p $(METAL_SPARES)
+	python3 $(FLOW_ROOT)/eco/cone.py --rectify --old $(ECO_BASE_NETLIST) --new $(ECO_NETLIST) --layout $(ECO_BASE)/6_final.v \
+	  --lef $(ECO_LEFS) --liberty $(ECO_LIB) \
+	  --json $(METAL_SPARES)/patch.json --report $(METAL_SPARES)/patch.txt --tcl $@.tmp > $(METAL_SPARES)/cone.log 2>&1 \
+	  || { tail -5 $(METAL_SPARES)/cone.log; exit 1; }
+	mv $@.tmp $@
+	cat $(METAL_SPARES)/patch.txt
+
+$(METAL_SPARES)/spares.tcl: $(FLOW_ROOT)/eco/spare_map.py $(FLOW_ROOT)/eco/cone.py $(METAL_SPARES)/patch.tcl $(ECO_BASE)/6_final.def
+	mkdir -p $(METAL_SPARES)
+	python3 $(FLOW_ROOT)/eco/spare_map.py --patch $(METAL_SPARES)/patch.json --layout $(ECO_BASE)/6_final.v \
+	  --def $(ECO_BASE)/6_final.def --lef $(ECO_LEFS) --liberty $(ECO_LIB) --reach $(METAL_REACH) \
+	  --work $(METAL_SPARES) --json $(METAL_SPARES)/spares.json --report $(METAL_SPARES)/spares.txt \
+	  --tcl $@.tmp > $(METAL_SPARES)/spare_map.log 2>&1 || { tail -5 $(METAL_SPARES)/spare_map.log; exit 1; }
+	mv $@.tmp $@
+	cat $(METAL_SPARES)/spare_map.log
+
+eco-spares: $(METAL_SPARES)/spares.tcl
+
+METAL_ORFS = $(MAKE) --no-print-directory -C $(ECO_DIR) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+	WORK_HOME=$(METAL_HOME) \
+	FLOW_VARIANT=$(METAL_VARIANT) \
+	FLOW_ROOT=$(FLOW_ROOT) \
+	SYNTH_NETLIST=$(ECO_NETLIST) \
+	NUM_CORES=$(FLOW_CORES) \
+	$(PNR_VARIABLES)
+
+define metal_stage
+	$(METAL_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/eco/$(1) RUN_LOG_NAME_STEM=$(basename $(3)) \
+	  ECO_START=$(2) ECO_IN=$(2) ECO_OUT=$(3) ECO_SDC=metal_0_start.sdc ECO_METAL_ONLY=1 \
+	  ECO_SPARES_TCL=$(METAL_SPARES)/spares.tcl ECO_FIGURES=$(METAL_REPORTS)/$(basename $(3)).txt > /dev/null
+	@grep -E "^\[ERROR|^Error" $(METAL_LOGS)/$(basename $(3)).log && exit 1 || true
+	@test -f $(METAL_RESULTS)/$(3) || { tail -20 $(METAL_LOGS)/$(basename $(3)).log; echo "eco: $(3) not written"; exit 1; }
+	@cat $(METAL_REPORTS)/$(basename $(3)).txt
+endef
+
+$(METAL_RESULTS)/metal_0_start.odb: $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.sdc
+	rm -rf $(METAL_HOME)
+	mkdir -p $(METAL_RESULTS) $(METAL_LOGS) $(METAL_REPORTS)
+	cp $(ECO_BASE)/6_final.sdc $(METAL_RESULTS)/metal_0_start.sdc
+	cp $(ECO_BASE)/6_final.odb $@
+
+$(METAL_RESULTS)/metal_1_rewire.odb: $(METAL_RESULTS)/metal_0_start.odb $(METAL_SPARES)/spares.tcl $(FLOW_ROOT)/eco/spare_rewire.tcl
+	$(call metal_stage,spare_rewire.tcl,metal_0_start.odb,metal_1_rewire.odb)
+
+$(METAL_RESULTS)/metal_2_route.odb: $(METAL_RESULTS)/metal_1_rewire.odb $(FLOW_ROOT)/eco/eco_route.tcl
+	$(call metal_stage,eco_route.tcl,metal_1_rewire.odb,metal_2_route.odb)
+
+# Fill and decap are those of the release: the routed database goes to the
+# flow's final report as it is.
+$(METAL_RESULTS)/6_1_fill.odb: $(METAL_RESULTS)/metal_2_route.odb
+	cp $< $@
+	cp $(METAL_RESULTS)/metal_0_start.sdc $(METAL_RESULTS)/6_1_fill.sdc
+	cp $(METAL_RESULTS)/metal_0_start.sdc $(METAL_RESULTS)/5_route.sdc
+
+$(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_1_fill.odb
+	rm -f $(METAL_RESULTS)/6_final.* $(METAL_RESULTS)/6_1_merged.gds
+	$(METAL_ORFS) do-6_final.sdc do-6_report > $(METAL_LOGS)/metal_final.log 2>&1 \
+	  || { tail -20 $(METAL_LOGS)/metal_final.log; exit 1; }
+	$(METAL_ORFS) do-gds > $(METAL_LOGS)/metal_gds.log 2>&1 || { tail -20 $(METAL_LOGS)/metal_gds.log; exit 1; }
+	@ls $(METAL_RESULTS)/6_final.odb $(METAL_RESULTS)/6_final.def $(METAL_RESULTS)/6_final.v $(METAL_RESULTS)/6_final.spef > /dev/null
+
+eco-metal: $(METAL_RESULTS)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Counter-clear run and register file counters of the patched copy
+# ----------------------------------------------------------------------------
+
+# The patched bench's counter-clear run passes on the patched RTL and on the
+# ECO's routed netlist, and fails on release 2.0's RTL and routed netlist,
+# where a write leaves the counters as they are.
+CLEAR_DIR   := $(ECO_DIR)/counter_clear
+CLEAR_BENCH := $(ECO_SRC)/model/gcr_model.sv $(ECO_SRC)/tb/gcr_tb_pkg.sv $(ECO_SRC)/tb/lufira_gcr_tb.sv
+CLEAR_ARGS  := +test=counter_clear +seed=14 +period_ns=6.25
+CLEAR_MISS  ?= BENCH FAIL
+
+.PHONY: counter-clear counter-clear-fault eco-reg-file-counters
+
+# $(1) run folder, $(2) design files.
+define clear_run
+	rm -rf $(1)
+	mkdir -p $(1)
+	printf '%s\n' $(2) $(CLEAR_BENCH) $(foreach model,$(GATE_MODELS),-v $(model)) +define+FUNCTIONAL -I $(1) > $(1)/files.f
+	cd $(1) && { $(SIM_EXE) sim -f files.f --top lufira_gcr_tb -nospecify --threads $(SIM_THREADS) \
+	  --seed 1 $(CLEAR_ARGS) > sim.log 2>&1; echo $$? > sim.status; }
+endef
+
+counter-clear: $(ECO_DESIGN) $(METAL_RESULTS)/6_final.gds
+	$(call clear_run,$(CLEAR_DIR)/rtl_2_1,$(ECO_RTL_FILES))
+	$(call gate_expect_pass,$(CLEAR_DIR)/rtl_2_1,BENCH PASS)
+	$(call clear_run,$(CLEAR_DIR)/gate_2_1,$(METAL_RESULTS)/6_final.v)
+	$(call gate_expect_pass,$(CLEAR_DIR)/gate_2_1,BENCH PASS)
+	@echo "counter-clear: PASS on the patched RTL and on the ECO's routed netlist"
+
+counter-clear-fault: $(ECO_DESIGN)
+	$(call clear_run,$(CLEAR_DIR)/rtl_2_0,$(RTL_FILES))
+	$(call gate_expect_fail,$(CLEAR_DIR)/rtl_2_0,$(CLEAR_MISS))
+	$(call clear_run,$(CLEAR_DIR)/gate_2_0,$(ECO_BASE)/6_final.v)
+	$(call gate_expect_fail,$(CLEAR_DIR)/gate_2_0,$(CLEAR_MISS))
+
+# The register file's counter bench of the patched copy, with its mutant.
+eco-reg-file-counters: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory reg-file-counters reg-file-counters-fault \
+	  UNITS_RTL=$(ECO_SRC)/rtl UNITS_TESTS=$(ECO_SRC)/tests/units UNITS_DIR=$(FLOW_ROOT)/build/units_2_1

@@ -15,8 +15,11 @@ GATING_PATTERN := *.u_cg_unit
 GATING_SCRIPT  := python3 $(FLOW_ROOT)/scripts/gate_check.py
 GATING_MONITOR := $(GATING_DIR)/gcr_gate_check.sv
 
-GATING_SOURCES := $(shell python3 -c 'import json, os, sys; root = os.path.dirname(os.path.abspath(sys.argv[1])); design = json.load(open(sys.argv[1])); print(" ".join(os.path.join(root, name) for name in design["files"] + design["bench"]["files"]))' $(DESIGN_JSON) 2>/dev/null)
-GATING_RUNS    := $(shell python3 -c 'import json, sys; print(" ".join(args.replace("+", "").replace(" ", "_").replace("=", "-") for args in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_JSON) 2>/dev/null) test-status_seed-13
+GATING_DESIGN  ?= $(DESIGN_JSON)
+GATING_NETLIST ?= $(NETLIST)
+GATING_EXTRA   ?= test-status_seed-13
+GATING_SOURCES := $(shell python3 -c 'import json, os, sys; root = os.path.dirname(os.path.abspath(sys.argv[1])); design = json.load(open(sys.argv[1])); print(" ".join(os.path.join(root, name) for name in design["files"] + design["bench"]["files"]))' $(GATING_DESIGN) 2>/dev/null)
+GATING_RUNS    := $(shell python3 -c 'import json, sys; print(" ".join(args.replace("+", "").replace(" ", "_").replace("=", "-") for args in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(GATING_DESIGN) 2>/dev/null) $(GATING_EXTRA)
 GATING_ARGS     = $(subst _, ,$(subst -,=,$(patsubst %,+%,$(subst _,_+,$(1)))))
 GATING_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -30,17 +33,17 @@ GATING_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_
 # Monitor and file lists
 # ============================================================================
 
-$(GATING_MONITOR): $(NETLIST) $(FLOW_ROOT)/scripts/gate_check.py
+$(GATING_MONITOR): $(GATING_NETLIST) $(FLOW_ROOT)/scripts/gate_check.py
 	mkdir -p $(GATING_DIR)
-	$(GATING_SCRIPT) $(NETLIST) --gates '$(GATING_PATTERN)' --out $@
+	$(GATING_SCRIPT) $(GATING_NETLIST) --gates '$(GATING_PATTERN)' --out $@
 
-$(GATING_DIR)/files.f: $(GATING_MONITOR) $(GATING_TESTS)/open_clock_gate.sv $(DESIGN_JSON)
-	@test -n "$(GATING_SOURCES)" || { echo "gate-check: no design files from $(DESIGN_JSON)"; exit 1; }
+$(GATING_DIR)/files.f: $(GATING_MONITOR) $(GATING_TESTS)/open_clock_gate.sv $(GATING_DESIGN)
+	@test -n "$(GATING_SOURCES)" || { echo "gate-check: no design files from $(GATING_DESIGN)"; exit 1; }
 	printf '%s\n' $(GATING_SOURCES) $(GATING_TESTS)/open_clock_gate.sv $(GATING_MONITOR) \
 	  $(foreach model,$(GATING_MODELS),-v $(model)) +define+FUNCTIONAL > $@
 
 # The fault's monitor is a copy that defines GATE_CHECK_LATE itself.
-$(GATING_DIR)/late/files.f: $(GATING_MONITOR) $(GATING_TESTS)/open_clock_gate.sv $(DESIGN_JSON)
+$(GATING_DIR)/late/files.f: $(GATING_MONITOR) $(GATING_TESTS)/open_clock_gate.sv $(GATING_DESIGN)
 	mkdir -p $(GATING_DIR)/late
 	{ echo '`define GATE_CHECK_LATE'; cat $(GATING_MONITOR); } > $(GATING_DIR)/late/gcr_gate_check.sv
 	printf '%s\n' $(GATING_SOURCES) $(GATING_TESTS)/open_clock_gate.sv $(GATING_DIR)/late/gcr_gate_check.sv \
