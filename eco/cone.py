@@ -338,6 +338,8 @@ def main():
     ap.add_argument('--json', required=True)
     ap.add_argument('--report', required=True)
     ap.add_argument('--tcl', required=True)
+    ap.add_argument('--rectify', action='store_true',
+                    help='keep each changed input\'s old logic and add a correction where one is found')
     args = ap.parse_args()
 
     lef = read_lef_pins(args.lef)
@@ -431,8 +433,118 @@ def main():
             if p != pin:
                 take(n)
 
-    for point in changed:
-        take(new_points[point])
+    # Rectification: where the new input equals "X ? Y : old" for a net X of
+    # the new netlist and a constant or a net Y of the layout, the old logic
+    # stays and only X's cone and one correcting gate are new. X must cover
+    # every pattern on which the input changed; the rarest such X is taken.
+    corrections = {}
+    if args.rectify:
+        by_name_reg = defaultdict(list)
+        for inst, master in lay.cells.items():
+            if is_state(master):
+                by_name_reg[register_name(inst)].append(inst)
+        candidates = []
+        for net in new.driver:
+            master = new.cells[new.driver[net][0]]
+            if is_state(master) or master.startswith('sg13g2_tie'):
+                continue
+            v = new_val.get(net)
+            if v is None:
+                continue
+            candidates.append((v.bit_count(), new_depth(net), net, v))
+        candidates.sort()
+        supply_by_mask = {}
+
+        # Where no single net selects the change, two nets of the input's own
+        # cone in the new netlist may, one of them possibly inverted: the
+        # rarest such pair that leaves a constant is taken.
+        def pair_select(point, f_new, diff):
+            cone_nets = []
+            seen = set()
+            stack = [new_points[point]]
+            while stack and len(cone_nets) < 400:
+                net = stack.pop()
+                if net in seen or net not in new.driver:
+                    continue
+                seen.add(net)
+                inst, pin = new.driver[net]
+                if is_state(new.cells[inst]) or new.cells[inst].startswith('sg13g2_tie'):
+                    continue
+                if net != new_points[point]:
+                    cone_nets.append(net)
+                stack.extend(n for p, n in new.conns[inst].items() if p != pin)
+            terms = []
+            for net in cone_nets:
+                v = new_val.get(net)
+                if v is None:
+                    continue
+                terms.append((net, False, v))
+                terms.append((net, True, ~v & MASK))
+            terms = [t for t in terms if not diff & ~t[2]]
+            best = None
+            for i, (a, a_inv, va) in enumerate(terms):
+                for b, b_inv, vb in terms[i + 1:]:
+                    if a == b:
+                        continue
+                    x = va & vb
+                    if diff & ~x:
+                        continue
+                    if not f_new & x:
+                        y = {'const': 0}
+                    elif not ~f_new & x & MASK:
+                        y = {'const': 1}
+                    else:
+                        continue
+                    count = x.bit_count()
+                    if best is None or count < best[0]:
+                        best = (count, ((a, a_inv), (b, b_inv)), y)
+            if best is None:
+                return None
+            return (best[1], best[2])
+
+        for point in changed:
+            kind, name, pin = point
+            f_new = val(new_val, new_points[point])
+            diff = f_new ^ val(old_val, old_points[point])
+            need = diff.bit_count()
+            found = None
+            for count, _, net, x in candidates:
+                if count < need or diff & ~x:
+                    continue
+                if count > 64 * need:
+                    break
+                if not f_new & x:
+                    found = (net, {'const': 0})
+                elif not ~f_new & x & MASK:
+                    found = (net, {'const': 1})
+                elif len(supply_by_mask) < 16 or net in supply_by_mask:
+                    # layout nets by their values under x, hashed to save memory
+                    if net not in supply_by_mask:
+                        table = defaultdict(list)
+                        for v, (_, s) in supply.items():
+                            table[hash(v & x)].append((v, s))
+                        supply_by_mask[net] = table
+                    want = f_new & x
+                    for v, s in supply_by_mask[net].get(hash(want), []):
+                        if v & x == want:
+                            found = (net, {'layout': s})
+                            break
+                if found:
+                    break
+            if not found:
+                found = pair_select(point, f_new, diff)
+            if found and len(by_name_reg.get(name, [])) == 1:
+                corrections[point] = found
+        for point in changed:
+            if point in corrections:
+                x_net = corrections[point][0]
+                for net in ([term[0] for term in x_net] if isinstance(x_net, tuple) else [x_net]):
+                    take(net)
+            else:
+                take(new_points[point])
+    else:
+        for point in changed:
+            take(new_points[point])
 
     def ref(net):
         if net in ("1'b0", "1'h0"):
@@ -450,7 +562,47 @@ def main():
         inst, pin = lay.driver[target]
         return {'inst': inst, 'pin': pin, 'net': target}
 
+    def layout_ref(net):
+        if net in lay.inputs:
+            return {'port': net}
+        inst, pin = lay.driver[net]
+        return {'inst': inst, 'pin': pin, 'net': net}
+
     cells = []
+    correction_out = {}
+    for k, point in enumerate(sorted(corrections)):
+        x_net, y = corrections[point]
+        name = f'rectify_{k}'
+        out = f'{name}_out'
+        nets_new.add(out)
+        if isinstance(x_net, tuple):
+            # the select of a pair: AND of the two terms, either inverted
+            (a, a_inv), (b, b_inv) = x_net
+            select = f'{name}_select'
+            nets_new.add(select)
+            if not a_inv and not b_inv:
+                master, pins = 'sg13g2_and2_1', {'A': ref(a), 'B': ref(b), 'X': {'new': select}}
+            elif a_inv and b_inv:
+                master, pins = 'sg13g2_nor2_1', {'A': ref(a), 'B': ref(b), 'Y': {'new': select}}
+            elif a_inv:
+                master, pins = 'sg13g2_nor2b_1', {'A': ref(a), 'B_N': ref(b), 'Y': {'new': select}}
+            else:
+                master, pins = 'sg13g2_nor2b_1', {'A': ref(b), 'B_N': ref(a), 'Y': {'new': select}}
+            cells.append({'name': f'{name}_select', 'master': master, 'pins': pins})
+            x_net = select
+        correction_out[point] = out
+        inst = by_name_reg[point[1]][0]
+        old_ref = layout_ref(lay.conns[inst][point[2]])
+        if y == {'const': 0}:
+            cells.append({'name': name, 'master': 'sg13g2_nor2b_1',
+                          'pins': {'A': ref(x_net), 'B_N': old_ref, 'Y': {'new': out}}})
+        elif y == {'const': 1}:
+            cells.append({'name': name, 'master': 'sg13g2_or2_1',
+                          'pins': {'A': ref(x_net), 'B': old_ref, 'X': {'new': out}}})
+        else:
+            cells.append({'name': name, 'master': 'sg13g2_mux2_1',
+                          'pins': {'S': ref(x_net), 'A1': layout_ref(y['layout']), 'A0': old_ref,
+                                   'X': {'new': out}}})
     for inst in sorted(gates):
         cells.append({'name': inst, 'master': gates[inst],
                       'pins': {p: ref(n) for p, n in sorted(new.conns[inst].items())}})
@@ -466,8 +618,10 @@ def main():
         found = by_name.get(name, [])
         if len(found) != 1:
             raise SystemExit(f'register {name}: {len(found)} instances in the layout')
+        source = ({'new': correction_out[(kind, name, pin)]} if (kind, name, pin) in correction_out
+                  else ref(new_points[(kind, name, pin)]))
         roots.append({'register': name, 'inst': found[0], 'pin': pin,
-                      'net': ref(new_points[(kind, name, pin)]),
+                      'net': source,
                       'old_net': lay.conns[found[0]].get(pin)})
 
     # The old cone: layout gates that only the moved inputs read, once they
@@ -519,6 +673,7 @@ def main():
     changed_nets -= {"1'b0", "1'b1", "1'h0", "1'h1"}
 
     json.dump({'old': args.old, 'new': args.new, 'layout': args.layout, 'width': WIDTH,
+               'rectified': len(corrections),
                'roots': roots, 'cells': cells, 'dead_estimate': sorted(dead),
                'nets_estimate': len(changed_nets)},
               open(args.json, 'w'), indent=1, sort_keys=True)
@@ -533,6 +688,8 @@ def main():
         for kind, name, pin in changed:
             witness = (val(new_val, new_points[(kind, name, pin)]) ^ val(old_val, old_points[(kind, name, pin)]))
             out.write(f'  {kind} {name} {pin}: differs in {bin(witness).count("1")} of {WIDTH} patterns\n')
+        if args.rectify:
+            out.write(f'inputs kept with a correcting gate: {len(corrections)} of {len(changed)}\n')
         out.write(f'patch cells (cells_added before placement repair): {len(cells)}\n')
         for master, count in sorted(Counter(c["master"] for c in cells).items()):
             out.write(f'  {master} {count}\n')

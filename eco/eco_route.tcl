@@ -8,7 +8,7 @@
 # wire, and antenna repair runs as in the flow's routing stage. The
 # property is taken off once the nets are routed.
 #
-# Inputs (environment): ECO_IN, ECO_SDC, ECO_OUT, ECO_FIGURES, and the
+# Inputs (environment): ECO_IN, ECO_SDC, ECO_OUT, ECO_FIGURES, ECO_METAL_ONLY, and the
 # flow's routing variables (layers, global-route hooks, antenna rounds).
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -42,7 +42,8 @@ if {![llength $touched]} {
 
 # The router follows edits made within the incremental session: each
 # touched net loses its wire, and its pins are joined again so that the
-# net counts as changed (pins of dont_touch cells stay as they are).
+# net counts as changed. dont_touch is lifted for the join only, since
+# spare and tie cells are dont_touch.
 global_route -start_incremental
 set wired 0
 foreach net $touched {
@@ -52,10 +53,12 @@ foreach net $touched {
     incr wired
   }
   foreach iterm [$net getITerms] {
-    if {![[$iterm getInst] isDoNotTouch]} {
-      $iterm disconnect
-      $iterm connect $net
-    }
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $held
   }
 }
 global_route -end_incremental
@@ -66,8 +69,13 @@ global_route -end_incremental
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/[file rootname $::env(ECO_OUT)]_drc.rpt -verbose 1]
 detailed_route {*}$route_args
+# A metal-only change adds no diode, so antenna repair is left out there.
 set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+set antenna_limit $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)
+if {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY)} {
+  set antenna_limit 0
+}
+while {[check_antennas] && $antenna_rounds < $antenna_limit} {
   repair_antennas
   detailed_route {*}$route_args
   incr antenna_rounds
