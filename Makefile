@@ -22,6 +22,7 @@ include scripts/power.mk
 include scripts/listed.mk
 include scripts/performance.mk
 include tools/eco.mk
+include scripts/eco_checks.mk
 include tools/gating.mk
 include tools/units.mk
 
@@ -102,18 +103,25 @@ check-flow-faults:
 
 ci: bench function final check-flow check-floorplan early equivalence
 
-# Release 2.0 from the sources, its whole sign-off run and every own check
-# on its layout. Each one runs even where an earlier one failed, and any
-# failure fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Release 2.0 from the sources and release 2.1, its metal-only ECO, then
+# each configuration's whole sign-off run and every own check on its
+# layout. Each one runs even where an earlier one failed, and any failure
+# fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv from
+# these runs; ECO_SIGNOFF_FLAGS, where given, replaces it for release 2.1.
 SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
-signoff: final
+signoff: final eco-metal
 	status=0; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	for target in check-floorplan check-flow gate-checks own-checks mutant-proof performance-listed \
 	              views-check views-check-faults liberty-check liberty-check-fault views-lef-compare \
 	              window-shares power-units power-units-fault status-listed status-listed-fault \
 	              gate-check gate-check-fault reg-file-counters reg-file-counters-fault; do \
+	  $(MAKE) --no-print-directory $$target || { echo "$$target: FAIL"; status=1; }; \
+	done; \
+	$(ECO_SIGNOFF) $(ECO_SIGNOFF_FLAGS) || status=1; \
+	for target in eco-checks views-checks-2.1 views-lef-compare-2.1 views-model-compare-2.1; do \
 	  $(MAKE) --no-print-directory $$target || { echo "$$target: FAIL"; status=1; }; \
 	done; \
 	exit $$status
@@ -132,7 +140,8 @@ performance-listed:
 
 clean:
 	rm -rf build/flow build/signoff build/sim build/gate build/own build/views build/formal build/perf \
-	  build/eco build/gating build/listed build/power build/units
+	  build/eco build/gating build/listed build/power build/units \
+	  build/checks_2_1 build/own_2_1 build/gate_2_1 build/power_2_1 build/views_2_1 build/gating_2_1 build/units_2_1
 
 # Equivalence in CI: a failure or an undecided proof stands only while
 # signoff/pending lists it.
@@ -145,10 +154,17 @@ equivalence-ci:
 # ============================================================================
 
 # make views writes release 2.0's views from the layout, with their checks
-# in make signoff.
+# in make signoff. make views-2.1 writes release 2.1's from the metal-only
+# ECO's layout, with its own sign-off configuration.
 VIEWS_DIR := $(FLOW_ROOT)/build/views
 
-.PHONY: views views-lef-compare views-model-compare
+VIEWS_2_1_DIR     := $(FLOW_ROOT)/build/views_2_1
+VIEWS_2_1_RESULTS := $(METAL_RESULTS)
+VIEWS_2_1_CONFIG  := signoff/lufira_gcr_2_1.toml
+VIEWS_2_1          = ORFS_RESULTS=$(VIEWS_2_1_RESULTS) VIEW_DIR=$(VIEWS_2_1_DIR) CONFIG=$(VIEWS_2_1_CONFIG)
+
+.PHONY: views views-lef-compare views-model-compare \
+        views-2.1 views-checks-2.1 views-lef-compare-2.1 views-model-compare-2.1
 
 views: final
 	$(MAKE) --no-print-directory view-set
@@ -199,6 +215,104 @@ views-model-compare:
 	@if python3 scripts/compare_models.py --views $(MODELS_BEFORE) $(VIEWS_DIR)/renamed_shift > $(VIEWS_DIR)/renamed_shift.log; then \
 	  echo "MISSED  views-model-compare fault: a renamed pin of the shift model compares"; exit 1; \
 	fi; echo "caught  views-model-compare fault: $$(grep -m1 '^MODELS DIFFER' $(VIEWS_DIR)/renamed_shift.log | head -c 100)"
+
+# ----------------------------------------------------------------------------
+# Release 2.1
+# ----------------------------------------------------------------------------
+
+views-2.1: eco-metal
+	$(MAKE) --no-print-directory view-set $(VIEWS_2_1)
+
+# The view checks and Liberty checks on release 2.1's views
+views-checks-2.1: views-2.1
+	status=0; \
+	for target in views-check views-check-faults liberty-check liberty-check-fault; do \
+	  $(MAKE) --no-print-directory $$target $(VIEWS_2_1) || { echo "$$target on release 2.1: FAIL"; status=1; }; \
+	done; exit $$status
+
+# Release 2.1 changes metal only, with pins, pin order and outline frozen,
+# so its abstract must equal release 2.0's byte for byte, antenna lines
+# included, but for the comment lines, which name the source files. A
+# rerouted net that reaches a pin changes that pin's antenna lines, so the
+# differing lines are listed with their pins (the first 40) and the target
+# fails. A copy with one pin moved and a copy with one antenna area changed
+# must both differ.
+VIEWS_LEF_BODY   = grep -v '^\#' $(1) > $(2)
+VIEWS_LEF_PLACED = awk 'BEGIN {section = "LEF"} /^ *(MACRO|PIN) /{section = $$1 " " $$2} /^ *OBS/{section = "OBS"} \
+	{line = $$0; sub(/^ +/, "", line); print section ": " line}' $(1) > $(2)
+
+# $(1) release 2.0's body, $(2) release 2.1's, $(3) the listing
+VIEWS_LEF_DIFF = cmp -s $(1) $(2) && exit 0; \
+	$(call VIEWS_LEF_PLACED,$(1),$(3).before); $(call VIEWS_LEF_PLACED,$(2),$(3).after); \
+	diff --old-line-format='2.0  %L' --new-line-format='2.1  %L' --unchanged-line-format='' \
+	  $(3).before $(3).after > $(3); \
+	count=$$(wc -l < $(3)); \
+	echo "release 2.1's LEF differs from release 2.0's in $$count lines, $$(grep -c ANTENNA $(3)) of them antenna lines:"; \
+	head -40 $(3); \
+	if [ $$count -gt 40 ]; then echo "($$((count - 40)) more lines in $(3))"; fi; \
+	exit 1
+
+views-lef-compare-2.1:
+	$(MAKE) --no-print-directory $(VIEWS_DIR)/lufira_gcr.lef VIEW_DIR=$(VIEWS_DIR)
+	$(MAKE) --no-print-directory $(VIEWS_2_1_DIR)/lufira_gcr.lef $(VIEWS_2_1)
+	$(call VIEWS_LEF_BODY,$(VIEWS_DIR)/lufira_gcr.lef,$(VIEWS_2_1_DIR)/lef_2_0.body)
+	$(call VIEWS_LEF_BODY,$(VIEWS_2_1_DIR)/lufira_gcr.lef,$(VIEWS_2_1_DIR)/lef_2_1.body)
+	@$(call VIEWS_LEF_DIFF,$(VIEWS_2_1_DIR)/lef_2_0.body,$(VIEWS_2_1_DIR)/lef_2_1.body,$(VIEWS_2_1_DIR)/lef_diff.txt)
+	@echo "views-lef-compare-2.1: release 2.1's LEF equals release 2.0's, $$(wc -l < $(VIEWS_2_1_DIR)/lef_2_1.body) lines ($$(md5sum < $(VIEWS_2_1_DIR)/lef_2_1.body | cut -c1-32)), $$(grep -c '^ *ANTENNA' $(VIEWS_2_1_DIR)/lef_2_1.body) antenna lines included"
+
+	rm -rf $(VIEWS_2_1_DIR)/lef_faults; mkdir -p $(VIEWS_2_1_DIR)/lef_faults
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); print(re.sub(r"(RECT\s+)(\d+\.?\d*)", lambda m: m.group(1) + str(round(float(m.group(2)) + 0.48, 3)), text, count=1), end="")' \
+	  $(VIEWS_2_1_DIR)/lef_2_1.body > $(VIEWS_2_1_DIR)/lef_faults/moved_pin.body
+	@if ( $(call VIEWS_LEF_DIFF,$(VIEWS_2_1_DIR)/lef_2_0.body,$(VIEWS_2_1_DIR)/lef_faults/moved_pin.body,$(VIEWS_2_1_DIR)/lef_faults/moved_pin.txt) ) \
+	    > $(VIEWS_2_1_DIR)/lef_faults/moved_pin.log || ! grep -q '^2.1  PIN .*: RECT' $(VIEWS_2_1_DIR)/lef_faults/moved_pin.txt; then \
+	  echo "MISSED  views-lef-compare-2.1 fault: a moved pin compares equal or is not listed"; exit 1; \
+	fi; echo "caught  views-lef-compare-2.1 fault: $$(grep -m1 '^2.1  PIN' $(VIEWS_2_1_DIR)/lef_faults/moved_pin.txt)"
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); print(re.sub(r"(ANTENNAPARTIALMETALAREA\s+)(\d+\.?\d*)", lambda m: m.group(1) + "%.6f" % (float(m.group(2)) + 1.0), text, count=1), end="")' \
+	  $(VIEWS_2_1_DIR)/lef_2_1.body > $(VIEWS_2_1_DIR)/lef_faults/antenna.body
+	@if ( $(call VIEWS_LEF_DIFF,$(VIEWS_2_1_DIR)/lef_2_0.body,$(VIEWS_2_1_DIR)/lef_faults/antenna.body,$(VIEWS_2_1_DIR)/lef_faults/antenna.txt) ) \
+	    > $(VIEWS_2_1_DIR)/lef_faults/antenna.log || ! grep -q '^2.1  PIN .*: ANTENNA' $(VIEWS_2_1_DIR)/lef_faults/antenna.txt; then \
+	  echo "MISSED  views-lef-compare-2.1 fault: a changed antenna area compares equal or is not listed"; exit 1; \
+	fi; echo "caught  views-lef-compare-2.1 fault: $$(grep -m1 '^2.1  PIN' $(VIEWS_2_1_DIR)/lef_faults/antenna.txt)"
+
+# Release 2.1's models against release 2.0's, every mode at both corners,
+# for the integration notes. All eight models must be there, since the
+# comparison passes over a model that neither folder holds. The faults: a
+# copy of the func slow model with one pin renamed, the models with one pin
+# of the shift slow model renamed, and the models without the shift fast
+# one.
+VIEWS_MODEL_NAMES := $(notdir $(VIEW_MODELS))
+VIEWS_MODEL_FAULTS = $(VIEWS_2_1_DIR)/model_faults
+
+views-model-compare-2.1:
+	$(MAKE) --no-print-directory view-lib VIEW_DIR=$(VIEWS_DIR)
+	$(MAKE) --no-print-directory view-lib $(VIEWS_2_1)
+	@for name in $(VIEWS_MODEL_NAMES); do \
+	  for folder in $(VIEWS_DIR) $(VIEWS_2_1_DIR); do \
+	    test -s $$folder/$$name || { echo "views-model-compare-2.1: no model $$folder/$$name"; exit 1; }; \
+	  done; \
+	done
+	python3 scripts/compare_models.py --views $(VIEWS_DIR) $(VIEWS_2_1_DIR)
+
+	rm -rf $(VIEWS_MODEL_FAULTS); mkdir -p $(VIEWS_MODEL_FAULTS)/renamed_shift $(VIEWS_MODEL_FAULTS)/dropped_shift
+	sed 's/pin("video_valid")/pin("video_valid_renamed")/' $(VIEWS_2_1_DIR)/lufira_gcr_slow.lib > $(VIEWS_MODEL_FAULTS)/renamed_pin_slow.lib
+	@if python3 scripts/compare_models.py $(VIEWS_DIR)/lufira_gcr_slow.lib $(VIEWS_MODEL_FAULTS)/renamed_pin_slow.lib \
+	    > $(VIEWS_MODEL_FAULTS)/renamed_pin.log; then \
+	  echo "MISSED  views-model-compare-2.1 fault: a renamed pin compares"; exit 1; \
+	fi; echo "caught  views-model-compare-2.1 fault: $$(head -c 100 $(VIEWS_MODEL_FAULTS)/renamed_pin.log)"
+	cp $(VIEWS_2_1_DIR)/lufira_gcr_slow.lib $(VIEWS_2_1_DIR)/lufira_gcr_fast.lib $(VIEWS_2_1_DIR)/lufira_gcr_shift_fast.lib \
+	  $(VIEWS_MODEL_FAULTS)/renamed_shift/
+	sed 's/pin("scan_out\[3\]")/pin("scan_out_renamed[3]")/' $(VIEWS_2_1_DIR)/lufira_gcr_shift_slow.lib \
+	  > $(VIEWS_MODEL_FAULTS)/renamed_shift/lufira_gcr_shift_slow.lib
+	@if python3 scripts/compare_models.py --views $(VIEWS_DIR) $(VIEWS_MODEL_FAULTS)/renamed_shift \
+	    > $(VIEWS_MODEL_FAULTS)/renamed_shift.log; then \
+	  echo "MISSED  views-model-compare-2.1 fault: a renamed pin of the shift model compares"; exit 1; \
+	fi; echo "caught  views-model-compare-2.1 fault: $$(grep -m1 '^MODELS DIFFER' $(VIEWS_MODEL_FAULTS)/renamed_shift.log | head -c 100)"
+	cp $(VIEWS_2_1_DIR)/lufira_gcr_slow.lib $(VIEWS_2_1_DIR)/lufira_gcr_fast.lib $(VIEWS_2_1_DIR)/lufira_gcr_shift_slow.lib \
+	  $(VIEWS_MODEL_FAULTS)/dropped_shift/
+	@if python3 scripts/compare_models.py --views $(VIEWS_DIR) $(VIEWS_MODEL_FAULTS)/dropped_shift \
+	    > $(VIEWS_MODEL_FAULTS)/dropped_shift.log; then \
+	  echo "MISSED  views-model-compare-2.1 fault: a missing shift fast model compares"; exit 1; \
+	fi; echo "caught  views-model-compare-2.1 fault: $$(grep -m1 '^MODEL DROPPED' $(VIEWS_MODEL_FAULTS)/dropped_shift.log | head -c 100)"
 
 # Layout picture for the README (OpenROAD's viewer, without a display)
 image:

@@ -11,8 +11,9 @@ Functional ECO
 The stages in this folder change a routed release layout to match patched
 RTL while every other cell keeps its place and most wires keep their
 route. Release 1.1 was made with them on release 1.0's layout (run E1,
-``runs/release_1_1.rst``). Its patch and sign-off configuration are kept
-at commit ``5bbdfdb``, and main carries no patch.
+``runs/release_1_1.rst``), and its patch and sign-off configuration are
+kept at commit ``5bbdfdb``. Main carries release 2.1's patch, which is
+made on release 2.0's spare cells in metal alone (section 3).
 
 For a new change:
 
@@ -44,7 +45,7 @@ For a new change:
 2 Files
 =======
 
-The table lists the stages and scripts.
+The table lists the stages and scripts of a change that adds cells.
 
 ===================  ======================================================
 File                 Step
@@ -63,6 +64,49 @@ File                 Step
                      check that the configuration lists the same ones
 ===================  ======================================================
 
-Release 2.0 places spare cells across the core (``runs/release_2_0.rst``).
-A change that fits them is made by rewiring spares in metal, which these
-stages do not do yet: ``eco_patch.tcl`` adds base-layer cells.
+3 Metal-only change
+===================
+
+Release 2.0 places 55 clusters of spare cells across the core
+(``runs/release_2_0.rst``). Release 2.1 is made on them in metal alone
+(run E2, ``runs/release_2_1.rst``): no cell is added, removed, moved or
+resized, and fill and decap stay. Its patch is ``counter_clear.patch``.
+
+``make eco-metal`` runs the stages below on the routed release database
+in ``build/eco/metal``, after the patched copy is synthesized as above.
+
+=========================  ==================================================
+Stage                      Work
+=========================  ==================================================
+``cone.py --rectify``      keeps each changed register input's old logic and
+                           finds a select (one net of the patched netlist, or
+                           two nets of its cone) under which the new input is
+                           a constant or a layout net; the patch is the
+                           select's cone and one correcting gate per input
+``spare_map.py``           maps the patch onto the free spare kinds, buffers
+                           nets over the fanout limit with spare ``buf_2``
+                           cells, assigns each gate to the nearest free
+                           spare of its kind or of a kind that can stand in
+                           for it, shortens the wire by moving gates between
+                           free spares, and checks the wired spares against
+                           the patch on random patterns
+``spare_rewire.tcl``       moves the spares' inputs from their tie nets to
+                           the cone, drives new nets from their outputs,
+                           moves the changed register inputs, disconnects
+                           the outputs of retired gates, and fails if any
+                           cell's master, place or orientation changed
+``eco_route.tcl``          incremental global and detailed routing of the
+                           nets whose pins changed, with no antenna diodes
+``layers_touched.py``      the wire and via layers that the change touched
+                           against the release's DEF, which are the masks
+                           that it costs
+=========================  ==================================================
+
+``build/eco/spares/spares.txt`` lists the spares used (name, kind, the
+function that it takes, place, distance from its gate's drivers and
+loads) and the spares left in each cluster, for the next change.
+
+The routing stage cannot hold the upper masks: lowering the top routing
+layer for the change made the detailed router route 26,331 unchanged nets
+anew (run E2, attempt 3). A change that must keep masks has to route its
+nets in a session in which every other net is special.

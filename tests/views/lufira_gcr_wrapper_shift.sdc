@@ -23,9 +23,8 @@ set_clock_uncertainty -hold  0.05 [get_clocks {core_clk reg_clk}]
 # Mode
 # ============================================================================
 
-# Shift mode, as in the block: scan_mode and scan_en held high
+# Shift mode, as in the block: scan_mode held high and scan_en left free
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # ============================================================================
 # Derates
@@ -47,7 +46,7 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_out [get_ports scan_out[$chain]]
 }
 
-set core_inputs  [concat [get_ports {sample_en sample_ch0[*] sample_ch1[*]}] $core_scan_in]
+set core_inputs  [concat [get_ports {sample_en sample_ch0[*] sample_ch1[*] scan_en}] $core_scan_in]
 set reg_inputs   [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[15]}]
 set core_outputs [concat [get_ports {video_valid video_ch0[*] video_ch1[*]}] $core_scan_out]
 set reg_outputs  [get_ports {reg_ack reg_rdata[*] scan_out[15]}]
