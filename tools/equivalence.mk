@@ -57,3 +57,45 @@ equivalence:
 	  status=$$?; grep -h "Verdict" run.log; \
 	  if [ $$status -ne 0 ]; then tail -15 run.log; echo "EQCHECK FAIL (exit $$status)"; exit 1; fi
 	@echo "EQCHECK PASS"
+
+# ============================================================================
+# Netlist against netlist
+# ============================================================================
+
+# A routed netlist against the synthesized netlist that it was made from,
+# each with the scan outputs taken off, under the same holds and reset as
+# above and with no hints: an ECO's two steps are this and the synthesized
+# netlist against the RTL.
+EQG_DIR    ?= $(FLOW_ROOT)/build/checks/eqcheck_gates
+EQG_GOLDEN ?= $(NETLIST)
+
+.PHONY: equivalence-gates
+
+equivalence-gates:
+	@test -f $(EQG_GOLDEN) || { echo "equivalence-gates: no $(EQG_GOLDEN)"; exit 1; }
+	@test -f $(EQ_NETLIST) || { echo "equivalence-gates: no $(EQ_NETLIST)"; exit 1; }
+	rm -rf $(EQG_DIR)
+	mkdir -p $(EQG_DIR)/in
+	python3 $(FLOW_ROOT)/scripts/drop_output_ports.py $(EQG_GOLDEN) $(EQG_DIR)/in/golden.v $(FLOW_TOP) scan_out
+	python3 $(FLOW_ROOT)/scripts/drop_output_ports.py $(EQ_NETLIST) $(EQG_DIR)/in/net.v $(FLOW_TOP) scan_out
+	printf '%s\n' \
+	  "input_paths: ['in/golden.v', 'in/net.v']" \
+	  "verilog_design1_top: '$(FLOW_TOP)'" \
+	  "verilog_design2_top: '$(FLOW_TOP)'" \
+	  "liberty_files: [$(EQ_LIB_YML)]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [core_clk, reg_clk]" \
+	  "constants: {scan_en: 0, scan_mode: 0}" \
+	  "reset: {core_rst_n: 0, reg_rst_n: 0}" \
+	  "reset_cycles: 4" \
+	  "control_rule: off" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'eqcheck.log'" \
+	  "threads: $(FLOW_CORES)" \
+	  "budget_wall_s: $(EQ_WALL_S)" > $(EQG_DIR)/job.yaml
+	cd $$(realpath $(EQG_DIR)) && $(EQ_EXE) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -h "Verdict" run.log; \
+	  if [ $$status -ne 0 ]; then tail -15 run.log; echo "EQCHECK FAIL (exit $$status)"; exit 1; fi
+	@echo "EQCHECK PASS"
