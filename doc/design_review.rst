@@ -197,3 +197,57 @@ the enables one cycle late.
      - medium
      - The gate check compares every gated register in every run, including the reset and gap runs, and is seen to fail on a late enable.
      - ``make gate-check``, ``make gate-check-fault``
+
+3 Release 2.1 counter clear
+===========================
+
+The plan of release 2.1 (the specification, section 11) was reviewed
+before its patch was written by a reviewer who had no part in it, given
+only the requirements and the plan with the release 2.0 register file and
+register port. The table gives each case with the reviewer's severity,
+the fix or the reason for none, and the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - If the counter flops hold through an enable pin, a D-only patch clears a counter only when an error counts in the same cycle, and never at 0xFFFF.
+     - high
+     - No fault in the layout: the counters are ``sg13g2_sdfrbpq`` flops without an enable, and the hold is in the D logic, so the new D gives 0 (or 1 with a pulse) whether the counter was idle or saturated. Section 11.3 now says so and finds the flops by their Q nets.
+     - ``counter_clear`` run on the ECO's netlist (sign-off bench), equivalence of the ECO's netlist with the patched RTL's, ``make reg-file-counters`` on the patched RTL (saturation and same-cycle cases)
+   * - C2
+     - "Hold only grows" is false: the clear and revision paths are new.
+     - low
+     - Claim removed. Hold of the new paths is read from the ECO's sign-off timing at the fast corner.
+     - sign-off timing of release 2.1
+   * - C3
+     - The plan gave the command address as a ``reg_clk`` start point under the register port's maximum delay; ``bus_addr`` and ``bus_write`` are ``core_clk`` flops loaded with ``bus_req``.
+     - low
+     - Text corrected: the clear paths are single-cycle ``core_clk`` paths, with no exception.
+     - sign-off timing of release 2.1
+   * - C4
+     - The wire estimate counted the spare's distance one way; a bit detours from the incrementer to its spare and back.
+     - low
+     - Estimate raised to about 800 um and 1 ns against 2.17 ns of slack; the record gives the routed slack.
+     - sign-off timing of release 2.1
+   * - C5
+     - If ``cfg`` is decoded in the ``bus_done`` cycle, ``bus_rdata`` does not load and ``CONFIG`` keeps revision 1.
+     - low
+     - ``cfg`` is defined in the request cycle, in which ``bus_rdata`` loads.
+     - ``counter_clear`` run (reads ``CONFIG``)
+   * - C6
+     - Errors counted between a read and a later clear are lost, and the plan did not say so.
+     - low
+     - Stated in section 11.2 and the interface description, with the remedy (read without clearing and take differences).
+     - none needed
+   * - C7
+     - The interface description still gave ``CONFIG`` as 0x0100 and the counters as read-only.
+     - low
+     - Access type, revision field and the table of requests that meet updated for release 2.1.
+     - ``counter_clear`` run, written from the interface description

@@ -121,14 +121,16 @@ The global registers are listed below.
 Addr     Name                 Acc   Reset     Description
 =======  ===================  ====  ========  ===================================
 0x00     ``ID``               RO    0x6C67    block identifier
-0x01     ``CONFIG``           RO    0x0100    [15:8] 1, [3:0] ``TAPS``
+0x01     ``CONFIG``           RO    0x0200    [15:8] revision, [3:0] ``TAPS``
 0x02     ``SCRATCH``          RW    0x0000    no function
 0x04     ``ECC_INJ_MASK_LO``  RW    0x0000    code bits 15:0 to invert
 0x05     ``ECC_INJ_MASK_HI``  RW    0x0000    [13:0] code bits 29:16 to invert
 0x06     ``ECC_INJ_CTRL``     RW    0x0000    [7:0] word, [8] channel, [15] arm
 =======  ===================  ====  ========  ===================================
 
-``CONFIG`` reads ``0x0100 + TAPS``. Writing ``ECC_INJ_CTRL`` with bit 15 set
+``CONFIG`` reads ``0x0200 + TAPS``. Its high byte is the revision of the
+register map: 2 from release 2.1, and 1 in releases 1.0 to 2.0, which
+have no counter clear. Writing ``ECC_INJ_CTRL`` with bit 15 set
 arms an injection into the next write of that word in that channel's
 estimator SRAM. Bit 15 reads 1 until the injection has been made, and
 writing it 0 disarms.
@@ -163,8 +165,8 @@ Offset  Name                  Acc   Reset     Description
 0x10    ``STATUS``            RO    0         see below
 0x11    ``LINE_LEN``          RO    0         [11:0] locked line length
 0x12    ``SYNC_WIDTH``        RO    0         [7:0] measured sync width
-0x13    ``ECC_CORR``          RO    0         corrected words, saturating
-0x14    ``ECC_UNCORR``        RO    0         uncorrectable words, saturating
+0x13    ``ECC_CORR``          RC    0         corrected words, saturating
+0x14    ``ECC_UNCORR``        RC    0         uncorrectable words, saturating
 0x15    ``EST_DONE``          RO    0         successful estimates, saturating
 0x16    ``EST_FAILED``        RO    0         failed estimates, saturating
 0x17    ``MAIN_PEAK``         RO    0         ``M[23:8]`` of the last estimate
@@ -176,6 +178,15 @@ Offset  Name                  Acc   Reset     Description
 0x1D    ``EST_RD_LO``         RO              reads the word, returns bits 15:0
 0x1E    ``EST_RD_HI``         RO    0         bits 31:16 of the last word read
 ======  ====================  ====  ========  ======================================
+
+Access RC is read, and clear on a write of any value. From release 2.1 a
+write to ``ECC_CORR`` or ``ECC_UNCORR`` clears that counter of that
+channel alone, and reads are unchanged. An error counted in the cycle in
+which the write takes effect is kept, so the counter then reads 1. An
+error counted between a read of a counter and a later clear of it is lost
+with the clear, so software that needs every count reads without clearing
+and takes differences. In releases 1.0 to 2.0 these counters are read-only
+and the write is ignored.
 
 ``LINES_PER_PASS`` clamps the whole 16-bit written value, so 0 and 1 read
 back as 2 and every value above 32 reads back as 32. ``PLACE_LEN_*`` and
@@ -233,6 +244,12 @@ selector uses the SRAM read port           keep the port. The host read waits
                                            pass or line, carries the error.
 Both channels request the selector         Channel 0 is served first. The
                                            order does not change any result.
+Write to ``ECC_CORR`` or ``ECC_UNCORR``    The clear wins and the error is
+in the cycle of that counter's increment   kept: the counter reads 1.
+Clear of one channel's counter while the   The other channel counts as usual.
+other channel counts
+Clear while the counter is saturated at    The counter reads 0, or 1 with an
+0xFFFF                                     error in the same cycle.
 =========================================  ===================================
 
 Register writes that change the datapath (coefficients, ``PLACE_CMD``,

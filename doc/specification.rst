@@ -375,6 +375,13 @@ line unless a new estimate starts there. Release 1.0 changes them one
 sample later, with the line's second sample. Release 1.1 corrects this by
 a change in metal, and release 2.0 carries the correction in its RTL.
 
+From release 2.1 a write of any value to a channel's ``ECC_CORR`` or
+``ECC_UNCORR`` clears that counter, and an error counted in the same
+cycle is kept, so the counter then reads 1, also from saturation.
+``CONFIG[15:8]``, the register map's revision, reads 2 (1 before).
+Release 2.1 makes the change in metal on the spare cells of release 2.0
+(section 11).
+
 6 LMS tracker
 =============
 
@@ -1014,3 +1021,106 @@ into the estimator, because the status run found the miss. The unit clock
 gates of section 8.6 are added, because the power baseline (run B1) found
 38 mW in flops and subtrees of idle units. The RTL synthesizes to 1,923,428
 um2 with the SRAMs, 61.9% of the core less the keep-out.
+
+11 Release 2.1
+==============
+
+11.1 Change
+-----------
+
+Release 2.1 lets software clear the error counters. A write of any value
+to a channel's ``ECC_CORR`` or ``ECC_UNCORR`` clears that counter, and
+reads are unchanged. An error counted in the cycle in which the clear
+takes effect is kept, so the counter then reads 1. A clear of one counter
+changes no other register. ``CONFIG[15:8]`` is the revision of the
+register map: it reads 1 up to release 2.0 and 2 from release 2.1, so
+software can tell the releases apart. The change is made in metal on the
+routed layout of release 2.0 (run L7), by rewiring its spare cells
+(section 9 and the record of release 2.0).
+
+11.2 RTL
+--------
+
+In ``gcr_reg_file``, each channel's counter block gets two clear terms,
+``channel_write & (offset == OFS_ECC_CORR)`` and the same for
+``OFS_ECC_UNCORR``. The counter's assignment after the increment becomes
+``{15'd0, ecc_corr_inc[c]}`` when its clear term is high, so a clear wins
+over the increment and keeps the error counted in its own cycle, also at
+saturation. ``CONFIG_VALUE`` becomes ``16'h0200 + TAPS``. Nothing else in
+the RTL changes.
+
+``channel_write`` is ``bus_req & bus_write & channel_space[c]``. The
+register port loads ``bus_write`` and ``bus_addr`` on the ``core_clk``
+edge that raises ``bus_req``, so the clear terms are ordinary
+single-cycle ``core_clk`` logic. The clear acts on the edge at the end of
+the cycle in which ``bus_req`` is high, which is the edge at which a write
+to any other register of the channel is taken. The register file's unit
+gate (``u_regs.u_cg_unit``, section 8.6) is open in that cycle, because
+its enable contains ``bus_req``. The counting pulses ``ecc_corr_inc`` and
+``ecc_uncorr_inc`` are registered in the estimator (``word_corr_q``,
+``word_uncorr_q``) and also open the gate, so a pulse in the cycle of a
+clear is taken by the same edge. The next bus request comes three cycles
+later at the earliest, because the port starts none until ``bus_done``,
+and ``bus_rdata`` loads the 16-bit count on one edge, so no read can see
+part of a clear. An error counted between a read of a counter and a later
+clear of it is lost with the clear. Software that needs every count reads
+the counter without clearing it and takes differences.
+
+11.3 Cone in the release 2.0 netlist
+------------------------------------
+
+The routed netlist of run L7 holds the counters in 64 scan flops without
+an enable pin (``sg13g2_sdfrbpq``), found by their Q nets
+``u_regs.ecc_corr_count[c][k]`` and ``u_regs.ecc_uncorr_count[c][k]``.
+Synthesis folds the hold of an idle or saturated counter into the D logic,
+so each D net carries the whole next state. It comes from the
+incrementer's last gate (``xnor2`` or ``xor2`` for bits 1 to 14, ``or2``
+or ``a21o`` for bit 15, an inverter for bit 0), with a fanout of one.
+With ``d`` the old D net and ``clr`` the counter's clear term, the new D
+is ``d & ~clr`` for bits 1 to 15 and ``clr ? inc : d`` for bit 0, which
+gives 0, or 1 with a pulse, whether or not the counter was idle or
+saturated. ``bus_rdata[8]`` and ``bus_rdata[9]`` take ``d & ~cfg`` and
+``d | cfg``, with ``cfg = bus_req & ~bus_write & (bus_addr == 8'h01)``
+decoded in the request cycle, in which ``bus_rdata`` loads. The four clear
+terms are decoded from ``bus_req``, ``bus_write`` and ``bus_addr``. The
+cone is found by the ECO's first stage, which synthesizes the patched RTL
+with the release's script and compares the two netlists net by net by
+function (``eco/cone.py``). An old gate whose output the new logic no
+longer needs is retired: its output is disconnected and it stays in
+place.
+
+11.4 Spare cells
+----------------
+
+The counter flops lie in a box of about 110 um by 200 um (x 590 to 700 um,
+y 590 to 790 um), and the ``bus_rdata`` flops near x 1000 um, y 760 um.
+Release 2.0 placed 55 spare clusters on a grid about 200 um apart. Four
+clusters lie within 200 um of the counters' centre and eight within
+300 um, which hold 56 inverters, 56 ``a22oi``, 40 ``nand2``, 40
+``o21ai``, 32 ``nor2``, 24 ``a21oi``, 16 ``nand3``, 16 ``a221oi``, 8 each
+of ``nand4``, ``nor3``, ``nor4`` and ``xor2``, 24 ``buf_2`` and 8 flops.
+None of the spare kinds is an AND with an inverted input, so each
+counter bit takes two cells (an inverting gate and an inverter, about
+130 cells for the 64 bits), and the clear terms, their buffers and the
+revision field take about 20 more. The mapping stage maps the cone onto
+the spare kinds only. Where the kind that it chose has no free spare
+within reach, an inverting gate with its inputs joined, or with its
+extra inputs left on their tie-low net, stands in for an inverter or a
+smaller gate of the same function. Each new gate takes the free spare
+of its kind nearest to the centre of its drivers and loads.
+
+11.5 Timing
+-----------
+
+Each clear term drives 17 inputs (16 bits and the bit-0 select), over the
+Liberty fanout limit of 8, so it is split over ``buf_2`` spares. At the
+slow corner the counters' D inputs have 2.17 ns of setup slack in release
+2.0 (worst ``ecc_corr_count[0][15]``, sign-off timing of run G6), and the
+``bus_rdata`` flops 1.25 ns. The patch adds two gate stages to the
+increment path and a detour from the incrementer to a spare and back to
+the flop, up to about 800 um of wire for a spare 300 um from the box, or
+roughly 1 ns. The clear paths are new ``core_clk`` paths from the register
+port's flops, on the ungated clock, to the counters on the register
+file's gated clock, through about five gate and buffer stages. Their
+setup and hold, and the hold of the detoured increment paths, are read
+from the ECO's own sign-off timing at both corners.

@@ -26,7 +26,7 @@ ECO_CHECK_VARS = \
 	POWER_REPORT=$(ECO_SIGNOFF_RUN)/power/instances.tsv \
 	POWER_FIGURES=$(ECO_SIGNOFF_RUN)/report.json
 
-.PHONY: eco-bench eco-equivalence eco-check-floorplan eco-check-flow eco-own-checks eco-gate-check eco-checks
+.PHONY: eco-bench eco-equivalence eco-equivalence-fault eco-check-floorplan eco-check-flow eco-own-checks eco-gate-check eco-checks
 
 # The ECO configuration's lock, design and bench, for CI.
 eco-bench: $(ECO_DESIGN)
@@ -36,11 +36,26 @@ eco-bench: $(ECO_DESIGN)
 # Equivalence
 # ----------------------------------------------------------------------------
 
-# The ECO's routed netlist against the patched RTL, with the release's
-# synthesis hints, which describe every part of the layout but the spares.
-eco-equivalence: $(METAL_RESULTS)/6_final.gds $(ECO_DESIGN)
-	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(METAL_RESULTS)/6_final.v RTL_FILES="$(ECO_RTL_FILES)" \
-	  EQ_STAGES=$(SYNTH_DIR)/stages EQ_DIR=$(ECO_CHECK_DIR)/eqcheck
+# Two steps: the ECO's routed netlist against the patched RTL's synthesized
+# netlist, and that netlist against the patched RTL with its synthesis
+# hints. The routed netlist against the RTL directly, with the release's
+# hints, was still undecided after 1,260 s of the checker's 1,800 (run E2).
+eco-equivalence: $(METAL_RESULTS)/6_final.gds $(ECO_DESIGN) $(ECO_NETLIST)
+	$(MAKE) --no-print-directory equivalence-gates EQG_GOLDEN=$(ECO_NETLIST) EQ_NETLIST=$(METAL_RESULTS)/6_final.v \
+	  EQG_DIR=$(ECO_CHECK_DIR)/eqcheck_gates
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(ECO_NETLIST) RTL_FILES="$(ECO_RTL_FILES)" \
+	  EQ_STAGES=$(ECO_SYNTH)/stages EQ_DIR=$(ECO_CHECK_DIR)/eqcheck
+
+# Release 2.0's routed netlist, which lacks the change, must differ from the
+# patched RTL's synthesized netlist.
+eco-equivalence-fault: $(ECO_NETLIST)
+	@mkdir -p $(ECO_CHECK_DIR)
+	@if $(MAKE) --no-print-directory equivalence-gates EQG_GOLDEN=$(ECO_NETLIST) EQ_NETLIST=$(ECO_BASE)/6_final.v \
+	    EQG_DIR=$(ECO_CHECK_DIR)/eqcheck_gates_fault > $(ECO_CHECK_DIR)/eqcheck_gates_fault.log 2>&1; then \
+	  echo "MISSED  eco-equivalence fault: release 2.0's netlist compares equal"; exit 1; \
+	fi; grep -q "Verdict: NOT-EQUIVALENT" $(ECO_CHECK_DIR)/eqcheck_gates_fault/run.log \
+	  || { tail -5 $(ECO_CHECK_DIR)/eqcheck_gates_fault.log; echo "MISSED  eco-equivalence fault: no verdict"; exit 1; }; \
+	echo "caught  eco-equivalence fault: $$(grep -h -m1 'Verdict' $(ECO_CHECK_DIR)/eqcheck_gates_fault/run.log | cut -c1-120)"
 
 # ----------------------------------------------------------------------------
 # Floorplan and flow
@@ -77,12 +92,11 @@ eco-check-flow: $(METAL_RESULTS)/6_final.gds
 # Gate-level, electrical, clock, power and equivalence checks
 # ----------------------------------------------------------------------------
 
-# Scan flush, four-state reset, EM, enable nets and unit gates, clock tree,
-# power by unit, and the patched RTL's netlist against the patched RTL. EM,
-# enable nets and power read the ECO's sign-off run.
+# Scan flush, four-state reset, EM, enable nets and unit gates, clock tree
+# and power by unit. EM, enable nets and power read the ECO's sign-off run.
 eco-own-checks: $(METAL_RESULTS)/6_final.gds
 	status=0; \
-	for target in gate-checks own-checks power-units power-units-fault equivalence; do \
+	for target in gate-checks own-checks power-units power-units-fault; do \
 	  $(MAKE) --no-print-directory $(ECO_CHECK_VARS) $$target || { echo "$$target on the ECO: FAIL"; status=1; }; \
 	done; exit $$status
 
@@ -97,6 +111,35 @@ eco-gate-check: $(ECO_DESIGN) $(ECO_NETLIST)
 eco-checks:
 	status=0; \
 	for target in counter-clear counter-clear-fault eco-reg-file-counters eco-gate-check \
-	              eco-check-floorplan eco-check-flow eco-own-checks eco-equivalence; do \
+	              eco-check-floorplan eco-check-flow eco-own-checks eco-equivalence eco-equivalence-fault \
+	              clear-timing; do \
 	  $(MAKE) --no-print-directory $$target || { echo "$$target: FAIL"; status=1; }; \
 	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Timing of the changed paths
+# ----------------------------------------------------------------------------
+
+# Worst setup and hold slack at the error counters and at bus_rdata[8] and
+# [9], at both corners, from each release's sign-off netlist and extraction,
+# for the ECO's run record. A group that the timer can't find fails.
+CLEAR_RUNS   ?= 2.0:$(FLOW_ROOT)/build/signoff/lufira_gcr 2.1:$(ECO_SIGNOFF_RUN)
+CLEAR_REPORT := $(ECO_CHECK_DIR)/clear_paths.txt
+
+.PHONY: clear-timing
+
+clear-timing:
+	mkdir -p $(ECO_CHECK_DIR)
+	rm -f $(CLEAR_REPORT)
+	status=0; for entry in $(CLEAR_RUNS); do \
+	  label=$${entry%%:*}; run=$${entry#*:}; \
+	  for corner in slow fast; do \
+	    case $$corner in slow) scene=slow_1p08V_125C ;; fast) scene=fast_1p32V_m40C ;; esac; \
+	    part=$(ECO_CHECK_DIR)/clear_$${label}_$$corner.txt; \
+	    CLEAR_NETLIST=$$run/layout/final.v CLEAR_SPEF=$$run/parasitics/$$scene.spef CLEAR_CORNER=$$corner \
+	      CLEAR_REPORT=$$part CLEAR_LABEL=$$label FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+	      $(STA) -no_init -no_splash -threads 2 -exit $(FLOW_ROOT)/scripts/clear_paths.tcl > $${part%.txt}.log 2>&1 \
+	      || { echo "clear-timing: release $$label at $$corner failed"; tail -3 $${part%.txt}.log; status=1; }; \
+	    test -f $$part && { test -f $(CLEAR_REPORT) || head -1 $$part > $(CLEAR_REPORT); tail -n +2 $$part >> $(CLEAR_REPORT); }; \
+	  done; \
+	done; cat $(CLEAR_REPORT); exit $$status
