@@ -17,10 +17,12 @@ GATING_MONITOR := $(GATING_DIR)/gcr_gate_check.sv
 
 GATING_DESIGN  ?= $(DESIGN_JSON)
 GATING_NETLIST ?= $(NETLIST)
+# Run names join plusargs with '_' and '=' with '-'; a '.' stands for an
+# underscore inside a value.
 GATING_EXTRA   ?= test-status_seed-13
 GATING_SOURCES := $(shell python3 -c 'import json, os, sys; root = os.path.dirname(os.path.abspath(sys.argv[1])); design = json.load(open(sys.argv[1])); print(" ".join(os.path.join(root, name) for name in design["files"] + design["bench"]["files"]))' $(GATING_DESIGN) 2>/dev/null)
 GATING_RUNS    := $(shell python3 -c 'import json, sys; print(" ".join(args.replace("+", "").replace(" ", "_").replace("=", "-") for args in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(GATING_DESIGN) 2>/dev/null) $(GATING_EXTRA)
-GATING_ARGS     = $(subst _, ,$(subst -,=,$(patsubst %,+%,$(subst _,_+,$(1)))))
+GATING_ARGS     = $(subst .,_,$(subst _, ,$(subst -,=,$(patsubst %,+%,$(subst _,_+,$(1))))))
 GATING_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                   $(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
