@@ -65,6 +65,7 @@ eco-equivalence-fault: $(ECO_NETLIST)
 # placed design, so the routed DEF goes in without its signal wires.
 eco-check-floorplan: $(METAL_RESULTS)/6_final.gds
 	mkdir -p $(ECO_CHECK_DIR)
+	$(MAKE) --no-print-directory $(ECO_BASE)/2_floorplan.def
 	python3 scripts/placed_def.py $(METAL_RESULTS)/6_final.def $(ECO_CHECK_DIR)/placed.def
 	CHECK_DEF=$(ECO_CHECK_DIR)/placed.def CHECK_FLOORPLAN_DEF=$(ECO_BASE)/2_floorplan.def \
 	  CHECK_CONFIG=$(FLOW_ROOT)/flow/config.mk CHECK_SYNTH_AREA=$(SYNTH_DIR)/synth_area.txt \
@@ -105,7 +106,7 @@ eco-own-checks: $(METAL_RESULTS)/6_final.gds
 eco-gate-check: $(ECO_DESIGN) $(ECO_NETLIST)
 	$(MAKE) --no-print-directory gate-check gate-check-fault GATING_DESIGN=$(ECO_SRC)/design.json \
 	  GATING_NETLIST=$(ECO_NETLIST) GATING_DIR=$(FLOW_ROOT)/build/gating_2_1 \
-	  GATING_EXTRA="test-status_seed-13 test-counter_clear_seed-14"
+	  GATING_EXTRA="test-status_seed-13 test-counter.clear_seed-14"
 
 # Every own check of release 2.1, each run even where an earlier one failed.
 eco-checks:
