@@ -105,25 +105,51 @@ ci: bench function final check-flow check-floorplan early equivalence
 
 # Release 2.0 from the sources and release 2.1, its metal-only ECO, then
 # each configuration's whole sign-off run and every own check on its
-# layout. Each one runs even where an earlier one failed, and any failure
-# fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv from
-# these runs; ECO_SIGNOFF_FLAGS, where given, replaces it for release 2.1.
+# layout. The sign-off runs go one after the other, since each takes most
+# of the machine's memory at its peak; the own checks that need no sign-off
+# run of their release go beside release 2.0's run, and release 2.0's own
+# checks beside release 2.1's run. Each one runs even where an earlier one
+# failed, and any failure fails the target. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv from these runs; ECO_SIGNOFF_FLAGS, where given, replaces
+# it for release 2.1.
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
-signoff: final eco-metal
+CHECKS_2_0       := check-floorplan check-flow gate-checks own-checks mutant-proof performance-listed \
+                    views-check views-check-faults liberty-check liberty-check-fault views-lef-compare \
+                    window-shares power-units power-units-fault status-listed status-listed-fault \
+                    gate-check gate-check-fault reg-file-counters reg-file-counters-fault
+CHECKS_2_1_EARLY := counter-clear counter-clear-fault eco-reg-file-counters eco-gate-check \
+                    eco-check-floorplan eco-check-flow eco-equivalence eco-equivalence-fault views-checks-2.1
+CHECKS_2_1_LATE  := eco-own-checks clear-timing views-lef-compare-2.1 views-model-compare-2.1
+SIGNOFF_LOGS     := $(FLOW_ROOT)/build/signoff_checks
+
+.PHONY: checks-2.0 checks-2.1-early checks-2.1-late
+
+checks-2.0:       CHECK_LIST = $(CHECKS_2_0)
+checks-2.1-early: CHECK_LIST = $(CHECKS_2_1_EARLY)
+checks-2.1-late:  CHECK_LIST = $(CHECKS_2_1_LATE)
+
+checks-2.0 checks-2.1-early checks-2.1-late:
 	status=0; \
+	for target in $(CHECK_LIST); do \
+	  $(MAKE) --no-print-directory $$target || { echo "$$target: FAIL"; status=1; }; \
+	done; exit $$status
+
+signoff: final eco-metal
+	rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); status=0; \
+	{ $(MAKE) --no-print-directory checks-2.1-early > $(SIGNOFF_LOGS)/checks_2_1_early.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/checks_2_1_early.status; } & \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
-	for target in check-floorplan check-flow gate-checks own-checks mutant-proof performance-listed \
-	              views-check views-check-faults liberty-check liberty-check-fault views-lef-compare \
-	              window-shares power-units power-units-fault status-listed status-listed-fault \
-	              gate-check gate-check-fault reg-file-counters reg-file-counters-fault; do \
-	  $(MAKE) --no-print-directory $$target || { echo "$$target: FAIL"; status=1; }; \
-	done; \
+	{ $(MAKE) --no-print-directory checks-2.0 > $(SIGNOFF_LOGS)/checks_2_0.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/checks_2_0.status; } & \
 	$(ECO_SIGNOFF) $(ECO_SIGNOFF_FLAGS) || status=1; \
-	for target in eco-checks views-checks-2.1 views-lef-compare-2.1 views-model-compare-2.1; do \
-	  $(MAKE) --no-print-directory $$target || { echo "$$target: FAIL"; status=1; }; \
+	wait; \
+	for part in checks_2_0 checks_2_1_early; do \
+	  grep -E "^(caught|MISSED)|^[^ ].*: FAIL$$|^[A-Z][A-Z ]+ (PASS|FAIL)" $(SIGNOFF_LOGS)/$$part.log | tail -60; \
+	  test "$$(cat $(SIGNOFF_LOGS)/$$part.status 2>/dev/null)" = 0 || { echo "$$part: FAIL"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory checks-2.1-late || status=1; \
 	exit $$status
 
 # The ghost runs, three side by side. A case that misses its figures

@@ -14,11 +14,12 @@ lufira-gcr ghost canceller: integration notes
 video PLL and guard ring. The block draws no cell, wire or supply shape in
 the keep-out. It uses Metal1 to TopMetal1, and TopMetal2 is left to the
 chip. The figures in these notes are from release 2.0's layout, run L7,
-as its sign-off run G4 reports them (see ``runs/``). Sections 5, 10 and 11
-still give figures of release 1.0's layout (run L6) where they name it,
-and those were not taken again for release 2.0: the outline, pins and
-supply are the same, and the clock's mean arrival at slow moved from 2.181
-to 2.157 ns.
+as its sign-off run G4 reports them (see ``runs/``). Release 2.1 changes
+only the metal of that layout, and section 15 gives its own figures.
+Sections 5, 10 and 11 still give figures of release 1.0's layout (run L6)
+where they name it, and those were not taken again for release 2.0 or
+2.1: the outline, pins and supply are the same, and the clock's mean
+arrival at slow moved from 2.181 to 2.157 ns.
 
 2 Views
 =======
@@ -26,23 +27,23 @@ to 2.157 ns.
 ``make views`` writes the hand-off views of the routed layout into
 ``build/views``. The table lists them and the section that describes each.
 
-============================  ======================================================  =======
-File                          Content                                                 Section
-============================  ======================================================  =======
-``lufira_gcr.gds``            layout with the SRAMs merged                            1
-``lufira_gcr.lef``            abstract: outline, pins, supply straps, obstructions    10
-``lufira_gcr_slow.lib``       timing model, mode func, 1.08 V, 125 C                  8
-``lufira_gcr_fast.lib``       timing model, mode func, 1.32 V, -40 C                  8
-``lufira_gcr_shift_slow.lib`` timing model, mode shift, 1.08 V, 125 C                 8
-``lufira_gcr_shift_fast.lib`` timing model, mode shift, 1.32 V, -40 C                 8
-``lufira_gcr_slow.spef``      sign-off extraction at the slow corner                  8
-``lufira_gcr_fast.spef``      sign-off extraction at the fast corner                  8
-``lufira_gcr.v``              routed netlist, scan inserted                           12
-``lufira_gcr_func.sdc``       functional constraints, stand-alone                     11
-``lufira_gcr_shift.sdc``      scan shift constraints, stand-alone                     11
-``lufira_gcr_scan.csv``       scan chain table                                        12
-``lufira_gcr_scan.def``       scan chains as DEF ``SCANCHAINS``                       12
-============================  ======================================================  =======
+==============================  ======================================================  =======
+File                            Content                                                 Section
+==============================  ======================================================  =======
+``lufira_gcr.gds``              layout with the SRAMs merged                            1
+``lufira_gcr.lef``              abstract: outline, pins, supply straps, obstructions    10
+``lufira_gcr_slow.lib``         timing model, mode func, 1.08 V, 125 C                  8
+``lufira_gcr_fast.lib``         timing model, mode func, 1.32 V, -40 C                  8
+``lufira_gcr_shift_slow.lib``   timing model, mode shift, 1.08 V, 125 C                 8
+``lufira_gcr_shift_fast.lib``   timing model, mode shift, 1.32 V, -40 C                 8
+``lufira_gcr_slow.spef``        sign-off extraction at the slow corner                  8
+``lufira_gcr_fast.spef``        sign-off extraction at the fast corner                  8
+``lufira_gcr.v``                routed netlist, scan inserted                           12
+``lufira_gcr_func.sdc``         functional constraints, stand-alone                     11
+``lufira_gcr_shift.sdc``        scan shift constraints, stand-alone                     11
+``lufira_gcr_scan.csv``         scan chain table                                        12
+``lufira_gcr_scan.def``         scan chains as DEF ``SCANCHAINS``                       12
+==============================  ======================================================  =======
 
 Every view is rebuilt from a clean checkout by ``make views``, after the
 layout (``make final``). ``make views-check`` reads back the abstract, the
@@ -170,16 +171,19 @@ transfer, are given in the interface description, section 2.2. While
 
 The block has two modes, given in the table.
 
-=========  ==============  ===========  =============================================
-Mode       ``scan_mode``   ``scan_en``  Clocks
-=========  ==============  ===========  =============================================
-func       0               0            ``core_clk`` 6.25 ns, ``reg_clk`` 37.037 ns
-shift      1               1            both 40 ns
-=========  ==============  ===========  =============================================
+=========  ==============  =========================  =============================================
+Mode       ``scan_mode``   ``scan_en``                Clocks
+=========  ==============  =========================  =============================================
+func       0               0                          ``core_clk`` 6.25 ns, ``reg_clk`` 37.037 ns
+shift      1               free (1 shift, 0 capture)  both 40 ns
+=========  ==============  =========================  =============================================
 
-In shift the reset synchronizers are bypassed, both resets come from their
-ports, and every clock gate is open. The sixteen chains run from
-``scan_in`` to ``scan_out`` (section 12).
+In shift the reset synchronizers are bypassed and both resets come from
+their ports. ``scan_mode`` opens every clock gate but the six unit gates,
+which ``scan_en`` opens. ``scan_en`` is 1 while the sixteen chains shift
+from ``scan_in`` to ``scan_out`` (section 12) and 0 for a capture. It is
+timed as a ``core_clk`` input with the budget of the other scan ports
+(section 5).
 
 7 Register port
 ===============
@@ -219,19 +223,24 @@ each reset reaches every flop of its domain. In G4 the recovery check of
 ``core_rst_n`` against ``core_clk`` is 4.62 ns later in shift at slow and
 1.80 ns at fast, and that of ``reg_rst_n`` 1.28 ns later at slow. Mode shift
 adds a check of ``core_rst_n`` against ``reg_clk``, and its ``reg_clk``
-minimum period is 0.91 ns shorter. All other tables agree within 1 ps, and
-the scan ports' arcs are in both pairs of models.
+minimum period is 0.91 ns shorter. All other tables agree within 1 ps.
+The arcs of ``scan_in`` and ``scan_out`` are in both pairs of models, and
+those of ``scan_en`` in the shift models alone.
 
 Each model was made from its mode's sign-off constraints without their
 driving cells. It holds the setup and hold checks of each input against its
 clock pin as tables of input and clock-pin transition, the clock-to-output
 arcs as tables of clock-pin transition and load, the clock tree delay, the
 minimum period and pulse width, and the pin capacitances. The block's clock
-insertion delay is inside every arc. ``scan_en`` and ``scan_mode`` have no
-arcs in any model, because both modes hold them by case analysis (0 in
-func, 1 in shift). ``make views-check`` checks each model's library name,
-corner, pins and arcs against the routed netlist, and that every
-clock-to-output delay of a fast model is below the slow one.
+insertion delay is inside every arc. ``scan_mode`` has no arcs in any
+model, because both modes hold it by case analysis (0 in func, 1 in
+shift). The func models also hold ``scan_en`` at 0 and have no arcs for
+it. Shift leaves ``scan_en`` free, so the shift models carry its setup
+and hold checks against ``core_clk``, from a budget of 8.0 ns maximum and
+0.0 ns minimum input delay at the 40 ns shift clock. ``make views-check``
+checks each model's library name, corner, pins and arcs against the routed
+netlist, and that every clock-to-output delay of a fast model is below the
+slow one.
 
 The parasitics are the sign-off extraction of the routed layout, one SPEF
 for each corner, and the hand-off SPEF view should be these two files
@@ -259,16 +268,19 @@ of ``sample_ch1[0]`` at fast). Each mode is compared with its own
 constraints, the shift mode's through ``tests/views/lufira_gcr_wrapper_shift.sdc``.
 The table gives the result of run G4.
 
-======  ======  =====  ==========================  =======
-Mode    Corner  Items  Worst difference            Verdict
-======  ======  =====  ==========================  =======
-func    slow    236    -13.3 ps (``video_ch1[9]``)  pass
-func    fast    236    -6.8 ps (``scan_out[12]``)   pass
-shift   slow    236    -12.5 ps (``video_ch1[9]``)  pass
-shift   fast    236    -6.8 ps (``scan_out[12]``)   pass
-======  ======  =====  ==========================  =======
+======  ======  =====  ============================  =======
+Mode    Corner  Items  Worst difference              Verdict
+======  ======  =====  ============================  =======
+func    slow    236    -13.3 ps (``video_ch1[9]``)   pass
+func    fast    236    -6.8 ps (``scan_out[12]``)    pass
+shift   slow    236    -12.5 ps (``video_ch1[9]``)   pass
+shift   fast    236    -6.8 ps (``scan_out[12]``)    pass
+======  ======  =====  ============================  =======
 
-No path runs from an input port to an output port.
+On release 2.0's layout the worst slack of ``scan_en`` is +24.28 ns for
+setup at slow and +0.087 ns for hold at fast, and the shift models agree
+with the block's own timing within 6.2 ps on ``scan_en``. No path runs
+from an input port to an output port.
 
 ``make liberty-check`` rebuilds the extraction (about 7 minutes), the four
 models and the comparison from the routed layout, and ends with
@@ -456,9 +468,9 @@ of hold slack in the hand-off files, because the committed constraints
 take the early arrival of its reference pin, 43.3 ps below M at the fast
 corner. The largest move of a port slack is that of ``core_clk``, whose
 reference pin's late arrival lies 103.8 ps above M at the slow corner.
-``scan_mode`` and ``scan_en``, which case analysis holds, report minus
-their input arrival as setup slack in both forms and are compared like
-the other ports.
+``scan_mode``, and ``scan_en`` in func, which case analysis holds, report
+minus their input arrival as setup slack in both forms and are compared
+like the other ports.
 
 =======  =================  ================  ================  ===============  ========
 Mode     Worst setup (ns)   Worst hold (ns)   Setup move (ps)   Hold move (ps)   Verdict
@@ -500,7 +512,7 @@ Column                                    Content
 ``length``                                flops in the chain
 ``clock``                                 clock port that reaches the flop
 ``func_scan_mode``, ``func_scan_en``      held values in functional mode (0, 0)
-``shift_scan_mode``, ``shift_scan_en``    held values in shift mode (1, 1)
+``shift_scan_mode``, ``shift_scan_en``    values in shift mode (1, ``free``)
 ========================================  =========================================================
 
 Chains 0 to 14 hold 691 or 692 ``core_clk`` flops each (10,377 in all)
@@ -520,9 +532,10 @@ has not been read by a test insertion tool.
 the router on the routed database and follows each chain from its
 ``scan_in`` port, through buffers, delay cells and inverters, to the next
 ``SCD`` pin and on to the ``scan_out`` port. It also traces each flop's
-clock pin back through the tree to its port, and takes the held values
-from the hand-off constraints. ``make views-check`` runs
-``scripts/scan_chains.py check``, which reads the netlist view on its own
+clock pin back through the tree to its port, and takes the values of
+each mode from the hand-off constraints. A port that the mode times
+rather than holds (``scan_en`` in shift) is written as ``free``. ``make
+views-check`` runs ``scripts/scan_chains.py check``, which reads the netlist view on its own
 and traces every ``SCD`` pin backwards. Each one must reach the ``Q`` of
 the flop before it in the table (the ``scan_in`` port for the first), and
 each ``scan_out`` port must reach the last flop, through buffers, delay
@@ -614,7 +627,67 @@ The spare flops are clocked by ``core_clk`` with D tied low, and take
 ``4_spare_cells.txt`` in its reports. The layout also holds 14,119 decap
 cells (about 500 pF).
 
-15 Known limitations
+15 Release 2.1
+==============
+
+Release 2.1 is a change in metal only of release 2.0, made on release
+2.0's routed layout L7 (run E2). ``make views-2.1`` writes its views into
+``build/views_2_1``, and ``make views-checks-2.1`` runs the checks of
+sections 8 to 12 on them.
+
+Software can now clear the error counters. A write of any value to a
+channel's ``ECC_CORR`` or ``ECC_UNCORR`` clears that counter (access type
+RC). An error counted in the same cycle is kept, so the counter then
+reads 1. ``CONFIG[15:8]`` is the revision of the register map, which reads
+2 from release 2.1 and 1 in releases 1.0 to 2.0, so software can tell the
+releases apart. Nothing else in the register map changes (interface
+description, sections 3.2, 3.3 and 4).
+
+Nothing changes at the boundary. Ports, pins, pin order, outline and the
+clock tree are frozen, and the sign-off's table of frozen items (base
+layers, ports, pins, pin order, outline and clock tree) passes. Release
+2.1's LEF equals release 2.0's byte for byte, antenna lines included
+(``make views-lef-compare-2.1``), so release 2.0's antenna figures stand.
+The timing models of the two releases have the same pins, arcs and tables
+(``make views-model-compare-2.1``). At the slow corner the largest change
+is 29.3 ps, in the ``core_clk`` minimum period (29.5 ps in the shift
+model), and a port table moves by 18.7 ps at most (``video_ch0[7]``). At
+the fast corner no table moves by more than 6 ps. The insertion delays and
+port budgets of sections 5 and 9 stand. The shift models of both releases
+carry the ``scan_en`` checks of section 8.
+
+The table gives the masks of release 2.1.
+
+======================================================  ===============
+Masks                                                   Release 2.1
+======================================================  ===============
+base layers                                             release 2.0's
+Metal1 to Metal5, Via1 to Via4, TopVia1, TopMetal1      new (11 masks)
+TopVia2, TopMetal2                                      release 2.0's
+======================================================  ===============
+
+No cell was added, removed, moved or resized, and fill and decap are
+unchanged. The change uses 189 of release 2.0's 3,190 spare cells, in 11
+of the 55 clusters, all around the register file, and retires no gate.
+This leaves 3,001 spare cells for a later change, the 55 spare flops
+among them, which are unused. ``runs/release_2_1_spares.txt`` is generated
+and lists the spares used and those left in each cluster.
+
+The table compares the sign-off timing of release 2.1, from its own
+sign-off configuration, with release 2.0's. The last two rows are the
+paths that the change rewired, the clear and increment paths at the
+counters and the revision field at ``bus_rdata[8]`` and ``bus_rdata[9]``.
+
+=================================================  ===========  ===========
+Worst slack                                        Release 2.0  Release 2.1
+=================================================  ===========  ===========
+setup at slow, whole block                         +0.382 ns    +0.374 ns
+hold at fast, whole block                          +0.052 ns    +0.050 ns
+setup at slow, error counters                      +2.174 ns    +0.505 ns
+setup at slow, ``bus_rdata[8]`` and ``[9]``        +1.255 ns    +0.624 ns
+=================================================  ===========  ===========
+
+16 Known limitations
 ====================
 
 The items below are open or were not checked, and the chip team should
@@ -630,9 +703,9 @@ know them before integration.
   exercised only by these runs. On a near echo alone, the near taps end
   about 4 LSB rms off, above the 2 LSB that the residual figure of the
   specification assumes, although the measured residual still meets it.
-- The resets are modelled as ordinary setup checks (section 8), and
-  ``scan_en`` and ``scan_mode`` are timed in neither mode, since both hold
-  them by case analysis.
+- The resets are modelled as ordinary setup checks (section 8).
+  ``scan_mode`` is timed in neither mode, since both hold it by case
+  analysis, and ``scan_en`` is timed in shift alone.
 - The hand-off constraints serve flat timing of the block. The read-back
   compares each port's slack within the distance of the reference register
   from the mean arrival plus 20 ps, which would pass a budget error of
@@ -646,7 +719,7 @@ know them before integration.
 - Power comes from a zero-delay simulation of the workload, and the IR drop
   is static with ideal supplies at the TopMetal1 pins. The decap size is a
   charge estimate, not the result of a dynamic drop analysis.
-- The spare cells have not been used in a trial change.
+- The spare flops have not been used in a change.
 - The flow's extraction gives about 4% more capacitance than the sign-off
   extraction on short nets, which leaves the flow's own setup figures
   slightly pessimistic (``runs/flow_correlation.rst``).

@@ -31,3 +31,19 @@ lufira_gcr_1_1,setup_slack_ns,0.186821
 lufira_gcr_1_1,synth_cells,101390
 lufira_gcr_1_1,timed_endpoints,63196
 lufira_gcr_1_1,wire_length_um,4.3913e+06
+lufira_gcr_2_1,bench_steady_from_ns,137800
+lufira_gcr_2_1,bench_steady_to_ns,271138
+lufira_gcr_2_1,bench_throughput_ksps,148500
+lufira_gcr_2_1,cell_area_um2,1.85307e+06
+lufira_gcr_2_1,core_area_um2,3.18132e+06
+lufira_gcr_2_1,die_area_um2,3.40544e+06
+lufira_gcr_2_1,excepted_endpoints,20848
+lufira_gcr_2_1,exceptions,31
+lufira_gcr_2_1,hold_slack_ns,0.049724
+lufira_gcr_2_1,max_delays_ns,83.287
+lufira_gcr_2_1,period_ns,6.25
+lufira_gcr_2_1,power_mw,105.097
+lufira_gcr_2_1,setup_slack_ns,0.373602
+lufira_gcr_2_1,synth_cells,102108
+lufira_gcr_2_1,timed_endpoints,73678
+lufira_gcr_2_1,wire_length_um,4.64982e+06
