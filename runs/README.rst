@@ -36,6 +36,10 @@ H4     spares and decap     GDS, DRC              +0.321 (flow)       0      +0.
 H5     rows at cell edge    GDS                   +0.522 (flow)       0      +0.053 (flow)   0         0 (router)   2.391           ``release_2_0.rst``
 H6     gates held           GDS, DRC              +0.313 (flow)       0      +0.059 (flow)   0         0            2.391           ``release_2_0.rst``
 L7     H6 from main         GDS, SIGNOFF PASS     +0.382 (sign-off)   0      +0.052          0         0            2.391           ``release_2_0.rst``
+E2a    L7, counter clear    cone only             n/a                 n/a    n/a             n/a       n/a          n/a             ``release_2_1.rst``
+E2b    L7, 64 of 66 kept    GDS, sign-off timing  -2.983 (sign-off)   -8.10  +0.048          0 (inc.)  0 (router)   2.391           ``release_2_1.rst``
+E2c    E2b, top Metal3      detailed route        n/a                 n/a    n/a             n/a       98,377       n/a             ``release_2_1.rst``
+E2     L7, spares in metal  GDS, SIGNOFF PASS     +0.374 (sign-off)   0      +0.050          0 (inc.)  0            2.391           ``release_2_1.rst``
 =====  ===================  ====================  ==================  =====  ==============  ========  ===========  ==============  =========================
 
 H0 to H6 are the layout runs of release 2.0, one change at a time, each
@@ -48,6 +52,12 @@ gave SIGNOFF PASS with every own check but the LEF comparison, whose
 target was then mended, and R4 is its ``--release`` run. G5 and G6 are the
 same on later commits; G6, at ``09585e7``, passed every check
 (``release_2_0.rst``).
+
+E2 is the metal-only ECO of L7 for release 2.1, on release 2.0's spare
+cells, after the attempts E2a to E2c. R5 is its whole sign-off run in the
+project's build with ``--record`` (SIGNOFF PASS, 30 checks), and G7 is a
+whole ``make signoff`` of releases 2.0 and 2.1 on a clean clone
+(``release_2_1.rst``).
 
 E1 is the functional ECO of L6 for release 1.1. Its routing is
 incremental, so its overflow is the count of overflow warnings that the
