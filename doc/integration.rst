@@ -674,7 +674,7 @@ among them, which are unused. ``runs/release_2_1_spares.txt`` is generated
 and lists the spares used and those left in each cluster.
 
 The table compares the sign-off timing of release 2.1, from its own
-sign-off configuration, with release 2.0's. The last two rows are the
+sign-off configuration (run R5), with release 2.0's (runs G4 and G6). The last two rows are the
 paths that the change rewired, the clear and increment paths at the
 counters and the revision field at ``bus_rdata[8]`` and ``bus_rdata[9]``.
 
