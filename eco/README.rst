@@ -108,5 +108,5 @@ loads) and the spares left in each cluster, for the next change.
 
 The routing stage cannot hold the upper masks: lowering the top routing
 layer for the change made the detailed router route 26,331 unchanged nets
-anew (run E2, attempt 3). A change that must keep masks has to route its
+anew (run E2c). A change that must keep masks has to route its
 nets in a session in which every other net is special.

@@ -8,7 +8,7 @@ whose far tap groups are placed by a correlating echo estimator and refined
 by a sign-sign LMS tracker. Corrected video leaves exactly five cycles after
 each sample.
 
-![layout of release 2.0, run L7](doc/img/layout.png)
+![layout of release 2.0, run L7, which release 2.1 changes in metal only](doc/img/layout.png)
 
 ## Releases
 
@@ -16,41 +16,43 @@ each sample.
 |---|---|---|---|
 | 1.0 | first layout (L6) | `0a18e30`, signed off at `eb296c4` | G2: SIGNOFF PASS with every own check (`runs/release_1_0.rst`) |
 | 1.1 | functional ECO of L6: `STATUS` at the line start | `5bbdfdb` | G3: SIGNOFF PASS with `--release`, every own check (`runs/release_1_1.rst`) |
-| 2.0 | new layout (L7): the 1.1 correction in the RTL, unit clock gating, spare cells, decap | main (`09585e7` signed off) | G6: SIGNOFF PASS, 30 checks, with every own check; R4: `--release` SIGNOFF PASS (`runs/release_2_0.rst`) |
+| 2.0 | new layout (L7): the 1.1 correction in the RTL, unit clock gating, spare cells, decap | `cefc89c` (`09585e7` signed off); main | G6: SIGNOFF PASS, 30 checks, with every own check; R4: `--release` SIGNOFF PASS (`runs/release_2_0.rst`); on main with `scan_en` timed: G7 |
+| 2.1 | metal-only ECO of L7 on its spare cells: error counters cleared by a write, map revision 2 | main | G7_RESULT (`runs/release_2_1.rst`) |
 
 Releases 1.0 and 1.1 rebuild at their commits: `git checkout 5bbdfdb`, then
 `make final` builds release 1.0, `make eco` release 1.1, and `make signoff`
-signs off both. Main carries release 2.0. The outline, pins and pin order
-are those of release 1.1, and its abstract equals release 1.1's
-(`make views-lef-compare`).
+signs off both. Release 2.0 rebuilds at `cefc89c` in the same way
+(`make final`, `make signoff`). Main builds release 2.0 (`make final`, L7
+bit for bit) and release 2.1 on it (`make eco-metal`), and `make signoff`
+signs off both. The outline, pins and pin order are those of release 1.1.
+Release 2.0's abstract equals release 1.1's but for the pins' antenna
+lines, which follow the new layout's routing (`make views-lef-compare`);
+release 2.1's equals release 2.0's, antenna lines included
+(`make views-lef-compare-2.1`).
 
-## Release 2.0 against its targets
+## Release 2.1 against its targets
 
-The figures are from run G4, a whole `make signoff --record` on a clean
-clone of commit `91add13`, unless another run is named. Run G6, the same
-on a clean clone of `09585e7`, rebuilt the layout bit for bit and gave
-SIGNOFF PASS (30 checks, the record of G4's figures included) with every
-own check. In G4 the LEF comparison still compared the pins' antenna lines
-and failed on them; it leaves them out from `1d87fb7`
-(`runs/release_2_0.rst`).
+The figures are from run G7, a whole `make signoff` of both releases on a
+clean clone of commit `505960f`, and R5, release 2.1's first whole sign-off
+run, where named. Release 2.0's figures on main are in
+`runs/release_2_0.rst` (G4, G6) and `runs/signoff.csv`.
 
-| Target | Required | Release 2.0 | Run |
+| Target | Required | Release 2.1 | Run |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks, lock and record included; with `--release` SIGNOFF PASS | G6, R4 |
-| Core clock setup, 1.08 V, 125 C, 5% OCV | 6.25 ns | +0.382 ns (release 1.1: +0.187 ns) | G4 |
-| Hold, fast corner | 50 ps uncertainty | +0.052 ns | G4 |
-| Power, workload window, typical | at most 110 mW | 105.1 mW (release 1.1: 133.4 mW) | G4 |
-| Unit gates exact | no gated register changes while closed | 0 changes in 13 runs; every group fails with a late enable | G4 (`make gate-check`) |
-| `STATUS` at a line start | 0 of 1216 reads differ | 0 | G4 (`make status-listed`) |
-| Cells, outline | about 100,000; 2257.92 x 1508.22 um | 101,791 synthesized; outline unchanged | G4 |
-| Throughput and latency | 148,500 ksps, five cycles | met in every bench run | G4 |
-| Coverage and mutants | 90% lines and branches; mutant bars | lines 99.9%, branches 99.5%; 28 of 30, control 19 of 20 | G4 |
-| Static IR drop, electromigration | 0.5% block share; LEF limits | 0.133%; worst item 0.176 of its limit | G4, own check |
-| Clock tree transition | 0.30 ns | 0.202 ns at slow; 105 ps typical at the sinks | G4 |
-| Enable nets | no exception; slack and transition reported | en_q 0.25 ns transition at slow (L6: 1.25 ns), slack +0.82 ns | G4 (`make enable-nets`) |
-| Spare cells | a change the size of release 1.1's cone in metal | 55 clusters, 3,190 cells | L7 |
-| Views | models agree with the block; both modes | four models (func and shift, both corners) within 13.3 ps | G4 |
-| Ghost residual | specification, section 6.2 | every case meets its residual and settling figures | G4 (`make performance-listed`) |
+| Sign-off command | SIGNOFF PASS, `--release` | G7_SIGNOFF | G7 |
+| Metal only | no cell added, removed, moved or resized; base layers, pins, outline, clock tree frozen | 0, 0, 0, 0; `[frozen]` 6 of 6 | R5 |
+| Rerouted nets | at most 944, from the cone | 400 (383 whose pins changed, 17 neighbours) | R5 |
+| Masks | stated | 11: Metal1 to TopMetal1 with their vias; TopVia2, TopMetal2 and base layers unchanged | E2 |
+| Spares | from release 2.0's | 189 of 3,190 in 11 clusters; table of those left in `runs/release_2_1_spares.txt` | E2 |
+| Core clock setup, 1.08 V, 125 C, 5% OCV | 6.25 ns | +0.374 ns (release 2.0: +0.382 ns); counters +0.505 ns | R5 |
+| Hold, fast corner | 50 ps uncertainty | +0.050 ns (release 2.0: +0.052 ns) | R5 |
+| `scan_en` in shift | timed, port budget | setup +24.28 ns, hold +0.087 ns | L7, R5 |
+| Power, workload window, typical | at most 110 mW | 105.10 mW | R5 |
+| Counter clear | fails on 2.0, passes on 2.1 | `counter_clear` run: fails on release 2.0's RTL and netlist, passes on 2.1's | `make counter-clear` |
+| Equivalence | routed netlist equals the patched RTL | equal in two steps (`make eco-equivalence`) | E2 |
+| Unit gates exact | no gated register changes while closed | 0 changes in 14 runs; every group fails with a late enable | `make eco-gate-check` |
+| Coverage and mutants | same bars as 2.0 | lines 99.9%, branches 99.5%; survivors 14, 28, 94 as in 2.0 | R5 |
+| Views | LEF as 2.0's; models compared | LEF equal, antenna lines included; models within 29.3 ps of 2.0's | `make views-lef-compare-2.1`, `make views-model-compare-2.1` |
 
 ## Open
 
@@ -62,10 +64,10 @@ and failed on them; it leaves them out from `1d87fb7`
 - Power is zero-delay at the typical corner over a window that overstates
   the estimator and selector work 62.5 times; IR drop is static, and the
   decap size is a charge estimate.
-- The spare cells have not been used in a trial change, and the ECO stages
-  in `eco/` add base-layer cells.
-- `scan_en` is timed in neither mode, and the scan DEF has not been read by
-  a test tool.
+- Release 2.1 costs 11 masks: the router holds no mask, and lowering its
+  top layer rerouted the whole block (`runs/release_2_1.rst`).
+- `scan_mode` is timed in neither mode, and the scan DEF has not been read
+  by a test tool.
 
 More detail: `runs/README.rst` (every run), `doc/integration.rst` (views,
 changes by release, known limitations), `doc/design_review.rst`.
@@ -80,7 +82,10 @@ OpenROAD-flow-scripts, OpenSTA, SymbiYosys and the IHP SG13G2 kit.
 | Command | What it does |
 |---|---|
 | `make final` | release 2.0: synthesis to GDS |
-| `make signoff` | the whole sign-off run and every own check |
+| `make eco-metal` | release 2.1: the patch of `eco/`, the cone, spare mapping, rewiring and routing on release 2.0's database |
+| `make signoff` | both releases' whole sign-off runs and every own check |
+| `make counter-clear`, `make eco-equivalence`, `make eco-checks` | release 2.1's own checks |
+| `make views-2.1`, `make views-checks-2.1` | release 2.1's hand-off views in `build/views_2_1` and their checks |
 | `make bench`, `make function` | lock, design and bench; coverage and mutants |
 | `make gate-check` | the unit gates against every bench run and the status run, with its late-enable fault |
 | `make views` | hand-off views in `build/views` |
@@ -89,4 +94,5 @@ OpenROAD-flow-scripts, OpenSTA, SymbiYosys and the IHP SG13G2 kit.
 
 CI runs `.ci/run`: lock, design and bench, coverage and mutants, the flow
 through detailed routing and the own checks of the layout, the gate check,
-the counter bench and the listed misses.
+the counter bench and the listed misses, and release 2.1's bench, ECO,
+equivalence, counter-clear run and counter bench.
