@@ -39,7 +39,7 @@ eco-bench: $(ECO_DESIGN)
 # Two steps: the ECO's routed netlist against the patched RTL's synthesized
 # netlist, and that netlist against the patched RTL with its synthesis
 # hints. The routed netlist against the RTL directly, with the release's
-# hints, was still undecided after 1,260 s of the checker's 1,800 (run E2).
+# hints, left 12 compare points undecided in the checker's 1,800 s (run E2).
 eco-equivalence: $(METAL_RESULTS)/6_final.gds $(ECO_DESIGN) $(ECO_NETLIST)
 	$(MAKE) --no-print-directory equivalence-gates EQG_GOLDEN=$(ECO_NETLIST) EQ_NETLIST=$(METAL_RESULTS)/6_final.v \
 	  EQG_DIR=$(ECO_CHECK_DIR)/eqcheck_gates
