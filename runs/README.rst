@@ -40,6 +40,7 @@ E2a    L7, counter clear    cone only             n/a                 n/a    n/a
 E2b    L7, 64 of 66 kept    GDS, sign-off timing  -2.983 (sign-off)   -8.10  +0.048          0 (inc.)  0 (router)   2.391           ``release_2_1.rst``
 E2c    E2b, top Metal3      detailed route        n/a                 n/a    n/a             n/a       98,377       n/a             ``release_2_1.rst``
 E2     L7, spares in metal  GDS, SIGNOFF PASS     +0.374 (sign-off)   0      +0.050          0 (inc.)  0            2.391           ``release_2_1.rst``
+G7     L7 and E2, clone     SIGNOFF PASS, both    +0.382 / +0.374     0      +0.052 / +0.050 0 / 0     0            2.391           ``release_2_1.rst``
 =====  ===================  ====================  ==================  =====  ==============  ========  ===========  ==============  =========================
 
 H0 to H6 are the layout runs of release 2.0, one change at a time, each

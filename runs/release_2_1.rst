@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. release_2_1.rst : runs E2, R5 and G7, the metal-only ECO of release 2.1
+.. release_2_1.rst : runs E2, R5 and G7, release 2.1 in metal
 .. ==========================================================================
 
 Release 2.1: error counters cleared by a write, in metal
@@ -226,6 +226,34 @@ R5 gave SIGNOFF PASS, 30 checks, with the record written::
    SIGNOFF PASS lufira_gcr_2_1: 30 passed; not applicable: rebuilt, levels, faults, record
    figures: ... power_mw=105.1 period_ns=6.25 setup_slack_ns=0.3736 hold_slack_ns=0.049724
             timed_endpoints=73678 exceptions=31 excepted_endpoints=20848
+
+Run G7 is ``make signoff SIGNOFF_FLAGS="--record -j 8" ECO_SIGNOFF_FLAGS="--release -j 8"``
+on a clean clone of commit ``505960f``, with an empty home folder and
+``runs/signoff.csv`` holding R5's figures for release 2.1. It took 104
+minutes, with CI's run on another clone beside it. It rebuilt L7 bit for
+bit (DEF MD5 ``e2c5f394...``) and E2 bit for bit (``58ff9c15...``, equal to
+R5's), and ended without an error::
+
+   SIGNOFF PASS lufira_gcr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS lufira_gcr_2_1: 31 passed; not applicable: rebuilt, levels, faults
+
+Release 2.0's run, with ``scan_en`` timed in shift, gave the figures of
+G4 but for the timed endpoints (73,678 against 63,220) and the exceptions
+(31 against 32), which ``runs/signoff.csv`` now holds. Release 2.1's run
+applied the release bars, and its record of R5's figures passed. Every
+own check of both releases passed in G7: release 2.0's list as before, and
+for release 2.1 the counter-clear run and its fault, the counter bench and
+its mutant, the gate check and its fault, the floorplan and flow checks,
+scan flush and four-state reset, EM (worst 0.176 of its limit), enable
+nets and unit gates, the clock tree in both modes and corners, power by
+unit (105.097 mW in 212,296 instances) and its faults, both equivalence
+steps and their fault, the clear-path timing of section 6, the views and
+their checks and faults (liberty check pass), the LEF comparison (2,723
+lines, 1,279 antenna lines, equal) and the model comparison (largest
+change 29.3 ps, in the ``core_clk`` minimum period).
+
+CI (``.ci/run``) passed on a clean clone of ``505960f``: 18 steps of 18 in
+19.7 minutes, with G7 running beside it.
 
 11 What failed on the way
 =========================

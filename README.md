@@ -17,7 +17,7 @@ each sample.
 | 1.0 | first layout (L6) | `0a18e30`, signed off at `eb296c4` | G2: SIGNOFF PASS with every own check (`runs/release_1_0.rst`) |
 | 1.1 | functional ECO of L6: `STATUS` at the line start | `5bbdfdb` | G3: SIGNOFF PASS with `--release`, every own check (`runs/release_1_1.rst`) |
 | 2.0 | new layout (L7): the 1.1 correction in the RTL, unit clock gating, spare cells, decap | `cefc89c` (`09585e7` signed off); main | G6: SIGNOFF PASS, 30 checks, with every own check; R4: `--release` SIGNOFF PASS (`runs/release_2_0.rst`); on main with `scan_en` timed: G7 |
-| 2.1 | metal-only ECO of L7 on its spare cells: error counters cleared by a write, map revision 2 | main | G7_RESULT (`runs/release_2_1.rst`) |
+| 2.1 | metal-only ECO of L7 on its spare cells: error counters cleared by a write, map revision 2 | main (`505960f` signed off) | G7: SIGNOFF PASS with `--release`, 31 checks, with every own check (`runs/release_2_1.rst`) |
 
 Releases 1.0 and 1.1 rebuild at their commits: `git checkout 5bbdfdb`, then
 `make final` builds release 1.0, `make eco` release 1.1, and `make signoff`
@@ -39,7 +39,7 @@ run, where named. Release 2.0's figures on main are in
 
 | Target | Required | Release 2.1 | Run |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS, `--release` | G7_SIGNOFF | G7 |
+| Sign-off command | SIGNOFF PASS, `--release` | SIGNOFF PASS, 31 checks, with `--release` and the record; release 2.0 on the same clone: SIGNOFF PASS, 29 checks | G7 |
 | Metal only | no cell added, removed, moved or resized; base layers, pins, outline, clock tree frozen | 0, 0, 0, 0; `[frozen]` 6 of 6 | R5 |
 | Rerouted nets | at most 944, from the cone | 400 (383 whose pins changed, 17 neighbours) | R5 |
 | Masks | stated | 11: Metal1 to TopMetal1 with their vias; TopVia2, TopMetal2 and base layers unchanged | E2 |
