@@ -253,7 +253,9 @@ lines, 1,279 antenna lines, equal) and the model comparison (largest
 change 29.3 ps, in the ``core_clk`` minimum period).
 
 CI (``.ci/run``) passed on a clean clone of ``505960f``: 18 steps of 18 in
-19.7 minutes, with G7 running beside it.
+19.7 minutes, with G7 running beside it, and again on a clean clone of
+``e17b43d``, the last commit before these records: 18 of 18 in 16.6
+minutes.
 
 11 What failed on the way
 =========================
