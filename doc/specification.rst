@@ -1022,6 +1022,29 @@ gates of section 8.6 are added, because the power baseline (run B1) found
 38 mW in flops and subtrees of idle units. The RTL synthesizes to 1,923,428
 um2 with the SRAMs, 61.9% of the core less the keep-out.
 
+Release 3.0 takes release 2.1's change, which release 2.1 made in metal
+(section 11), into the RTL, so that a new layout builds it from the
+sources. The register map stays release 2.1's, so ``CONFIG[15:8]`` reads
+2.
+
+The RTL changes after the freeze:
+
+=======  ==========================================  ==========================================
+Release  Change                                      Reason
+=======  ==========================================  ==========================================
+1.0      regressor level of the LMS tracker          ghost runs of run P1 missed section 6.2
+         (section 6.1)
+1.0      error dead zone (section 6.1), resolving    ghost runs of run P2 missed section 6.2
+         of near peaks (section 5.4)
+2.0      status correction folded into the           the status run found the miss that
+         estimator (section 5.7)                     release 1.1 corrected by ECO
+2.0      unit clock gates (section 8.6)              power baseline (run B1): 38 mW in flops
+                                                     and subtrees of idle units
+3.0      error counters cleared by a write,          release 2.1's change (section 11), made
+         ``CONFIG[15:8]`` = 2 (section 11.2)         in metal there, is carried by release
+                                                     3.0's new layout from the RTL
+=======  ==========================================  ==========================================
+
 11 Release 2.1
 ==============
 

@@ -57,10 +57,11 @@ package gcr_model_pkg;
   localparam int REG_ECC_INJ_MASK_HI = 'h05;
   localparam int REG_ECC_INJ_CTRL    = 'h06;
 
-  localparam int CH_BASE_0  = 'h20;
-  localparam int CH_BASE_1  = 'h40;
-  localparam int COEF_BASE  = 'h80;
-  localparam int ID_VALUE   = 'h6C67;
+  localparam int CH_BASE_0    = 'h20;
+  localparam int CH_BASE_1    = 'h40;
+  localparam int COEF_BASE    = 'h80;
+  localparam int ID_VALUE     = 'h6C67;
+  localparam int MAP_REVISION = 2;
 
   // outcome of a decoded SRAM word
   localparam int ECC_CLEAN         = 0;
@@ -1213,6 +1214,8 @@ package gcr_model_pkg;
       endcase
     endfunction
 
+    // A clear that shares its core cycle with a count is given before the
+    // step of that count, which leaves the counter at 1.
     function void write(input int offset, input int data);
       case (offset)
         REG_CTRL:           ctrl           = data & 7;
@@ -1237,6 +1240,8 @@ package gcr_model_pkg;
           end
         end
         REG_EST_RD_ADDR:    est_rd_addr    = data & 'hFF;
+        REG_ECC_CORR:       ecc_corr       = 0;
+        REG_ECC_UNCORR:     ecc_uncorr     = 0;
         default: ;
       endcase
     endfunction
@@ -1336,7 +1341,7 @@ package gcr_model_pkg;
         return channel[0].read(address - CH_BASE_0);
       case (address)
         REG_ID:              return ID_VALUE;
-        REG_CONFIG:          return 'h0100 + TAPS;
+        REG_CONFIG:          return (MAP_REVISION << 8) + TAPS;
         REG_SCRATCH:         return scratch;
         REG_ECC_INJ_MASK_LO: return int'(injection.mask[15:0]);
         REG_ECC_INJ_MASK_HI: return int'(injection.mask[29:16]);

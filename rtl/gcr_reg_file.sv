@@ -174,7 +174,7 @@ module gcr_reg_file #(
 
   // fixed values
   localparam logic [15:0] ID_VALUE     = 16'h6C67;
-  localparam logic [15:0] CONFIG_VALUE = 16'h0100 + 16'(TAPS);
+  localparam logic [15:0] CONFIG_VALUE = 16'h0200 + 16'(TAPS);
 
   // reset values
   localparam logic [2:0]  CTRL_RESET           = 3'b111;
@@ -449,9 +449,13 @@ module gcr_reg_file #(
 
     logic channel_write;
     logic coef_write;
+    logic ecc_corr_clear;
+    logic ecc_uncorr_clear;
 
-    assign channel_write = write_strobe & channel_space[c];
-    assign coef_write    = write_strobe & coef_space & (coef_channel == 1'(c)) & coef_valid;
+    assign channel_write    = write_strobe & channel_space[c];
+    assign coef_write       = write_strobe & coef_space & (coef_channel == 1'(c)) & coef_valid;
+    assign ecc_corr_clear   = channel_write & (offset == OFS_ECC_CORR);
+    assign ecc_uncorr_clear = channel_write & (offset == OFS_ECC_UNCORR);
 
     // configuration and staging
     always_ff @(posedge clk_g or negedge rst_n) begin
@@ -564,6 +568,13 @@ module gcr_reg_file #(
         end
         if (ecc_uncorr_inc[c] && (ecc_uncorr_count[c] != 16'hFFFF)) begin
           ecc_uncorr_count[c] <= ecc_uncorr_count[c] + 16'd1;
+        end
+        // A write clears the counter and keeps an error counted in its cycle.
+        if (ecc_corr_clear) begin
+          ecc_corr_count[c] <= {15'd0, ecc_corr_inc[c]};
+        end
+        if (ecc_uncorr_clear) begin
+          ecc_uncorr_count[c] <= {15'd0, ecc_uncorr_inc[c]};
         end
         if (est_done_inc[c] && (est_done_count[c] != 16'hFFFF)) begin
           est_done_count[c] <= est_done_count[c] + 16'd1;

@@ -432,6 +432,7 @@ module lufira_gcr_tb;
   int cmd_address;
   int cmd_data;
   bit cmd_synchronize;
+  bit cmd_update_model;
   int cmd_rdata;
   bit cmd_completed;
 
@@ -449,12 +450,14 @@ module lufira_gcr_tb;
                                input  int  data,
                                output int  rdata,
                                output bit  completed,
-                               input  bit  synchronize = 1);
-    cmd_write       = write;
-    cmd_address     = address;
-    cmd_data        = data;
-    cmd_synchronize = synchronize;
-    cmd_pending     = 1;
+                               input  bit  synchronize = 1,
+                               input  bit  update_model = 1);
+    cmd_write        = write;
+    cmd_address      = address;
+    cmd_data         = data;
+    cmd_synchronize  = synchronize;
+    cmd_update_model = update_model;
+    cmd_pending      = 1;
     wait (!cmd_pending);
     rdata     = cmd_rdata;
     completed = cmd_completed;
@@ -467,10 +470,12 @@ module lufira_gcr_tb;
     bit  write;
     int  address;
     int  data;
+    bit  update_model;
 
     write         = cmd_write;
     address       = cmd_address;
     data          = cmd_data;
+    update_model  = cmd_update_model;
     cmd_completed = 0;
     cmd_rdata     = 0;
     stopped       = 0;
@@ -510,7 +515,7 @@ module lufira_gcr_tb;
         fail($sformatf("%0d acknowledges for one request to address %02h", ack_rises - rises_before, address));
       if (write && reg_rdata !== 16'h0000)
         fail($sformatf("reg_rdata is %h on a write acknowledge", reg_rdata));
-      if (write)
+      if (write && update_model)
         model.write(address, data);
       cmd_completed = 1;
 
@@ -2196,6 +2201,358 @@ module lufira_gcr_tb;
   endtask
 
   // ==========================================================================
+  // Run: error counter clears
+  // ==========================================================================
+
+  // Errors are planted in eight words of each accumulate line, 32 lags apart,
+  // and counted when the next line of the pass reads them. A slot of a
+  // counting line either lets its count happen, reads its counter, or clears
+  // a counter, the last two timed against the counting sample.
+  localparam int SLOTS        = 8;
+  localparam int SLOT_FIRST   = 16;
+  localparam int SLOT_SPACING = 32;
+  localparam int MASK_CORR    = 1 << 3;
+  localparam int MASK_UNCORR  = (1 << 2) | (1 << 9);
+
+  localparam int SLOT_NONE    = 0;
+  localparam int SLOT_COUNT   = 1;
+  localparam int SLOT_READ    = 2;
+  localparam int SLOT_CLEAR   = 3;
+
+  localparam int KIND_CORR    = 0;
+  localparam int KIND_UNCORR  = 1;
+
+  // The estimator runs two samples behind the model's step, so the count of
+  // the word at sample S pulses when sample S + 2 is taken. Each slot lets
+  // S to S + 2 go in consecutive cycles.
+  localparam int SLOT_RELEASE = 3;
+
+  typedef struct {
+    int action;
+    int channel;
+    int kind;
+    int delay;
+    int target;
+    int target_kind;
+  } clear_slot_t;
+
+  realtime core_rise_time;
+  int      aligned_delay;
+  int      sweep_result [12];
+  string   sweep_text;
+
+  always @(posedge core_clk)
+    core_rise_time = $realtime;
+
+  function automatic int counter_address(input int channel, input int kind);
+    return channel_base(channel) + ((kind == KIND_CORR) ? REG_ECC_CORR : REG_ECC_UNCORR);
+  endfunction
+
+  function automatic int counter_value(input int channel, input int kind);
+    return (kind == KIND_CORR) ? model.channel[channel].ecc_corr : model.channel[channel].ecc_uncorr;
+  endfunction
+
+  function automatic string counter_name(input int channel, input int kind);
+    return $sformatf("channel %0d %s", channel, (kind == KIND_CORR) ? "ECC_CORR" : "ECC_UNCORR");
+  endfunction
+
+  // Counting lines 0 to 5 are lines 1 and 2 of passes 0, 1 and 2. A READ
+  // delay is absolute, a CLEAR delay is relative to the aligned one.
+  function automatic clear_slot_t clear_plan(input int line, input int slot);
+    clear_slot_t plan;
+    plan = '{SLOT_NONE, 0, KIND_CORR, 0, 0, KIND_CORR};
+    case (line)
+      // delay sweep on channel 0 ECC_CORR
+      0: plan = '{SLOT_READ, 0, KIND_CORR, slot, 0, KIND_CORR};
+      1: begin
+        case (slot)
+          0, 1, 2, 3: plan = '{SLOT_READ, 0, KIND_CORR, slot + 8, 0, KIND_CORR};
+          4, 7:       plan = '{SLOT_COUNT, 0, KIND_UNCORR, 0, 0, KIND_CORR};
+          5:          plan = '{SLOT_COUNT, 1, KIND_CORR, 0, 0, KIND_CORR};
+          6:          plan = '{SLOT_COUNT, 1, KIND_UNCORR, 0, 0, KIND_CORR};
+          default: ;
+        endcase
+      end
+
+      // counts for the clears in mid-count
+      2: begin
+        case (slot)
+          0, 2: plan = '{SLOT_COUNT, 1, KIND_CORR, 0, 0, KIND_CORR};
+          1, 3: plan = '{SLOT_COUNT, 1, KIND_UNCORR, 0, 0, KIND_CORR};
+          4:    plan = '{SLOT_COUNT, 0, KIND_UNCORR, 0, 0, KIND_CORR};
+          default: ;
+        endcase
+      end
+      3: begin
+        if (slot == 0)
+          plan = '{SLOT_COUNT, 1, KIND_CORR, 0, 0, KIND_CORR};
+      end
+
+      // two counts on each counter after the clears
+      4: plan = '{SLOT_COUNT, slot / 4, slot / 2 % 2, 0, 0, KIND_CORR};
+
+      // clears in the cycle of a count, of the same and of the other channel
+      5: begin
+        case (slot)
+          0: plan = '{SLOT_CLEAR, 0, KIND_CORR,   0,  0, KIND_CORR};
+          1: plan = '{SLOT_CLEAR, 0, KIND_UNCORR, 0,  0, KIND_UNCORR};
+          2: plan = '{SLOT_CLEAR, 1, KIND_CORR,   0,  1, KIND_CORR};
+          3: plan = '{SLOT_CLEAR, 1, KIND_UNCORR, 0,  1, KIND_UNCORR};
+          4: plan = '{SLOT_CLEAR, 1, KIND_CORR,   0,  0, KIND_CORR};
+          5: plan = '{SLOT_CLEAR, 0, KIND_UNCORR, 0,  1, KIND_UNCORR};
+          6: plan = '{SLOT_CLEAR, 0, KIND_CORR,   -1, 0, KIND_CORR};
+          7: plan = '{SLOT_CLEAR, 0, KIND_CORR,   1,  0, KIND_CORR};
+          default: ;
+        endcase
+      end
+      default: ;
+    endcase
+    return plan;
+  endfunction
+
+  task automatic check_counters();
+    reg_check(REG_CONFIG);
+    for (int c = 0; c < 2; c++)
+      for (int offset = REG_ECC_CORR; offset <= REG_EST_FAILED; offset++)
+        reg_check(channel_base(c) + offset);
+  endtask
+
+  // Stops the samples before the one at lag of the schedule line, with both
+  // channels on the same line.
+  task automatic stop_at_lag(input int stage, input int line, input int lag);
+    int now;
+    wait_schedule(0, stage, line, lag - 16);
+    @(posedge core_clk);
+    now = model.channel[0].lag;
+    if (now >= lag)
+      fail($sformatf("stage %0d line %0d: lag %0d already passed", stage, line, lag));
+    stop_before = model.samples() + lag - 1 - now;
+    while (model.samples() < stop_before || idle_cycles < 8)
+      @(negedge core_clk);
+    if (model.channel[0].lag != lag - 1 || model.channel[1].lag != lag - 1)
+      fail($sformatf("stopped at lags %0d and %0d, expected %0d",
+                     model.channel[0].lag, model.channel[1].lag, lag - 1));
+  endtask
+
+  task automatic plant_error(input int channel, input int word, input int kind);
+    int mask;
+    mask = (kind == KIND_CORR) ? MASK_CORR : MASK_UNCORR;
+    reg_write_value(REG_ECC_INJ_MASK_LO, mask & 'hFFFF);
+    reg_write_value(REG_ECC_INJ_MASK_HI, (mask >> 16) & 'h3FFF);
+    reg_write_value(REG_ECC_INJ_CTRL, 'h8000 | (channel << 8) | word);
+  endtask
+
+  // Register clock edges at the same core clock phase give the request the
+  // same core cycle, so a release delay counted from such an edge puts the
+  // counting pulse at a fixed cycle of the access. The window keeps the
+  // register clock edges clear of the core clock edges.
+  task automatic wait_reg_phase();
+    int  guard;
+    real phase;
+    guard = 0;
+    forever begin
+      @(posedge reg_clk);
+      phase = ($realtime - core_rise_time) / core_period_ns;
+      if (phase >= 0.40 && phase <= 0.56)
+        break;
+      guard++;
+      if (guard > 64)
+        fail("no register clock edge in the phase window");
+    end
+  endtask
+
+  // One access with the stopped sample released delay core cycles after the
+  // phase edge. A clear goes into the model ahead of that sample when it
+  // takes effect in or before the counting cycle.
+  task automatic aligned_access(input  bit write,
+                                input  int address,
+                                input  int data,
+                                input  int delay,
+                                input  bit model_first,
+                                output int old_count,
+                                output int new_count,
+                                output int rdata);
+    int held;
+    bit completed;
+    held = stop_before;
+    wait_reg_phase();
+    fork
+      host_transfer(write, address, data, rdata, completed, 0, 0);
+      begin
+        repeat (delay)
+          @(posedge core_clk);
+        if (write && model_first)
+          model.write(address, data);
+        old_count = model.read(address);
+        stop_before = held + SLOT_RELEASE;
+        while (model.samples() < held + SLOT_RELEASE)
+          @(posedge core_clk);
+        new_count = model.read(address);
+      end
+    join
+    if (write && !model_first)
+      model.write(address, data);
+    while (idle_cycles < 8)
+      @(negedge core_clk);
+  endtask
+
+  task automatic counting_slot(input clear_slot_t plan, input int index);
+    int counted;
+    int old_count;
+    int new_count;
+    int rdata;
+    int wanted;
+    int delay;
+    bit model_first;
+
+    counted = counter_value(plan.channel, plan.kind);
+    case (plan.action)
+      SLOT_COUNT: begin
+        stop_before = stop_before + SLOT_RELEASE;
+        while (model.samples() < stop_before || idle_cycles < 8)
+          @(negedge core_clk);
+      end
+
+      SLOT_READ: begin
+        aligned_access(0, counter_address(plan.channel, plan.kind), 0, plan.delay, 0, old_count, new_count, rdata);
+        if (old_count == new_count)
+          fail($sformatf("slot %0d: no count on %s", index, counter_name(plan.channel, plan.kind)));
+        if (rdata == old_count)
+          sweep_result[plan.delay] = 1;
+        else if (rdata == new_count)
+          sweep_result[plan.delay] = 0;
+        else
+          fail($sformatf("delay %0d: %s reads %04h, expected %04h or %04h",
+                         plan.delay, counter_name(plan.channel, plan.kind), rdata, old_count, new_count));
+      end
+
+      SLOT_CLEAR: begin
+        delay       = aligned_delay + plan.delay;
+        model_first = (plan.delay >= 0);
+        aligned_access(1, counter_address(plan.target, plan.target_kind), int'(random.next() & 'hFFFF),
+                       delay, model_first, old_count, new_count, rdata);
+        wanted = (plan.target == plan.channel && plan.target_kind == plan.kind && model_first) ? 1 : 0;
+        if (counter_value(plan.target, plan.target_kind) != wanted)
+          fail($sformatf("slot %0d: model holds %0d in %s after the clear, expected %0d",
+                         index, counter_value(plan.target, plan.target_kind),
+                         counter_name(plan.target, plan.target_kind), wanted));
+        reg_expect(counter_address(plan.target, plan.target_kind), wanted,
+                   $sformatf("%s cleared %0d cycles from a count on %s", counter_name(plan.target, plan.target_kind),
+                             plan.delay, counter_name(plan.channel, plan.kind)));
+      end
+      default: ;
+    endcase
+
+    if (!(plan.action == SLOT_CLEAR && plan.target == plan.channel && plan.target_kind == plan.kind) &&
+        counter_value(plan.channel, plan.kind) != counted + 1)
+      fail($sformatf("slot %0d: %s went from %0d to %0d, expected one count", index,
+                     counter_name(plan.channel, plan.kind), counted, counter_value(plan.channel, plan.kind)));
+    check_counters();
+  endtask
+
+  // The delay of the first read that misses its count is the one whose
+  // request shares the cycle of the counting pulse.
+  task automatic find_aligned_delay();
+    aligned_delay = -1;
+    sweep_text    = "";
+    foreach (sweep_result[k]) begin
+      sweep_text = {sweep_text, (sweep_result[k] == 1) ? " old" : " new"};
+      if (sweep_result[k] < 0)
+        fail($sformatf("no read at release delay %0d", k));
+      if (aligned_delay < 0 && sweep_result[k] == 1)
+        aligned_delay = k;
+      if (aligned_delay >= 0 && sweep_result[k] == 0)
+        fail($sformatf("read at delay %0d sees a count that delay %0d missed", k, aligned_delay));
+    end
+    $display("counter reads at release delays 0 to 11:%s", sweep_text);
+    if (aligned_delay < 1)
+      fail($sformatf("no count seen by a read before the aligned delay (found %0d)", aligned_delay));
+    $display("aligned release delay: %0d core cycles", aligned_delay);
+  endtask
+
+  task automatic clear_mid_count();
+    int values [4];
+    values = '{'h0000, 'hFFFF, 'h8001, 'h0013};
+    stop_traffic();
+    check_counters();
+    for (int c = 0; c < 2; c++) begin
+      for (int kind = KIND_CORR; kind <= KIND_UNCORR; kind++) begin
+        if (counter_value(c, kind) < 2)
+          fail($sformatf("%s holds %0d before its clear in mid-count", counter_name(c, kind), counter_value(c, kind)));
+        reg_write_value(counter_address(c, kind), values[2 * c + kind]);
+        reg_expect(counter_address(c, kind), 0, $sformatf("%s after a clear in mid-count", counter_name(c, kind)));
+        check_counters();
+      end
+    end
+    resume_traffic();
+  endtask
+
+  task automatic run_counter_clear();
+    clear_slot_t here;
+    clear_slot_t next;
+    foreach (sweep_result[k])
+      sweep_result[k] = -1;
+    new_video(13, 3);
+    set_echo(0, '{70, 320}, '{38, 26});
+    set_echo(1, '{120}, '{45});
+    configure_channels(3, 12, 5, 5);
+    gap_mode = GAP_NONE;
+    traffic  = 1;
+
+    // map revision and counters before any error
+    if (model.read(REG_CONFIG) != 'h0200 + TAPS)
+      fail($sformatf("model CONFIG is %04h", model.read(REG_CONFIG)));
+    stop_traffic();
+    check_counters();
+    resume_traffic();
+
+    // lines 0 to 2 of the three passes of field 0
+    for (int schedule = 0; schedule < 9; schedule++) begin
+      int pass;
+      int line;
+      pass = schedule / 3;
+      line = schedule % 3;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        int word;
+        here = clear_plan((line > 0) ? 2 * pass + line - 1 : -1, slot);
+        next = clear_plan((line < 2) ? 2 * pass + line : -1, slot);
+        if (here.action == SLOT_NONE && next.action == SLOT_NONE)
+          continue;
+        word = SLOT_FIRST + slot * SLOT_SPACING;
+        stop_at_lag(2 * pass, line, 256 * pass + word + EST_OFFSET);
+        if (next.action != SLOT_NONE)
+          plant_error(next.channel, word, next.kind);
+        if (here.action != SLOT_NONE)
+          counting_slot(here, SLOTS * (2 * pass + line - 1) + slot);
+        stop_before = -1;
+      end
+      if (schedule == 2)
+        find_aligned_delay();
+      if (schedule == 5) begin
+        wait_schedule(0, 3, 0, 600);
+        clear_mid_count();
+      end
+    end
+
+    // writes to the other read-only counters after the failed estimate
+    wait_position(video[0].field_line(0) + video[0].broad_lines + video[0].blank_lines + 2, 0);
+    stop_traffic();
+    for (int c = 0; c < 2; c++) begin
+      if (model.channel[c].est_failed == 0)
+        fail($sformatf("channel %0d: no failed estimate to keep", c));
+      reg_write_value(channel_base(c) + REG_EST_DONE, 'hFFFF);
+      reg_write_value(channel_base(c) + REG_EST_FAILED, 'hFFFF);
+      reg_write_value(channel_base(c) + REG_STATUS, 'hFFFF);
+      reg_check(channel_base(c) + REG_STATUS);
+    end
+    check_counters();
+    check_all_registers();
+    resume_traffic();
+    drain_outputs();
+    traffic = 0;
+  endtask
+
+  // ==========================================================================
   // Run: ghost residual and settling through a known echo channel
   // ==========================================================================
 
@@ -2583,6 +2940,7 @@ module lufira_gcr_tb;
       "place":     run_place();
       "sync":      run_sync();
       "concurrent": run_concurrent();
+      "counter_clear": run_counter_clear();
       "ghost":     run_ghost();
       "status":    run_status();
       default:     fail($sformatf("unknown test %s", test_name));
