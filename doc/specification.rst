@@ -1147,3 +1147,188 @@ port's flops, on the ungated clock, to the counters on the register
 file's gated clock, through about five gate and buffer stages. Their
 setup and hold, and the hold of the detoured increment paths, are read
 from the ECO's own sign-off timing at both corners.
+
+12 Release 3.0
+==============
+
+12.1 Change
+-----------
+
+Release 3.0 has the function of release 2.1, with the counter clear of
+section 11 in the RTL, on a new layout (run L8) with the outline, pins and
+pin order of release 2.1. It takes back the cell area and power that
+release 2.0's data-net transition bound added, carries a spare mix shaped
+by release 2.1's change, and stitches the spare flops into the scan
+chains. The release has these own goals, beside the specification's
+limits:
+
+==================  ==============  ==============================================
+Figure              Goal            Derivation
+==================  ==============  ==============================================
+Cell area           <= 1,720,000    release 2.1: 1,853,074 um2 (sign-off), less
+                    um2             about 133,000 of the 168,000 that the bound
+                                    added
+Power               <= 101 mW       release 2.1: 105.10 mW, less about 4 mW
+Setup slack, slow   >= 0.20 ns      the recovered area must not spend the
+                                    timing margin
+Hold slack, fast    >= 0            with the 50 ps hold uncertainty in
+==================  ==============  ==============================================
+
+12.2 Census of release 2.1
+--------------------------
+
+The layout flow names each cell it adds by its reason, and the power
+table of the sign-off run (``make power-units``, which writes the census
+beside the power tables) places every cell in a unit. The table below
+counts release 2.1's buffers, inverters and delay cells by reason, with
+their Liberty area and their power in the power window (run G7, release
+2.1's sign-off run, 105.10 mW).
+
+=====================  ======  ===========  =======  ===================================
+Reason                 Cells   Area (um2)   mW       Made by
+=====================  ======  ===========  =======  ===================================
+Transition             7,184   76,951       2.457    repair to the 0.35 ns bound (slew
+                                                     and long-wire buffers)
+Fanout                 3,011   27,094       0.909    repair to the Liberty fanout limit
+Setup                  10,316  83,664       2.377    timing repair, mostly in placement
+Hold                   417     3,763        0.093    hold repair
+Restructured logic     2,652   16,048       0.243    inverters of logic cones rebuilt by
+                                                     timing repair
+Clock tree             1,884   35,125       16.667   the tree builder
+Ports and scan         101     1,109        0.037    port and chain-end buffers
+Spare                  550     3,593        0.000    spare buffers and inverters
+Synthesized            9,274   57,039       1.704    synthesis
+=====================  ======  ===========  =======  ===================================
+
+The transition buffers lie mostly in the filters (1,801 and 1,826 cells,
+17,100 and 17,400 um2, 0.89 and 0.95 mW), the LMS trackers (731 and 718
+cells, 8,800 um2 each), the selector (851 cells, 8,800 um2) and the
+register file (390 cells, 4,400 um2). Beside them, timing repair rebuilt
+logic cones in release 2.0's layout: 16,031 cells named as rebuilt
+(148,112 um2, 2.1 mW), against 1,672 in release 1.0's layout, which had
+no bound. Against release 1.0, the standard-cell area grew by 232,000 um2:
+rebuilt logic +130,900 less 33,900 of synthesized cells it replaced,
+transition buffers +76,400, spares +29,100 (new in release 2.0), fanout
+buffers +10,800, setup buffers +9,700 and the clock tree +7,900. The
+bound pushed timing repair from buffering towards rebuilding. Release
+2.0 also brought the unit gates, the spares and decap, so the census
+alone does not separate their shares; the layout without the bound does.
+
+12.3 Transition bound
+---------------------
+
+The Liberty limit of every cell input is 2.507 ns, the last point of its
+tables, so no timing is extrapolated below it. The SRAM inputs have their
+own Liberty limits (1.0 ns, 0.595 ns at the clock pins), which repair
+keeps as it keeps any library limit. A slow data edge costs setup time at
+the pin it reaches (0.33 to 0.38 ns per ns of slew at the flops' D, SCD
+and SCE pins and the gates' GATE pins), and the timer charges that to the
+path, so setup repair buffers or sizes where the slack needs it and
+nowhere else.
+
+The bound of 0.35 ns (the record of release 2.0, section on enable nets)
+stays on the nets below, each with every net that a buffer or inverter
+copies it to. They are named in the flow's settings, and the flow repairs
+them to the bound before it repairs all other nets to the Liberty limit.
+
+===================================  ===============================================
+Nets                                 Reason
+===================================  ===============================================
+``sample_en``, ``u_ch*.en_q``        broadcast enables: one edge reaches every
+                                     filter and LMS register of a channel; en_q
+                                     reached 1.25 ns in release 1.0
+``u_ch*.u_est.broadcast_*``          correlator broadcast, one edge to every lag
+``u_ch*.u_lms.error_negative*``,     LMS error sign, to every tap's update
+``error_nonzero*``
+``u_ch*.u_filter.y[*]``              filter output, to both LMS trackers' taps
+GATE pins of the unit gates          clock-gate enables: the most sensitive setup
+                                     (0.38 ns per ns), and a late enable gates a
+                                     whole unit
+===================================  ===============================================
+
+These are the groups of the enable-net report, whose worst slack and
+transition stay reported at both corners with the bound as their limit
+(``make enable-nets``). No other group stands out in the census: the
+setup buffers lie in the same units as the transition buffers, in the
+proportion of their cells. Scan enable is timed in shift mode, with a
+40 ns period, and keeps the Liberty limit.
+
+Slower edges raise the internal power of the cells they drive. In the
+typical Liberty, the energy of an ``inv_1`` or ``nand2_1`` output
+transition grows by about 45% from a 0.35 ns to a 1.0 ns input edge, and
+by 3.3 times at 2.5 ns. Most nets stay well below 1 ns once fanout and
+capacitance are repaired, and the affected cells draw a small part of the
+12.9 mW of the logic, so the loss is expected to stay below the 2.5 mW
+that the transition buffers take. Hold at the fast corner gains from
+slower data edges, because the data arrive later. The clock tree and its
+limits of section 8.4 are not touched by the bound.
+
+12.4 Expected result
+--------------------
+
+Without the bound, the transition buffers (76,951 um2) go and the rebuilt
+logic returns towards release 1.0's, which gives back about 97,000 um2,
+less the new spares (section 12.5). Setup repair takes part of that back.
+The cell area is expected at 1,690,000 to 1,720,000 um2, setup slack at
+0.3 to 0.5 ns at the slow corner as in releases 1.0 and 2.0, and power at
+about 102 mW: 2.5 mW of transition buffers and about 1 mW of rebuilt
+logic are saved, less the slower edges' internal power.
+
+The clock tree holds 16.7 mW, the largest share after the flops and the
+SRAMs. The tree builder sizes each leaf cell by its load, and in release
+2.1 it drove 316 clusters of up to eight register clock pins with
+``buf_8`` and 21 with ``buf_16``, where 870 ``inv_4`` and 118 ``buf_2``
+drove clusters of the same size within the slew aim of section 8.4. In
+release 2.1's power table a ``buf_8`` of the tree draws 6.5 uW of
+internal power and a ``buf_16`` 14.2 uW, against 3.2 uW for a ``buf_2``,
+so leaf cells no larger than ``buf_4`` are expected to save about 1.0 to
+1.5 mW if the builder adds no levels, and more where a layout has more
+large leaves. This is the release's power lever, taken only if the
+first layout without the bound misses the power goal, and its measured
+figure goes into the record.
+
+12.5 Spare cells
+----------------
+
+Release 2.1's change took 102 cells, 63 of them ``nor2b`` (an AND with an
+inverted input) and 4 ``mux2``, since each of its 66 correcting gates is a
+two-way select. Release 2.0 had neither kind, so each took a ``nor2`` and
+an inverter, and 57 cells had to stand in for inverters near the
+counters. Each of the 55 clusters now holds the kinds below, on the same
+11 by 7 grid; ``a22oi``, ``o21ai`` and ``a221oi``, of which neither change
+used up its share, give way.
+
+=================  ============  ============
+Cell               Release 2.0   Release 3.0
+=================  ============  ============
+``inv_1``          7             10
+``a22oi_1``        7             6
+``nand2_1``        5             5
+``o21ai_1``        5             4
+``nor2_1``         4             4
+``a21oi_1``        3             3
+``nand3_1``        2             2
+``a221oi_1``       2             1
+``nand4_1``        1             1
+``nor3_1``         1             1
+``xor2_1``         1             1
+``nor4_1``         1             1
+``nor2b_1``        0             6
+``nand2b_1``       0             2
+``mux2_1``         0             3
+``buf_2``          3             3
+flop               ``dfrbpq_1``  ``sdfrbpq_1``
+=================  ============  ============
+
+With the tie cells, the spares take 3,905 cells and 36,711 um2 of
+Liberty area, against 3,190 cells and 29,125 um2 in release 2.0. A
+change the size of release 2.1's maps onto them with fewer stand-ins,
+because its selects need one cell each; the mapping-only run of the
+release record checks that on L8.
+
+The spare flops are scan flops with D tied low. Each goes in front of
+the nearest ``core_clk`` chain flop that no other spare has taken, other
+than a synchronizer's second stage: it takes the scan data that reached
+that flop and passes it on, and it joins that flop's scan enable. A
+flop that a later change takes in metal is then still on a chain. The
+scan flush and the floorplan check count spare flops as chain flops.
