@@ -106,24 +106,33 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 # Spare cells for metal-only ECOs (flow/spares.tcl, sourced first by
 # flow/pre_cts.tcl): one cluster at each point of a grid of columns by rows
 # over the core that keeps SPARE_CLEARANCE um from the macros and the
-# keep-out. A cluster holds a sixth of release 1.1's ECO cone in common
-# gates, its repair buffers, and one flop.
+# keep-out. A cluster holds common gates, the kinds that release 2.1's
+# change wanted (nor2b, nand2b, mux2 and more inverters), repair buffers,
+# and one scan flop that joins a chain.
 export SPARE_GRID      = 11 7
 export SPARE_CLEARANCE = 20
-export SPARE_CLUSTER   = sg13g2_inv_1 7 sg13g2_a22oi_1 7 sg13g2_nand2_1 5 sg13g2_o21ai_1 5 \
-                         sg13g2_nor2_1 4 sg13g2_a21oi_1 3 sg13g2_nand3_1 2 sg13g2_a221oi_1 2 \
+export SPARE_CLUSTER   = sg13g2_inv_1 10 sg13g2_a22oi_1 6 sg13g2_nand2_1 5 sg13g2_o21ai_1 4 \
+                         sg13g2_nor2_1 4 sg13g2_a21oi_1 3 sg13g2_nand3_1 2 sg13g2_a221oi_1 1 \
                          sg13g2_nand4_1 1 sg13g2_nor3_1 1 sg13g2_xor2_1 1 sg13g2_nor4_1 1 \
-                         sg13g2_buf_2 3 sg13g2_dfrbpq_1 1
+                         sg13g2_nor2b_1 6 sg13g2_nand2b_1 2 sg13g2_mux2_1 3 \
+                         sg13g2_buf_2 3 sg13g2_sdfrbpq_1 1
 
 # Port budgets follow the tree, so repair waits for the constraints to be
 # sourced again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 
-# Transition bound on the data paths of both clocks (ns, slow corner), set
-# after the tree in flow/cts_repair.tcl, from the setup tables of the flops
-# and clock gates.
+# Transition bound (ns, slow corner) on the named data nets and the unit
+# gates' enables, set after the tree in flow/cts_repair.tcl, from the setup
+# tables of the flops and clock gates (specification, recovery section).
+# Every other data net keeps the Liberty limit, the end of its tables.
 export DATA_SLEW_LIMIT        = 0.35
+export LIBRARY_SLEW_LIMIT     = 2.5074
+export DATA_SLEW_NETS         = sample_en u_ch0.en_q u_ch1.en_q \
+                                u_ch0.u_est.broadcast_* u_ch1.u_est.broadcast_* \
+                                u_ch0.u_lms.error_negative* u_ch0.u_lms.error_nonzero* \
+                                u_ch1.u_lms.error_negative* u_ch1.u_lms.error_nonzero* \
+                                u_ch0.u_filter.y[*] u_ch1.u_filter.y[*]
 export HOLD_SLACK_MARGIN      = 0.1
 export SETUP_SLACK_MARGIN     = 0.05
 

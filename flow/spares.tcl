@@ -9,18 +9,16 @@
 #   nand3 7, or2 7, nand4 6, nor2b 5, nor3 5, and2 4, xor2 4, nand2b 3,
 #   nand3b 3, nor4 2, a21o 1, or4 1 (all _1)
 #
-# The rare kinds are made of common ones (and2 = nand2 + inv, or2 = nor2 +
-# inv, nand2b, nand3b and nor2b with an inv, a21o = a21oi + inv, or4 =
-# nor4 + inv), which needs: inv 41, a22oi 37, nand2 28, o21ai 25, nor2 22,
-# a21oi 17, nand3 10, a221oi 8, nand4 6, nor3 5, xor2 4, nor4 3 (206
-# gates) and buf 14. The cone lay in a box of 495 x 352 um (90% of its
-# cells within 194 um of its centroid), and a spare may stand up to 100 um
-# outside such a box, so one change reaches about 700 x 550 um. Clusters
-# stand on a grid of 11 columns and 7 rows over the core (about 200 by
-# 207 um apart), so such a reach holds at least 3 columns by 2 rows, 6
-# clusters, wherever it lies in the logic (E1's own reach holds 8), and
-# each cluster carries a sixth of the need, rounded up (SPARE_CLUSTER).
-# One flop a cluster covers a change that adds a few registers.
+# Release 2.1's change (run E2) took a rectified cone of 102 cells, 63 of
+# them nor2b (an AND with an inverted input) and 4 mux2, since each of its
+# 66 correcting gates is a two-way select. Release 2.0 carried neither
+# kind, so each took a nor2 and an inverter, and 57 inverters had to be
+# stood in for by other kinds near the counters. From release 3.0 each
+# cluster carries nor2b, nand2b and mux2 and more inverters, in place of
+# some a22oi, o21ai and a221oi, which neither change used up
+# (SPARE_CLUSTER). Clusters stand on a grid of 11 columns and 7 rows over
+# the core (about 200 by 207 um apart), so a change's reach of about 700 x
+# 550 um holds at least 6 clusters.
 #
 # Grid points inside a macro or the south-west keep-out, grown by
 # SPARE_CLEARANCE, get no cluster. Inputs are tied low (the flops' reset
@@ -28,15 +26,16 @@
 # outputs stay open. Gates and tie cells are dont_touch, so that no repair
 # removes or resizes them. The flops are left free, since a dont_touch
 # flop stops the tree builder, and are clocked by core_clk: an unclocked
-# register fails check_setup (sign-off's constrained check). Their D is
-# constant, so they switch no data, and their clock costs about that of one
-# flop each.
+# register fails check_setup (sign-off's constrained check).
 #
-# Spares are made after the placed DEF that check-floorplan reads, before
-# the clock tree: they join no scan chain (scan_stitch.tcl has run), and
-# the flops are plain sg13g2_dfrbpq_1, which the scan-chain check of the
-# views (scan_chains.py, every sg13g2_sdf* flop on a chain) leaves out.
-
+# The spare flops are scan flops (SPARE_FLOP) with D tied low, and they
+# join the core_clk scan chains, so that a flop that a later change takes
+# stays tested: each goes in front of the nearest chain flop that no other
+# spare has taken (not a synchronizer's second stage, whose first stage
+# must feed it alone). Its SCD takes the scan data that reached that flop,
+# whose SCD then takes the spare's Q, and its SCE joins that flop's scan
+# enable. Spares are made after the placed DEF that check-floorplan reads,
+# before the clock tree and the hold repair after it.
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
@@ -148,7 +147,10 @@ for {set column 0} {$column < $columns} {incr column} {
             continue
           }
           set pin [$mterm getName]
-          if {$pin eq "CLK"} {
+          if {$pin in {SCD SCE}} {
+            # stitched into a chain below
+            continue
+          } elseif {$pin eq "CLK"} {
             [$inst findITerm $pin] connect $clock_net
           } elseif {$pin eq "RESET_B"} {
             [$inst findITerm $pin] connect [tie_net $prefix 1 $cx $cy]
@@ -168,6 +170,70 @@ for {set column 0} {$column < $columns} {incr column} {
 }
 global_connect
 detailed_placement
+
+# ============================================================================
+# Spare flops into the scan chains
+# ============================================================================
+
+# Chain flops of core_clk: scan flops whose SCD is driven (chain 15, on
+# reg_clk, is left alone).
+set core_regs {}
+foreach cell [all_registers -clock core_clk -edge_triggered -cells] {
+  dict set core_regs [get_full_name $cell] 1
+}
+set chain_flops {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[string match spare_* $name] || [regexp {\.stage2(\$.*)?$} $name]} {
+    continue
+  }
+  set scd [$inst findITerm SCD]
+  if {$scd eq "NULL" || [$scd getNet] eq "NULL" || ![dict exists $core_regs $name]} {
+    continue
+  }
+  lassign [$inst getLocation] fx fy
+  lappend chain_flops [list $inst $fx $fy]
+}
+
+set spare_chain_report [open $::env(REPORTS_DIR)/4_spare_chains.txt w]
+puts $spare_chain_report [format "%-36s %-48s %10s" spare "chain flop after it" dist_um]
+set taken {}
+set stitched 0
+foreach inst $::spare_cells {
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] sx sy
+  set best ""
+  set best_distance 0
+  foreach item $chain_flops {
+    lassign $item flop fx fy
+    if {[dict exists $taken $flop]} {
+      continue
+    }
+    set distance [expr {abs($fx - $sx) + abs($fy - $sy)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 942 "spares: no chain flop left for [$inst getName]"
+  }
+  dict set taken $best 1
+  set scan_data [[$best findITerm SCD] getNet]
+  set scan_enable [[$best findITerm SCE] getNet]
+  set spare_q [odb::dbNet_create $block "[$inst getName]_scan_q"]
+  [$inst findITerm SCD] connect $scan_data
+  [$inst findITerm SCE] connect $scan_enable
+  [$inst findITerm Q] connect $spare_q
+  [$best findITerm SCD] disconnect
+  [$best findITerm SCD] connect $spare_q
+  incr stitched
+  puts $spare_chain_report [format "%-36s %-48s %10.1f" [$inst getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+close $spare_chain_report
+utl::info FLW 943 "spares: $stitched spare flops stitched into the core_clk scan chains"
 
 # ============================================================================
 # Table

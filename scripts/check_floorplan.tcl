@@ -601,11 +601,9 @@ proc net_source {net} {
   return $result
 }
 
-# Spare flops join no chain: they are made after stitching, with their D
-# tied, for a later change in metal.
 set flops {}
 foreach inst [$block getInsts] {
-  if {[dict exists $flop_masters [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+  if {[dict exists $flop_masters [[$inst getMaster] getName]]} {
     dict set flops $inst 0
   }
 }
