@@ -43,13 +43,39 @@ C_FLOP, C_LATCH, C_GATE, C_SRAM, C_BUF, C_INV, C_TIE, C_PHYS, C_LOGIC = range(9)
 REGISTER_LIKE = {C_FLOP, C_LATCH, C_GATE, C_SRAM}
 COMBINATIONAL = {C_BUF, C_INV, C_TIE, C_LOGIC}
 
+# Reasons for a buffer or inverter
+TRANSITION = "transition"
+FANOUT = "fanout"
+SETUP = "setup"
+HOLD = "hold"
+REMAP = "remap"
+CLOCK_REASON = "clock tree"
+PORTS = "ports and scan"
+SPARE = "spare"
+SYNTHESIZED = "synthesized"
+REASONS = [TRANSITION, FANOUT, SETUP, HOLD, REMAP, CLOCK_REASON, PORTS, SPARE, SYNTHESIZED]
+
 # Names that synthesis and the layout flow give to cells they create; an
 # ECO's cells carry its prefix (eco1_) before the synthesized name
 SYNTH_NAME = re.compile(r"(eco\d+_)?_\d+_")
-FLOW_NAME = re.compile(r"clkbuf_\S+|clkload\d+|(rebuffer|fanout|remap|hold|input|output|split|wire)\d+"
-                       r"|load_slew\d+|scan_(in|out)_buffer_\d+|port_buffer_\d+|eco\d+_tie_\d"
-                       r"|(FILLER|TAP|ANTENNA|PHY_EDGE_ROW)_\w+")
+FLOW_REASONS = [
+    (r"(load_slew|wire)\d+", TRANSITION),
+    (r"fanout\d+", FANOUT),
+    (r"(rebuffer|split)\d+", SETUP),
+    (r"hold\d+", HOLD),
+    (r"remap\d+", REMAP),
+    (r"clkbuf_\S+|clkload\d+", CLOCK_REASON),
+    (r"(input|output)\d+|port_buffer_\d+|scan_(in|out)_buffer_\d+", PORTS),
+]
+FLOW_OTHER_NAME = re.compile(r"eco\d+_tie_\d|(FILLER|TAP|ANTENNA|PHY_EDGE_ROW)_\w+")
+FLOW_NAME = re.compile("|".join(f"(?:{pattern})" for pattern, _ in FLOW_REASONS) + "|" + FLOW_OTHER_NAME.pattern)
+REASON_NAMES = [(re.compile(pattern), reason) for pattern, reason in FLOW_REASONS]
+REMAP_NAME = re.compile(r"remap\d+")
 CLOCK_BUFFER_NAME = re.compile(r"clkbuf_\S+")
+
+# A flat name of letters and a number that no rule above knows
+FLOW_LIKE_NAME = re.compile(r"([A-Za-z_]*[A-Za-z])_?\d\w*")
+DELAY_CELL = re.compile(r"sg13g2_dly\w+")
 
 
 class Unreadable(Exception):
@@ -88,6 +114,7 @@ class CellView:
         self.groups = set()
         self.gate_clock = None
         self.gate_out = None
+        self.area = None
         self.kind = None
 
 
@@ -119,6 +146,13 @@ def read_liberty(path, views):
         elif cell is not None and len(stack) == 2:
             if found.group("name") == "clock_gating_integrated_cell":
                 cell.groups.add("clock_gate")
+            elif found.group("name") == "area":
+                value = found.group("value").strip('"').strip()
+                try:
+                    cell.area = float(value)
+                except ValueError:
+                    raise Unreadable(f"{path}: line {line_of(text, found.start())}: "
+                                     f"area '{value}' of cell {cell.name} is not a number")
         elif cell is not None and len(stack) == 3 and stack[-1][0] in ("pin", "bus"):
             pin = stack[-1][1]
             name = found.group("name")
@@ -579,6 +613,9 @@ def unit_by_name(name):
         return None
     if "$" in name:
         return "top level"
+    found = FLOW_LIKE_NAME.fullmatch(name)
+    if found:
+        raise Rejected(f"instance {name}: unknown flow prefix {found.group(1)}")
     raise Rejected(f"instance {name}: no rule places this name in a unit")
 
 
@@ -767,6 +804,203 @@ def kinds_of(design, clock_nets, gated):
 
 
 # ============================================================================
+# Census
+# ============================================================================
+
+AREA_TOLERANCE = 0.5
+
+BUFFER_PARTS = ("buffers", "inverters", "delay cells")
+
+
+class Tally:
+    def __init__(self):
+        self.parts = collections.Counter()
+        self.area = 0.0
+        self.power = [0.0] * 4
+
+    def add(self, part, area, values):
+        self.parts[part] += 1
+        self.area += area
+        for position, value in enumerate(values):
+            self.power[position] += value
+
+    def absorb(self, other):
+        self.parts.update(other.parts)
+        self.area += other.area
+        for position, value in enumerate(other.power):
+            self.power[position] += value
+
+    @property
+    def cells(self):
+        return sum(self.parts.values())
+
+
+def reason_of(name):
+    if SPARE_NAME.fullmatch(name):
+        return SPARE
+    for pattern, reason in REASON_NAMES:
+        if pattern.fullmatch(name):
+            return reason
+    if FLOW_OTHER_NAME.fullmatch(name):
+        raise Rejected(f"instance {name}: a buffer or inverter carries the name of a tie or physical cell")
+    if SYNTH_NAME.fullmatch(name) or "." in name or "$" in name:
+        return SYNTHESIZED
+    raise Rejected(f"instance {name}: no reason is known for this name")
+
+
+def area_of(areas, cell):
+    view = areas.get(cell)
+    if view is None or view.area is None:
+        raise Rejected(f"cell {cell}: no area in the liberty read for areas")
+    return view.area
+
+
+def census(design, units, report, areas):
+    """Buffers, inverters and delay cells by reason and unit, and the remap cells by unit."""
+    buffers = collections.defaultdict(Tally)
+    remapped = collections.defaultdict(Tally)
+    for name, number in design.index.items():
+        kind = design.classes[number]
+        cell = design.cells[number]
+        values = report[name][1]
+        if kind == C_INV:
+            part = "inverters"
+        elif kind == C_BUF:
+            part = "delay cells" if DELAY_CELL.fullmatch(cell) else "buffers"
+        else:
+            part = "logic gates"
+        unit = UNITS[units[number]]
+        if part != "logic gates":
+            buffers[(reason_of(name), unit)].add(part, area_of(areas, cell), values)
+        if REMAP_NAME.fullmatch(name):
+            remapped[unit].add(part, area_of(areas, cell), values)
+    return buffers, remapped
+
+
+def merged(tallies):
+    whole = Tally()
+    for tally in tallies:
+        whole.absorb(tally)
+    return whole
+
+
+def census_report(design, units, report, absent, areas, figures, whole_w):
+    buffers, remapped = census(design, units, report, areas)
+    lines = []
+    rule = "=" * 78
+
+    def section(title):
+        lines.extend(["", rule, title, rule])
+
+    # Cell areas
+    standard = Tally()
+    srams = Tally()
+    physical = collections.defaultdict(Tally)
+    for name, number in design.index.items():
+        cell = design.cells[number]
+        kind = design.classes[number]
+        values = report[name][1]
+        if kind == C_PHYS:
+            physical[re.sub(r"_\d+$", "", cell)].add("physical", area_of(areas, cell), values)
+        elif kind == C_SRAM:
+            srams.add("SRAMs", area_of(areas, cell), values)
+        else:
+            standard.add("standard", area_of(areas, cell), values)
+    for name in absent:
+        cell = report[name][0]
+        physical[re.sub(r"_\d+$", "", cell)].add("physical", area_of(areas, cell), report[name][1])
+
+    def share(part, whole):
+        return 100 * part / whole if whole else 0.0
+
+    reason_totals = {reason: merged(t for (r, _), t in buffers.items() if r == reason) for reason in REASONS}
+    everything = merged(reason_totals.values())
+    section("Buffers, inverters and delay cells by reason")
+    lines.append(f"{'reason':<16} {'cells':>7} {'buffers':>8} {'inverters':>9} {'delay':>6} "
+                 f"{'area um2':>11} {'area %':>7} {'mW':>8} {'power %':>8}")
+    for reason, tally in list(reason_totals.items()) + [("all", everything)]:
+        lines.append(f"{reason:<16} {tally.cells:>7} {tally.parts['buffers']:>8} {tally.parts['inverters']:>9} "
+                     f"{tally.parts['delay cells']:>6} {tally.area:>11.1f} {share(tally.area, standard.area):>7.2f} "
+                     f"{mw(tally.power[3]):>8.3f} {share(tally.power[3], whole_w):>8.2f}")
+    lines.append("")
+    lines.append(f"area % is of the standard cell area ({standard.area:.1f} um2), "
+                 f"power % of the whole design ({mw(whole_w):.3f} mW)")
+
+    short = {TRANSITION: "trans", FANOUT: "fanout", SETUP: "setup", HOLD: "hold", REMAP: "remap",
+             CLOCK_REASON: "clock", PORTS: "ports", SPARE: "spare", SYNTHESIZED: "synth"}
+    present = [unit for unit in UNITS if any(u == unit for _, u in buffers)]
+    matrices = [("cells", lambda tally: f"{tally.cells:>8}", 8),
+                ("area um2", lambda tally: f"{tally.area:>10.1f}", 10),
+                ("mW", lambda tally: f"{mw(tally.power[3]):>8.3f}", 8)]
+    for title, cell_text, width in matrices:
+        section(f"Buffers, inverters and delay cells by unit and reason, {title}")
+        lines.append(f"{'unit':<22}" + "".join(f" {short[reason]:>{width}}" for reason in REASONS)
+                     + f" {'all':>{width}}")
+        for unit in present:
+            row = [buffers.get((reason, unit), Tally()) for reason in REASONS]
+            lines.append(f"{unit:<22}" + "".join(f" {cell_text(tally)}" for tally in row)
+                         + f" {cell_text(merged(row))}")
+        lines.append(f"{'all':<22}" + "".join(f" {cell_text(reason_totals[reason])}" for reason in REASONS)
+                     + f" {cell_text(everything)}")
+
+    def remap_line(unit, tally):
+        gates = tally.parts["logic gates"]
+        return (f"{unit:<22} {tally.cells:>7} {tally.cells - gates:>8} {gates:>7} "
+                f"{tally.area:>11.1f} {mw(tally.power[3]):>8.3f}")
+
+    section("Restructured logic (remap) by unit")
+    lines.append(f"{'unit':<22} {'cells':>7} {'buf/inv':>8} {'gates':>7} {'area um2':>11} {'mW':>8}")
+    for unit in UNITS:
+        tally = remapped.get(unit)
+        if tally:
+            lines.append(remap_line(unit, tally))
+    lines.append(remap_line("all", merged(remapped.values())))
+
+    section("Cell area from the liberty, um2")
+    antenna = merged(t for cell, t in physical.items() if "antenna" in cell)
+    rows = [("standard cells", standard), ("SRAMs", srams),
+            ("without fill, tap and decap", merged([standard, srams]))]
+    rows += [(f"{cell} (physical)", tally) for cell, tally in sorted(physical.items())]
+    rows.append(("all", merged([standard, srams] + list(physical.values()))))
+    lines.append(f"{'cells':<34} {'count':>8} {'area um2':>13}")
+    for label, tally in rows:
+        lines.append(f"{label:<34} {tally.cells:>8} {tally.area:>13.3f}")
+
+    lines.append("")
+    sums = {"standard cells": standard.area,
+            "standard cells + antenna": standard.area + antenna.area,
+            "standard cells + SRAMs": standard.area + srams.area,
+            "SRAMs": srams.area}
+    compared = [("cell_area_um2", ["standard cells", "standard cells + antenna", "standard cells + SRAMs"]),
+                ("macro_area_um2", ["SRAMs"])]
+    lines.append(f"{'figure':<16} {'value':>13}  {'cells summed':<26} {'sum':>13} {'diff':>11}  result")
+    for figure, candidates in compared:
+        for candidate in candidates:
+            difference = sums[candidate] - figures[figure]
+            result = "equal" if abs(difference) <= AREA_TOLERANCE else "differs"
+            lines.append(f"{figure:<16} {figures[figure]:>13.3f}  {candidate:<26} {sums[candidate]:>13.3f} "
+                         f"{difference:>+11.3f}  {result}")
+    lines.append("")
+    for figure, candidates in compared:
+        held = [c for c in candidates if abs(sums[c] - figures[figure]) <= AREA_TOLERANCE]
+        meaning = " or ".join(held) if held else f"none of the sums above within {AREA_TOLERANCE} um2"
+        lines.append(f"{figure} holds {meaning}")
+
+    table = []
+    for (reason, unit), tally in sorted(buffers.items(), key=lambda item: (REASONS.index(item[0][0]),
+                                                                           UNITS.index(item[0][1]))):
+        table.append(["buffers", reason, unit, tally.cells] + [tally.parts[part] for part in BUFFER_PARTS]
+                     + [0, f"{tally.area:.4f}"] + [f"{mw(value):.6f}" for value in tally.power])
+    for unit in UNITS:
+        tally = remapped.get(unit)
+        if tally:
+            table.append(["remap", REMAP, unit, tally.cells] + [tally.parts[part] for part in BUFFER_PARTS]
+                         + [tally.parts["logic gates"], f"{tally.area:.4f}"]
+                         + [f"{mw(value):.6f}" for value in tally.power])
+    return lines, table
+
+
+# ============================================================================
 # Table
 # ============================================================================
 
@@ -774,13 +1008,19 @@ def mw(watts):
     return watts * 1e3
 
 
-def write_outputs(out_dir, lines, rows):
+def write_outputs(out_dir, lines, rows, census_lines, census_rows):
     out_dir.mkdir(parents=True, exist_ok=True)
     (out_dir / "power_units.txt").write_text("\n".join(lines) + "\n")
     with open(out_dir / "power_units.csv", "w", newline="") as stream:
         writer = csv.writer(stream)
         writer.writerow(["unit", "kind", "instances", "internal_mw", "switching_mw", "leakage_mw", "total_mw"])
         writer.writerows(rows)
+    (out_dir / "census.txt").write_text("\n".join(census_lines) + "\n")
+    with open(out_dir / "census.csv", "w", newline="") as stream:
+        writer = csv.writer(stream)
+        writer.writerow(["set", "reason", "unit", "cells", "buffers", "inverters", "delay_cells", "logic_cells",
+                         "area_um2", "internal_mw", "switching_mw", "leakage_mw", "total_mw"])
+        writer.writerows(census_rows)
 
 
 def main():
@@ -790,21 +1030,29 @@ def main():
     parser.add_argument("figures", help="report.json of the same sign-off run")
     parser.add_argument("--liberty", action="append", default=[], required=True,
                         help="liberty of the standard cells or SRAMs, for pin directions and cell functions")
-    parser.add_argument("--out", default="build/power", help="folder for power_units.txt and .csv")
+    parser.add_argument("--area-liberty", action="append", default=[],
+                        help="liberty for cell areas, else the --liberty files")
+    parser.add_argument("--out", default="build/power", help="folder for power_units and census, .txt and .csv")
     args = parser.parse_args()
     out_dir = pathlib.Path(args.out)
-    for name in ("power_units.txt", "power_units.csv"):
+    for name in ("power_units.txt", "power_units.csv", "census.txt", "census.csv"):
         (out_dir / name).unlink(missing_ok=True)
 
     try:
         figures = read_figures(args.figures, ["power_mw", "macro_power_mw", "sequential_power_mw",
                                               "clock_power_mw", "combinational_power_mw"])
+        area_figures = read_figures(args.figures, ["cell_area_um2", "macro_area_um2"])
         report = read_report(args.report)
         views = {}
         for path in args.liberty:
             read_liberty(path, views)
         for view in views.values():
             view.kind = classify(view)
+        areas = views
+        if args.area_liberty:
+            areas = {}
+            for path in args.area_liberty:
+                read_liberty(path, areas)
         netlist = NetlistParser(args.netlist).parse()
         design = Design(netlist, views, args.netlist)
 
@@ -832,6 +1080,8 @@ def main():
         ports, clock_nets, gated = trace_clocks(design, views)
         kinds, clock_cells = kinds_of(design, clock_nets, gated)
         units, notes = place_units(design, views, clock_cells)
+        whole_w = sum(values[3] for _, values in report.values())
+        census_lines, census_rows = census_report(design, units, report, absent, areas, area_figures, whole_w)
     except (Unreadable, Rejected) as error:
         print(f"POWER FAIL: {error}")
         return 1
@@ -973,8 +1223,13 @@ def main():
             entry = power.get((unit, kind))
             if entry:
                 rows.append([unit, kind, entry[0]] + [f"{mw(value):.6f}" for value in entry[1:]])
-    write_outputs(out_dir, lines, rows)
+    area_files = args.area_liberty or args.liberty
+    census_lines = ([f"{'report':<13}{args.report}", f"{'netlist':<13}{args.netlist}"]
+                    + [f"{'area from' if number == 0 else '':<13}{path}" for number, path in enumerate(area_files)]
+                    + census_lines)
+    write_outputs(out_dir, lines, rows, census_lines, census_rows)
     print("\n".join(lines))
+    print("\n".join(census_lines))
     return 1 if failures else 0
 
 

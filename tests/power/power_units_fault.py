@@ -16,6 +16,7 @@ INVERTER = re.compile(r"^ (sg13g2_inv_\d+) (_\d+_) \(\.Y\((\w+)\),\n\s*\.A\((.*?
 FLOP = re.compile(r"^ (sg13g2_s?dfrbpq?_\d+) \\(\S+) +\((.*?)\);$", re.M | re.S)
 CLOCK_PIN = re.compile(r"\.CLK\((\w+)\)")
 SCALAR_INPUT = re.compile(r"^ input (\w+);$", re.M)
+CELL_AREA = r"(cell\s*\(\s*\"?{}\"?\s*\)\s*\{{\s*)area\s*:\s*[^;]*;"
 TIMEOUT = 300
 
 
@@ -27,6 +28,7 @@ class Source:
         self.netlist = pathlib.Path(args.netlist).read_text()
         self.figures = json.loads(pathlib.Path(args.figures).read_text())
         self.liberty = list(args.liberty)
+        self.area_liberty = list(args.area_liberty)
         self.lines = self.report.split("\n")
         self.rows = {line.split("\t", 1)[0]: number for number, line in enumerate(self.lines) if line}
 
@@ -88,8 +90,8 @@ class Source:
                 figures["figures"][name] = value
         return json.dumps(figures, indent=1)
 
-    def liberty_with(self, index, edit):
-        path = pathlib.Path(self.liberty[index])
+    def liberty_with(self, index, edit, files=None):
+        path = pathlib.Path((files or self.liberty)[index])
         return path.name, edit(path.read_text())
 
 
@@ -129,6 +131,21 @@ def cases(source):
         liberty = list(source.liberty)
         liberty[index] = source.liberty_with(index, edit)
         return {"liberty": liberty}
+
+    def area_edit(edit):
+        if not source.area_liberty:
+            return liberty_edit(stdcells, edit)
+        area_liberty = list(source.area_liberty)
+        area_liberty[0] = source.liberty_with(0, edit, source.area_liberty)
+        return {"area_liberty": area_liberty}
+
+    def area_of_cell(value):
+        def edit(text):
+            changed, count = re.subn(CELL_AREA.format(cell), rf"\g<1>{value}", text, count=1)
+            if not count:
+                raise ValueError(f"no area of {cell} in the liberty")
+            return changed
+        return area_edit(edit)
 
     # Report
     yield "report_missing", "cannot read", lambda: {"report": None}
@@ -202,6 +219,14 @@ def cases(source):
     yield "liberty_clock", "has no clock pin", lambda: liberty_edit(
         stdcells, lambda text: re.sub(r"\bclock\s*:\s*true\s*;", "", text))
 
+    # Census
+    yield "census_prefix", "unknown flow prefix slewfix", lambda: renamed(cell, "slewfix1")
+    yield "census_tie_name", "carries the name of a tie or physical cell", lambda: renamed(cell, "eco1_tie_9")
+    yield "census_no_area", f"cell {cell}: no area", lambda: area_of_cell("")
+    yield "census_area_text", "area 'wide' of cell", lambda: area_of_cell("area : wide;")
+    yield "census_area_figure", "figure cell_area_um2 is missing", lambda: {
+        "figures": source.figures_with(cell_area_um2=None)}
+
 
 def run_case(args, name, expected, make):
     folder = pathlib.Path(args.out, name)
@@ -217,16 +242,19 @@ def run_case(args, name, expected, make):
             paths[key] = str(folder / file_name)
             if damage[key] is not None:
                 pathlib.Path(paths[key]).write_text(damage[key])
-    liberty = []
-    for item in damage.get("liberty", args.liberty):
-        if isinstance(item, tuple):
-            path = folder / item[0]
-            path.write_text(item[1])
-            liberty.append(str(path))
-        else:
-            liberty.append(item)
-    command = [sys.executable, args.script, paths["report"], paths["netlist"], paths["figures"],
-               "--out", str(folder / "out")] + [part for path in liberty for part in ("--liberty", path)]
+    liberty = {"liberty": [], "area_liberty": []}
+    for key in liberty:
+        for item in damage.get(key, getattr(args, key)):
+            if isinstance(item, tuple):
+                path = folder / item[0]
+                path.write_text(item[1])
+                liberty[key].append(str(path))
+            else:
+                liberty[key].append(item)
+    command = ([sys.executable, args.script, paths["report"], paths["netlist"], paths["figures"],
+                "--out", str(folder / "out")]
+               + [part for path in liberty["liberty"] for part in ("--liberty", path)]
+               + [part for path in liberty["area_liberty"] for part in ("--area-liberty", path)])
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=TIMEOUT)
     except subprocess.TimeoutExpired:
@@ -251,6 +279,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("figures")
     parser.add_argument("--liberty", action="append", required=True)
+    parser.add_argument("--area-liberty", action="append", default=[])
     parser.add_argument("--out", required=True, help="folder for the damaged copies and logs")
     parser.add_argument("--jobs", type=int, default=2)
     args = parser.parse_args()
