@@ -12,8 +12,11 @@ The stages in this folder change a routed release layout to match patched
 RTL while every other cell keeps its place and most wires keep their
 route. Release 1.1 was made with them on release 1.0's layout (run E1,
 ``runs/release_1_1.rst``), and its patch and sign-off configuration are
-kept at commit ``5bbdfdb``. Main carries release 2.1's patch, which is
-made on release 2.0's spare cells in metal alone (section 3).
+kept at commit ``5bbdfdb``. Release 2.1 was made on release 2.0's spare
+cells in metal alone (section 3); its patch and configuration are kept at
+commit ``15378e7``, and release 3.0 carries the change in its RTL. Main
+holds no patch, so the stages stop at once until one is added, and their
+base is main's own layout.
 
 For a new change:
 
@@ -70,7 +73,7 @@ File                 Step
 Release 2.0 places 55 clusters of spare cells across the core
 (``runs/release_2_0.rst``). Release 2.1 is made on them in metal alone
 (run E2, ``runs/release_2_1.rst``): no cell is added, removed, moved or
-resized, and fill and decap stay. Its patch is ``counter_clear.patch``.
+resized, and fill and decap stay. Its patch was ``counter_clear.patch``.
 
 ``make eco-metal`` runs the stages below on the routed release database
 in ``build/eco/metal``, after the patched copy is synthesized as above.
@@ -110,3 +113,27 @@ The routing stage cannot hold the upper masks: lowering the top routing
 layer for the change made the detailed router route 26,331 unchanged nets
 anew (run E2c). A change that must keep masks has to route its
 nets in a session in which every other net is special.
+
+From release 3.0 each cluster also holds ``nor2b_1``, ``nand2b_1`` and
+``mux2_1``, which take a correcting gate in one cell, and its flop is a
+scan flop on a chain, with the clock, reset and scan enable of the chain
+flop after it. A change that takes a spare flop onto another clock
+rewires its clock and takes it off the chain in the same change, since a
+chain must not cross clocks without a lockup latch.
+
+4 Mapping-only run
+==================
+
+``make eco-spares-map`` maps release 2.1's cone onto the current layout's
+spares with the reach, mapper, stand-ins and wire refinement of the
+metal-only change, and rewires and routes nothing. The cone is kept in
+``release_2_1_cone.json``, written by ``cone_anchor.py`` from release
+2.1's cone on release 2.0's layout: each old net is named by the
+registers or ports nearest to it in its fan-in and fan-out, so a new
+layout places it at their centroid. The report compares the spares used,
+the stand-ins and the distances with release 2.1's own mapping, and the
+table lists the spares left in each cluster. A register name that the
+layout lacks and a spare kind that no cluster holds both stop it
+(``make eco-spares-map-fault``). The places of anchored nets are
+estimates, within a median of 9 um and at most 197 um of the real
+drivers on release 2.0's layout.

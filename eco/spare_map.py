@@ -8,10 +8,21 @@ layout, for a change in metal only.
 Usage: spare_map.py --patch PATCH.json --layout ROUTED.v --def ROUTED.def
                     --lef A.lef ... --liberty CELLS.lib --work DIR
                     --tcl SPARES.tcl --json SPARES.json --report SPARES.txt
+       spare_map.py --anchored CONE.json --spare-config CONFIG.mk
+                    --layout ROUTED.v --def ROUTED.def --lef A.lef ...
+                    --liberty CELLS.lib --work DIR --report SPARES.txt
+                    --table TABLE.txt [--reference OLD_SPARES.txt]
+
+With --anchored, a cone of eco/cone_anchor.py is mapped onto another
+layout's spares without rewiring: its anchors are placed at their
+registers' centroids there, and only the report and the layout's table of
+spares are written.
 
 Fails (exit 1) where the mapped cone differs from the patch on any random
 pattern, a gate finds no free spare of a kind that can stand in for it
-within --reach, or a net ends with more loads than the fanout limit.
+within --reach, or a net ends with more loads than the fanout limit; with
+--anchored also where an anchor's register, port or pin is not in the
+layout, or a kind of SPARE_CLUSTER has no spare cell in it.
 """
 
 import argparse
@@ -26,6 +37,7 @@ from collections import Counter, defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import cone  # noqa: E402
+import cone_anchor  # noqa: E402
 
 # ----------------------------------------------------------------------------
 # Spare kinds and their stand-ins
@@ -132,6 +144,108 @@ def free_spares(lay, lef):
         else:
             spares[inst] = {'master': master, 'cluster': (int(m.group(1)), int(m.group(2))), 'ties': ties}
     return spares
+
+
+def all_spares(lay):
+    """Every spare cell of the layout, free or not: instance -> (cluster, kind)."""
+    found = {}
+    for inst, master in lay.cells.items():
+        m = SPARE_RE.match(inst)
+        if m and master == m.group(3):
+            found[inst] = ((int(m.group(1)), int(m.group(2))), master)
+    return found
+
+
+def cluster_mix(path):
+    """kind -> count of SPARE_CLUSTER in a make file."""
+    text = re.sub(r'\\\n', ' ', open(path).read())
+    m = re.search(r'^\s*(?:export\s+)?SPARE_CLUSTER\s*[:?]?=(.*)$', text, re.M)
+    if not m:
+        raise SystemExit(f'{path}: no SPARE_CLUSTER')
+    words = m.group(1).split('#')[0].split()
+    if not words or len(words) % 2:
+        raise SystemExit(f'{path}: SPARE_CLUSTER is not a list of kinds and counts')
+    return {kind: int(count) for kind, count in zip(words[0::2], words[1::2])}
+
+
+# ----------------------------------------------------------------------------
+# Anchored cone
+# ----------------------------------------------------------------------------
+
+def anchored_patch(path, lay, places, port_places):
+    """The patch of an anchored cone on this layout.
+
+    Register outputs and ports resolve to their own nets. Every other
+    anchor becomes a stand-in net with a driver at the anchor's place and
+    the loads that its net had where the cone was found, so that the
+    fanout limit and the buffers work as on a real net."""
+    data = json.load(open(path))
+    registers = cone_anchor.register_places(lay, places)
+    instances = {cone.register_name(inst): inst for inst, master in lay.cells.items()
+                 if cone_anchor.is_register(master)}
+    refs = {}
+    missing = []
+    for anchor in data['anchors']:
+        where, absent = cone_anchor.anchor_place(anchor, registers, port_places)
+        if absent:
+            missing.append(f'anchor {anchor["id"]} ' + ', '.join(absent))
+            continue
+        if 'port' in anchor and 'fanin' not in anchor and 'fanout' not in anchor:
+            if anchor['port'] not in lay.inputs:
+                missing.append(f'anchor {anchor["id"]} input {anchor["port"]}')
+                continue
+            refs[anchor['id']] = {'port': anchor['port']}
+        elif 'register' in anchor:
+            net = lay.conns[instances[anchor['register']]].get(anchor['pin'])
+            if net is None:
+                missing.append(f'anchor {anchor["id"]} pin {anchor["register"]}/{anchor["pin"]}')
+                continue
+            refs[anchor['id']] = {'net': net}
+        else:
+            net = f'anchor_{anchor["id"]}'
+            if net in lay.driver or net in lay.loads or net in lay.cells:
+                raise SystemExit(f'{lay.path} already has a net or cell {net}')
+            lay.cells[net] = 'anchor'
+            lay.conns[net] = {'Y': net}
+            lay.driver[net] = (net, 'Y')
+            places[net] = where
+            for k in range(anchor['loads']):
+                load = f'{net}_load_{k}'
+                lay.cells[load] = 'anchor_load'
+                lay.conns[load] = {'A': net}
+                lay.loads[net].append((load, 'A'))
+                places[load] = where
+            refs[anchor['id']] = {'net': net}
+    roots = []
+    for root in data['roots']:
+        inst = instances.get(root['register'])
+        if inst is None or root['pin'] not in lay.conns[inst]:
+            missing.append(f'root {root["register"]}/{root["pin"]}')
+            continue
+        roots.append({'inst': inst, 'pin': root['pin'], 'net': root['net'], 'old_net': lay.conns[inst][root['pin']],
+                      'register': root['register']})
+    if missing:
+        more = f' and {len(missing) - 5} more' if len(missing) > 5 else ''
+        raise SystemExit('; '.join(missing[:5]) + f'{more} of {path} not in {lay.path}')
+    cells = []
+    for cell in data['cells']:
+        pins = {pin: refs[ref['anchor']] if 'anchor' in ref else ref for pin, ref in cell['pins'].items()}
+        cells.append({'name': cell['name'], 'master': cell['master'], 'pins': pins})
+    return {'cells': cells, 'roots': roots, 'release': data.get('release', '')}
+
+
+def reference_figures(path):
+    """Spares used, stand-ins, largest distance and wire of an earlier report."""
+    text = open(path).read()
+    figures = {}
+    for key, pattern in (('spares', r'spares used (\d+)'), ('stand_ins', r'stand-ins[^:]*: (\d+)'),
+                         ('median', r'median (\d+)'), ('max', r'max (\d+)'),
+                         ('wire', r'(\d+) after refinement')):
+        m = re.search(pattern, text)
+        if not m:
+            raise SystemExit(f'{path}: no {key} figure')
+        figures[key] = int(m.group(1))
+    return figures
 
 
 # ----------------------------------------------------------------------------
@@ -258,31 +372,118 @@ def evaluate(cells, functions, values, outputs_of):
 # Main
 # ----------------------------------------------------------------------------
 
+def write_mapping_only(args, patch, used, gates, buffers, moves, spares, free, lay, wire_before, wire_after):
+    """Report and spares table of a mapping-only run."""
+    stand = [u for u in used if u['kind'] != u['function']]
+    dists = sorted(u['distance'] for u in used)
+    figures = {'spares': len(used), 'stand_ins': len(stand), 'median': round(dists[len(dists) // 2]),
+               'max': round(dists[-1]), 'wire': round(wire_after)}
+    with open(args.report, 'w') as out:
+        out.write(f'mapping only: cone of release {patch["release"]} ({args.anchored}) on {args.layout}\n')
+        out.write(f'patch cells {len(patch["cells"])}, mapped onto spare kinds {len(gates) - len(buffers)}, '
+                  f'fanout buffers {len(buffers)}, spares used {len(used)}\n')
+        out.write('spares used by kind: ' + ', '.join(f'{k} {n}' for k, n in sorted(Counter(u['kind'] for u in used).items())) + '\n')
+        out.write(f'stand-ins (another kind with inputs joined or tied low): {len(stand)}\n')
+        out.write(f'distance from the gate\'s drivers and loads (um): median {dists[len(dists) // 2]:.0f}, '
+                  f'max {dists[-1]:.0f}\n')
+        out.write(f'half-perimeter wire of the patch\'s nets (um): {wire_before:.0f} at the nearest spares, '
+                  f'{wire_after:.0f} after refinement\n')
+        out.write(f'layout loads moved behind a fanout buffer {len(moves)}\n')
+        out.write(f'changed register inputs {len(patch["roots"])}\n')
+        if args.reference:
+            old = reference_figures(args.reference)
+            out.write(f'\nagainst {args.reference}\n')
+            out.write('%-34s %12s %12s\n' % ('figure', 'reference', 'this layout'))
+            for key, label in (('spares', 'spares used'), ('stand_ins', 'stand-ins'),
+                               ('median', 'median distance (um)'), ('max', 'largest distance (um)'),
+                               ('wire', 'wire after refinement (um)')):
+                out.write('%-34s %12d %12d\n' % (label, old[key], figures[key]))
+        out.write('\n%-34s %-16s %-16s %9s %9s %8s\n' % ('spare', 'kind', 'function', 'x_um', 'y_um', 'dist_um'))
+        for u in sorted(used, key=lambda u: u['spare']):
+            out.write('%-34s %-16s %-16s %9.2f %9.2f %8.0f\n' % (u['spare'], u['kind'], u['function'],
+                                                             u['place'][0], u['place'][1], u['distance']))
+
+    # spares table: every spare cell, free before and after the mapping
+    mix = cluster_mix(args.spare_config)
+    every = all_spares(lay)
+    kinds = sorted(set(mix) | {kind for _, kind in every.values()})
+    taken = Counter(u['kind'] for u in used)
+    total = Counter(kind for _, kind in every.values())
+    before = Counter(s['master'] for s in spares.values())
+    after = Counter(s['master'] for s in free.values())
+    clusters = sorted({cluster for cluster, _ in every.values()})
+    with open(args.table, 'w') as out:
+        out.write(f'spare cells of {args.layout}: {len(every)} in {len(clusters)} clusters; free after mapping '
+                  f'the cone of release {patch["release"]} ({len(used)} taken)\n\n')
+        out.write('Spare cells by kind: the count of each cluster in SPARE_CLUSTER, the cells in the layout, '
+                  'those free before the mapping, taken by it, and left.\n')
+        out.write('%-18s %11s %8s %8s %8s %8s\n' % ('kind', 'per_cluster', 'layout', 'free', 'taken', 'left'))
+        for kind in kinds:
+            out.write('%-18s %11s %8d %8d %8d %8d\n' % (kind, mix.get(kind, '-'), total[kind], before[kind],
+                                                      taken[kind], after[kind]))
+        out.write('%-18s %11d %8d %8d %8d %8d\n\n' % ('all', sum(mix.values()), sum(total.values()),
+                                                     sum(before.values()), sum(taken.values()), sum(after.values())))
+        left = defaultdict(Counter)
+        for name, spare in free.items():
+            left[spare['cluster']][spare['master']] += 1
+        short = [kind[len('sg13g2_'):] for kind in kinds]
+        width = max(len(k) for k in short) + 1
+        out.write('Free spare cells of each cluster after the mapping (flops, which the mapping never takes, '
+                  'as placed).\n')
+        out.write('%-9s' % 'cluster' + ''.join(f'{k:>{width}}' for k in short) + '\n')
+        for cluster in clusters:
+            row = []
+            for kind in kinds:
+                if cone.is_state(kind):
+                    row.append(sum(1 for c, k in every.values() if c == cluster and k == kind))
+                else:
+                    row.append(left[cluster][kind])
+            out.write('%-9s' % f'{cluster[0]}_{cluster[1]}' + ''.join(f'{n:>{width}}' for n in row) + '\n')
+    print(open(args.report).read().split('\n\nspare ')[0])
+
+
 def main():
     ap = argparse.ArgumentParser()
-    ap.add_argument('--patch', required=True)
+    source = ap.add_mutually_exclusive_group(required=True)
+    source.add_argument('--patch')
+    source.add_argument('--anchored')
     ap.add_argument('--layout', required=True)
     ap.add_argument('--def', dest='def_path', required=True)
     ap.add_argument('--lef', nargs='+', required=True)
     ap.add_argument('--liberty', required=True)
     ap.add_argument('--work', required=True)
-    ap.add_argument('--tcl', required=True)
-    ap.add_argument('--json', required=True)
+    ap.add_argument('--tcl')
+    ap.add_argument('--json')
     ap.add_argument('--report', required=True)
+    ap.add_argument('--spare-config')
+    ap.add_argument('--table')
+    ap.add_argument('--reference')
     ap.add_argument('--prefix', default='eco2_')
     ap.add_argument('--reach', type=float, default=350.0)
     args = ap.parse_args()
+    if args.patch and not (args.tcl and args.json):
+        ap.error('--patch needs --tcl and --json')
+    if args.anchored and not (args.spare_config and args.table):
+        ap.error('--anchored needs --spare-config and --table')
     os.makedirs(args.work, exist_ok=True)
 
     lef = cone.read_lef_pins(args.lef)
     functions = cone.read_functions(args.liberty)
     lay = cone.Netlist(args.layout, lef)
     places, port_places = read_places(args.def_path)
-    patch = json.load(open(args.patch))
     spares = free_spares(lay, lef)
     kinds = sorted({s['master'] for s in spares.values()})
     if not spares:
         raise SystemExit('no free spare cells in the layout')
+    if args.anchored:
+        mix = cluster_mix(args.spare_config)
+        present = Counter(kind for _, kind in all_spares(lay).values())
+        absent = sorted(kind for kind in mix if not present[kind])
+        if absent:
+            raise SystemExit(f'no spare cell of {", ".join(absent)} ({args.spare_config}) in {args.layout}')
+        patch = anchored_patch(args.anchored, lay, places, port_places)
+    else:
+        patch = json.load(open(args.patch))
 
     # map
     spare_lib = os.path.join(args.work, 'spares.lib')
@@ -674,6 +875,10 @@ def main():
             over.append((net, n + extra))
     if over:
         raise SystemExit(f'nets over the fanout limit after mapping: {over[:5]}')
+
+    if args.anchored:
+        write_mapping_only(args, patch, used, gates, buffers, moves, spares, free, lay, wire_before, wire_after)
+        return
 
     # retired cells: layout gates that only the moved inputs read
     reused = {n for u in used for n in u['pins'].values()}
