@@ -11,8 +11,9 @@
 
 ECO_DIR      := $(FLOW_ROOT)/build/eco
 
-# The release's own results and netlist, named apart from ORFS_RESULTS and
-# NETLIST, which the checks of an ECO release point at the ECO.
+# The base is the routed layout and netlist of these sources, which make
+# final writes. They are named apart from ORFS_RESULTS and NETLIST, so that
+# the checks of an ECO release can point those at the ECO.
 ECO_BASE         := $(ORFS_HOME)/results/ihp-sg13g2/$(FLOW_TOP)/base
 ECO_BASE_NETLIST := $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 ECO_SRC      := $(ECO_DIR)/src
@@ -48,6 +49,17 @@ ECO_COPIED   := rtl model tb tests/cases tests/units design.json flow constraint
 ECO_DESIGN    := $(ECO_DIR)/design.json
 ECO_RTL_FILES  = $(shell python3 -c 'import json, os, sys; print(" ".join(os.path.join(sys.argv[2], name) for name in json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN) $(FLOW_ROOT) 2>/dev/null)
 
+# Without a patch there is no change to make, so the ECO targets stop
+# before any stage reads the base.
+ECO_GOALS    := eco eco-src eco-synth eco-cone eco-spares eco-metal
+ECO_NO_PATCH := no patch in eco/, so the ECO stages have no change to make
+
+ifeq ($(ECO_PATCHES),)
+ifneq ($(filter $(ECO_GOALS),$(MAKECMDGOALS)),)
+$(error $(ECO_NO_PATCH))
+endif
+endif
+
 .PHONY: eco eco-src eco-synth eco-cone eco-clean
 
 # ----------------------------------------------------------------------------
@@ -56,6 +68,7 @@ ECO_RTL_FILES  = $(shell python3 -c 'import json, os, sys; print(" ".join(os.pat
 
 $(ECO_SRC)/design.json: $(ECO_PATCHES) $(wildcard $(FLOW_ROOT)/rtl/*.sv $(FLOW_ROOT)/tb/*.sv $(FLOW_ROOT)/model/*.sv $(FLOW_ROOT)/tests/units/*.sv) \
                         $(FLOW_ROOT)/design.json
+	@test -n "$(ECO_PATCHES)" || { echo "eco: $(ECO_NO_PATCH)"; exit 1; }
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cd $(FLOW_ROOT) && cp -r --parents $(ECO_COPIED) $(ECO_SRC)/
@@ -262,44 +275,3 @@ $(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_1_fill.odb
 	@ls $(METAL_RESULTS)/6_final.odb $(METAL_RESULTS)/6_final.def $(METAL_RESULTS)/6_final.v $(METAL_RESULTS)/6_final.spef > /dev/null
 
 eco-metal: $(METAL_RESULTS)/6_final.gds
-
-# ----------------------------------------------------------------------------
-# Counter-clear run and register file counters of the patched copy
-# ----------------------------------------------------------------------------
-
-# The patched bench's counter-clear run passes on the patched RTL and on the
-# ECO's routed netlist, and fails on release 2.0's RTL and routed netlist,
-# where a write leaves the counters as they are.
-CLEAR_DIR   := $(ECO_DIR)/counter_clear
-CLEAR_BENCH := $(ECO_SRC)/model/gcr_model.sv $(ECO_SRC)/tb/gcr_tb_pkg.sv $(ECO_SRC)/tb/lufira_gcr_tb.sv
-CLEAR_ARGS  := +test=counter_clear +seed=14 +period_ns=6.25
-CLEAR_MISS  ?= BENCH FAIL
-
-.PHONY: counter-clear counter-clear-fault eco-reg-file-counters
-
-# $(1) run folder, $(2) design files.
-define clear_run
-	rm -rf $(1)
-	mkdir -p $(1)
-	printf '%s\n' $(2) $(CLEAR_BENCH) $(foreach model,$(GATE_MODELS),-v $(model)) +define+FUNCTIONAL -I $(1) > $(1)/files.f
-	cd $(1) && { $(SIM_EXE) sim -f files.f --top lufira_gcr_tb -nospecify --threads $(SIM_THREADS) \
-	  --seed 1 $(CLEAR_ARGS) > sim.log 2>&1; echo $$? > sim.status; }
-endef
-
-counter-clear: $(ECO_DESIGN) $(METAL_RESULTS)/6_final.gds
-	$(call clear_run,$(CLEAR_DIR)/rtl_2_1,$(ECO_RTL_FILES))
-	$(call gate_expect_pass,$(CLEAR_DIR)/rtl_2_1,BENCH PASS)
-	$(call clear_run,$(CLEAR_DIR)/gate_2_1,$(METAL_RESULTS)/6_final.v)
-	$(call gate_expect_pass,$(CLEAR_DIR)/gate_2_1,BENCH PASS)
-	@echo "counter-clear: PASS on the patched RTL and on the ECO's routed netlist"
-
-counter-clear-fault: $(ECO_DESIGN)
-	$(call clear_run,$(CLEAR_DIR)/rtl_2_0,$(RTL_FILES))
-	$(call gate_expect_fail,$(CLEAR_DIR)/rtl_2_0,$(CLEAR_MISS))
-	$(call clear_run,$(CLEAR_DIR)/gate_2_0,$(ECO_BASE)/6_final.v)
-	$(call gate_expect_fail,$(CLEAR_DIR)/gate_2_0,$(CLEAR_MISS))
-
-# The register file's counter bench of the patched copy, with its mutant.
-eco-reg-file-counters: $(ECO_DESIGN)
-	$(MAKE) --no-print-directory reg-file-counters reg-file-counters-fault \
-	  UNITS_RTL=$(ECO_SRC)/rtl UNITS_TESTS=$(ECO_SRC)/tests/units UNITS_DIR=$(FLOW_ROOT)/build/units_2_1

@@ -2,12 +2,12 @@
 # gating.mk : unit clock gate check in the simulator
 # ============================================================================
 
-# The bench runs of design.json and the status run, each with the unit gates
-# opened (tests/gating/open_clock_gate.sv) and the monitor that
-# scripts/gate_check.py writes from the synthesized netlist beside the
-# bench. A register of a gated group that changes at an edge where its gate
-# would have been closed fails the check. The fault run takes every enable
-# one cycle late and must see a change in every group.
+# The bench runs of design.json, the status run and the counter-clear run,
+# each with the unit gates opened (tests/gating/open_clock_gate.sv) and the
+# monitor that scripts/gate_check.py writes from the synthesized netlist
+# beside the bench. A register of a gated group that changes at an edge
+# where its gate would have been closed fails the check. The fault run
+# takes every enable one cycle late and must see a change in every group.
 
 GATING_DIR     ?= $(FLOW_ROOT)/build/gating
 GATING_TESTS   := $(FLOW_ROOT)/tests/gating
@@ -19,7 +19,7 @@ GATING_DESIGN  ?= $(DESIGN_JSON)
 GATING_NETLIST ?= $(NETLIST)
 # Run names join plusargs with '_' and '=' with '-'; a '.' stands for an
 # underscore inside a value.
-GATING_EXTRA   ?= test-status_seed-13
+GATING_EXTRA   ?= test-status_seed-13 test-counter.clear_seed-14
 GATING_SOURCES := $(shell python3 -c 'import json, os, sys; root = os.path.dirname(os.path.abspath(sys.argv[1])); design = json.load(open(sys.argv[1])); print(" ".join(os.path.join(root, name) for name in design["files"] + design["bench"]["files"]))' $(GATING_DESIGN) 2>/dev/null)
 GATING_RUNS    := $(shell python3 -c 'import json, sys; print(" ".join(args.replace("+", "").replace(" ", "_").replace("=", "-") for args in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(GATING_DESIGN) 2>/dev/null) $(GATING_EXTRA)
 GATING_ARGS     = $(subst .,_,$(subst _, ,$(subst -,=,$(patsubst %,+%,$(subst _,_+,$(1))))))

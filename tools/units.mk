@@ -1,10 +1,11 @@
 # ============================================================================
-# units.mk : unit testbenches in the simulator
+# units.mk : unit testbenches and the counter-clear run in the simulator
 # ============================================================================
 
-# The register file's event counters to saturation (tests/units), and the
-# same bench on a copy with bit 8 of EST_DONE stuck at 0, which is the
-# mutant that the block's runs leave alive and must fail here.
+# The register file's event counters to saturation and their clears
+# (tests/units), and the same bench on a copy with bit 8 of EST_DONE stuck
+# at 0, which is the mutant that the block's runs leave alive and must fail
+# here.
 
 UNITS_DIR   ?= $(FLOW_ROOT)/build/units
 UNITS_TESTS ?= $(FLOW_ROOT)/tests/units
@@ -35,3 +36,72 @@ reg-file-counters-fault:
 	@grep -q "^COUNTERS FAIL" $(UNITS_DIR)/counters_fault/sim.log \
 	  || { tail -5 $(UNITS_DIR)/counters_fault/sim.log; echo "reg-file-counters-fault: MISSED"; exit 1; }
 	@echo "reg-file-counters-fault: caught EST_DONE bit 8 stuck at 0: $$(grep -m1 '^counter' $(UNITS_DIR)/counters_fault/sim.log)"
+
+# ============================================================================
+# Counter clear
+# ============================================================================
+
+# The bench's counter-clear run on the RTL and on the routed netlist. A
+# write to ECC_CORR or ECC_UNCORR clears that counter, and CONFIG reads map
+# revision 2.
+CLEAR_DIR     ?= $(UNITS_DIR)/counter_clear
+CLEAR_NETLIST ?= $(ORFS_RESULTS)/6_final.v
+CLEAR_BENCH   := $(FLOW_ROOT)/model/gcr_model.sv $(FLOW_ROOT)/tb/gcr_tb_pkg.sv $(FLOW_ROOT)/tb/lufira_gcr_tb.sv
+CLEAR_ARGS    := +test=counter_clear +seed=14 +period_ns=6.25
+CLEAR_MISS    ?= BENCH FAIL
+
+.PHONY: counter-clear counter-clear-rtl counter-clear-netlist counter-clear-fault
+
+# $(1) run folder, $(2) design files
+define clear_run
+	rm -rf $(1)
+	mkdir -p $(1)
+	printf '%s\n' $(2) $(CLEAR_BENCH) $(foreach model,$(GATE_MODELS),-v $(model)) +define+FUNCTIONAL -I $(1) > $(1)/files.f
+	cd $(1) && { $(SIM_EXE) sim -f files.f --top lufira_gcr_tb -nospecify --threads $(SIM_THREADS) \
+	  --seed 1 $(CLEAR_ARGS) > sim.log 2>&1; echo $$? > sim.status; }
+endef
+
+counter-clear: counter-clear-rtl counter-clear-netlist
+
+counter-clear-rtl:
+	@test -n "$(RTL_FILES)" || { echo "counter-clear: no RTL files from $(DESIGN_JSON)"; exit 1; }
+	$(call clear_run,$(CLEAR_DIR)/rtl,$(RTL_FILES))
+	$(call gate_expect_pass,$(CLEAR_DIR)/rtl,BENCH PASS)
+	@echo "counter-clear: PASS on the RTL"
+
+counter-clear-netlist:
+	@test -f $(CLEAR_NETLIST) || { echo "counter-clear: no routed netlist $(CLEAR_NETLIST) (run make final)"; exit 1; }
+	$(call clear_run,$(CLEAR_DIR)/netlist,$(CLEAR_NETLIST))
+	$(call gate_expect_pass,$(CLEAR_DIR)/netlist,BENCH PASS)
+	@echo "counter-clear: PASS on the routed netlist"
+
+# Two copies of the register file must fail the run: release 2.0's, with
+# both clear strobes tied to 0 and CONFIG back to map revision 1 (0x0100),
+# and one with the strobes tied alone, which must fail on a counter read
+# after a clear rather than on CONFIG. Each diff must be those lines alone,
+# since a missed substitution would run the design unchanged.
+CLEAR_REG_FILE  = $(filter %/gcr_reg_file.sv,$(RTL_FILES))
+CLEAR_STROBES  := -e "s/^    assign ecc_corr_clear   = channel_write & (offset == OFS_ECC_CORR);$$/    assign ecc_corr_clear   = 1'b0;/" \
+                  -e "s/^    assign ecc_uncorr_clear = channel_write & (offset == OFS_ECC_UNCORR);$$/    assign ecc_uncorr_clear = 1'b0;/"
+CLEAR_REVISION := -e "s/^  localparam logic \[15:0\] CONFIG_VALUE = 16'h0200 + 16'(TAPS);$$/  localparam logic [15:0] CONFIG_VALUE = 16'h0100 + 16'(TAPS);/"
+CLEAR_TIED      = "^    assign ecc_\(un\)\?corr_clear *= 1'b0;$$"
+CLEAR_STROBES_MISS ?= ECC_\(UN\)\?CORR after a clear
+
+# $(1) folder of the copy, $(2) sed expressions, $(3) changed lines in the
+# diff, $(4) grep patterns of the new lines, $(5) their count
+define clear_copy
+	rm -rf $(1); mkdir -p $(1)
+	sed $(2) $(CLEAR_REG_FILE) > $(1)/gcr_reg_file.sv
+	@test "$$(diff $(CLEAR_REG_FILE) $(1)/gcr_reg_file.sv | grep -c '^[<>]')" = $(3) \
+	  && test "$$(grep -c $(4) $(1)/gcr_reg_file.sv)" = $(5) \
+	  || { diff $(CLEAR_REG_FILE) $(1)/gcr_reg_file.sv; echo "counter-clear-fault: the copy in $(1) could not be made"; exit 1; }
+endef
+
+counter-clear-fault:
+	@test -n "$(CLEAR_REG_FILE)" || { echo "counter-clear-fault: no gcr_reg_file.sv among the RTL files of $(DESIGN_JSON)"; exit 1; }
+	$(call clear_copy,$(CLEAR_DIR)/release_2_0_rtl,$(CLEAR_STROBES) $(CLEAR_REVISION),6,-e $(CLEAR_TIED) -e "CONFIG_VALUE = 16'h0100 + ",3)
+	$(call clear_run,$(CLEAR_DIR)/release_2_0,$(patsubst %/gcr_reg_file.sv,$(CLEAR_DIR)/release_2_0_rtl/gcr_reg_file.sv,$(RTL_FILES)))
+	$(call gate_expect_fail,$(CLEAR_DIR)/release_2_0,$(CLEAR_MISS))
+	$(call clear_copy,$(CLEAR_DIR)/no_strobes_rtl,$(CLEAR_STROBES),4,-e $(CLEAR_TIED),2)
+	$(call clear_run,$(CLEAR_DIR)/no_strobes,$(patsubst %/gcr_reg_file.sv,$(CLEAR_DIR)/no_strobes_rtl/gcr_reg_file.sv,$(RTL_FILES)))
+	$(call gate_expect_fail,$(CLEAR_DIR)/no_strobes,$(CLEAR_STROBES_MISS))
