@@ -91,7 +91,14 @@ export SCAN_CHAINS            = 16
 # the flow's own list, so the cluster size is repeated in it, and the router's
 # options come from PNR_CTS_OPTIONS.
 export CTS_CLUSTER_SIZE       = 8
-export CTS_ARGS               = -sink_clustering_size $(CTS_CLUSTER_SIZE) $(PNR_CTS_OPTIONS)
+
+# A cluster of eight register clock pins is driven within the slew aim by a
+# buf_4 or inv_4, and a buf_8 or buf_16 leaf spends two to four times the
+# internal power of a buf_2 (specification, section 12.4), so the leaves
+# are kept to the smaller cells.
+export CTS_LEAF_CELLS         = sg13g2_inv_2 sg13g2_inv_4 sg13g2_buf_2 sg13g2_buf_4
+export CTS_ARGS               = -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                                -sink_clustering_buffer {$(CTS_LEAF_CELLS)} $(PNR_CTS_OPTIONS)
 
 # The SRAM clock pins are reached this far ahead of the mean register arrival
 # (ns), for the read path and the hold time of the SRAM inputs.
@@ -122,11 +129,14 @@ export SPARE_CLUSTER   = sg13g2_inv_1 10 sg13g2_a22oi_1 6 sg13g2_nand2_1 5 sg13g
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 
-# Transition bound (ns, slow corner) on the named data nets and the unit
-# gates' enables, set after the tree in flow/cts_repair.tcl, from the setup
-# tables of the flops and clock gates (specification, recovery section).
+# Transition bound (ns, slow corner) on the named data nets, the clock
+# gates' enables and the SRAM inputs, set after the tree and again after
+# global routing (flow/bound_nets.tcl), from the setup tables of the flops
+# and clock gates (specification, release 3.0). The repair aims the margin
+# (percent) below it, for the change from estimated to extracted wires.
 # Every other data net keeps the Liberty limit, the end of its tables.
 export DATA_SLEW_LIMIT        = 0.35
+export DATA_SLEW_MARGIN       = 15
 export LIBRARY_SLEW_LIMIT     = 2.5074
 export DATA_SLEW_NETS         = sample_en u_ch0.en_q u_ch1.en_q \
                                 u_ch0.u_est.broadcast_* u_ch1.u_est.broadcast_* \
@@ -135,12 +145,18 @@ export DATA_SLEW_NETS         = sample_en u_ch0.en_q u_ch1.en_q \
                                 u_ch0.u_filter.y[*] u_ch1.u_filter.y[*]
 export HOLD_SLACK_MARGIN      = 0.1
 export SETUP_SLACK_MARGIN     = 0.05
+export POWER_RECOVERY_SLACK   = 0.1
 
 # ============================================================================
 # Routing
 # ============================================================================
 
 export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/grt_layers.tcl
+
+# Metal2 within this distance (um) of a macro, its placement halo, keeps
+# the upper layers' capacity share (flow/grt_layers.tcl).
+export ROUTE_MACRO_BAND             = 10
+export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/grt_bound.tcl
 
 # Routing cells are 7.2 um (15 Metal2 tracks). From the die origin, the
 # column and row that straddle the 300 um keep-out edge keep only the

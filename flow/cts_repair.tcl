@@ -62,85 +62,20 @@ close $report
 # that took about 12,400 buffers and inverters. From release 3.0 the bound
 # holds only on the nets that the recovery section of the specification
 # names (DATA_SLEW_NETS, each with the nets that buffers and inverters copy
-# it to) and on the nets into the unit clock gates' GATE pins
-# (CTS_GATE_PATTERN): broadcast nets, whose edge reaches many endpoints at
-# once, and the gates' enables, whose setup is the most sensitive. Every
+# it to), on the nets into every clock gate's enable and on the nets into
+# the SRAMs' inputs: broadcast nets, whose edge reaches many endpoints at
+# once, the gates' enables, and the SRAM inputs, whose Liberty limit is
+# 0.595 ns and whose setup grows by about 0.9 ns per ns of slew. Every
 # other net keeps the Liberty limit, and setup, hold, fanout and
 # capacitance repair do the rest.
 #
-# repair_design runs twice: first with the bound on the data paths of both
-# clocks and every net but the named ones set dont_touch, then with the
-# bound back at the Liberty limit on all nets. The written SDC, which the
-# later stages read, holds the Liberty limit only. The sign-off constraints
-# are not changed.
-set block [ord::get_db_block]
-
-proc bound_copies {net found} {
-  # The net and the nets that buffers and inverters copy it to.
-  set name [$net getName]
-  if {[dict exists $found $name]} {
-    return $found
-  }
-  dict set found $name $net
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach out [$inst getITerms] {
-      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-        set found [bound_copies [$out getNet] $found]
-      }
-    }
-  }
-  return $found
-}
-
-set bound_nets [dict create]
-foreach pattern $::env(DATA_SLEW_NETS) {
-  set matched 0
-  foreach net [get_nets -quiet $pattern] {
-    set bound_nets [bound_copies [sta::sta_to_db_net $net] $bound_nets]
-    incr matched
-  }
-  if {!$matched} {
-    utl::error FLW 975 "data-net bound: no net matches $pattern"
-  }
-}
-set gate_pins [get_pins -quiet $::env(CTS_GATE_PATTERN)/GATE]
-if {![llength $gate_pins]} {
-  utl::error FLW 976 "data-net bound: no GATE pin under $::env(CTS_GATE_PATTERN)"
-}
-foreach pin $gate_pins {
-  set bound_nets [bound_copies [sta::sta_to_db_net [get_net -of_objects $pin]] $bound_nets]
-}
-
-set held {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [dict exists $bound_nets [$net getName]] || [$net isDoNotTouch]} {
-    continue
-  }
-  $net setDoNotTouch 1
-  lappend held $net
-}
-utl::info FLW 977 [format "data-net bound %.2f ns on %d named nets, %d nets held" \
-  $::env(DATA_SLEW_LIMIT) [dict size $bound_nets] [llength $held]]
-set report [open $::env(REPORTS_DIR)/4_bound_nets.txt w]
-puts $report "# nets under the data-net bound of $::env(DATA_SLEW_LIMIT) ns (flow/cts_repair.tcl)"
-foreach name [lsort [dict keys $bound_nets]] {
-  puts $report $name
-}
-close $report
-
-set_max_transition -data_path $::env(DATA_SLEW_LIMIT) [get_clocks {core_clk reg_clk}]
-repair_design_helper
-foreach net $held {
-  $net setDoNotTouch 0
-}
-set_max_transition -data_path $::env(LIBRARY_SLEW_LIMIT) [get_clocks {core_clk reg_clk}]
+# repair_design runs twice: first with the bound on the named nets and
+# every other net held (flow/bound_nets.tcl), then with the Liberty limit
+# on all nets. The written SDC, which the later stages read, holds the
+# Liberty limit only, and the bound is applied again after the repairs of
+# global routing. The sign-off constraints are not changed.
+source $::env(FLOW_DIR)/bound_nets.tcl
+bound_named_nets cts
 repair_design_helper
 estimate_parasitics -placement
 

@@ -21,21 +21,25 @@
 # 550 um holds at least 6 clusters.
 #
 # Grid points inside a macro or the south-west keep-out, grown by
-# SPARE_CLEARANCE, get no cluster. Inputs are tied low (the flops' reset
-# high) by tie cells of at most 8 loads each, the Liberty fanout limit;
+# SPARE_CLEARANCE, get no cluster. Gate inputs and the flops' D are tied
+# low by tie cells of at most 8 loads each, the Liberty fanout limit;
 # outputs stay open. Gates and tie cells are dont_touch, so that no repair
 # removes or resizes them. The flops are left free, since a dont_touch
-# flop stops the tree builder, and are clocked by core_clk: an unclocked
-# register fails check_setup (sign-off's constrained check).
+# flop stops the tree builder, and each is clocked: an unclocked register
+# fails check_setup (sign-off's constrained check).
 #
-# The spare flops are scan flops (SPARE_FLOP) with D tied low, and they
-# join the core_clk scan chains, so that a flop that a later change takes
-# stays tested: each goes in front of the nearest chain flop that no other
-# spare has taken (not a synchronizer's second stage, whose first stage
-# must feed it alone). Its SCD takes the scan data that reached that flop,
-# whose SCD then takes the spare's Q, and its SCE joins that flop's scan
-# enable. Spares are made after the placed DEF that check-floorplan reads,
-# before the clock tree and the hold repair after it.
+# The spare flops are scan flops with D tied low, and they join the
+# core_clk scan chains, so that a flop that a later change takes stays
+# tested: each goes in front of the nearest chain flop that no other spare
+# has taken (not a synchronizer's second stage, whose first stage must
+# feed it alone). Its SCD takes the scan data that reached that flop,
+# whose SCD then takes the spare's Q, and it shares that flop's scan
+# enable, reset and clock, gated or not: a gated spare draws no clock
+# power while its unit idles, and the chain segment has no skew. A change
+# that takes a spare flop onto another clock rewires its clock in metal
+# and takes it off the chain (a chain must not cross clocks without a
+# lockup latch). Spares are made after the placed DEF that check-floorplan
+# reads, before the clock tree and the repairs after it.
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
@@ -80,38 +84,29 @@ set core [$block getCoreArea]
 set pitch_x [expr {([$core xMax] - [$core xMin]) / double($columns)}]
 set pitch_y [expr {([$core yMax] - [$core yMin]) / double($rows)}]
 
-# The clock of the spare flops, from its port, before the tree is built
-set clock_net [[$block findBTerm core_clk] getNet]
-
 # ============================================================================
 # Tie nets
 # ============================================================================
 
-# A tie cell of the given kind is made each time the last one has its
-# fanout, next to the cluster.
-proc tie_net {prefix value x y} {
+# A tie-low cell is made each time the last one has its fanout, next to
+# the cluster.
+proc tie_net {prefix x y} {
   global tie_state
-  set key $prefix/$value
-  if {![info exists tie_state($key)] || [lindex $tie_state($key) 1] >= $::spare_tie_fanout} {
+  if {![info exists tie_state($prefix)] || [lindex $tie_state($prefix) 1] >= $::spare_tie_fanout} {
     set block [ord::get_db_block]
-    set count [expr {[info exists tie_state($key,count)] ? $tie_state($key,count) : 0}]
-    set tie_state($key,count) [expr {$count + 1}]
-    if {$value} {
-      lassign {sg13g2_tiehi L_HI hi} cell pin word
-    } else {
-      lassign {sg13g2_tielo L_LO lo} cell pin word
-    }
-    set inst [odb::dbInst_create $block [spare_master $cell] ${prefix}tie${word}_$count]
-    set net  [odb::dbNet_create $block ${prefix}tie${word}_${count}_net]
-    [$inst findITerm $pin] connect $net
+    set count [expr {[info exists tie_state($prefix,count)] ? $tie_state($prefix,count) : 0}]
+    set tie_state($prefix,count) [expr {$count + 1}]
+    set inst [odb::dbInst_create $block [spare_master sg13g2_tielo] ${prefix}tielo_$count]
+    set net  [odb::dbNet_create $block ${prefix}tielo_${count}_net]
+    [$inst findITerm L_LO] connect $net
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     $inst setDoNotTouch 1
     lappend ::spare_cells $inst
-    set tie_state($key) [list $net 0]
+    set tie_state($prefix) [list $net 0]
   }
-  lassign $tie_state($key) net used
-  set tie_state($key) [list $net [expr {$used + 1}]]
+  lassign $tie_state($prefix) net used
+  set tie_state($prefix) [list $net [expr {$used + 1}]]
   return $net
 }
 
@@ -147,15 +142,11 @@ for {set column 0} {$column < $columns} {incr column} {
             continue
           }
           set pin [$mterm getName]
-          if {$pin in {SCD SCE}} {
-            # stitched into a chain below
+          if {$pin in {SCD SCE CLK RESET_B}} {
+            # taken from a chain flop below
             continue
-          } elseif {$pin eq "CLK"} {
-            [$inst findITerm $pin] connect $clock_net
-          } elseif {$pin eq "RESET_B"} {
-            [$inst findITerm $pin] connect [tie_net $prefix 1 $cx $cy]
           } else {
-            [$inst findITerm $pin] connect [tie_net $prefix 0 $cx $cy]
+            [$inst findITerm $pin] connect [tie_net $prefix $cx $cy]
           }
         }
         $inst setLocation $cx $cy
@@ -221,11 +212,10 @@ foreach inst $::spare_cells {
     utl::error FLW 942 "spares: no chain flop left for [$inst getName]"
   }
   dict set taken $best 1
-  set scan_data [[$best findITerm SCD] getNet]
-  set scan_enable [[$best findITerm SCE] getNet]
   set spare_q [odb::dbNet_create $block "[$inst getName]_scan_q"]
-  [$inst findITerm SCD] connect $scan_data
-  [$inst findITerm SCE] connect $scan_enable
+  foreach pin {SCD SCE CLK RESET_B} {
+    [$inst findITerm $pin] connect [[$best findITerm $pin] getNet]
+  }
   [$inst findITerm Q] connect $spare_q
   [$best findITerm SCD] disconnect
   [$best findITerm SCD] connect $spare_q
