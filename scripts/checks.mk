@@ -46,7 +46,7 @@ define run_enable_nets
 	test -f $(3) || { echo "enable nets at $(1): no report, timer exit $$status"; tail -5 $(3:.rpt=.log); }
 endef
 
-.PHONY: em-check em-check-fault em-currents enable-nets enable-nets-fault enable-gates-fault own-checks
+.PHONY: em-check em-check-fault em-currents enable-nets enable-nets-fault enable-gates-fault enable-nets-slew-fault own-checks
 
 # ============================================================================
 # Electromigration
@@ -122,7 +122,21 @@ enable-gates-fault:
 	  echo "MISSED  enable gates fault (exit $$status)"; exit 1; \
 	fi
 
-own-checks: em-check enable-nets clock-tree em-check-fault enable-nets-fault enable-gates-fault clock-tree-fault
+# With the bound lowered to 0.2 ns, the groups that stand between 0.2 and
+# 0.35 ns must fail on their transition.
+enable-nets-slew-fault: NETS_GATE_SLEW_LIMIT = 0.2
+enable-nets-slew-fault:
+	mkdir -p $(OWN_DIR)
+	$(call run_enable_nets,slow,$(NETS_SDC),$(OWN_DIR)/enable_nets_slew_fault_slow.rpt); \
+	report=$(OWN_DIR)/enable_nets_slew_fault_slow.rpt; \
+	if [ $$status -eq 1 ] && grep -q "^  FAIL [a-z_01]*: transition [0-9.]* ns over 0.2 ns" $$report; then \
+	  echo "caught  enable nets slew fault: $$(grep -c "^  FAIL [a-z_01]*: transition" $$report) groups over 0.2 ns, such as$$(grep -m1 "^  FAIL [a-z_01]*: transition" $$report | cut -c 7-)"; \
+	else \
+	  echo "MISSED  enable nets slew fault (exit $$status)"; exit 1; \
+	fi
+
+own-checks: em-check enable-nets clock-tree em-check-fault enable-nets-fault enable-gates-fault enable-nets-slew-fault \
+            clock-tree-fault
 
 # ============================================================================
 # Clock tree

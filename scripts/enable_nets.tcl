@@ -69,13 +69,39 @@ set groups {
   error_sign_ch1     {u_ch1.u_lms.error_negative* u_ch1.u_lms.error_nonzero*}
   y_fanout_ch0       {u_ch0.u_filter.y[*]}
   y_fanout_ch1       {u_ch1.u_filter.y[*]}
+  sram_inputs        {pins */A_ADDR[*] */A_MEN */A_REN */B_ADDR[*] */B_DIN[*] */B_MEN */B_WEN}
+  gate_enables       {gates}
 }
 
-# The named nets and every net that a buffer or inverter copies them to.
+# A tie cell's net never switches, so it joins no group.
+proc tied {net} {
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {[string match sg13g2_tie* [get_name [get_property [$pin instance] liberty_cell]]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The named nets, the nets into the named pins or into every clock gate's
+# enable, and every net that a buffer or inverter copies them to.
 proc group_nets {patterns} {
   set found {}
-  foreach pattern $patterns {
-    foreach net [get_nets -quiet $pattern] {
+  set nets {}
+  if {[lindex $patterns 0] eq "pins"} {
+    foreach pattern [lrange $patterns 1 end] {
+      lappend nets {*}[get_nets -quiet -of_objects [get_pins -quiet $pattern]]
+    }
+  } elseif {$patterns eq "gates"} {
+    set gates [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp*" *]
+    lappend nets {*}[get_nets -quiet -of_objects [get_pins -quiet -of_objects $gates -filter "lib_pin_name == GATE"]]
+  } else {
+    foreach pattern $patterns {
+      lappend nets {*}[get_nets -quiet $pattern]
+    }
+  }
+  foreach net $nets {
+    if {![tied $net]} {
       dict set found [get_full_name $net] $net
     }
   }
@@ -302,6 +328,9 @@ foreach {group patterns} $groups {
     } elseif {$value < 0} {
       lappend marks "negative $figure slack"
     }
+  }
+  if {[string is double -strict $slew_limit] && $slew > $slew_limit} {
+    lappend marks [format "transition %.4f ns over %s ns" $slew $slew_limit]
   }
   if {[llength $found]} {
     lappend marks "covered by [join $found {; }]"
