@@ -251,3 +251,90 @@ the fix or the reason for none, and the check or run that covers it.
      - low
      - Access type, revision field and the table of requests that meet updated for release 2.1.
      - ``counter_clear`` run, written from the interface description
+
+4 Release 3.0 recovery
+======================
+
+The recovery plan of release 3.0 (the specification, section 12) was
+reviewed by a reviewer who had no part in it, given only the requirements
+and the plan. The reviewer read the kit's Liberty files to check figures
+and ran two small timer sessions. The review came while the first layouts
+without the bound (runs L8a and L8b) were built, and its fixes went into
+the next ones (L8c to L8e). The table gives each case with the reviewer's
+severity, the fix or the reason for none, and the check or run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The plan gave the SRAM inputs a limit of 1.0 ns. Every functional input has 0.595 ns at the slow corner and 0.38 ns at the fast one, measured from 30% to 70%, which is about 0.45 and 0.29 ns of a cell's edge, and SRAM setup grows by about 1.2 ns per ns of a cell's edge. A ``buf_1`` edge of 0.549 ns read as 0.732 ns at an address pin.
+     - high
+     - Limits corrected in section 12.3. The nets into every SRAM input but the clocks and tied pins are under the 0.35 ns bound (``flow/bound_nets.tcl``), and the enable-net report has an SRAM group at both corners.
+     - ``make enable-nets`` (group ``sram_inputs``), sign-off slew check at both corners
+   * - R2
+     - The savings counted all transition buffers, but the nets that keep the bound hold part of them (the filters hold 34,500 of the 76,951 um2), so the area goal could be missed.
+     - high
+     - No change of goals: the layouts without the bound measure the area (L8a 1,704,874 um2 with the named groups bounded, L8c 1,691,900 with the SRAM inputs and every gate enable added). The groups take about 1,000 nets.
+     - sign-off cell area of the release run, goal ``cell_area_um2``
+   * - R3
+     - Slower edges cost more internal power at light loads than the plan said (an ``inv_1`` at 3 to 8 fF doubles from 0.35 to 1.0 ns, and grows 4.7 to 4.9 times at 2.5 ns), so a buffer that drove six or more loads saves nothing once its net reaches 1.0 ns typical. The reviewer proposed a cap of 1.25 ns.
+     - medium
+     - Figures corrected in section 12.3. No cap: on L8b, 75 pins are over 1.0 ns at the slow corner and none over 1.5 ns, so a cap of 1.25 ns would change few nets. The measured power is the release's.
+     - slew distribution of L8b (release record), sign-off power
+   * - R4
+     - A bound on single nets cannot be written in the constraints, so later repair can undo it unseen, and the enable-net report only reported the groups' slew.
+     - medium
+     - Confirmed on L8b: ``en_q`` of channel 0 reached 0.611 ns and the enable of ``u_ch1.u_est`` 0.553 ns. The bound is applied after the tree and again after the repairs of global routing (``flow/grt_bound.tcl``), 15% under the bound, and the enable-net report fails where a group is over it.
+     - ``make enable-nets`` at both corners (failed on L8b, passes on L8c and later)
+   * - R5
+     - Nets repaired to the Liberty limit of 2.507 ns have no margin for extraction or crosstalk.
+     - medium
+     - No change: no pin is over 1.5 ns at the slow corner on L8b, and sign-off checks the slew on extracted parasitics.
+     - sign-off slew check (electrical)
+   * - R6
+     - The spare flops' clock and reset were not stated. Clocked ungated they draw about 0.19 mW, and joining a branch can take it over the fanout limit of 8.
+     - medium
+     - From L8d each spare flop takes the clock, reset and scan enable of the chain flop after it, so it is gated with that flop's unit and its chain segment has no skew. The spares are made before the tree and the repair after it, which keep the fanout limit.
+     - scan flush, sign-off fanout check, four-state reset run, power table (spare cells)
+   * - R7
+     - The synchronizer exclusion might leave a spare on a first stage's output, and a spare flop reused on ``reg_clk`` would make a chain cross clocks.
+     - medium
+     - No fault: a spare goes in front of a chain flop and reads that flop's scan input, and a first stage's only chain successor is its second stage, which is excluded. A change that moves a spare flop to another clock takes it off the chain (``eco/README.rst``).
+     - sign-off crossings check, scan flush
+   * - R8
+     - The mapping-only run does not show that a change of release 2.1's size meets timing, slew and fanout; ``nor2b_1`` rises slowly and the clears need buffers.
+     - medium
+     - Not built: a full metal-only trial on L8 stays open. The mapping-only run takes the clears' fanout buffers from spare ``buf_2`` and reports distances.
+     - ``make eco-spares-map`` (open item in the release record)
+   * - R9
+     - Without a design-wide bound the ports and the clock paths might lose theirs.
+     - medium
+     - No fault: the old bound was set on the data paths of the two clocks, not on the design, and the clock limit of section 8.4 stands in both modes' constraints with ``-clock_path``. The ports keep their budgets, and the hand-off models carry their slews.
+     - sign-off clocks and port budgets, ``make views-model-compare``
+   * - R10
+     - The clock-tree lever might change the trunk, the levels and the port timing, and the leaves at SRAM clock pins must keep the SRAM limit.
+     - low
+     - Only the leaf cells are limited (``CTS_LEAF_CELLS``), with ``inv_4`` allowed.
+     - sign-off clocks check (every tree pin at both corners and modes), port budgets
+   * - R11
+     - The 0.20 ns setup goal needs a repair margin.
+     - low
+     - No change: setup repair keeps a 0.05 ns margin, and every layout of the release came out at 0.53 ns or more at sign-off.
+     - goal ``setup_slack_ns``
+   * - R12
+     - Only the unit gates kept the bound on their enables.
+     - low
+     - Every clock gate's enable is under the bound (36 gates), and the report's ``gate_enables`` group covers them.
+     - ``make enable-nets``
+   * - R13
+     - Figures of the plan did not add up: the 168,000 um2, 63 plus 4 against 66 selects, the 55 of 77 grid points, 105.10 less 4 mW.
+     - low
+     - The 168,000 um2 is run H2 to run H3; the 66 correcting gates are 61 ``nor2b``, 4 ``mux2`` and one ``or2``, and two more ``nor2b`` build selects; 22 grid points are blocked; the goal is 4.1 mW under release 2.1. Section 12 is corrected.
+     - none needed

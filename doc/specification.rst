@@ -1167,8 +1167,8 @@ Figure              Goal            Derivation
 ==================  ==============  ==============================================
 Cell area           <= 1,720,000    release 2.1: 1,853,074 um2 (sign-off), less
                     um2             about 133,000 of the 168,000 that the bound
-                                    added
-Power               <= 101 mW       release 2.1: 105.10 mW, less about 4 mW
+                                    added from run H2 to run H3
+Power               <= 101 mW       release 2.1: 105.10 mW, less about 4.1 mW
 Setup slack, slow   >= 0.20 ns      the recovered area must not spend the
                                     timing margin
 Hold slack, fast    >= 0            with the 50 ps hold uncertainty in
@@ -1218,18 +1218,25 @@ alone does not separate their shares; the layout without the bound does.
 ---------------------
 
 The Liberty limit of every cell input is 2.507 ns, the last point of its
-tables, so no timing is extrapolated below it. The SRAM inputs have their
-own Liberty limits (1.0 ns, 0.595 ns at the clock pins), which repair
-keeps as it keeps any library limit. A slow data edge costs setup time at
-the pin it reaches (0.33 to 0.38 ns per ns of slew at the flops' D, SCD
-and SCE pins and the gates' GATE pins), and the timer charges that to the
-path, so setup repair buffers or sizes where the slack needs it and
-nowhere else.
+tables, so no timing is extrapolated below it. The SRAMs' functional
+inputs have a limit of 0.595 ns at the slow corner and 0.38 ns at the
+fast one, measured between 30% and 70% of the swing, where the cells
+measure between 20% and 80%, so they allow about 0.45 ns and 0.29 ns of a
+cell's edge. Their setup grows by about 1.2 ns per ns of a cell's edge. A
+slow data edge costs setup time at every pin it reaches (0.33 to 0.38 ns
+per ns of slew at the flops' D, SCD and SCE pins and the gates' GATE pins
+in the first segment of their tables), and the timer charges that to the
+path, so setup repair buffers or sizes where the slack needs it.
 
 The bound of 0.35 ns (the record of release 2.0, section on enable nets)
 stays on the nets below, each with every net that a buffer or inverter
-copies it to. They are named in the flow's settings, and the flow repairs
-them to the bound before it repairs all other nets to the Liberty limit.
+copies it to. The flow repairs them to the bound, 15% below it for the
+change from estimated to extracted wires, with all other nets held, and
+then all nets to the Liberty limit. The constraints can bound clocks,
+ports and the design but no single net, so every later repair sees only
+the Liberty limit. The bound is therefore applied after the clock tree and
+again after the repairs of global routing, and the enable-net report fails
+where a group is over it at either corner.
 
 ===================================  ===============================================
 Nets                                 Reason
@@ -1241,25 +1248,32 @@ Nets                                 Reason
 ``u_ch*.u_lms.error_negative*``,     LMS error sign, to every tap's update
 ``error_nonzero*``
 ``u_ch*.u_filter.y[*]``              filter output, to both LMS trackers' taps
-GATE pins of the unit gates          clock-gate enables: the most sensitive setup
-                                     (0.38 ns per ns), and a late enable gates a
-                                     whole unit
+GATE pins of every clock gate        clock-gate enables: sensitive setup (0.38 ns
+                                     per ns), and a late enable gates a whole unit
+SRAM inputs but the clocks and       Liberty limit of 0.45 ns of a cell's edge at
+tied pins                            the slow corner, and the steepest setup
 ===================================  ===============================================
 
 These are the groups of the enable-net report, whose worst slack and
-transition stay reported at both corners with the bound as their limit
+transition are reported at both corners with the bound as their limit
 (``make enable-nets``). No other group stands out in the census: the
 setup buffers lie in the same units as the transition buffers, in the
 proportion of their cells. Scan enable is timed in shift mode, with a
-40 ns period, and keeps the Liberty limit.
+40 ns period, and keeps the Liberty limit. The clock trees keep their own
+limit of section 8.4, which the constraints set with ``-clock_path``, and
+the ports keep the Liberty limit and their budgets.
 
 Slower edges raise the internal power of the cells they drive. In the
-typical Liberty, the energy of an ``inv_1`` or ``nand2_1`` output
-transition grows by about 45% from a 0.35 ns to a 1.0 ns input edge, and
-by 3.3 times at 2.5 ns. Most nets stay well below 1 ns once fanout and
-capacitance are repaired, and the affected cells draw a small part of the
-12.9 mW of the logic, so the loss is expected to stay below the 2.5 mW
-that the transition buffers take. Hold at the fast corner gains from
+typical Liberty, the energy of an ``inv_1`` output transition at a light
+load (3 to 8 fF) about doubles from a 0.35 ns to a 1.0 ns input edge, and
+grows 4.7 to 4.9 times at 2.5 ns; at heavy loads the growth is 45% and
+3.3 times. A removed ``buf_2`` saves about 0.024 pJ per pair of edges, so
+a buffer that drove six or more light loads saves nothing once its net
+reaches 1.0 ns at the typical corner. Most nets stay well below that once
+fanout and capacitance are repaired, and the affected cells draw a small
+part of the 12.9 mW of the logic, so the loss is expected to stay below
+the 2.5 mW that the transition buffers take; the record gives the
+measured distribution of slews. Hold at the fast corner gains from
 slower data edges, because the data arrive later. The clock tree and its
 limits of section 8.4 are not touched by the bound.
 
@@ -1287,16 +1301,30 @@ large leaves. This is the release's power lever, taken only if the
 first layout without the bound misses the power goal, and its measured
 figure goes into the record.
 
+A second lever is the power recovery of the router's repair after global
+routing, which downsizes cells on paths with slack to spare. The repair
+there times global-route parasitics, which read setup about 0.3 ns worse
+than sign-off's extraction (run L8c: +0.24 ns after repair, +0.54 ns at
+sign-off), and it inserts 1,800 to 3,200 buffers and resizes 9,000 to
+15,000 cells for it. Logic and repair cells draw about 16.4 mW (run L8d).
+Downsizing where slack allows is expected to save 0.3 to 1.0 mW and
+10,000 to 20,000 um2, and to leave at least 0.3 ns of setup slack at
+sign-off, so the setup goal stays met. It is taken only if it keeps every
+goal and limit.
+
 12.5 Spare cells
 ----------------
 
-Release 2.1's change took 102 cells, 63 of them ``nor2b`` (an AND with an
-inverted input) and 4 ``mux2``, since each of its 66 correcting gates is a
-two-way select. Release 2.0 had neither kind, so each took a ``nor2`` and
-an inverter, and 57 cells had to stand in for inverters near the
-counters. Each of the 55 clusters now holds the kinds below, on the same
-11 by 7 grid; ``a22oi``, ``o21ai`` and ``a221oi``, of which neither change
-used up its share, give way.
+Release 2.1's change was a logical cone of 102 cells, 63 of them ``nor2b``
+(an AND with an inverted input) and 4 ``mux2``, since each of its 66
+correcting gates is a two-way select (61 ``nor2b``, 4 ``mux2`` and one
+``or2``; two more ``nor2b`` build selects). Release
+2.0's spares had neither kind, so each took a ``nor2`` and an inverter,
+and 57 cells had to stand in for inverters near the counters. The 11 by
+7 grid has 77 points, 22 of which lie within 20 um of an SRAM or the
+keep-out, so 55 hold a cluster. Each cluster now holds the kinds below;
+``a22oi``, ``o21ai`` and ``a221oi``, of which neither change used up its
+share, give way.
 
 =================  ============  ============
 Cell               Release 2.0   Release 3.0

@@ -84,21 +84,38 @@ from_ns = "steady_from_ns"
 to_ns   = "steady_to_ns"
 
 # ---------------------------------------------------------------- goals
-# Release 2.0 gates the idle units' clocks (the specification, unit clock
-# gating). Release 1.0 took 133.4 mW over this window (run B1), 38 mW of it
-# in the flops and subtrees of the selector, the estimators' streams, the
-# register file and the placement units, which work a few percent of the
-# window. The goal is 17.5% under B1: 133.4 x (1 - 0.175) = 110.1 mW,
-# rounded down.
+# Release 3.0 (the specification, release 3.0) takes back what the 0.35 ns
+# data-net bound of release 2.0 added. Release 2.1 (run G7) has 1,853,074
+# um2 of cells, about 168,000 of them from the bound (the record of release
+# 2.0, enable nets), and took 105.10 mW, about 5 mW of it in the bound's
+# buffers and the logic that repair rebuilt for it. The cell goal leaves
+# out 35,000 of the 168,000 for setup repair and the larger spare mix, the
+# power goal 1 of the 5 mW for the slower edges. The setup goal keeps most
+# of release 2.0's margin (0.38 ns), so that the area does not come out of
+# timing. The die is the specification's.
+[[goal]]
+figure = "cell_area_um2"
+max    = 1720000
+
 [[goal]]
 figure = "power_mw"
-max    = 110
+max    = 101
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.20
 
 # ---------------------------------------------------------------- extra runs
 # The status run reads STATUS and the placement registers at every line
-# start of an estimate. Its plusargs make a thirteenth run, and the bench
-# holds twelve at most.
+# start of an estimate, and the counter-clear run clears each error counter
+# of each channel in mid-count, at saturation and in the cycle of an
+# increment. The bench holds twelve runs at most.
 [[extra_bench]]
 top      = "lufira_gcr_tb"
 files    = ["model/gcr_model.sv", "tb/gcr_tb_pkg.sv", "tb/lufira_gcr_tb.sv"]
 plusargs = ["+test=status +seed=13"]
+
+[[extra_bench]]
+top      = "lufira_gcr_tb"
+files    = ["model/gcr_model.sv", "tb/gcr_tb_pkg.sv", "tb/lufira_gcr_tb.sv"]
+plusargs = ["+test=counter_clear +seed=14"]
