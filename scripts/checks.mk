@@ -196,3 +196,22 @@ clock-tree-fault:
 	else \
 	  echo "MISSED  clock tree fault (exit $$status)"; exit 1; \
 	fi
+
+# ============================================================================
+# Slew distribution
+# ============================================================================
+
+# Data and clock pins over each of a few bounds at the slow corner, from the
+# sign-off run's extraction, for the release record.
+SLEW_BOUNDS ?= 0.35 0.6 1.0 1.5 2.5
+
+.PHONY: slew-histogram
+
+slew-histogram:
+	mkdir -p $(OWN_DIR)
+	SLEW_NETLIST=$(NETS_NETLIST) SLEW_SPEF=$(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef SLEW_CORNER=slow \
+	  SLEW_BOUNDS="$(SLEW_BOUNDS)" FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+	  $(OWN_STA) -no_init -no_splash -threads $(OWN_THREADS) -exit $(FLOW_ROOT)/scripts/slew_histogram.tcl \
+	  > $(OWN_DIR)/slew_histogram.txt 2>&1; status=$$?; \
+	  grep -E "^(corner|SLEW)" $(OWN_DIR)/slew_histogram.txt; \
+	  test $$status -eq 0 && [ $$(grep -c "^SLEW" $(OWN_DIR)/slew_histogram.txt) -eq $(words $(SLEW_BOUNDS)) ]
