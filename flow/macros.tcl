@@ -66,6 +66,17 @@ proc macro_size {inst} {
   list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
 }
 
+# A turned SRAM's pins face west, and their wires turn north round its
+# corner. Its west edge is put on a boundary of the global router's cells
+# (ROUTE_CELL_SIZE from the die origin), so that no cell there straddles it
+# with a third of its Metal2 tracks: at 2090.40 um that cell overflowed by
+# one track in runs L8a, L8c and L8g. The strip then ends 2.40 um short of
+# the core, inside the macro's halo.
+proc turned_x {core_ux height} {
+  set cell $::env(ROUTE_CELL_SIZE)
+  expr {floor(($core_ux - $height) / $cell) * $cell}
+}
+
 proc place_sram {inst x y orientation} {
   set x [expr {floor($x / 0.48) * 0.48}]
   set y [expr {floor($y / 0.42) * 0.42}]
@@ -96,7 +107,7 @@ set x [expr {$x + $segment_width + $gap}]
 if {$x + $segment_width <= $core_ux} {
   place_sram [dict get $strips 1 segment_c] $x $y R0
 } else {
-  set turned_x [expr {$core_ux - $segment_height}]
+  set turned_x [turned_x $core_ux $segment_height]
   if {$turned_x < $x} {
     utl::error FLW 924 "macros: segment C of channel 1 fits neither at the end of the strip nor turned"
   }
@@ -122,7 +133,7 @@ set x [expr {$x + $segment_width + $gap}]
 if {$x + $segment_width <= $core_ux} {
   place_sram [dict get $strips 0 segment_c] $x $y MX
 } else {
-  set turned_x [expr {$core_ux - $segment_height}]
+  set turned_x [turned_x $core_ux $segment_height]
   if {$turned_x < $x} {
     utl::error FLW 925 "macros: segment C of channel 0 fits neither at the end of the strip nor turned"
   }

@@ -143,8 +143,22 @@ proc output_net {inst} {
   return $net
 }
 
-# Buffers at the scan ports stand where the chain starts and ends. They are
-# kept from repair, which would otherwise remove one with a short net.
+# The buffer of a scan input stands next to its pin, as every functional
+# input's does (port_buffers.tcl), so that the timing model's input pin
+# sees only the pin's wire: on L8f, a 161 fF wire from scan_in[15] to a
+# buffer at its chain's first flop put that port's model 33 ps off the
+# block's timing. The buffer of a scan output stands at the chain's end.
+# Both are kept from repair, which would otherwise remove one with a short
+# net.
+proc pin_location {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set box   [[lindex [$bterm getBPins] 0] getBBox]
+  set core  [[ord::get_db_block] getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  list $x $y
+}
+
 proc port_buffer {master name location input output} {
   set block [ord::get_db_block]
   set inst  [odb::dbInst_create $block $master $name]
@@ -166,7 +180,7 @@ dict for {chain units} $chains {
 
   set first [lindex $flops 0]
   set chain_in [odb::dbNet_create $block scan_chain_${chain}_in]
-  port_buffer $port_buffer scan_in_buffer_$chain [$first getLocation] [port_net scan_in\[$chain\]] $chain_in
+  port_buffer $port_buffer scan_in_buffer_$chain [pin_location scan_in\[$chain\]] [port_net scan_in\[$chain\]] $chain_in
 
   set previous $chain_in
   foreach inst $flops {
