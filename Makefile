@@ -26,7 +26,7 @@ include tools/gating.mk
 include tools/units.mk
 -include scripts/spare_reach.mk
 
-.PHONY: all bench function mutants coverage early check-floorplan check-floorplan-faults check-flow check-flow-faults ci signoff \
+.PHONY: all bench function mutants coverage early check-floorplan check-floorplan-final check-floorplan-faults check-flow check-flow-faults ci signoff \
         performance-listed clean equivalence-ci image
 
 all: final
@@ -75,6 +75,18 @@ check-floorplan: place
 	    echo "floorplan-$$item: listed in signoff/pending"; \
 	  done
 
+# The same check on the routed layout, with its signal wires left out, so
+# that the spare flops, which are made after placement, count as chain
+# flops.
+check-floorplan-final: final
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/placed_def.py $(ORFS_RESULTS)/6_final.def $(CHECK_DIR)/final_placed.def
+	$(CHECK_ENV) CHECK_DEF=$(CHECK_DIR)/final_placed.def $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) \
+	  -no_splash scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan_final.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|FLOORPLAN)" $(CHECK_DIR)/floorplan_final.log; \
+	  grep -qE "^FLOORPLAN (PASS|FAIL)" $(CHECK_DIR)/floorplan_final.log || exit 1; \
+	  exit $$status
+
 # Damaged copies of the placed DEF, each of which the check must fail.
 check-floorplan-faults:
 	$(MAKE) --no-print-directory $(ORFS_RESULTS)/2_floorplan.def $(ORFS_RESULTS)/3_place.def
@@ -111,7 +123,7 @@ ci: bench function final check-flow check-floorplan early equivalence
 # target. SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
 
-SIGNOFF_CHECKS      := check-floorplan check-flow gate-checks mutant-proof performance-listed \
+SIGNOFF_CHECKS      := check-floorplan check-floorplan-final check-flow gate-checks mutant-proof performance-listed \
                        views-check views-check-faults liberty-check liberty-check-fault \
                        views-lef-compare views-model-compare window-shares status-listed status-listed-fault \
                        gate-check gate-check-fault reg-file-counters reg-file-counters-fault \

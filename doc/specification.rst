@@ -973,13 +973,18 @@ and the south strip, which starts east of the keep-out::
    300 + 40 + 702.56 + 2 x (40 + 419.84) + 40 + 137.28 + m = 2169.8 um
 
 both inside the 2257.92 um die. The 220 um gap between segments A and B of
-channel 1 holds the register port pins. The table gives the placement.
+channel 1 holds the register port pins. From release 3.0 each turned
+segment C stands with its west edge on a boundary of the global router's
+7.2 um cells, 2.40 um short of the core's east edge and inside its halo,
+because the cell that straddled its pin edge at the corner kept only a
+third of its Metal2 tracks and overflowed by one (the record of release
+3.0). The table gives the placement.
 
 ==========  ============  ==================  ==================  ===================
 Channel     Estimator     Segment A           Segment B           Segment C
 ==========  ============  ==================  ==================  ===================
-0 (south)   339.84, MX    1082.40, MX         1542.72, MX         2090.40, 30.24, R270
-1 (north)   30.24, R0     772.80, R0          1412.64, R0         2090.40, 1057.98, R270
+0 (south)   339.84, MX    1082.40, MX         1542.72, MX         2088.00, 30.24, R270
+1 (north)   30.24, R0     772.80, R0          1412.64, R0         2088.00, 1057.98, R270
 ==========  ============  ==================  ==================  ===================
 
 9.3 Pins and supply
