@@ -291,7 +291,7 @@ it.
    * - R4
      - A bound on single nets cannot be written in the constraints, so later repair can undo it unseen, and the enable-net report only reported the groups' slew.
      - medium
-     - Confirmed on L8b: ``en_q`` of channel 0 reached 0.611 ns and the enable of ``u_ch1.u_est`` 0.553 ns. The bound is applied after the tree and again after the repairs of global routing (``flow/grt_bound.tcl``), 15% under the bound, and the enable-net report fails where a group is over it.
+     - Confirmed on L8b: ``en_q`` of channel 0 reached 0.611 ns and the enable of ``u_ch1.u_est`` 0.553 ns. The bound is applied after the tree and again after the repairs of global routing (``flow/grt_bound.tcl``), 25% under the bound (15% left ``en_q`` of channel 0 at 0.352 ns on L8h), and the enable-net report fails where a group is over it.
      - ``make enable-nets`` at both corners (failed on L8b, passes on L8c and later)
    * - R5
      - Nets repaired to the Liberty limit of 2.507 ns have no margin for extraction or crosstalk.

@@ -1235,8 +1235,9 @@ path, so setup repair buffers or sizes where the slack needs it.
 
 The bound of 0.35 ns (the record of release 2.0, section on enable nets)
 stays on the nets below, each with every net that a buffer or inverter
-copies it to. The flow repairs them to the bound, 15% below it for the
-change from estimated to extracted wires, with all other nets held, and
+copies it to. The flow repairs them to the bound, 25% below it for the
+change from estimated to extracted wires (15% left ``en_q`` of channel 0
+at 0.352 ns on run L8h), with all other nets held, and
 then all nets to the Liberty limit. The constraints can bound clocks,
 ports and the design but no single net, so every later repair sees only
 the Liberty limit. The bound is therefore applied after the clock tree and

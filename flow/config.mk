@@ -136,7 +136,7 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 # (percent) below it, for the change from estimated to extracted wires.
 # Every other data net keeps the Liberty limit, the end of its tables.
 export DATA_SLEW_LIMIT        = 0.35
-export DATA_SLEW_MARGIN       = 15
+export DATA_SLEW_MARGIN       = 25
 export LIBRARY_SLEW_LIMIT     = 2.5074
 export DATA_SLEW_NETS         = sample_en u_ch0.en_q u_ch1.en_q \
                                 u_ch0.u_est.broadcast_* u_ch1.u_est.broadcast_* \
