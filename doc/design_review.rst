@@ -281,12 +281,12 @@ it.
    * - R2
      - The savings counted all transition buffers, but the nets that keep the bound hold part of them (the filters hold 34,500 of the 76,951 um2), so the area goal could be missed.
      - high
-     - No change of goals: the layouts without the bound measure the area (L8a 1,704,874 um2 with the named groups bounded, L8c 1,691,900 with the SRAM inputs and every gate enable added). The groups take about 1,000 nets.
+     - No change of goals: the layouts without the bound measure the area (L8a 1,704,874 um2 with the named groups bounded, L8c 1,691,900 with the SRAM inputs and every gate enable added, and the release layout L8 1,675,811 in run R6, against the goal of 1,720,000). The groups take about 1,000 nets.
      - sign-off cell area of the release run, goal ``cell_area_um2``
    * - R3
      - Slower edges cost more internal power at light loads than the plan said (an ``inv_1`` at 3 to 8 fF doubles from 0.35 to 1.0 ns, and grows 4.7 to 4.9 times at 2.5 ns), so a buffer that drove six or more loads saves nothing once its net reaches 1.0 ns typical. The reviewer proposed a cap of 1.25 ns.
      - medium
-     - Figures corrected in section 12.3. No cap: on L8b, 75 pins are over 1.0 ns at the slow corner and none over 1.5 ns, so a cap of 1.25 ns would change few nets. The measured power is the release's.
+     - Figures corrected in section 12.3. No cap: on the release layout L8, 141 pins are over 1.0 ns at the slow corner, 16 over 1.5 ns and none over 2.5 ns (``make slew-histogram``), so a cap of 1.25 ns would change few nets. The measured power is the release's (100.39 mW, run R6).
      - slew distribution of L8b (release record), sign-off power
    * - R4
      - A bound on single nets cannot be written in the constraints, so later repair can undo it unseen, and the enable-net report only reported the groups' slew.
@@ -296,7 +296,7 @@ it.
    * - R5
      - Nets repaired to the Liberty limit of 2.507 ns have no margin for extraction or crosstalk.
      - medium
-     - No change: no pin is over 1.5 ns at the slow corner on L8b, and sign-off checks the slew on extracted parasitics.
+     - No change: 16 pins are over 1.5 ns and none over 2.5 ns at the slow corner on L8, and sign-off checks the slew on extracted parasitics (electrical, 19 of 19 in R6).
      - sign-off slew check (electrical)
    * - R6
      - The spare flops' clock and reset were not stated. Clocked ungated they draw about 0.19 mW, and joining a branch can take it over the fanout limit of 8.
@@ -316,8 +316,8 @@ it.
    * - R9
      - Without a design-wide bound the ports and the clock paths might lose theirs.
      - medium
-     - No fault: the old bound was set on the data paths of the two clocks, not on the design, and the clock limit of section 8.4 stands in both modes' constraints with ``-clock_path``. The ports keep their budgets, and the hand-off models carry their slews.
-     - sign-off clocks and port budgets, ``make views-model-compare``
+     - Partly a fault. The clock limit of section 8.4 stands in both modes' constraints with ``-clock_path``, since the old bound was set on the data paths of the two clocks, not on the design. But the output ports' nets lost the bound: on L8, with the 50 fF load at the slow corner, ``video_ch1[6]`` leaves with a 1.12 ns edge (0.12 ns in release 2.1), and the models' output transitions move by up to 0.995 ns. The port budgets still pass and the models carry the slews. Open: the nets into the output ports under the bound in the next layout.
+     - sign-off port budgets, ``make views-model-compare``, open item of the release record
    * - R10
      - The clock-tree lever might change the trunk, the levels and the port timing, and the leaves at SRAM clock pins must keep the SRAM limit.
      - low
@@ -326,7 +326,7 @@ it.
    * - R11
      - The 0.20 ns setup goal needs a repair margin.
      - low
-     - No change: setup repair keeps a 0.05 ns margin, and every layout of the release came out at 0.53 ns or more at sign-off.
+     - No change: setup repair keeps a 0.05 ns margin, the power recovery stops at 0.1 ns on global-route parasitics, and every layout of the release came out at 0.47 ns or more at sign-off (L8: +0.476 ns, run R6).
      - goal ``setup_slack_ns``
    * - R12
      - Only the unit gates kept the bound on their enables.

@@ -631,9 +631,11 @@ cells (about 500 pF).
 ==============
 
 Release 2.1 is a change in metal only of release 2.0, made on release
-2.0's routed layout L7 (run E2). ``make views-2.1`` writes its views into
-``build/views_2_1``, and ``make views-checks-2.1`` runs the checks of
-sections 8 to 12 on them.
+2.0's routed layout L7 (run E2). At its commit ``15378e7``, ``make
+views-2.1`` writes its views into ``build/views_2_1``, and ``make
+views-checks-2.1`` runs the checks of sections 8 to 12 on them. Its LEF
+and models are kept in ``tests/views/release_2_1`` for comparison with
+later releases.
 
 Software can now clear the error counters. A write of any value to a
 channel's ``ECC_CORR`` or ``ECC_UNCORR`` clears that counter (access type
@@ -687,7 +689,73 @@ setup at slow, error counters                      +2.174 ns    +0.505 ns
 setup at slow, ``bus_rdata[8]`` and ``[9]``        +1.255 ns    +0.624 ns
 =================================================  ===========  ===========
 
-16 Known limitations
+16 Release 3.0
+==============
+
+Release 3.0 is a new layout of the block (run L8, ``runs/release_3_0.rst``)
+with the function of release 2.1: the counter clear is in the RTL, and
+``CONFIG[15:8]`` reads 2. ``make views`` writes its views into
+``build/views``.
+
+The ports, pins, pin order and outline are release 2.1's, and the
+abstract equals release 2.1's but for the pins' antenna lines, which
+follow the new routing: 1,777 antenna lines differ in 123 pins (895
+before, 882 after), and every other line is equal
+(``make views-lef-compare``). The timing models have the same pins, arcs
+and tables as release 2.1's (``make views-model-compare``), and the port
+tables moved as below at the slow corner; at the fast corner no table
+moved by more than 0.33 ns, or 0.96 ns for ``scan_en`` in shift.
+
+================================  ===========================  =============
+Table                             Port                         Largest move
+================================  ===========================  =============
+output transition                 ``video_ch1[6]``             0.995 ns
+clock to output                   ``video_ch0[4]``             0.590 ns
+setup of a scan input             ``scan_in[8]``               0.642 ns
+setup of ``scan_en``, shift       ``scan_en``                  2.812 ns
+================================  ===========================  =============
+
+The video outputs are driven more weakly: the data nets into the output
+ports lost release 2.0's 0.35 ns bound, so with the 50 fF load of the
+port budgets ``video_ch1[6]`` leaves with a 1.12 ns edge at the slow
+corner, against 0.12 ns in release 2.1, and its clock-to-output delay
+grows with it. The port budgets of section 5 still pass, and the models
+carry the slews, so chip timing that reads the models sees them. The scan
+inputs' buffers now stand at their pins, which moves the scan inputs'
+setup by up to 0.64 ns inside the 40 ns shift period, and ``scan_en``,
+which keeps the Liberty limit, needs 2.8 ns more setup in shift, against
+more than 20 ns of margin.
+
+The table gives the power in the workload window and the cell area,
+against release 2.1 (runs G7 and R6).
+
+=================================  ============  ============
+Figure                             Release 2.1   Release 3.0
+=================================  ============  ============
+Power, workload window, typical    105.10 mW     100.39 mW
+Cell area, sign-off                1,853,074     1,675,811
+                                   um2           um2
+Setup slack, slow corner           +0.374 ns     +0.476 ns
+Hold slack, fast corner            +0.050 ns     +0.029 ns
+=================================  ============  ============
+
+The data nets now keep the Liberty limit of 2.507 ns but for the
+broadcast and enable nets, the clock gates' enables and the SRAM inputs,
+which keep 0.35 ns. At the slow corner, 141 pins see an edge over 1.0 ns
+and none over 2.5 ns. The clock tree's limits of section 9 stand, and its
+leaves are ``buf_2``, ``buf_4``, ``inv_2`` and ``inv_4`` only. The two
+turned SRAMs stand 2.40 um further west (2088.00 um), inside the outline
+and clear of the pins.
+
+Each of the 55 spare clusters now holds ``nor2b_1``, ``nand2b_1`` and
+``mux2_1`` and ten inverters, 3,905 spare cells in all with their ties.
+The spare flops are on the scan chains, with the clock and reset of their
+neighbour on the chain, so the chains are 55 flops longer (16 chains,
+10,507 flops). ``runs/release_3_0_spares.txt`` is generated and lists the
+spares of every cluster; release 2.1's change maps onto 119 of them.
+
+
+17 Known limitations
 ====================
 
 The items below are open or were not checked, and the chip team should
@@ -719,7 +787,17 @@ know them before integration.
 - Power comes from a zero-delay simulation of the workload, and the IR drop
   is static with ideal supplies at the TopMetal1 pins. The decap size is a
   charge estimate, not the result of a dynamic drop analysis.
-- The spare flops have not been used in a change.
+- The spare flops have not been used in a change. A change of release
+  2.1's size was mapped onto release 3.0's spares, not built, so its
+  timing on that layout is unknown.
+- Release 3.0's video outputs leave with edges of up to 1.12 ns at the
+  slow corner with 50 fF, since the nets into the output ports keep only
+  the Liberty limit (section 16). Putting them under the 0.35 ns bound is
+  left to the next layout.
+- From release 3.0 most data nets keep only the Liberty transition limit;
+  the model's port tables were checked against the block within 30 ps
+  (``make liberty-check``), and a port that drives a long wire inside the
+  block is the case in which they differ most.
 - The flow's extraction gives about 4% more capacitance than the sign-off
   extraction on short nets, which leaves the flow's own setup figures
   slightly pessimistic (``runs/flow_correlation.rst``).

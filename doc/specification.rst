@@ -1366,3 +1366,18 @@ than a synchronizer's second stage: it takes the scan data that reached
 that flop and passes it on, and it joins that flop's scan enable. A
 flop that a later change takes in metal is then still on a chain. The
 scan flush and the floorplan check count spare flops as chain flops.
+
+12.6 Result
+-----------
+
+The release layout L8 (the record of release 3.0, run R6) has 1,675,811
+um2 of cells, 100.39 mW, +0.476 ns of setup slack at the slow corner and
++0.029 ns of hold slack at the fast one, so every goal of section 12.1 is
+met. The bound's transition buffers fell from 7,184 to 259 and the cells
+that repair rebuilt from 16,031 to 1,271. The leaf lever took the clock
+tree from 19.05 to 15.26 mW on the first layout without the bound (3.8
+mW against an estimate of 1.0 to 1.5 mW, since that layout had more large
+leaves than release 2.1), and the power recovery gave 0.20 mW and 12,600
+um2 (estimate 0.3 to 1.0 mW and 10,000 to 20,000 um2). Release 2.1's
+change maps onto 119 of L8's spares with one stand-in, against 189 and
+57 on release 2.0's.

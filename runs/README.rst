@@ -41,6 +41,12 @@ E2b    L7, 64 of 66 kept    GDS, sign-off timing  -2.983 (sign-off)   -8.10  +0.
 E2c    E2b, top Metal3      detailed route        n/a                 n/a    n/a             n/a       98,377       n/a             ``release_2_1.rst``
 E2     L7, spares in metal  GDS, SIGNOFF PASS     +0.374 (sign-off)   0      +0.050          0 (inc.)  0            2.391           ``release_2_1.rst``
 G7     L7 and E2, clone     SIGNOFF PASS, both    +0.382 / +0.374     0      +0.052 / +0.050 0 / 0     0            2.391           ``release_2_1.rst``
+L8a    no bound but named   sign-off timing       +0.544 (sign-off)   0      +0.065          1         0 (router)   2.243           ``release_3_0.rst``
+L8b    leaf cells limited   sign-off timing       +0.539 (sign-off)   0      +0.035          0         0 (router)   2.245           ``release_3_0.rst``
+L8c    bound after grt      sign-off timing       +0.537 (sign-off)   0      +0.032          1         0 (router)   2.230           ``release_3_0.rst``
+L8d    spare clocks, band   sign-off timing       +0.559 (sign-off)   0      +0.036          1         0 (router)   2.247           ``release_3_0.rst``
+L8e    Metal2 share 0.50    sign-off timing       +0.558 (sign-off)   0      +0.036          0         0 (router)   2.248           ``release_3_0.rst``
+L8f    power recovery       sign-off timing       +0.475 (sign-off)   0      +0.035          0         0 (router)   2.235           ``release_3_0.rst``
 =====  ===================  ====================  ==================  =====  ==============  ========  ===========  ==============  =========================
 
 H0 to H6 are the layout runs of release 2.0, one change at a time, each
@@ -53,6 +59,11 @@ gave SIGNOFF PASS with every own check but the LEF comparison, whose
 target was then mended, and R4 is its ``--release`` run. G5 and G6 are the
 same on later commits; G6, at ``09585e7``, passed every check
 (``release_2_0.rst``).
+
+L8a to L8f are the layout runs of release 3.0, each in a build of its own
+with a partial sign-off run (placement, macros, slack, electrical, power
+and clocks); L8 is L8f built by ``make final`` from main, bit for bit. R6
+and G8 are its whole sign-off runs (``release_3_0.rst``).
 
 E2 is the metal-only ECO of L7 for release 2.1, on release 2.0's spare
 cells, after the attempts E2a to E2c. R5 is its whole sign-off run in the
