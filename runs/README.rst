@@ -47,6 +47,11 @@ L8c    bound after grt      sign-off timing       +0.537 (sign-off)   0      +0.
 L8d    spare clocks, band   sign-off timing       +0.559 (sign-off)   0      +0.036          1         0 (router)   2.247           ``release_3_0.rst``
 L8e    Metal2 share 0.50    sign-off timing       +0.558 (sign-off)   0      +0.036          0         0 (router)   2.248           ``release_3_0.rst``
 L8f    power recovery       sign-off timing       +0.475 (sign-off)   0      +0.035          0         0 (router)   2.235           ``release_3_0.rst``
+L8g    scan-in buffers      GDS                   +0.436 (flow)       0      +0.014 (flow)   1         0 (router)   2.228           ``release_3_0.rst``
+L8h    SRAM edge on grid    sign-off timing       +0.517 (sign-off)   0      +0.020          0         0 (router)   2.229           ``release_3_0.rst``
+L8i    bound 25% under      sign-off timing       +0.476 (sign-off)   0      +0.029          0         0 (router)   2.213           ``release_3_0.rst``
+R6     L8 = L8i, main       SIGNOFF PASS          +0.476 (sign-off)   0      +0.029          0         0            2.213           ``release_3_0.rst``
+R7     L8, ``--release``    SIGNOFF PASS          +0.476 (sign-off)   0      +0.029          0         0            2.213           ``release_3_0.rst``
 =====  ===================  ====================  ==================  =====  ==============  ========  ===========  ==============  =========================
 
 H0 to H6 are the layout runs of release 2.0, one change at a time, each
@@ -60,10 +65,12 @@ target was then mended, and R4 is its ``--release`` run. G5 and G6 are the
 same on later commits; G6, at ``09585e7``, passed every check
 (``release_2_0.rst``).
 
-L8a to L8f are the layout runs of release 3.0, each in a build of its own
+L8a to L8i are the layout runs of release 3.0, each in a build of its own
 with a partial sign-off run (placement, macros, slack, electrical, power
-and clocks); L8 is L8f built by ``make final`` from main, bit for bit. R6
-and G8 are its whole sign-off runs (``release_3_0.rst``).
+and clocks); L8 is L8i built by ``make final`` from main, bit for bit. R6
+is its whole sign-off run with ``--record``, R7 the ``--release`` run
+against that record, and G8 a whole ``make signoff`` on a clean clone
+(``release_3_0.rst``).
 
 E2 is the metal-only ECO of L7 for release 2.1, on release 2.0's spare
 cells, after the attempts E2a to E2c. R5 is its whole sign-off run in the

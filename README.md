@@ -8,7 +8,7 @@ whose far tap groups are placed by a correlating echo estimator and refined
 by a sign-sign LMS tracker. Corrected video leaves exactly five cycles after
 each sample.
 
-![layout of release 2.0, run L7, which release 2.1 changes in metal only](doc/img/layout.png)
+![layout of release 3.0, run L8](doc/img/layout.png)
 
 ## Releases
 
@@ -16,43 +16,40 @@ each sample.
 |---|---|---|---|
 | 1.0 | first layout (L6) | `0a18e30`, signed off at `eb296c4` | G2: SIGNOFF PASS with every own check (`runs/release_1_0.rst`) |
 | 1.1 | functional ECO of L6: `STATUS` at the line start | `5bbdfdb` | G3: SIGNOFF PASS with `--release`, every own check (`runs/release_1_1.rst`) |
-| 2.0 | new layout (L7): the 1.1 correction in the RTL, unit clock gating, spare cells, decap | `cefc89c` (`09585e7` signed off); main | G6: SIGNOFF PASS, 30 checks, with every own check; R4: `--release` SIGNOFF PASS (`runs/release_2_0.rst`); on main with `scan_en` timed: G7 |
-| 2.1 | metal-only ECO of L7 on its spare cells: error counters cleared by a write, map revision 2 | main (`505960f` signed off) | G7: SIGNOFF PASS with `--release`, 31 checks, with every own check (`runs/release_2_1.rst`) |
+| 2.0 | new layout (L7): the 1.1 correction in the RTL, unit clock gating, spare cells, decap | `cefc89c` (`09585e7` signed off) | G6: SIGNOFF PASS with every own check; R4: `--release` (`runs/release_2_0.rst`) |
+| 2.1 | metal-only ECO of L7 on its spare cells: error counters cleared by a write, map revision 2 | `15378e7` (`505960f` signed off) | G7: SIGNOFF PASS with `--release`, every own check (`runs/release_2_1.rst`) |
+| 3.0 | new layout (L8): 2.1's function in the RTL, area and power recovered, new spare mix with spare flops on the chains | main (`e72a665` signed off) | R6: SIGNOFF PASS with `--record`; R7: `--release`; G8: SIGNOFF PASS with every own check (`runs/release_3_0.rst`) |
 
-Releases 1.0 and 1.1 rebuild at their commits: `git checkout 5bbdfdb`, then
-`make final` builds release 1.0, `make eco` release 1.1, and `make signoff`
-signs off both. Release 2.0 rebuilds at `cefc89c` in the same way
-(`make final`, `make signoff`). Main builds release 2.0 (`make final`, L7
-bit for bit) and release 2.1 on it (`make eco-metal`), and `make signoff`
-signs off both. The outline, pins and pin order are those of release 1.1.
-Release 2.0's abstract equals release 1.1's but for the pins' antenna
-lines, which follow the new layout's routing (`make views-lef-compare`);
-release 2.1's equals release 2.0's, antenna lines included
-(`make views-lef-compare-2.1`).
+Each earlier release rebuilds at its commit: `git checkout COMMIT`, then
+`make final` builds its layout and `make signoff` signs it off (release
+1.1: `make eco` at `5bbdfdb`; release 2.1: `make eco-metal` at `15378e7`,
+on release 2.0's layout). Main builds release 3.0 (`make final`) and
+`make signoff` signs it off. The outline, pins and pin order are those of
+release 1.1 in every release; release 3.0's abstract equals release 2.1's
+but for the pins' antenna lines, which follow the new routing
+(`make views-lef-compare`).
 
-## Release 2.1 against its targets
+## Release 3.0 against its targets
 
-The figures are from run G7, a whole `make signoff` of both releases on a
-clean clone of commit `505960f`, and R5, release 2.1's first whole sign-off
-run, where named. Release 2.0's figures on main are in
-`runs/release_2_0.rst` (G4, G6) and `runs/signoff.csv`.
+The figures are from run R6, the whole sign-off run of L8 in the project's
+build with `--record` at commit `1e3a8ea`, R7, the `--release` run at
+`000f39b`, and G8, a whole `make signoff` on a clean clone of `e72a665`,
+where named. CI (`.ci/run`) passed 16 of 16 steps in 17.4 minutes on a
+clean clone of `1e3a8ea` with an empty HOME.
 
-| Target | Required | Release 2.1 | Run |
+| Target | Required | Release 3.0 | Run |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS, `--release` | SIGNOFF PASS, 31 checks, with `--release` and the record; release 2.0 on the same clone: SIGNOFF PASS, 29 checks | G7 |
-| Metal only | no cell added, removed, moved or resized; base layers, pins, outline, clock tree frozen | 0, 0, 0, 0; `[frozen]` 6 of 6 | R5 |
-| Rerouted nets | at most 944, from the cone | 400 (383 whose pins changed, 17 neighbours) | R5 |
-| Masks | stated | 11: Metal1 to TopMetal1 with their vias; TopVia2, TopMetal2 and base layers unchanged | E2 |
-| Spares | from release 2.0's | 189 of 3,190 in 11 clusters; table of those left in `runs/release_2_1_spares.txt` | E2 |
-| Core clock setup, 1.08 V, 125 C, 5% OCV | 6.25 ns | +0.374 ns (release 2.0: +0.382 ns); counters +0.505 ns | R5 |
-| Hold, fast corner | 50 ps uncertainty | +0.050 ns (release 2.0: +0.052 ns) | R5 |
-| `scan_en` in shift | timed, port budget | setup +24.28 ns, hold +0.087 ns | L7, R5 |
-| Power, workload window, typical | at most 110 mW | 105.10 mW | R5 |
-| Counter clear | fails on 2.0, passes on 2.1 | `counter_clear` run: fails on release 2.0's RTL and netlist, passes on 2.1's | `make counter-clear` |
-| Equivalence | routed netlist equals the patched RTL | equal in two steps (`make eco-equivalence`) | E2 |
-| Unit gates exact | no gated register changes while closed | 0 changes in 14 runs; every group fails with a late enable | `make eco-gate-check` |
-| Coverage and mutants | same bars as 2.0 | lines 99.9%, branches 99.5%; survivors 14, 28, 94 as in 2.0 | R5 |
-| Views | LEF as 2.0's; models compared | LEF equal, antenna lines included; models within 29.3 ps of 2.0's | `make views-lef-compare-2.1`, `make views-model-compare-2.1` |
+| Sign-off command | SIGNOFF PASS, `--release` | SIGNOFF PASS, 29 checks, with `--record` (R6); SIGNOFF PASS, 30 checks, with `--release` against the record (R7) | R6, R7 |
+| Own checks | every one | all pass; L8 rebuilt bit for bit on the clean clone | G8 |
+| Cell area | at most 1,720,000 um2 (release 2.1: 1,853,074) | 1,675,811 um2 | R6 |
+| Power, workload window, typical | at most 101 mW (release 2.1: 105.10) | 100.39 mW | R6 |
+| Core clock setup, 1.08 V, 125 C, 5% OCV | at least +0.20 ns at 6.25 ns | +0.476 ns (worst `core_clk` path +0.494 ns) | R6 |
+| Hold, fast corner | 50 ps uncertainty | +0.029 ns | R6 |
+| Die | 3,405,500 um2 | 3,405,440 um2, outline, pins and pin order of release 2.1 | R6, `make views-lef-compare` |
+| Enable and broadcast nets, SRAM inputs, gate enables | 0.35 ns, no exception | worst 0.338 ns (SRAM inputs), setup +0.637 ns or more | `make enable-nets` on R6 |
+| Bench, status and counter-clear runs | pass on RTL and routed netlist | 16 of 16 and 24 of 24 | R6 |
+| Coverage and mutants | release 2.1's bars | lines 99.9%, branches 99.5%; survivors 14, 28, 94 as in 2.1 | R6 |
+| Spares | mix from release 2.1, flops on chains | 3,905 cells in 55 clusters; 2.1's change maps onto 119 with one stand-in | `make eco-spares-map` |
 
 ## Open
 
@@ -61,16 +58,23 @@ run, where named. Release 2.0's figures on main are in
   runs close to a fixed CPU limit ('tool:' row in `signoff/pending`).
   Mutant 28 survives the block's runs and is caught by the register file's
   counter bench (`make reg-file-counters`).
+- The video outputs leave with edges of up to 1.12 ns into 50 fF at the
+  slow corner (0.12 ns in release 2.1): the nets into the output ports
+  lost the 0.35 ns bound with the other data nets. The port budgets pass;
+  the fix, those nets under the bound, needs a new layout
+  (`doc/integration.rst`, section 16).
+- A metal-only change on release 3.0's spares was mapped, not built, so
+  its timing on L8 is unchecked; holding masks in such a change is not
+  built either (`runs/release_3_0.rst`).
 - Power is zero-delay at the typical corner over a window that overstates
   the estimator and selector work 62.5 times; IR drop is static, and the
   decap size is a charge estimate.
-- Release 2.1 costs 11 masks: the router holds no mask, and lowering its
-  top layer rerouted the whole block (`runs/release_2_1.rst`).
 - `scan_mode` is timed in neither mode, and the scan DEF has not been read
   by a test tool.
 
-More detail: `runs/README.rst` (every run), `doc/integration.rst` (views,
-changes by release, known limitations), `doc/design_review.rst`.
+More detail: `runs/README.rst` (every run), `runs/release_3_0.rst`,
+`doc/integration.rst` (views, changes by release, known limitations),
+`doc/design_review.rst`.
 
 ## Building
 
@@ -81,18 +85,17 @@ OpenROAD-flow-scripts, OpenSTA, SymbiYosys and the IHP SG13G2 kit.
 
 | Command | What it does |
 |---|---|
-| `make final` | release 2.0: synthesis to GDS |
-| `make eco-metal` | release 2.1: the patch of `eco/`, the cone, spare mapping, rewiring and routing on release 2.0's database |
-| `make signoff` | both releases' whole sign-off runs and every own check |
-| `make counter-clear`, `make eco-equivalence`, `make eco-checks` | release 2.1's own checks |
-| `make views-2.1`, `make views-checks-2.1` | release 2.1's hand-off views in `build/views_2_1` and their checks |
+| `make final` | release 3.0: synthesis to GDS |
+| `make signoff` | the whole sign-off run and every own check; `SIGNOFF_FLAGS=--release` or `--record` pass on |
 | `make bench`, `make function` | lock, design and bench; coverage and mutants |
-| `make gate-check` | the unit gates against every bench run and the status run, with its late-enable fault |
-| `make views` | hand-off views in `build/views` |
+| `make counter-clear`, `make gate-check`, `make reg-file-counters` | the counter-clear run on RTL and routed netlist, the unit gates over every run, the counter bench, each with its faults |
 | `make check-flow`, `make check-floorplan`, `make gate-checks`, `make own-checks` | own checks of the layout |
-| `make views-model-compare MODELS_BEFORE=DIR` | release 2.0's models against an earlier release's |
+| `make power-units`, `make slew-histogram` | power and repair-cell census by unit, reason and kind; slews over bounds |
+| `make eco-spares-map` | release 2.1's change mapped onto the layout's spares, and the spares table |
+| `make views`, `make views-lef-compare`, `make views-model-compare` | hand-off views in `build/views`, compared with release 2.1's |
+| `make eco-metal` | a metal-only change from a patch in `eco/` (none on main) |
 
 CI runs `.ci/run`: lock, design and bench, coverage and mutants, the flow
-through detailed routing and the own checks of the layout, the gate check,
-the counter bench and the listed misses, and release 2.1's bench, ECO,
-equivalence, counter-clear run and counter bench.
+through detailed routing and the own checks of the layout, the enable-net
+report, the gate check, the counter bench, the counter-clear run, the
+listed misses and the spare mapping.
