@@ -142,6 +142,21 @@ signoff-checks signoff-checks-late:
 	  $(MAKE) --no-print-directory $$target || { echo "$$target: FAIL"; status=1; }; \
 	done; exit $$status
 
+# The fast grade (specification, speed grades) signs off the same layout
+# at its own core period, from its own configuration, whose bench runs
+# take a copy of design.json with that period.
+FAST_CONFIG := signoff/lufira_gcr_fast.toml
+FAST_PERIOD := $(shell sed -n 's/.*CORE_PERIOD_NS *= *"\([0-9.]*\)".*/\1/p' $(FAST_CONFIG) | head -1)
+FAST_DESIGN := build/grade_fast/design.json
+FAST_RUN    := $(FLOW_ROOT)/build/signoff/lufira_gcr-fast
+
+.PHONY: grade-fast-design
+
+grade-fast-design:
+	@test -n "$(FAST_PERIOD)" || { echo "no CORE_PERIOD_NS in $(FAST_CONFIG)"; exit 1; }
+	mkdir -p $(dir $(FAST_DESIGN))
+	python3 scripts/design_grade.py design.json $(FAST_PERIOD) $(FAST_DESIGN)
+
 # own-checks holds the enable nets checks and their faults. They and the
 # clock tree check take the run's parasitics once these are newer than the
 # netlist, so they must not start while the run writes them.

@@ -6,7 +6,17 @@
 # Clocks
 # ============================================================================
 
-create_clock -name core_clk -period 6.250  [get_ports core_clk]
+# The core period is the specification's 6.25 ns (160 MHz) or a speed
+# grade's, given as CORE_PERIOD_NS: the sign-off configuration's mode
+# variables, or the layout flow's environment (release 4.0's fast grade is
+# 5.555 ns, 180 MHz). Every bound below that is one core period follows it.
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+  set core_period $::env(CORE_PERIOD_NS)
+} else {
+  set core_period 6.250
+}
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name reg_clk  -period 37.037 [get_ports reg_clk]
 
 set_clock_uncertainty -setup 0.19 [get_clocks core_clk]
@@ -117,7 +127,7 @@ set_input_delay  {*}$reg_reference  -min 0.0  [get_ports reg_rst_n]
 
 # core_rst_n is asserted asynchronously and released through its own
 # synchronizer, so its paths only need a bound of one core_clk period.
-set_max_delay 6.25 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # No hold relation exists between the reset pin and any clock.
 set_false_path -hold -from [get_ports core_rst_n]
 
@@ -143,13 +153,13 @@ set read_word     [get_cells u_reg_port.core_rdata_q*]
 
 # The command words are held while the request level passes the two core_clk
 # stages of u_req_sync, so one core_clk period bounds their skew.
-set_max_delay 6.25 -ignore_clock_latency -from $command_words -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from $command_words -to [get_clocks core_clk]
 # The command words are stable when core_clk reads them, so hold is not timed.
 set_false_path -hold -from $command_words -to [get_clocks core_clk]
 
 # The request level enters the first stage of u_req_sync, and one core_clk
 # period keeps its own delay out of the synchronizer's settling time.
-set_max_delay 6.25 -ignore_clock_latency -from [get_cells u_reg_port.req_level_q*] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_reg_port.req_level_q*] -to [get_clocks core_clk]
 # The synchronizer takes the request level at any phase, so hold is not timed.
 set_false_path -hold -from [get_cells u_reg_port.req_level_q*] -to [get_clocks core_clk]
 

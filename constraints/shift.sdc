@@ -109,19 +109,26 @@ set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 # ============================================================================
 
 # Capture times the functional data pins at the shift clock, so the
-# crossings of the register port keep their functional bounds.
+# crossings of the register port keep their functional bounds: one core
+# period, the specification's 6.25 ns or a speed grade's CORE_PERIOD_NS as
+# in the functional mode, and one reg_clk period.
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+  set core_period $::env(CORE_PERIOD_NS)
+} else {
+  set core_period 6.250
+}
 set command_words [get_cells {u_reg_port.cmd_write_q* u_reg_port.cmd_addr_q* u_reg_port.cmd_wdata_q*}]
 set read_word     [get_cells u_reg_port.core_rdata_q*]
 
 # The command words are held while the request level passes the two core_clk
 # stages of u_req_sync, so one core_clk period bounds their skew.
-set_max_delay 6.25 -ignore_clock_latency -from $command_words -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from $command_words -to [get_clocks core_clk]
 # The command words are stable when core_clk reads them, so hold is not timed.
 set_false_path -hold -from $command_words -to [get_clocks core_clk]
 
 # The request level enters the first stage of u_req_sync, and one core_clk
 # period keeps its own delay out of the synchronizer's settling time.
-set_max_delay 6.25 -ignore_clock_latency -from [get_cells u_reg_port.req_level_q*] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_reg_port.req_level_q*] -to [get_clocks core_clk]
 # The synchronizer takes the request level at any phase, so hold is not timed.
 set_false_path -hold -from [get_cells u_reg_port.req_level_q*] -to [get_clocks core_clk]
 
