@@ -15,6 +15,7 @@ define run_synthesis
 	SYNTH_TOP=$(FLOW_TOP) \
 	SYNTH_FILES="$(RTL_FILES)" \
 	SYNTH_SDC=$(FLOW_SDC) \
+	CORE_PERIOD_NS=$(FLOW_CORE_PERIOD) \
 	SYNTH_OUT_DIR=$(SYNTH_DIR) \
 	SYNTH_THREADS=$(FLOW_CORES) \
 	SYNTH_TAPS=$(SYNTH_TAPS) \
@@ -42,15 +43,23 @@ PNR_EXE ?= /usr/local/bin/laypnr
 # flow sets on the SRAM clock pins into skew, where the stock one ignores it.
 PNR_CTS_OPTIONS ?= -max_skew 0.15 -max_slew 0.2 -latency_as_skew
 
-# Every step of the router aims at the sign-off timing (set_signoff_aim), which
-# the tool advises where sign-off counts. Its hold margin for crosstalk comes
-# on top of HOLD_SLACK_MARGIN. Under that aim the router leaves some ports
-# whose driver and delay are given without a buffer, which flow/port_buffers.tcl
-# puts back.
-PNR_AIM ?= 1
+# Every step of the router aims at the sign-off timing (set_signoff_aim). The
+# sign-off times Liberty tables on an extraction with 5% OCV and no coupling,
+# which is the aim's plain mode (PNR_AIM=-plain). Its default mode adds a
+# 15% share on late data for designs with clock gates and doubles coupling:
+# on L8 its estimates read 0.65 ns worse than the extraction, and on the
+# first layout at 5.555 ns (L9a) repair rebuilt 11,000 cells for it. Under
+# the aim the router leaves some ports whose driver and delay are given
+# without a buffer, which flow/port_buffers.tcl puts back.
+PNR_AIM ?= -plain
+
+# Settings of the router's own, which the floorplan hook sources once and
+# the database keeps for every later stage.
+PNR_SETTINGS_TCL ?= $(FLOW_ROOT)/tools/pnr_settings.tcl
 
 PNR_VARIABLES = \
 	OPENROAD_EXE=$(PNR_EXE) \
+	PNR_SETTINGS_TCL=$(PNR_SETTINGS_TCL) \
 	PNR_CTS_OPTIONS="$(PNR_CTS_OPTIONS)" \
 	PNR_AIM=$(PNR_AIM)
 
