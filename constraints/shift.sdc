@@ -16,8 +16,9 @@ create_clock -name reg_clk  -period 40.0 [get_ports reg_clk]
 set_clock_uncertainty -setup 0.19 [get_clocks {core_clk reg_clk}]
 set_clock_uncertainty -hold  0.05 [get_clocks {core_clk reg_clk}]
 
-# The specification's clock tree transition limit, which binds at the slow corner
-set_max_transition -clock_path 0.30 [get_clocks {core_clk reg_clk}]
+# The specification's clock tree transition limit, which binds at the slow
+# corner: 0.28 ns keeps a flop's launch within 2% of the fast grade's period
+set_max_transition -clock_path 0.28 [get_clocks {core_clk reg_clk}]
 
 # ============================================================================
 # Mode

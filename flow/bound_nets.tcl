@@ -5,8 +5,10 @@
 # Sourced after the tree (cts_repair.tcl) and again after the repairs of
 # global routing (grt_bound.tcl), since later repair rebuilds the buffer
 # trees of these nets under the Liberty limit alone. The named nets
-# (DATA_SLEW_NETS), the nets into the enable pin of every clock gate and
-# the nets into the SRAMs' functional inputs are repaired to
+# (DATA_SLEW_NETS), the nets into the enable pin of every clock gate, the
+# nets into the SRAMs' functional inputs and the nets of every output port
+# with the net into its driving buffer (release 4.0: the video outputs left
+# L8 with 1.12 ns edges into 50 fF behind buf_1 drivers) are repaired to
 # DATA_SLEW_LIMIT, less DATA_SLEW_MARGIN percent for the change from the
 # estimate to extraction, with every other net held; then the limit is
 # set back to the Liberty's. Tie nets are left out: they never switch.
@@ -46,7 +48,7 @@ proc tie_net {net} {
 proc bound_named_nets {stage} {
   set block [ord::get_db_block]
   set bound [dict create]
-  set groups [dict create named 0 gates 0 srams 0]
+  set groups [dict create named 0 gates 0 srams 0 outputs 0]
 
   foreach pattern $::env(DATA_SLEW_NETS) {
     set matched 0
@@ -84,6 +86,36 @@ proc bound_named_nets {stage} {
     utl::error FLW 976 "data-net bound: no clock-gate enable or SRAM input found"
   }
 
+  # Output ports: the port's net and, where a buffer or inverter drives it,
+  # the net into that driver, so that the driver is sized for the port's
+  # load and its input edge is bounded too. The port buffers that
+  # port_buffers.tcl keeps from repair are let go for this repair alone.
+  set freed {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [tie_net $net]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+      set inst [$driver getInst]
+      if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend freed $inst
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set bound [bound_copies [$iterm getNet] $bound]
+        }
+      }
+    }
+    set bound [bound_copies $net $bound]
+    dict incr groups outputs
+  }
+  if {![dict get $groups outputs]} {
+    utl::error FLW 974 "data-net bound: no output port found"
+  }
+
   set held {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [dict exists $bound [$net getName]] || [$net isDoNotTouch]} {
@@ -92,9 +124,9 @@ proc bound_named_nets {stage} {
     $net setDoNotTouch 1
     lappend held $net
   }
-  utl::info FLW 977 [format "data-net bound %.2f ns (%s%% margin) at %s: %d nets from %d named, %d gate enables, %d SRAM inputs; %d nets held" \
+  utl::info FLW 977 [format "data-net bound %.2f ns (%s%% margin) at %s: %d nets from %d named, %d gate enables, %d SRAM inputs, %d output ports; %d nets held" \
     $::env(DATA_SLEW_LIMIT) $::env(DATA_SLEW_MARGIN) $stage [dict size $bound] \
-    [dict get $groups named] [dict get $groups gates] [dict get $groups srams] [llength $held]]
+    [dict get $groups named] [dict get $groups gates] [dict get $groups srams] [dict get $groups outputs] [llength $held]]
 
   set report [open $::env(REPORTS_DIR)/bound_nets_$stage.txt w]
   puts $report "# nets under the data-net bound of $::env(DATA_SLEW_LIMIT) ns at $stage"
@@ -107,6 +139,9 @@ proc bound_named_nets {stage} {
   repair_design -slew_margin $::env(DATA_SLEW_MARGIN) -verbose
   foreach net $held {
     $net setDoNotTouch 0
+  }
+  foreach inst $freed {
+    $inst setDoNotTouch 1
   }
   set_max_transition -data_path $::env(LIBRARY_SLEW_LIMIT) [get_clocks {core_clk reg_clk}]
 }

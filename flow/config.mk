@@ -21,6 +21,11 @@ export SDC_FILE            = $(FLOW_ROOT)/constraints/func.sdc
 # clock tree, and the flow has unset SDC_FILE by then.
 export FLOW_SDC_FILE       = $(SDC_FILE)
 
+# The layout is closed at the fast grade's core period (specification,
+# speed grades), and signed off at it and at the specification's 6.25 ns.
+# Synthesis and every stage read the constraints with this period.
+export CORE_PERIOD_NS      = 5.555
+
 # The layout leaves scan_en free, so that the shift paths get hold repair.
 export SCAN_ENABLE_FREE    = 1
 
@@ -63,6 +68,10 @@ export FLOOR_FROZEN_DIE     = 2257.92 1508.22
 
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+
+# Side of the region beside the core_rst_n pin that holds the core reset
+# synchronizer (flow/reset_region.tcl), um
+export RESET_SYNC_REGION    = 40
 export TAPCELL_TCL          = $(FLOW_DIR)/rows.tcl
 export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL         = $(FLOW_DIR)/pdn_check.tcl
@@ -101,8 +110,11 @@ export CTS_ARGS               = -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                                 -sink_clustering_buffer {$(CTS_LEAF_CELLS)} $(PNR_CTS_OPTIONS)
 
 # The SRAM clock pins are reached this far ahead of the mean register arrival
-# (ns), for the read path and the hold time of the SRAM inputs.
-export SRAM_CLOCK_ADVANCE     = 0.5
+# (ns), for the read path and the hold time of the SRAM inputs. The 32-bit
+# SRAMs take 5.56 ns from clock to read data at the slow corner, more than
+# the fast grade's period, while their inputs had 0.44 ns of setup to spare
+# at it on L8 (specification, speed grades).
+export SRAM_CLOCK_ADVANCE     = 0.8
 
 # The unit clock gates (specification, section 8.6) are moved to the
 # centroid of their flops before the tree is built below them

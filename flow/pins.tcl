@@ -127,3 +127,17 @@ foreach bterm [$block getBTerms] {
 if {[llength $unplaced]} {
   utl::error FLW 933 "pins: no place for [join $unplaced {, }]"
 }
+
+# ============================================================================
+# Core reset synchronizer beside its pin
+# ============================================================================
+
+source $::env(FLOW_DIR)/reset_region.tcl
+
+# ============================================================================
+# Router settings kept in the database
+# ============================================================================
+
+if {[info exists ::env(PNR_SETTINGS_TCL)] && $::env(PNR_SETTINGS_TCL) ne ""} {
+  source $::env(PNR_SETTINGS_TCL)
+}

@@ -6,18 +6,23 @@
 # Values
 # ============================================================================
 
-# Per-layer figures are the platform's own setRC.tcl values, which were
-# fitted to OpenRCX with the kit's rules file (kohm/um, pF/um). Metal1 keeps
-# the platform's near-zero capacitance, since the fit gave it a negative one.
+# Per-layer figures (kohm/um, pF/um at the typical corner) are fitted to the
+# sign-off extraction of L8 (make rc-fit, scripts/rc_fit.py): each net's
+# routed length by layer and via count against its extracted resistance
+# and capacitance. The platform's own values read Metal2 and Metal3 five
+# times too resistive and Metal5 30% light. Metal1 carries no routed wire
+# and keeps the platform's values. make rc-correlation sets the estimates
+# against the extraction on the worst 200 endpoints.
 set layer_rc {
-  Metal1 8.54576e-03 1.0e-10
-  Metal2 2.53519e-03 1.69121e-04
-  Metal3 1.54329e-03 1.82832e-04
-  Metal4 6.31424e-04 1.66454e-04
-  Metal5 6.84051e-04 8.57431e-05
+  Metal1    8.54576e-03 1.00000e-10
+  Metal2    4.50408e-04 1.32946e-04
+  Metal3    4.50086e-04 1.64794e-04
+  Metal4    4.37803e-04 1.33471e-04
+  Metal5    4.31496e-04 1.22041e-04
+  TopMetal1 1.28049e-05 1.11612e-04
 }
-set signal_rc {2.07259e-03 1.73072e-04}
-set clock_rc  {2.48603e-03 1.44812e-04}
+set signal_rc {4.42382e-04 1.41499e-04}
+set clock_rc  {4.27220e-04 1.35704e-04}
 
 # Via resistances of the technology LEF, which sign-off's extraction also
 # uses (kohm). The platform's file gives a tenth of these, and the router

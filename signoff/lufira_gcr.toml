@@ -7,17 +7,18 @@ include = ["signoff/lufira_gcr.limits.toml", "signoff/lufira_gcr.common.toml"]
 design  = "design.json"
 
 # ---------------------------------------------------------------- modes
-# The core period is set here, so that a CORE_PERIOD_NS left in the
-# environment by a layout run can't time this grade at another one.
+# The core period and the scan enable's hold are set here, so that a
+# CORE_PERIOD_NS or SCAN_ENABLE_FREE left in the environment by a layout
+# run can't time this grade at another period or with scan_en free.
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
-vars = { CORE_PERIOD_NS = "6.25" }
+vars = { CORE_PERIOD_NS = "6.25", SCAN_ENABLE_FREE = "0" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
-vars = { CORE_PERIOD_NS = "6.25" }
+vars = { CORE_PERIOD_NS = "6.25", SCAN_ENABLE_FREE = "0" }
 
 # ---------------------------------------------------------------- goals
 # Release 4.0 (the specification, speed grades) closes one layout at the

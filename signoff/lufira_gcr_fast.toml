@@ -21,12 +21,12 @@ design  = "build/grade_fast/design.json"
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
-vars = { CORE_PERIOD_NS = "5.555" }
+vars = { CORE_PERIOD_NS = "5.555", SCAN_ENABLE_FREE = "0" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
-vars = { CORE_PERIOD_NS = "5.555" }
+vars = { CORE_PERIOD_NS = "5.555", SCAN_ENABLE_FREE = "0" }
 
 # ---------------------------------------------------------------- goals
 # Power at the fast grade: the standard grade's goal of 102.4 mW scaled by
