@@ -71,6 +71,9 @@ set groups {
   y_fanout_ch1       {u_ch1.u_filter.y[*]}
   sram_inputs        {pins */A_ADDR[*] */A_MEN */A_REN */B_ADDR[*] */B_DIN[*] */B_MEN */B_WEN}
   gate_enables       {gates}
+  video_outputs      {ports video_valid video_ch0[*] video_ch1[*]}
+  reg_outputs        {ports reg_ack reg_rdata[*]}
+  scan_outputs       {ports scan_out[*]}
 }
 
 # A tie cell's net never switches, so it joins no group.
@@ -91,6 +94,29 @@ proc group_nets {patterns} {
   if {[lindex $patterns 0] eq "pins"} {
     foreach pattern [lrange $patterns 1 end] {
       lappend nets {*}[get_nets -quiet -of_objects [get_pins -quiet $pattern]]
+    }
+  } elseif {[lindex $patterns 0] eq "ports"} {
+    # An output port's net, and the net into the buffer or inverter that
+    # drives it, so that the port's edge and its driver's input edge count.
+    foreach pattern [lrange $patterns 1 end] {
+      foreach port [get_ports -quiet $pattern] {
+        set net [get_nets -quiet [get_full_name $port]]
+        if {$net eq ""} {
+          puts "enable nets: no net for port [get_full_name $port]"
+          exit 1
+        }
+        lappend nets $net
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+          set cell [get_property [$driver instance] liberty_cell]
+          if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} continue
+          foreach input [get_pins -of_objects [$driver instance] -filter "direction == input"] {
+            set into [get_nets -quiet -of_objects $input]
+            if {$into ne ""} {
+              lappend nets $into
+            }
+          }
+        }
+      }
     }
   } elseif {$patterns eq "gates"} {
     set gates [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp*" *]
@@ -247,7 +273,11 @@ set failed 0
 foreach {group patterns} $groups {
   set nets [group_nets $patterns]
   set found {}
-  if {[llength $nets]} {
+  # An output port group holds the launching register's own net where no
+  # buffer stands between, and that register's functional paths keep the
+  # exceptions of their crossing (chain 15 ends on the register port's
+  # command words), so port groups are judged on their edges and slack alone.
+  if {[llength $nets] && [lindex $patterns 0] ne "ports"} {
     foreach exception $held {
       if {[covers $exception [load_pins $nets]]} {
         lappend found [describe $exception]

@@ -59,7 +59,7 @@ REASONS = [TRANSITION, FANOUT, SETUP, HOLD, REMAP, CLOCK_REASON, PORTS, SPARE, S
 # ECO's cells carry its prefix (eco1_) before the synthesized name
 SYNTH_NAME = re.compile(r"(eco\d+_)?_\d+_")
 FLOW_REASONS = [
-    (r"(load_slew|wire)\d+", TRANSITION),
+    (r"(load_slew|wire|max_cap)\d+", TRANSITION),
     (r"fanout\d+", FANOUT),
     (r"(rebuffer|split)\d+", SETUP),
     (r"hold\d+", HOLD),
