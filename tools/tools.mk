@@ -53,6 +53,9 @@ PNR_CTS_OPTIONS ?= -max_skew 0.15 -max_slew 0.2 -latency_as_skew
 # without a buffer, which flow/port_buffers.tcl puts back.
 PNR_AIM ?= -plain
 
+# The same aim for own timing sessions on the router's estimates
+PNR_AIM_TCL := $(FLOW_ROOT)/tools/aim.tcl
+
 # Settings of the router's own, which the floorplan hook sources once and
 # the database keeps for every later stage.
 PNR_SETTINGS_TCL ?= $(FLOW_ROOT)/tools/pnr_settings.tcl
