@@ -25,6 +25,8 @@ include tools/eco.mk
 include tools/gating.mk
 include tools/units.mk
 -include scripts/spare_reach.mk
+include scripts/rc.mk
+include scripts/grades.mk
 
 .PHONY: all bench function mutants coverage early check-floorplan check-floorplan-final check-floorplan-faults check-flow check-flow-faults ci signoff \
         performance-listed clean equivalence-ci image
@@ -127,7 +129,7 @@ SIGNOFF_CHECKS      := check-floorplan check-floorplan-final check-flow gate-che
                        views-check views-check-faults liberty-check liberty-check-fault \
                        views-lef-compare views-model-compare window-shares status-listed status-listed-fault \
                        gate-check gate-check-fault reg-file-counters reg-file-counters-fault \
-                       counter-clear counter-clear-fault eco-spares-map eco-spares-map-fault
+                       counter-clear counter-clear-fault eco-spares-map eco-spares-map-fault eco-spares-clock-fault
 SIGNOFF_CHECKS_LATE := own-checks power-units power-units-fault
 SIGNOFF_LOGS        := $(FLOW_ROOT)/build/signoff_checks
 
@@ -157,6 +159,16 @@ grade-fast-design:
 	mkdir -p $(dir $(FAST_DESIGN))
 	python3 scripts/design_grade.py design.json $(FAST_PERIOD) $(FAST_DESIGN)
 
+# The fast grade's lock, design and bench runs, and its enable nets on the
+# router's or the fast run's parasitics
+.PHONY: bench-fast enable-nets-fast
+
+bench-fast: grade-fast-design
+	signoff run $(FAST_CONFIG) --only lock,design,bench --out build/signoff/bench_fast
+
+enable-nets-fast:
+	$(MAKE) --no-print-directory enable-nets CORE_PERIOD_NS=$(FAST_PERIOD) OWN_DIR=$(FAST_OWN_DIR) SIGNOFF_RUN=$(FAST_RUN)
+
 # own-checks holds the enable nets checks and their faults. They and the
 # clock tree check take the run's parasitics once these are newer than the
 # netlist, so they must not start while the run writes them.
@@ -169,7 +181,30 @@ signoff: final
 	grep -E "^(caught|MISSED)|^[^ ].*: FAIL$$|^[A-Z][A-Z ]+ (PASS|FAIL)" $(SIGNOFF_LOGS)/checks.log | tail -60; \
 	test "$$(cat $(SIGNOFF_LOGS)/checks.status 2>/dev/null)" = 0 || { echo "signoff-checks: FAIL"; status=1; }; \
 	$(MAKE) --no-print-directory signoff-checks-late || status=1; \
+	$(MAKE) --no-print-directory signoff-fast || status=1; \
 	exit $$status
+
+# The fast grade's sign-off run, then the enable nets and the clock tree at
+# its period on its run's extraction, and the liberty check with its
+# constraints. SIGNOFF_FAST_FLAGS pass on to its run (--record).
+SIGNOFF_FAST_FLAGS  ?=
+SIGNOFF_CHECKS_FAST := enable-nets clock-tree
+FAST_OWN_DIR        := $(FLOW_ROOT)/build/own_fast
+
+.PHONY: signoff-fast signoff-checks-fast
+
+signoff-fast: final grade-fast-design
+	status=0; \
+	signoff run $(FAST_CONFIG) $(SIGNOFF_FAST_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-checks-fast || status=1; \
+	exit $$status
+
+signoff-checks-fast:
+	status=0; \
+	for target in $(SIGNOFF_CHECKS_FAST); do \
+	  $(MAKE) --no-print-directory $$target CORE_PERIOD_NS=$(FAST_PERIOD) OWN_DIR=$(FAST_OWN_DIR) \
+	    SIGNOFF_RUN=$(FAST_RUN) || { echo "$$target at $(FAST_PERIOD) ns: FAIL"; status=1; }; \
+	done; exit $$status
 
 # The ghost runs, three side by side. A case that misses its figures
 # passes here only while signoff/pending lists it as performance-N.
@@ -199,23 +234,24 @@ equivalence-ci:
 
 # make views writes the views of the layout, with their checks in make
 # signoff.
-VIEWS_DIR := $(FLOW_ROOT)/build/views
+VIEWS_DIR := $(VIEW_DIR)
 
 .PHONY: views views-lef-compare views-model-compare
 
 views: final
 	$(MAKE) --no-print-directory view-set
 
-# Pins, pin order and outline stay those of release 2.1, whose abstract is
-# kept in tests/views/release_2_1. The bodies must be equal byte for byte,
-# but for the comment lines, which name the source files, and the pins'
-# antenna lines, which follow the new routing (the layers a pin's net
-# reaches and their areas). The antenna lines that differ are listed by pin
-# and pass. Any other difference fails, and so must a copy with one pin
-# moved.
-VIEWS_LEF_BEFORE := $(FLOW_ROOT)/tests/views/release_2_1/lufira_gcr.lef
-VIEWS_LEF_BODY    = grep -v '^\#' $(1) > $(2)
-VIEWS_LEF_PLACED  = awk 'BEGIN {section = "LEF"} /^ *(MACRO|PIN) /{section = $$1 " " $$2} /^ *OBS/{section = "OBS"} \
+# Pins, pin order and outline stay those of release 1.1, and the abstract is
+# compared with release 3.0's, kept in tests/views/release_3_0. The bodies
+# must be equal byte for byte, but for the comment lines, which name the
+# source files, and the pins' antenna lines, which follow the new routing
+# (the layers a pin's net reaches and their areas). The antenna lines that
+# differ are listed by pin and pass. Any other difference fails, and so must
+# a copy with one pin moved.
+VIEWS_LEF_RELEASE := 3.0
+VIEWS_LEF_BEFORE  := $(FLOW_ROOT)/tests/views/release_3_0/lufira_gcr.lef
+VIEWS_LEF_BODY     = grep -v '^\#' $(1) > $(2)
+VIEWS_LEF_PLACED   = awk 'BEGIN {section = "LEF"} /^ *(MACRO|PIN) /{section = $$1 " " $$2} /^ *OBS/{section = "OBS"} \
 	{line = $$0; sub(/^ +/, "", line); print section ": " line}' $(1) > $(2)
 
 # $(1) the earlier body, $(2) the new one, $(3) the listing
@@ -241,7 +277,7 @@ views-lef-compare:
 	$(call VIEWS_LEF_BODY,$(VIEWS_LEF_BEFORE),$(VIEWS_DIR)/lef_before.body)
 	$(call VIEWS_LEF_BODY,$(VIEWS_DIR)/lufira_gcr.lef,$(VIEWS_DIR)/lef.body)
 	@$(call VIEWS_LEF_DIFF,$(VIEWS_DIR)/lef_before.body,$(VIEWS_DIR)/lef.body,$(VIEWS_DIR)/lef_diff.txt)
-	@echo "views-lef-compare: the LEF equals release 2.1's, $$(wc -l < $(VIEWS_DIR)/lef.body) lines, but for the antenna lines ($$(grep -c '^ *ANTENNA' $(VIEWS_DIR)/lef.body) against $$(grep -c '^ *ANTENNA' $(VIEWS_DIR)/lef_before.body))"
+	@echo "views-lef-compare: the LEF equals release $(VIEWS_LEF_RELEASE)'s, $$(wc -l < $(VIEWS_DIR)/lef.body) lines, but for the antenna lines ($$(grep -c '^ *ANTENNA' $(VIEWS_DIR)/lef.body) against $$(grep -c '^ *ANTENNA' $(VIEWS_DIR)/lef_before.body))"
 
 	rm -rf $(VIEWS_DIR)/lef_faults; mkdir -p $(VIEWS_DIR)/lef_faults
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); print(re.sub(r"(RECT\s+)(\d+\.?\d*)", lambda m: m.group(1) + str(round(float(m.group(2)) + 0.48, 3)), text, count=1), end="")' \
@@ -251,27 +287,34 @@ views-lef-compare:
 	  echo "MISSED  views-lef-compare fault: a moved pin compares equal or is not listed"; exit 1; \
 	fi; echo "caught  views-lef-compare fault: $$(grep -m1 '^after   PIN' $(VIEWS_DIR)/lef_faults/moved_pin.txt.other)"
 
-# The timing models against an earlier release's, table by table, every
-# mode at both corners, for the integration notes. MODELS_BEFORE names the
-# folder of the earlier models, by default release 2.1's, kept in
-# tests/views/release_2_1. All four models must be in both folders, since
-# the comparison passes over a model that neither holds and sets a shift
-# model that the earlier folder lacks against its func model. The faults:
-# a copy of the func slow model with one pin renamed, the models with one
-# pin of the shift slow model renamed, and the models without the shift
-# fast one.
-MODELS_BEFORE      ?= $(FLOW_ROOT)/tests/views/release_2_1
-VIEWS_MODEL_NAMES  := $(notdir $(VIEW_MODELS))
-VIEWS_MODEL_FAULTS := $(VIEWS_DIR)/model_faults
+# The timing models against earlier releases' models, table by table, every
+# mode at both corners, for the integration notes: release 3.0's and release
+# 2.1's, kept in tests/views. Both comparisons run, and each must find the
+# same pins, arcs and tables. The moves of the video outputs are listed
+# apart, with their delays and edges at the 50 fF of constraints/func.sdc.
+# All four models must be in every folder, since the comparison passes over
+# a model that neither holds and sets a shift model that the earlier folder
+# lacks against its func model. The faults, against MODELS_BEFORE: a copy of
+# the func slow model with one pin renamed, the models with one pin of the
+# shift slow model renamed, and the models without the shift fast one.
+VIEWS_MODEL_RELEASES := $(FLOW_ROOT)/tests/views/release_3_0 $(FLOW_ROOT)/tests/views/release_2_1
+MODELS_BEFORE        ?= $(FLOW_ROOT)/tests/views/release_3_0
+VIEWS_MODEL_NAMES    := $(notdir $(VIEW_MODELS))
+VIEWS_MODEL_FAULTS   := $(VIEWS_DIR)/model_faults
 
 views-model-compare:
 	$(MAKE) --no-print-directory view-lib
 	@for name in $(VIEWS_MODEL_NAMES); do \
-	  for folder in $(MODELS_BEFORE) $(VIEWS_DIR); do \
+	  for folder in $(VIEWS_MODEL_RELEASES) $(MODELS_BEFORE) $(VIEWS_DIR); do \
 	    test -s $$folder/$$name || { echo "views-model-compare: no model $$folder/$$name"; exit 1; }; \
 	  done; \
 	done
-	python3 scripts/compare_models.py --views $(MODELS_BEFORE) $(VIEWS_DIR)
+	@status=0; \
+	for folder in $(VIEWS_MODEL_RELEASES); do \
+	  echo "against $$folder:"; \
+	  python3 scripts/compare_models.py --views --focus video_ --load 0.050 $$folder $(VIEWS_DIR) \
+	    || { echo "views-model-compare: FAIL against $$folder"; status=1; }; \
+	done; exit $$status
 
 	rm -rf $(VIEWS_MODEL_FAULTS); mkdir -p $(VIEWS_MODEL_FAULTS)/renamed_shift $(VIEWS_MODEL_FAULTS)/dropped_shift
 	sed 's/pin("video_valid")/pin("video_valid_renamed")/' $(VIEWS_DIR)/lufira_gcr_slow.lib > $(VIEWS_MODEL_FAULTS)/renamed_pin_slow.lib

@@ -36,6 +36,33 @@ def text_faults(path):
     return faults
 
 
+def core_period_faults(path, period):
+    """Every figure of one core period against the grade's period. Every mode
+    bounds the register port's command words and request level by it, and
+    func also clocks core_clk and bounds core_rst_n with it."""
+    with open(path) as handle:
+        text = handle.read()
+    source = re.search(r"from constraints/(\w+)\.sdc", text.split("\n", 1)[0])
+    mode = source.group(1) if source else ""
+    wanted = {"bound to core_clk"} | ({"core_clk period", "core_rst_n bound"} if mode == "func" else set())
+    found = []
+    for line in text.replace("\\\n", " ").splitlines():
+        if line.startswith("#"):
+            continue
+        line = re.sub(r"\s+", " ", line.strip())
+        clock = re.match(r"create_clock -name core_clk -period (\S+) ", line)
+        if clock and mode == "func":
+            found.append(("core_clk period", clock.group(1)))
+        elif line.startswith("set_max_delay ") and "-to [get_clocks {core_clk}]" in line:
+            found.append(("bound to core_clk", line.split()[-1]))
+        elif mode == "func" and re.match(r"set_max_delay -ignore_clock_latency -from \[get_ports \{core_rst_n\}\] \S+$", line):
+            found.append(("core_rst_n bound", line.split()[-1]))
+    faults = [f"core period: {what} {figure} ns, the grade's is {period:g} ns"
+              for what, figure in found if abs(float(figure) - period) > 1e-4]
+    faults += [f"core period: no {what} found" for what in sorted(wanted - {what for what, _ in found})]
+    return faults, len(found)
+
+
 def section(lines, begin, end):
     """Lines strictly between two markers, or None where either is missing."""
     if begin not in lines or end not in lines:
@@ -204,6 +231,7 @@ def main():
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--threads", default="2")
     parser.add_argument("--timeout", type=int, default=1200)
+    parser.add_argument("--core-period", type=float, help="the grade's core period, ns")
     args = parser.parse_args()
 
     name = os.path.basename(args.sdc)
@@ -224,6 +252,11 @@ def main():
         return 1
 
     faults += text_faults(args.sdc)
+    if args.core_period is not None:
+        found, count = core_period_faults(args.sdc, args.core_period)
+        faults += found
+        if not found:
+            print(f"PASS {name}: core period {args.core_period:g} ns in all {count} places")
     clocks = port_clocks(args.sdc)
     if not clocks:
         faults.append("no port delay found")

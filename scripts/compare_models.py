@@ -9,15 +9,19 @@
 # tables are interpolated at the corners of the index range that they share;
 # the report gives the largest change of each kind of table and the arcs
 # that moved most. Usage:
-#   compare_models.py OLD.lib NEW.lib [--top N]
-#   compare_models.py --views OLD_DIR NEW_DIR [--top N]
+#   compare_models.py OLD.lib NEW.lib [--top N] [--focus PREFIX]
+#   compare_models.py --views OLD_DIR NEW_DIR [--top N] [--focus PREFIX]
 # The second form compares every model of the views, a model for each mode
 # and corner (tools/views.mk), with the same model of the older release. A
 # model that the older release lacks (the shift models, new in release 2.0)
 # is compared with the func model of its own release at the same corner
 # instead: it must have the same pins, and its arcs and tables that differ
 # from the func model's are listed. A model of the older release that the
-# newer one lacks fails.
+# newer one lacks fails. --focus repeats the largest change of each kind of
+# table for the pins whose names begin with PREFIX (video_ for the outputs
+# whose edges the integration notes follow), and gives their largest delay
+# and transition of both models at the load --load (pF), at the smallest
+# input slew.
 
 import argparse
 import os
@@ -37,6 +41,7 @@ def numbers_of(text):
 
 def read_model(path):
     tables = {}
+    templates = {}
     stack = []
     attrs = []
     text = open(path).read()
@@ -68,10 +73,16 @@ def read_model(path):
             key = (pin, arc, stack[-1][0])
             while key in tables:
                 key = key + ('+',)
-            tables[key] = (attrs[-1].get('index_1', []), attrs[-1].get('index_2', []), numbers)
+            # A table without its own index points takes its template's.
+            template = templates.get(stack[-1][1], {})
+            index_1 = attrs[-1].get('index_1', template.get('index_1', []))
+            index_2 = attrs[-1].get('index_2', template.get('index_2', []))
+            tables[key] = (index_1, index_2, numbers)
         if line.strip() == '}' and stack:
-            stack.pop()
-            attrs.pop()
+            kind, name = stack.pop()
+            group = attrs.pop()
+            if kind.endswith('_template'):
+                templates[name] = group
     if not tables:
         sys.exit(f'{path}: no tables read')
     return tables
@@ -120,7 +131,31 @@ def table_change(a, b):
     return max(abs(lookup(a, x, y) - lookup(b, x, y)) for x, y in shared_points(a, b))
 
 
-def compare(old, new, top):
+def at_load(table, load):
+    """A delay or transition of an output at a load, the table's last axis,
+    and whether the load lies outside the table, where a timer extrapolates."""
+    axis = table[1] or table[0]
+    outside = bool(axis) and not axis[0] <= load <= axis[-1]
+    if table[1]:
+        return lookup(table, table[0][0], load), outside
+    return lookup(table, load, 0.0), outside
+
+
+def focus_report(old, new, focus, load):
+    for kind in ('cell_rise', 'cell_fall', 'rise_transition', 'fall_transition'):
+        largest = {}
+        for label, tables in (('before', old), ('now', new)):
+            values = [(*at_load(table, load), key[0]) for key, table in tables.items()
+                      if key[0].startswith(focus) and key[2] == kind and table[2]]
+            if values:
+                largest[label] = max(values)
+        if len(largest) == 2:
+            shown = {label: f"{value:.4f} ns ({pin}{', extrapolated' if outside else ''})"
+                     for label, (value, outside, pin) in largest.items()}
+            print(f"  {focus}* {kind:24s} at {load:.3f} pF: largest {shown['now']}, before {shown['before']}")
+
+
+def compare(old, new, top, focus=None, load=0.05):
     """Two models of one mode and corner, which must have the same tables."""
     if set(old) != set(new):
         only_old = sorted(set(old) - set(new))[:3]
@@ -146,6 +181,17 @@ def compare(old, new, top):
     moves.sort(reverse=True)
     for change, key in moves[:top]:
         print(f'  moved {change:.4f}: {key[0]} / {key[1]} / {key[2]}')
+    if focus:
+        largest = {}
+        for change, key in moves:
+            if key[0].startswith(focus) and key[2] not in largest:
+                largest[key[2]] = (change, key)
+        if not largest:
+            print(f'  no pin begins with {focus}')
+        for kind in sorted(largest):
+            change, key = largest[kind]
+            print(f'  {focus}* {kind:24s} largest change {change:.4f} ({key[0]} {key[1]})')
+        focus_report(old, new, focus, load)
     return 0
 
 
@@ -177,7 +223,7 @@ def compare_modes(func, other, top):
     return status
 
 
-def compare_views(old_dir, new_dir, top):
+def compare_views(old_dir, new_dir, top, focus=None, load=0.05):
     status = 0
     for mode, corner, name in MODELS:
         old_path, new_path = os.path.join(old_dir, name), os.path.join(new_dir, name)
@@ -190,7 +236,7 @@ def compare_views(old_dir, new_dir, top):
                 print('  in neither release')
             continue
         if os.path.exists(old_path):
-            status |= compare(read_model(old_path), read_model(new_path), top)
+            status |= compare(read_model(old_path), read_model(new_path), top, focus, load)
             continue
         func_path = os.path.join(new_dir, dict(((m, c), n) for m, c, n in MODELS)[('func', corner)])
         print(f'  new in this release: against the func model {func_path}')
@@ -208,10 +254,12 @@ def main():
     ap.add_argument('new', help='newer model, or with --views the newer release\'s view folder')
     ap.add_argument('--views', action='store_true', help='compare every model of two view folders')
     ap.add_argument('--top', type=int, default=5)
+    ap.add_argument('--focus', metavar='PREFIX', help='pins whose largest changes are listed apart')
+    ap.add_argument('--load', type=float, default=0.05, help='load of the focus pins, pF')
     args = ap.parse_args()
     if args.views:
-        return compare_views(args.old, args.new, args.top)
-    return compare(read_model(args.old), read_model(args.new), args.top)
+        return compare_views(args.old, args.new, args.top, args.focus, args.load)
+    return compare(read_model(args.old), read_model(args.new), args.top, args.focus, args.load)
 
 
 if __name__ == '__main__':

@@ -11,8 +11,16 @@
 # Clocks
 # ============================================================================
 
-create_clock -name core_clk -period 6.250  [get_ports core_clk]
-create_clock -name reg_clk  -period 37.037 [get_ports reg_clk]
+# The core period of the grade that the block is checked at, as in
+# constraints/func.sdc
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+  set core_period $::env(CORE_PERIOD_NS)
+} else {
+  set core_period 6.250
+}
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name reg_clk  -period 37.037       [get_ports reg_clk]
 
 set_clock_uncertainty -setup 0.19 [get_clocks core_clk]
 set_clock_uncertainty -setup 1.10 [get_clocks reg_clk]

@@ -12,7 +12,9 @@
 # Clocks
 # ============================================================================
 
-# Both clock ports run at the 25 MHz shift clock.
+# Both clock ports run at the 25 MHz shift clock. The grade's core period
+# bounds only the register port's crossings inside the block, which no port
+# path passes, so CORE_PERIOD_NS has no figure here.
 create_clock -name core_clk -period 40.0 [get_ports core_clk]
 create_clock -name reg_clk  -period 40.0 [get_ports reg_clk]
 

@@ -104,6 +104,40 @@ def sdc_faults(views, out):
     return paths
 
 
+def fast_sdc_faults(views, out):
+    """Damaged fast-grade SDCs, checked at the fast grade's core period."""
+    paths = {}
+
+    # The standard func SDC handed in as the fast grade's, as a session
+    # without CORE_PERIOD_NS would write it
+    path = os.path.join(out, "sdc_fast_standard_period.sdc")
+    shutil.copy(os.path.join(views, "lufira_gcr_func.sdc"), path)
+    shutil.copy(os.path.join(views, "lufira_gcr_func_fast.sdc.slack"), path + ".slack")
+    paths["sdc_fast_standard_period"] = (path, "core period: core_clk period")
+
+    # Mode shift: the request level's bound one core period of the standard grade
+    good = read(os.path.join(views, "lufira_gcr_shift_fast.sdc"))
+    bound = re.search(r"req_level_q[^\n]*\n\s*-to \[get_clocks \{core_clk\}\] (\S+)\n", good)
+    if bound is None:
+        sys.exit("view_faults: no request level bound in lufira_gcr_shift_fast.sdc")
+    text = good[:bound.start(1)] + "6.2500" + good[bound.end(1):]
+    path = os.path.join(out, "sdc_fast_shift_bound.sdc")
+    write(path, text)
+    shutil.copy(os.path.join(views, "lufira_gcr_shift_fast.sdc.slack"), path + ".slack")
+    paths["sdc_fast_shift_bound"] = (path, "core period: bound to core_clk 6.2500")
+
+    # The video_valid setup budget 0.5 ns larger
+    good = read(os.path.join(views, "lufira_gcr_func_fast.sdc"))
+    line = re.search(r"^set_output_delay (\S+) -clock \[get_clocks \{core_clk\}\] -max .*\[get_ports \{video_valid\}\]$",
+                     good, re.M)
+    moved = line.group(0).replace(line.group(1), f"{float(line.group(1)) + 0.5:.4f}", 1)
+    path = os.path.join(out, "sdc_fast_budget_moved.sdc")
+    write(path, replace_once(good, line.group(0), moved))
+    shutil.copy(os.path.join(views, "lufira_gcr_func_fast.sdc.slack"), path + ".slack")
+    paths["sdc_fast_budget_moved"] = (path, "port video_valid")
+    return paths
+
+
 def group_span(text, start):
     """End of the group whose opening brace follows start."""
     depth = 0
@@ -221,6 +255,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--check-lef", required=True)
     parser.add_argument("--check-sdc", required=True)
+    parser.add_argument("--check-sdc-fast", required=True)
     parser.add_argument("--check-scan", required=True)
     parser.add_argument("--check-models", required=True)
     parser.add_argument("--model", nargs=3, action="append", required=True, metavar=("MODE", "CORNER", "LIB"))
@@ -238,10 +273,11 @@ def main():
         command = f"{args.check_scan} --table {shlex.quote(path)} --netlist {shlex.quote(net_path)}"
         caught.append(run(name, command, line, args.out))
 
-    for name, (path, line) in sdc_faults(args.views, args.out).items():
-        command = (f"{args.check_sdc} --sdc {shlex.quote(path)} --slack {shlex.quote(path + '.slack')} "
-                   f"--log {shlex.quote(os.path.join(args.out, name + '_timer.log'))}")
-        caught.append(run(name, command, line, args.out))
+    for check, faults in ((args.check_sdc, sdc_faults), (args.check_sdc_fast, fast_sdc_faults)):
+        for name, (path, line) in faults(args.views, args.out).items():
+            command = (f"{check} --sdc {shlex.quote(path)} --slack {shlex.quote(path + '.slack')} "
+                       f"--log {shlex.quote(os.path.join(args.out, name + '_timer.log'))}")
+            caught.append(run(name, command, line, args.out))
 
     for name, (damaged, line) in model_faults(models, args.out).items():
         listed = " ".join(f"--model {mode} {corner} {shlex.quote(path)}" for (mode, corner), path in damaged.items())
