@@ -12,6 +12,9 @@ RC_TECH_LEF  ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 RC_PERIOD_NS ?= $(FLOW_CORE_PERIOD)
 RC_THREADS   ?= 4
 
+# RC_AIM=1 reads the estimates with the flow's sign-off aim, as its steps do
+RC_AIM       ?= 0
+
 # The fit reads the nominal extraction beside the slow one, so that the
 # capacitance factors of the corners stay as they are.
 RC_SPEF_TYP ?= $(dir $(RC_SPEF))typ_1p20V_25C.spef
@@ -51,7 +54,8 @@ rc_environment = \
 	MIN_ROUTING_LAYER=$(call rc_config_value,MIN_ROUTING_LAYER) \
 	MAX_ROUTING_LAYER=$(call rc_config_value,MAX_ROUTING_LAYER) \
 	ROUTE_MACRO_BAND=$(call rc_config_value,ROUTE_MACRO_BAND) \
-	FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT)
+	FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+	$(if $(filter 1,$(RC_AIM)),RC_AIM_TCL=$(PNR_AIM_TCL) PNR_AIM="$(PNR_AIM)")
 
 # $(1): output folder, $(2): RC file, $(3): session kind
 rc_session = \

@@ -181,6 +181,12 @@ switch $kind {
 source $root/constraints/func.sdc
 foreach clock [all_clocks] { set_propagated_clock $clock }
 
+# Estimates may be read with the flow's sign-off aim (RC_AIM_TCL); the
+# extraction is read as sign-off reads it.
+if {$kind ne "extraction" && [info exists ::env(RC_AIM_TCL)] && $::env(RC_AIM_TCL) ne ""} {
+  source $::env(RC_AIM_TCL)
+}
+
 # ============================================================================
 # Endpoint slack
 # ============================================================================
