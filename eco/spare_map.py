@@ -18,11 +18,18 @@ layout's spares without rewiring: its anchors are placed at their
 registers' centroids there, and only the report and the layout's table of
 spares are written.
 
+The table ends with the spare flops: the clock gate and clock port that
+each one's CLK net comes from, traced upstream through the clock tree, and
+the chain flop whose SCD its Q drives.
+
 Fails (exit 1) where the mapped cone differs from the patch on any random
 pattern, a gate finds no free spare of a kind that can stand in for it
 within --reach, or a net ends with more loads than the fanout limit; with
 --anchored also where an anchor's register, port or pin is not in the
-layout, or a kind of SPARE_CLUSTER has no spare cell in it.
+layout, a kind of SPARE_CLUSTER has no spare cell in it, or the clock of a
+spare flop can't be traced to core_clk or reg_clk (a loop, a net without
+a driver, or a cell on the path that is neither a clock-tree buffer or
+inverter nor a clock gate).
 """
 
 import argparse
@@ -166,6 +173,88 @@ def cluster_mix(path):
     if not words or len(words) % 2:
         raise SystemExit(f'{path}: SPARE_CLUSTER is not a list of kinds and counts')
     return {kind: int(count) for kind, count in zip(words[0::2], words[1::2])}
+
+
+# ----------------------------------------------------------------------------
+# Spare flops and their clocks
+# ----------------------------------------------------------------------------
+
+CLOCK_PORTS = ('core_clk', 'reg_clk')
+CLOCK_GATE = re.compile(r'^sg13g2_s?lgcp_\d+$')
+CLOCK_TREE_CELL = re.compile(r'^sg13g2_(buf|inv)_\d+$')
+CLOCK_TREE_NAME = re.compile(r'^(clkbuf_|clkload)')
+
+
+def clock_source(lay, flop):
+    """The first clock gate upstream of a flop's CLK (None where there is
+    none) and the clock port that the path starts at."""
+    net = lay.conns[flop].get('CLK')
+    if net is None:
+        raise SystemExit(f'spare flop {flop}: CLK is not connected')
+    gate = None
+    seen = set()
+    while net not in lay.inputs:
+        if net in seen:
+            raise SystemExit(f'spare flop {flop}: its clock path loops back to net {net}')
+        seen.add(net)
+        if net not in lay.driver:
+            raise SystemExit(f'spare flop {flop}: net {net} on its clock path has no driver')
+        inst, _ = lay.driver[net]
+        master = lay.cells[inst]
+        if CLOCK_GATE.match(master):
+            gate = gate or inst
+            pin = 'CLK'
+        elif CLOCK_TREE_CELL.match(master) and CLOCK_TREE_NAME.match(inst):
+            pin = 'A'
+        else:
+            raise SystemExit(f'spare flop {flop}: {inst} ({master}) on its clock path is neither '
+                             f'a clock-tree buffer or inverter nor a clock gate')
+        if pin not in lay.conns[inst]:
+            raise SystemExit(f'spare flop {flop}: {inst}/{pin} on its clock path is not connected')
+        net = lay.conns[inst][pin]
+    if net not in CLOCK_PORTS:
+        raise SystemExit(f'spare flop {flop}: its clock comes from port {net}, not {" or ".join(CLOCK_PORTS)}')
+    return gate, net
+
+
+def spare_flops(lay, places):
+    """Every spare flop with its place, clock, gate, reset and chain flop."""
+    flops = []
+    for inst, (cluster, kind) in sorted(all_spares(lay).items(), key=lambda item: (item[1][0], item[0])):
+        if not cone_anchor.is_register(kind):
+            continue
+        if inst not in places:
+            raise SystemExit(f'spare flop {inst} has no place in the DEF')
+        gate, port = clock_source(lay, inst)
+        q = lay.conns[inst].get('Q')
+        chain = sorted(load for load, pin in lay.loads.get(q, []) if pin == 'SCD') if q else []
+        flops.append({'inst': inst, 'cluster': cluster, 'place': places[inst], 'clock': lay.conns[inst]['CLK'],
+                      'gate': gate, 'port': port, 'reset': lay.conns[inst].get('RESET_B', '-'),
+                      'chain': ','.join(chain) or '-'})
+    return flops
+
+
+def write_flop_table(out, flops):
+    out.write('\nSpare flops\n\n')
+    out.write('Each spare flop with its place, the net at CLK, the first clock gate on that net\'s path back '
+              'through the clock tree (ungated where the path reaches the port without one), the clock port, '
+              'the net at RESET_B and the chain flop whose SCD its Q drives.\n')
+    head = ('flop', 'cluster', 'x_um', 'y_um', 'clk_net', 'clock_gate', 'root', 'reset_net', 'chain_flop')
+    rows = [(f['inst'], f'{f["cluster"][0]}_{f["cluster"][1]}', f'{f["place"][0]:.2f}', f'{f["place"][1]:.2f}',
+             f['clock'], f['gate'] or 'ungated', f['port'], f['reset'], f['chain']) for f in flops]
+    widths = [max(len(row[k]) for row in rows + [head]) for k in range(len(head) - 1)]
+    for row in [head] + rows:
+        cells = [text.rjust(width) if k in (2, 3) else text.ljust(width)
+                 for k, (text, width) in enumerate(zip(row, widths))]
+        out.write('  '.join(cells) + '  ' + row[-1] + '\n')
+
+    gated = Counter(f['gate'] for f in flops if f['gate'])
+    ungated = Counter(f['port'] for f in flops if not f['gate'])
+    by_gate = ', '.join(f'{gate} {n}' for gate, n in sorted(gated.items()))
+    by_port = ', '.join(f'{port} {n}' for port, n in sorted(ungated.items()))
+    out.write(f'\nspare flops {len(flops)}: gated {sum(gated.values())} by {len(gated)} clock gates'
+              f'{f" ({by_gate})" if by_gate else ""}, ungated {sum(ungated.values())}'
+              f'{f" ({by_port})" if by_port else ""}\n')
 
 
 # ----------------------------------------------------------------------------
@@ -372,7 +461,7 @@ def evaluate(cells, functions, values, outputs_of):
 # Main
 # ----------------------------------------------------------------------------
 
-def write_mapping_only(args, patch, used, gates, buffers, moves, spares, free, lay, wire_before, wire_after):
+def write_mapping_only(args, patch, used, gates, buffers, moves, spares, free, lay, flops, wire_before, wire_after):
     """Report and spares table of a mapping-only run."""
     stand = [u for u in used if u['kind'] != u['function']]
     dists = sorted(u['distance'] for u in used)
@@ -439,6 +528,7 @@ def write_mapping_only(args, patch, used, gates, buffers, moves, spares, free, l
                 else:
                     row.append(left[cluster][kind])
             out.write('%-9s' % f'{cluster[0]}_{cluster[1]}' + ''.join(f'{n:>{width}}' for n in row) + '\n')
+        write_flop_table(out, flops)
     print(open(args.report).read().split('\n\nspare ')[0])
 
 
@@ -467,6 +557,11 @@ def main():
         ap.error('--anchored needs --spare-config and --table')
     os.makedirs(args.work, exist_ok=True)
 
+    # A failed run must not leave an earlier table behind to be read as
+    # this layout's.
+    if args.table and os.path.exists(args.table):
+        os.remove(args.table)
+
     lef = cone.read_lef_pins(args.lef)
     functions = cone.read_functions(args.liberty)
     lay = cone.Netlist(args.layout, lef)
@@ -476,6 +571,7 @@ def main():
     if not spares:
         raise SystemExit('no free spare cells in the layout')
     if args.anchored:
+        flops = spare_flops(lay, places)
         mix = cluster_mix(args.spare_config)
         present = Counter(kind for _, kind in all_spares(lay).values())
         absent = sorted(kind for kind in mix if not present[kind])
@@ -877,7 +973,7 @@ def main():
         raise SystemExit(f'nets over the fanout limit after mapping: {over[:5]}')
 
     if args.anchored:
-        write_mapping_only(args, patch, used, gates, buffers, moves, spares, free, lay, wire_before, wire_after)
+        write_mapping_only(args, patch, used, gates, buffers, moves, spares, free, lay, flops, wire_before, wire_after)
         return
 
     # retired cells: layout gates that only the moved inputs read

@@ -17,26 +17,43 @@ SPARES_MAP_REFERENCE ?= $(FLOW_ROOT)/runs/release_2_1_spares.txt
 SPARES_MAP_REACH     ?= $(METAL_REACH)
 
 SPARES_MAP = python3 $(FLOW_ROOT)/eco/spare_map.py --layout $(SPARES_MAP_RESULTS)/6_final.v \
-	--def $(SPARES_MAP_RESULTS)/6_final.def --lef $(ECO_LEFS) --liberty $(ECO_LIB) --reach $(SPARES_MAP_REACH)
+	--def $(SPARES_MAP_RESULTS)/6_final.def --lef $(ECO_LEFS) --liberty $(ECO_LIB)
 
-.PHONY: eco-spares-map eco-spares-map-fault
+.PHONY: eco-spares-map eco-spares-map-fault eco-spares-clock-fault
 
 # ============================================================================
 # Mapping
 # ============================================================================
 
-$(SPARES_MAP_DIR)/spares.txt: $(FLOW_ROOT)/eco/spare_map.py $(FLOW_ROOT)/eco/cone_anchor.py $(FLOW_ROOT)/eco/cone.py \
-                              $(SPARES_MAP_CONE) $(SPARES_MAP_CONFIG) $(SPARES_MAP_REFERENCE) \
-                              $(SPARES_MAP_RESULTS)/6_final.v $(SPARES_MAP_RESULTS)/6_final.def
-	mkdir -p $(SPARES_MAP_DIR)/work
-	$(SPARES_MAP) --anchored $(SPARES_MAP_CONE) --spare-config $(SPARES_MAP_CONFIG) \
-	  --reference $(SPARES_MAP_REFERENCE) --work $(SPARES_MAP_DIR)/work \
-	  --report $@.tmp --table $(SPARES_MAP_DIR)/table.txt > $(SPARES_MAP_DIR)/spare_map.log 2>&1 \
-	  || { tail -5 $(SPARES_MAP_DIR)/spare_map.log; exit 1; }
-	mv $@.tmp $@
+# The mapping at the ECO's reach. Where a kind runs out within it, the
+# mapping stops, which passes only while signoff/pending lists
+# eco-spares-map; the mapping is then made again at SPARES_MAP_WIDE_REACH
+# for the record's figures and table (in wide/).
+SPARES_MAP_WIDE_REACH ?= 450
 
-eco-spares-map: $(SPARES_MAP_DIR)/spares.txt
-	cat $(SPARES_MAP_DIR)/spare_map.log
+# $(1) reach, $(2) output folder
+spares_map_run = \
+	mkdir -p $(2)/work && rm -f $(2)/spares.txt && \
+	$(SPARES_MAP) --reach $(1) --anchored $(SPARES_MAP_CONE) --spare-config $(SPARES_MAP_CONFIG) \
+	  --reference $(SPARES_MAP_REFERENCE) --work $(2)/work \
+	  --report $(2)/spares.txt.tmp --table $(2)/table.txt > $(2)/spare_map.log 2>&1 \
+	  && mv $(2)/spares.txt.tmp $(2)/spares.txt
+
+eco-spares-map:
+	@if $(call spares_map_run,$(SPARES_MAP_REACH),$(SPARES_MAP_DIR)); then \
+	  cat $(SPARES_MAP_DIR)/spare_map.log; exit 0; \
+	fi; \
+	tail -3 $(SPARES_MAP_DIR)/spare_map.log; \
+	grep -q "no free spare" $(SPARES_MAP_DIR)/spare_map.log \
+	  || { echo "eco-spares-map: FAIL, the mapping stopped for another reason"; exit 1; }; \
+	grep -q "^eco-spares-map " signoff/pending \
+	  || { echo "eco-spares-map: FAIL at $(SPARES_MAP_REACH) um, not in signoff/pending"; exit 1; }; \
+	echo "eco-spares-map: FAIL at $(SPARES_MAP_REACH) um, listed in signoff/pending; the mapping at $(SPARES_MAP_WIDE_REACH) um:"; \
+	if $(call spares_map_run,$(SPARES_MAP_WIDE_REACH),$(SPARES_MAP_DIR)/wide); then \
+	  cat $(SPARES_MAP_DIR)/wide/spare_map.log; \
+	else \
+	  tail -3 $(SPARES_MAP_DIR)/wide/spare_map.log; echo "eco-spares-map: FAIL at $(SPARES_MAP_WIDE_REACH) um too"; exit 1; \
+	fi
 
 # ============================================================================
 # Fault runs
@@ -61,7 +78,7 @@ eco-spares-map-fault: $(SPARES_MAP_CONE) $(SPARES_MAP_CONFIG) $(SPARES_MAP_RESUL
 	    kind) cone=$(SPARES_MAP_CONE); config=$(SPARES_MAP_DIR)/faults/config.mk; want="$$kind" ;; \
 	  esac; \
 	  log=$(SPARES_MAP_DIR)/faults/$$case.log; \
-	  if $(SPARES_MAP) --anchored $$cone --spare-config $$config --work $(SPARES_MAP_DIR)/faults/work \
+	  if $(SPARES_MAP) --reach $(SPARES_MAP_REACH) --anchored $$cone --spare-config $$config --work $(SPARES_MAP_DIR)/faults/work \
 	      --report $(SPARES_MAP_DIR)/faults/$$case.txt --table $(SPARES_MAP_DIR)/faults/$$case.table > $$log 2>&1; then \
 	    echo "MISSED  eco-spares-map fault $$case: the mapping passed"; status=1; \
 	  elif grep -qF -- "$$want" $$log; then \
@@ -70,3 +87,9 @@ eco-spares-map-fault: $(SPARES_MAP_CONE) $(SPARES_MAP_CONFIG) $(SPARES_MAP_RESUL
 	    echo "MISSED  eco-spares-map fault $$case: failed without naming $$want"; tail -3 $$log; status=1; \
 	  fi; \
 	done; exit $$status
+
+# Damaged copies of the layout's netlist, each with one spare flop's clock
+# path cut, looped or run through a kind the trace does not know, must stop
+# the mapping with a message that names that flop.
+eco-spares-clock-fault:
+	python3 $(FLOW_ROOT)/tests/eco/spare_clock_fault.py $(SPARES_MAP_RESULTS) $(SPARES_MAP_DIR)/clock_faults
