@@ -338,3 +338,82 @@ it.
      - low
      - The 168,000 um2 is run H2 to run H3; the 66 correcting gates are 61 ``nor2b``, 4 ``mux2`` and one ``or2``, and two more ``nor2b`` build selects; 22 grid points are blocked; the goal is 4.1 mW under release 2.1. Section 12 is corrected.
      - none needed
+
+5 Release 4.0 speed grades
+==========================
+
+The speed-grade plan of release 4.0 (the specification, section 13) was
+reviewed by a reviewer who had no part in it, given only the
+requirements, the plan, the constraints and configurations it names and
+sections 7 and 8 of the specification. The reviewer checked figures in
+the kit's Liberty files and ran the sign-off command's configuration and
+lock checks on copies of the configurations. The review came while the
+first layout at the fast period (L9a) was built, and its fixes went into
+L9b and L9c. The table gives each case with the reviewer's severity, the
+fix or the reason for none, and the check or run that covers it. The
+figures of L9 are those of L9c, which ``make final`` rebuilds bit for bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The plan's +0.48 ns was the reset port's estimated slack after the move, not the synchronized reset's recovery. Moving the synchronizer 800 um to its pin adds that wire to the synchronized reset's path to the far flops, which could fail recovery, and the reset also reaches every unit gate's enable.
+     - high
+     - Measured instead of estimated. On L9 the reset input's recovery at the fast grade is +0.645 ns (stage 1 of the synchronizer) and no recovery or gate-enable path of the synchronized reset is among the failing or near-critical classes. The plan's figure is removed (section 13.3).
+     - sign-off slack (recovery, fast grade, slow corner); reset class of ``make grade-paths``
+   * - R2
+     - The plan gave no slack for any clock gate's enable at 5.555 ns; the gates are clocked early by the depth of their subtrees.
+     - medium
+     - ``make grade-paths`` has a gate-enable class (L8 at the fast period: +0.211 ns at worst), and the enable-net report runs at both periods. L9: the ``gate_enables`` group keeps +0.63 ns of setup at the fast period and +1.23 ns at 6.25 ns.
+     - ``make enable-nets-fast``, sign-off gating checks
+   * - R3
+     - The SRAM lead only moves slack between the read capture and the inputs' setup, so the built lead must land in a window (about 0.62 to 0.94 ns), and nothing measured it. The plan's clock-to-output figures disagreed with section 8.1 and the Liberty.
+     - medium
+     - The flow reports the lead that the tree builds at every SRAM clock pin (the clock tree stage's report): 0.69 to 0.76 ns at the slow corner on L9 (mean register arrival 2.004 ns), inside the window. Section 13.3 quotes the Liberty's 5.35 ns (5.61 ns derated). On L9 the read capture is the fast grade's worst setup path (+0.156 ns) and the SRAM inputs keep +1.61 ns at 6.25 ns.
+     - sign-off slack at the fast grade; enable-net group ``sram_inputs`` at both periods
+   * - R4
+     - ``SCAN_ENABLE_FREE``, which the layout exports, was not held by the configurations; the constraints fall back to 6.25 ns when the period is unset, so an own script or a single hand-off file could time a fast chip at 6.25 ns.
+     - medium
+     - Both configurations set ``SCAN_ENABLE_FREE = "0"`` beside the period in their mode variables. Run R8 (the standard grade's record run) was started with ``CORE_PERIOD_NS=5.555`` and ``SCAN_ENABLE_FREE=1`` in its environment, and timed at 6.25 ns with ``scan_en`` held. The own scripts name their period (``grade_paths.tcl`` stops without it). The hand-off constraints are written once for each grade.
+     - run R8's constraints as read; ``make views-check`` on both grades' hand-off files
+   * - R5
+     - A 1.37 ns edge behind a ``buf_1`` needs 130 to 170 fF of wire, so the driver stood far from its pin and sizing for 50 fF alone would not mend it; stronger drivers shorten the output paths at the fast corner.
+     - medium
+     - The bound repairs both the port's net and the net into its driver, which buffers the wire as well as sizing the driver. L9: video outputs 0.251 ns, register outputs 0.318 ns, scan outputs 0.302 ns at the slow corner; output hold is met at the fast corner.
+     - enable-net port groups at both periods, sign-off ``output_hold``
+   * - R6
+     - At 5.555 ns the clock-slew limit's own derivation gives 0.28 ns, not 0.30 ns.
+     - low
+     - Both modes set 0.28 ns (sections 8.4 and 13.4). The data-net bound of 0.35 ns comes from setup tables, not from the period, and stays.
+     - sign-off clocks and electrical checks, ``make clock-tree`` at both periods
+   * - R7
+     - The reset region was not checked against the keep-out and the macros, and moving the synchronizer might break port skew or a chain-end rule.
+     - low
+     - ``flow/reset_region.tcl`` stops when the region meets the keep-out or a macro. It runs in the floorplan, after the scan swap and before placement. The port-register skew and the chain ends are sign-off and floorplan checks.
+     - sign-off clocks (port skew), crossings; ``make check-floorplan``
+   * - R8
+     - The fast power goal is the binding one, and the plan did not show that the power window follows the period.
+     - low
+     - Section 13.1 states it. The bench prints its window from its own cycles: 133,337.5 ns at 6.25 ns and 118,487.3 ns at 5.555 ns (21,334 and 21,330 cycles), and the throughput rises from 148,500 to 167,050 ksps.
+     - sign-off power at both grades, bench figures
+   * - R9
+     - About 24,000 um2 of the area goal is left once synthesis at the fast period takes its 20,000 um2.
+     - low
+     - The area was read after every layout: L9a 1,767,971 um2, L9b 1,729,816 um2 (both over), L9c 1,713,962 um2 (release record).
+     - goal ``cell_area_um2``
+   * - R10
+     - Figures of the plan did not add up: 90 misses against 86, the reset input's -0.219 ns against a stated worst of -0.201 ns, two edges quoted for L8's ports, and the reset input's bound counting the clock latency.
+     - low
+     - Section 13.2 is corrected and states how the reset bound counts.
+     - none needed
+   * - R11
+     - CI never ran the fast grade, and its generated design file could go stale.
+     - low
+     - CI runs the fast grade's lock, design and bench (``make bench-fast``) and its enable nets (``make enable-nets-fast``). The design file is written afresh by every target that needs it.
+     - CI

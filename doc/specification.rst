@@ -626,8 +626,8 @@ Clock          Period      Pin          Registers
 In scan shift both clocks run at 40 ns. The ``core_clk`` tree starts at its
 west pin and ends in leaf clusters of at most eight sinks, since the
 cells' Liberty limits every driver to a fanout of eight. The SRAM clock
-pins are planned 0.5 ns ahead of the mean arrival at the registers. The
-lead gives the read capture (clock-to-output 5.10 to 5.25 ns at the slow
+pins are planned 0.5 ns ahead of the mean arrival at the registers (0.8
+ns from release 4.0, section 13.3). The lead gives the read capture (clock-to-output 5.10 to 5.25 ns at the slow
 corner) room in the 6.25 ns period, and it also covers the SRAMs' input
 hold of about 0.85 ns. The registers on port paths stand within 500 ps of
 the mean arrival, because the port budgets count from it. ``reg_clk`` has
@@ -664,7 +664,8 @@ resets come from their ports, and the older clock gates are open.
 --------------
 
 Every pin of both clock trees must have a transition of at most 0.30 ns at
-the slow corner. This covers the clock port, the buffers, inverters and
+the slow corner, and 0.28 ns from release 4.0, which keeps the reasoning
+below at the fast grade's period (section 13.4). This covers the clock port, the buffers, inverters and
 clock gates, and the register and SRAM clock pins. Both modes'
 constraints set the limit on ``core_clk`` and ``reg_clk`` with
 ``set_max_transition -clock_path``, and the same value applies at the fast
@@ -1381,3 +1382,213 @@ leaves than release 2.1), and the power recovery gave 0.20 mW and 12,600
 um2 (estimate 0.3 to 1.0 mW and 10,000 to 20,000 um2). Release 2.1's
 change maps onto 119 of L8's spares with one stand-in, against 189 and
 57 on release 2.0's.
+
+13 Release 4.0: speed grades
+============================
+
+13.1 Change
+-----------
+
+Release 4.0 is one new layout, L9, with the function, outline, pins and
+pin order of release 3.0, closed at a core period of 5.555 ns (180.0 MHz)
+and signed off at two periods, so that one GDS serves a chip at either
+clock. The table lists the grades.
+
+===========  ==========  ===============================  ==============================
+Grade        Period      Configuration                    Recorded as
+===========  ==========  ===============================  ==============================
+Standard     6.25 ns     ``signoff/lufira_gcr.toml``      ``lufira_gcr``
+Fast         5.555 ns    ``signoff/lufira_gcr_fast.toml`` ``lufira_gcr-fast``
+===========  ==========  ===============================  ==============================
+
+Both grades keep the specification's limits: setup uncertainty 190 ps,
+hold uncertainty 50 ps, 5% OCV, port budgets of 2.5 ns in and 3.1 ns out
+and 17 ns on the register port, ``reg_clk`` at 37.037 ns and the shift
+clock at 40 ns. The fast grade shortens ``core_clk`` alone. Its bench,
+power and throughput runs take the fast period, and its power window
+covers the same part of the workload, which the bench measures in its own
+cycles. The own goals are these.
+
+==============================  ============  =========================================
+Figure                          Goal          Derivation
+==============================  ============  =========================================
+Cell area, standard grade       <= 1,720,000  release 3.0's goal, so that the speed is
+                                um2           not bought back with the recovered area
+Power, standard grade           <= 102.4 mW   release 3.0's 100.39 mW (run R6) plus 2%
+Power, fast grade               <= 115 mW     102.4 mW x 180 / 160
+Setup and hold, both grades     met           with OCV and uncertainty, both corners
+Output port edges               <= 0.35 ns    slow corner, into the locked loads
+==============================  ============  =========================================
+
+Leakage does not scale with the clock, so the fast power is about 1.125
+times the standard power less an eighth of the leakage (0.03 mW at the
+typical corner). The fast goal is therefore the binding one: it holds
+while the standard power stays under 102.2 mW.
+
+The unit clock gates, the clock tree with its own limits, decap before
+detailed routing, the sixteen scan chains with the spare flops on them,
+the spare mix of release 3.0 and the named-net bound stay.
+
+13.2 Release 3.0 at the fast period
+-----------------------------------
+
+L8 was timed by the sign-off command with the fast grade's constraints
+(run Q1, slack, clocks, electrical and parasitics groups). Ninety
+endpoints fail at the slow corner: 86 setup endpoints of ``core_clk``,
+with the worst register path at -0.201 ns and -6.25 ns in all, the two
+flops of the core reset synchronizer by -0.219 ns (recovery from the
+reset input), and two video outputs by -0.041 ns. Hold does not depend
+on the period, and stays at +0.029 ns at the fast corner.
+
+The reset input's budget counts from the mean clock arrival at the
+registers (2.06 ns on L8) and its bound of one period from the clock
+edge, as every crossing bound does. The path from the pin to the
+synchronizer then has 5.555 - 2.5 - 2.06 - 0.20 (recovery time) = 0.80
+ns, and it moves with the tree's latency.
+
+Every endpoint under +0.6 ns of slack at the slow corner was sorted into
+classes by its start and end point (``make grade-paths``). For the worst
+path of each class the table gives its logic depth (cells between the
+launching register or port and the endpoint, with the buffers and
+inverters among them) and its wire share, which is the part of its data
+delay that the path loses when the same endpoint is timed with pin loads
+alone and no wires.
+
+==============  ======  =========  ========  =====  ====  ====  ==============================================
+Class           Misses  Endpoints  Worst ns  Depth  Bufs  Wire  Worst path
+==============  ======  =========  ========  =====  ====  ====  ==============================================
+Reset           3       43         -0.219    5      5     49%   ``core_rst_n`` to the synchronizer
+Register read   5       37         -0.201    12     5     54%   ``u_reg_port.bus_addr`` to ``coef_rdata``
+Gate enables    0       2          +0.211    30     11    15%   ``u_ch0.u_place.host_pending`` to a far gate
+SRAM            64      137        -0.116    1      0     0%    estimator SRAM read into ``raw_q``
+Ports           2       20         -0.041    2      2     67%   ``u_ch1.video_out`` to ``video_ch1[4]``
+Error sign      0       188        +0.099    26     6     15%   ``error_negative`` to ``far_acc``
+Enables         12      803        -0.061    12     1     22%   ``u_ch1.u_sync.locked`` to ``far_acc``
+Coefficients    4       1,085      -0.048    26     2     11%   ``far_acc`` to ``u_far_c.product``
+Near-tap loop   0       74         +0.132    25     3     10%   ``near_line`` to ``u_near.product``
+Other           0       425        +0.098    22     4     14%   ``u_far_a.tap_line`` to ``u_far_a.product``
+==============  ======  =========  ========  =====  ====  ====  ==============================================
+
+The reset class also holds the synchronized reset's recovery at every
+flop, whose worst is +0.477 ns. The loop from ``y`` through the delay-2
+tap (section 7.1) has no endpoint under +0.6 ns. The broadcast and enable
+class holds ``sample_en``, ``en_q``, the correlator broadcasts, the
+filters' valid stages and the sync detectors' lock. The SRAM class is the
+read capture alone: the SRAMs' inputs keep +0.438 ns of setup at the fast
+period.
+
+13.3 Fixes by class
+-------------------
+
+Each class is fixed at its cause. No path calls for a change of the RTL,
+so the architecture's cycles (the two-cycle loop through the nearest tap,
+five cycles from input to output, the register map and every cycle that
+the bench checks) stay as they are, and the table of changes after the
+freeze (section 10) has no entry for release 4.0.
+
+* Reset. Half of the path is wire: the synchronizer stands among its
+  loads, 800 um from the west pin, behind five ``buf_1`` to ``buf_4``
+  stages that take 1.0 ns. The layout keeps the synchronizer's flops in a
+  40 um region beside the pin (``flow/reset_region.tcl``), clear of the
+  keep-out and the macros, so the port path is short. The synchronized
+  reset then crosses the die, and its recovery is read at sign-off.
+* Register read. A decode of the register address drives the
+  coefficient read multiplexers of both channels, with weak cells on long
+  nets (an ``or2_1`` into five loads takes 0.83 ns). Wire and logic weigh
+  the same, so this is sizing and buffering, which synthesis and repair at
+  the fast period do.
+* SRAM. The read capture is the macro's own time. The 256x32 SRAM's
+  Liberty gives 5.35 ns from clock to read data at the slow corner at 10 fF
+  (5.61 ns with the 5% late derate; section 8.1's 5.10 to 5.25 ns are the
+  256x16's), more than the fast period. The SRAM clock pins are planned
+  0.8 ns ahead of the mean register arrival instead of 0.5 ns. The lead
+  only moves slack between the read capture and the inputs' setup, which
+  share about 0.32 ns at the fast period on L8, so the built lead must lie
+  between about 0.62 and 0.94 ns at the slow corner. The flow reports the
+  lead that the tree builds at each SRAM clock pin. The inputs' hold gains
+  the lead's increase.
+* Ports. Each output port was driven by a ``buf_1`` or ``buf_2``, and the
+  enable-net report's port groups read edges of up to 1.37 ns at the slow
+  corner on the port's net or the net into its driver (the 1.12 ns of
+  release 3.0's record is the port pin of ``video_ch1[6]``). An edge that
+  slow needs 130 to 170 fF of wire besides the 50 fF load, so the driver
+  stood far from its pin. Every output port's net and the net into its
+  driver join the named-net bound, and repair then sizes and buffers them
+  (section 13.5).
+* Gate enables, enables, coefficients, error sign, near-tap loop. Logic
+  dominates (depth 12 to 30, wire 10% to 22%). Synthesis and repair at the
+  fast period close them. Synthesis at 5.555 ns gives 1,945,981 um2 with
+  the SRAMs against 1,925,504 um2 at 6.25 ns (+1.1%).
+
+13.4 Constraints of the grades
+------------------------------
+
+Both modes' constraints take the core period from ``CORE_PERIOD_NS``,
+6.25 ns unless it is set. Each configuration sets it for its modes, and
+the layout flow sets it to 5.555 ns for synthesis and every stage. Every
+bound that is one core period follows it: the reset input's maximum
+delay, and the command words' and request level's maximum delays into
+``core_clk`` in both modes. The bounds of one ``reg_clk`` period
+(37.037 ns), the shift mode's reset bound of one shift period (40 ns),
+the port budgets and the uncertainties do not depend on ``core_clk`` and
+stay. No multicycle path exists. Each configuration also holds
+``scan_en`` by its own mode variable, so that a value left in the
+environment by a layout run can't free it. The own timing scripts name
+their period, and the hand-off constraints are written once for each
+grade with the period written in.
+
+The clock tree's limit of section 8.4 keeps a flop's launch within 2% of
+the period. At 5.555 ns that is 0.111 ns, which a flop reaches at a clock
+slew of 0.0186 + 0.111 / 0.426 = 0.28 ns, so both modes now set 0.28 ns,
+which holds at both grades. The tree is built to a slew aim of 0.20 ns.
+The data-net bound of 0.35 ns comes from setup tables, not from the
+period, and stays. The flop's minimum pulse width stays far below the
+2.78 ns half period.
+
+13.5 Output ports
+-----------------
+
+In L9 the named-net bound also holds every output port's net and the net
+into the buffer that drives it, and that buffer is let go of its repair
+hold for the bound's repair, so it is sized and buffered for the port's
+load and wire. The enable-net report has three port groups (video,
+register port, scan outputs) and fails where a port's edge or its
+driver's input edge exceeds 0.35 ns at either corner. Stronger drivers
+shorten the output paths at the fast corner, and the output hold is read
+at sign-off.
+
+13.6 Wire estimates
+-------------------
+
+Placement and global routing time their wires with the layer resistance
+and capacitance of ``flow/rc.tcl``, and the router's own steps add the
+sign-off aim of its configuration (the tools' notes). On L8 the
+global-route estimates read setup about 0.3 ns worse than the sign-off
+extraction (section 12.4), so repair spent area and power on paths with
+time to spare, which a shorter period multiplies. Before the push, the
+layers' values are refitted to the sign-off extraction of L8 (``make
+rc-fit``), and the estimates of global routing and placement are set
+against the extraction on the worst 200 endpoints at the slow corner,
+before and after (``make rc-correlation``).
+
+13.7 Expected result
+--------------------
+
+Setup at the fast grade is expected at +0.05 to +0.15 ns at the slow
+corner, since repair aims at 0.05 ns over the estimates. Core paths gain
+the 0.695 ns of the longer period at the standard grade, so its setup
+slack is expected at +0.6 to +0.8 ns, and the reset input's maximum delay
+follows the period as well. Hold is expected near release 3.0's
++0.03 ns at the fast corner, with more hold margin at the SRAM inputs.
+
+The cell area is expected at 1,690,000 to 1,715,000 um2: synthesis at the
+fast period adds about 20,000 um2, repair adds sizing, and the refitted
+estimates take back part of the repair that the pessimistic ones caused.
+That leaves about 24,000 um2 of the goal for repair, so the area is read
+after every layout. Power at the standard grade is expected at 100.5 to
+102 mW, and 113 to 114.5 mW at the fast grade.
+
+If the fast grade is missed after three different attempts, each based
+on the paths, the congestion map and the layout picture, the layout's
+best period with every check passing and what limits it are listed in
+``signoff/pending``, and the release goes on with the standard grade.
