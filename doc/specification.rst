@@ -803,7 +803,7 @@ Estimator, each channel    334    a sample at a line start, an abandon that clea
 Placement, each channel    230    a host command or its pending step, a selector
                                   result, an estimate step or its counting pulses, a
                                   hold that counts or is shown
-Register file (``u_regs``) 477    a bus request, a waiting or finished access, a
+Register file, ``u_regs``  477    a bus request, a waiting or finished access, a
                                   command pulse, an injection done pulse, a counting
                                   pulse of either channel
 =========================  =====  ===================================================
@@ -915,7 +915,7 @@ Tap selector                21.16      10%         4.9 to 7.0
 Estimator, each channel     6.78/6.99  15%         4.8/5.1
 Placement, each channel     1.68/1.65  below 1%    0.2
 Register file               3.50       below 1%    0.3
-All other units             (unchanged)            (unchanged)
+All other units             unchanged              unchanged
 Block                       133.40                 106 to 110
 ==========================  =========  ==========  =============
 
@@ -1394,12 +1394,12 @@ pin order of release 3.0, closed at a core period of 5.555 ns (180.0 MHz)
 and signed off at two periods, so that one GDS serves a chip at either
 clock. The table lists the grades.
 
-===========  ==========  ===============================  ==============================
-Grade        Period      Configuration                    Recorded as
-===========  ==========  ===============================  ==============================
-Standard     6.25 ns     ``signoff/lufira_gcr.toml``      ``lufira_gcr``
-Fast         5.555 ns    ``signoff/lufira_gcr_fast.toml`` ``lufira_gcr-fast``
-===========  ==========  ===============================  ==============================
+===========  ==========  =================================  ======================
+Grade        Period      Configuration                      Recorded as
+===========  ==========  =================================  ======================
+Standard     6.25 ns     ``signoff/lufira_gcr.toml``        ``lufira_gcr``
+Fast         5.555 ns    ``signoff/lufira_gcr_fast.toml``   ``lufira_gcr-fast``
+===========  ==========  =================================  ======================
 
 Both grades keep the specification's limits: setup uncertainty 190 ps,
 hold uncertainty 50 ps, 5% OCV, port budgets of 2.5 ns in and 3.1 ns out

@@ -40,7 +40,7 @@ E2a    L7, counter clear    cone only             n/a                 n/a    n/a
 E2b    L7, 64 of 66 kept    GDS, sign-off timing  -2.983 (sign-off)   -8.10  +0.048          0 (inc.)  0 (router)   2.391           ``release_2_1.rst``
 E2c    E2b, top Metal3      detailed route        n/a                 n/a    n/a             n/a       98,377       n/a             ``release_2_1.rst``
 E2     L7, spares in metal  GDS, SIGNOFF PASS     +0.374 (sign-off)   0      +0.050          0 (inc.)  0            2.391           ``release_2_1.rst``
-G7     L7 and E2, clone     SIGNOFF PASS, both    +0.382 / +0.374     0      +0.052 / +0.050 0 / 0     0            2.391           ``release_2_1.rst``
+G7     L7 and E2, clone     SIGNOFF PASS, both    +0.382 / +0.374     0      +0.052/+0.050   0 / 0     0            2.391           ``release_2_1.rst``
 L8a    no bound but named   sign-off timing       +0.544 (sign-off)   0      +0.065          1         0 (router)   2.243           ``release_3_0.rst``
 L8b    leaf cells limited   sign-off timing       +0.539 (sign-off)   0      +0.035          0         0 (router)   2.245           ``release_3_0.rst``
 L8c    bound after grt      sign-off timing       +0.537 (sign-off)   0      +0.032          1         0 (router)   2.230           ``release_3_0.rst``
@@ -52,6 +52,13 @@ L8h    SRAM edge on grid    sign-off timing       +0.517 (sign-off)   0      +0.
 L8i    bound 25% under      sign-off timing       +0.476 (sign-off)   0      +0.029          0         0 (router)   2.213           ``release_3_0.rst``
 R6     L8 = L8i, main       SIGNOFF PASS          +0.476 (sign-off)   0      +0.029          0         0            2.213           ``release_3_0.rst``
 R7     L8, ``--release``    SIGNOFF PASS          +0.476 (sign-off)   0      +0.029          0         0            2.213           ``release_3_0.rst``
+Q1     L8 at 5.555 ns       sign-off timing       -0.219 (sign-off)   -6.74  +0.029          0         0            2.213           ``release_4_0.rst``
+L9a    5.555 ns, port       sign-off timing       -0.116 (sign-off)   -0.12  +0.060          0         0 (router)   2.305           ``release_4_0.rst``
+       bound, reset region
+L9b    refit RC, plain aim  sign-off timing       +0.085 (sign-off)   0      +0.078          0         0 (router)   2.267           ``release_4_0.rst``
+L9c    slack to area        sign-off timing       +0.156 (sign-off)   0      +0.075          0         0 (router)   2.251           ``release_4_0.rst``
+R8     L9 = L9c, 6.25 ns    SIGNOFF PASS          +0.851 (sign-off)   0      +0.075          0         0            2.251           ``release_4_0.rst``
+R9     L9, 5.555 ns         stopped (memory)      n/a                 n/a    n/a             0         n/a          2.251           ``release_4_0.rst``
 =====  ===================  ====================  ==================  =====  ==============  ========  ===========  ==============  =========================
 
 H0 to H6 are the layout runs of release 2.0, one change at a time, each
@@ -71,6 +78,17 @@ and clocks); L8 is L8i built by ``make final`` from main, bit for bit. R6
 is its whole sign-off run with ``--record``, R7 the ``--release`` run
 against that record, and G8 a whole ``make signoff`` on a clean clone
 (``release_3_0.rst``).
+
+Q1 is a sign-off timing run of L8 with the fast grade's constraints
+(slack, clocks, electrical, parasitics). L9a to L9c are the layout runs of
+release 4.0, each in a build of its own with partial sign-off runs at both
+grades; their WNS is the fast grade's (5.555 ns). L9 is L9c built by
+``make final`` from main, bit for bit. R8 is L9's whole sign-off run at the
+standard grade with ``--record`` (WNS at 6.25 ns). R9, the fast grade's
+whole run with ``--record`` started beside R8, was stopped by the
+machine's memory limit: two whole sign-off runs side by side with other
+sessions took all 48 GB. G9 is a whole ``make signoff`` on a clean clone,
+both grades in turn (``release_4_0.rst``).
 
 E2 is the metal-only ECO of L7 for release 2.1, on release 2.0's spare
 cells, after the attempts E2a to E2c. R5 is its whole sign-off run in the
