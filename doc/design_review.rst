@@ -370,7 +370,7 @@ figures of L9 are those of L9c, which ``make final`` rebuilds bit for bit.
    * - R2
      - The plan gave no slack for any clock gate's enable at 5.555 ns; the gates are clocked early by the depth of their subtrees.
      - medium
-     - ``make grade-paths`` has a gate-enable class (L8 at the fast period: +0.211 ns at worst), and the enable-net report runs at both periods. L9: the ``gate_enables`` group keeps +0.63 ns of setup at the fast period and +1.23 ns at 6.25 ns.
+     - ``make grade-paths`` has a gate-enable class (L8 at the fast period: +0.211 ns at worst), and the enable-net report runs at both periods. L9: the ``gate_enables`` group keeps +0.533 ns of setup at the fast period and +1.228 ns at 6.25 ns, and the gate-enable class of L9 at the fast period has +0.533 ns at worst.
      - ``make enable-nets-fast``, sign-off gating checks
    * - R3
      - The SRAM lead only moves slack between the read capture and the inputs' setup, so the built lead must land in a window (about 0.62 to 0.94 ns), and nothing measured it. The plan's clock-to-output figures disagreed with section 8.1 and the Liberty.

@@ -41,6 +41,8 @@ File                            Content                                         
 ``lufira_gcr.v``                routed netlist, scan inserted                           12
 ``lufira_gcr_func.sdc``         functional constraints, stand-alone                     11
 ``lufira_gcr_shift.sdc``        scan shift constraints, stand-alone                     11
+``lufira_gcr_func_fast.sdc``    functional constraints of the fast grade (5.555 ns)     11, 17
+``lufira_gcr_shift_fast.sdc``   scan shift constraints of the fast grade                11, 17
 ``lufira_gcr_scan.csv``         scan chain table                                        12
 ``lufira_gcr_scan.def``         scan chains as DEF ``SCANCHAINS``                       12
 ==============================  ======================================================  =======
@@ -755,7 +757,82 @@ neighbour on the chain, so the chains are 55 flops longer (16 chains,
 spares of every cluster; release 2.1's change maps onto 119 of them.
 
 
-17 Known limitations
+17 Release 4.0
+==============
+
+Release 4.0 is a new layout of the block (run L9, ``runs/release_4_0.rst``)
+with the function, ports, pins, pin order and outline of release 3.0. It
+is closed at a core period of 5.555 ns and signed off at two grades, so a
+chip can run it at the specification's 160 MHz or at 180 MHz. The table
+gives the grades.
+
+=================================  ==============================  ==============================
+Figure                             Standard                        Fast
+=================================  ==============================  ==============================
+``core_clk`` period                6.25 ns                         5.555 ns
+Hand-off constraints               ``lufira_gcr_func.sdc``,        ``lufira_gcr_func_fast.sdc``,
+                                   ``lufira_gcr_shift.sdc``        ``lufira_gcr_shift_fast.sdc``
+Setup slack, slow corner           +0.851 ns                       +0.156 ns
+Hold slack, fast corner            +0.075 ns                       +0.075 ns
+Power, workload window, typical    100.69 mW                       113.29 mW
+Throughput, workload               148,500 ksps                    167,050 ksps
+=================================  ==============================  ==============================
+
+Everything else is the specification's at both grades: ``reg_clk`` at
+37.037 ns, the shift clock at 40 ns, the uncertainties, the 5% OCV and the
+port budgets of section 5. At the fast grade the video outputs are valid
+from 2.455 ns (5.555 - 3.1) after the edge at the registers, and the
+reset input's maximum delay and the command words' and request level's
+bounds into ``core_clk`` are 5.555 ns. A chip that runs the fast grade
+must take the fast hand-off files, whose header names their period; the
+standard files hold 6.25 ns. One set of timing models serves both grades,
+since a model written with the fast grade's constraints is equal byte for
+byte to the standard one: its arcs do not depend on the period, and the
+chip's own constraints set the clock. The clock-path transition limit of
+section 9 is now 0.28 ns in both modes.
+
+The power above is the same workload at each clock, so the fast figure is
+the standard one scaled by 180/160 but for the leakage. The cell area is
+1,713,962 um2 (release 3.0: 1,675,811 um2).
+
+Every output port now leaves with an edge of at most 0.35 ns into its
+load at the slow corner: the nets into the output ports and their drivers
+are under the bound again, and the worst edges are 0.251 ns on the video
+outputs, 0.318 ns on the register port and 0.302 ns on the scan outputs,
+against up to 1.37 ns in release 3.0. The timing models' tables moved as
+below (``make views-model-compare``).
+
+The models keep the pins, arcs and tables of releases 3.0 and 2.1. The
+table gives the largest moves at the slow corner, over each table's shared
+range; at the fast corner no table moved by more than 0.72 ns against
+release 3.0.
+
+=================================  ==================  =============  =============
+Table                              Port                Against 3.0    Against 2.1
+=================================  ==================  =============  =============
+output transition                  ``video_valid``     1.55 ns        1.29 ns
+clock to output, video             ``video_ch0[8]``    1.29 ns        1.22 ns
+clock to output, register port     ``reg_rdata[1]``    below 1.29 ns  1.99 ns
+``reg_clk`` minimum period         ``reg_clk``         1.08 ns        1.51 ns
+=================================  ==================  =============  =============
+
+At the 50 fF load of the port budgets the video outputs' edges are now
+0.126 ns rising and 0.114 ns falling at the slow corner, against 0.325 and
+0.266 ns in release 3.0 and 0.169 and 0.142 ns in release 2.1 (read from
+the models' tables, which L9 and release 3.0 extrapolate to 50 fF). Their
+largest clock-to-output delay at 50 fF is 3.42 ns (release 3.0: 3.39 ns,
+release 2.1: 3.72 ns). The abstract equals release 3.0's but for 1,664
+antenna lines in 122 pins (``make views-lef-compare``).
+
+The core reset synchronizer now stands beside the ``core_rst_n`` pin, in
+a 40 um region at the west edge above the keep-out, and the SRAM clocks
+lead the registers by about 0.7 ns. Neither changes the ports. The
+spare mix is release 3.0's; 53 of the 55 spare flops sit behind a unit
+clock gate, and the spares table (``runs/release_4_0_spares.txt``) names
+each one's gate. A change of release 2.1's size maps onto the spares
+only at a reach of 450 um (section 18).
+
+18 Known limitations
 ====================
 
 The items below are open or were not checked, and the chip team should
@@ -788,12 +865,11 @@ know them before integration.
   is static with ideal supplies at the TopMetal1 pins. The decap size is a
   charge estimate, not the result of a dynamic drop analysis.
 - The spare flops have not been used in a change. A change of release
-  2.1's size was mapped onto release 3.0's spares, not built, so its
-  timing on that layout is unknown.
-- Release 3.0's video outputs leave with edges of up to 1.12 ns at the
-  slow corner with 50 fF, since the nets into the output ports keep only
-  the Liberty limit (section 16). Putting them under the 0.35 ns bound is
-  left to the next layout.
+  2.1's size maps onto release 4.0's spares only with wires of up to
+  386 um, beyond the metal-only ECO's reach of 350 um, and it was mapped,
+  not built, so its timing is unknown.
+- At the fast grade the SRAM read capture has +0.156 ns at the slow
+  corner: the 256x32 SRAM's clock to read data is most of the period.
 - From release 3.0 most data nets keep only the Liberty transition limit;
   the model's port tables were checked against the block within 30 ps
   (``make liberty-check``), and a port that drives a long wire inside the

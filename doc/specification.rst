@@ -1592,3 +1592,25 @@ If the fast grade is missed after three different attempts, each based
 on the paths, the congestion map and the layout picture, the layout's
 best period with every check passing and what limits it are listed in
 ``signoff/pending``, and the release goes on with the standard grade.
+
+13.8 Result
+-----------
+
+The release layout L9 (the record of release 4.0) meets both grades. At
+the standard grade it has 1,713,962 um2 of cells, 100.69 mW and +0.851 ns
+of setup slack at the slow corner (run R8); at the fast grade +0.156 ns of
+setup slack and 113.29 mW. Hold is +0.075 ns at the fast corner at both
+grades. Every goal of section 13.1 is met, and every output port leaves
+within 0.35 ns (0.318 ns at worst, on the register port). No path needed
+a change of the RTL.
+
+Of the fixes of section 13.3, the reset region and the SRAM lead closed
+their classes as planned (the built lead is 0.69 to 0.76 ns), and the
+register read closed by repair. The area did not follow the plan: the
+first layout at the fast period (L9a) had 1,767,971 um2, because the
+router's default sign-off aim read setup 0.56 ns worse than the
+extraction and repair rebuilt 12,000 cells for it. The plain aim, which
+times as sign-off does, and the refitted wire values took the area to
+1,729,816 um2 (L9b), and giving slack beyond the target back as area took
+it to 1,713,962 um2 (L9c, which is L9). The wire values alone moved the
+estimates little (section 13.6 and the release record).
