@@ -63,6 +63,55 @@ endef
 
 counter-clear: counter-clear-rtl counter-clear-netlist
 
+# The counter-clear run at the fast grade's period. The bench waits for a
+# reg_clk edge between 0.40 and 0.56 of the core period and gives up after
+# 64 edges, which at 5.555 ns is too few from most phases (a listed miss of
+# the fast grade's sign-off run), so this run takes a copy of the bench
+# whose only change is a wait of 512 edges (a reg_clk edge drifts 0.0018
+# of a core period in three edges, so it can take about 290 to reach the
+# window).
+CLEAR_FAST_PERIOD ?= 5.555
+CLEAR_FAST_DIR     = $(CLEAR_DIR)/fast
+CLEAR_FAST_TB      = $(CLEAR_FAST_DIR)/bench/lufira_gcr_tb.sv
+CLEAR_FAST_BENCH   = $(FLOW_ROOT)/model/gcr_model.sv $(FLOW_ROOT)/tb/gcr_tb_pkg.sv $(CLEAR_FAST_TB)
+CLEAR_FAST_ARGS    = +test=counter_clear +seed=14 +period_ns=$(CLEAR_FAST_PERIOD)
+
+# $(1) run folder, $(2) design files, $(3) bench files, $(4) arguments
+define clear_run_with
+	rm -rf $(1)
+	mkdir -p $(1)
+	printf '%s\n' $(2) $(3) $(foreach model,$(GATE_MODELS),-v $(model)) +define+FUNCTIONAL -I $(1) > $(1)/files.f
+	cd $(1) && { $(SIM_EXE) sim -f files.f --top lufira_gcr_tb -nospecify --threads $(SIM_THREADS) \
+	  --seed 1 $(4) > sim.log 2>&1; echo $$? > sim.status; }
+endef
+
+.PHONY: counter-clear-fast counter-clear-fast-fault
+
+$(CLEAR_FAST_TB): $(FLOW_ROOT)/tb/lufira_gcr_tb.sv
+	mkdir -p $(dir $@)
+	sed 's/^      if (guard > 64)$$/      if (guard > 512)/' $< > $@
+	@test "$$(diff $< $@ | grep -c '^[<>]')" = 2 && grep -q '^      if (guard > 512)$$' $@ \
+	  || { rm -f $@; echo "counter-clear-fast: the bench copy could not be made"; exit 1; }
+
+counter-clear-fast: $(CLEAR_FAST_TB)
+	@test -n "$(RTL_FILES)" || { echo "counter-clear-fast: no RTL files from $(DESIGN_JSON)"; exit 1; }
+	@test -f $(CLEAR_NETLIST) || { echo "counter-clear-fast: no routed netlist $(CLEAR_NETLIST) (run make final)"; exit 1; }
+	$(call clear_run_with,$(CLEAR_FAST_DIR)/rtl,$(RTL_FILES),$(CLEAR_FAST_BENCH),$(CLEAR_FAST_ARGS))
+	$(call gate_expect_pass,$(CLEAR_FAST_DIR)/rtl,BENCH PASS)
+	@echo "counter-clear-fast: PASS on the RTL at $(CLEAR_FAST_PERIOD) ns"
+	$(call clear_run_with,$(CLEAR_FAST_DIR)/netlist,$(CLEAR_NETLIST),$(CLEAR_FAST_BENCH),$(CLEAR_FAST_ARGS))
+	$(call gate_expect_pass,$(CLEAR_FAST_DIR)/netlist,BENCH PASS)
+	@echo "counter-clear-fast: PASS on the routed netlist at $(CLEAR_FAST_PERIOD) ns"
+
+# The bench as locked must still stop at the fast period (the listed miss),
+# and the copy must fail on a register file with its clear strobes tied low.
+counter-clear-fast-fault: $(CLEAR_FAST_TB)
+	$(call clear_run_with,$(CLEAR_FAST_DIR)/locked,$(RTL_FILES),$(CLEAR_BENCH),$(CLEAR_FAST_ARGS))
+	$(call gate_expect_fail,$(CLEAR_FAST_DIR)/locked,no register clock edge in the phase window)
+	$(call clear_copy,$(CLEAR_FAST_DIR)/no_strobes_rtl,$(CLEAR_STROBES),4,-e $(CLEAR_TIED),2)
+	$(call clear_run_with,$(CLEAR_FAST_DIR)/no_strobes,$(patsubst %/gcr_reg_file.sv,$(CLEAR_FAST_DIR)/no_strobes_rtl/gcr_reg_file.sv,$(RTL_FILES)),$(CLEAR_FAST_BENCH),$(CLEAR_FAST_ARGS))
+	$(call gate_expect_fail,$(CLEAR_FAST_DIR)/no_strobes,$(CLEAR_STROBES_MISS))
+
 counter-clear-rtl:
 	@test -n "$(RTL_FILES)" || { echo "counter-clear: no RTL files from $(DESIGN_JSON)"; exit 1; }
 	$(call clear_run,$(CLEAR_DIR)/rtl,$(RTL_FILES))
