@@ -188,7 +188,7 @@ signoff: final
 # its period on its run's extraction, and the liberty check with its
 # constraints. SIGNOFF_FAST_FLAGS pass on to its run (--record).
 SIGNOFF_FAST_FLAGS  ?=
-SIGNOFF_CHECKS_FAST := enable-nets clock-tree
+SIGNOFF_CHECKS_FAST := enable-nets clock-tree counter-clear-fast counter-clear-fast-fault
 FAST_OWN_DIR        := $(FLOW_ROOT)/build/own_fast
 
 .PHONY: signoff-fast signoff-checks-fast
