@@ -103,6 +103,24 @@ counter-clear-fast: $(CLEAR_FAST_TB)
 	$(call gate_expect_pass,$(CLEAR_FAST_DIR)/netlist,BENCH PASS)
 	@echo "counter-clear-fast: PASS on the routed netlist at $(CLEAR_FAST_PERIOD) ns"
 
+# The status run on the routed netlist at both grades' periods (sign-off
+# runs it on the RTL alone, as an extra bench run).
+STATUS_NETLIST_PERIODS ?= 6.25 $(CLEAR_FAST_PERIOD)
+
+.PHONY: status-netlist
+
+# $(1) period
+define status_netlist_rule
+status-netlist-$(1):
+	@test -f $$(CLEAR_NETLIST) || { echo "status-netlist: no routed netlist $$(CLEAR_NETLIST) (run make final)"; exit 1; }
+	$$(call clear_run_with,$$(UNITS_DIR)/status_netlist/$(1),$$(CLEAR_NETLIST),$$(CLEAR_BENCH),+test=status +seed=13 +period_ns=$(1))
+	$$(call gate_expect_pass,$$(UNITS_DIR)/status_netlist/$(1),BENCH PASS)
+	@echo "status-netlist: PASS on the routed netlist at $(1) ns"
+endef
+$(foreach period,$(STATUS_NETLIST_PERIODS),$(eval $(call status_netlist_rule,$(period))))
+
+status-netlist: $(foreach period,$(STATUS_NETLIST_PERIODS),status-netlist-$(period))
+
 # The bench as locked must still stop at the fast period (the listed miss),
 # and the copy must fail on a register file with its clear strobes tied low.
 counter-clear-fast-fault: $(CLEAR_FAST_TB)
