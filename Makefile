@@ -129,7 +129,7 @@ SIGNOFF_CHECKS      := check-floorplan check-floorplan-final check-flow gate-che
                        views-check views-check-faults liberty-check liberty-check-fault \
                        views-lef-compare views-model-compare window-shares status-listed status-listed-fault \
                        gate-check gate-check-fault reg-file-counters reg-file-counters-fault \
-                       counter-clear counter-clear-fault eco-spares-map eco-spares-map-fault eco-spares-clock-fault
+                       counter-clear counter-clear-fault status-netlist eco-spares-map eco-spares-map-fault eco-spares-clock-fault
 SIGNOFF_CHECKS_LATE := own-checks power-units power-units-fault
 SIGNOFF_LOGS        := $(FLOW_ROOT)/build/signoff_checks
 
