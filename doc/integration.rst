@@ -870,6 +870,10 @@ know them before integration.
   not built, so its timing is unknown.
 - At the fast grade the SRAM read capture has +0.156 ns at the slow
   corner: the 256x32 SRAM's clock to read data is most of the period.
+- The fast grade signs off as SIGNOFF OPEN: the testbench's counter-clear
+  run can't find its register clock phase at 5.555 ns, so the coverage
+  and mutant checks of that grade are listed; the run passes at 5.555 ns
+  with a longer wait in an own check (``make counter-clear-fast``).
 - From release 3.0 most data nets keep only the Liberty transition limit;
   the model's port tables were checked against the block within 30 ps
   (``make liberty-check``), and a port that drives a long wire inside the

@@ -1602,7 +1602,11 @@ of setup slack at the slow corner (run R8); at the fast grade +0.156 ns of
 setup slack and 113.29 mW. Hold is +0.075 ns at the fast corner at both
 grades. Every goal of section 13.1 is met, and every output port leaves
 within 0.35 ns (0.318 ns at worst, on the register port). No path needed
-a change of the RTL.
+a change of the RTL. The fast grade signs off as SIGNOFF OPEN: the
+bench's counter-clear run waits at most 64 register clock edges for its
+phase window, which at 5.555 ns can take about 290, so the coverage and
+mutant checks, which run it, are listed, and an own run with a longer
+wait stands in.
 
 Of the fixes of section 13.3, the reset region and the SRAM lead closed
 their classes as planned (the built lead is 0.69 to 0.76 ns), and the

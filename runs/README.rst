@@ -59,6 +59,8 @@ L9b    refit RC, plain aim  sign-off timing       +0.085 (sign-off)   0      +0.
 L9c    slack to area        sign-off timing       +0.156 (sign-off)   0      +0.075          0         0 (router)   2.251           ``release_4_0.rst``
 R8     L9 = L9c, 6.25 ns    SIGNOFF PASS          +0.851 (sign-off)   0      +0.075          0         0            2.251           ``release_4_0.rst``
 R9     L9, 5.555 ns         stopped (memory)      n/a                 n/a    n/a             0         n/a          2.251           ``release_4_0.rst``
+G9     L9, clone, both      PASS, FAIL (bench)    +0.851 / +0.156     0      +0.075          0         0            2.251           ``release_4_0.rst``
+R10    L9, 5.555 ns         SIGNOFF OPEN          +0.156 (sign-off)   0      +0.075          0         0            2.251           ``release_4_0.rst``
 =====  ===================  ====================  ==================  =====  ==============  ========  ===========  ==============  =========================
 
 H0 to H6 are the layout runs of release 2.0, one change at a time, each
@@ -88,7 +90,10 @@ standard grade with ``--record`` (WNS at 6.25 ns). R9, the fast grade's
 whole run with ``--record`` started beside R8, was stopped by the
 machine's memory limit: two whole sign-off runs side by side with other
 sessions took all 48 GB. G9 is a whole ``make signoff`` on a clean clone,
-both grades in turn (``release_4_0.rst``).
+both grades in turn: the standard grade passed with ``--release``, and the
+fast grade failed its coverage and mutant checks on the bench's
+counter-clear run, which can't find its phase window at 5.555 ns. R10 is
+the fast grade's run again, with those two listed (``release_4_0.rst``).
 
 E2 is the metal-only ECO of L7 for release 2.1, on release 2.0's spare
 cells, after the attempts E2a to E2c. R5 is its whole sign-off run in the

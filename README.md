@@ -21,7 +21,7 @@ each sample.
 | 2.0 | new layout (L7): the 1.1 correction in the RTL, unit clock gating, spare cells, decap | `cefc89c` (`09585e7` signed off) | G6: SIGNOFF PASS with every own check; R4: `--release` (`runs/release_2_0.rst`) |
 | 2.1 | metal-only ECO of L7 on its spare cells: error counters cleared by a write, map revision 2 | `15378e7` (`505960f` signed off) | G7: SIGNOFF PASS with `--release`, every own check (`runs/release_2_1.rst`) |
 | 3.0 | new layout (L8): 2.1's function in the RTL, area and power recovered, new spare mix with spare flops on the chains | `796f82a` (`e72a665` signed off) | R6: SIGNOFF PASS with `--record`; R7: `--release`; G8: SIGNOFF PASS with every own check (`runs/release_3_0.rst`) |
-| 4.0 | new layout (L9) closed at 5.555 ns: two speed grades, output edges bounded, refitted wire estimates | main (`57765a6` signed off) | R8: standard grade SIGNOFF PASS with `--record`; G9: both grades SIGNOFF PASS with every own check, the standard grade with `--release`, the fast grade with `--record` (`runs/release_4_0.rst`) |
+| 4.0 | new layout (L9) closed at 5.555 ns: two speed grades, output edges bounded, refitted wire estimates | main (`57765a6` signed off) | R8: standard grade SIGNOFF PASS with `--record`; G9: standard grade SIGNOFF PASS with `--release` and every own check; R10: fast grade SIGNOFF OPEN with two listed checks (`runs/release_4_0.rst`) |
 
 Each earlier release rebuilds at its commit: `git checkout COMMIT`, then
 `make final` builds its layout and `make signoff` signs it off (release
@@ -38,11 +38,13 @@ The figures are from run R8, the whole sign-off run of L9 at the standard
 grade with `--record` at commit `57765a6`, and from G9, a whole
 `make signoff` on a clean clone of `57765a6`, which rebuilt L9 bit for
 bit and ran both grades (the standard grade with `--release`, the fast
-grade with `--record`). CI_LINE
+grade with `--record`), and R10, the fast grade's run again with its
+listed items (`make signoff-fast`, commit `bca1384`). CI (`.ci/run`) passed 18 of 18 steps in 20.8
+minutes on a clean clone of `f449434` with an empty environment and HOME.
 
 | Target | Required | Standard grade, 6.25 ns | Fast grade, 5.555 ns | Run |
 |---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks (R8); with `--release` (G9) | SIGNOFF PASS (G9) | R8, G9 |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--record` (R8); 30 checks with `--release` (G9) | SIGNOFF OPEN: coverage and mutants listed, since the locked bench's counter-clear run can't align its register clock phase at 5.555 ns; every other check passes (R10) | R8, G9, R10 |
 | Own checks | every one | all pass, L9 rebuilt bit for bit | enable nets, clock tree and liberty check at 5.555 ns pass | G9 |
 | Cell area | at most 1,720,000 um2 (release 3.0: 1,675,811) | 1,713,962 um2 | the same layout | R8 |
 | Power, workload window, typical | at most 102.4 mW; fast grade at most 115 mW | 100.69 mW | 113.29 mW | R8, G9 |
@@ -50,12 +52,18 @@ grade with `--record`). CI_LINE
 | Hold, fast corner | 50 ps uncertainty | +0.075 ns | +0.075 ns | R8, G9 |
 | Output port edges, slow corner | at most 0.35 ns into the locked loads | video 0.251, register 0.318, scan 0.302 ns (L8: 1.37 ns) | the same | `make enable-nets` |
 | Throughput | at least 148,500 ksps | 148,500 ksps | 167,050 ksps | R8, G9 |
-| Bench, status and counter-clear runs | pass on RTL and routed netlist | 16 of 16 and 24 of 24 | 16 of 16 and 24 of 24 | R8, G9 |
-| Coverage and mutants | release 3.0's bars | survivors 14, 28, 94 as in 3.0 | the same | R8 |
+| Bench, status and counter-clear runs | pass on RTL and routed netlist | all pass | the twelve runs and the status run pass; the counter-clear run passes with a longer phase wait (`make counter-clear-fast`), the locked bench's is listed | R8, G9, own checks |
+| Coverage and mutants | release 3.0's bars | lines 99.9%, branches 99.5%; survivors 14, 28, 94 as in 3.0 | listed: the counter-clear run stops these checks before they count | R8, R10 |
 | Die | 3,405,500 um2 | 3,405,440 um2, outline, pins and pin order of release 1.1 | the same | R8 |
 
 ## Open
 
+- The fast grade signs off as SIGNOFF OPEN, not PASS: the locked bench's
+  counter-clear run waits at most 64 register clock edges for a phase
+  window that at 5.555 ns can take about 290 to reach, so the fast
+  grade's coverage and mutant checks are listed in `signoff/pending`;
+  `make counter-clear-fast` runs the test at 5.555 ns with a longer wait
+  and passes on the RTL and the routed netlist.
 - Release 2.1's change does not map onto L9's spares within the
   metal-only ECO's reach of 350 um (a `nor2b_1` near the register file
   finds none free); at 450 um it takes 119 spares with a largest distance
