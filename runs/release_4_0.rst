@@ -75,7 +75,8 @@ L9, refitted values, no aim              +0.001, 0.027, +0.08  +0.021, 0.043, +0
 L9, refitted values, plain aim (flow)    -0.006, 0.026, +0.07  +0.015, 0.040, +0.13
 =======================================  ====================  ====================
 
-The wire values alone moved the estimates little. The 0.3 ns that
+The refitted values halved the spread of the estimates and kept their
+mean near zero, where it already was without the aim. The 0.3 ns that
 release 3.0 saw between its repair and sign-off came from the router's
 sign-off aim, whose default mode adds a 15% share on late data to designs
 with clock gates and doubles the coupling: with it the global-route
@@ -128,7 +129,8 @@ so the goal is met with 6,038 um2 to spare. L9 is L9c.
 
 No layout missed the fast grade after the first, so the three attempts
 of the specification, section 13.7, were not needed for the frequency.
-Every run's final global route had no overflow, and detailed routing left no router DRC.
+Every run's final global route had no overflow, and detailed routing
+left no router DRC.
 
 5 Timing
 ========
@@ -194,30 +196,46 @@ of section 9 give the video outputs' edges at 50 fF.
 7 Area and power
 ================
 
-``make power-units`` places every cell in a unit and kind. At the
-standard grade (run R8, 100.690 mW) against release 3.0 (run R6,
-100.386 mW):
+``make power-units`` places every cell in a unit and kind. The tables set
+release 4.0 at both grades (runs R8 and R10, the same activity at 6.25
+and 5.555 ns) against release 3.0 (run R6), in mW.
 
-==================  ===========  ===========  ===========  ===========
-Kind                3.0 cells    4.0 cells    3.0 mW       4.0 mW
-==================  ===========  ===========  ===========  ===========
-flops, every cycle  1,332        1,328        10.082       10.062
-flops, gated        9,175        9,179        31.647       31.778
-clock tree          2,046        2,070        15.080       14.679
-clock gates         36           36           0.216        0.232
-SRAMs               8            8            27.381       27.379
-repair buffers      13,412       13,947       3.564        3.482
-other logic         189,047      190,044      12.417       13.078
-==================  ===========  ===========  ===========  ===========
+==================  ===========  ===========  ===========  ===========  ===========
+Kind                3.0 cells    4.0 cells    3.0          4.0, 6.25    4.0, 5.555
+==================  ===========  ===========  ===========  ===========  ===========
+flops, every cycle  1,332        1,328        10.082       10.062       11.309
+flops, gated        9,175        9,179        31.647       31.778       35.762
+clock tree          2,046        2,070        15.080       14.679       16.510
+clock gates         36           36           0.216        0.232        0.261
+SRAMs               8            8            27.381       27.379       30.819
+repair buffers      13,412       13,947       3.564        3.482        3.917
+other logic         189,047      190,044      12.417       13.078       14.712
+all                 215,056      216,612      100.386      100.690      113.289
+==================  ===========  ===========  ===========  ===========  ===========
 
-The filters hold most of the change (+0.78 and -0.01 mW for channels 0
-and 1), then the LMS trackers (+0.08 mW each). The buffers and inverters
-by reason moved as follows against release 3.0: setup 72,425 um2
-(69,996), fanout 25,926 (17,689), synthesized 69,087 (53,859), clock
-tree 31,259 (32,667), hold 996 (2,244), rebuilt 0 (847). The synthesis at
-5.555 ns adds 20,477 um2 to the netlist. At the fast grade the same
-activity gives 113.29 mW (L9c, confirmed by G9); power scales with the
-clock but for 0.03 mW of leakage.
+==================  ===========  ===========  ===========
+Unit                3.0          4.0, 6.25    4.0, 5.555
+==================  ===========  ===========  ===========
+filter, ch. 0       36.937       37.713       42.441
+filter, ch. 1       38.400       38.389       43.202
+estimator, ch. 0    4.853        4.991        5.618
+estimator, ch. 1    5.171        5.136        5.781
+LMS, ch. 0          2.111        2.186        2.459
+LMS, ch. 1          2.334        2.419        2.721
+selector            1.945        1.930        2.171
+shared clock tree   5.618        4.803        5.401
+other units         3.006        3.112        3.485
+==================  ===========  ===========  ===========
+
+The filter of channel 0 holds most of the change at the standard grade
+(+0.78 mW), then the LMS trackers (+0.08 mW each); the shared clock tree
+draws 0.8 mW less. Each figure at the fast grade is the standard one
+times 1.125 within the rounding, since leakage is 0.03 mW. The buffers
+and inverters by reason moved as follows against release 3.0, in um2:
+setup 72,425 (69,996), fanout 25,926 (17,689), synthesized 69,087
+(53,859), clock tree 31,259 (32,667), hold 996 (2,244), rebuilt 0 (847).
+Synthesis at 5.555 ns adds 20,477 um2 to the netlist. The cell area is
+the same at both grades.
 
 8 Spares
 ========

@@ -2,13 +2,12 @@
 
 lufira-gcr is a two-channel ghost and reflection canceller for an analog-HD
 coax video receiver: a flat hard macro, `lufira_gcr`, on IHP SG13G2 at
-160 MHz, with about 100,000 cells and eight two-port SRAMs. From release
-4.0 one layout serves two speed grades: the specification's 160 MHz and
-a fast grade at 180 MHz. Each channel
+160 MHz, with about 100,000 cells and eight two-port SRAMs. Each channel
 removes post-echoes from its 10-bit samples with a 36-tap feedback filter
 whose far tap groups are placed by a correlating echo estimator and refined
 by a sign-sign LMS tracker. Corrected video leaves exactly five cycles after
-each sample.
+each sample. From release 4.0 one layout serves two speed grades: the
+specification's 160 MHz and a fast grade at 180 MHz.
 
 ![layout of release 4.0, run L9](doc/img/layout.png)
 
@@ -35,7 +34,7 @@ new routing (`make views-lef-compare`).
 ## Release 4.0 against its targets
 
 The figures are from run R8, the whole sign-off run of L9 at the standard
-grade with `--record` at commit `57765a6`, and from G9, a whole
+grade with `--record` (recorded at commit `57765a6`), from G9, a whole
 `make signoff` on a clean clone of `57765a6`, which rebuilt L9 bit for
 bit and ran both grades (the standard grade with `--release`, the fast
 grade with `--record`), and R10, the fast grade's run again with its
@@ -45,7 +44,7 @@ minutes on a clean clone of `f449434` with an empty environment and HOME.
 | Target | Required | Standard grade, 6.25 ns | Fast grade, 5.555 ns | Run |
 |---|---|---|---|---|
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--record` (R8); 30 checks with `--release` (G9) | SIGNOFF OPEN: coverage and mutants listed, since the locked bench's counter-clear run can't align its register clock phase at 5.555 ns; every other check passes (R10) | R8, G9, R10 |
-| Own checks | every one | all pass, L9 rebuilt bit for bit | enable nets, clock tree and liberty check at 5.555 ns pass | G9 |
+| Own checks | every one | all pass, L9 rebuilt bit for bit | enable nets, clock tree, liberty check, counter-clear and status runs at 5.555 ns pass | G9, R10 |
 | Cell area | at most 1,720,000 um2 (release 3.0: 1,675,811) | 1,713,962 um2 | the same layout | R8 |
 | Power, workload window, typical | at most 102.4 mW; fast grade at most 115 mW | 100.69 mW | 113.29 mW | R8, G9 |
 | Setup, 1.08 V, 125 C, 5% OCV | met; standard grade at least +0.20 ns | +0.851 ns | +0.156 ns | R8, G9 |
