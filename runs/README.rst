@@ -61,6 +61,7 @@ R8     L9 = L9c, 6.25 ns    SIGNOFF PASS          +0.851 (sign-off)   0      +0.
 R9     L9, 5.555 ns         stopped (memory)      n/a                 n/a    n/a             0         n/a          2.251           ``release_4_0.rst``
 G9     L9, clone, both      PASS, FAIL (bench)    +0.851 / +0.156     0      +0.075          0         0            2.251           ``release_4_0.rst``
 R10    L9, 5.555 ns         SIGNOFF OPEN          +0.156 (sign-off)   0      +0.075          0         0            2.251           ``release_4_0.rst``
+R11    L9, ``--release``    SIGNOFF PASS          +0.851 (sign-off)   0      +0.075          0         0            2.251           ``release_4_0.rst``
 =====  ===================  ====================  ==================  =====  ==============  ========  ===========  ==============  =========================
 
 H0 to H6 are the layout runs of release 2.0, one change at a time, each
@@ -93,7 +94,9 @@ sessions took all 48 GB. G9 is a whole ``make signoff`` on a clean clone,
 both grades in turn: the standard grade passed with ``--release``, and the
 fast grade failed its coverage and mutant checks on the bench's
 counter-clear run, which can't find its phase window at 5.555 ns. R10 is
-the fast grade's run again, with those two listed (``release_4_0.rst``).
+the fast grade's run again, with those two listed, and R11 the standard
+grade's ``--release`` run again with the final ``signoff/pending``
+(``release_4_0.rst``).
 
 E2 is the metal-only ECO of L7 for release 2.1, on release 2.0's spare
 cells, after the attempts E2a to E2c. R5 is its whole sign-off run in the

@@ -379,6 +379,15 @@ passed, coverage and mutants open on the listed rows, goals 3 of 3
 5.555 ns (enable nets, clock tree, ``counter-clear-fast`` and its fault)
 passed.
 
+R11 is the standard grade's ``--release`` run again, in the project's
+build at commit ``4dd91bb``, with the final ``signoff/pending`` (the fast
+grade's rows added): SIGNOFF PASS, 30 checks, the record 18 of 18.
+
+CI (``.ci/run``) passed 18 of 18 steps in 27.6 minutes on a clean clone
+of ``fc48f7c`` with an empty environment and HOME, while R11 ran beside
+it; on ``f449434``, before the counter-clear and status steps of the fast
+grade were added, it took 20.8 minutes alone.
+
 12 Open and listed
 ==================
 

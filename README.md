@@ -20,7 +20,7 @@ specification's 160 MHz and a fast grade at 180 MHz.
 | 2.0 | new layout (L7): the 1.1 correction in the RTL, unit clock gating, spare cells, decap | `cefc89c` (`09585e7` signed off) | G6: SIGNOFF PASS with every own check; R4: `--release` (`runs/release_2_0.rst`) |
 | 2.1 | metal-only ECO of L7 on its spare cells: error counters cleared by a write, map revision 2 | `15378e7` (`505960f` signed off) | G7: SIGNOFF PASS with `--release`, every own check (`runs/release_2_1.rst`) |
 | 3.0 | new layout (L8): 2.1's function in the RTL, area and power recovered, new spare mix with spare flops on the chains | `796f82a` (`e72a665` signed off) | R6: SIGNOFF PASS with `--record`; R7: `--release`; G8: SIGNOFF PASS with every own check (`runs/release_3_0.rst`) |
-| 4.0 | new layout (L9) closed at 5.555 ns: two speed grades, output edges bounded, refitted wire estimates | main (`57765a6` signed off) | R8: standard grade SIGNOFF PASS with `--record`; G9: standard grade SIGNOFF PASS with `--release` and every own check; R10: fast grade SIGNOFF OPEN with two listed checks (`runs/release_4_0.rst`) |
+| 4.0 | new layout (L9) closed at 5.555 ns: two speed grades, output edges bounded, refitted wire estimates | main (`57765a6` signed off) | R8: standard grade SIGNOFF PASS with `--record`; G9: standard grade SIGNOFF PASS with `--release` and every own check; R10: fast grade SIGNOFF OPEN with two listed checks; R11: `--release` again (`runs/release_4_0.rst`) |
 
 Each earlier release rebuilds at its commit: `git checkout COMMIT`, then
 `make final` builds its layout and `make signoff` signs it off (release
@@ -38,12 +38,16 @@ grade with `--record` (recorded at commit `57765a6`), from G9, a whole
 `make signoff` on a clean clone of `57765a6`, which rebuilt L9 bit for
 bit and ran both grades (the standard grade with `--release`, the fast
 grade with `--record`), and R10, the fast grade's run again with its
-listed items (`make signoff-fast`, commit `bca1384`). CI (`.ci/run`) passed 18 of 18 steps in 20.8
-minutes on a clean clone of `f449434` with an empty environment and HOME.
+listed items (`make signoff-fast`, commit `bca1384`), and R11, the
+standard grade's `--release` run again at `4dd91bb` with the final
+`signoff/pending` (SIGNOFF PASS, 30 checks). CI (`.ci/run`) passed 18 of
+18 steps in 27.6 minutes on a clean clone of `fc48f7c` with an empty
+environment and HOME, while R11 shared the machine (20.8 minutes alone on
+`f449434`, before two short steps were added).
 
 | Target | Required | Standard grade, 6.25 ns | Fast grade, 5.555 ns | Run |
 |---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--record` (R8); 30 checks with `--release` (G9) | SIGNOFF OPEN: coverage and mutants listed, since the locked bench's counter-clear run can't align its register clock phase at 5.555 ns; every other check passes (R10) | R8, G9, R10 |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--record` (R8); 30 checks with `--release` (G9, R11) | SIGNOFF OPEN: coverage and mutants listed, since the locked bench's counter-clear run can't align its register clock phase at 5.555 ns; every other check passes (R10) | R8, G9, R10, R11 |
 | Own checks | every one | all pass, L9 rebuilt bit for bit | enable nets, clock tree, liberty check, counter-clear and status runs at 5.555 ns pass | G9, R10 |
 | Cell area | at most 1,720,000 um2 (release 3.0: 1,675,811) | 1,713,962 um2 | the same layout | R8 |
 | Power, workload window, typical | at most 102.4 mW; fast grade at most 115 mW | 100.69 mW | 113.29 mW | R8, G9 |
