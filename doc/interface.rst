@@ -58,8 +58,8 @@ them stable until it sees ``reg_ack``. The block raises ``reg_ack`` with
 block drops ``reg_ack``. A new request may be raised once ``reg_ack`` is
 low. The register file runs on ``core_clk``, so the request, the
 acknowledge and the held words cross between the clocks. A read or write
-takes about five ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``. A read
-of ``EST_RD_LO`` can take up to one video line longer.
+takes at most seven ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``,
+outside a reset. A read of ``EST_RD_LO`` can take up to one video line longer.
 
 2.2 Resets
 ----------
@@ -130,7 +130,10 @@ Addr     Name                 Acc   Reset     Description
 
 ``CONFIG`` reads ``0x0200 + TAPS``. Its high byte is the revision of the
 register map: 2 from release 2.1, and 1 in releases 1.0 to 2.0, which
-have no counter clear. Writing ``ECC_INJ_CTRL`` with bit 15 set
+have no counter clear. A bit i of ``ECC_INJ_MASK_LO`` and
+``ECC_INJ_MASK_HI`` inverts bit i of the stored SRAM word (``s`` in 23:0,
+``c0`` to ``c5`` in 29:24), not code position i. Writing ``ECC_INJ_CTRL``
+with bit 15 set
 arms an injection into the next write of that word in that channel's
 estimator SRAM. Bit 15 reads 1 until the injection has been made, and
 writing it 0 disarms.
@@ -161,9 +164,12 @@ Offset  Name                  Acc   Reset     Description
 0x0B    ``PLACE_LEN_B``       RW    255       [7:0] segment B length
 0x0C    ``PLACE_LEN_C``       RW    255       [7:0] segment C length
 0x0D    ``PLACE_USE``         RW    0         [2:0] use bits of groups A, B, C
-0x0E    ``PLACE_CMD``         WO              applies the placement written
+0x0E    ``PLACE_CMD``         WO              applies the ``PLACE_LEN_*`` and
+                                              ``PLACE_USE`` values written
+                                              before it
 0x10    ``STATUS``            RO    0         see below
-0x11    ``LINE_LEN``          RO    0         [11:0] locked line length
+0x11    ``LINE_LEN``          RO    0         [11:0] locked line length, kept
+                                              after an unlock
 0x12    ``SYNC_WIDTH``        RO    0         [7:0] measured sync width
 0x13    ``ECC_CORR``          RC    0         corrected words, saturating
 0x14    ``ECC_UNCORR``        RC    0         uncorrectable words, saturating
@@ -195,7 +201,7 @@ placement in effect, which equals them only after a ``PLACE_CMD`` or
 differs after an estimate has placed the groups. ``STATUS`` holds: [0]
 locked, [1] an estimate is running, [3:2] the pass being accumulated or
 read (3 on the selection line), [4] the last estimate failed, [7:5] the
-hold of groups A, B and C. Bits [3:1] change with the sample that starts a
+hold of groups A, B and C at the last sample. Bits [3:1] change with the sample that starts a
 line: a read after the first sample of a line returns the line's own
 running bit and pass. Release 1.0 returns them one sample late, until the
 line's second sample; release 1.1 has this corrected.

@@ -124,11 +124,12 @@ estimate, or the first sample after a host placement command (see the
 interface description, ``PLACE_CMD``). Let ``g0`` be the first far group, in the order A, B, C, whose
 segment length differs from the one in effect before. Every group from
 ``g0`` on is held for ``HOLD_LEN = 1024`` steps, ``p`` to ``p + 1023``: it
-contributes 0 and takes no LMS update. A hold already running is restarted.
+contributes 0 and takes no LMS update. The running hold of each group from
+``g0`` on is restarted, and the groups before ``g0`` keep theirs.
 1024 samples exceed the longest delay (802) plus the pipeline, so when the
 hold ends, every tap holds only samples that passed through the new
-lengths. A core reset starts a hold of every far group, so that no SRAM word
-is used before it has been written.
+lengths. A core reset starts a hold of every far group for steps 0 to 1023,
+so that no SRAM word is used before it has been written.
 
 4 Sync detector
 ===============
@@ -176,7 +177,8 @@ ends, a run of ``BROAD_MIN`` or more marks the line as broad
 line's start.
 
 The vertical line count ``vline`` is set at every line start: to 0 if the
-previous line was broad, else to ``vline + 1``, saturating at 255. A line is
+previous line was broad, else to ``vline + 1``, saturating at 255.
+``vline`` is 0 after a core reset. A line is
 *eligible* for estimation when it is real, ``vline >= 1``, and
 ``VI_START <= vline < VI_START + VI_COUNT``. ``VI_START`` reads back at
 least 1.
@@ -209,7 +211,11 @@ to ``256p + 255`` into words ``L - 256p`` of the channel's 256x32 SRAM, over
 ``N`` eligible lines. Each word holds a saturating 24-bit sum and six
 check bits. On the first line of a pass each word is written with
 ``sext24(r)``. On every later line of the pass it is read, corrected,
-increased by ``r`` as ``sat24(s + r)``, coded again and written.
+increased by ``r`` as ``sat24(s + r)``, coded again and written. The word
+of lag ``L`` is read, decoded, counted, written and injected with the
+second sample after sample ``n0 + L + 5``, so an injection armed for it
+must stand until that sample (bit 15 of ``ECC_INJ_CTRL`` reads 1 until
+then).
 
 The schedule counts eligible lines. While ``EST_EN`` is set and the
 detector is locked, an estimate runs as: pass 0 on ``N`` lines, one skip
@@ -253,7 +259,9 @@ the coefficients are kept. Both counters saturate at 65535.
 An error can be injected by the register port alone. When
 ``ECC_INJ_CTRL`` is armed, the next write to the selected word of the
 selected channel has the code word inverted in the bits set in
-``ECC_INJ_MASK`` (bits 29:0), and the arm bit clears.
+``ECC_INJ_MASK`` (bits 29:0), and the arm bit clears. A mask bit i inverts
+bit i of the stored SRAM word (``s`` in 23:0, ``c0`` to ``c5`` in 29:24),
+not code position i.
 
 5.4 Peak analysis
 -----------------
@@ -358,8 +366,9 @@ host's is applied first.
 An estimate's results, ``EST_DONE``, ``EST_FAILED``, ``MAIN_PEAK`` and the
 ``SEL_*`` registers change at step ``p``. A failed estimate changes only
 ``STATUS`` and ``EST_FAILED``, so ``MAIN_PEAK`` and ``SEL_*`` keep the
-last successful estimate. Errors found by the selector's reads count at
-the start of the line in which it reads them. ``PEAK_SHIFT`` is taken
+last successful estimate. Errors found by the selector's reads count as it
+reads the words, from the second sample of the line in which it reads them
+and within 700 ``core_clk`` cycles of it. ``PEAK_SHIFT`` is taken
 when pass 0 is read. The pass field of ``STATUS`` reads 0 while no
 estimate runs, keeps the last pass between eligible lines, and reads 3 on
 the selection line. An estimate is abandoned at once when ``EST_EN`` is
@@ -468,6 +477,7 @@ noise                  none, or +-1 code where a case states it
 ``VI_START``           1
 ``VI_COUNT``           9
 ``LMS_MU``             16 or 64, as the case states
+``TAPS``               9
 =====================  ========================================================
 
 A line then has 36 window samples on the sync tip (lags 4 to 39) and 148
@@ -595,6 +605,9 @@ Reset              Effect
                    returns the registers to their reset values. While it
                    is active ``video_valid`` is 0, ``sample_en`` is
                    ignored and no register request is served.
+                   ``sample_en`` is ignored at the first two
+                   ``core_clk`` edges at which ``core_rst_n`` is high,
+                   and sample 0 is the first one accepted after them.
 ``reg_rst_n``      Clears the ``reg_clk`` side of the register port.
                    ``reg_ack`` and ``reg_rdata`` are 0. A request in
                    flight is completed or dropped by the core whole.
