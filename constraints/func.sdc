@@ -138,13 +138,6 @@ set_max_delay 37.037 -ignore_clock_latency -from [get_ports reg_rst_n]
 # No hold relation exists between the reset pin and any clock.
 set_false_path -hold -from [get_ports reg_rst_n]
 
-# The synchronized core reset also clears u_alive_sync on the reg_clk side.
-# Its release there needs no timing, since the alive flag is still 0 then,
-# so one reg_clk period bounds it.
-set_max_delay 37.037 -ignore_clock_latency -from [get_cells u_core_rst_sync.u_sync.stage2*] -to [get_clocks reg_clk]
-# The alive flag is 0 while this reset is released, so hold is not timed.
-set_false_path -hold -from [get_cells u_core_rst_sync.u_sync.stage2*] -to [get_clocks reg_clk]
-
 # ============================================================================
 # Register port crossings
 # ============================================================================

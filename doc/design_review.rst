@@ -121,7 +121,7 @@ the enables one cycle late.
      - An abandon between the selector's result and step ``p`` leaves the result pending in the closed placement unit, which applies it later.
      - high
      - No fault: placement registers do not change at an abandon in either release. The step needs the selection phase, which the abandon ends, and the next result replaces the pending one. The plan now says so.
-     - gate check, ``sync`` run (``EST_EN`` cleared in an estimate's second pass, and an unlock). No run abandons between the result and step ``p``.
+     - gate check, ``sync`` run (``EST_EN`` cleared in an estimate's second pass, and an unlock), ``est_clear_c`` run (``EST_EN`` cleared between the result and step ``p``).
    * - G2
      - Step ``p`` comes one sample after a line start, and a gap in ``sample_en`` separates them while the gate is closed.
      - medium

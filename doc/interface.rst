@@ -69,19 +69,28 @@ The table states what each reset does to a transfer.
 ==========================  ==================================================
 Event                       Outcome
 ==========================  ==================================================
-``core_rst_n`` active       No request is served and ``reg_ack`` does not
-                            rise. A request raised during the reset, or one
-                            that was in flight, is served once the reset
-                            ends, with the register values after reset. The
-                            reset clears the ``reg_clk`` copy of the core's
-                            alive flag at once, and touches no other
+``core_rst_n`` active       No request is served. The reset clears the
+                            core's alive flag, and the ``reg_clk`` side
+                            learns of the reset only when that flag has
+                            passed its two-flop synchronizer, so it can
+                            still take an acknowledge at the first two
+                            ``reg_clk`` edges after ``core_rst_n`` falls.
+                            ``reg_ack`` rises at no later edge of the reset.
+                            A request raised during the reset, or one in
+                            flight whose acknowledge was not taken by then,
+                            is served once the reset ends, with the register
+                            values after reset. The reset touches no
                             ``reg_clk`` flop and not ``reg_rdata``.
-acknowledge in flight at    If ``reg_ack`` had risen before the reset, the
-a core reset                transfer completes with the read data captured
-                            before it, and the request has already been
-                            withdrawn from the core. Otherwise the request
-                            is served again after the reset. In both cases
-                            the host sees exactly one acknowledge.
+acknowledge in flight at    An acknowledge taken before the reset or at the
+a core reset                first two ``reg_clk`` edges after it completes
+                            the transfer. A read returns the data captured
+                            before the reset, and a write has been performed
+                            before the reset clears the register. Any other
+                            request is served again after the reset. In
+                            every case the host sees exactly one
+                            acknowledge. Where ``core_rst_n`` falls within
+                            the setup window of a ``reg_clk`` edge, that
+                            edge can count as one before the reset.
 ``reg_rst_n`` active        The handshake on the ``reg_clk`` side is cleared,
                             ``reg_ack`` and ``reg_rdata`` are 0, and no new
                             request is accepted. The held command words keep
@@ -95,8 +104,8 @@ a core reset                transfer completes with the read data captured
 Each reset must be held for at least four ``reg_clk`` cycles (148 ns). The
 bound is set by the longer path that a reset must clear: a request level
 reaches the core after two ``core_clk`` cycles of synchronizer (12.5 ns)
-and an acknowledge level reaches the ``reg_clk`` side after two
-``reg_clk`` cycles (74 ns). Four ``reg_clk`` cycles cover both
+and an acknowledge level or the core's alive flag reaches the ``reg_clk``
+side after two ``reg_clk`` cycles (74 ns). Four ``reg_clk`` cycles cover both
 synchronizers with one cycle of margin on each side, and also cover the
 two-cycle release of each reset synchronizer.
 

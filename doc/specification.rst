@@ -140,8 +140,8 @@ so that no SRAM word is used before it has been written.
 The detector slices each input sample at the register threshold
 ``SYNC_THRESH``: ``low(n) = x(n) < SYNC_THRESH``, with ``low(-1) = 0``. A
 falling edge at ``n`` is ``low(n) = 1`` and ``low(n - 1) = 0``. The line
-counter ``lag(n)`` counts samples since the last line start: it is 0 at a
-line start and ``lag(n - 1) + 1`` otherwise, saturating at 4095. Let
+counter ``lag(n)`` is 0 at a real line start, 4 at a flywheel start and
+``lag(n - 1) + 1`` otherwise, saturating at 4095. Let
 ``q = lag(n - 1) + 1`` (4095 at most), the line period if sample ``n`` starts
 a line. After reset ``lag`` is 4095 and the detector is unlocked.
 
@@ -154,6 +154,11 @@ unlocked       falling edge and ``q >= 1024``                     real
 locked         falling edge and ``q >= LEN - 4``                  real
 locked         no such edge and ``q = LEN + 4``                   flywheel
 =============  =================================================  ====================
+
+A flywheel start is placed four samples after the expected line start, so
+that a late sync edge is still taken as real. Its ``lag`` of 4 counts from
+the expected start, so the line grid of the last real line start holds
+through missing sync pulses.
 
 The detector locks at a real line start whose period ``q`` and the period of
 the previous real line start, both from real starts in unlocked state, are
@@ -170,9 +175,9 @@ run (section 4.2).
 
 From each real line start on, the detector counts the run of consecutive
 ``low`` samples that begins at it (the line-start sample counts as 1), up
-to 4095. A run still going at the next line start ends there. When the run
-ends, a run of ``BROAD_MIN`` or more marks the line as broad
-(a vertical sync line). A shorter run sets ``SYNC_WIDTH = min(run, 255)``.
+to 4095. A run still going at the next line start, real or flywheel, ends
+there. When the run ends, a run of ``BROAD_MIN`` or more marks the line as
+broad (a vertical sync line). A shorter run sets ``SYNC_WIDTH = min(run, 255)``.
 ``W``, the sync width used by a line, is ``SYNC_WIDTH`` as it stood at that
 line's start.
 
@@ -270,44 +275,94 @@ The selector reads the words of each pass in ascending lag order, ``s(0)``
 to ``s(767)`` over the three passes, and decides every rule below in that
 order.
 
+The sync pulse and every echo of it leave two peaks of one shape in ``s``:
+the falling edge, and the trailing edge ``Wc`` lags later with the
+opposite sign. An echo of gain ``a`` at delay ``d`` peaks at ``Lm + d``
+with about ``a * M``.
+
 1. Main peak. ``Lm`` is the first lag in 0 to 7 with the largest ``s``, and
    ``M = s(Lm)``. The estimate fails if ``M <= 0``. The threshold is
    ``TH = M >>> PEAK_SHIFT``.
 2. Local peaks. Lag ``L`` from ``max(Lm + 3, 8)`` to 767 is a local
    peak when ``|s(L)| > |s(L - 1)|`` and ``|s(L)| >= |s(L + 1)|``, with
    ``s(768) = 0``.
-3. Trailing edges. Each sync edge or echo at lag ``q`` is followed by the
-   opposite edge of its pulse at ``q + W``, of the same size and opposite
-   sign. The selector therefore keeps the eight most recent resolved peaks
-   (lag and remainder), starting with ``(Lm, M)``. For a local peak at
-   ``L``, the remainder is ``u = s(L) + a``. ``a`` is the remainder of the
-   latest resolved peak whose lag lies within 2 of ``L - W``, provided
-   that ``s(L)`` and ``a`` have opposite signs and ``2 |s(L)| >= |a|``.
-   Otherwise ``a`` is 0. The window of 2 allows for an echo a few samples
-   from a trailing edge, whose response overlaps it and moves its peak.
-   The sign and size conditions keep a small noise peak from taking over
-   a remainder, which would otherwise start a chain of false peaks one
-   sync width apart.
-4. A local peak with ``|u| >= TH`` is resolved and joins the recent
-   list. A resolved peak at ``Lm + 10`` or later is also offered to the
-   candidate list, which keeps the six largest ``|u|``, ties going to the
-   lower lag. Its delay is ``L - Lm``.
+3. Peak lag. Each peak is located to half a lag by ``h(L)``, which is +1
+   when ``|s(L)| - |s(L - 1)| > 4 (|s(L)| - |s(L + 1)|)``, -1 when
+   ``|s(L)| - |s(L + 1)| > 4 (|s(L)| - |s(L - 1)|)``, and 0 otherwise.
+   ``h(Lm)`` is formed the same way, and is 0 when ``Lm = 0``. The lag of
+   a local peak is ``P = L + 1`` when ``h(L) - h(Lm) = 2``, ``P = L - 1``
+   when ``h(L) - h(Lm) = -2``, and ``P = L`` otherwise.
+4. Sync trailing edge. The first local peak from ``Lm + W - 8`` on with
+   ``s(L) < 0`` and ``2 |s(L)| >= M`` is the sync pulse's trailing edge,
+   at ``Lt = P``. It sets the pulse width ``Wc = Lt - Lm`` and the
+   leftover ``at = s(L) + M``, and it is not resolved. When no local peak
+   qualifies up to ``Lm + W + 8``, ``Wc = W`` from there on and there is
+   no ``Lt``. Until ``Wc`` is set, every local peak has ``a = 0``.
+5. Remainder. The selector keeps the eight most recent resolved peaks
+   (lag and remainder). For a local peak, the remainder is
+   ``u = sat24(s(L) + a)``. ``a`` is the remainder of the latest resolved
+   peak within 2 of ``P - Wc``. It is taken whatever its sign and size
+   when that peak lies at exactly ``P - Wc``, and otherwise only when
+   ``s(L)`` and ``a`` have opposite signs and ``2 |s(L)| >= |a|``.
+   Otherwise ``a`` is 0.
+6. Echo at the sync trailing edge. A local peak with ``a = 0`` is the
+   trailing edge of an echo at lag ``P - Wc`` when ``|P - Wc - Lt| <= 8``,
+   ``|at| >= TH >>> 3``, and ``at`` and ``s(L)`` have opposite signs. The
+   local peak is not resolved. The echo is resolved with
+   ``u = sat24(-s(L))`` when ``|u| >= TH``, and is offered as in rule 8
+   at lag ``P - Wc``, but it does not join the recent list.
+7. Main peak's flank. With ``TAPS`` of 7 or less, once ``Lt`` is known,
+   ``f(k) = sat24(s(Lm + k) + s(Lt + h(Lm) - k))`` is formed for ``k``
+   from ``TAPS + 1`` to 10. Each ``k`` from ``TAPS + 2`` to 9 with
+   ``|f(k)| > |f(k - 1)|``, ``|f(k)| >= |f(k + 1)|`` and ``|f(k)| >= TH``
+   is resolved with ``u = f(k)`` at lag ``Lm + k``, moved as in rule 3 by
+   the ``h`` of ``f(k - 1)``, ``f(k)`` and ``f(k + 1)``. It is offered to
+   the candidate list, but it does not join the recent list.
+8. Any other local peak with ``|u| >= TH`` is resolved at lag ``P`` and
+   joins the recent list. A resolved peak at ``Lm + 10`` or later is also
+   offered to the candidate list, which keeps the six largest ``|u|``,
+   ties going to the lower lag. The delay of a candidate is its lag less
+   ``Lm``.
 
-This cancels the sync pulse's own trailing edge at ``Lm + W`` exactly,
-whatever the noise, and it keeps a real echo that coincides with a
-trailing edge while dropping that echo's own trailing edge.
+The slicer's run ``W`` moves by several samples when an echo or noise
+falls on a sloped sync edge, so it only bounds the search for the
+trailing edge. On the correlator, the trailing edge of every pulse lies
+exactly ``Wc`` lags after its falling edge. The remainder at exactly
+``P - Wc`` is therefore taken whatever its sign and size. An echo that
+starts where another ends leaves the difference of the two there, for
+example -0.03 ``M`` for an echo of +0.12 that starts 44 lags after one of
++0.15. A peak within 2 lags of ``P - Wc`` has been moved by an
+overlapping response, and there the sign and size conditions keep a
+small noise peak from taking over a remainder, which would otherwise
+start a chain of false peaks one sync width apart.
 
-A peak before ``Lm + 10`` belongs to a near echo, which the near group
-covers. It is resolved only so that its trailing edge, ``W`` lags later,
-finds its remainder. A negative near echo does not merge with the main
-peak. At delay 5 and gain -61/256 it leaves a peak of -15620 at lag 10
-against ``M = 114984`` (run P2). Before this rule, its trailing edge of
-+15620 at lag 54 was taken as an echo at delay 52, and far group A was
-placed on it (run P1).
-Lag 8 is the first lag after the main-peak search, when ``Lm`` and
-``TH`` are known. The bound ``Lm + 3`` keeps a near peak out of the
-window of 2 around the main peak, so the sync pulse's trailing edge
-still takes the remainder of ``(Lm, M)``.
+The peak of a sloped edge can be flat over two lags, so the input's
+rounding decides which of the two is the larger. The half-lag rule gives
+an echo the main peak's place on the flat top, so its delay ``P - Lm``
+does not depend on that rounding.
+
+An echo within 8 lags of the sync trailing edge merges with it, for
+example one of -0.18 at delay 39 or of +0.164 at delay 46, and leaves no
+peak of its own. It is found at its own trailing edge, ``Wc`` lags later.
+``s(Lt)`` holds the negative of ``M``, near echoes included, so the
+leftover ``at`` is close to 0 unless an echo lies near ``Lt``. Its sign
+and size keep an echo that lies about ``2 Wc`` after the main peak from
+being taken for such a trailing edge.
+
+With ``TAPS`` of 7 or less the far groups must reach delays ``TAPS + 2``
+to 9, whose echoes lie on the main peak's flank and form no local peak.
+The left side of the sync trailing edge carries the main peak's shape
+without the near echoes, so ``f`` holds the near echoes alone. An echo at
+delay ``Wc - k`` also shows in ``f(k)``. With ``TAPS`` of 8 or more the
+near group covers every delay up to 9 and rule 7 does not apply.
+
+A peak before ``Lm + 10`` otherwise belongs to a near echo, which the
+near group covers. It is resolved only so that its trailing edge, ``Wc``
+lags later, finds its remainder. A negative near echo does not merge with
+the main peak. At delay 5 and gain -61/256 it leaves a peak of -15620 at
+lag 10 against ``M = 114984`` (run P2). Lag 8 is the first lag after the
+main-peak search, when ``Lm`` and ``TH`` are known. The bound ``Lm + 3``
+leaves the top of the main peak to rule 1.
 
 5.5 Placement
 -------------
@@ -371,16 +426,18 @@ reads the words, from the second sample of the line in which it reads them
 and within 700 ``core_clk`` cycles of it. ``PEAK_SHIFT`` is taken
 when pass 0 is read. The pass field of ``STATUS`` reads 0 while no
 estimate runs, keeps the last pass between eligible lines, and reads 3 on
-the selection line. An estimate is abandoned at once when ``EST_EN`` is
-cleared or the detector unlocks, a pending result included.
+the selection line. An estimate is abandoned at once when the detector
+unlocks, a pending result included. A write that clears ``EST_EN``
+abandons the estimate and any pending result by the next sample, also
+when ``EST_EN`` is set again before that sample.
 
 The running bit and the pass field change with the sample that starts a
-line (``lag`` 0): a read after that sample and before the next returns the
-values of the line that it starts, so the running bit is set from the
-first sample of an estimate's first line, the pass field steps on the
-first sample of each pass's first line and of the selection line, and
-both return to 0 from the first sample of the line after the selection
-line unless a new estimate starts there. Release 1.0 changes them one
+line (``lag`` 0, or 4 at a flywheel start): a read after that sample and
+before the next returns the values of the line that it starts, so the
+running bit is set from the first sample of an estimate's first line, the
+pass field steps on the first sample of each pass's first line and of
+the selection line, and both return to 0 from the first sample of the
+line after the selection line unless a new estimate starts there. Release 1.0 changes them one
 sample later, with the line's second sample. Release 1.1 corrects this by
 a change in metal, and release 2.0 carries the correction in its RTL.
 
@@ -660,7 +717,9 @@ and core-alive levels each pass a two-flop synchronizer (``gcr_sync2``).
 The command words and the read-data word are held stable while the
 synchronized level that qualifies them is high, so they cross without a
 synchronizer. Each reset is asserted asynchronously and released through a
-two-flop reset synchronizer of its own clock.
+two-flop reset synchronizer of its own clock. It clears flops of that clock
+alone, so the ``reg_clk`` side learns of a core reset only when the
+core-alive level, which the reset clears, has passed its synchronizer.
 
 8.3 Scan
 --------

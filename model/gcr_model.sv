@@ -17,6 +17,9 @@ package gcr_model_pkg;
   localparam int RECENT     = 8;
   localparam int CANDIDATES = 6;
 
+  // lag of a flywheel start, which comes four samples after the expected one
+  localparam int FLYWHEEL_LAG = 4;
+
   // register offsets of a channel
   localparam int REG_CTRL           = 'h00;
   localparam int REG_SYNC_THRESH    = 'h01;
@@ -351,6 +354,7 @@ package gcr_model_pkg;
     longint      pass_sum [LAGS];
     bit          select_wait;
     int          apply_step;
+    bit          est_cleared;
     estimate_t   result;
 
     localparam int ACTION_KEEP  = 0;
@@ -447,6 +451,7 @@ package gcr_model_pkg;
       line_scheduled = 0;
       select_wait    = 0;
       apply_step     = -1;
+      est_cleared    = 0;
       result         = new();
       foreach (sram[i]) begin
         sram[i]    = '0;
@@ -603,6 +608,52 @@ package gcr_model_pkg;
       return 1;
     endfunction
 
+    // Half-lag place of a peak from its magnitude and its neighbours'
+    function int half_lag(input longint left, input longint here, input longint right);
+      if (here - left > 4 * (here - right))
+        return 1;
+      if (here - right > 4 * (here - left))
+        return -1;
+      return 0;
+    endfunction
+
+    // A peak moves by a lag only where its half-lag place and the main
+    // peak's differ by a whole lag.
+    function int peak_lag(input int lag, input int half, input int half_main);
+      if (half - half_main == 2)
+        return lag + 1;
+      if (half - half_main == -2)
+        return lag - 1;
+      return lag;
+    endfunction
+
+    // Candidates stay ordered by falling |u|, ties by rising lag, whatever
+    // the order in which they are offered.
+    function void offer(ref int cand_lag [CANDIDATES], ref longint cand_u [CANDIDATES], ref int cand_count,
+                        input int lag, input longint u);
+      int position;
+      if (cand_count == CANDIDATES &&
+          (abs_long(u) < abs_long(cand_u[CANDIDATES - 1]) ||
+           (abs_long(u) == abs_long(cand_u[CANDIDATES - 1]) && lag >= cand_lag[CANDIDATES - 1])))
+        return;
+      if (cand_count < CANDIDATES)
+        cand_count++;
+      position = cand_count - 1;
+      while (position > 0 &&
+             (abs_long(cand_u[position - 1]) < abs_long(u) ||
+              (abs_long(cand_u[position - 1]) == abs_long(u) && cand_lag[position - 1] > lag))) begin
+        cand_lag[position] = cand_lag[position - 1];
+        cand_u[position]   = cand_u[position - 1];
+        position--;
+      end
+      cand_lag[position] = lag;
+      cand_u[position]   = u;
+    endfunction
+
+    function longint sum_at(input longint sums [LAGS], input int lag);
+      return (lag >= 0 && lag < LAGS) ? sums[lag] : 0;
+    endfunction
+
     function estimate_t analyse(input longint sums [LAGS]);
       estimate_t outcome;
       int        main_lag;
@@ -614,6 +665,10 @@ package gcr_model_pkg;
       int        cand_lag [CANDIDATES];
       longint    cand_u   [CANDIDATES];
       int        cand_count;
+      int        half_main;
+      int        width;
+      int        trail_lag;
+      longint    leftover;
       longint    best_sum;
       int        best_mask;
       int        best_start [3];
@@ -640,64 +695,102 @@ package gcr_model_pkg;
       end
       threshold = main_value >>> peak_shift;
 
+      half_main = 0;
+      if (main_lag > 0)
+        half_main = half_lag(abs_long(sums[main_lag - 1]), main_value, abs_long(sums[main_lag + 1]));
+
       // local peaks, trailing edges and candidates
-      recent_count = 1;
-      recent_lag[0] = main_lag;
-      recent_rem[0] = main_value;
-      cand_count = 0;
+      recent_count = 0;
+      cand_count   = 0;
+      width        = -1;
+      trail_lag    = -1;
+      leftover     = 0;
       for (int l = max_int(main_lag + 3, 8); l < LAGS; l++) begin
         longint here;
         longint left;
         longint right;
+        int     lag;
+        longint remainder;
+        bit     linked;
+        longint u;
+
+        if (width < 0 && l > main_lag + w_latched + 8)
+          width = w_latched;
         here  = abs_long(sums[l]);
         left  = abs_long(sums[l - 1]);
-        right = (l == LAGS - 1) ? 0 : abs_long(sums[l + 1]);
-        if (here > left && here >= right) begin
-          longint remainder;
-          longint u;
-          remainder = 0;
+        right = abs_long(sum_at(sums, l + 1));
+        if (!(here > left && here >= right))
+          continue;
+        lag = peak_lag(l, half_lag(left, here, right), half_main);
+
+        // sync trailing edge, and the main peak's flank against it
+        if (width < 0 && l >= main_lag + w_latched - 8 && sums[l] < 0 && 2 * here >= main_value) begin
+          trail_lag = lag;
+          width     = trail_lag - main_lag;
+          leftover  = sums[l] + main_value;
+          if (TAPS <= 7) begin
+            longint flank [11];
+            for (int k = TAPS + 1; k <= 10; k++)
+              flank[k] = sat_bits(sum_at(sums, main_lag + k) + sum_at(sums, trail_lag + half_main - k), 24);
+            for (int k = TAPS + 2; k <= 9; k++) begin
+              if (abs_long(flank[k]) > abs_long(flank[k - 1]) && abs_long(flank[k]) >= abs_long(flank[k + 1]) &&
+                  abs_long(flank[k]) >= threshold)
+                offer(cand_lag, cand_u, cand_count,
+                      peak_lag(main_lag + k, half_lag(abs_long(flank[k - 1]), abs_long(flank[k]), abs_long(flank[k + 1])),
+                               half_main),
+                      flank[k]);
+            end
+          end
+          continue;
+        end
+
+        // remainder at exactly one pulse width back, else within 2 of it
+        remainder = 0;
+        linked    = 0;
+        if (width >= 0) begin
           for (int i = recent_count - 1; i >= 0; i--) begin
             int distance;
-            distance = recent_lag[i] - (l - w_latched);
-            // Only the latest peak in the window is tried. When its sign or
-            // size does not match, no remainder is taken from an older one.
+            distance = recent_lag[i] - (lag - width);
+            // Only the latest peak in the window is tried. When it lies off
+            // P - Wc and its sign or size does not match, no remainder is
+            // taken from an older one.
             if (distance >= -2 && distance <= 2) begin
-              if (sgn(recent_rem[i]) == -sgn(sums[l]) && 2 * abs_long(sums[l]) >= abs_long(recent_rem[i]))
+              if (distance == 0 ||
+                  (sgn(recent_rem[i]) == -sgn(sums[l]) && 2 * here >= abs_long(recent_rem[i]))) begin
                 remainder = recent_rem[i];
+                linked    = 1;
+              end
               break;
             end
           end
-          u = sums[l] + remainder;
-          if (abs_long(u) >= threshold) begin
-            // recent list, oldest dropped
-            if (recent_count == RECENT) begin
-              for (int i = 0; i < RECENT - 1; i++) begin
-                recent_lag[i] = recent_lag[i + 1];
-                recent_rem[i] = recent_rem[i + 1];
-              end
-              recent_count--;
-            end
-            recent_lag[recent_count] = l;
-            recent_rem[recent_count] = u;
-            recent_count++;
+        end
 
-            // Near peaks only cancel their own trailing edges. The
-            // candidate list ranks by |u|, ties going to the lower lag.
-            if (l >= main_lag + 10 &&
-                (cand_count < CANDIDATES || abs_long(u) > abs_long(cand_u[CANDIDATES - 1]))) begin
-              int position;
-              if (cand_count < CANDIDATES)
-                cand_count++;
-              position = cand_count - 1;
-              while (position > 0 && abs_long(cand_u[position - 1]) < abs_long(u)) begin
-                cand_lag[position] = cand_lag[position - 1];
-                cand_u[position]   = cand_u[position - 1];
-                position--;
-              end
-              cand_lag[position] = l;
-              cand_u[position]   = u;
+        // trailing edge of an echo hidden by the sync trailing edge
+        if (!linked && trail_lag >= 0 && lag - width - trail_lag >= -8 && lag - width - trail_lag <= 8 &&
+            sgn(leftover) != 0 && sgn(leftover) == -sgn(sums[l]) && abs_long(leftover) >= (threshold >>> 3)) begin
+          u = sat_bits(-sums[l], 24);
+          if (abs_long(u) >= threshold && lag - width >= main_lag + 10)
+            offer(cand_lag, cand_u, cand_count, lag - width, u);
+          continue;
+        end
+
+        u = sat_bits(sums[l] + remainder, 24);
+        if (abs_long(u) >= threshold) begin
+          // recent list, oldest dropped
+          if (recent_count == RECENT) begin
+            for (int i = 0; i < RECENT - 1; i++) begin
+              recent_lag[i] = recent_lag[i + 1];
+              recent_rem[i] = recent_rem[i + 1];
             end
+            recent_count--;
           end
+          recent_lag[recent_count] = lag;
+          recent_rem[recent_count] = u;
+          recent_count++;
+
+          // Near peaks only cancel their own trailing edges.
+          if (lag >= main_lag + 10)
+            offer(cand_lag, cand_u, cand_count, lag, u);
         end
       end
 
@@ -915,7 +1008,7 @@ package gcr_model_pkg;
         // are set from it.
         if (run_active)
           end_run();
-        lag           = 0;
+        lag           = real_start ? 0 : FLYWHEEL_LAG;
         vline         = broad ? 0 : min_int(vline + 1, 255);
         broad         = 0;
         line_w        = sync_width;
@@ -951,7 +1044,7 @@ package gcr_model_pkg;
 
     function void estimate_step(input int step);
       int stage;
-      if (!ctrl[0] || !locked) begin
+      if (!locked) begin
         if (running || select_wait || apply_step >= 0)
           abandon();
       end
@@ -1071,6 +1164,14 @@ package gcr_model_pkg;
       in_blank = locked && line_real && lag >= line_w + 4 && lag < blank_end && run < line_w + 4;
       win_hist[n & 7]   = in_sync || in_blank;
       esign_hist[n & 7] = error_sign(y - (in_sync ? sync_tip : 0));
+
+      // A clear of EST_EN since the last step abandons the estimate ahead of
+      // the placements, so that it also cancels a result due at this step.
+      if (!ctrl[0] || est_cleared) begin
+        if (running || select_wait || apply_step >= 0)
+          abandon();
+      end
+      est_cleared = 0;
 
       // placements taking effect at this step
       for (int g = 0; g < 3; g++)
@@ -1218,7 +1319,11 @@ package gcr_model_pkg;
     // step of that count, which leaves the counter at 1.
     function void write(input int offset, input int data);
       case (offset)
-        REG_CTRL:           ctrl           = data & 7;
+        REG_CTRL: begin
+          ctrl = data & 7;
+          if (!ctrl[0])
+            est_cleared = 1;
+        end
         REG_SYNC_THRESH:    sync_thresh    = int'(sext(data, 10));
         REG_SYNC_TIP:       sync_tip       = int'(sext(data, 12));
         REG_BLANK_END:      blank_end      = data & 'hFFF;

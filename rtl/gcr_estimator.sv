@@ -69,6 +69,18 @@ module gcr_estimator
     end
   end
 
+  // A clear of EST_EN between two samples is kept until the next one, so a
+  // clear that is undone before then still abandons the estimate.
+  logic est_cleared_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      est_cleared_q <= 1'b0;
+    end else begin
+      est_cleared_q <= !en_q && (est_cleared_q || !est_en);
+    end
+  end
+
   // ============================================================================
   // Correlator
   // ============================================================================
@@ -165,15 +177,20 @@ module gcr_estimator
   logic [5:0] lines_latched_q;
   logic       acc_line_q;
   logic       first_line_q;
+  logic       line_abandon;
   logic       abandon;
   logic       pass_end;
   logic       sel_set;
   logic       estimate_begin;
 
-  assign abandon        = !est_en_q || !locked;
+  // A line start is taken with the EST_EN of its own sample, as the detector
+  // takes its registers. A clear of EST_EN since that sample abandons the
+  // estimate and its step p at the next sample, without waiting for est_en_q.
+  assign line_abandon   = !est_en_q || !locked;
+  assign abandon        = line_abandon || !est_en || est_cleared_q;
   assign pass_end       = (phase_q == PHASE_ACCUMULATE) && (count_q == lines_latched_q);
-  assign sel_set        = en_q && !abandon && line_start && eligible && pass_end;
-  assign estimate_begin = en_q && !abandon && line_start && eligible && ((phase_q == PHASE_IDLE) || (phase_q == PHASE_SELECT));
+  assign sel_set        = en_q && !line_abandon && line_start && eligible && pass_end;
+  assign estimate_begin = en_q && !line_abandon && line_start && eligible && ((phase_q == PHASE_IDLE) || (phase_q == PHASE_SELECT));
 
   // Step p of a completed estimate is the sample after the first line start
   // that follows the selection line start.
@@ -239,7 +256,7 @@ module gcr_estimator
     phase_status = phase_q;
     pass_status  = pass_q;
     if (line_start) begin
-      if (abandon) begin
+      if (line_abandon) begin
         phase_status = PHASE_IDLE;
       end else if (eligible) begin
         case (phase_q)

@@ -31,7 +31,6 @@ module gcr_reg_port (
   logic [15:0] wdata_q;
   logic        req_level_q;
   logic        ack_sync;
-  logic        alive_rst_n;
   logic        alive_sync;
   logic        ack_taken;
   logic        accept;
@@ -76,15 +75,13 @@ module gcr_reg_port (
     .q     (ack_sync)
   );
 
-  // The core reset clears the alive flag on this side at once, so an
-  // acknowledge still inside u_ack_sync at a core reset is never taken and
-  // the request stays up to be served after the reset. Its release needs no
-  // timing because core_alive_q is still 0 when it comes.
-  assign alive_rst_n = reg_rst_n & core_rst_n;
-
+  // A core reset reaches this side only through u_alive_sync, so every
+  // reg_clk flop sees it at the same edge. An acknowledge that u_ack_sync
+  // delivers before alive_sync falls still completes its request, and any
+  // other request is served again after the reset.
   gcr_sync2 u_alive_sync (
     .clk   (reg_clk),
-    .rst_n (alive_rst_n),
+    .rst_n (reg_rst_n),
     .d     (core_alive_q),
     .q     (alive_sync)
   );

@@ -26,6 +26,10 @@ module gcr_sync_detect
 
   localparam logic [LAG_W-1:0] LAG_MAX = '1;
 
+  // A flywheel start comes four samples after the expected start, so its
+  // lag is 4 and the next line keeps the grid of the last real start.
+  localparam logic [LAG_W-1:0] FLYWHEEL_LAG = LAG_W'(4);
+
   // ---------------------------------------------------------------- state
   logic             low_q;
   logic [2:0]       miss_q;
@@ -100,7 +104,7 @@ module gcr_sync_detect
   logic       run_short;
   logic [7:0] width_next;
 
-  assign run_end    = run_active_q && !low;
+  assign run_end    = run_active_q && (!low || flywheel_start);
   assign broad_mark = run_end && (run_q >= broad_min);
   assign line_broad = broad_q || broad_mark;
 
@@ -148,7 +152,7 @@ module gcr_sync_detect
     end else if (en_q) begin
       low_q      <= low;
       line_start <= start;
-      lag        <= start ? '0 : period;
+      lag        <= start ? (flywheel_start ? FLYWHEEL_LAG : '0) : period;
       locked     <= locked_next;
       sync_width <= width_next;
 

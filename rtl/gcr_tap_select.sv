@@ -60,11 +60,12 @@ module gcr_tap_select
   output logic [EST_W-1:0] res_main_1
 );
 
-  // A remainder takes a only when s(L) and a have opposite signs and
-  // |a| <= 2 |s(L)|, which leaves |u| <= |s(L)|. Every remainder therefore
-  // fits the width of a sum.
+  // Every remainder saturates to the width of a sum.
   localparam int REM_W      = EST_W;
   localparam int LINK_SPAN  = 2;
+  localparam int TRAIL_SPAN = 8;
+  localparam int HIDE_SPAN  = 8;
+  localparam int FLANK_END  = 10;
   localparam int TARGETS    = 2 * LINK_SPAN + 1;
   localparam int MAG_W      = 32;
   localparam int SET_W      = 34;
@@ -157,8 +158,15 @@ module gcr_tap_select
     logic                             main_fail;
     logic                             uncorr;
     logic [EST_W-1:0]                 prev_mag;
+    logic [EST_W:0]                   prev_rise;
     logic                             prev_rising;
     logic [EST_W-1:0]                 prev_s;
+    logic [1:0]                       half_main;
+    logic                             width_set;
+    logic [8:0]                       width;
+    logic                             trail_valid;
+    logic                             leftover_neg;
+    logic                             leftover_big;
     logic [RECENT-1:0]                recent_valid;
     logic [RECENT-1:0][9:0]           recent_lag;
     logic [RECENT-1:0][REM_W-1:0]     recent_rem;
@@ -231,60 +239,155 @@ module gcr_tap_select
   end
 
   // ---------------------------------------------------------------- magnitude
+  // mag_step_q is |s(w)| - |s(w - 1)|, taken against the word before, which
+  // is still in this stage or already in prev_mag.
   logic                    mag_valid_q;
   logic signed [EST_W-1:0] mag_s_q;
   logic [EST_W-1:0]        mag_q;
+  logic signed [EST_W:0]   mag_step_q;
   logic [9:0]              mag_lag_q;
+  logic [EST_W-1:0]        in_mag;
+  logic [EST_W-1:0]        last_mag;
+
+  assign in_mag   = in_s_q[EST_W-1] ? EST_W'(-in_s_q) : EST_W'(in_s_q);
+  assign last_mag = mag_valid_q ? mag_q : work_q.prev_mag;
 
   always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       mag_valid_q <= 1'b0;
       mag_s_q     <= '0;
       mag_q       <= '0;
+      mag_step_q  <= '0;
       mag_lag_q   <= '0;
     end else begin
       mag_valid_q <= in_valid_q;
       if (in_valid_q) begin
-        mag_s_q   <= in_s_q;
-        mag_q     <= in_s_q[EST_W-1] ? EST_W'(-in_s_q) : EST_W'(in_s_q);
-        mag_lag_q <= in_lag_q;
+        mag_s_q    <= in_s_q;
+        mag_q      <= in_mag;
+        mag_step_q <= $signed({1'b0, in_mag}) - $signed({1'b0, last_mag});
+        mag_lag_q  <= in_lag_q;
       end
     end
   end
 
   // ---------------------------------------------------------------- local peak
   // The word at mag_lag_q decides lag L = mag_lag_q - 1. prev_rising holds
-  // |s(L)| > |s(L - 1)|, which is all that lag L - 1 is still needed for.
+  // |s(L)| > |s(L - 1)|, prev_rise that rise itself, and mag_step_q the
+  // step |s(L + 1)| - |s(L)|, which is the fall after L negated.
   logic                     peak_found;
+  logic [1:0]               peak_half;
+  logic                     place_up;
+  logic                     place_down;
+  logic signed [11:0]       peak_offset;
+  logic                     trail_found;
+  logic                     link_open;
+  logic [9:0]               link_width;
+  logic signed [10:0]       target_base;
+  logic [6:0][10:0]         target_span;
+  logic signed [11:0]       trail_base;
+  logic [2:0]               trail_near;
+  logic [2:0][9:0]          place_lag;
+  logic [2:0][8:0]          place_width;
+  logic [9:0]               peak_place;
+  logic [8:0]               trail_width;
   logic                     peak_valid_q;
   logic [9:0]               peak_lag_q;
   logic signed [EST_W-1:0]  peak_s_q;
   logic [TARGETS-1:0][10:0] peak_target_q;
-  logic signed [10:0]       target_centre;
+  logic                     peak_open_q;
+  logic                     peak_near_trail_q;
 
-  // Near peaks start at lag 8, once the main peak and the recent list are
+  // +1 (01) when the rise into a peak is more than four times the fall
+  // after it, -1 (11) for the reverse, else 0. With the step after the peak
+  // (the fall negated), these are rise + 4 step > 0 and step + 4 rise < 0.
+  function automatic logic [1:0] half_lag(input logic signed [EST_W:0] rise, input logic signed [EST_W:0] step);
+    logic signed [EST_W+3:0] rise_test;
+    logic signed [EST_W+3:0] fall_test;
+    rise_test = (EST_W + 4)'(rise) + ((EST_W + 4)'(step) <<< 2);
+    fall_test = (EST_W + 4)'(step) + ((EST_W + 4)'(rise) <<< 2);
+    if (rise_test > 0)
+      half_lag = 2'b01;
+    else if (fall_test < 0)
+      half_lag = 2'b11;
+    else
+      half_lag = 2'b00;
+  endfunction
+
+  // Near peaks start at lag 8, once the main peak and its threshold are
   // final, and at least three lags after the main peak.
   assign peak_found = mag_valid_q
                    && (mag_lag_q >= 10'd9)
                    && (mag_lag_q >= 10'(work_q.main_lag) + 10'd4)
                    && work_q.prev_rising
-                   && (work_q.prev_mag >= mag_q);
+                   && (mag_step_q <= 0);
 
-  assign target_centre = $signed({1'b0, mag_lag_q}) - 11'sd1 - $signed({3'b000, width_q});
+  assign peak_half  = half_lag($signed(work_q.prev_rise), mag_step_q);
+  assign place_up   = (peak_half == 2'b01) && (work_q.half_main == 2'b11);
+  assign place_down = (peak_half == 2'b11) && (work_q.half_main == 2'b01);
+
+  // The sync trailing edge is sought within TRAIL_SPAN of Lm + W. Until it
+  // is found, or the search has passed, no peak takes a remainder.
+  assign peak_offset = $signed({2'b00, mag_lag_q}) - 12'sd1 - $signed({9'd0, work_q.main_lag})
+                     - $signed({4'd0, width_q});
+  assign trail_found = peak_found && !work_q.width_set
+                    && (peak_offset >= -12'(TRAIL_SPAN)) && (peak_offset <= 12'(TRAIL_SPAN))
+                    && work_q.prev_s[EST_W-1]
+                    && ({1'b0, work_q.prev_mag, 1'b0} >= {2'b00, work_q.main});
+
+  // The leftover at = s(Lt) + M counts when |at| >= TH >>> 3, tested as
+  // for the threshold itself.
+  logic signed [EST_W-1:0] leftover;
+  logic signed [EST_W:0]   leftover_wide;
+  logic signed [EST_W:0]   leftover_floor;
+  logic                    leftover_big;
+
+  assign leftover       = EST_W'($signed(work_q.prev_s) + $signed(work_q.main));
+  assign leftover_wide  = {leftover[EST_W-1], leftover};
+  assign leftover_floor = (EST_W + 1)'($signed(work_q.thresh) >>> 3);
+  assign leftover_big   = (leftover != '0)
+                       && (leftover[EST_W-1] ? (leftover_wide + leftover_floor <= 0) : (leftover_wide >= leftover_floor));
+
+  // Every sum below is formed for L and its two neighbours beside the
+  // half-lag test, which then only selects one (entry 0 for L - 1, 1 for L,
+  // 2 for L + 1). Lt - Lm is Wc, so |P - Wc - Lt| <= HIDE_SPAN is
+  // |P - Lm - 2 Wc| <= HIDE_SPAN.
+  assign link_open   = work_q.width_set || (peak_offset > 12'(TRAIL_SPAN));
+  assign link_width  = work_q.width_set ? {1'b0, work_q.width} : {2'b00, width_q};
+  assign target_base = $signed({1'b0, mag_lag_q}) - 11'sd1 - $signed({1'b0, link_width});
+  assign trail_base  = 12'(target_base) - $signed({9'd0, work_q.main_lag}) - $signed({3'd0, work_q.width});
+
+  always_comb begin
+    for (int j = 0; j < 7; j++) begin
+      target_span[j] = 11'(target_base + 11'(j - 3));
+    end
+    for (int j = 0; j < 3; j++) begin
+      place_lag[j]   = mag_lag_q + 10'(j) - 10'd2;
+      place_width[j] = 9'(mag_lag_q + 10'(j) - 10'd2 - 10'(work_q.main_lag));
+      trail_near[j]  = (trail_base >= 12'(-HIDE_SPAN + 1 - j)) && (trail_base <= 12'(HIDE_SPAN + 1 - j));
+    end
+  end
+
+  assign peak_place  = place_up ? place_lag[2] : place_down ? place_lag[0] : place_lag[1];
+  assign trail_width = place_up ? place_width[2] : place_down ? place_width[0] : place_width[1];
 
   always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
-      peak_valid_q  <= 1'b0;
-      peak_lag_q    <= '0;
-      peak_s_q      <= '0;
-      peak_target_q <= '0;
+      peak_valid_q      <= 1'b0;
+      peak_lag_q        <= '0;
+      peak_s_q          <= '0;
+      peak_target_q     <= '0;
+      peak_open_q       <= 1'b0;
+      peak_near_trail_q <= 1'b0;
     end else begin
-      peak_valid_q <= peak_found;
+      peak_valid_q <= peak_found && !trail_found;
       if (peak_found) begin
-        peak_lag_q <= mag_lag_q - 10'd1;
-        peak_s_q   <= $signed(work_q.prev_s);
+        peak_lag_q        <= peak_place;
+        peak_s_q          <= $signed(work_q.prev_s);
+        peak_open_q       <= link_open;
+        peak_near_trail_q <= work_q.trail_valid
+                          && (place_up ? trail_near[2] : place_down ? trail_near[0] : trail_near[1]);
         for (int k = 0; k < TARGETS; k++) begin
-          peak_target_q[k] <= 11'(target_centre + 11'(k - LINK_SPAN));
+          peak_target_q[k] <= place_up ? target_span[k + 2] : place_down ? target_span[k] : target_span[k + 1];
         end
       end
     end
@@ -297,68 +400,90 @@ module gcr_tap_select
   logic                    remainder_valid_q;
   logic [9:0]              remainder_lag_q;
   logic signed [REM_W-1:0] remainder_q;
+  logic                    remainder_hidden_q;
+  logic                    resolve_above;
   logic                    resolve_now;
 
   // A target below lag 0 wraps above 1023 and so matches no lag.
-  function automatic logic near_target(input logic [9:0] lag_value, input logic [TARGETS-1:0][10:0] targets);
-    near_target = 1'b0;
+  function automatic logic [TARGETS-1:0] target_hits(input logic [9:0] lag_value,
+                                                     input logic [TARGETS-1:0][10:0] targets);
     for (int k = 0; k < TARGETS; k++) begin
-      near_target = near_target || ({1'b0, lag_value} == targets[k]);
+      target_hits[k] = ({1'b0, lag_value} == targets[k]);
     end
   endfunction
 
-  logic [RECENT-1:0]       link_match;
-  logic [RECENT-1:0]       link_first;
-  logic                    link_seen;
-  logic signed [REM_W-1:0] link_listed;
-  logic signed [REM_W-1:0] link_value;
-  logic                    link_forward;
+  logic [RECENT-1:0][TARGETS-1:0] link_hits;
+  logic [TARGETS-1:0]             forward_hits;
+  logic [RECENT-1:0]              link_match;
+  logic [RECENT-1:0]              link_first;
+  logic                           link_seen;
+  logic                           link_centre;
+  logic signed [REM_W-1:0]        link_listed;
+  logic                           link_forward;
+  logic signed [REM_W-1:0]        link_value;
+  logic                           link_exact;
 
   always_comb begin
     for (int i = 0; i < RECENT; i++) begin
-      link_match[i] = work_q.recent_valid[i] && near_target(work_q.recent_lag[i], peak_target_q);
+      link_hits[i]  = target_hits(work_q.recent_lag[i], peak_target_q);
+      link_match[i] = work_q.recent_valid[i] && (|link_hits[i]);
     end
     link_match[RECENT-1] = link_match[RECENT-1] && !resolve_now;
   end
 
-  // Entry 0 is the most recent, so the lowest matching index wins.
+  // Entry 0 is the most recent, so the lowest matching index wins. Whether
+  // it lies at P - Wc is selected beside its remainder.
   always_comb begin
     link_listed = '0;
+    link_centre = 1'b0;
     link_seen   = 1'b0;
     for (int i = 0; i < RECENT; i++) begin
       link_first[i] = link_match[i] && !link_seen;
       link_seen     = link_seen || link_match[i];
       link_listed   = link_listed | (link_first[i] ? $signed(work_q.recent_rem[i]) : '0);
+      link_centre   = link_centre | (link_first[i] && link_hits[i][LINK_SPAN]);
     end
   end
 
-  assign link_forward = resolve_now && near_target(remainder_lag_q, peak_target_q);
+  assign forward_hits = target_hits(remainder_lag_q, peak_target_q);
+  assign link_forward = resolve_now && (|forward_hits);
   assign link_value   = link_forward ? remainder_q : link_listed;
+  assign link_exact   = link_forward ? forward_hits[LINK_SPAN] : link_centre;
 
-  // 2 |s(L)| is formed here, beside the link, for the size test that follows.
+  // 2 |s(L)| is formed here, beside the link, for the size test that
+  // follows.
   logic                    link_valid_q;
   logic [9:0]              link_lag_q;
   logic signed [EST_W-1:0] link_s_q;
   logic [EST_W:0]          link_twice_q;
   logic signed [REM_W-1:0] link_q;
+  logic                    link_exact_q;
+  logic                    link_found_q;
+  logic                    link_hidden_q;
   logic [EST_W-1:0]        peak_abs;
 
   assign peak_abs = peak_s_q[EST_W-1] ? EST_W'(-peak_s_q) : EST_W'(peak_s_q);
 
   always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
-      link_valid_q <= 1'b0;
-      link_lag_q   <= '0;
-      link_s_q     <= '0;
-      link_twice_q <= '0;
-      link_q       <= '0;
+      link_valid_q  <= 1'b0;
+      link_lag_q    <= '0;
+      link_s_q      <= '0;
+      link_twice_q  <= '0;
+      link_q        <= '0;
+      link_exact_q  <= 1'b0;
+      link_found_q  <= 1'b0;
+      link_hidden_q <= 1'b0;
     end else begin
       link_valid_q <= peak_valid_q;
       if (peak_valid_q) begin
-        link_lag_q   <= peak_lag_q;
-        link_s_q     <= peak_s_q;
-        link_twice_q <= {peak_abs, 1'b0};
-        link_q       <= link_value;
+        link_lag_q    <= peak_lag_q;
+        link_s_q      <= peak_s_q;
+        link_twice_q  <= {peak_abs, 1'b0};
+        link_q        <= link_value;
+        link_exact_q  <= link_exact;
+        link_found_q  <= peak_open_q && (link_forward || link_seen);
+        link_hidden_q <= peak_near_trail_q && work_q.leftover_big && (work_q.leftover_neg != peak_s_q[EST_W-1]);
       end
     end
   end
@@ -366,39 +491,50 @@ module gcr_tap_select
   // ---------------------------------------------------------------- remainder
   // The margin 2 |s(L)| - |a| is formed as 2 |s(L)| + a for a positive s(L)
   // and 2 |s(L)| - a for a negative one, which is exact wherever the signs
-  // differ. A zero a passes the sign test only beside a negative s(L), where
-  // it adds nothing.
+  // differ. A remainder at exactly P - Wc is taken whatever its sign and
+  // size, and its sum saturates.
   logic signed [EST_W+1:0] link_wide;
   logic signed [EST_W+1:0] link_operand;
   logic signed [EST_W+1:0] size_margin;
   logic                    signs_differ;
   logic                    link_taken;
-  logic signed [REM_W-1:0] link_sum;
+  logic                    hidden;
+  logic signed [REM_W:0]   link_sum;
+  logic signed [REM_W-1:0] link_sum_sat;
+  logic signed [REM_W-1:0] link_negated;
 
   assign link_wide    = (EST_W + 2)'(link_q);
   assign link_operand = link_wide ^ {(EST_W + 2){link_s_q[EST_W-1]}};
   assign size_margin  = $signed({1'b0, link_twice_q}) + link_operand + (EST_W + 2)'(link_s_q[EST_W-1]);
   assign signs_differ = link_q[REM_W-1] != link_s_q[EST_W-1];
-  assign link_taken   = signs_differ && !size_margin[EST_W+1];
-  assign link_sum     = REM_W'(link_s_q) + link_q;
+  assign link_taken   = link_found_q && (link_exact_q || (signs_differ && !size_margin[EST_W+1]));
+  assign hidden       = link_hidden_q && !link_taken;
+  assign link_sum     = (REM_W + 1)'(link_s_q) + (REM_W + 1)'(link_q);
+  assign link_sum_sat = (link_sum[REM_W] == link_sum[REM_W-1]) ? link_sum[REM_W-1:0]
+                      : {link_sum[REM_W], {(REM_W - 1){!link_sum[REM_W]}}};
+  assign link_negated = (link_s_q == {1'b1, {(EST_W - 1){1'b0}}}) ? {1'b0, {(REM_W - 1){1'b1}}}
+                      : REM_W'(-link_s_q);
 
   always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
-      remainder_valid_q <= 1'b0;
-      remainder_lag_q   <= '0;
-      remainder_q       <= '0;
+      remainder_valid_q  <= 1'b0;
+      remainder_lag_q    <= '0;
+      remainder_q        <= '0;
+      remainder_hidden_q <= 1'b0;
     end else begin
       remainder_valid_q <= link_valid_q;
       if (link_valid_q) begin
-        remainder_lag_q <= link_lag_q;
-        remainder_q     <= link_taken ? link_sum : REM_W'(link_s_q);
+        remainder_lag_q    <= hidden ? link_lag_q - 10'(work_q.width) : link_lag_q;
+        remainder_q        <= link_taken ? link_sum_sat : link_hidden_q ? link_negated : REM_W'(link_s_q);
+        remainder_hidden_q <= hidden;
       end
     end
   end
 
   // ---------------------------------------------------------------- resolve
   // |u| >= TH is tested as u >= TH or u + TH <= 0, keeping the negation off
-  // the forwarding path.
+  // the forwarding path. An echo found at its trailing edge is offered but
+  // does not join the recent list.
   logic signed [REM_W:0] remainder_wide;
   logic signed [REM_W:0] thresh_wide;
   logic signed [REM_W:0] negative_test;
@@ -410,7 +546,8 @@ module gcr_tap_select
   assign negative_test      = remainder_wide + thresh_wide;
   assign remainder_negative = remainder_q[REM_W-1];
   assign remainder_abs      = remainder_negative ? MAG_W'(-remainder_wide) : MAG_W'(remainder_wide);
-  assign resolve_now        = remainder_valid_q && (remainder_negative ? (negative_test <= 0) : (remainder_wide >= thresh_wide));
+  assign resolve_above      = remainder_valid_q && (remainder_negative ? (negative_test <= 0) : (remainder_wide >= thresh_wide));
+  assign resolve_now        = resolve_above && !remainder_hidden_q;
 
   logic             resolved_valid_q;
   logic [9:0]       resolved_lag_q;
@@ -424,8 +561,8 @@ module gcr_tap_select
       resolved_neg_q   <= 1'b0;
       resolved_mag_q   <= '0;
     end else begin
-      resolved_valid_q <= resolve_now;
-      if (resolve_now) begin
+      resolved_valid_q <= resolve_above;
+      if (resolve_above) begin
         resolved_lag_q <= remainder_lag_q;
         resolved_neg_q <= remainder_negative;
         resolved_mag_q <= remainder_abs;
@@ -433,18 +570,132 @@ module gcr_tap_select
     end
   end
 
+  // ---------------------------------------------------------------- main peak's flank
+  // With TAPS of 7 or less, the flank f(k) = s(Lm + k) + s(Lt + h(Lm) - k)
+  // is formed for k = TAPS + 1 to 10 when the sync trailing edge is found,
+  // and its peaks are offered in the cycles that the stream leaves free.
+  logic             flank_offer;
+  logic [9:0]       flank_lag;
+  logic             flank_neg;
+  logic [MAG_W-1:0] flank_mag;
+  logic             flank_busy;
+
+  if (TAPS <= 7) begin : g_flank
+    localparam int FIRST = TAPS + 1;
+    localparam int COUNT = FLANK_END - TAPS;
+    localparam int DEPTH = 13;
+
+    // slot: s(Lm + k); history: s(w - 1 - j) while word w is in the
+    // magnitude stage; value: f(k); index: entry under test
+    typedef struct packed {
+      logic [COUNT-1:0][EST_W-1:0] slot;
+      logic [DEPTH-1:0][EST_W-1:0] history;
+      logic [COUNT-1:0][EST_W-1:0] value;
+      logic                        busy;
+      logic [2:0]                  index;
+    } flank_t;
+
+    flank_t                      flank_q;
+    flank_t                      flank_park_q;
+    logic signed [2:0]           mirror_shift;
+    logic [COUNT-1:0][EST_W-1:0] mirror_value;
+    logic [EST_W-1:0]            flank_left;
+    logic [EST_W-1:0]            flank_here;
+    logic [EST_W-1:0]            flank_right;
+    logic [1:0]                  flank_half;
+    logic                        flank_peak;
+    logic                        flank_step;
+
+    function automatic logic [EST_W-1:0] magnitude_of(input logic [EST_W-1:0] value);
+      magnitude_of = value[EST_W-1] ? EST_W'(-$signed(value)) : value;
+    endfunction
+
+    // Mirror lag Lt + h(Lm) - k is history entry k - (P - L) - h(Lm).
+    assign mirror_shift = (place_up ? 3'sd1 : place_down ? -3'sd1 : 3'sd0) + $signed({work_q.half_main[1], work_q.half_main});
+
+    always_comb begin
+      for (int j = 0; j < COUNT; j++) begin
+        logic signed [EST_W:0] total;
+        int                    entry;
+        entry = FIRST + j - int'(mirror_shift);
+        total = (EST_W + 1)'($signed(flank_q.slot[j])) + (EST_W + 1)'($signed(flank_q.history[entry]));
+        mirror_value[j] = (total[EST_W] == total[EST_W-1]) ? total[EST_W-1:0]
+                        : {total[EST_W], {(EST_W - 1){!total[EST_W]}}};
+      end
+    end
+
+    assign flank_left  = magnitude_of(flank_q.value[flank_q.index - 3'd1]);
+    assign flank_here  = magnitude_of(flank_q.value[flank_q.index]);
+    assign flank_right = magnitude_of(flank_q.value[flank_q.index + 3'd1]);
+    assign flank_half  = half_lag($signed({1'b0, flank_here}) - $signed({1'b0, flank_left}),
+                                  $signed({1'b0, flank_right}) - $signed({1'b0, flank_here}));
+    assign flank_peak  = (flank_here > flank_left) && (flank_here >= flank_right)
+                      && (flank_here >= work_q.thresh);
+    assign flank_step  = flank_q.busy && !resolved_valid_q;
+
+    assign flank_offer = flank_step && flank_peak;
+    assign flank_neg   = flank_q.value[flank_q.index][EST_W-1];
+    assign flank_mag   = MAG_W'(flank_here);
+    assign flank_lag   = 10'(work_q.main_lag) + 10'(FIRST) + 10'(flank_q.index)
+                       + (((flank_half == 2'b01) && (work_q.half_main == 2'b11)) ? 10'd1 : 10'd0)
+                       - (((flank_half == 2'b11) && (work_q.half_main == 2'b01)) ? 10'd1 : 10'd0);
+    assign flank_busy  = flank_q.busy;
+
+    always_ff @(posedge clk_g or negedge rst_n) begin
+      if (!rst_n) begin
+        flank_q      <= '0;
+        flank_park_q <= '0;
+      end else if (swap) begin
+        flank_q      <= flank_park_q;
+        flank_park_q <= flank_q;
+      end else begin
+        if (mag_valid_q) begin
+          flank_q.history <= {flank_q.history[DEPTH-2:0], mag_s_q};
+          for (int j = 0; j < COUNT; j++) begin
+            if (mag_lag_q == 10'(work_q.main_lag) + 10'(FIRST + j)) begin
+              flank_q.slot[j] <= mag_s_q;
+            end
+          end
+        end
+        if (trail_found) begin
+          flank_q.value <= mirror_value;
+          flank_q.busy  <= 1'b1;
+          flank_q.index <= 3'd1;
+        end else if (flank_step) begin
+          flank_q.busy  <= (flank_q.index != 3'(COUNT - 2));
+          flank_q.index <= flank_q.index + 3'd1;
+        end
+      end
+    end
+  end else begin : g_no_flank
+    assign flank_offer = 1'b0;
+    assign flank_lag   = '0;
+    assign flank_neg   = 1'b0;
+    assign flank_mag   = '0;
+    assign flank_busy  = 1'b0;
+  end
+
   // ---------------------------------------------------------------- candidate rank
-  // Entries are kept in falling |u|, so the entries at or above the new one
-  // form a prefix, and an equal |u| stays below the earlier, lower lag.
+  // Entries are kept in falling |u| and, for an equal |u|, in rising lag,
+  // so the entries at or above the new one form a prefix. Both orders are
+  // one comparison of |u| joined to the inverted lag.
   logic [CANDIDATES-1:0] cand_above;
   logic [CANDIDATES-1:0] cand_here;
   logic                  cand_offer;
+  logic                  offer_valid;
+  logic [9:0]            offer_lag;
+  logic                  offer_neg;
+  logic [MAG_W-1:0]      offer_mag;
 
-  assign cand_offer = resolved_valid_q && (resolved_lag_q >= 10'(work_q.main_lag) + 10'd10);
+  assign cand_offer  = resolved_valid_q && (resolved_lag_q >= 10'(work_q.main_lag) + 10'd10);
+  assign offer_valid = cand_offer || flank_offer;
+  assign offer_lag   = cand_offer ? resolved_lag_q : flank_lag;
+  assign offer_neg   = cand_offer ? resolved_neg_q : flank_neg;
+  assign offer_mag   = cand_offer ? resolved_mag_q : flank_mag;
 
   always_comb begin
     for (int i = 0; i < CANDIDATES; i++) begin
-      cand_above[i] = work_q.cand_valid[i] && (work_q.cand_mag[i] >= resolved_mag_q);
+      cand_above[i] = work_q.cand_valid[i] && ({work_q.cand_mag[i], ~work_q.cand_lag[i]} >= {offer_mag, ~offer_lag});
     end
     cand_here[0] = !cand_above[0];
     for (int i = 1; i < CANDIDATES; i++) begin
@@ -453,7 +704,7 @@ module gcr_tap_select
   end
 
   assign stream_busy = (|read_en_q) || phantom_q || (|return_valid_q) || in_valid_q || mag_valid_q
-                    || peak_valid_q || link_valid_q || remainder_valid_q || resolved_valid_q;
+                    || peak_valid_q || link_valid_q || remainder_valid_q || resolved_valid_q || flank_busy;
 
   // ============================================================================
   // Analysis state update
@@ -490,19 +741,35 @@ module gcr_tap_select
         end
       end
 
+      // The main peak's half-lag place is taken with the word after it,
+      // again for each later and larger main peak.
+      if (mag_valid_q && (mag_lag_q <= 10'd8) && (mag_lag_q == 10'(work_q.main_lag) + 10'd1)) begin
+        work_q.half_main <= (work_q.main_lag == 3'd0) ? 2'b00 : peak_half;
+      end
+
       if (mag_valid_q && (mag_lag_q == 10'd8)) begin
-        work_q.thresh        <= $signed(work_q.main) >>> shift_q;
-        work_q.main_fail     <= ($signed(work_q.main) <= 0);
-        work_q.recent_valid  <= RECENT'(1);
-        work_q.recent_lag[0] <= 10'(work_q.main_lag);
-        work_q.recent_rem[0] <= REM_W'($signed(work_q.main));
+        work_q.thresh       <= $signed(work_q.main) >>> shift_q;
+        work_q.main_fail    <= ($signed(work_q.main) <= 0);
+        work_q.recent_valid <= '0;
+        work_q.width_set    <= 1'b0;
+        work_q.trail_valid  <= 1'b0;
       end
 
       // ---------------------------------------------------------------- neighbours
       if (mag_valid_q) begin
-        work_q.prev_rising <= (mag_q > work_q.prev_mag);
+        work_q.prev_rising <= (mag_step_q > 0);
+        work_q.prev_rise   <= mag_step_q;
         work_q.prev_mag    <= mag_q;
         work_q.prev_s      <= mag_s_q;
+      end
+
+      // ---------------------------------------------------------------- sync trailing edge
+      if (trail_found) begin
+        work_q.width_set    <= 1'b1;
+        work_q.width        <= trail_width;
+        work_q.trail_valid  <= 1'b1;
+        work_q.leftover_neg <= leftover[EST_W-1];
+        work_q.leftover_big <= leftover_big;
       end
 
       // ---------------------------------------------------------------- recent peaks
@@ -513,13 +780,13 @@ module gcr_tap_select
       end
 
       // ---------------------------------------------------------------- candidates
-      if (cand_offer) begin
+      if (offer_valid) begin
         for (int i = 0; i < CANDIDATES; i++) begin
           if (cand_here[i]) begin
             work_q.cand_valid[i] <= 1'b1;
-            work_q.cand_lag[i]   <= resolved_lag_q;
-            work_q.cand_neg[i]   <= resolved_neg_q;
-            work_q.cand_mag[i]   <= resolved_mag_q;
+            work_q.cand_lag[i]   <= offer_lag;
+            work_q.cand_neg[i]   <= offer_neg;
+            work_q.cand_mag[i]   <= offer_mag;
           end
         end
         for (int i = 1; i < CANDIDATES; i++) begin

@@ -29,12 +29,6 @@ modes  = ["func"]
 reason = "asynchronous resets, released through a synchronizer of each domain"
 
 [[crossing]]
-scheme = "reset"
-from   = ["u_core_rst_sync.u_sync.stage2"]
-modes  = ["func"]
-reason = "the synchronized core reset also clears the reg_clk core-alive synchronizer; it is released while core_alive_q is still 0, so the synchronizer samples no change"
-
-[[crossing]]
 scheme = "other"
 from   = ["core_rst_n", "reg_rst_n"]
 modes  = ["shift"]
@@ -43,7 +37,7 @@ reason = "scan shift bypasses the reset synchronizers and drives each reset from
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_reg_port.req_level_q", "u_reg_port.ack_level_q", "u_reg_port.core_alive_q"]
-reason = "register-port request, acknowledge and core-alive levels"
+reason = "register-port request, acknowledge and core-alive levels; the synchronized core reset clears core_clk flops alone and reaches the reg_clk side only as the core-alive level"
 
 [[crossing]]
 scheme = "qualified"
@@ -80,7 +74,9 @@ to_ns   = "steady_to_ns"
 # The status run reads STATUS and the placement registers at every line
 # start of an estimate, and the counter-clear run clears each error counter
 # of each channel in mid-count, at saturation and in the cycle of an
-# increment. The bench holds twelve runs at most.
+# increment. The corrected-rule runs check the rules of release 4.2 at the
+# ports (make corrected; sel_near needs another TAPS and runs there alone).
+# The bench holds twelve runs at most.
 [[extra_bench]]
 top      = "lufira_gcr_tb"
 files    = ["model/gcr_model.sv", "tb/gcr_tb_pkg.sv", "tb/lufira_gcr_tb.sv"]
@@ -90,3 +86,13 @@ plusargs = ["+test=status +seed=13"]
 top      = "lufira_gcr_tb"
 files    = ["model/gcr_model.sv", "tb/gcr_tb_pkg.sv", "tb/lufira_gcr_tb.sv"]
 plusargs = ["+test=counter_clear +seed=14"]
+
+[[extra_bench]]
+top      = "lufira_gcr_tb"
+files    = ["model/gcr_model.sv", "tb/gcr_tb_pkg.sv", "tb/lufira_gcr_tb.sv"]
+plusargs = ["+test=est_clear_a +seed=21", "+test=est_clear_b +seed=21", "+test=est_clear_c +seed=21",
+            "+test=flywheel_width +seed=22", "+test=flywheel_broad +seed=22", "+test=flywheel_grid +seed=22",
+            "+test=flywheel_echo +seed=22",
+            "+test=sel_edge +case=1 +seed=23", "+test=sel_edge +case=2 +seed=23", "+test=sel_edge +case=3 +seed=23",
+            "+test=sel_edge +case=4 +seed=23", "+test=sel_slope +case=1 +seed=23", "+test=sel_slope +case=2 +seed=23",
+            "+test=reset_transfer +seed=21"]

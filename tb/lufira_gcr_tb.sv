@@ -2,15 +2,15 @@
 // lufira_gcr_tb.sv : self-checking top-level testbench of the canceller
 // ============================================================================
 
-module lufira_gcr_tb;
+module lufira_gcr_tb #(
+  parameter int TAPS = 9
+);
 
   timeunit 1ns;
   timeprecision 1ps;
 
   import gcr_model_pkg::*;
   import gcr_tb_pkg::*;
-
-  localparam int TAPS = 9;
 
   typedef gcr_model #(TAPS) model_t;
 
@@ -52,7 +52,15 @@ module lufira_gcr_tb;
   logic [15:0] scan_in;
   wire  [15:0] scan_out;
 
+  // A netlist has the delivered TAPS built in and takes no parameter, so
+  // the bench passes its own only where GCR_TB_SET_TAPS is defined.
+`ifdef GCR_TB_SET_TAPS
+  lufira_gcr #(
+    .TAPS (TAPS)
+  ) dut (
+`else
   lufira_gcr dut (
+`endif
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
     .sample_en   (sample_en),
@@ -399,15 +407,24 @@ module lufira_gcr_tb;
   // Register port monitor
   // ==========================================================================
 
+  // reg_clk edges since core_rst_n fell
+  int reset_edges;
+
+  always @(posedge reg_clk)
+    if (core_rst_n !== 1'b1)
+      reset_edges++;
+
+  // The register side learns of a core reset through a synchronizer, so an
+  // acknowledge may still rise at the first two reg_clk edges of the reset.
   always @(posedge reg_ack) begin
     if (checking && reg_rst_n === 1'b1) begin
       ack_rises++;
       ack_rise_time = $realtime;
-      if (core_rst_n !== 1'b1)
-        fail($sformatf("reg_ack rose while the core is in reset, %0.3f ns after it was asserted and %0.3f ns after the request%s",
-                       $realtime - core_reset_time, $realtime - req_rise_time, step_note));
+      if (core_rst_n !== 1'b1 && reset_edges > 2)
+        fail($sformatf("reg_ack rose at reg_clk edge %0d of the core reset, %0.3f ns after it was asserted and %0.3f ns after the request%s",
+                       reset_edges, $realtime - core_reset_time, $realtime - req_rise_time, step_note));
       if (!host_waiting)
-        fail("reg_ack rose with no request waiting");
+        fail({"reg_ack rose with no request waiting", step_note});
     end
   end
 
@@ -595,6 +612,7 @@ module lufira_gcr_tb;
   task automatic core_reset_assert();
     core_rst_n = 1'b0;
     core_reset_time = $realtime;
+    reset_edges = 0;
     expected.delete();
   endtask
 
@@ -1091,8 +1109,9 @@ module lufira_gcr_tb;
         end
       join
 
-      // the acknowledge decides which side of the reset served the request
-      early = (ack_rise_time > 0) && (ack_rise_time < reset_time);
+      // the acknowledge decides which side of the reset served the request,
+      // and one taken during the reset was served before it
+      early = (ack_rise_time > 0) && (ack_rise_time < reset_time + RESET_MIN_NS);
       if (early)
         early_count++;
       else
@@ -1108,7 +1127,7 @@ module lufira_gcr_tb;
       reg_read_value(REG_SCRATCH, value);
       if (value != model.read(REG_SCRATCH))
         fail($sformatf("offset %0d: SCRATCH reads %04h after the %s, expected %04h (acknowledge %s the reset)",
-                       offset, value, write ? "write" : "read", model.read(REG_SCRATCH), early ? "before" : "after"));
+                       offset, value, write ? "write" : "read", model.read(REG_SCRATCH), early ? "before the end of" : "after"));
       reg_expect(REG_ECC_INJ_MASK_LO, 0, $sformatf("offset %0d", offset));
       reg_expect(REG_ID, ID_VALUE, $sformatf("offset %0d", offset));
     end
@@ -1229,7 +1248,7 @@ module lufira_gcr_tb;
     host_hold_max = 6;
     sweep_core_reset(0, core_span);
     sweep_core_reset(1, core_span);
-    $display("core reset sweep: %0d transfers acknowledged before the reset, %0d after", early_count, late_count);
+    $display("core reset sweep: %0d transfers served before the reset, %0d after", early_count, late_count);
     sweep_register_reset(1, reg_span);
     sweep_register_reset(0, reg_span);
     step_note = "";
@@ -1908,8 +1927,8 @@ module lufira_gcr_tb;
   // porch at 80, so the line starts on the small direct edge and the sync run
   // still ends at lag 44. The main peak then lies at lag 7 and a local peak
   // follows at lag 8, inside the Lm + 3 bound. The echo's rising edge peaks
-  // at lag 52 and must take its remainder from the main peak, which sets the
-  // starting coefficient of the group placed on it.
+  // at lag 52, where the selector finds the sync trailing edge, so it takes
+  // the main peak's remainder and no group is placed on it.
   // Channel 1 runs clean with LMS alone and a back porch at 130 codes. Its
   // output of 516 to 524 quarter codes there regresses the blanking window,
   // so the near taps climb until the porch falls below 512.
@@ -2126,6 +2145,154 @@ module lufira_gcr_tb;
       check_status(c);
       check_coefficients(c);
     end
+  endtask
+
+  // ==========================================================================
+  // Runs: sync runs and line timing through flywheel starts
+  // ==========================================================================
+
+  // Both channels carry sync pulses on blanking, without noise. Line
+  // low_line, unless negative, stays at the sync level throughout.
+  task automatic pulse_video(input int width, input int low_line);
+    new_video(1000, 0);
+    for (int c = 0; c < 2; c++) begin
+      video[c].sync_width   = width;
+      video[c].noise        = 0;
+      video[c].picture_mode = PICTURE_EDGE;
+      video[c].edge_low     = 0;
+      video[c].edge_high    = 0;
+      video[c].broad_lines  = 0;
+      if (low_line >= 0) begin
+        video[c].lead_lines  = low_line;
+        video[c].broad_lines = 1;
+        video[c].broad_low   = video[c].line_length;
+      end
+      video[c].restart();
+    end
+  endtask
+
+  task automatic sync_registers(input int broad_min, input int ctrl);
+    for (int c = 0; c < 2; c++) begin
+      reg_write_value(channel_base(c) + REG_SYNC_THRESH, -150 & 'hFFFF);
+      reg_write_value(channel_base(c) + REG_BROAD_MIN, broad_min);
+      reg_write_value(channel_base(c) + REG_CTRL, ctrl);
+    end
+  endtask
+
+  // STATUS of both channels is read at lag 600 of every line from first to
+  // last. An unlocked read fails the run ahead of any other difference from
+  // the model.
+  task automatic watch_lock(input int first, input int last);
+    int    actual;
+    int    wanted;
+    string unlocked;
+    string differ;
+    unlocked = "";
+    differ   = "";
+    for (int line = first; line <= last; line++) begin
+      wait_position(line, 600);
+      stop_traffic();
+      for (int c = 0; c < 2; c++) begin
+        reg_read_value(channel_base(c) + REG_STATUS, actual);
+        wanted = model.read(channel_base(c) + REG_STATUS);
+        if (!actual[0])
+          unlocked = {unlocked, $sformatf(" %0d/%0d", line, c)};
+        if (actual != wanted)
+          differ = {differ, $sformatf(" %0d/%0d %04h %04h", line, c, actual, wanted)};
+      end
+      resume_traffic();
+    end
+    if (unlocked != "")
+      fail($sformatf("unlocked, STATUS[0] = 0 (line/channel):%s", unlocked));
+    if (differ != "")
+      fail($sformatf("STATUS differs from the model (line/channel, read, model):%s", differ));
+  endtask
+
+  // Line 8 stays low, so the run that begins at its start goes on through
+  // the flywheel start of line 9 (q = LEN + 4) and ends there at 1104
+  // samples, too short for a broad line.
+  task automatic run_flywheel_width();
+    pulse_video(40, 8);
+    sync_registers(4095, 0);
+    gap_mode = GAP_NONE;
+    traffic  = 1;
+
+    wait_position(9, 15);
+    reg_expect(CH_BASE_0 + REG_SYNC_WIDTH, 'hFF, "line 9, a run of 1104 ended by the flywheel start");
+    check_status(0);
+    check_status(1);
+
+    wait_position(10, 100);
+    reg_expect(CH_BASE_0 + REG_SYNC_WIDTH, 40, "line 10");
+    reg_expect(CH_BASE_0 + REG_LINE_LEN, 1100, "line 10, after a flywheel start");
+    check_status(0);
+    check_status(1);
+  endtask
+
+  // With BROAD_MIN 512 the same run of 1104 marks line 8 as broad. Line 10
+  // then has vline 1, the one eligible value, and starts an estimate.
+  task automatic run_flywheel_broad();
+    pulse_video(40, 8);
+    for (int c = 0; c < 2; c++) begin
+      reg_write_value(channel_base(c) + REG_LINES_PER_PASS, 2);
+      reg_write_value(channel_base(c) + REG_VI_START, 1);
+      reg_write_value(channel_base(c) + REG_VI_COUNT, 1);
+    end
+    sync_registers(512, 7);
+    gap_mode = GAP_NONE;
+    traffic  = 1;
+
+    wait_position(10, 100);
+    reg_expect(CH_BASE_0 + REG_STATUS, 'h0003, "line 10, two lines after the broad line 8");
+    check_status(0);
+    check_status(1);
+  endtask
+
+  // Lines 10 and 11 carry no sync pulse, and the pulses return on the same
+  // grid from line 12 on.
+  task automatic run_flywheel_grid();
+    pulse_video(44, -1);
+    for (int c = 0; c < 2; c++) begin
+      video[c].nosync_first = 10;
+      video[c].nosync_last  = 11;
+    end
+    sync_registers(512, 0);
+    gap_mode = GAP_NONE;
+    traffic  = 1;
+
+    watch_lock(2, 24);
+    reg_expect(CH_BASE_0 + REG_LINE_LEN, 1100, "line 24");
+    check_status(0);
+    check_status(1);
+  endtask
+
+  // The test picture with an echo of 141/256 at delay 200 on channel 0. The
+  // echo of the broad pulses holds the input low through the next three line
+  // starts of every field, up to the sync of the first blank line. The run
+  // begins with ten picture lines, so that the detector locks to the sync
+  // edges rather than to their echoes. The tracker and the placement are
+  // off, so the output does not depend on the line timing.
+  task automatic run_flywheel_echo();
+    new_video(10, 40);
+    for (int c = 0; c < 2; c++) begin
+      video[c].lead_lines   = 10;
+      video[c].noise        = 0;
+      video[c].picture_mode = PICTURE_BARS;
+      video[c].edge_low     = 0;
+      video[c].edge_high    = 300;
+      video[c].bar_period   = 128;
+      video[c].bar_width    = 16;
+      video[c].restart();
+    end
+    set_echo(0, '{200}, '{141});
+    configure_channels(2, 9, 1, 1);
+    gap_mode = GAP_NONE;
+    traffic  = 1;
+
+    watch_lock(2, video[0].field_line(1) + 12);
+    reg_expect(CH_BASE_0 + REG_LINE_LEN, 1100, "channel 0 after two fields");
+    check_status(0);
+    check_status(1);
   endtask
 
   // ==========================================================================
@@ -2860,6 +3027,481 @@ module lufira_gcr_tb;
   endtask
 
   // ==========================================================================
+  // Runs: EST_EN cleared during an estimate
+  // ==========================================================================
+
+  // Channel 0 sees plain blank lines with no broad sync, so every real line
+  // is eligible. Channel 1 keeps its reset values.
+  task automatic est_clear_start(input bit echo);
+    int base;
+    new_video(1, 0);
+    for (int c = 0; c < 2; c++) begin
+      video[c].broad_lines = 0;
+      video[c].restart();
+    end
+    if (echo)
+      set_echo(0, '{100}, '{51});
+    base = channel_base(0);
+    reg_write_value(base + REG_SYNC_THRESH, -150 & 'hFFFF);
+    reg_write_value(base + REG_LINES_PER_PASS, 2);
+    reg_write_value(base + REG_VI_START, 1);
+    reg_write_value(base + REG_VI_COUNT, 255);
+    reg_write_value(base + REG_CTRL, 7);
+    traffic = 1;
+  endtask
+
+  // lets count samples through while traffic is stopped, and stops again
+  task automatic release_samples(input int count);
+    stop_before = model.samples() + count;
+    resume_traffic();
+    while (model.samples() < stop_before || idle_cycles < 8)
+      @(negedge core_clk);
+    stop_traffic();
+    stop_before = -1;
+  endtask
+
+  // Cleared in pass 0 past lag 300, read after one more sample.
+  task automatic run_est_clear_a();
+    int base;
+    base = channel_base(0);
+    est_clear_start(0);
+    wait_schedule(0, 0, 0, 300);
+    stop_traffic();
+    reg_expect(base + REG_STATUS, 'h0003, "estimate before the clear");
+    reg_write_value(base + REG_CTRL, 6);
+    release_samples(1);
+    reg_expect(base + REG_STATUS, 'h0001, "STATUS one sample after EST_EN was cleared");
+    check_status(0);
+    resume_traffic();
+    wait_samples(2 * video[0].line_length);
+    check_status(0);
+  endtask
+
+  // Cleared and set again between two samples of the skip line after pass 0.
+  task automatic run_est_clear_b();
+    int base;
+    int skip_line;
+    base = channel_base(0);
+    est_clear_start(0);
+    wait_schedule(0, 1, 0, 300);
+    stop_traffic();
+    skip_line = video[0].line;
+    reg_expect(base + REG_STATUS, 'h0003, "skip line before the clear");
+    reg_write_value(base + REG_CTRL, 6);
+    reg_write_value(base + REG_CTRL, 7);
+    release_samples(video[0].line_length - video[0].lag + 100);
+    if (video[0].line != skip_line + 1)
+      fail($sformatf("stopped on line %0d, expected %0d", video[0].line, skip_line + 1));
+    reg_expect(base + REG_STATUS, 'h0003, "STATUS on the line after EST_EN was cleared and set again");
+    check_status(0);
+    resume_traffic();
+
+    // the new estimate ends with step p on the tenth line after the skip line
+    wait_position(skip_line + 7, 100);
+    reg_expect(base + REG_EST_DONE, 0, "EST_DONE where the abandoned estimate would have ended");
+    wait_position(skip_line + 10, 100);
+    reg_expect(base + REG_EST_DONE, 1, "EST_DONE after the new estimate");
+    check_status(0);
+  endtask
+
+  // Cleared one sample before step p of an estimate that places group A.
+  task automatic run_est_clear_c();
+    int base;
+    base = channel_base(0);
+    est_clear_start(1);
+    wait_schedule(0, 5, 0, 300);
+    stop_traffic();
+    release_samples(video[0].line_length - model.channel[0].lag);
+    if (model.channel[0].lag != 0 || model.channel[0].apply_step != model.samples())
+      fail($sformatf("stopped at lag %0d, not one sample before step p", model.channel[0].lag));
+    if (!model.channel[0].result.success || !model.channel[0].result.used[0])
+      fail("the estimate places no group on the echo at delay 100");
+    reg_write_value(base + REG_CTRL, 6);
+    release_samples(10);
+    reg_expect(base + REG_EST_DONE, 0, "EST_DONE after EST_EN was cleared one sample before step p");
+    reg_expect(base + REG_PLACE_USE, 0, "PLACE_USE after EST_EN was cleared one sample before step p");
+    check_status(0);
+    check_placement(0, '{255, 255, 255}, 0);
+    resume_traffic();
+  endtask
+
+  // ==========================================================================
+  // Run: core reset against an acknowledge on its way
+  // ==========================================================================
+
+  realtime reg_period_seen;
+  realtime core_period_seen;
+  realtime core_edge_origin;
+  int      repeat_edges;
+  realtime repeat_shift;
+
+  // Clock periods as simulated, and the shortest repeat of a transfer that
+  // meets core_clk at the same phase to within 30 ps.
+  task automatic measure_clocks();
+    realtime first;
+    @(posedge reg_clk);
+    first = $realtime;
+    @(posedge reg_clk);
+    reg_period_seen = $realtime - first;
+    @(posedge core_clk);
+    core_edge_origin = $realtime;
+    @(posedge core_clk);
+    core_period_seen = $realtime - core_edge_origin;
+
+    repeat_edges = 0;
+    for (int k = 20; k <= 2000; k++) begin
+      realtime span;
+      span = k * reg_period_seen;
+      repeat_shift = span - $floor(span / core_period_seen + 0.5) * core_period_seen;
+      if (repeat_shift < 0.030 && repeat_shift > -0.030) begin
+        repeat_edges = k;
+        break;
+      end
+    end
+    if (repeat_edges == 0)
+      fail("no transfer repeat meets core_clk at the same phase");
+    $display("reg_clk %0.3f ns, core_clk %0.3f ns: transfers repeat after %0d reg_clk cycles, %0.3f ns off phase",
+             reg_period_seen, core_period_seen, repeat_edges, repeat_shift);
+  endtask
+
+  // A repeat keeps the order of every reg_clk edge of the transfer and the
+  // nearest core_clk edge only if none of them lies within the phase error.
+  function automatic bit repeat_is_exact(input realtime request_time, input realtime ack_time);
+    realtime half;
+    half = core_period_seen / 2.0;
+    for (realtime edge_time = request_time + reg_period_seen / 2.0; edge_time < ack_time + 0.001;
+         edge_time += reg_period_seen) begin
+      real     position;
+      realtime distance;
+      position = (edge_time - core_edge_origin) / half;
+      position = position - $floor(position);
+      distance = ((position < 0.5) ? position : 1.0 - position) * half;
+      if (distance < (repeat_shift < 0 ? -repeat_shift : repeat_shift) + 0.002)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // A reference transfer gives the reg_clk edge that takes the acknowledge.
+  // The same transfer repeated at the same phase has core_rst_n fall lead
+  // ns before that edge. An acknowledge due at the first two reg_clk edges
+  // of the reset must be taken at that edge, and any other request must be
+  // served again after the reset.
+  task automatic transfer_under_reset(input bit write, input real lead, input int step);
+    int      first_value;
+    int      sent_value;
+    int      next_value;
+    int      rdata;
+    int      value;
+    bit      completed;
+    int      tries;
+    realtime request_time;
+    realtime due_time;
+    realtime reset_time;
+    realtime release_time;
+    int      due_edge;
+    bit      due_in_reset;
+    string   what;
+
+    first_value = (step == 0) ? 'h1111 : 'h1100 + step;
+    sent_value  = 'h3300 + step;
+    next_value  = (step == 0) ? 'h2222 : 'h2200 + step;
+    what = $sformatf("%s with core_rst_n %0.3f ns before the acknowledge's reg_clk edge", write ? "write" : "read", lead);
+    step_note = $sformatf(", %s", what);
+    reg_write_value(REG_SCRATCH, first_value);
+
+    // reference
+    tries = 0;
+    forever begin
+      @(negedge reg_clk);
+      host_transfer(write, REG_SCRATCH, first_value, rdata, completed);
+      request_time = req_rise_time;
+      due_time     = ack_rise_time + repeat_edges * reg_period_seen;
+      if (!write && rdata != first_value)
+        fail($sformatf("reference read of SCRATCH returned %04h, expected %04h", rdata, first_value));
+      if (repeat_is_exact(request_time, ack_rise_time))
+        break;
+      tries++;
+      if (tries > 8)
+        fail("no reference transfer clear of the core_clk edges");
+      repeat (tries)
+        @(negedge reg_clk);
+    end
+    if ($realtime > request_time + (repeat_edges - 1.5) * reg_period_seen)
+      fail($sformatf("reference transfer ends after the repeat at %0d reg_clk cycles", repeat_edges));
+
+    reset_time = due_time - lead;
+    due_edge   = $rtoi($ceil(lead / reg_period_seen - 0.000001));
+    due_in_reset = (due_edge <= 2);
+
+    // the same transfer, with the reset
+    while ($realtime < request_time + (repeat_edges - 1) * reg_period_seen - 0.001)
+      @(negedge reg_clk);
+    ack_rise_time = 0;
+    fork
+      host_transfer(write, REG_SCRATCH, sent_value, rdata, completed);
+      begin
+        #(reset_time - $realtime);
+        core_reset_pulse(200.0);
+        release_time = $realtime;
+      end
+    join
+    if (req_rise_time < request_time + repeat_edges * reg_period_seen - 0.001 ||
+        req_rise_time > request_time + repeat_edges * reg_period_seen + 0.001)
+      fail("the repeated request missed its reg_clk edge");
+    if (reset_time < req_rise_time)
+      fail("core_rst_n falls before the repeated request");
+
+    if (due_in_reset) begin
+      if (ack_rise_time > release_time)
+        fail($sformatf("%s, due at edge %0d of the reset: acknowledged %0.3f ns after the reset with %04h, expected at that edge",
+                       what, due_edge, ack_rise_time - release_time, rdata));
+      if (ack_rise_time < due_time - 0.001 || ack_rise_time > due_time + 0.001)
+        fail($sformatf("%s: acknowledged %0.3f ns from the edge it was due at", what, ack_rise_time - due_time));
+      if (!write && rdata != first_value)
+        fail($sformatf("%s: read returned %04h, expected %04h from before the reset", what, rdata, first_value));
+    end else begin
+      if (ack_rise_time < release_time)
+        fail($sformatf("%s, due at edge %0d of the reset: acknowledged during the reset", what, due_edge));
+      if (!write && rdata != 0)
+        fail($sformatf("%s: read served after the reset returned %04h, expected 0", what, rdata));
+    end
+
+    // A request served twice would now raise reg_ack with none waiting.
+    repeat (12)
+      @(posedge reg_clk);
+
+    // the register holds what was last acknowledged as written, and the
+    // next transfers are served once each
+    value = (write && !due_in_reset) ? sent_value : 0;
+    if (model.read(REG_SCRATCH) != value)
+      fail($sformatf("%s: the model holds %04h in SCRATCH, expected %04h", what, model.read(REG_SCRATCH), value));
+    reg_expect(REG_SCRATCH, value, what);
+    reg_write_value(REG_SCRATCH, next_value);
+    reg_expect(REG_SCRATCH, next_value, $sformatf("write after the %s", what));
+  endtask
+
+  // Leads of 20 ps either side of each reg_clk edge, and across the cycle
+  // in steps of a seventh, up to three and a half cycles.
+  task automatic run_reset_transfer();
+    real leads [$];
+    int  step;
+    int  served_in_reset;
+
+    measure_clocks();
+    for (int edge_index = 0; edge_index <= 3; edge_index++) begin
+      leads.push_back(edge_index * reg_period_seen + 0.020);
+      if (edge_index > 0)
+        leads.push_back(edge_index * reg_period_seen - 0.020);
+    end
+    for (int part = 1; part < 25; part++)
+      leads.push_back(part * reg_period_seen / 7.0 + 0.013);
+
+    step = 0;
+    served_in_reset = 0;
+    for (int kind = 0; kind < 2; kind++) begin
+      foreach (leads[i]) begin
+        transfer_under_reset(kind == 1, leads[i], step);
+        if (leads[i] < 2.0 * reg_period_seen)
+          served_in_reset++;
+        step++;
+      end
+    end
+    step_note = "";
+    $display("reset_transfer: %0d transfers, %0d of them acknowledged in the first two reg_clk edges of a core reset",
+             step, served_in_reset);
+  endtask
+
+  // ==========================================================================
+  // Runs: echoes that the peak analysis must place
+  // ==========================================================================
+
+  // Both channels read a case file as the ghost run does. sel_near needs
+  // the design built with TAPS of 7 or less, so that echoes at delays
+  // TAPS + 2 to 9 lie on the main peak's flank.
+  int slope_ramp;
+
+  // Sync level of a sloped edge at one lag of the pulse: the falling edge
+  // takes -300 (k + 1) / (ramp + 1) for k = 0 to ramp - 1, and the rising
+  // edge after the low_length samples of the pulse is its mirror image.
+  function automatic int slope_level(input int lag, input int low_length);
+    int step;
+    if (lag < slope_ramp)
+      step = lag + 1;
+    else if (lag < low_length)
+      step = slope_ramp + 1;
+    else
+      step = slope_ramp - (lag - low_length);
+    return -((600 * step + slope_ramp + 1) / (2 * (slope_ramp + 1)));
+  endfunction
+
+  // The level is set between two draws, for the lag that comes next.
+  task automatic slope_watch();
+    foreach (video[c]) begin
+      video[c].sync_width = 44 + slope_ramp;
+      video[c].broad_low  = 900 + slope_ramp;
+    end
+    forever begin
+      foreach (video[c])
+        video[c].sync_level = slope_level(video[c].lag, (video[c].kind == KIND_BROAD) ? 900 : 44);
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Read while the placed groups are still held, so that each far group
+  // holds the estimator's coefficient at its peak alone.
+  task automatic check_echo_groups(input int channel);
+    int    base;
+    int    used;
+    int    length [3];
+    int    start;
+    int    loaded [3];
+    int    value  [3];
+    string placed;
+
+    base = channel_base(channel);
+    reg_read_value(base + REG_SEL_USE, used);
+    for (int g = 0; g < 3; g++)
+      reg_read_value(base + REG_SEL_LEN_A + g, length[g]);
+
+    placed = "";
+    start  = 2;
+    for (int g = 0; g < 3; g++) begin
+      start     = start + TAPS + length[g];
+      loaded[g] = -1;
+      value[g]  = 0;
+      if (!used[g])
+        continue;
+      for (int t = 0; t < TAPS; t++) begin
+        int coef;
+        reg_read_value(coef_address(channel, g + 1, t), coef);
+        coef = int'($signed(16'(coef)));
+        if (coef != 0) begin
+          if (loaded[g] >= 0)
+            fail($sformatf("channel %0d: group %0d holds two loaded taps", channel, g));
+          loaded[g] = start + t;
+          value[g]  = coef;
+        end
+      end
+      placed = {placed, $sformatf(" %s from %0d with %0d at %0d;", g == 0 ? "A" : g == 1 ? "B" : "C",
+                                  start, value[g], loaded[g])};
+    end
+    $display("channel %0d: groups%s", channel, placed == "" ? " none" : placed);
+
+    foreach (video[channel].echo_delay[k]) begin
+      bit found;
+      if (video[channel].echo_delay[k] < TAPS + 2)
+        continue;
+      found = 0;
+      for (int g = 0; g < 3; g++)
+        if (loaded[g] == video[channel].echo_delay[k] && sgn(value[g]) == sgn(video[channel].echo_gain[k]))
+          found = 1;
+      if (!found)
+        fail($sformatf("channel %0d: the echo at delay %0d (%0d/256) has no group loaded at its delay, groups:%s",
+                       channel, video[channel].echo_delay[k], video[channel].echo_gain[k],
+                       placed == "" ? " none" : placed));
+    end
+    for (int g = 0; g < 3; g++) begin
+      bit on_echo;
+      if (!used[g])
+        continue;
+      on_echo = 0;
+      foreach (video[channel].echo_delay[k])
+        if (video[channel].echo_delay[k] == loaded[g])
+          on_echo = 1;
+      if (!on_echo)
+        fail($sformatf("channel %0d: group %0d is loaded at delay %0d, where no echo lies, groups:%s",
+                       channel, g, loaded[g], placed));
+    end
+
+    for (int g = 0; g < 3; g++) begin
+      reg_check(base + REG_SEL_LEN_A + g);
+      reg_check(base + REG_PLACE_LEN_A + g);
+    end
+    reg_check(base + REG_SEL_USE);
+    reg_check(base + REG_PLACE_USE);
+    reg_check(base + REG_MAIN_PEAK);
+    check_coefficients(channel);
+  endtask
+
+  // The first estimate is checked at the ports while its groups are held,
+  // and the residual of the case file at the end of the run.
+  task automatic run_selector_case(input string path, input int ramp);
+    real residual [2];
+    int  settle   [2];
+    string misses;
+
+    new_video(10, 40);
+    for (int c = 0; c < 2; c++)
+      video[c].noise = 0;
+    read_ghost_case(path);
+    for (int c = 0; c < 2; c++) begin
+      video[c].restart();
+      set_echo(c, ghost_delay[c], ghost_gain[c]);
+    end
+    slope_ramp = ramp;
+    if (ramp > 0)
+      fork
+        slope_watch();
+      join_none
+    configure_channels(2, 9, 7, 7);
+    for (int c = 0; c < 2; c++)
+      reg_write_value(channel_base(c) + REG_LMS_MU, ghost_mu[c]);
+    $display("%s: TAPS %0d, sync edges of %0d samples", path, TAPS, ramp);
+
+    ghost_lock    = '{-1, -1};
+    ghost_monitor = 1;
+    fork
+      ghost_watch();
+    join_none
+    gap_mode = GAP_NONE;
+    traffic  = 1;
+    wait_position(video[0].field_line(0) + video[0].broad_lines + video[0].blank_lines, 100);
+    for (int c = 0; c < 2; c++)
+      check_echo_groups(c);
+
+    wait_position(ghost_lines, 0);
+    traffic = 0;
+    drain_outputs();
+    repeat (8)
+      @(posedge core_clk);
+    ghost_monitor = 0;
+    misses = "";
+    for (int c = 0; c < 2; c++) begin
+      ghost_coefficients(c);
+      check_coefficients(c);
+      ghost_figures(c, residual[c], settle[c]);
+      $display("FIGURE selector_ch%0d_residual_db %0.1f", c, residual[c]);
+      $display("FIGURE selector_ch%0d_settle_lines %0d", c, settle[c]);
+      if (residual[c] > ghost_residual[c])
+        misses = {misses, $sformatf(" channel %0d residual %0.1f dB above %0.1f dB;", c, residual[c], ghost_residual[c])};
+      if (settle[c] < 0 || settle[c] > ghost_settle[c])
+        misses = {misses, $sformatf(" channel %0d settled in %0d lines, limit %0d;", c, settle[c], ghost_settle[c])};
+    end
+    if (misses != "")
+      fail($sformatf("%s:%s", path, misses));
+  endtask
+
+  task automatic run_sel_near();
+    if (TAPS > 7)
+      fail($sformatf("sel_near needs the design built with TAPS of 7 or less, not %0d", TAPS));
+    reg_check(REG_CONFIG);
+    run_selector_case("tests/cases/selector_near.txt", 0);
+  endtask
+
+  task automatic run_sel_edge();
+    if (test_case < 1 || test_case > 4)
+      fail($sformatf("sel_edge has cases 1 to 4, not %0d", test_case));
+    run_selector_case($sformatf("tests/cases/selector_edge_%0d.txt", test_case), 0);
+  endtask
+
+  task automatic run_sel_slope();
+    if (test_case < 1 || test_case > 2)
+      fail($sformatf("sel_slope has cases 1 and 2, not %0d", test_case));
+    run_selector_case($sformatf("tests/cases/selector_slope_%0d.txt", test_case), (test_case == 1) ? 6 : 3);
+  endtask
+
+  // ==========================================================================
   // Watchdog
   // ==========================================================================
 
@@ -2939,10 +3581,21 @@ module lufira_gcr_tb;
       "segments":  run_segments();
       "place":     run_place();
       "sync":      run_sync();
+      "flywheel_width": run_flywheel_width();
+      "flywheel_broad": run_flywheel_broad();
+      "flywheel_grid":  run_flywheel_grid();
+      "flywheel_echo":  run_flywheel_echo();
       "concurrent": run_concurrent();
       "counter_clear": run_counter_clear();
       "ghost":     run_ghost();
+      "sel_near":  run_sel_near();
+      "sel_edge":  run_sel_edge();
+      "sel_slope": run_sel_slope();
       "status":    run_status();
+      "reset_transfer": run_reset_transfer();
+      "est_clear_a": run_est_clear_a();
+      "est_clear_b": run_est_clear_b();
+      "est_clear_c": run_est_clear_c();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     traffic = 0;
