@@ -8,8 +8,7 @@
 
 # Both clock ports run at the 25 MHz shift clock. Chains 0 to 14 shift on
 # core_clk and chain 15 on reg_clk. Capture pulses both on the same edge, so
-# paths between them are timed as synchronous at 40 ns, apart from the
-# register port crossings, which keep their own bounds below.
+# paths between them are timed as synchronous at 40 ns, for setup and hold.
 create_clock -name core_clk -period 40.0 [get_ports core_clk]
 create_clock -name reg_clk  -period 40.0 [get_ports reg_clk]
 
@@ -109,44 +108,7 @@ set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 # Register port crossings
 # ============================================================================
 
-# Capture times the functional data pins at the shift clock, so the
-# crossings of the register port keep their functional bounds: one core
-# period, the specification's 6.25 ns or a speed grade's CORE_PERIOD_NS as
-# in the functional mode, and one reg_clk period.
-if {[info exists ::env(CORE_PERIOD_NS)]} {
-  set core_period $::env(CORE_PERIOD_NS)
-} else {
-  set core_period 6.250
-}
-set command_words [get_cells {u_reg_port.cmd_write_q* u_reg_port.cmd_addr_q* u_reg_port.cmd_wdata_q*}]
-set read_word     [get_cells u_reg_port.core_rdata_q*]
-
-# The command words are held while the request level passes the two core_clk
-# stages of u_req_sync, so one core_clk period bounds their skew.
-set_max_delay $core_period -ignore_clock_latency -from $command_words -to [get_clocks core_clk]
-# The command words are stable when core_clk reads them, so hold is not timed.
-set_false_path -hold -from $command_words -to [get_clocks core_clk]
-
-# The request level enters the first stage of u_req_sync, and one core_clk
-# period keeps its own delay out of the synchronizer's settling time.
-set_max_delay $core_period -ignore_clock_latency -from [get_cells u_reg_port.req_level_q*] -to [get_clocks core_clk]
-# The synchronizer takes the request level at any phase, so hold is not timed.
-set_false_path -hold -from [get_cells u_reg_port.req_level_q*] -to [get_clocks core_clk]
-
-# The acknowledge level enters the first stage of u_ack_sync, and one reg_clk
-# period keeps its own delay out of the synchronizer's settling time.
-set_max_delay 37.037 -ignore_clock_latency -from [get_cells u_reg_port.ack_level_q*] -to [get_clocks reg_clk]
-# The synchronizer takes the acknowledge level at any phase, so hold is not timed.
-set_false_path -hold -from [get_cells u_reg_port.ack_level_q*] -to [get_clocks reg_clk]
-
-# The read-data word is held while the acknowledge level passes the two
-# reg_clk stages of u_ack_sync, so one reg_clk period bounds its skew.
-set_max_delay 37.037 -ignore_clock_latency -from $read_word -to [get_clocks reg_clk]
-# The read-data word is stable when reg_clk reads it, so hold is not timed.
-set_false_path -hold -from $read_word -to [get_clocks reg_clk]
-
-# The alive flag enters the first stage of u_alive_sync, and one reg_clk
-# period keeps its own delay out of the synchronizer's settling time.
-set_max_delay 37.037 -ignore_clock_latency -from [get_cells u_reg_port.core_alive_q*] -to [get_clocks reg_clk]
-# The synchronizer takes the alive flag at any phase, so hold is not timed.
-set_false_path -hold -from [get_cells u_reg_port.core_alive_q*] -to [get_clocks reg_clk]
+# The crossings keep no exception in this mode. Their functional bounds rest
+# on the handshake, but in a capture the chains load the command words and
+# the levels with any value, so setup and hold are timed as on any path
+# between the two clocks.

@@ -187,6 +187,16 @@ from ``scan_in`` to ``scan_out`` (section 12) and 0 for a capture. It is
 timed as a ``core_clk`` input with the budget of the other scan ports
 (section 5).
 
+In a capture the tester pulses ``core_clk`` and ``reg_clk`` once, with
+their rising edges together at the pins. The shift constraints time both
+as one 40 ns clock with 50 ps of hold uncertainty, so ``reg_clk`` must
+not rise more than 50 ps before ``core_clk``. Every path between the two
+clocks is timed for setup and hold in this mode, the register port's
+crossings included, because the chains load those flops with any value.
+At the fast corner the ``reg_clk`` registers are clocked about 0.67 ns
+before the ``core_clk`` ones (section 9), and the layout's hold repair
+puts delay cells into the crossings towards ``core_clk`` to cover that.
+
 7 Register port
 ===============
 

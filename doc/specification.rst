@@ -732,6 +732,14 @@ With ``scan_mode`` high the reset synchronizers are bypassed, so both
 resets come from their ports, and the older clock gates are open.
 ``scan_en`` selects the scan data and opens the unit clock gates.
 
+In a capture both clocks pulse once, on the same edge. The chains leave
+any value in the register port's command words and levels, so the stable
+words and synchronizers of section 8.2 give no protection there. The shift
+constraints therefore time every path between the two clocks as
+synchronous at 40 ns, for setup and hold, and the layout must meet that
+hold at every corner. The crossings' bounds and hold exemptions belong to
+the functional mode alone.
+
 8.4 Clock tree
 --------------
 
@@ -1595,19 +1603,19 @@ freeze (section 10) has no entry for release 4.0.
 13.4 Constraints of the grades
 ------------------------------
 
-Both modes' constraints take the core period from ``CORE_PERIOD_NS``,
+The functional constraints take the core period from ``CORE_PERIOD_NS``,
 6.25 ns unless it is set. Each configuration sets it for its modes, and
 the layout flow sets it to 5.555 ns for synthesis and every stage. Every
 bound that is one core period follows it: the reset input's maximum
 delay, and the command words' and request level's maximum delays into
-``core_clk`` in both modes. The bounds of one ``reg_clk`` period
-(37.037 ns), the shift mode's reset bound of one shift period (40 ns),
-the port budgets and the uncertainties do not depend on ``core_clk`` and
-stay. No multicycle path exists. Each configuration also holds
-``scan_en`` by its own mode variable, so that a value left in the
-environment by a layout run can't free it. The own timing scripts name
-their period, and the hand-off constraints are written once for each
-grade with the period written in.
+``core_clk``. The shift constraints hold no such bound. The bounds of
+one ``reg_clk`` period (37.037 ns), the shift mode's reset bound of one
+shift period (40 ns), the port budgets and the uncertainties do not
+depend on ``core_clk`` and stay. No multicycle path exists. Each
+configuration also holds ``scan_en`` by its own mode variable, so that a
+value left in the environment by a layout run can't free it. The own
+timing scripts name their period, and the hand-off constraints are
+written once for each grade with the period written in.
 
 The clock tree's limit of section 8.4 keeps a flop's launch within 2% of
 the period. At 5.555 ns that is 0.111 ns, which a flop reaches at a clock

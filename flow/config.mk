@@ -141,6 +141,10 @@ export SPARE_CLUSTER   = sg13g2_inv_1 10 sg13g2_a22oi_1 6 sg13g2_nand2_1 5 sg13g
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 
+# The same hook then repairs the hold of the shift mode, whose constraints
+# the stages do not read otherwise (flow/shift_hold.tcl).
+export SHIFT_SDC_FILE         = $(FLOW_ROOT)/constraints/shift.sdc
+
 # Transition bound (ns, slow corner) on the named data nets, the clock
 # gates' enables and the SRAM inputs, set after the tree and again after
 # global routing (flow/bound_nets.tcl), from the setup tables of the flops

@@ -88,3 +88,9 @@ detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+# ============================================================================
+# Shift-mode hold
+# ============================================================================
+
+source $::env(FLOW_DIR)/shift_hold.tcl

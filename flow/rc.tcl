@@ -56,19 +56,27 @@ if {![llength $rc_corners]} {
   utl::error FLW 981 "rc.tcl: CORNERS is empty, so no capacitance factor applies"
 }
 
+# A hook that adds the scenes of another mode names each one as a prefix
+# and its corner, and sets rc_scene_prefix before it reads this file
+# (flow/shift_hold.tcl).
+if {![info exists rc_scene_prefix]} {
+  set rc_scene_prefix ""
+}
+
 foreach corner $rc_corners {
   if {![dict exists $cap_factor $corner]} {
     utl::error FLW 982 "rc.tcl: no capacitance factor for corner $corner"
   }
   set factor [dict get $cap_factor $corner]
+  set scene  $rc_scene_prefix$corner
 
   foreach {layer res cap} $layer_rc {
-    set_layer_rc -corner $corner -layer $layer -resistance $res -capacitance [expr {$cap * $factor}]
+    set_layer_rc -corner $scene -layer $layer -resistance $res -capacitance [expr {$cap * $factor}]
   }
   lassign $signal_rc res cap
-  set_wire_rc -corner $corner -signal -resistance $res -capacitance [expr {$cap * $factor}]
+  set_wire_rc -corner $scene -signal -resistance $res -capacitance [expr {$cap * $factor}]
   lassign $clock_rc res cap
-  set_wire_rc -corner $corner -clock -resistance $res -capacitance [expr {$cap * $factor}]
+  set_wire_rc -corner $scene -clock -resistance $res -capacitance [expr {$cap * $factor}]
 }
 
 # Given without a corner, the via values also reach the technology.

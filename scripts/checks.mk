@@ -215,3 +215,40 @@ slew-histogram:
 	  > $(OWN_DIR)/slew_histogram.txt 2>&1; status=$$?; \
 	  grep -E "^(corner|SLEW)" $(OWN_DIR)/slew_histogram.txt; \
 	  test $$status -eq 0 && [ $$(grep -c "^SLEW" $(OWN_DIR)/slew_histogram.txt) -eq $(words $(SLEW_BOUNDS)) ]
+
+# ============================================================================
+# Shift-mode hold of the register port crossings
+# ============================================================================
+
+# The worst hold slack of the crossings in each direction at the fast
+# corner, in the shift constraints, on the sign-off extraction. The fault
+# adds 1 ns of hold uncertainty between the clocks, which must fail.
+CROSS_SDC   := $(FLOW_ROOT)/constraints/shift.sdc
+CROSS_FAULT := $(FLOW_ROOT)/tests/own/shift_crossings_fault.sdc
+
+.PHONY: shift-crossings shift-crossings-fault
+
+# $(1) constraint files, $(2) report
+define run_shift_crossings
+	spef=$(SIGNOFF_RUN)/parasitics/fast_1p32V_m40C.spef; \
+	test -f $$spef || { echo "shift-crossings: no sign-off extraction $$spef"; exit 1; }; \
+	rm -f $(2); \
+	CROSS_NETLIST=$(NETS_NETLIST) CROSS_SPEF=$$spef CROSS_SDC="$(1)" CROSS_REPORT=$(2) \
+	  FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+	  $(OWN_STA) -no_init -no_splash -threads $(OWN_THREADS) -exit $(FLOW_ROOT)/scripts/shift_crossings.tcl \
+	  > $(2:.rpt=.log) 2>&1; \
+	test -f $(2) || { echo "shift-crossings: no report"; tail -5 $(2:.rpt=.log); exit 1; }
+endef
+
+shift-crossings:
+	mkdir -p $(OWN_DIR)
+	$(call run_shift_crossings,$(CROSS_SDC),$(OWN_DIR)/shift_crossings.rpt)
+	cat $(OWN_DIR)/shift_crossings.rpt
+	grep -qx "SHIFT CROSSINGS PASS" $(OWN_DIR)/shift_crossings.rpt
+
+shift-crossings-fault:
+	mkdir -p $(OWN_DIR)
+	$(call run_shift_crossings,$(CROSS_SDC) $(CROSS_FAULT),$(OWN_DIR)/shift_crossings_fault.rpt)
+	@if grep -qx "SHIFT CROSSINGS FAIL" $(OWN_DIR)/shift_crossings_fault.rpt; then \
+	  echo "caught  shift-crossings-fault: $$(grep -m1 'failing' $(OWN_DIR)/shift_crossings_fault.rpt)"; \
+	else cat $(OWN_DIR)/shift_crossings_fault.rpt; echo "MISSED  shift-crossings-fault"; exit 1; fi
