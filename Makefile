@@ -24,6 +24,7 @@ include scripts/performance.mk
 include tools/eco.mk
 include tools/gating.mk
 include tools/units.mk
+include tools/corrected.mk
 -include scripts/spare_reach.mk
 include scripts/rc.mk
 include scripts/grades.mk
@@ -129,8 +130,9 @@ SIGNOFF_CHECKS      := check-floorplan check-floorplan-final check-flow gate-che
                        views-check views-check-faults liberty-check liberty-check-fault \
                        views-lef-compare views-model-compare window-shares status-listed status-listed-fault \
                        gate-check gate-check-fault reg-file-counters reg-file-counters-fault \
-                       counter-clear counter-clear-fault status-netlist eco-spares-map eco-spares-map-fault eco-spares-clock-fault
-SIGNOFF_CHECKS_LATE := own-checks power-units power-units-fault
+                       counter-clear counter-clear-fault status-netlist corrected corrected-release-4-0 \
+                       eco-spares-map eco-spares-map-fault eco-spares-clock-fault
+SIGNOFF_CHECKS_LATE := own-checks power-units power-units-fault shift-crossings shift-crossings-fault
 SIGNOFF_LOGS        := $(FLOW_ROOT)/build/signoff_checks
 
 .PHONY: signoff-checks signoff-checks-late
