@@ -417,3 +417,80 @@ figures of L9 are those of L9c, which ``make final`` rebuilds bit for bit.
      - low
      - CI runs the fast grade's lock, design and bench (``make bench-fast``) and its enable nets (``make enable-nets-fast``). The design file is written afresh by every target that needs it.
      - CI
+
+6 Release 4.2 corrected rules
+=============================
+
+The rules that release 4.2 changes (the specification, sections 4.1, 4.2,
+5.4, 5.7, 8.2 and 8.3, the interface description, section 2.2, and the
+integration notes, section 6) were reviewed by a reviewer who had no part
+in them, given only the requirements and the plan. The reviewer computed
+the correlator sums of synthetic lines from the specification's formulas,
+with sync widths of whole and half samples, sloped edges and noise of +-1
+code, and worked the resets and clock edges by hand. The review came after
+the RTL of release 4.2 was written. The wording items were fixed in the
+plan. The peak-analysis items show faults of the rules of section 5.4 at
+sync widths between two samples and at echo pairs that cancel, which no
+run of the testbench covers, and are open. The table gives each case
+with the reviewer's severity, the fix or the reason for none, and the
+check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - Rule 6 takes the leftover ``at`` as a flag. A sync pulse of 44.5 samples with 1-sample edges leaves ``at = +0.076 M`` with no echo, far above ``TH >>> 3``, so one echo of -0.10 at delay 84 is taken for the trailing edge of an echo at 40 (+0.10) and a false candidate appears at 128. Echoes of +0.10 at 40 and -0.10 at 48 cancel ``at`` and both are lost.
+     - high
+     - Open. A fix compares ``at`` with the share that the correlator's step response gives a merged echo at that offset, and raises the bound above the error of a width between two samples. Not in release 4.2, whose tests use whole-sample widths.
+     - none; reviewer's computation only
+   * - V2
+     - With a width of 44.5 samples the sync trailing edge is flat over lags 44 and 45, noise picks 45, and the half-lag rule leaves ``P = L``. For echoes of +0.15 at 150 and +0.12 at 194.5, the remainder at ``P - Wc`` misses by one lag, the second echo is lost (16 of 30 noise seeds), and its trailing edge starts a chain of false peaks one width apart.
+     - high
+     - Open. A fix keeps every lag and ``Wc`` in half lags and matches ``P - Wc`` within one half lag. Not in release 4.2.
+     - none; reviewer's computation only
+   * - V3
+     - An echo found at its own trailing edge by rule 6 does not join the recent list. Echoes of +0.164 at 46 and +0.12 at 90: the peak at 90 holds both, rule 6 offers 46 with ``u = 0.043 M`` (below ``TH``), both echoes are lost and a false -0.12 is placed at 134.
+     - high
+     - Open. A fix enters the merged echo into the recent list at ``P - Wc`` and forms the next peak's remainder from it. Not in release 4.2.
+     - none; reviewer's computation only
+   * - V4
+     - Rule 7 at ``TAPS`` 4 to 7: an echo at delay ``Wc - k`` shows in ``f(k)``, so one echo of +0.15 at 36 also places a false +0.15 at delay 8.
+     - high for builds with ``TAPS`` of 7 or less; none at the delivered 9
+     - Open. A fix leaves out any ``k`` whose ``Lt + h(Lm) - k`` lies within one lag of a resolved peak. The delivered ``TAPS`` = 9 has no rule 7 (its logic is not built).
+     - ``sel_near`` covers the rule's intended case only
+   * - V5
+     - Two equal echoes one width apart (+0.12 at 150 and at 194) leave exactly 0 at the second's lag, no local peak, and a false -0.12 at 238.
+     - medium
+     - Open. A fix evaluates the lag at exactly ``P - Wc`` of every resolved peak as a peak. Not in release 4.2.
+     - none; reviewer's computation only
+   * - V6
+     - Interface 2.2 did not say that the request level is withdrawn when an acknowledge is taken, so a host that holds ``reg_req`` through a core reset could expect a second service.
+     - medium
+     - The plan now states it (interface description, section 2.2); the port withdraws the level at the edge that takes the acknowledge and accepts nothing until ``reg_req`` falls.
+     - ``reset_transfer`` run (no acknowledge in 12 idle cycles after each transfer)
+   * - V7
+     - Section 7.2 said that the read-data word loads at every edge, which would return reset values for an acknowledge taken in the first two ``reg_clk`` edges of a core reset.
+     - medium
+     - Wording: the word loads only when an access ends and holds through the reset (section 7.2, interface 2.2).
+     - ``reset_transfer`` run (pre-reset data at edges 1 and 2)
+   * - V8
+     - The capture timing named only one direction of tester skew, and the 50 ps hold uncertainty is the specification's own margin.
+     - medium
+     - The integration notes, section 6, give both bounds from the crossings' shift hold slack at the fast corner, on top of the 50 ps.
+     - ``make shift-crossings``
+   * - V9
+     - Section 5.7 left open what ``STATUS`` reads after a clear and set of ``EST_EN`` within a line, and whether an estimate begun at the line start before the next sample is also abandoned.
+     - medium
+     - Wording: the estimate running at that sample is abandoned, one begun at the line start before it included, and ``STATUS[3:1]`` reads 0 from that sample (section 5.7).
+     - ``est_clear_a``, ``est_clear_b`` runs
+   * - V10
+     - Where the acknowledge and alive synchronizers change at one edge the outcome was unstated; the integration notes still named a shift-mode check of ``core_rst_n`` against ``reg_clk``.
+     - low
+     - Wording: the request is then served again after the reset (interface description, section 2.2). The models' reset checks are stated from release 4.2's views (integration notes, section 8).
+     - ``make views-check``

@@ -84,13 +84,22 @@ Event                       Outcome
 acknowledge in flight at    An acknowledge taken before the reset or at the
 a core reset                first two ``reg_clk`` edges after it completes
                             the transfer. A read returns the data captured
-                            before the reset, and a write has been performed
-                            before the reset clears the register. Any other
-                            request is served again after the reset. In
-                            every case the host sees exactly one
-                            acknowledge. Where ``core_rst_n`` falls within
-                            the setup window of a ``reg_clk`` edge, that
-                            edge can count as one before the reset.
+                            before the reset, which the read-data word holds
+                            through the reset, and a write has been
+                            performed before the reset clears the register.
+                            The request level is withdrawn at the edge that
+                            takes the acknowledge, and no new request is
+                            accepted until ``reg_req`` has fallen, so a
+                            transfer whose acknowledge is taken is never
+                            served again. Any other request is served again
+                            after the reset. In every case the host sees
+                            exactly one acknowledge. An acknowledge is taken
+                            only while the synchronized alive flag is still
+                            high, so where both synchronizers change at one
+                            edge the request is served again after the
+                            reset. Where ``core_rst_n`` falls within the
+                            setup window of a ``reg_clk`` edge, that edge
+                            can count as one before the reset.
 ``reg_rst_n`` active        The handshake on the ``reg_clk`` side is cleared,
                             ``reg_ack`` and ``reg_rdata`` are 0, and no new
                             request is accepted. The held command words keep

@@ -364,6 +364,16 @@ lag 10 against ``M = 114984`` (run P2). Lag 8 is the first lag after the
 main-peak search, when ``Lm`` and ``TH`` are known. The bound ``Lm + 3``
 leaves the top of the main peak to rule 1.
 
+The rules are exact for sync pulses of whole samples, such as those of
+the test picture. A pulse whose width falls between two samples leaves
+the sync trailing edge flat over two lags and a leftover ``at`` of up to
+0.08 ``M`` with no echo, so rule 6 can take an echo near ``2 Wc`` for a
+merged one and the remainder at ``P - Wc`` can miss by one lag. Two
+echoes one width apart whose sums cancel at the second's lag, an echo
+found by rule 6 followed by another one width later, and, with ``TAPS``
+of 7 or less, an echo at delay ``Wc - k`` seen again in ``f(k)`` are
+misplaced too. The design review, section 6, gives the cases.
+
 5.5 Placement
 -------------
 
@@ -429,7 +439,10 @@ estimate runs, keeps the last pass between eligible lines, and reads 3 on
 the selection line. An estimate is abandoned at once when the detector
 unlocks, a pending result included. A write that clears ``EST_EN``
 abandons the estimate and any pending result by the next sample, also
-when ``EST_EN`` is set again before that sample.
+when ``EST_EN`` is set again before that sample. The estimate abandoned is
+the one running at that sample, one that began at the line start before
+it included. ``STATUS[3:1]`` reads 0 from that sample, and the next
+estimate begins at the next eligible line start while ``EST_EN`` is set.
 
 The running bit and the pass field change with the sample that starts a
 line (``lag`` 0, or 4 at a flywheel start): a read after that sample and
@@ -657,7 +670,8 @@ The resets and their effects are listed below.
 Reset              Effect
 =================  ===================================================
 ``core_rst_n``     Clears every ``core_clk`` flop but the register
-                   port's read-data word and the estimators' SRAM
+                   port's read-data word, which holds the last data read
+                   until the next access ends, and the estimators' SRAM
                    read-capture words, which load at every edge, and
                    returns the registers to their reset values. While it
                    is active ``video_valid`` is 0, ``sample_en`` is
@@ -1129,6 +1143,17 @@ Release  Change                                      Reason
 3.0      error counters cleared by a write,          release 2.1's change (section 11), made
          ``CONFIG[15:8]`` = 2 (section 11.2)         in metal there, is carried by release
                                                      3.0's new layout from the RTL
+4.2      a clear of ``EST_EN`` abandons by the next  release 4.0 abandoned a sample late, or
+         sample (section 5.7)                        not at all when the clear was undone
+4.2      a low run ends at a flywheel start, and a   release 4.0 never judged such a run and
+         flywheel start keeps the line grid          unlocked after two missing sync pulses
+         (sections 4.1 and 4.2)
+4.2      peak analysis rules 3 to 8 (section 5.4)    release 4.0 misplaced echoes near the
+                                                     sync width, on another echo's trailing
+                                                     edge, at delays ``TAPS + 2`` to 9, and
+                                                     with sloped sync edges
+4.2      core-alive synchronizer cleared by          a core reset could split the register
+         ``reg_rst_n`` alone (section 8.2)           port's view of an acknowledge
 =======  ==========================================  ==========================================
 
 11 Release 2.1
