@@ -67,8 +67,10 @@ module gcr_tap_select
   localparam int HIDE_SPAN  = 8;
   localparam int FLANK_END  = 10;
   localparam int TARGETS    = 2 * LINK_SPAN + 1;
-  localparam int MAG_W      = 32;
-  localparam int SET_W      = 34;
+  // |u| of a 24-bit word is at most 2^23, and a set has at most three
+  // members, so its sum stays below 2^25.
+  localparam int MAG_W      = 24;
+  localparam int SET_W      = 25;
   localparam int RECENT     = 8;
   localparam int CANDIDATES = 6;
   localparam int SEL_RD_LAT = 3;
@@ -157,14 +159,12 @@ module gcr_tap_select
     logic [EST_W-1:0]                 thresh;
     logic                             main_fail;
     logic                             uncorr;
-    logic [EST_W-1:0]                 prev_mag;
     logic [EST_W:0]                   prev_rise;
     logic                             prev_rising;
     logic [EST_W-1:0]                 prev_s;
     logic [1:0]                       half_main;
     logic                             width_set;
     logic [8:0]                       width;
-    logic                             trail_valid;
     logic                             leftover_neg;
     logic                             leftover_big;
     logic [RECENT-1:0]                recent_valid;
@@ -240,30 +240,29 @@ module gcr_tap_select
 
   // ---------------------------------------------------------------- magnitude
   // mag_step_q is |s(w)| - |s(w - 1)|, taken against the word before, which
-  // is still in this stage or already in prev_mag.
+  // is still in this stage or already in prev_s.
   logic                    mag_valid_q;
   logic signed [EST_W-1:0] mag_s_q;
-  logic [EST_W-1:0]        mag_q;
   logic signed [EST_W:0]   mag_step_q;
   logic [9:0]              mag_lag_q;
+  logic signed [EST_W-1:0] last_s;
   logic [EST_W-1:0]        in_mag;
   logic [EST_W-1:0]        last_mag;
 
+  assign last_s   = mag_valid_q ? mag_s_q : $signed(work_q.prev_s);
   assign in_mag   = in_s_q[EST_W-1] ? EST_W'(-in_s_q) : EST_W'(in_s_q);
-  assign last_mag = mag_valid_q ? mag_q : work_q.prev_mag;
+  assign last_mag = last_s[EST_W-1] ? EST_W'(-last_s) : EST_W'(last_s);
 
   always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       mag_valid_q <= 1'b0;
       mag_s_q     <= '0;
-      mag_q       <= '0;
       mag_step_q  <= '0;
       mag_lag_q   <= '0;
     end else begin
       mag_valid_q <= in_valid_q;
       if (in_valid_q) begin
         mag_s_q    <= in_s_q;
-        mag_q      <= in_mag;
         mag_step_q <= $signed({1'b0, in_mag}) - $signed({1'b0, last_mag});
         mag_lag_q  <= in_lag_q;
       end
@@ -300,11 +299,12 @@ module gcr_tap_select
   // +1 (01) when the rise into a peak is more than four times the fall
   // after it, -1 (11) for the reverse, else 0. With the step after the peak
   // (the fall negated), these are rise + 4 step > 0 and step + 4 rise < 0.
+  // Rise and step lie within +-2^23, so both sums fit 27 bits.
   function automatic logic [1:0] half_lag(input logic signed [EST_W:0] rise, input logic signed [EST_W:0] step);
-    logic signed [EST_W+3:0] rise_test;
-    logic signed [EST_W+3:0] fall_test;
-    rise_test = (EST_W + 4)'(rise) + ((EST_W + 4)'(step) <<< 2);
-    fall_test = (EST_W + 4)'(step) + ((EST_W + 4)'(rise) <<< 2);
+    logic signed [EST_W+2:0] rise_test;
+    logic signed [EST_W+2:0] fall_test;
+    rise_test = (EST_W + 3)'(rise) + ((EST_W + 3)'(step) <<< 2);
+    fall_test = (EST_W + 3)'(step) + ((EST_W + 3)'(rise) <<< 2);
     if (rise_test > 0)
       half_lag = 2'b01;
     else if (fall_test < 0)
@@ -326,13 +326,17 @@ module gcr_tap_select
   assign place_down = (peak_half == 2'b11) && (work_q.half_main == 2'b01);
 
   // The sync trailing edge is sought within TRAIL_SPAN of Lm + W. Until it
-  // is found, or the search has passed, no peak takes a remainder.
+  // is found, or the search has passed, no peak takes a remainder. For a
+  // negative s(L), 2 |s(L)| >= M is M + 2 s(L) <= 0, with M read unsigned.
+  logic signed [EST_W+1:0] trail_margin;
+
+  assign trail_margin = $signed({2'b00, work_q.main}) + $signed({work_q.prev_s[EST_W-1], work_q.prev_s, 1'b0});
   assign peak_offset = $signed({2'b00, mag_lag_q}) - 12'sd1 - $signed({9'd0, work_q.main_lag})
                      - $signed({4'd0, width_q});
   assign trail_found = peak_found && !work_q.width_set
                     && (peak_offset >= -12'(TRAIL_SPAN)) && (peak_offset <= 12'(TRAIL_SPAN))
                     && work_q.prev_s[EST_W-1]
-                    && ({1'b0, work_q.prev_mag, 1'b0} >= {2'b00, work_q.main});
+                    && (trail_margin <= 0);
 
   // The leftover at = s(Lt) + M counts when |at| >= TH >>> 3, tested as
   // for the threshold itself.
@@ -384,7 +388,7 @@ module gcr_tap_select
         peak_lag_q        <= peak_place;
         peak_s_q          <= $signed(work_q.prev_s);
         peak_open_q       <= link_open;
-        peak_near_trail_q <= work_q.trail_valid
+        peak_near_trail_q <= work_q.width_set
                           && (place_up ? trail_near[2] : place_down ? trail_near[0] : trail_near[1]);
         for (int k = 0; k < TARGETS; k++) begin
           peak_target_q[k] <= place_up ? target_span[k + 2] : place_down ? target_span[k] : target_span[k + 1];
@@ -752,14 +756,12 @@ module gcr_tap_select
         work_q.main_fail    <= ($signed(work_q.main) <= 0);
         work_q.recent_valid <= '0;
         work_q.width_set    <= 1'b0;
-        work_q.trail_valid  <= 1'b0;
       end
 
       // ---------------------------------------------------------------- neighbours
       if (mag_valid_q) begin
         work_q.prev_rising <= (mag_step_q > 0);
         work_q.prev_rise   <= mag_step_q;
-        work_q.prev_mag    <= mag_q;
         work_q.prev_s      <= mag_s_q;
       end
 
@@ -767,7 +769,6 @@ module gcr_tap_select
       if (trail_found) begin
         work_q.width_set    <= 1'b1;
         work_q.width        <= trail_width;
-        work_q.trail_valid  <= 1'b1;
         work_q.leftover_neg <= leftover[EST_W-1];
         work_q.leftover_big <= leftover_big;
       end
@@ -984,42 +985,32 @@ module gcr_tap_select
     end
   end
 
-  // ---------------------------------------------------------------- sum of |u|, first half
-  logic [MAG_W:0] pair_sum [3];
-
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      pair_sum[k] = (set_mask_q[2*k] ? {1'b0, work_q.cand_mag[2*k]} : '0)
-                  + (set_mask_q[2*k+1] ? {1'b0, work_q.cand_mag[2*k+1]} : '0);
-    end
-  end
-
-  logic           order_valid_q;
-  logic [2:0]     order_used_q;
-  logic [2:0]     order_index_q [3];
-  logic [MAG_W:0] order_pair_q  [3];
+  logic                  order_valid_q;
+  logic [2:0]            order_used_q;
+  logic [2:0]            order_index_q [3];
+  logic [CANDIDATES-1:0] order_mask_q;
 
   always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       order_valid_q <= 1'b0;
       order_used_q  <= '0;
+      order_mask_q  <= '0;
       for (int k = 0; k < 3; k++) begin
         order_index_q[k] <= '0;
-        order_pair_q[k]  <= '0;
       end
     end else begin
       order_valid_q <= set_valid_q;
       if (set_valid_q) begin
         order_used_q <= assign_used;
+        order_mask_q <= set_mask_q;
         for (int k = 0; k < 3; k++) begin
           order_index_q[k] <= assign_index[k];
-          order_pair_q[k]  <= pair_sum[k];
         end
       end
     end
   end
 
-  // ---------------------------------------------------------------- delays and sum
+  // ---------------------------------------------------------------- delays
   logic [9:0] order_lag [3];
 
   always_comb begin
@@ -1033,17 +1024,17 @@ module gcr_tap_select
     end
   end
 
-  logic             item_valid_q;
-  logic [2:0]       item_used_q;
-  logic [2:0]       item_index_q [3];
-  logic [9:0]       item_delay_q [3];
-  logic [SET_W-1:0] item_sum_q;
+  logic                  item_valid_q;
+  logic [2:0]            item_used_q;
+  logic [2:0]            item_index_q [3];
+  logic [9:0]            item_delay_q [3];
+  logic [CANDIDATES-1:0] item_mask_q;
 
   always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       item_valid_q <= 1'b0;
       item_used_q  <= '0;
-      item_sum_q   <= '0;
+      item_mask_q  <= '0;
       for (int g = 0; g < 3; g++) begin
         item_index_q[g] <= '0;
         item_delay_q[g] <= '0;
@@ -1052,7 +1043,7 @@ module gcr_tap_select
       item_valid_q <= order_valid_q;
       if (order_valid_q) begin
         item_used_q <= order_used_q;
-        item_sum_q  <= SET_W'(order_pair_q[0]) + SET_W'(order_pair_q[1]) + SET_W'(order_pair_q[2]);
+        item_mask_q <= order_mask_q;
         for (int g = 0; g < 3; g++) begin
           item_index_q[g] <= order_index_q[g];
           item_delay_q[g] <= order_lag[g] - 10'(work_q.main_lag);
@@ -1111,15 +1102,15 @@ module gcr_tap_select
   place_t place_b;
   place_t place_c;
 
-  logic             group_a_valid_q;
-  logic             group_a_reach_q;
-  logic [2:0]       group_a_used_q;
-  logic [2:0]       group_a_index_q [3];
-  logic [9:0]       group_a_delay_q [2];
-  logic [9:0]       group_a_base_q;
-  logic [7:0]       group_a_len_q;
-  logic [3:0]       group_a_tap_q;
-  logic [SET_W-1:0] group_a_sum_q;
+  logic                  group_a_valid_q;
+  logic                  group_a_reach_q;
+  logic [2:0]            group_a_used_q;
+  logic [2:0]            group_a_index_q [3];
+  logic [9:0]            group_a_delay_q [2];
+  logic [9:0]            group_a_base_q;
+  logic [7:0]            group_a_len_q;
+  logic [3:0]            group_a_tap_q;
+  logic [CANDIDATES-1:0] group_a_mask_q;
 
   assign place_a = place_group(BASE_A, item_used_q[0], item_delay_q[0]);
 
@@ -1136,7 +1127,7 @@ module gcr_tap_select
       group_a_base_q     <= '0;
       group_a_len_q      <= '0;
       group_a_tap_q      <= '0;
-      group_a_sum_q      <= '0;
+      group_a_mask_q     <= '0;
     end else begin
       group_a_valid_q <= item_valid_q;
       if (item_valid_q) begin
@@ -1150,7 +1141,7 @@ module gcr_tap_select
         group_a_base_q     <= next_base(BASE_A, item_used_q[0], item_delay_q[0]);
         group_a_len_q      <= place_a.len;
         group_a_tap_q      <= place_a.tap;
-        group_a_sum_q      <= item_sum_q;
+        group_a_mask_q     <= item_mask_q;
       end
     end
   end
@@ -1163,9 +1154,20 @@ module gcr_tap_select
   logic [9:0]       group_b_base_q;
   logic [7:0]       group_b_len_q [2];
   logic [3:0]       group_b_tap_q [2];
-  logic [SET_W-1:0] group_b_sum_q;
+  logic [MAG_W:0]   group_b_pair_q [3];
 
   assign place_b = place_group(group_a_base_q, group_a_used_q[1], group_a_delay_q[0]);
+
+  // The set's sum of |u| is formed in groups B and C from its mask. The
+  // candidates do not change while the search runs.
+  logic [MAG_W:0] pair_sum [3];
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      pair_sum[k] = (group_a_mask_q[2*k] ? {1'b0, work_q.cand_mag[2*k]} : '0)
+                  + (group_a_mask_q[2*k+1] ? {1'b0, work_q.cand_mag[2*k+1]} : '0);
+    end
+  end
 
   always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
@@ -1181,7 +1183,9 @@ module gcr_tap_select
       group_b_len_q[1]   <= '0;
       group_b_tap_q[0]   <= '0;
       group_b_tap_q[1]   <= '0;
-      group_b_sum_q      <= '0;
+      group_b_pair_q[0]  <= '0;
+      group_b_pair_q[1]  <= '0;
+      group_b_pair_q[2]  <= '0;
     end else begin
       group_b_valid_q <= group_a_valid_q;
       if (group_a_valid_q) begin
@@ -1196,7 +1200,9 @@ module gcr_tap_select
         group_b_len_q[1]   <= place_b.len;
         group_b_tap_q[0]   <= group_a_tap_q;
         group_b_tap_q[1]   <= place_b.tap;
-        group_b_sum_q      <= group_a_sum_q;
+        group_b_pair_q[0]  <= pair_sum[0];
+        group_b_pair_q[1]  <= pair_sum[1];
+        group_b_pair_q[2]  <= pair_sum[2];
       end
     end
   end
@@ -1236,7 +1242,7 @@ module gcr_tap_select
         group_c_tap_q[0]   <= group_b_tap_q[0];
         group_c_tap_q[1]   <= group_b_tap_q[1];
         group_c_tap_q[2]   <= place_c.tap;
-        group_c_sum_q      <= group_b_sum_q;
+        group_c_sum_q      <= SET_W'(group_b_pair_q[0]) + SET_W'(group_b_pair_q[1]) + SET_W'(group_b_pair_q[2]);
       end
     end
   end
