@@ -1917,8 +1917,12 @@ module lufira_gcr_tb #(
       reg_expect(CH_BASE_1 + REG_EST_DONE, fields, "clean channel 1 estimates");
       zero_regressor_group();
     end
-    if (test_case == 1)
+    if (test_case == 1) begin
       porch_fields();
+      flank_peak_field();
+    end
+    if (test_case == 3)
+      tie_and_porch_field();
     drain_outputs();
     traffic = 0;
   endtask
@@ -1980,6 +1984,104 @@ module lufira_gcr_tb #(
     if (moved == 0)
       fail("channel 1: no near coefficient moved on the back porch");
     check_coefficients(1);
+  endtask
+
+  task automatic check_selection(input int channel);
+    int base;
+    base = channel_base(channel);
+    check_status(channel);
+    for (int g = 0; g < 3; g++) begin
+      reg_check(base + REG_SEL_LEN_A + g);
+      reg_check(base + REG_PLACE_LEN_A + g);
+    end
+    reg_check(base + REG_SEL_USE);
+    reg_check(base + REG_PLACE_USE);
+    check_coefficients(channel);
+  endtask
+
+  // first line of the next field, where a new channel set-up is safe
+  task automatic wait_next_field(output int field);
+    field = (video[0].line - video[0].lead_lines) / video[0].field_lines() + 1;
+    wait_position(video[0].field_line(field), 0);
+  endtask
+
+  function automatic bit ranks_delay(input int channel, input int delay, output longint u);
+    gcr_estimate #(TAPS) result;
+    result = model.channel[channel].result;
+    for (int i = 0; i < result.ranked; i++) begin
+      if (result.rank_lag[i] - result.main_lag == delay) begin
+        u = result.rank_u[i];
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Channel 0 gets a sync of -215 under a slicer level of -211, an echo of
+  // 1.21 at delay 7 and one of -0.54 at delay 48. The main peak lies at lag
+  // 7 on the rising flank of the echo, whose own peak at lag 9 stays below
+  // the bound max(Lm + 3, 8). The sync trailing edge is found at lag 50
+  // (Wc = 43), and the next negative peak, placed at lag 52, lies exactly Wc
+  // after lag 9. Lag 9 holds no resolved peak, so the one at lag 52 keeps
+  // its whole value of -1.48 M and ranks at delay 45. Noise is off so that
+  // the sums are exact.
+  task automatic flank_peak_field();
+    int     field;
+    longint u;
+
+    wait_next_field(field);
+    stop_traffic();
+    reg_write_value(CH_BASE_0 + REG_SYNC_THRESH, -211 & 'hFFFF);
+    video[0].sync_level  = -215;
+    video[0].porch_level = 8;
+    video[0].noise       = 0;
+    set_echo(0, '{7, 48}, '{310, -139});
+    resume_traffic();
+
+    wait_position(video[0].field_line(field) + video[0].broad_lines + video[0].blank_lines + 2, 0);
+    if (model.channel[0].result.main_lag != 7)
+      fail($sformatf("channel 0: main peak at lag %0d, the case needs lag 7", model.channel[0].result.main_lag));
+    if (!ranks_delay(0, 45, u) || u >= -model.channel[0].result.main_peak)
+      fail("channel 0: the peak one width after lag 9 does not rank with its whole value");
+    $display("channel 0: main peak %0d at lag 7, delay 45 ranks with %0d", model.channel[0].result.main_peak, u);
+    check_selection(0);
+  endtask
+
+  // Channel 0 gets a back porch of -160 under a slicer level of -250. The
+  // sync's rise to the porch gives only -0.47 M, so no trailing edge is
+  // found up to Lm + W + 8 and Wc = W. The rise at the porch's end, of
+  // -0.53 M at delay 200, is then an ordinary peak that ranks.
+  // Channel 1 carries a ringing echo, +0.375 at delay 95 and -0.375 at 98
+  // with -0.125 at 93 and +0.125 at 100. It is symmetric about delay 96.5,
+  // so the peaks at delays 95 and 98 have exactly equal |u|. They lie too
+  // close for two groups, and the tie goes to the lower lag. Noise is off on
+  // both channels so that the sums are exact.
+  task automatic tie_and_porch_field();
+    int     field;
+    longint u;
+    longint v;
+    int     none [$];
+
+    wait_next_field(field);
+    stop_traffic();
+    reg_write_value(CH_BASE_0 + REG_SYNC_THRESH, -250 & 'hFFFF);
+    video[0].porch_level = -160;
+    set_echo(0, none, none);
+    set_echo(1, '{93, 95, 98, 100}, '{-32, 96, -96, 32});
+    for (int c = 0; c < 2; c++)
+      video[c].noise = 0;
+    resume_traffic();
+
+    wait_position(video[0].field_line(field) + video[0].broad_lines + video[0].blank_lines + 2, 0);
+    if (model.channel[0].w_latched != 44 || !ranks_delay(0, 200, u) || -2 * u < model.channel[0].result.main_peak)
+      fail($sformatf("channel 0: W %0d, the rise at the porch's end must rank at delay 200 with at least M / 2",
+                     model.channel[0].w_latched));
+    check_selection(0);
+
+    if (!ranks_delay(1, 95, u) || !ranks_delay(1, 98, v) || u != -v)
+      fail("channel 1: the peaks at delays 95 and 98 do not rank with equal |u|");
+    check_placement(1, '{(TAPS >= 6) ? 91 - TAPS : -1, 255, 255}, 3'b001);
+    check_selection(1);
   endtask
 
   // Group C of the clean channel 1 sits at delay 100, so its taps look from
