@@ -189,13 +189,26 @@ timed as a ``core_clk`` input with the budget of the other scan ports
 
 In a capture the tester pulses ``core_clk`` and ``reg_clk`` once, with
 their rising edges together at the pins. The shift constraints time both
-as one 40 ns clock with 50 ps of hold uncertainty, so ``reg_clk`` must
-not rise more than 50 ps before ``core_clk``. Every path between the two
-clocks is timed for setup and hold in this mode, the register port's
-crossings included, because the chains load those flops with any value.
-At the fast corner the ``reg_clk`` registers are clocked about 0.67 ns
-before the ``core_clk`` ones (section 9), and the layout's hold repair
-puts delay cells into the crossings towards ``core_clk`` to cover that.
+as one 40 ns clock with the specification's 50 ps of hold uncertainty.
+Every path between the two clocks is timed for setup and hold in this
+mode, the register port's crossings included, because the chains load
+those flops with any value. At the fast corner the ``reg_clk`` registers
+are clocked about 0.67 ns before the ``core_clk`` ones (section 9), and
+the layout's hold repair puts delay cells into the crossings towards
+``core_clk`` to cover that. The table gives the crossings' worst hold
+slack in shift at the fast corner on the sign-off extraction of L10
+(``make shift-crossings``), beyond the 50 ps. It bounds the skew between
+the two clock pins in a capture: ``reg_clk`` may rise at most that much
+before ``core_clk`` and at most the other figure after it.
+
+=====================  =========  =============  ==============================
+Direction              Endpoints  Hold slack     Skew it allows
+=====================  =========  =============  ==============================
+``reg_clk`` to         26         +0.217 ns      ``reg_clk`` up to 0.217 ns
+``core_clk``                                     early
+``core_clk`` to        93         +0.704 ns      ``reg_clk`` up to 0.704 ns
+``reg_clk``                                      late
+=====================  =========  =============  ==============================
 
 7 Register port
 ===============
@@ -233,9 +246,10 @@ both, so the netlist does not change. One library can't hold both modes,
 because the reset checks differ: shift bypasses the reset synchronizers, so
 each reset reaches every flop of its domain. In G4 the recovery check of
 ``core_rst_n`` against ``core_clk`` is 4.62 ns later in shift at slow and
-1.80 ns at fast, and that of ``reg_rst_n`` 1.28 ns later at slow. Mode shift
-adds a check of ``core_rst_n`` against ``reg_clk``, and its ``reg_clk``
-minimum period is 0.91 ns shorter. All other tables agree within 1 ps.
+1.80 ns at fast, and that of ``reg_rst_n`` 1.28 ns later at slow. The core
+reset clears no ``reg_clk`` flop (interface description, section 2.2), so
+neither mode's model has a check of ``core_rst_n`` against ``reg_clk``
+(L10's models). All other tables agree within 1 ps.
 The arcs of ``scan_in`` and ``scan_out`` are in both pairs of models, and
 those of ``scan_en`` in the shift models alone.
 
