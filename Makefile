@@ -304,6 +304,11 @@ MODELS_BEFORE        ?= $(FLOW_ROOT)/tests/views/release_3_0
 VIEWS_MODEL_NAMES    := $(notdir $(VIEW_MODELS))
 VIEWS_MODEL_FAULTS   := $(VIEWS_DIR)/model_faults
 
+# From release 4.2 the core reset clears no reg_clk flop (interface
+# description, section 2.2), so the shift models lose the check of
+# core_rst_n against reg_clk that earlier releases carry.
+VIEWS_MODEL_DROPPED := core_rst_n:reg_clk
+
 views-model-compare:
 	$(MAKE) --no-print-directory view-lib
 	@for name in $(VIEWS_MODEL_NAMES); do \
@@ -314,7 +319,7 @@ views-model-compare:
 	@status=0; \
 	for folder in $(VIEWS_MODEL_RELEASES); do \
 	  echo "against $$folder:"; \
-	  python3 scripts/compare_models.py --views --focus video_ --load 0.050 $$folder $(VIEWS_DIR) \
+	  python3 scripts/compare_models.py --views --focus video_ --load 0.050 $(VIEWS_MODEL_DROPPED:%=--dropped %) $$folder $(VIEWS_DIR) \
 	    || { echo "views-model-compare: FAIL against $$folder"; status=1; }; \
 	done; exit $$status
 
@@ -328,13 +333,17 @@ views-model-compare:
 	  $(VIEWS_MODEL_FAULTS)/renamed_shift/
 	sed 's/pin("scan_out\[3\]")/pin("scan_out_renamed[3]")/' $(VIEWS_DIR)/lufira_gcr_shift_slow.lib \
 	  > $(VIEWS_MODEL_FAULTS)/renamed_shift/lufira_gcr_shift_slow.lib
-	@if python3 scripts/compare_models.py --views $(MODELS_BEFORE) $(VIEWS_MODEL_FAULTS)/renamed_shift \
+	@if python3 scripts/compare_models.py --views $(VIEWS_MODEL_DROPPED:%=--dropped %) $(MODELS_BEFORE) $(VIEWS_MODEL_FAULTS)/renamed_shift \
 	    > $(VIEWS_MODEL_FAULTS)/renamed_shift.log; then \
 	  echo "MISSED  views-model-compare fault: a renamed pin of the shift model compares"; exit 1; \
 	fi; echo "caught  views-model-compare fault: $$(grep -m1 '^MODELS DIFFER' $(VIEWS_MODEL_FAULTS)/renamed_shift.log | head -c 100)"
+	@if python3 scripts/compare_models.py $(VIEWS_MODEL_DROPPED:%=--dropped %) $(MODELS_BEFORE)/lufira_gcr_shift_slow.lib \
+	    $(MODELS_BEFORE)/lufira_gcr_shift_slow.lib > $(VIEWS_MODEL_FAULTS)/kept_check.log; then \
+	  echo "MISSED  views-model-compare fault: a model that keeps a dropped check compares"; exit 1; \
+	fi; echo "caught  views-model-compare fault: $$(grep -m1 '^MODELS DIFFER' $(VIEWS_MODEL_FAULTS)/kept_check.log | head -c 100)"
 	cp $(VIEWS_DIR)/lufira_gcr_slow.lib $(VIEWS_DIR)/lufira_gcr_fast.lib $(VIEWS_DIR)/lufira_gcr_shift_slow.lib \
 	  $(VIEWS_MODEL_FAULTS)/dropped_shift/
-	@if python3 scripts/compare_models.py --views $(MODELS_BEFORE) $(VIEWS_MODEL_FAULTS)/dropped_shift \
+	@if python3 scripts/compare_models.py --views $(VIEWS_MODEL_DROPPED:%=--dropped %) $(MODELS_BEFORE) $(VIEWS_MODEL_FAULTS)/dropped_shift \
 	    > $(VIEWS_MODEL_FAULTS)/dropped_shift.log; then \
 	  echo "MISSED  views-model-compare fault: a missing shift fast model compares"; exit 1; \
 	fi; echo "caught  views-model-compare fault: $$(grep -m1 '^MODEL DROPPED' $(VIEWS_MODEL_FAULTS)/dropped_shift.log | head -c 100)"

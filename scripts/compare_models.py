@@ -155,8 +155,27 @@ def focus_report(old, new, focus, load):
             print(f"  {focus}* {kind:24s} at {load:.3f} pF: largest {shown['now']}, before {shown['before']}")
 
 
-def compare(old, new, top, focus=None, load=0.05):
+def drop_checks(old, new, dropped):
+    """Leave out of the older model the checks that the newer one drops on
+    purpose, each given as pin:related_pin; the newer one must not have them."""
+    for entry in dropped:
+        pin, related = entry.split(':')
+        kept = [key for key in new if key[0] == pin and key[1].split()[0] == related]
+        if kept:
+            print(f'MODELS DIFFER IN FORM: {pin} against {related} should be gone, and the newer model has {kept[:3]}')
+            return 1
+        gone = [key for key in old if key[0] == pin and key[1].split()[0] == related]
+        for key in gone:
+            del old[key]
+        if gone:
+            print(f'  left out as dropped: {len(gone)} tables of {pin} against {related}')
+    return 0
+
+
+def compare(old, new, top, focus=None, load=0.05, dropped=()):
     """Two models of one mode and corner, which must have the same tables."""
+    if drop_checks(old, new, dropped):
+        return 1
     if set(old) != set(new):
         only_old = sorted(set(old) - set(new))[:3]
         only_new = sorted(set(new) - set(old))[:3]
@@ -223,7 +242,7 @@ def compare_modes(func, other, top):
     return status
 
 
-def compare_views(old_dir, new_dir, top, focus=None, load=0.05):
+def compare_views(old_dir, new_dir, top, focus=None, load=0.05, dropped=()):
     status = 0
     for mode, corner, name in MODELS:
         old_path, new_path = os.path.join(old_dir, name), os.path.join(new_dir, name)
@@ -236,7 +255,7 @@ def compare_views(old_dir, new_dir, top, focus=None, load=0.05):
                 print('  in neither release')
             continue
         if os.path.exists(old_path):
-            status |= compare(read_model(old_path), read_model(new_path), top, focus, load)
+            status |= compare(read_model(old_path), read_model(new_path), top, focus, load, dropped)
             continue
         func_path = os.path.join(new_dir, dict(((m, c), n) for m, c, n in MODELS)[('func', corner)])
         print(f'  new in this release: against the func model {func_path}')
@@ -256,10 +275,12 @@ def main():
     ap.add_argument('--top', type=int, default=5)
     ap.add_argument('--focus', metavar='PREFIX', help='pins whose largest changes are listed apart')
     ap.add_argument('--load', type=float, default=0.05, help='load of the focus pins, pF')
+    ap.add_argument('--dropped', action='append', default=[], metavar='PIN:RELATED',
+                    help='checks of PIN against RELATED that the newer release drops on purpose')
     args = ap.parse_args()
     if args.views:
-        return compare_views(args.old, args.new, args.top, args.focus, args.load)
-    return compare(read_model(args.old), read_model(args.new), args.top, args.focus, args.load)
+        return compare_views(args.old, args.new, args.top, args.focus, args.load, args.dropped)
+    return compare(read_model(args.old), read_model(args.new), args.top, args.focus, args.load, args.dropped)
 
 
 if __name__ == '__main__':
