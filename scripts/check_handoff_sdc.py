@@ -37,14 +37,15 @@ def text_faults(path):
 
 
 def core_period_faults(path, period):
-    """Every figure of one core period against the grade's period. Every mode
-    bounds the register port's command words and request level by it, and
-    func also clocks core_clk and bounds core_rst_n with it."""
+    """Every figure of one core period against the grade's period. Mode func
+    clocks core_clk, bounds core_rst_n and the register port's command words
+    and request level with it. Mode shift times the crossings at the shift
+    clock and holds no such figure."""
     with open(path) as handle:
         text = handle.read()
     source = re.search(r"from constraints/(\w+)\.sdc", text.split("\n", 1)[0])
     mode = source.group(1) if source else ""
-    wanted = {"bound to core_clk"} | ({"core_clk period", "core_rst_n bound"} if mode == "func" else set())
+    wanted = {"bound to core_clk", "core_clk period", "core_rst_n bound"} if mode == "func" else set()
     found = []
     for line in text.replace("\\\n", " ").splitlines():
         if line.startswith("#"):
@@ -57,6 +58,10 @@ def core_period_faults(path, period):
             found.append(("bound to core_clk", line.split()[-1]))
         elif mode == "func" and re.match(r"set_max_delay -ignore_clock_latency -from \[get_ports \{core_rst_n\}\] \S+$", line):
             found.append(("core_rst_n bound", line.split()[-1]))
+    if mode != "func":
+        faults = [f"core period: mode {mode or 'unknown'} has a {what} of {figure} ns, and holds none"
+                  for what, figure in found]
+        return faults, len(found)
     faults = [f"core period: {what} {figure} ns, the grade's is {period:g} ns"
               for what, figure in found if abs(float(figure) - period) > 1e-4]
     faults += [f"core period: no {what} found" for what in sorted(wanted - {what for what, _ in found})]
@@ -255,8 +260,10 @@ def main():
     if args.core_period is not None:
         found, count = core_period_faults(args.sdc, args.core_period)
         faults += found
-        if not found:
+        if not found and count:
             print(f"PASS {name}: core period {args.core_period:g} ns in all {count} places")
+        elif not found:
+            print(f"PASS {name}: no figure of the core period, as its mode holds none")
     clocks = port_clocks(args.sdc)
     if not clocks:
         faults.append("no port delay found")

@@ -115,16 +115,13 @@ def fast_sdc_faults(views, out):
     shutil.copy(os.path.join(views, "lufira_gcr_func_fast.sdc.slack"), path + ".slack")
     paths["sdc_fast_standard_period"] = (path, "core period: core_clk period")
 
-    # Mode shift: the request level's bound one core period of the standard grade
+    # Mode shift: a crossing bounded by a core period, which shift holds none of
     good = read(os.path.join(views, "lufira_gcr_shift_fast.sdc"))
-    bound = re.search(r"req_level_q[^\n]*\n\s*-to \[get_clocks \{core_clk\}\] (\S+)\n", good)
-    if bound is None:
-        sys.exit("view_faults: no request level bound in lufira_gcr_shift_fast.sdc")
-    text = good[:bound.start(1)] + "6.2500" + good[bound.end(1):]
+    text = good.rstrip("\n") + "\nset_max_delay -from [get_clocks {reg_clk}] -to [get_clocks {core_clk}] 5.5550\n"
     path = os.path.join(out, "sdc_fast_shift_bound.sdc")
     write(path, text)
     shutil.copy(os.path.join(views, "lufira_gcr_shift_fast.sdc.slack"), path + ".slack")
-    paths["sdc_fast_shift_bound"] = (path, "core period: bound to core_clk 6.2500")
+    paths["sdc_fast_shift_bound"] = (path, "core period: mode shift has a bound to core_clk")
 
     # The video_valid setup budget 0.5 ns larger
     good = read(os.path.join(views, "lufira_gcr_func_fast.sdc"))
