@@ -62,6 +62,16 @@ R9     L9, 5.555 ns         stopped (memory)      n/a                 n/a    n/a
 G9     L9, clone, both      PASS, FAIL (bench)    +0.851 / +0.156     0      +0.075          0         0            2.251           ``release_4_0.rst``
 R10    L9, 5.555 ns         SIGNOFF OPEN          +0.156 (sign-off)   0      +0.075          0         0            2.251           ``release_4_0.rst``
 R11    L9, ``--release``    SIGNOFF PASS          +0.851 (sign-off)   0      +0.075          0         0            2.251           ``release_4_0.rst``
+L10a   4.2 rules, 4.0       sign-off timing       +0.898 (sign-off)   0      +0.069          0         0 (router)   2.235           ``release_4_2.rst``
+       selector
+L10b   selector, first      GDS                   +0.814 (flow)       0      +0.082 (flow)   0         0 (router)   2.263           ``release_4_2.rst``
+L10c   ``992449c``, top     GDS                   +0.857 (flow)       0      +0.069 (flow)   0         0 (router)   2.275           ``release_4_2.rst``
+       synthesis effort
+L10d   ``992449c``          GDS                   +0.857 (flow)       0      +0.069 (flow)   0         0 (router)   2.275           ``release_4_2.rst``
+M4     ``992449c``          coverage, mutants     n/a                 n/a    n/a             n/a       n/a          n/a             ``release_4_2.rst``
+L10e   selector narrowed    sign-off timing       +0.893 / +0.198     0      +0.081          0         0 (router)   2.254           ``release_4_2.rst``
+M5     ``1ef1499``          coverage, mutants     n/a                 n/a    n/a             n/a       n/a          n/a             ``release_4_2.rst``
+R12    L10 = L10e, 6.25 ns  SIGNOFF PASS          +0.893 (sign-off)   0      +0.081          0         0            2.254           ``release_4_2.rst``
 =====  ===================  ====================  ==================  =====  ==============  ========  ===========  ==============  =========================
 
 H0 to H6 are the layout runs of release 2.0, one change at a time, each
@@ -97,6 +107,13 @@ counter-clear run, which can't find its phase window at 5.555 ns. R10 is
 the fast grade's run again, with those two listed, and R11 the standard
 grade's ``--release`` run again with the final ``signoff/pending``
 (``release_4_0.rst``).
+
+L10a to L10e are the layout runs of release 4.2, each built from a copy
+of the tree, with partial sign-off runs where the table says sign-off;
+L10e's WNS is given at both grades. L10c equals L10d bit for bit. M4 and
+M5 are coverage and mutant runs (``make function``) on clean clones. L10
+is L10e built by ``make final`` from main. R12 is L10's whole sign-off
+run at the standard grade with ``--record`` (``release_4_2.rst``).
 
 E2 is the metal-only ECO of L7 for release 2.1, on release 2.0's spare
 cells, after the attempts E2a to E2c. R5 is its whole sign-off run in the
