@@ -72,6 +72,7 @@ M4     ``992449c``          coverage, mutants     n/a                 n/a    n/a
 L10e   selector narrowed    sign-off timing       +0.893 / +0.198     0      +0.081          0         0 (router)   2.254           ``release_4_2.rst``
 M5     ``1ef1499``          coverage, mutants     n/a                 n/a    n/a             n/a       n/a          n/a             ``release_4_2.rst``
 R12    L10 = L10e, 6.25 ns  SIGNOFF PASS          +0.893 (sign-off)   0      +0.081          0         0            2.254           ``release_4_2.rst``
+G10    L10, clone, both     PASS, OPEN (listed)   +0.893 / +0.198     0      +0.081          0         0            2.254           ``release_4_2.rst``
 =====  ===================  ====================  ==================  =====  ==============  ========  ===========  ==============  =========================
 
 H0 to H6 are the layout runs of release 2.0, one change at a time, each
@@ -113,7 +114,10 @@ of the tree, with partial sign-off runs where the table says sign-off;
 L10e's WNS is given at both grades. L10c equals L10d bit for bit. M4 and
 M5 are coverage and mutant runs (``make function``) on clean clones. L10
 is L10e built by ``make final`` from main. R12 is L10's whole sign-off
-run at the standard grade with ``--record`` (``release_4_2.rst``).
+run at the standard grade with ``--record``, and G10 a whole ``make
+signoff`` on a clean clone, both grades in turn: the standard grade passed
+with ``--release`` and every own check, and the fast grade was SIGNOFF
+OPEN with its two listed checks (``release_4_2.rst``).
 
 E2 is the metal-only ECO of L7 for release 2.1, on release 2.0's spare
 cells, after the attempts E2a to E2c. R5 is its whole sign-off run in the

@@ -123,15 +123,15 @@ functional one and one hold repair serves both (``flow/shift_hold.tcl``).
 The table gives the worst shift hold slack of the crossings towards
 ``core_clk`` at the fast corner.
 
-==========================================================  ==========
-Layout and stage                                            Hold (ns)
-==========================================================  ==========
-L9, routed, exemptions removed (router's extraction)        -0.416
-L10, clock tree stage, before the repair                    -0.469
-L10, clock tree stage, after the repair                     +0.100
-L10a, routed, sign-off extraction                           +0.199
-L10, routed, sign-off extraction (``make shift-crossings``) +0.217
-==========================================================  ==========
+=============================================================  ==========
+Layout and stage                                               Hold (ns)
+=============================================================  ==========
+L9, routed, exemptions removed (router's extraction)           -0.416
+L10, clock tree stage, before the repair                       -0.469
+L10, clock tree stage, after the repair                        +0.100
+L10a, routed, sign-off extraction                              +0.199
+L10, routed, sign-off extraction (``make shift-crossings``)    +0.217
+=============================================================  ==========
 
 The repair added 92 cells on L10 (58 ``dlygate4sd3_1``, 9
 ``dlygate4sd2_1``, 6 ``dlygate4sd1_1``, 14 ``buf_1``, 5 ``buf_2``). The
@@ -160,3 +160,69 @@ two samples, echo pairs that cancel one width apart, echoes found at
 their trailing edge kept out of the recent list, and rule 7's echo at
 ``Wc - k`` at ``TAPS`` of 7 or less. No run of the testbench covers them,
 and the specification, section 5.4, states them.
+
+8 Spares and views
+==================
+
+Release 2.1's change now maps onto L10's spares within the metal-only
+ECO's reach of 350 um (``make eco-spares-map``: 119 spares, 3 stand-ins,
+median 139 um and largest 359 um from the gate's drivers and loads,
+against 189, 57, 115 and 327 um on release 2.0's spares), so
+``signoff/pending`` no longer lists it.
+
+L10's abstract equals release 3.0's but for the pins' antenna lines (1,162
+against 1,266). Its models have release 3.0's and 2.1's pins, arcs and
+tables, but the shift models no longer hold a check of ``core_rst_n``
+against ``reg_clk``, since the core reset clears no ``reg_clk`` flop
+(``make views-model-compare`` leaves that check out and fails where a new
+model still has it). The hand-off shift constraints hold no figure of the
+core period.
+
+9 Sign-off
+==========
+
+R12 is L10's whole sign-off run at the standard grade with ``--record``
+in the project's build, from commit ``1ef1499`` while the testbench's
+mutant fields of section 6 were being added (its mutant check used them;
+they were committed as ``1e36f89``): SIGNOFF PASS, 29 checks, and
+``runs/signoff.csv`` took its figures.
+
+=============================  ===============  ===============
+Figure                         L9 (R8)          L10 (R12)
+=============================  ===============  ===============
+setup, 6.25 ns                 +0.851 ns        +0.893 ns
+hold, fast corner              +0.075 ns        +0.081 ns
+cell area                      1,713,962 um2    1,716,800 um2
+power                          100.69 mW        100.28 mW
+synthesized cells              104,919          105,948
+coverage, lines and branches   99.9%, 99.5%     99.8%, 98.9%
+mutants, all and control       survivors 14,    29 of 30, 19 of
+                               28, 94           20; survivors
+                                                14, 94
+=============================  ===============  ===============
+
+G10 is a whole ``make signoff`` on a clean clone of ``f38c160`` with
+``SIGNOFF_FLAGS=--release`` and ``SIGNOFF_FAST_FLAGS=--record``. It
+rebuilt L10 bit for bit (DEF md5 ``0dc6a231``). The standard grade gave
+SIGNOFF PASS with ``--release``, 30 checks, record 18 of 18, mutant
+survivors 14 and 94. Every own check passed, among them the corrected-rule
+runs on the RTL and the routed netlist, their 15 failures on release
+4.0's RTL, the shift crossings (+0.217 and +0.704 ns) and their fault, the
+views and their 20 faults, and the spare mapping. The fast grade's run
+(``--record``) was SIGNOFF OPEN with 27 checks passed and only
+its two listed checks open (coverage and mutants, the locked bench's
+counter-clear phase wait): setup +0.198 ns, hold +0.081 ns, 112.83 mW,
+167,049 ksps; its own checks at 5.555 ns (enable nets, clock tree, and
+the counter-clear run with the longer wait and its faults) passed.
+``runs/signoff.csv`` took its figures.
+
+10 Not run or not met
+=====================
+
+- The peak-analysis cases of the design review, section 6 (V1 to V5),
+  have no testbench run and are not mended.
+- No run measures the register port's seven-cycle bound of the
+  interface description, section 2.1, beyond the bench's 400-cycle
+  time-out.
+- The fast grade's coverage and mutant checks stop on the locked bench's
+  counter-clear run, as in release 4.0.
