@@ -38,7 +38,10 @@ Port                                  Dir   Bits   Clock      Edge
 on ``sample_chN`` in a cycle with ``sample_en`` high appears, corrected, on
 ``video_chN`` exactly five cycles later, marked by ``video_valid``. Samples
 carry sync tips below the ``SYNC_THRESH`` level and blanking at code 0.
-Lines must be 1024 to 4000 samples long.
+Lines must be 1024 to 4000 samples long, and sync pulses 36 to 127
+samples wide at the estimator's correlator (specification, section 5.4).
+An estimate on narrower or wider pulses fails and leaves the taps as they
+are.
 
 In functional use ``scan_mode`` and ``scan_en`` are held at 0. In scan shift
 both are 1, both clocks run at 25 MHz, and the sixteen chains shift from

@@ -271,118 +271,157 @@ not code position i.
 5.4 Peak analysis
 -----------------
 
-The selector reads the words of each pass in ascending lag order, ``s(0)``
-to ``s(767)`` over the three passes, and decides every rule below in that
-order.
+The selector reads the words of each pass, ``s(0)`` to ``s(767)`` over
+the three passes, and decides the rules below in ascending lag order.
 
 The sync pulse and every echo of it leave two peaks of one shape in ``s``:
 the falling edge, and the trailing edge ``Wc`` lags later with the
 opposite sign. An echo of gain ``a`` at delay ``d`` peaks at ``Lm + d``
-with about ``a * M``.
+with about ``a * M``. The analysis removes every trailing edge that it
+can predict from what it has already found, and looks for echoes in
+what is left, the analysis value ``v(L)`` of each lag ``L``.
 
-1. Main peak. ``Lm`` is the first lag in 0 to 7 with the largest ``s``, and
-   ``M = s(Lm)``. The estimate fails if ``M <= 0``. The threshold is
-   ``TH = M >>> PEAK_SHIFT``.
-2. Local peaks. Lag ``L`` from ``max(Lm + 3, 8)`` to 767 is a local
-   peak when ``|s(L)| > |s(L - 1)|`` and ``|s(L)| >= |s(L + 1)|``, with
-   ``s(768) = 0``.
-3. Peak lag. Each peak is located to half a lag by ``h(L)``, which is +1
-   when ``|s(L)| - |s(L - 1)| > 4 (|s(L)| - |s(L + 1)|)``, -1 when
-   ``|s(L)| - |s(L + 1)| > 4 (|s(L)| - |s(L - 1)|)``, and 0 otherwise.
-   ``h(Lm)`` is formed the same way, and is 0 when ``Lm = 0``. The lag of
-   a local peak is ``P = L + 1`` when ``h(L) - h(Lm) = 2``, ``P = L - 1``
-   when ``h(L) - h(Lm) = -2``, and ``P = L`` otherwise.
-4. Sync trailing edge. The first local peak from ``Lm + W - 8`` on with
-   ``s(L) < 0`` and ``2 |s(L)| >= M`` is the sync pulse's trailing edge,
-   at ``Lt = P``. It sets the pulse width ``Wc = Lt - Lm`` and the
-   leftover ``at = s(L) + M``, and it is not resolved. When no local peak
-   qualifies up to ``Lm + W + 8``, ``Wc = W`` from there on and there is
-   no ``Lt``. Until ``Wc`` is set, every local peak has ``a = 0``.
-5. Remainder. The selector keeps the eight most recent resolved peaks
-   (lag and remainder). For a local peak, the remainder is
-   ``u = sat24(s(L) + a)``. ``a`` is the remainder of the latest resolved
-   peak within 2 of ``P - Wc``. It is taken whatever its sign and size
-   when that peak lies at exactly ``P - Wc``, and otherwise only when
-   ``s(L)`` and ``a`` have opposite signs and ``2 |s(L)| >= |a|``.
-   Otherwise ``a`` is 0.
-6. Echo at the sync trailing edge. A local peak with ``a = 0`` is the
-   trailing edge of an echo at lag ``P - Wc`` when ``|P - Wc - Lt| <= 8``,
-   ``|at| >= TH >>> 3``, and ``at`` and ``s(L)`` have opposite signs. The
-   local peak is not resolved. The echo is resolved with
-   ``u = sat24(-s(L))`` when ``|u| >= TH``, and is offered as in rule 8
-   at lag ``P - Wc``, but it does not join the recent list.
-7. Main peak's flank. With ``TAPS`` of 7 or less, once ``Lt`` is known,
-   ``f(k) = sat24(s(Lm + k) + s(Lt + h(Lm) - k))`` is formed for ``k``
-   from ``TAPS + 1`` to 10. Each ``k`` from ``TAPS + 2`` to 9 with
-   ``|f(k)| > |f(k - 1)|``, ``|f(k)| >= |f(k + 1)|`` and ``|f(k)| >= TH``
-   is resolved with ``u = f(k)`` at lag ``Lm + k``, moved as in rule 3 by
-   the ``h`` of ``f(k - 1)``, ``f(k)`` and ``f(k + 1)``. It is offered to
-   the candidate list, but it does not join the recent list.
-8. Any other local peak with ``|u| >= TH`` is resolved at lag ``P`` and
-   joins the recent list. A resolved peak at ``Lm + 10`` or later is also
-   offered to the candidate list, which keeps the six largest ``|u|``,
-   ties going to the lower lag. The delay of a candidate is its lag less
-   ``Lm``.
+1. Main peak. ``Lm`` is the first lag in 0 to 7 with the largest ``s``,
+   and ``M = s(Lm)``. The estimate fails if ``M <= 0``, or if
+   ``s(Lm + 1) > M``, which puts the main peak beyond the lags searched
+   (``Lm = 7``). The threshold is
+   ``TH = M >>> PEAK_SHIFT``. The main peak's slope is
+   ``dm = M - min(|s(Lm - 1)|, |s(Lm + 1)|)`` (``M - |s(1)|`` when
+   ``Lm = 0``), and the scale ``b`` is the number of bits of ``M`` above
+   16, ``max(0, n - 16)`` for an ``M`` of ``n`` bits.
+2. Half-lag places. For a top of magnitude ``c`` with neighbours of
+   magnitudes ``l`` before and ``r`` after it, the slope test gives +1
+   when ``2 (r - l) > dm``, -1 when ``2 (l - r) > dm`` and 0 otherwise,
+   and the ratio test gives +1 when ``c - l > 4 (c - r)``, -1 when
+   ``c - r > 4 (c - l)`` and 0 otherwise. ``hm`` is the slope test on
+   ``s`` at ``Lm`` (0 when ``Lm = 0``).
+3. Sync trailing edge. The first lag ``Lt`` from
+   ``max(Lm + W - 8, Lm + 3)`` to ``Lm + W + 8`` with ``s(Lt) < 0``,
+   ``|s(Lt)| > |s(Lt - 1)|``, ``|s(Lt)| >= |s(Lt + 1)|`` and
+   ``2 |s(Lt)| >= M`` is the sync pulse's trailing edge. With ``ht`` its
+   slope test (0 when ``Lm = 0``, where the main peak's place is not known
+   to half a lag), the pulse width in half lags is
+   ``Wc2 = 2 (Lt - Lm) + ht - hm``, and ``x = Wc2 >> 1``,
+   ``o = Wc2 & 1``. The estimate fails when no lag qualifies or when
+   ``Wc2`` lies outside 72 to 254 (a pulse of 36 to 127 samples,
+   interface description, section 1).
+4. Analysis value. ``v(L)`` is formed for every lag from
+   ``max(Lm + 3, 8) - 1`` on, saturated to 24 bits, in one of three
+   ways:
 
-The slicer's run ``W`` moves by several samples when an echo or noise
-falls on a sloped sync edge, so it only bounds the search for the
-trailing edge. On the correlator, the trailing edge of every pulse lies
-exactly ``Wc`` lags after its falling edge. The remainder at exactly
-``P - Wc`` is therefore taken whatever its sign and size. An echo that
-starts where another ends leaves the difference of the two there, for
-example -0.03 ``M`` for an echo of +0.12 that starts 44 lags after one of
-+0.15. A peak within 2 lags of ``P - Wc`` has been moved by an
-overlapping response, and there the sign and size conditions keep a
-small noise peak from taking over a remainder, which would otherwise
-start a chain of false peaks one sync width apart.
+   * Main window, ``x + o <= L <= x + Lm + 16``:
+     ``v(L) = s(L) + s(L - x)`` when ``o = 0``, and
+     ``v(L) = s(L) + ((s(L - x) + s(L - x - 1)) >>> 1)`` when ``o = 1``.
+   * Dark region, ``Lt - 9 <= L <= x + o - 1``: from the lags after it.
+     With ``y = L + x`` and the chain values ``c(j)`` at half lags
+     ``2y + j Wc2`` for ``j`` = 1 to 3 (``s`` there, or the mean
+     ``(s(t) + s(t + 1)) >>> 1`` of its two lags at an odd half lag),
+     taken while both lags lie in pass 0, the sums are
+     ``S(j) = -(c(1) + ... + c(j))`` and ``b`` is the median of
+     ``S(1)``, ``S(2)`` and ``S(3)``, ``S(2)`` when only two exist,
+     ``S(1)`` when one does, and 0 when none does. Then
+     ``v(L) = b - s(y)`` when ``o = 0``, and
+     ``v(L) = 2 (b - s(y)) - v(L - 1)`` when ``o = 1``.
+   * Elsewhere: ``v(L) = s(L) + t(L)``, with ``t(L)`` the sum of the
+     triangles of the recent peaks (rule 5).
 
-The peak of a sloped edge can be flat over two lags, so the input's
-rounding decides which of the two is the larger. The half-lag rule gives
-an echo the main peak's place on the flat top, so its delay ``P - Lm``
-does not depend on that rounding.
+5. Peaks. Lag ``L`` from ``max(Lm + 3, 8)`` to 767 is a peak when
+   ``|v(L)| > |v(L - 1)|``, ``|v(L)| >= |v(L + 1)|`` (``v(768) = 0``)
+   and ``|v(L)| >= TH``. With ``h`` the ratio test on ``|v|``, its lag is
+   ``P = L + floor((h - hm) / 2)``, and it lies between two lags, ``P``
+   and ``P + 1``, when ``h - hm`` is odd. A peak with ``P >= Lm + 10`` is resolved
+   with ``u = v(L)``, except where ``v(L)`` holds triangles (neither
+   the main window nor the dark region): when a recent triangle reaches
+   ``L`` with ``2 < e <= 13`` (``e`` as below), and ``s(L) + t(L)`` has
+   the sign of ``t(L)``, the peak is resolved only when
+   ``|s(L) + t(L)| >= 2 |t(L)|``. A
+   resolved peak is offered to the candidate list and joins the recent
+   list, which holds two triangles. It takes
+   the place of a triangle whose reach ends before ``L``
+   (``c2 + Wc2 + 13 < 2 L``), and with no such place it leaves no
+   triangle. Its triangle has the centre ``c2 = 2 L + h`` in half lags, slope ``d``
+   (the rise ``|v(L)| - |v(L - 1)|`` when ``h = 1``, the fall
+   ``|v(L)| - |v(L + 1)|`` when ``h = -1``, else the larger of the two),
+   and height ``A = u`` when ``h = 0``, else
+   ``A = sat24(u + sgn(u) (d >> 1))``, kept as ``A' = sat16(A >>> b)``
+   and ``d' = min(d >> b, 65535)``. At lag ``L'`` with
+   ``e = |2 L' - c2 - Wc2| <= 13`` the triangle is
+   ``(sgn(A') * max(0, |A'| - ((e * d') >> 1))) * 2^b``, and 0 elsewhere.
+6. Main peak's flank. With ``TAPS`` of 7 or less, for ``k`` from
+   ``TAPS + 1`` to 10, the flank is
+   ``f(k) = sat24(s(Lm + k) + g)``, with ``y2 = 2 Lm + 2 hm - 2 k + Wc2``
+   and ``g`` the value of ``s - v`` at lag ``y2 / 2``, or
+   ``((s - v)(t) + (s - v)(t + 1)) >>> 1`` with ``t = (y2 - 1) / 2``
+   when ``y2`` is odd. Each ``k`` from ``TAPS + 2`` to 9 with
+   ``|f(k)| > |f(k - 1)|``, ``|f(k)| >= |f(k + 1)|`` and
+   ``|f(k)| >= TH`` is resolved with ``u = f(k)`` at lag ``Lm + k``,
+   moved as in rule 5 by the ratio test on ``|f|``. It is offered to the
+   candidate list, after the peaks of rule 5 up to lag ``Lm + 10``, but
+   does not join the recent list.
+7. Candidates. The candidate list keeps the lag, the sign, whether the
+   peak lies between two lags and ``m = min(|u| >> b, 65535)`` of the
+   six offers with the largest
+   ``m``, ties going to the lower lag and then to the earlier offer. The
+   delay of a candidate is its lag less ``Lm``.
 
-An echo within 8 lags of the sync trailing edge merges with it, for
-example one of -0.18 at delay 39 or of +0.164 at delay 46, and leaves no
-peak of its own. It is found at its own trailing edge, ``Wc`` lags later.
-``s(Lt)`` holds the negative of ``M``, near echoes included, so the
-leftover ``at`` is close to 0 unless an echo lies near ``Lt``. Its sign
-and size keep an echo that lies about ``2 Wc`` after the main peak from
-being taken for such a trailing edge.
+Every trailing edge is the falling edge it belongs to, negated and
+``Wc`` lags later, so ``v`` is the sum of the falling edges alone where
+the analysis can predict the trailing edges: ``s(L) = q(L) - q(L - Wc)``,
+with ``q`` the falling edges. The main window adds back the sync pulse's
+trailing edge from the words that hold its falling edge, the near echoes
+and any echo up to delay 16 included, exactly. A pulse whose width falls
+between two samples has its trailing edge between two lags, which the
+mean of two words gives exactly (``Wc2`` odd). An echo close to the sync
+trailing edge, and two echoes one width apart whose sums cancel or
+overlap at the second's lag, then leave their own peaks in ``v``.
+
+The sync trailing edge's left flank holds the main peak's rising side at
+negative lags, which the estimate does not record, so the forward sum
+cannot be formed there. In the dark region the analysis takes ``q`` from
+the trailing edges that follow instead: ``q(y) = -s(y + Wc) + q(y + Wc)``,
+carried up to three widths. Where an echo lies at one of those places
+the sums differ, and the median of the three keeps the two that agree,
+so a single echo at two, three or four widths from the dark region does
+not misplace it. With ``o = 1`` a trailing edge is the mean of two lags of
+``q``, so the dark region is formed lag by lag from the one before.
+
+Every later trailing edge is predicted from its falling edge's peak as a
+triangle, the shape of the correlator's response to a step: a peak of
+the test picture falls by about 0.15 of its height per lag on each side
+for five lags. The triangle is placed to half a lag, so it also serves
+echoes between two samples and pulses between two samples. Where the
+picture's edges are sloped the peaks are rounder than a triangle, and a
+triangle that removes too much leaves a peak of its own sign on its
+flank. Such a peak is smaller than the triangle there, which is why it is
+not resolved, since it would otherwise start a chain of false peaks one
+sync width apart. A peak
+before ``Lm + 10`` belongs to a near echo, which the near group covers;
+its trailing edge lies in the main window.
 
 With ``TAPS`` of 7 or less the far groups must reach delays ``TAPS + 2``
-to 9, whose echoes lie on the main peak's flank and form no local peak.
-The left side of the sync trailing edge carries the main peak's shape
-without the near echoes, so ``f`` holds the near echoes alone. An echo at
-delay ``Wc - k`` also shows in ``f(k)``. With ``TAPS`` of 8 or more the
-near group covers every delay up to 9 and rule 7 does not apply.
+to 9, whose echoes lie on the main peak's flank and form no peak. The
+sync trailing edge's left flank is the main peak's rising side negated,
+which equals its falling side without echoes. ``g = s - v`` is that flank
+alone, echoes in the dark region removed, so ``f`` holds the echoes on
+the main peak's flank alone. With ``TAPS`` of 8 or more the near group
+covers every delay up to 9 and rule 6 does not apply.
 
-A peak before ``Lm + 10`` otherwise belongs to a near echo, which the
-near group covers. It is resolved only so that its trailing edge, ``Wc``
-lags later, finds its remainder. A negative near echo does not merge with
-the main peak. At delay 5 and gain -61/256 it leaves a peak of -15620 at
-lag 10 against ``M = 114984`` (run P2). Lag 8 is the first lag after the
-main-peak search, when ``Lm`` and ``TH`` are known. The bound ``Lm + 3``
-leaves the top of the main peak to rule 1.
-
-The rules are exact for sync pulses of whole samples, such as those of
-the test picture. A pulse whose width falls between two samples leaves
-the sync trailing edge flat over two lags and a leftover ``at`` of up to
-0.08 ``M`` with no echo, so rule 6 can take an echo near ``2 Wc`` for a
-merged one and the remainder at ``P - Wc`` can miss by one lag. Two
-echoes one width apart whose sums cancel at the second's lag, an echo
-found by rule 6 followed by another one width later, and, with ``TAPS``
-of 7 or less, an echo at delay ``Wc - k`` seen again in ``f(k)`` are
-misplaced too. The design review, section 6, gives the cases.
+The rules assume that no more than one of the three places of the dark
+region's sums holds an echo, that a falling edge of the picture has the
+shape of the main peak's, and that no more than two resolved peaks have triangles in
+reach at once. Outside these, echoes can be
+misplaced; the design review, section 7, gives the cases tried.
 
 5.5 Placement
 -------------
 
 A placement is reachable when ``DA <= TAPS + 2 + 255``, each group starts
 ``TAPS`` to ``TAPS + 255`` samples after the one before, and every peak of
-the set lies within its group. The selector searches every nonempty set
+the set lies within its group, a peak between two lags with the delay
+after it. The selector searches every nonempty set
 of at most three candidates, in ascending order of the bit mask over the
 candidate list (bit 0 for the largest), and keeps the first set with the
-largest sum of ``|u|``. For one set, sorted by delay, the group
+largest sum of ``m``. For one set, sorted by delay, the group
 assignments are tried in the order below, and the first reachable one is
 taken.
 
@@ -398,13 +437,16 @@ Groups are placed from A to C. ``Dmin`` and ``Dmax`` of group A are
 ``TAPS + 2`` and ``TAPS + 257``, and of a later group ``Dprev + TAPS`` and
 ``Dprev + TAPS + 255``. An unused group is placed at ``Dmax`` (segment 255).
 A group assigned to a peak of delay ``d`` is placed at
-``D = min(max(d - 2, lo), hi)``, with ``lo = max(d - TAPS + 1, Dmin)`` and
-``hi = min(d, Dmax)``; the assignment is unreachable when ``lo > hi``.
+``D = min(max(d - 2, lo), hi)``, with ``lo = max(d - TAPS + 1 + e, Dmin)``
+and ``hi = min(d, Dmax)``, where ``e`` is 1 for a peak between two lags and
+0 otherwise; the assignment is unreachable when ``lo > hi``.
 With no reachable set, every far group is unused.
 
 For each used group the starting coefficient at tap ``d - D`` is
-``c = sgn(u) * min(2047, (|u| * 4096 + M) div (2M))`` and the group's other
-taps start at 0. The accumulator is loaded with ``c * 256``.
+``c = sgn(u) * min(2047, (((m * 2^b) >> e) * 4096 + M) div (2M))``. A peak
+between two lags starts taps ``d - D`` and ``d - D + 1`` with it, since an
+echo between two samples is shared by the taps on each side, and the
+group's other taps start at 0. The accumulator is loaded with ``c * 256``.
 
 5.6 Applying a placement
 ------------------------
@@ -433,7 +475,9 @@ An estimate's results, ``EST_DONE``, ``EST_FAILED``, ``MAIN_PEAK`` and the
 ``STATUS`` and ``EST_FAILED``, so ``MAIN_PEAK`` and ``SEL_*`` keep the
 last successful estimate. Errors found by the selector's reads count as it
 reads the words, from the second sample of the line in which it reads them
-and within 700 ``core_clk`` cycles of it. ``PEAK_SHIFT`` is taken
+and within 950 ``core_clk`` cycles of it. The selector reads words of
+pass 0 more than once (section 5.4), and each word counts its errors at
+one of those reads only. ``PEAK_SHIFT`` is taken
 when pass 0 is read. The pass field of ``STATUS`` reads 0 while no
 estimate runs, keeps the last pass between eligible lines, and reads 3 on
 the selection line. An estimate is abandoned at once when the detector

@@ -14,8 +14,15 @@ package gcr_model_pkg;
   localparam int LINE_MIN   = 1024;
   localparam int LINE_MAX   = 4000;
   localparam int EST_OFFSET = 5;
-  localparam int RECENT     = 8;
+  localparam int RECENT     = 2;
   localparam int CANDIDATES = 6;
+
+  // peak analysis
+  localparam int WINDOW_END     = 16;
+  localparam int DARK_LAGS      = 9;
+  localparam int TRIANGLE_REACH = 13;
+  localparam int WIDTH_HALF_MIN = 72;
+  localparam int WIDTH_HALF_MAX = 254;
 
   // lag of a flywheel start, which comes four samples after the expected one
   localparam int FLYWHEEL_LAG = 4;
@@ -242,10 +249,12 @@ package gcr_model_pkg;
     int     start  [3];
     int     tap    [3];
     int     coef   [3];
+    bit     pair   [3];
     int     main_lag;
     int     ranked;
-    int     rank_lag [CANDIDATES];
-    longint rank_u   [CANDIDATES];
+    int     rank_lag     [CANDIDATES];
+    longint rank_u       [CANDIDATES];
+    bit     rank_between [CANDIDATES];
 
     function new();
       success   = 0;
@@ -258,6 +267,7 @@ package gcr_model_pkg;
         start[g]  = 0;
         tap[g]    = 0;
         coef[g]   = 0;
+        pair[g]   = 0;
       end
     endfunction
   endclass
@@ -347,6 +357,7 @@ package gcr_model_pkg;
     int          line_index;
     int          n_latched;
     int          w_latched;
+    int          scale;
     bit          failing;
     bit          line_scheduled;
     logic [31:0] sram    [256];
@@ -530,6 +541,7 @@ package gcr_model_pkg;
                                   input bit  used   [3],
                                   input bit  from_estimate,
                                   input int  tap    [3],
+                                  input bit  pair   [3],
                                   input int  coef   [3],
                                   input int  step);
       int first_changed;
@@ -548,7 +560,7 @@ package gcr_model_pkg;
         end else if (from_estimate && (!cur_use[g] || new_start[g] != old_start[g])) begin
           action[g] = ACTION_LOAD;
           for (int t = 0; t < TAPS; t++)
-            action_value[g][t] = (t == tap[g]) ? coef[g] * 256 : 0;
+            action_value[g][t] = (t == tap[g] || (pair[g] && t == tap[g] + 1)) ? coef[g] * 256 : 0;
         end
       end
       for (int g = first_changed; g < 3; g++) begin
@@ -565,8 +577,16 @@ package gcr_model_pkg;
     // Selector
     // ========================================================================
 
+    // recent peak as a triangle: centre in half lags, height and slope
+    typedef struct {
+      int     centre;
+      longint height;
+      longint slope;
+    } triangle_t;
+
     function bit assign_groups(input  int count_members,
                                input  int delay [3],
+                               input  bit between [3],
                                input  int group [3],
                                output int start [3],
                                output bit used  [3],
@@ -596,7 +616,7 @@ package gcr_model_pkg;
           int lo;
           int hi;
           d  = delay[member];
-          lo = max_int(d - TAPS + 1, dmin);
+          lo = max_int(d - TAPS + 1 + between[member], dmin);
           hi = min_int(d, dmax);
           if (lo > hi)
             return 0;
@@ -608,7 +628,8 @@ package gcr_model_pkg;
       return 1;
     endfunction
 
-    // Half-lag place of a peak from its magnitude and its neighbours'
+    // ratio test: half-lag place of a peak from its magnitude and its
+    // neighbours'
     function int half_lag(input longint left, input longint here, input longint right);
       if (here - left > 4 * (here - right))
         return 1;
@@ -617,20 +638,27 @@ package gcr_model_pkg;
       return 0;
     endfunction
 
+    // slope test: half-lag place of the main peak or the sync trailing edge
+    // from its sides against the main peak's slope
+    function int half_slope(input longint left, input longint right, input longint slope);
+      if (2 * (right - left) > slope)
+        return 1;
+      if (2 * (left - right) > slope)
+        return -1;
+      return 0;
+    endfunction
+
     // A peak moves by a lag only where its half-lag place and the main
     // peak's differ by a whole lag.
     function int peak_lag(input int lag, input int half, input int half_main);
-      if (half - half_main == 2)
-        return lag + 1;
-      if (half - half_main == -2)
-        return lag - 1;
-      return lag;
+      return lag + ((half - half_main) >>> 1);
     endfunction
 
     // Candidates stay ordered by falling |u|, ties by rising lag, whatever
     // the order in which they are offered.
-    function void offer(ref int cand_lag [CANDIDATES], ref longint cand_u [CANDIDATES], ref int cand_count,
-                        input int lag, input longint u);
+    function void offer(ref int cand_lag [CANDIDATES], ref longint cand_u [CANDIDATES],
+                        ref bit cand_between [CANDIDATES], ref int cand_count,
+                        input int lag, input longint u, input bit between);
       int position;
       if (cand_count == CANDIDATES &&
           (abs_long(u) < abs_long(cand_u[CANDIDATES - 1]) ||
@@ -642,37 +670,160 @@ package gcr_model_pkg;
       while (position > 0 &&
              (abs_long(cand_u[position - 1]) < abs_long(u) ||
               (abs_long(cand_u[position - 1]) == abs_long(u) && cand_lag[position - 1] > lag))) begin
-        cand_lag[position] = cand_lag[position - 1];
-        cand_u[position]   = cand_u[position - 1];
+        cand_lag[position]     = cand_lag[position - 1];
+        cand_u[position]       = cand_u[position - 1];
+        cand_between[position] = cand_between[position - 1];
         position--;
       end
-      cand_lag[position] = lag;
-      cand_u[position]   = u;
+      cand_lag[position]     = lag;
+      cand_u[position]       = u;
+      cand_between[position] = between;
     endfunction
 
     function longint sum_at(input longint sums [LAGS], input int lag);
       return (lag >= 0 && lag < LAGS) ? sums[lag] : 0;
     endfunction
 
+    // falling edge at lag y of the dark region in half units, from the
+    // trailing edges one, two and three widths later
+    function longint dark_base(ref longint sums [LAGS], input int y, input int width_halves);
+      longint chain [3];
+      longint total;
+      int     found;
+      int     half;
+      total = 0;
+      found = 0;
+      half  = 2 * y + width_halves;
+      for (int j = 0; j < 3; j++) begin
+        // both lags in pass 0
+        if ((half + 1) / 2 > 255)
+          break;
+        total -= (half % 2 == 0) ? 2 * sums[half / 2] : sums[half / 2] + sums[half / 2 + 1];
+        chain[found] = total;
+        found++;
+        half += width_halves;
+      end
+
+      // median of three
+      if (found == 3) begin
+        longint low;
+        longint high;
+        low  = (chain[0] < chain[1]) ? chain[0] : chain[1];
+        high = (chain[0] < chain[1]) ? chain[1] : chain[0];
+        if (chain[2] < low)
+          return low;
+        if (chain[2] > high)
+          return high;
+        return chain[2];
+      end
+      if (found == 0)
+        return 0;
+      return chain[found - 1];
+    endfunction
+
+    // predicted trailing edge of a recent peak at a lag
+    function longint triangle(input triangle_t peak, input int lag, input int width_halves);
+      int     distance;
+      longint size;
+      distance = 2 * lag - peak.centre - width_halves;
+      if (distance < 0)
+        distance = -distance;
+      if (distance > TRIANGLE_REACH)
+        return 0;
+      size = abs_long(peak.height) - ((distance * peak.slope) >>> 1);
+      if (size <= 0)
+        return 0;
+      return (sgn(peak.height) * size) <<< scale;
+    endfunction
+
+    // A candidate keeps min(|u| >> b, 65535), here scaled back by 2^b.
+    function longint kept(input longint u);
+      longint magnitude;
+      magnitude = abs_long(u) >>> scale;
+      if (magnitude > 65535)
+        magnitude = 65535;
+      return sgn(u) * (magnitude <<< scale);
+    endfunction
+
+    localparam int REGION_DARK   = 0;
+    localparam int REGION_WINDOW = 1;
+    localparam int REGION_OTHER  = 2;
+
+    function int region_of(input int lag, input int main_lag, input int trail_lag, input int width_halves);
+      int width;
+      int odd;
+      width = width_halves >>> 1;
+      odd   = width_halves & 1;
+      if (lag >= trail_lag - DARK_LAGS && lag <= width + odd - 1)
+        return REGION_DARK;
+      if (lag >= width + odd && lag <= width + main_lag + WINDOW_END)
+        return REGION_WINDOW;
+      return REGION_OTHER;
+    endfunction
+
+    // Analysis value of a lag. Values are formed in ascending lag order, one
+    // lag ahead of the peak search, so value[lag - 1] is already known.
+    function longint form_value(ref longint    sums   [LAGS],
+                                ref longint    value  [LAGS],
+                                ref triangle_t recent [RECENT],
+                                input int      recent_count,
+                                input int      lag,
+                                input int      main_lag,
+                                input int      trail_lag,
+                                input int      width_halves);
+      int     width;
+      int     odd;
+      longint total;
+      width = width_halves >>> 1;
+      odd   = width_halves & 1;
+
+      // dark region
+      if (region_of(lag, main_lag, trail_lag, width_halves) == REGION_DARK) begin
+        int     y;
+        longint base;
+        y    = lag + width;
+        base = dark_base(sums, y, width_halves);
+        if (odd == 0)
+          return sat_bits((base >>> 1) - sums[y], 24);
+        return sat_bits(base - 2 * sums[y] - value[lag - 1], 24);
+      end
+
+      // main window
+      if (region_of(lag, main_lag, trail_lag, width_halves) == REGION_WINDOW) begin
+        if (odd == 0)
+          return sat_bits(sums[lag] + sums[lag - width], 24);
+        return sat_bits(sums[lag] + ((sums[lag - width] + sums[lag - width - 1]) >>> 1), 24);
+      end
+
+      // elsewhere
+      total = sum_at(sums, lag);
+      for (int i = 0; i < recent_count; i++)
+        total += triangle(recent[i], lag, width_halves);
+      return sat_bits(total, 24);
+    endfunction
+
     function estimate_t analyse(input longint sums [LAGS]);
       estimate_t outcome;
       int        main_lag;
       longint    main_value;
+      longint    main_slope;
       longint    threshold;
-      int        recent_lag [RECENT];
-      longint    recent_rem [RECENT];
-      int        recent_count;
-      int        cand_lag [CANDIDATES];
-      longint    cand_u   [CANDIDATES];
-      int        cand_count;
       int        half_main;
-      int        width;
       int        trail_lag;
-      longint    leftover;
+      int        width_halves;
+      int        first;
+      longint    value [LAGS];
+      triangle_t recent [RECENT];
+      int        recent_count;
+      int        cand_lag     [CANDIDATES];
+      longint    cand_u       [CANDIDATES];
+      bit        cand_between [CANDIDATES];
+      int        cand_count;
       longint    best_sum;
       int        best_mask;
       int        best_start [3];
       bit        best_used  [3];
+      bit        best_pair  [3];
       int        best_tap   [3];
       longint    best_u     [3];
 
@@ -689,115 +840,162 @@ package gcr_model_pkg;
       end
       outcome.main_peak = main_value;
       outcome.main_lag  = main_lag;
-      if (main_value <= 0) begin
+      // A larger word after lag 7 puts the main peak beyond the lags searched.
+      if (main_value <= 0 || sums[main_lag + 1] > main_value) begin
         outcome.success = 0;
         return outcome;
       end
       threshold = main_value >>> peak_shift;
+      scale     = 0;
+      while ((main_value >>> (16 + scale)) != 0)
+        scale++;
 
       half_main = 0;
-      if (main_lag > 0)
-        half_main = half_lag(abs_long(sums[main_lag - 1]), main_value, abs_long(sums[main_lag + 1]));
+      if (main_lag == 0) begin
+        main_slope = main_value - abs_long(sums[1]);
+      end else begin
+        longint side;
+        side = abs_long(sums[main_lag - 1]);
+        if (abs_long(sums[main_lag + 1]) < side)
+          side = abs_long(sums[main_lag + 1]);
+        main_slope = main_value - side;
+        half_main  = half_slope(abs_long(sums[main_lag - 1]), abs_long(sums[main_lag + 1]), main_slope);
+      end
 
-      // local peaks, trailing edges and candidates
+      // sync trailing edge
+      trail_lag = -1;
+      for (int l = max_int(main_lag + w_latched - 8, main_lag + 3); l <= main_lag + w_latched + 8; l++) begin
+        longint here;
+        here = abs_long(sums[l]);
+        if (sums[l] < 0 && here > abs_long(sums[l - 1]) && here >= abs_long(sum_at(sums, l + 1)) &&
+            2 * here >= main_value) begin
+          trail_lag = l;
+          break;
+        end
+      end
+      if (trail_lag < 0) begin
+        outcome.success = 0;
+        return outcome;
+      end
+      // With the main peak at lag 0 its half-lag place is unknown, and the
+      // width is taken in whole lags.
+      width_halves = 2 * (trail_lag - main_lag) - half_main;
+      if (main_lag > 0)
+        width_halves += half_slope(abs_long(sums[trail_lag - 1]), abs_long(sums[trail_lag + 1]), main_slope);
+      if (width_halves < WIDTH_HALF_MIN || width_halves > WIDTH_HALF_MAX) begin
+        outcome.success = 0;
+        return outcome;
+      end
+
+      // analysis values, peaks and candidates
       recent_count = 0;
       cand_count   = 0;
-      width        = -1;
-      trail_lag    = -1;
-      leftover     = 0;
-      for (int l = max_int(main_lag + 3, 8); l < LAGS; l++) begin
+      first        = max_int(main_lag + 3, 8);
+      value[first - 1] = form_value(sums, value, recent, recent_count, first - 1, main_lag, trail_lag, width_halves);
+      value[first]     = form_value(sums, value, recent, recent_count, first, main_lag, trail_lag, width_halves);
+      for (int l = first; l < LAGS; l++) begin
         longint here;
         longint left;
         longint right;
-        int     lag;
-        longint remainder;
-        bit     linked;
         longint u;
+        longint slope;
+        int     half;
+        int     lag;
 
-        if (width < 0 && l > main_lag + w_latched + 8)
-          width = w_latched;
-        here  = abs_long(sums[l]);
-        left  = abs_long(sums[l - 1]);
-        right = abs_long(sum_at(sums, l + 1));
-        if (!(here > left && here >= right))
-          continue;
-        lag = peak_lag(l, half_lag(left, here, right), half_main);
-
-        // sync trailing edge, and the main peak's flank against it
-        if (width < 0 && l >= main_lag + w_latched - 8 && sums[l] < 0 && 2 * here >= main_value) begin
-          trail_lag = lag;
-          width     = trail_lag - main_lag;
-          leftover  = sums[l] + main_value;
-          if (TAPS <= 7) begin
-            longint flank [11];
-            for (int k = TAPS + 1; k <= 10; k++)
-              flank[k] = sat_bits(sum_at(sums, main_lag + k) + sum_at(sums, trail_lag + half_main - k), 24);
-            for (int k = TAPS + 2; k <= 9; k++) begin
-              if (abs_long(flank[k]) > abs_long(flank[k - 1]) && abs_long(flank[k]) >= abs_long(flank[k + 1]) &&
-                  abs_long(flank[k]) >= threshold)
-                offer(cand_lag, cand_u, cand_count,
-                      peak_lag(main_lag + k, half_lag(abs_long(flank[k - 1]), abs_long(flank[k]), abs_long(flank[k + 1])),
-                               half_main),
-                      flank[k]);
-            end
-          end
-          continue;
+        right = 0;
+        if (l + 1 < LAGS) begin
+          value[l + 1] = form_value(sums, value, recent, recent_count, l + 1, main_lag, trail_lag, width_halves);
+          right        = abs_long(value[l + 1]);
         end
+        here = abs_long(value[l]);
+        left = abs_long(value[l - 1]);
+        if (!(here > left && here >= right && here >= threshold))
+          continue;
+        u    = value[l];
+        half = half_lag(left, here, right);
+        lag  = peak_lag(l, half, half_main);
+        if (lag < main_lag + 10)
+          continue;
 
-        // remainder at exactly one pulse width back, else within 2 of it
-        remainder = 0;
-        linked    = 0;
-        if (width >= 0) begin
-          for (int i = recent_count - 1; i >= 0; i--) begin
+        // A peak off a triangle's centre and of its sign can be what a rounder
+        // edge leaves, so it must reach twice the triangles' sum to resolve.
+        if (region_of(l, main_lag, trail_lag, width_halves) == REGION_OTHER) begin
+          longint covered;
+          bit     off_centre;
+          covered    = 0;
+          off_centre = 0;
+          for (int i = 0; i < recent_count; i++) begin
             int distance;
-            distance = recent_lag[i] - (lag - width);
-            // Only the latest peak in the window is tried. When it lies off
-            // P - Wc and its sign or size does not match, no remainder is
-            // taken from an older one.
-            if (distance >= -2 && distance <= 2) begin
-              if (distance == 0 ||
-                  (sgn(recent_rem[i]) == -sgn(sums[l]) && 2 * here >= abs_long(recent_rem[i]))) begin
-                remainder = recent_rem[i];
-                linked    = 1;
-              end
-              break;
+            distance = 2 * l - recent[i].centre - width_halves;
+            if (distance < 0)
+              distance = -distance;
+            if (distance <= TRIANGLE_REACH) begin
+              covered += triangle(recent[i], l, width_halves);
+              if (distance > 2)
+                off_centre = 1;
             end
           end
+          if (off_centre && sgn(covered) == sgn(sums[l] + covered) && abs_long(sums[l] + covered) < 2 * abs_long(covered))
+            continue;
         end
 
-        // trailing edge of an echo hidden by the sync trailing edge
-        if (!linked && trail_lag >= 0 && lag - width - trail_lag >= -8 && lag - width - trail_lag <= 8 &&
-            sgn(leftover) != 0 && sgn(leftover) == -sgn(sums[l]) && abs_long(leftover) >= (threshold >>> 3)) begin
-          u = sat_bits(-sums[l], 24);
-          if (abs_long(u) >= threshold && lag - width >= main_lag + 10)
-            offer(cand_lag, cand_u, cand_count, lag - width, u);
-          continue;
-        end
-
-        u = sat_bits(sums[l] + remainder, 24);
-        if (abs_long(u) >= threshold) begin
-          // recent list, oldest dropped
-          if (recent_count == RECENT) begin
-            for (int i = 0; i < RECENT - 1; i++) begin
-              recent_lag[i] = recent_lag[i + 1];
-              recent_rem[i] = recent_rem[i + 1];
+        // recent list: a triangle whose reach ended before l gives up its
+        // place, and with no place free the peak leaves no triangle
+        if (half == 1)
+          slope = here - left;
+        else if (half == -1)
+          slope = here - right;
+        else
+          slope = (here - left > here - right) ? here - left : here - right;
+        begin
+          int kept;
+          kept = 0;
+          for (int i = 0; i < recent_count; i++) begin
+            if (recent[i].centre + width_halves + TRIANGLE_REACH >= 2 * l) begin
+              recent[kept] = recent[i];
+              kept++;
             end
-            recent_count--;
           end
-          recent_lag[recent_count] = lag;
-          recent_rem[recent_count] = u;
+          recent_count = kept;
+        end
+        if (recent_count < RECENT) begin
+          recent[recent_count].centre = 2 * l + half;
+          recent[recent_count].height = sat_bits(((half == 0) ? u : sat_bits(u + sgn(u) * (slope >>> 1), 24)) >>> scale, 16);
+          recent[recent_count].slope  = ((slope >>> scale) > 65535) ? 65535 : (slope >>> scale);
           recent_count++;
+        end
 
-          // Near peaks only cancel their own trailing edges.
-          if (lag >= main_lag + 10)
-            offer(cand_lag, cand_u, cand_count, lag, u);
+        offer(cand_lag, cand_u, cand_between, cand_count, lag, kept(u), (half - half_main) & 1);
+      end
+
+      // main peak's flank, against the sync trailing edge's left flank
+      if (TAPS <= 7) begin
+        longint flank [11];
+        for (int k = TAPS + 1; k <= 10; k++) begin
+          int     half;
+          longint trail_flank;
+          half        = 2 * main_lag + 2 * half_main - 2 * k + width_halves;
+          trail_flank = sums[half / 2] - value[half / 2];
+          if (half % 2 != 0)
+            trail_flank = (trail_flank + sums[half / 2 + 1] - value[half / 2 + 1]) >>> 1;
+          flank[k] = sat_bits(sum_at(sums, main_lag + k) + trail_flank, 24);
+        end
+        for (int k = TAPS + 2; k <= 9; k++) begin
+          if (abs_long(flank[k]) > abs_long(flank[k - 1]) && abs_long(flank[k]) >= abs_long(flank[k + 1]) &&
+              abs_long(flank[k]) >= threshold) begin
+            int half;
+            half = half_lag(abs_long(flank[k - 1]), abs_long(flank[k]), abs_long(flank[k + 1]));
+            offer(cand_lag, cand_u, cand_between, cand_count, peak_lag(main_lag + k, half, half_main),
+                  kept(flank[k]), (half - half_main) & 1);
+          end
         end
       end
 
       outcome.ranked = cand_count;
       for (int i = 0; i < cand_count; i++) begin
-        outcome.rank_lag[i] = cand_lag[i];
-        outcome.rank_u[i]   = cand_u[i];
+        outcome.rank_lag[i]     = cand_lag[i];
+        outcome.rank_u[i]       = cand_u[i];
+        outcome.rank_between[i] = cand_between[i];
       end
 
       // set search
@@ -807,6 +1005,7 @@ package gcr_model_pkg;
         int     members;
         int     delay [3];
         longint u_of  [3];
+        bit     bt_of [3];
         longint total;
         int     group [3];
         int     start [3];
@@ -824,6 +1023,7 @@ package gcr_model_pkg;
           if (mask[i]) begin
             delay[members] = cand_lag[i] - main_lag;
             u_of[members]  = cand_u[i];
+            bt_of[members] = cand_between[i];
             total += abs_long(cand_u[i]);
             members++;
           end
@@ -833,12 +1033,16 @@ package gcr_model_pkg;
             if (delay[j] < delay[i]) begin
               int     swap_delay;
               longint swap_u;
+              bit     swap_bt;
               swap_delay = delay[i];
               delay[i]   = delay[j];
               delay[j]   = swap_delay;
               swap_u     = u_of[i];
               u_of[i]    = u_of[j];
               u_of[j]    = swap_u;
+              swap_bt    = bt_of[i];
+              bt_of[i]   = bt_of[j];
+              bt_of[j]   = swap_bt;
             end
           end
         end
@@ -847,22 +1051,22 @@ package gcr_model_pkg;
         found = 0;
         if (members == 3) begin
           group = '{0, 1, 2};
-          found = assign_groups(3, delay, group, start, used, tap);
+          found = assign_groups(3, delay, bt_of, group, start, used, tap);
         end else if (members == 2) begin
           group = '{0, 1, 0};
-          found = assign_groups(2, delay, group, start, used, tap);
+          found = assign_groups(2, delay, bt_of, group, start, used, tap);
           if (!found) begin
             group = '{0, 2, 0};
-            found = assign_groups(2, delay, group, start, used, tap);
+            found = assign_groups(2, delay, bt_of, group, start, used, tap);
           end
           if (!found) begin
             group = '{1, 2, 0};
-            found = assign_groups(2, delay, group, start, used, tap);
+            found = assign_groups(2, delay, bt_of, group, start, used, tap);
           end
         end else begin
           for (int g = 0; g < 3 && !found; g++) begin
             group = '{g, 0, 0};
-            found = assign_groups(1, delay, group, start, used, tap);
+            found = assign_groups(1, delay, bt_of, group, start, used, tap);
           end
         end
         if (found && total > best_sum) begin
@@ -873,9 +1077,12 @@ package gcr_model_pkg;
             best_used[g]  = used[g];
             best_tap[g]   = tap[g];
             best_u[g]     = 0;
+            best_pair[g]  = 0;
             for (int i = 0; i < members; i++) begin
-              if (group[i] == g)
-                best_u[g] = u_of[i];
+              if (group[i] == g) begin
+                best_u[g]    = u_of[i];
+                best_pair[g] = bt_of[i];
+              end
             end
           end
         end
@@ -896,9 +1103,11 @@ package gcr_model_pkg;
           outcome.used[g]  = best_used[g];
           outcome.start[g] = best_start[g];
           outcome.tap[g]   = best_tap[g];
+          outcome.pair[g]  = best_used[g] && best_pair[g];
+          // a peak between two lags starts both taps with half its value
           if (best_used[g]) begin
             longint magnitude;
-            magnitude = (abs_long(best_u[g]) * 4096 + main_value) / (2 * main_value);
+            magnitude = ((abs_long(best_u[g]) >>> best_pair[g]) * 4096 + main_value) / (2 * main_value);
             if (magnitude > 2047)
               magnitude = 2047;
             outcome.coef[g] = sgn(best_u[g]) * int'(magnitude);
@@ -1178,10 +1387,12 @@ package gcr_model_pkg;
         action[g] = ACTION_KEEP;
       if (cmd_pending) begin
         int no_tap  [3];
+        bit no_pair [3];
         int no_coef [3];
         no_tap  = '{0, 0, 0};
+        no_pair = '{0, 0, 0};
         no_coef = '{0, 0, 0};
-        apply_placement(cmd_len, cmd_use, 0, no_tap, no_coef, n);
+        apply_placement(cmd_len, cmd_use, 0, no_tap, no_pair, no_coef, n);
         cmd_pending = 0;
       end
       if (apply_step == n) begin
@@ -1198,7 +1409,7 @@ package gcr_model_pkg;
               sel_use |= (1 << g);
           end
           if (ctrl[2])
-            apply_placement(result.length, result.used, 1, result.tap, result.coef, n);
+            apply_placement(result.length, result.used, 1, result.tap, result.pair, result.coef, n);
         end else begin
           if (est_failed < 65535)
             est_failed++;

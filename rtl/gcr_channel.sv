@@ -70,6 +70,7 @@ module gcr_channel
   output logic [7:0]       sel_w,
   input  logic             sel_grant,
   input  logic             sel_rd_en,
+  input  logic             sel_rd_quiet,
   input  logic [7:0]       sel_rd_addr,
   output logic [EST_W-1:0] sel_rd_data,
   output logic             sel_rd_uncorr,
@@ -84,6 +85,7 @@ module gcr_channel
   input  logic [3:0]       res_tap_a,
   input  logic [3:0]       res_tap_b,
   input  logic [3:0]       res_tap_c,
+  input  logic [2:0]       res_pair,
   input  logic [C_W-1:0]   res_coef_a,
   input  logic [C_W-1:0]   res_coef_b,
   input  logic [C_W-1:0]   res_coef_c,
@@ -163,6 +165,7 @@ module gcr_channel
     .sel_pass        (sel_pass),
     .sel_w           (sel_w),
     .sel_rd_en       (sel_rd_en),
+    .sel_rd_quiet    (sel_rd_quiet),
     .sel_rd_addr     (sel_rd_addr),
     .sel_rd_data     (sel_rd_data),
     .sel_rd_uncorr   (sel_rd_uncorr),
@@ -184,6 +187,7 @@ module gcr_channel
   logic [2:0]          far_clear;
   logic [2:0]          far_load;
   logic [2:0][3:0]     load_tap;
+  logic [2:0]          load_pair;
   logic [2:0][C_W-1:0] load_coef;
 
   gcr_placement u_place (
@@ -199,6 +203,7 @@ module gcr_channel
     .res_len         ({res_len_c, res_len_b, res_len_a}),
     .res_use         (res_use),
     .res_tap         ({res_tap_c, res_tap_b, res_tap_a}),
+    .res_pair        (res_pair),
     .res_coef        ({res_coef_c, res_coef_b, res_coef_a}),
     .res_main        (res_main),
     .est_uncorr_seen (est_uncorr_seen),
@@ -212,6 +217,7 @@ module gcr_channel
     .far_clear       (far_clear),
     .far_load        (far_load),
     .load_tap        (load_tap),
+    .load_pair       (load_pair),
     .load_coef       (load_coef),
     .est_failed_last (est_failed_last),
     .est_done_inc    (est_done_inc),
@@ -286,6 +292,7 @@ module gcr_channel
     .far_clear               (far_clear),
     .far_load                (far_load),
     .load_tap                (load_tap),
+    .load_pair               (load_pair),
     .load_coef               (load_coef),
     .coef_wr                 (coef_wr),
     .coef_addr               (coef_addr),

@@ -29,6 +29,7 @@ module gcr_estimator
   output logic [1:0]       sel_pass,
   output logic [7:0]       sel_w,
   input  logic             sel_rd_en,
+  input  logic             sel_rd_quiet,
   input  logic [7:0]       sel_rd_addr,
   output logic [EST_W-1:0] sel_rd_data,
   output logic             sel_rd_uncorr,
@@ -377,6 +378,7 @@ module gcr_estimator
 
   // ---------------------------------------------------------------- macro read
   logic                    read_sel_q;
+  logic                    read_quiet_q;
   logic                    read_acc_q;
   logic                    read_host_q;
   logic                    stage1_valid_q;
@@ -388,6 +390,7 @@ module gcr_estimator
   always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       read_sel_q     <= 1'b0;
+      read_quiet_q   <= 1'b0;
       read_acc_q     <= 1'b0;
       read_host_q    <= 1'b0;
       stage1_valid_q <= 1'b0;
@@ -397,6 +400,7 @@ module gcr_estimator
       stage1_r_q     <= '0;
     end else begin
       read_sel_q     <= sel_rd_en;
+      read_quiet_q   <= sel_rd_en && sel_rd_quiet;
       read_acc_q     <= issue_read && !sel_rd_en;
       read_host_q    <= host_go;
       stage1_valid_q <= issue_valid_q;
@@ -417,6 +421,7 @@ module gcr_estimator
   end
 
   logic                    capture_sel_q;
+  logic                    capture_quiet_q;
   logic                    capture_acc_q;
   logic                    capture_host_q;
   logic                    stage2_valid_q;
@@ -428,6 +433,7 @@ module gcr_estimator
   always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       capture_sel_q  <= 1'b0;
+      capture_quiet_q <= 1'b0;
       capture_acc_q  <= 1'b0;
       capture_host_q <= 1'b0;
       stage2_valid_q <= 1'b0;
@@ -437,6 +443,7 @@ module gcr_estimator
       stage2_r_q     <= '0;
     end else begin
       capture_sel_q  <= read_sel_q;
+      capture_quiet_q <= read_quiet_q;
       capture_acc_q  <= read_acc_q;
       capture_host_q <= read_host_q;
       stage2_valid_q <= stage1_valid_q;
@@ -493,10 +500,10 @@ module gcr_estimator
       if (decode_valid) begin
         word_q <= decoded;
       end
-      word_corr_q    <= decode_valid && decoded_corr;
-      word_uncorr_q  <= decode_valid && decoded_uncorr;
-      sel_corr_q     <= capture_sel_q && decoded_corr;
-      sel_uncorr_q   <= capture_sel_q && decoded_uncorr;
+      word_corr_q    <= decode_valid && !capture_quiet_q && decoded_corr;
+      word_uncorr_q  <= decode_valid && !capture_quiet_q && decoded_uncorr;
+      sel_corr_q     <= capture_sel_q && !capture_quiet_q && decoded_corr;
+      sel_uncorr_q   <= capture_sel_q && !capture_quiet_q && decoded_uncorr;
       host_done_q    <= capture_host_q;
       if (capture_host_q) begin
         host_data_q <= raw_q;

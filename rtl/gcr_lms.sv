@@ -29,6 +29,7 @@ module gcr_lms
   input  logic [2:0]                    far_clear,
   input  logic [2:0]                    far_load,
   input  logic [2:0][3:0]               load_tap,
+  input  logic [2:0]                    load_pair,
   input  logic [2:0][C_W-1:0]           load_coef,
   input  logic                          coef_wr,
   input  logic [5:0]                    coef_addr,
@@ -203,7 +204,8 @@ module gcr_lms
           far_next[t] = '0;
         end
         if (far_load[g]) begin
-          far_next[t] = (load_tap[g] == 4'(t)) ? {load_coef[g], 8'h00} : '0;
+          far_next[t] = ((load_tap[g] == 4'(t)) || (load_pair[g] && (load_tap[g] + 4'd1 == 4'(t))))
+                      ? {load_coef[g], 8'h00} : '0;
         end
         if (far_write && (write_tap == 4'(t))) begin
           far_next[t] = {coef_wdata, 8'h00};

@@ -17,6 +17,7 @@ module gcr_placement
   input  logic [2:0][7:0]     res_len,
   input  logic [2:0]          res_use,
   input  logic [2:0][3:0]     res_tap,
+  input  logic [2:0]          res_pair,
   input  logic [2:0][C_W-1:0] res_coef,
   input  logic [EST_W-1:0]    res_main,
   input  logic                est_uncorr_seen,
@@ -30,6 +31,7 @@ module gcr_placement
   output logic [2:0]          far_clear,
   output logic [2:0]          far_load,
   output logic [2:0][3:0]     load_tap,
+  output logic [2:0]          load_pair,
   output logic [2:0][C_W-1:0] load_coef,
   output logic                est_failed_last,
   output logic                est_done_inc,
@@ -89,6 +91,7 @@ module gcr_placement
       result_use     <= '0;
       result_main    <= '0;
       load_tap       <= '0;
+      load_pair      <= '0;
       load_coef      <= '0;
     end else if (res_valid) begin
       result_pending <= 1'b1;
@@ -97,6 +100,7 @@ module gcr_placement
       result_use     <= res_use;
       result_main    <= res_main;
       load_tap       <= res_tap;
+      load_pair      <= res_pair;
       load_coef      <= res_coef;
     end else if (estimate_step) begin
       result_pending <= 1'b0;

@@ -19,6 +19,7 @@ module gcr_tap_select
   output logic             sel_grant_0,
   output logic             sel_rd_en_0,
   output logic [7:0]       sel_rd_addr_0,
+  output logic             sel_rd_quiet_0,
   input  logic [EST_W-1:0] sel_rd_data_0,
   input  logic             sel_rd_uncorr_0,
   output logic             sel_done_0,
@@ -31,6 +32,7 @@ module gcr_tap_select
   output logic [3:0]       res_tap_a_0,
   output logic [3:0]       res_tap_b_0,
   output logic [3:0]       res_tap_c_0,
+  output logic [2:0]       res_pair_0,
   output logic [C_W-1:0]   res_coef_a_0,
   output logic [C_W-1:0]   res_coef_b_0,
   output logic [C_W-1:0]   res_coef_c_0,
@@ -42,6 +44,7 @@ module gcr_tap_select
   output logic             sel_grant_1,
   output logic             sel_rd_en_1,
   output logic [7:0]       sel_rd_addr_1,
+  output logic             sel_rd_quiet_1,
   input  logic [EST_W-1:0] sel_rd_data_1,
   input  logic             sel_rd_uncorr_1,
   output logic             sel_done_1,
@@ -54,26 +57,29 @@ module gcr_tap_select
   output logic [3:0]       res_tap_a_1,
   output logic [3:0]       res_tap_b_1,
   output logic [3:0]       res_tap_c_1,
+  output logic [2:0]       res_pair_1,
   output logic [C_W-1:0]   res_coef_a_1,
   output logic [C_W-1:0]   res_coef_b_1,
   output logic [C_W-1:0]   res_coef_c_1,
   output logic [EST_W-1:0] res_main_1
 );
 
-  // Every remainder saturates to the width of a sum.
-  localparam int REM_W      = EST_W;
-  localparam int LINK_SPAN  = 2;
+  localparam int WINDOW_END = 16;
+  localparam int DARK_SPAN  = 9;
   localparam int TRAIL_SPAN = 8;
-  localparam int HIDE_SPAN  = 8;
+  localparam int TRI_SPAN   = 13;
   localparam int FLANK_END  = 10;
-  localparam int TARGETS    = 2 * LINK_SPAN + 1;
-  // |u| of a 24-bit word is at most 2^23, and a set has at most three
-  // members, so its sum stays below 2^25.
-  localparam int MAG_W      = 24;
-  localparam int SET_W      = 25;
-  localparam int RECENT     = 8;
+  localparam int WC2_MIN    = 72;
+  localparam int WC2_MAX    = 254;
+  // Candidates keep min(|u| >> b, 65535), and a set of at most three sums
+  // below 2^18. Triangles keep 16-bit heights and slopes.
+  localparam int MAG_W      = 16;
+  localparam int SET_W      = 18;
+  localparam int PART_W     = 16;
+  localparam int RECENT     = 2;
   localparam int CANDIDATES = 6;
   localparam int SEL_RD_LAT = 3;
+  localparam int TRI_W      = EST_W + 3;
 
   localparam logic [9:0]        BASE_A    = 10'(TAPS + 2);
   localparam logic signed [11:0] REACH_MAX = 12'(254 + TAPS);
@@ -82,8 +88,10 @@ module gcr_tap_select
   // Service control
   // ============================================================================
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     S_IDLE,
+    S_SCAN,
+    S_SCAN_DRAIN,
     S_READ,
     S_DRAIN,
     S_SORT,
@@ -100,9 +108,6 @@ module gcr_tap_select
   logic [7:0] width_q;
   logic [3:0] shift_q;
   logic [1:0] grant_q;
-  logic [1:0] read_en_q;
-  logic [7:0] read_addr_q;
-  logic       phantom_q;
   logic [1:0] done_q;
   logic [1:0] result_valid_q;
 
@@ -137,10 +142,6 @@ module gcr_tap_select
 
   assign sel_grant_0   = grant_q[0];
   assign sel_grant_1   = grant_q[1];
-  assign sel_rd_en_0   = read_en_q[0];
-  assign sel_rd_en_1   = read_en_q[1];
-  assign sel_rd_addr_0 = read_addr_q;
-  assign sel_rd_addr_1 = read_addr_q;
   assign sel_done_0    = done_q[0];
   assign sel_done_1    = done_q[1];
   assign res_valid_0   = result_valid_q[0];
@@ -156,23 +157,24 @@ module gcr_tap_select
   typedef struct packed {
     logic [EST_W-1:0]                 main;
     logic [2:0]                       main_lag;
-    logic [EST_W-1:0]                 thresh;
+    logic [3:0]                       shift;
+    logic [2:0]                       scale;
     logic                             main_fail;
     logic                             uncorr;
+    logic [1:0]                       half_main;
+    logic [7:0]                       width2;
     logic [EST_W:0]                   prev_rise;
     logic                             prev_rising;
-    logic [EST_W-1:0]                 prev_s;
-    logic [1:0]                       half_main;
-    logic                             width_set;
-    logic [8:0]                       width;
-    logic                             leftover_neg;
-    logic                             leftover_big;
+    logic                             prev_held;
+    logic [EST_W-1:0]                 prev_v;
     logic [RECENT-1:0]                recent_valid;
-    logic [RECENT-1:0][9:0]           recent_lag;
-    logic [RECENT-1:0][REM_W-1:0]     recent_rem;
+    logic [RECENT-1:0][11:0]          recent_centre;
+    logic [RECENT-1:0][PART_W-1:0]    recent_height;
+    logic [RECENT-1:0][PART_W-1:0]    recent_slope;
     logic [CANDIDATES-1:0]            cand_valid;
     logic [CANDIDATES-1:0][9:0]       cand_lag;
     logic [CANDIDATES-1:0]            cand_neg;
+    logic [CANDIDATES-1:0]            cand_between;
     logic [CANDIDATES-1:0][MAG_W-1:0] cand_mag;
   } analysis_t;
 
@@ -183,123 +185,38 @@ module gcr_tap_select
 
   assign swap = begin_service && (begin_channel != owner_q);
 
-  // ============================================================================
-  // Word stream
-  // ============================================================================
+  function automatic logic [EST_W-1:0] magnitude_of(input logic [EST_W-1:0] value);
+    magnitude_of = value[EST_W-1] ? EST_W'(-$signed(value)) : value;
+  endfunction
 
-  // ---------------------------------------------------------------- return
-  // Pass 2 ends with a phantom word s(768) = 0, so lag 767 is decided like
-  // every other lag.
-  logic [SEL_RD_LAT-1:0] return_valid_q;
-  logic [SEL_RD_LAT-1:0] return_phantom_q;
-  logic [EST_W-1:0]      return_data;
-  logic                  return_uncorr;
-  logic                  return_take;
-  logic                  return_is_phantom;
-
-  assign return_data       = channel_q ? sel_rd_data_1 : sel_rd_data_0;
-  assign return_uncorr     = channel_q ? sel_rd_uncorr_1 : sel_rd_uncorr_0;
-  assign return_take       = return_valid_q[SEL_RD_LAT-1];
-  assign return_is_phantom = return_phantom_q[SEL_RD_LAT-1];
-
-  always_ff @(posedge clk_g or negedge rst_n) begin
-    if (!rst_n) begin
-      return_valid_q   <= '0;
-      return_phantom_q <= '0;
-    end else begin
-      return_valid_q   <= {return_valid_q[SEL_RD_LAT-2:0], (|read_en_q) || phantom_q};
-      return_phantom_q <= {return_phantom_q[SEL_RD_LAT-2:0], phantom_q};
+  // b, the number of bits of M above 16
+  function automatic logic [2:0] scale_of(input logic [EST_W-1:0] main);
+    scale_of = 3'd0;
+    for (int i = 16; i < EST_W - 1; i++) begin
+      if (main[i])
+        scale_of = 3'(i - 15);
     end
-  end
+  endfunction
 
-  // ---------------------------------------------------------------- capture
-  logic                    in_valid_q;
-  logic signed [EST_W-1:0] in_s_q;
-  logic [9:0]              in_lag_q;
-  logic [9:0]              next_lag_q;
+  // min(|u| >> b, 65535)
+  function automatic logic [MAG_W-1:0] kept_of(input logic [EST_W-1:0] magnitude, input logic [2:0] scale);
+    logic [EST_W-1:0] shifted;
+    shifted = magnitude >> scale;
+    kept_of = (shifted > EST_W'(16'hFFFF)) ? 16'hFFFF : shifted[MAG_W-1:0];
+  endfunction
 
-  always_ff @(posedge clk_g or negedge rst_n) begin
-    if (!rst_n) begin
-      in_valid_q <= 1'b0;
-      in_s_q     <= '0;
-      in_lag_q   <= '0;
-      next_lag_q <= '0;
-    end else begin
-      in_valid_q <= return_take;
-      if (begin_service) begin
-        next_lag_q <= {begin_pass, 8'd0};
-      end else if (return_take) begin
-        next_lag_q <= next_lag_q + 10'd1;
-      end
-      if (return_take) begin
-        in_s_q   <= return_is_phantom ? '0 : $signed(return_data);
-        in_lag_q <= next_lag_q;
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------- magnitude
-  // mag_step_q is |s(w)| - |s(w - 1)|, taken against the word before, which
-  // is still in this stage or already in prev_s.
-  logic                    mag_valid_q;
-  logic signed [EST_W-1:0] mag_s_q;
-  logic signed [EST_W:0]   mag_step_q;
-  logic [9:0]              mag_lag_q;
-  logic signed [EST_W-1:0] last_s;
-  logic [EST_W-1:0]        in_mag;
-  logic [EST_W-1:0]        last_mag;
-
-  assign last_s   = mag_valid_q ? mag_s_q : $signed(work_q.prev_s);
-  assign in_mag   = in_s_q[EST_W-1] ? EST_W'(-in_s_q) : EST_W'(in_s_q);
-  assign last_mag = last_s[EST_W-1] ? EST_W'(-last_s) : EST_W'(last_s);
-
-  always_ff @(posedge clk_g or negedge rst_n) begin
-    if (!rst_n) begin
-      mag_valid_q <= 1'b0;
-      mag_s_q     <= '0;
-      mag_step_q  <= '0;
-      mag_lag_q   <= '0;
-    end else begin
-      mag_valid_q <= in_valid_q;
-      if (in_valid_q) begin
-        mag_s_q    <= in_s_q;
-        mag_step_q <= $signed({1'b0, in_mag}) - $signed({1'b0, last_mag});
-        mag_lag_q  <= in_lag_q;
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------- local peak
-  // The word at mag_lag_q decides lag L = mag_lag_q - 1. prev_rising holds
-  // |s(L)| > |s(L - 1)|, prev_rise that rise itself, and mag_step_q the
-  // step |s(L + 1)| - |s(L)|, which is the fall after L negated.
-  logic                     peak_found;
-  logic [1:0]               peak_half;
-  logic                     place_up;
-  logic                     place_down;
-  logic signed [11:0]       peak_offset;
-  logic                     trail_found;
-  logic                     link_open;
-  logic [9:0]               link_width;
-  logic signed [10:0]       target_base;
-  logic [6:0][10:0]         target_span;
-  logic signed [11:0]       trail_base;
-  logic [2:0]               trail_near;
-  logic [2:0][9:0]          place_lag;
-  logic [2:0][8:0]          place_width;
-  logic [9:0]               peak_place;
-  logic [8:0]               trail_width;
-  logic                     peak_valid_q;
-  logic [9:0]               peak_lag_q;
-  logic signed [EST_W-1:0]  peak_s_q;
-  logic [TARGETS-1:0][10:0] peak_target_q;
-  logic                     peak_open_q;
-  logic                     peak_near_trail_q;
+  function automatic logic [EST_W-1:0] sat24(input logic signed [31:0] value);
+    if (value > 32'sd8388607)
+      sat24 = 24'h7FFFFF;
+    else if (value < -32'sd8388608)
+      sat24 = 24'h800000;
+    else
+      sat24 = value[EST_W-1:0];
+  endfunction
 
   // +1 (01) when the rise into a peak is more than four times the fall
   // after it, -1 (11) for the reverse, else 0. With the step after the peak
   // (the fall negated), these are rise + 4 step > 0 and step + 4 rise < 0.
-  // Rise and step lie within +-2^23, so both sums fit 27 bits.
   function automatic logic [1:0] half_lag(input logic signed [EST_W:0] rise, input logic signed [EST_W:0] step);
     logic signed [EST_W+2:0] rise_test;
     logic signed [EST_W+2:0] fall_test;
@@ -313,272 +230,718 @@ module gcr_tap_select
       half_lag = 2'b00;
   endfunction
 
-  // Near peaks start at lag 8, once the main peak and its threshold are
-  // final, and at least three lags after the main peak.
-  assign peak_found = mag_valid_q
+  // 2 (r - l) > dm and 2 (l - r) > dm, as two sums side by side
+  function automatic logic [1:0] half_slope(input logic signed [EST_W+1:0] difference, input logic signed [EST_W:0] slope);
+    logic signed [EST_W+3:0] twice;
+    logic signed [EST_W+3:0] above;
+    logic signed [EST_W+3:0] below;
+    twice = (EST_W + 4)'(difference) <<< 1;
+    above = twice - (EST_W + 4)'(slope);
+    below = twice + (EST_W + 4)'(slope);
+    if (above > 0)
+      half_slope = 2'b01;
+    else if (below < 0)
+      half_slope = 2'b11;
+    else
+      half_slope = 2'b00;
+  endfunction
+
+  // ============================================================================
+  // Read issue
+  // ============================================================================
+
+  // Every read returns SEL_RD_LAT cycles later, in order, with its tag. A
+  // lag's side words come before its own word, which completes the lag.
+  // Pass 0 is first read up to Lm + W + 9 alone (the scan) for the main
+  // peak, its slope and the sync pulse's width in half lags; those reads
+  // count no errors, since the analysis reads every word again.
+  typedef enum logic [3:0] {
+    K_MAIN,
+    K_WIN,
+    K_WIN_PREV,
+    K_Y,
+    K_CHAIN,
+    K_CHAIN_LOW,
+    K_CHAIN_HIGH,
+    K_FLANK,
+    K_NONE
+  } kind_t;
+
+  typedef enum logic [2:0] {
+    P_FLANK,
+    P_Y,
+    P_CHAIN,
+    P_GAP,
+    P_WIN_PREV,
+    P_WIN,
+    P_MAIN
+  } phase_t;
+
+  typedef struct packed {
+    logic       valid;
+    kind_t      kind;
+    logic       scan;
+    logic       phantom;
+    logic       dark;
+    logic       window;
+    logic       flank;
+    logic [7:0] lag;
+  } tag_t;
+
+  logic [1:0]  read_en_q;
+  logic [7:0]  read_addr_q;
+  logic        read_quiet_q;
+  tag_t        read_tag_q;
+  phase_t      phase_q;
+  logic [7:0]  lag_q;
+  logic [10:0] chain_pos_q;
+  logic [1:0]  chain_count_q;
+  logic        chain_high_q;
+  logic        phantom_q;
+  logic        issue_end_q;
+  logic [8:0]  scan_end;
+
+  assign sel_rd_en_0    = read_en_q[0];
+  assign sel_rd_en_1    = read_en_q[1];
+  assign sel_rd_addr_0  = read_addr_q;
+  assign sel_rd_addr_1  = read_addr_q;
+  assign sel_rd_quiet_0 = read_quiet_q;
+  assign sel_rd_quiet_1 = read_quiet_q;
+  assign scan_end       = (width_q > 8'd239) ? 9'd255 : 9'(width_q) + 9'd16;
+
+  // ---------------------------------------------------------------- regions of pass 0
+  // With the width known, lag L lies in the dark region from Lt - 9 to
+  // x + o - 1, in the main window from x + o to x + Lm + 16, and, with TAPS
+  // of 7 or less, on the flank's mirror from m - 10 to m - TAPS - 1, where
+  // m = Lm + hm + x + o.
+  typedef struct packed {
+    logic dark;
+    logic window;
+    logic flank;
+  } region_t;
+
+  logic [7:0] width_half;
+  logic       width_odd;
+  logic [8:0] window_lo;
+  logic [8:0] window_hi;
+  logic [8:0] dark_lo_q;
+  logic [9:0] mirror_base;
+  logic       regions_on;
+  region_t    region_now;
+  region_t    region_next;
+  logic [8:0] flank_word;
+
+  assign width_half  = {1'b0, work_q.width2[7:1]};
+  assign width_odd   = work_q.width2[0];
+  assign window_lo   = 9'(width_half) + 9'(width_odd);
+  assign window_hi   = 9'(width_half) + 9'(work_q.main_lag) + 9'(WINDOW_END);
+  assign mirror_base = 10'(work_q.main_lag) + 10'($signed({{8{work_q.half_main[1]}}, work_q.half_main}))
+                     + 10'(width_half) + 10'(width_odd);
+  assign regions_on  = (pass_q == 2'd0) && !work_q.main_fail;
+
+  function automatic region_t region_of(input logic [8:0] lag);
+    region_t result;
+    result.dark         = regions_on && (lag >= dark_lo_q) && (lag < window_lo);
+    result.window       = regions_on && (lag >= window_lo) && (lag <= window_hi);
+    result.flank        = (TAPS <= 7) && regions_on
+                       && (10'(lag) + 10'(FLANK_END) >= mirror_base)
+                       && (10'(lag) + 10'(TAPS + 1) <= mirror_base);
+    return result;
+  endfunction
+
+  // The function reads the width and the main peak from the module, so the
+  // calls sit in a block that follows them.
+  always_comb begin
+    region_now  = region_of({1'b0, lag_q});
+    region_next = region_of(9'(lag_q) + 9'd1);
+  end
+
+  // Lm + k, with k = m - L
+  assign flank_word = 9'(10'(work_q.main_lag) + mirror_base - 10'(lag_q));
+
+  // ---------------------------------------------------------------- slot order
+  function automatic phase_t after_flank(input region_t region);
+    return (region.dark) ? P_Y : (region.window && width_odd) ? P_WIN_PREV : (region.window) ? P_WIN : P_MAIN;
+  endfunction
+
+  function automatic phase_t first_phase(input region_t region);
+    return (region.flank) ? P_FLANK : after_flank(region);
+  endfunction
+
+  // A chain position is read while both of its words lie in pass 0, for
+  // three positions at most. A gap follows the chain, for its median.
+  logic [10:0] chain_first;
+  logic [10:0] chain_next;
+  logic        chain_more;
+
+  assign chain_first = {2'b00, lag_q, 1'b0} + {2'b00, width_half, 1'b0} + 11'(work_q.width2);
+  assign chain_next  = chain_pos_q + 11'(work_q.width2);
+  assign chain_more  = (chain_next <= 11'd510) && (chain_count_q != 2'd2);
+
+  always_ff @(posedge clk_g or negedge rst_n) begin
+    if (!rst_n) begin
+      read_en_q     <= '0;
+      read_addr_q   <= '0;
+      read_quiet_q  <= 1'b0;
+      read_tag_q    <= '0;
+      phase_q       <= P_MAIN;
+      lag_q         <= '0;
+      chain_pos_q   <= '0;
+      chain_count_q <= '0;
+      chain_high_q  <= 1'b0;
+      phantom_q     <= 1'b0;
+      issue_end_q   <= 1'b0;
+    end else begin
+      read_en_q    <= '0;
+      read_quiet_q <= 1'b0;
+      read_tag_q   <= '0;
+      phantom_q    <= 1'b0;
+      if (begin_service) begin
+        lag_q       <= '0;
+        phase_q     <= P_MAIN;
+        issue_end_q <= 1'b0;
+      end else if (state_q == S_SCAN) begin
+        read_en_q[channel_q] <= 1'b1;
+        read_addr_q          <= lag_q;
+        read_quiet_q         <= 1'b1;
+        read_tag_q           <= '{valid: 1'b1, kind: K_MAIN, scan: 1'b1, lag: lag_q, default: '0};
+        lag_q                <= (9'(lag_q) == scan_end) ? 8'd0 : lag_q + 8'd1;
+      end else if (state_q == S_SCAN_DRAIN) begin
+        phase_q <= first_phase(region_now);
+      end else if ((state_q == S_READ) && !issue_end_q) begin
+        read_en_q[channel_q] <= 1'b1;
+        case (phase_q)
+          P_FLANK: begin
+            read_addr_q  <= flank_word[7:0];
+            read_quiet_q <= 1'b1;
+            read_tag_q   <= '{valid: 1'b1, kind: K_FLANK, default: '0};
+            phase_q      <= after_flank(region_now);
+          end
+          P_Y: begin
+            read_addr_q   <= 8'(lag_q + width_half);
+            read_quiet_q  <= 1'b1;
+            read_tag_q    <= '{valid: 1'b1, kind: K_Y, default: '0};
+            chain_pos_q   <= chain_first;
+            chain_count_q <= '0;
+            chain_high_q  <= 1'b0;
+            phase_q       <= (chain_first <= 11'd510) ? P_CHAIN : P_GAP;
+          end
+          P_CHAIN: begin
+            read_quiet_q <= 1'b1;
+            if (chain_pos_q[0] && !chain_high_q) begin
+              read_addr_q  <= chain_pos_q[8:1];
+              read_tag_q   <= '{valid: 1'b1, kind: K_CHAIN_LOW, default: '0};
+              chain_high_q <= 1'b1;
+            end else begin
+              read_addr_q   <= chain_pos_q[8:1] + 8'(chain_pos_q[0]);
+              read_tag_q    <= '{valid: 1'b1, kind: chain_pos_q[0] ? K_CHAIN_HIGH : K_CHAIN, default: '0};
+              chain_high_q  <= 1'b0;
+              chain_pos_q   <= chain_next;
+              chain_count_q <= chain_count_q + 2'd1;
+              phase_q       <= chain_more ? P_CHAIN : P_GAP;
+            end
+          end
+          P_GAP: begin
+            read_en_q  <= '0;
+            read_tag_q <= '{valid: 1'b1, kind: K_NONE, default: '0};
+            phase_q    <= P_MAIN;
+          end
+          P_WIN_PREV: begin
+            read_addr_q  <= 8'(lag_q - width_half - 8'd1);
+            read_quiet_q <= 1'b1;
+            read_tag_q   <= '{valid: 1'b1, kind: K_WIN_PREV, default: '0};
+            phase_q      <= P_WIN;
+          end
+          P_WIN: begin
+            read_addr_q  <= 8'(lag_q - width_half);
+            read_quiet_q <= 1'b1;
+            read_tag_q   <= '{valid: 1'b1, kind: K_WIN, default: '0};
+            phase_q      <= P_MAIN;
+          end
+          default: begin
+            read_addr_q <= lag_q;
+            read_tag_q  <= '{valid: 1'b1, kind: K_MAIN, scan: 1'b0, phantom: 1'b0,
+                             dark: region_now.dark, window: region_now.window, flank: region_now.flank, lag: lag_q};
+            lag_q       <= lag_q + 8'd1;
+            issue_end_q <= (lag_q == 8'd255);
+            phase_q     <= first_phase(region_next);
+          end
+        endcase
+      end else if ((state_q == S_READ) && issue_end_q) begin
+        phantom_q  <= (pass_q == 2'd2);
+        read_tag_q <= '{valid: (pass_q == 2'd2), kind: K_MAIN, phantom: 1'b1, default: '0};
+      end
+    end
+  end
+
+  // ============================================================================
+  // Word return
+  // ============================================================================
+
+  tag_t [SEL_RD_LAT-1:0] tag_pipe_q;
+  tag_t                  cap_tag_q;
+  logic [EST_W-1:0]      cap_word_q;
+  logic signed [EST_W-1:0] word;
+
+  always_ff @(posedge clk_g or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_pipe_q <= '0;
+      cap_tag_q  <= '0;
+      cap_word_q <= '0;
+    end else begin
+      tag_pipe_q <= {tag_pipe_q[SEL_RD_LAT-2:0], read_tag_q};
+      cap_tag_q  <= tag_pipe_q[SEL_RD_LAT-1];
+      if (tag_pipe_q[SEL_RD_LAT-1].valid) begin
+        cap_word_q <= tag_pipe_q[SEL_RD_LAT-1].phantom ? '0 : (channel_q ? sel_rd_data_1 : sel_rd_data_0);
+      end
+    end
+  end
+
+  assign word = $signed(cap_word_q);
+
+  // A main word's uncorrectable flag is taken as the word arrives.
+  logic word_uncorr;
+
+  assign word_uncorr = tag_pipe_q[SEL_RD_LAT-1].valid && (tag_pipe_q[SEL_RD_LAT-1].kind == K_MAIN)
+                    && !tag_pipe_q[SEL_RD_LAT-1].phantom && !tag_pipe_q[SEL_RD_LAT-1].scan
+                    && (channel_q ? sel_rd_uncorr_1 : sel_rd_uncorr_0);
+
+  // ============================================================================
+  // Recent triangles
+  // ============================================================================
+
+  // The triangles are summed for the lag whose own word is being read, in
+  // time for its capture. Only a slot whose triangle's reach has ended is
+  // written, so no triangle changes while it is summed. A triangle is
+  // A - sgn(A) p, with p = (e d) >> 1, and 0 where that changes sign, so a
+  // zero left is added as it is. The sum is scaled by 2^b. Each slot keeps
+  // its centre with the width
+  // added, c2 + Wc2, the centre of its trailing edge.
+  tag_t                          tri_tag;
+  logic [9:0]                    tri_lag;
+  logic [RECENT-1:0]             tri_within_q;
+  logic [RECENT-1:0]             tri_far_q;
+  logic [RECENT-1:0][3:0]        tri_reach_q;
+  logic [RECENT-1:0]             tri_live_q;
+  logic [RECENT-1:0]             tri_off_q;
+  logic [RECENT-1:0][PART_W+2:0] tri_product_q;
+  logic [RECENT-1:0]             tri_keep_q;
+  logic [RECENT-1:0][PART_W:0]   tri_rest_q;
+  logic                          tri_far_any_q;
+  logic signed [TRI_W-1:0]       tri_sum_q;
+  logic                          tri_far_sum_q;
+
+  assign tri_tag = read_tag_q;
+  assign tri_lag = {pass_q, tri_tag.lag};
+
+  always_ff @(posedge clk_g or negedge rst_n) begin
+    if (!rst_n) begin
+      tri_within_q  <= '0;
+      tri_far_q     <= '0;
+      tri_reach_q   <= '0;
+      tri_live_q    <= '0;
+      tri_off_q     <= '0;
+      tri_product_q <= '0;
+      tri_keep_q    <= '0;
+      tri_rest_q    <= '0;
+      tri_far_any_q <= 1'b0;
+      tri_sum_q     <= '0;
+      tri_far_sum_q <= 1'b0;
+    end else begin
+      for (int i = 0; i < RECENT; i++) begin
+        logic signed [12:0] distance;
+        logic [12:0]        reach;
+        distance = $signed({2'b00, tri_lag, 1'b0}) - $signed({1'b0, work_q.recent_centre[i]});
+        reach    = distance[12] ? 13'(-distance) : 13'(distance);
+        tri_within_q[i] <= tri_tag.valid && (tri_tag.kind == K_MAIN) && work_q.recent_valid[i]
+                        && (reach <= 13'(TRI_SPAN));
+        tri_far_q[i]    <= reach > 13'd2;
+        tri_reach_q[i]  <= reach[3:0];
+      end
+      for (int i = 0; i < RECENT; i++) begin
+        logic [PART_W+3:0] product;
+        product = (PART_W + 4)'(tri_reach_q[i]) * (PART_W + 4)'(work_q.recent_slope[i]);
+        tri_product_q[i] <= product[PART_W+3:1];
+        tri_live_q[i]    <= tri_within_q[i];
+        tri_off_q[i]     <= tri_within_q[i] && tri_far_q[i];
+      end
+      for (int i = 0; i < RECENT; i++) begin
+        logic signed [PART_W+3:0] height;
+        logic signed [PART_W+3:0] rest;
+        height = (PART_W + 4)'($signed(work_q.recent_height[i]));
+        rest   = work_q.recent_height[i][PART_W-1] ? height + $signed({1'b0, tri_product_q[i]})
+                                                   : height - $signed({1'b0, tri_product_q[i]});
+        tri_keep_q[i] <= tri_live_q[i] && (rest[PART_W+3] == work_q.recent_height[i][PART_W-1]);
+        tri_rest_q[i] <= rest[PART_W:0];
+      end
+      tri_far_any_q <= |tri_off_q;
+      begin
+        logic signed [TRI_W-1:0] total;
+        total = '0;
+        for (int i = 0; i < RECENT; i++) begin
+          if (tri_keep_q[i])
+            total = total + TRI_W'($signed(tri_rest_q[i]));
+        end
+        tri_sum_q     <= total <<< work_q.scale;
+        tri_far_sum_q <= tri_far_any_q;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- side words
+  // The dark region's chain sums, the window's correction and the flank's
+  // word are gathered before the lag's own word. The window, which follows
+  // the dark region, keeps its words in the chain's registers. The chain sums S(1) to
+  // S(3) are kept in half units, so a position between two lags adds both
+  // words. The first sum is held, then the lower and the higher of the
+  // first two, and the gap after the chain leaves the median, b, in the
+  // running sum.
+  logic signed [EST_W-1:0] side_y_q;
+  logic signed [EST_W+2:0] chain_sum_q;
+  logic signed [EST_W+2:0] chain_low_q;
+  logic signed [EST_W+2:0] chain_high_q2;
+  logic [1:0]              chain_taken_q;
+  logic signed [EST_W-1:0] flank_s_q;
+  logic signed [EST_W+2:0] chain_step;
+  logic signed [EST_W+2:0] chain_capped;
+
+  assign chain_step   = chain_sum_q - ((cap_tag_q.kind == K_CHAIN) ? ((EST_W + 3)'(word) <<< 1) : (EST_W + 3)'(word));
+  assign chain_capped = (chain_high_q2 <= chain_sum_q) ? chain_high_q2 : chain_sum_q;
+
+  always_ff @(posedge clk_g or negedge rst_n) begin
+    if (!rst_n) begin
+      side_y_q      <= '0;
+      chain_sum_q   <= '0;
+      chain_low_q   <= '0;
+      chain_high_q2 <= '0;
+      chain_taken_q <= '0;
+      flank_s_q     <= '0;
+    end else if (main_next) begin
+      chain_low_q   <= (EST_W + 3)'(main_slope_now);
+      chain_high_q2 <= (EST_W + 3)'(top_difference);
+    end else if (cap_tag_q.valid) begin
+      case (cap_tag_q.kind)
+        K_Y: begin
+          side_y_q      <= word;
+          chain_sum_q   <= '0;
+          chain_taken_q <= '0;
+        end
+        K_CHAIN_LOW: begin
+          chain_sum_q <= chain_step;
+        end
+        K_CHAIN, K_CHAIN_HIGH: begin
+          chain_sum_q   <= chain_step;
+          chain_taken_q <= chain_taken_q + 2'd1;
+          if (chain_taken_q == 2'd0) begin
+            chain_low_q <= chain_step;
+          end else if (chain_taken_q == 2'd1) begin
+            chain_low_q   <= (chain_low_q <= chain_step) ? chain_low_q : chain_step;
+            chain_high_q2 <= (chain_low_q <= chain_step) ? chain_step : chain_low_q;
+          end
+        end
+        K_NONE: begin
+          if (chain_taken_q == 2'd3)
+            chain_sum_q <= (chain_low_q >= chain_capped) ? chain_low_q : chain_capped;
+        end
+        K_WIN_PREV: begin
+          side_y_q <= word;
+        end
+        K_WIN: begin
+          chain_high_q2 <= width_odd ? (EST_W + 3)'((($signed({word[EST_W-1], word})
+                                                    + $signed({side_y_q[EST_W-1], side_y_q})) >>> 1))
+                                     : (EST_W + 3)'(word);
+        end
+        K_FLANK: begin
+          flank_s_q <= word;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------- analysis value
+  // v(L) is formed from the lag's own word: from the dark region's chain,
+  // from the main window, or with the recent triangles. A scan word is
+  // taken as it is.
+  logic                    main_take;
+  logic signed [EST_W+4:0] dark_raw;
+  logic signed [EST_W+4:0] word_raw;
+  logic [EST_W-1:0]        v_now;
+  logic signed [EST_W+5:0] held_margin;
+  logic                    held_now;
+
+  // With no chain position in pass 0, b is 0.
+  assign main_take = cap_tag_q.valid && (cap_tag_q.kind == K_MAIN);
+  assign dark_raw  = width_odd ? (EST_W + 5)'(chain_sum_q) - ((EST_W + 5)'(side_y_q) <<< 1) - (EST_W + 5)'($signed(v_q))
+                               : ((EST_W + 5)'(chain_sum_q) >>> 1) - (EST_W + 5)'(side_y_q);
+  assign word_raw  = (EST_W + 5)'(word) + (cap_tag_q.window ? (EST_W + 5)'(chain_high_q2) : (EST_W + 5)'(tri_sum_q));
+  assign v_now     = (cap_tag_q.scan || cap_tag_q.phantom) ? cap_word_q
+                   : sat24(32'(cap_tag_q.dark ? dark_raw : word_raw));
+
+  // Where v holds triangles, s + t with the sign of t and less than twice
+  // it in size, more than a lag from a triangle's centre, is held: the
+  // difference s + t - 2t has the sign opposite to t's.
+  assign held_margin = (EST_W + 6)'(word_raw) - ((EST_W + 6)'(tri_sum_q) <<< 1);
+  assign held_now    = !cap_tag_q.dark && !cap_tag_q.window && !cap_tag_q.phantom && !cap_tag_q.scan
+                    && tri_far_sum_q && (tri_sum_q != '0)
+                    && (word_raw[EST_W+4] == tri_sum_q[TRI_W-1]) && (held_margin[EST_W+5] != tri_sum_q[TRI_W-1])
+                    && (held_margin != '0);
+
+  logic                    v_valid_q;
+  logic [EST_W-1:0]        v_q;
+  logic [EST_W-1:0]        v_s_q;
+  logic [9:0]              v_lag_q;
+  logic                    v_scan_q;
+  logic                    v_held_q;
+  logic                    v_flank_q;
+  logic signed [EST_W-1:0] v_flank_s_q;
+
+  always_ff @(posedge clk_g or negedge rst_n) begin
+    if (!rst_n) begin
+      v_valid_q   <= 1'b0;
+      v_q         <= '0;
+      v_s_q       <= '0;
+      v_lag_q     <= '0;
+      v_scan_q    <= 1'b0;
+      v_held_q    <= 1'b0;
+      v_flank_q   <= 1'b0;
+      v_flank_s_q <= '0;
+    end else begin
+      v_valid_q <= main_take;
+      if (main_take) begin
+        v_q         <= v_now;
+        v_s_q       <= cap_word_q;
+        v_lag_q     <= cap_tag_q.phantom ? 10'd768 : {pass_q, cap_tag_q.lag};
+        v_scan_q    <= cap_tag_q.scan;
+        v_held_q    <= held_now;
+        v_flank_q   <= cap_tag_q.flank;
+        v_flank_s_q <= flank_s_q;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- magnitude
+  // mag_step_q is |v(w)| - |v(w - 1)|, taken against the value before, which
+  // is still in this stage or already in prev_v.
+  logic                    mag_valid_q;
+  logic [EST_W-1:0]        mag_v_q;
+  logic signed [EST_W:0]   mag_step_q;
+  logic [9:0]              mag_lag_q;
+  logic                    mag_scan_q;
+  logic                    mag_held_q;
+  logic [EST_W-1:0]        last_v;
+  logic [EST_W-1:0]        v_mag;
+  logic [EST_W-1:0]        last_mag;
+
+  assign last_v   = mag_valid_q ? mag_v_q : work_q.prev_v;
+  assign v_mag    = magnitude_of(v_q);
+  assign last_mag = magnitude_of(last_v);
+
+  always_ff @(posedge clk_g or negedge rst_n) begin
+    if (!rst_n) begin
+      mag_valid_q <= 1'b0;
+      mag_v_q     <= '0;
+      mag_step_q  <= '0;
+      mag_lag_q   <= '0;
+      mag_scan_q  <= 1'b0;
+      mag_held_q  <= 1'b0;
+    end else begin
+      mag_valid_q <= v_valid_q;
+      if (v_valid_q) begin
+        mag_v_q    <= v_q;
+        mag_step_q <= $signed({1'b0, v_mag}) - $signed({1'b0, last_mag});
+        mag_lag_q  <= v_lag_q;
+        mag_scan_q <= v_scan_q;
+        mag_held_q <= v_held_q;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- scan
+  // The value at mag_lag_q decides lag L = mag_lag_q - 1. prev_rising holds
+  // |v(L)| > |v(L - 1)|, prev_rise that rise itself, and mag_step_q the
+  // step |v(L + 1)| - |v(L)|. With the top |v(L)| between neighbours l and
+  // r, r - l is prev_rise + mag_step_q. The main peak's slope and half-lag
+  // place are taken at Lm + 1, again for each later and larger main peak.
+  // The trailing edge is sought from lag 8 on: one found before it gives a
+  // width below the accepted range, and so does one missed there.
+  logic [EST_W-1:0]        thresh;
+  logic [9:0]              peak_at;
+  logic signed [EST_W+1:0] top_difference;
+  logic signed [EST_W:0]   main_slope_q;
+  logic signed [EST_W+1:0] main_top_q;
+  logic                    main_next;
+  logic                    trail_set_q;
+  logic [8:0]              trail_lag_q;
+  logic [1:0]              trail_half_q;
+  logic                    scan_done_q;
+  logic [8:0]              trail_lo;
+  logic [8:0]              trail_hi;
+  logic                    trail_test;
+  logic [EST_W-1:0]        peak_mag;
+
+  assign thresh         = EST_W'($signed(work_q.main) >>> work_q.shift);
+  assign peak_at        = mag_lag_q - 10'd1;
+  assign peak_mag       = magnitude_of(work_q.prev_v);
+  assign top_difference = (EST_W + 2)'($signed(work_q.prev_rise)) + (EST_W + 2)'(mag_step_q);
+  assign trail_lo       = 9'(work_q.main_lag) + ((width_q > 8'd8) ? 9'(width_q) - 9'd8 : 9'd0);
+  assign trail_hi       = 9'(work_q.main_lag) + 9'(width_q) + 9'(TRAIL_SPAN);
+  assign trail_test     = mag_valid_q && mag_scan_q && !trail_set_q
+                       && (mag_lag_q >= 10'd9)
+                       && (peak_at[8:0] >= trail_lo) && (peak_at >= 10'(work_q.main_lag) + 10'd3)
+                       && (peak_at[8:0] <= trail_hi)
+                       && work_q.prev_v[EST_W-1] && work_q.prev_rising && (mag_step_q <= 0)
+                       && ({peak_mag, 1'b0} >= {1'b0, work_q.main});
+
+  logic signed [10:0] width_raw;
+  logic               width_ok;
+
+  assign width_raw = $signed({1'b0, trail_lag_q, 1'b0}) - $signed({6'd0, work_q.main_lag, 1'b0})
+                   + $signed({{9{trail_half_q[1]}}, trail_half_q}) - $signed({{9{work_q.half_main[1]}}, work_q.half_main});
+  assign width_ok  = trail_set_q && (width_raw >= $signed(11'(WC2_MIN))) && (width_raw <= $signed(11'(WC2_MAX)));
+
+  // The main peak's slope, max(M - l, M - r), or M - r at lag 0
+  logic signed [EST_W:0] main_slope_now;
+
+  // The main peak's slope and top difference are kept in the chain's
+  // registers, which the scan leaves free.
+  assign main_next    = mag_valid_q && mag_scan_q && (mag_lag_q <= 10'd8) && (mag_lag_q == 10'(work_q.main_lag) + 10'd1);
+  assign main_slope_q = (EST_W + 1)'(chain_low_q);
+  assign main_top_q   = (EST_W + 2)'(chain_high_q2);
+  assign main_slope_now = (work_q.main_lag == 3'd0) ? (EST_W + 1)'(-mag_step_q)
+                        : ($signed(work_q.prev_rise) >= -mag_step_q) ? $signed(work_q.prev_rise) : (EST_W + 1)'(-mag_step_q);
+
+  always_ff @(posedge clk_g or negedge rst_n) begin
+    if (!rst_n) begin
+      trail_set_q  <= 1'b0;
+      trail_lag_q  <= '0;
+      trail_half_q <= '0;
+      scan_done_q  <= 1'b0;
+      dark_lo_q    <= '0;
+    end else if (begin_service) begin
+      trail_set_q <= 1'b0;
+      scan_done_q <= 1'b0;
+    end else begin
+      scan_done_q <= mag_valid_q && mag_scan_q && (mag_lag_q[8:0] == scan_end);
+      if (trail_test) begin
+        trail_set_q  <= 1'b1;
+        trail_lag_q  <= peak_at[8:0];
+        trail_half_q <= (work_q.main_lag == 3'd0) ? 2'b00 : half_slope(top_difference, main_slope_q);
+        dark_lo_q    <= peak_at[8:0] - 9'(DARK_SPAN);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- peaks
+  logic                    peak_found;
+  logic [1:0]              peak_half;
+  logic [9:0]              peak_place;
+  logic [EST_W:0]          peak_fall;
+  logic [EST_W:0]          peak_slope;
+  logic [EST_W-1:0]        peak_height;
+  logic                    resolve_now;
+
+  assign peak_found = mag_valid_q && !mag_scan_q
                    && (mag_lag_q >= 10'd9)
                    && (mag_lag_q >= 10'(work_q.main_lag) + 10'd4)
                    && work_q.prev_rising
-                   && (mag_step_q <= 0);
-
+                   && (mag_step_q <= 0)
+                   && (peak_mag >= thresh);
   assign peak_half  = half_lag($signed(work_q.prev_rise), mag_step_q);
-  assign place_up   = (peak_half == 2'b01) && (work_q.half_main == 2'b11);
-  assign place_down = (peak_half == 2'b11) && (work_q.half_main == 2'b01);
+  // h - hm in half lags: an odd difference puts the peak between two lags,
+  // taken at the lower one
+  logic signed [2:0]       peak_shift;
 
-  // The sync trailing edge is sought within TRAIL_SPAN of Lm + W. Until it
-  // is found, or the search has passed, no peak takes a remainder. For a
-  // negative s(L), 2 |s(L)| >= M is M + 2 s(L) <= 0, with M read unsigned.
-  logic signed [EST_W+1:0] trail_margin;
+  assign peak_shift = $signed({peak_half[1], peak_half}) - $signed({work_q.half_main[1], work_q.half_main});
+  assign peak_place = peak_at + 10'($signed(peak_shift >>> 1));
+  assign resolve_now = peak_found && !work_q.prev_held && (peak_place >= 10'(work_q.main_lag) + 10'd10);
 
-  assign trail_margin = $signed({2'b00, work_q.main}) + $signed({work_q.prev_s[EST_W-1], work_q.prev_s, 1'b0});
-  assign peak_offset = $signed({2'b00, mag_lag_q}) - 12'sd1 - $signed({9'd0, work_q.main_lag})
-                     - $signed({4'd0, width_q});
-  assign trail_found = peak_found && !work_q.width_set
-                    && (peak_offset >= -12'(TRAIL_SPAN)) && (peak_offset <= 12'(TRAIL_SPAN))
-                    && work_q.prev_s[EST_W-1]
-                    && (trail_margin <= 0);
+  // Slope and height of the peak's triangle
+  assign peak_fall   = (EST_W + 1)'(-mag_step_q);
+  assign peak_slope  = (peak_half == 2'b01) ? work_q.prev_rise
+                     : (peak_half == 2'b11) ? peak_fall
+                     : ($signed(work_q.prev_rise) >= $signed(peak_fall)) ? work_q.prev_rise : peak_fall;
+  assign peak_height = (resolved_half_q == 2'b00) ? resolved_u_q
+                     : sat24(32'($signed(resolved_u_q))
+                             + (resolved_u_q[EST_W-1] ? -32'(resolved_slope_q[EST_W:1]) : 32'(resolved_slope_q[EST_W:1])));
 
-  // The leftover at = s(Lt) + M counts when |at| >= TH >>> 3, tested as
-  // for the threshold itself.
-  logic signed [EST_W-1:0] leftover;
-  logic signed [EST_W:0]   leftover_wide;
-  logic signed [EST_W:0]   leftover_floor;
-  logic                    leftover_big;
+  // The triangle keeps sat16(A >>> b) and min(d >> b, 65535).
+  logic signed [EST_W-1:0] height_shifted;
+  logic [EST_W:0]          slope_shifted;
+  logic [PART_W-1:0]       part_height;
+  logic [PART_W-1:0]       part_slope;
 
-  assign leftover       = EST_W'($signed(work_q.prev_s) + $signed(work_q.main));
-  assign leftover_wide  = {leftover[EST_W-1], leftover};
-  assign leftover_floor = (EST_W + 1)'($signed(work_q.thresh) >>> 3);
-  assign leftover_big   = (leftover != '0)
-                       && (leftover[EST_W-1] ? (leftover_wide + leftover_floor <= 0) : (leftover_wide >= leftover_floor));
+  assign height_shifted = $signed(peak_height) >>> work_q.scale;
+  assign slope_shifted  = resolved_slope_q >> work_q.scale;
+  assign part_height    = (height_shifted > 24'sd32767) ? 16'h7FFF
+                        : (height_shifted < -24'sd32768) ? 16'h8000 : height_shifted[PART_W-1:0];
+  assign part_slope     = (slope_shifted > 25'd65535) ? 16'hFFFF : slope_shifted[PART_W-1:0];
 
-  // Every sum below is formed for L and its two neighbours beside the
-  // half-lag test, which then only selects one (entry 0 for L - 1, 1 for L,
-  // 2 for L + 1). Lt - Lm is Wc, so |P - Wc - Lt| <= HIDE_SPAN is
-  // |P - Lm - 2 Wc| <= HIDE_SPAN.
-  assign link_open   = work_q.width_set || (peak_offset > 12'(TRAIL_SPAN));
-  assign link_width  = work_q.width_set ? {1'b0, work_q.width} : {2'b00, width_q};
-  assign target_base = $signed({1'b0, mag_lag_q}) - 11'sd1 - $signed({1'b0, link_width});
-  assign trail_base  = 12'(target_base) - $signed({9'd0, work_q.main_lag}) - $signed({3'd0, work_q.width});
-
-  always_comb begin
-    for (int j = 0; j < 7; j++) begin
-      target_span[j] = 11'(target_base + 11'(j - 3));
-    end
-    for (int j = 0; j < 3; j++) begin
-      place_lag[j]   = mag_lag_q + 10'(j) - 10'd2;
-      place_width[j] = 9'(mag_lag_q + 10'(j) - 10'd2 - 10'(work_q.main_lag));
-      trail_near[j]  = (trail_base >= 12'(-HIDE_SPAN + 1 - j)) && (trail_base <= 12'(HIDE_SPAN + 1 - j));
-    end
-  end
-
-  assign peak_place  = place_up ? place_lag[2] : place_down ? place_lag[0] : place_lag[1];
-  assign trail_width = place_up ? place_width[2] : place_down ? place_width[0] : place_width[1];
-
-  always_ff @(posedge clk_g or negedge rst_n) begin
-    if (!rst_n) begin
-      peak_valid_q      <= 1'b0;
-      peak_lag_q        <= '0;
-      peak_s_q          <= '0;
-      peak_target_q     <= '0;
-      peak_open_q       <= 1'b0;
-      peak_near_trail_q <= 1'b0;
-    end else begin
-      peak_valid_q <= peak_found && !trail_found;
-      if (peak_found) begin
-        peak_lag_q        <= peak_place;
-        peak_s_q          <= $signed(work_q.prev_s);
-        peak_open_q       <= link_open;
-        peak_near_trail_q <= work_q.width_set
-                          && (place_up ? trail_near[2] : place_down ? trail_near[0] : trail_near[1]);
-        for (int k = 0; k < TARGETS; k++) begin
-          peak_target_q[k] <= place_up ? target_span[k + 2] : place_down ? target_span[k] : target_span[k + 1];
-        end
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------- trailing-edge link
-  // The peak two lags back may still be deciding. When it resolves, its
-  // remainder is taken straight from the remainder stage if it lies in
-  // range, and the oldest entry, which its push drops, no longer matches.
-  logic                    remainder_valid_q;
-  logic [9:0]              remainder_lag_q;
-  logic signed [REM_W-1:0] remainder_q;
-  logic                    remainder_hidden_q;
-  logic                    resolve_above;
-  logic                    resolve_now;
-
-  // A target below lag 0 wraps above 1023 and so matches no lag.
-  function automatic logic [TARGETS-1:0] target_hits(input logic [9:0] lag_value,
-                                                     input logic [TARGETS-1:0][10:0] targets);
-    for (int k = 0; k < TARGETS; k++) begin
-      target_hits[k] = ({1'b0, lag_value} == targets[k]);
-    end
-  endfunction
-
-  logic [RECENT-1:0][TARGETS-1:0] link_hits;
-  logic [TARGETS-1:0]             forward_hits;
-  logic [RECENT-1:0]              link_match;
-  logic [RECENT-1:0]              link_first;
-  logic                           link_seen;
-  logic                           link_centre;
-  logic signed [REM_W-1:0]        link_listed;
-  logic                           link_forward;
-  logic signed [REM_W-1:0]        link_value;
-  logic                           link_exact;
+  // A resolved peak takes the first slot whose triangle's reach has ended.
+  // With no slot free the peak is offered but leaves no triangle.
+  logic [RECENT-1:0] slot_free;
+  logic              slot_first;
+  logic              slot_found;
 
   always_comb begin
     for (int i = 0; i < RECENT; i++) begin
-      link_hits[i]  = target_hits(work_q.recent_lag[i], peak_target_q);
-      link_match[i] = work_q.recent_valid[i] && (|link_hits[i]);
+      slot_free[i] = !work_q.recent_valid[i]
+                  || (13'(work_q.recent_centre[i]) + 13'(TRI_SPAN) < {2'b00, peak_at, 1'b0});
     end
-    link_match[RECENT-1] = link_match[RECENT-1] && !resolve_now;
+    slot_found = |slot_free;
+    slot_first = !slot_free[0];
   end
-
-  // Entry 0 is the most recent, so the lowest matching index wins. Whether
-  // it lies at P - Wc is selected beside its remainder.
-  always_comb begin
-    link_listed = '0;
-    link_centre = 1'b0;
-    link_seen   = 1'b0;
-    for (int i = 0; i < RECENT; i++) begin
-      link_first[i] = link_match[i] && !link_seen;
-      link_seen     = link_seen || link_match[i];
-      link_listed   = link_listed | (link_first[i] ? $signed(work_q.recent_rem[i]) : '0);
-      link_centre   = link_centre | (link_first[i] && link_hits[i][LINK_SPAN]);
-    end
-  end
-
-  assign forward_hits = target_hits(remainder_lag_q, peak_target_q);
-  assign link_forward = resolve_now && (|forward_hits);
-  assign link_value   = link_forward ? remainder_q : link_listed;
-  assign link_exact   = link_forward ? forward_hits[LINK_SPAN] : link_centre;
-
-  // 2 |s(L)| is formed here, beside the link, for the size test that
-  // follows.
-  logic                    link_valid_q;
-  logic [9:0]              link_lag_q;
-  logic signed [EST_W-1:0] link_s_q;
-  logic [EST_W:0]          link_twice_q;
-  logic signed [REM_W-1:0] link_q;
-  logic                    link_exact_q;
-  logic                    link_found_q;
-  logic                    link_hidden_q;
-  logic [EST_W-1:0]        peak_abs;
-
-  assign peak_abs = peak_s_q[EST_W-1] ? EST_W'(-peak_s_q) : EST_W'(peak_s_q);
-
-  always_ff @(posedge clk_g or negedge rst_n) begin
-    if (!rst_n) begin
-      link_valid_q  <= 1'b0;
-      link_lag_q    <= '0;
-      link_s_q      <= '0;
-      link_twice_q  <= '0;
-      link_q        <= '0;
-      link_exact_q  <= 1'b0;
-      link_found_q  <= 1'b0;
-      link_hidden_q <= 1'b0;
-    end else begin
-      link_valid_q <= peak_valid_q;
-      if (peak_valid_q) begin
-        link_lag_q    <= peak_lag_q;
-        link_s_q      <= peak_s_q;
-        link_twice_q  <= {peak_abs, 1'b0};
-        link_q        <= link_value;
-        link_exact_q  <= link_exact;
-        link_found_q  <= peak_open_q && (link_forward || link_seen);
-        link_hidden_q <= peak_near_trail_q && work_q.leftover_big && (work_q.leftover_neg != peak_s_q[EST_W-1]);
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------- remainder
-  // The margin 2 |s(L)| - |a| is formed as 2 |s(L)| + a for a positive s(L)
-  // and 2 |s(L)| - a for a negative one, which is exact wherever the signs
-  // differ. A remainder at exactly P - Wc is taken whatever its sign and
-  // size, and its sum saturates.
-  logic signed [EST_W+1:0] link_wide;
-  logic signed [EST_W+1:0] link_operand;
-  logic signed [EST_W+1:0] size_margin;
-  logic                    signs_differ;
-  logic                    link_taken;
-  logic                    hidden;
-  logic signed [REM_W:0]   link_sum;
-  logic signed [REM_W-1:0] link_sum_sat;
-  logic signed [REM_W-1:0] link_negated;
-
-  assign link_wide    = (EST_W + 2)'(link_q);
-  assign link_operand = link_wide ^ {(EST_W + 2){link_s_q[EST_W-1]}};
-  assign size_margin  = $signed({1'b0, link_twice_q}) + link_operand + (EST_W + 2)'(link_s_q[EST_W-1]);
-  assign signs_differ = link_q[REM_W-1] != link_s_q[EST_W-1];
-  assign link_taken   = link_found_q && (link_exact_q || (signs_differ && !size_margin[EST_W+1]));
-  assign hidden       = link_hidden_q && !link_taken;
-  assign link_sum     = (REM_W + 1)'(link_s_q) + (REM_W + 1)'(link_q);
-  assign link_sum_sat = (link_sum[REM_W] == link_sum[REM_W-1]) ? link_sum[REM_W-1:0]
-                      : {link_sum[REM_W], {(REM_W - 1){!link_sum[REM_W]}}};
-  assign link_negated = (link_s_q == {1'b1, {(EST_W - 1){1'b0}}}) ? {1'b0, {(REM_W - 1){1'b1}}}
-                      : REM_W'(-link_s_q);
-
-  always_ff @(posedge clk_g or negedge rst_n) begin
-    if (!rst_n) begin
-      remainder_valid_q  <= 1'b0;
-      remainder_lag_q    <= '0;
-      remainder_q        <= '0;
-      remainder_hidden_q <= 1'b0;
-    end else begin
-      remainder_valid_q <= link_valid_q;
-      if (link_valid_q) begin
-        remainder_lag_q    <= hidden ? link_lag_q - 10'(work_q.width) : link_lag_q;
-        remainder_q        <= link_taken ? link_sum_sat : link_hidden_q ? link_negated : REM_W'(link_s_q);
-        remainder_hidden_q <= hidden;
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------- resolve
-  // |u| >= TH is tested as u >= TH or u + TH <= 0, keeping the negation off
-  // the forwarding path. An echo found at its trailing edge is offered but
-  // does not join the recent list.
-  logic signed [REM_W:0] remainder_wide;
-  logic signed [REM_W:0] thresh_wide;
-  logic signed [REM_W:0] negative_test;
-  logic                  remainder_negative;
-  logic [MAG_W-1:0]      remainder_abs;
-
-  assign remainder_wide     = {remainder_q[REM_W-1], remainder_q};
-  assign thresh_wide        = (REM_W + 1)'($signed(work_q.thresh));
-  assign negative_test      = remainder_wide + thresh_wide;
-  assign remainder_negative = remainder_q[REM_W-1];
-  assign remainder_abs      = remainder_negative ? MAG_W'(-remainder_wide) : MAG_W'(remainder_wide);
-  assign resolve_above      = remainder_valid_q && (remainder_negative ? (negative_test <= 0) : (remainder_wide >= thresh_wide));
-  assign resolve_now        = resolve_above && !remainder_hidden_q;
 
   logic             resolved_valid_q;
+  logic             resolved_between_q;
+  logic             resolved_store_q;
+  logic             resolved_slot_q;
+  logic [1:0]       resolved_half_q;
+  logic [11:0]      resolved_centre_q;
+  logic [EST_W-1:0] resolved_u_q;
+  logic [EST_W:0]   resolved_slope_q;
   logic [9:0]       resolved_lag_q;
   logic             resolved_neg_q;
   logic [MAG_W-1:0] resolved_mag_q;
 
   always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
-      resolved_valid_q <= 1'b0;
-      resolved_lag_q   <= '0;
-      resolved_neg_q   <= 1'b0;
-      resolved_mag_q   <= '0;
+      resolved_valid_q  <= 1'b0;
+      resolved_between_q <= 1'b0;
+      resolved_store_q  <= 1'b0;
+      resolved_slot_q   <= 1'b0;
+      resolved_half_q   <= '0;
+      resolved_centre_q <= '0;
+      resolved_u_q      <= '0;
+      resolved_slope_q  <= '0;
+      resolved_lag_q    <= '0;
+      resolved_neg_q    <= 1'b0;
+      resolved_mag_q    <= '0;
     end else begin
-      resolved_valid_q <= resolve_above;
-      if (resolve_above) begin
-        resolved_lag_q <= remainder_lag_q;
-        resolved_neg_q <= remainder_negative;
-        resolved_mag_q <= remainder_abs;
+      resolved_valid_q <= resolve_now;
+      if (resolve_now) begin
+        resolved_between_q <= peak_shift[0];
+        resolved_store_q  <= slot_found;
+        resolved_slot_q   <= slot_first;
+        resolved_half_q   <= peak_half;
+        resolved_centre_q <= {1'b0, peak_at, 1'b0} + 12'($signed({{10{peak_half[1]}}, peak_half}))
+                           + 12'(work_q.width2);
+        resolved_u_q      <= work_q.prev_v;
+        resolved_slope_q  <= peak_slope;
+        resolved_lag_q    <= peak_place;
+        resolved_neg_q    <= work_q.prev_v[EST_W-1];
+        resolved_mag_q    <= kept_of(peak_mag, work_q.scale);
       end
     end
   end
-
   // ---------------------------------------------------------------- main peak's flank
-  // With TAPS of 7 or less, the flank f(k) = s(Lm + k) + s(Lt + h(Lm) - k)
-  // is formed for k = TAPS + 1 to 10 when the sync trailing edge is found,
-  // and its peaks are offered in the cycles that the stream leaves free.
+  // With TAPS of 7 or less, f(k) = s(Lm + k) + g for k = TAPS + 1 to 10,
+  // with g = s - v at the mirror lag m - k (the mean of g at m - k - 1 and
+  // m - k when Wc2 is odd), and its peaks are offered in the cycles that
+  // the stream leaves free.
   logic             flank_offer;
+  logic             flank_between;
   logic [9:0]       flank_lag;
   logic             flank_neg;
   logic [MAG_W-1:0] flank_mag;
@@ -587,22 +950,16 @@ module gcr_tap_select
   if (TAPS <= 7) begin : g_flank
     localparam int FIRST = TAPS + 1;
     localparam int COUNT = FLANK_END - TAPS;
-    localparam int DEPTH = 13;
 
-    // slot: s(Lm + k); history: s(w - 1 - j) while word w is in the
-    // magnitude stage; value: f(k); index: entry under test
-    typedef struct packed {
-      logic [COUNT-1:0][EST_W-1:0] slot;
-      logic [DEPTH-1:0][EST_W-1:0] history;
-      logic [COUNT-1:0][EST_W-1:0] value;
-      logic                        busy;
-      logic [2:0]                  index;
-    } flank_t;
-
-    flank_t                      flank_q;
-    flank_t                      flank_park_q;
-    logic signed [2:0]           mirror_shift;
-    logic [COUNT-1:0][EST_W-1:0] mirror_value;
+    logic [COUNT-1:0][EST_W-1:0] value_q;
+    logic signed [EST_W:0]       g_prev_q;
+    logic                        busy_q;
+    logic [2:0]                  index_q;
+    logic                        ready_q;
+    logic signed [EST_W:0]       g_now;
+    logic signed [EST_W+1:0]     g_mean;
+    logic [9:0]                  k_now;
+    logic [EST_W-1:0]            f_now;
     logic [EST_W-1:0]            flank_left;
     logic [EST_W-1:0]            flank_here;
     logic [EST_W-1:0]            flank_right;
@@ -610,69 +967,62 @@ module gcr_tap_select
     logic                        flank_peak;
     logic                        flank_step;
 
-    function automatic logic [EST_W-1:0] magnitude_of(input logic [EST_W-1:0] value);
-      magnitude_of = value[EST_W-1] ? EST_W'(-$signed(value)) : value;
-    endfunction
+    assign g_now  = $signed({v_s_q[EST_W-1], v_s_q}) - $signed({v_q[EST_W-1], v_q});
+    assign g_mean = width_odd ? (((EST_W + 2)'(g_now) + (EST_W + 2)'(g_prev_q)) >>> 1) : (EST_W + 2)'(g_now);
+    assign k_now  = mirror_base - v_lag_q;
+    assign f_now  = sat24(32'($signed(v_flank_s_q)) + 32'(g_mean));
 
-    // Mirror lag Lt + h(Lm) - k is history entry k - (P - L) - h(Lm).
-    assign mirror_shift = (place_up ? 3'sd1 : place_down ? -3'sd1 : 3'sd0) + $signed({work_q.half_main[1], work_q.half_main});
-
-    always_comb begin
-      for (int j = 0; j < COUNT; j++) begin
-        logic signed [EST_W:0] total;
-        int                    entry;
-        entry = FIRST + j - int'(mirror_shift);
-        total = (EST_W + 1)'($signed(flank_q.slot[j])) + (EST_W + 1)'($signed(flank_q.history[entry]));
-        mirror_value[j] = (total[EST_W] == total[EST_W-1]) ? total[EST_W-1:0]
-                        : {total[EST_W], {(EST_W - 1){!total[EST_W]}}};
-      end
-    end
-
-    assign flank_left  = magnitude_of(flank_q.value[flank_q.index - 3'd1]);
-    assign flank_here  = magnitude_of(flank_q.value[flank_q.index]);
-    assign flank_right = magnitude_of(flank_q.value[flank_q.index + 3'd1]);
+    assign flank_left  = magnitude_of(value_q[index_q - 3'd1]);
+    assign flank_here  = magnitude_of(value_q[index_q]);
+    assign flank_right = magnitude_of(value_q[index_q + 3'd1]);
     assign flank_half  = half_lag($signed({1'b0, flank_here}) - $signed({1'b0, flank_left}),
                                   $signed({1'b0, flank_right}) - $signed({1'b0, flank_here}));
     assign flank_peak  = (flank_here > flank_left) && (flank_here >= flank_right)
-                      && (flank_here >= work_q.thresh);
-    assign flank_step  = flank_q.busy && !resolved_valid_q;
+                      && (flank_here >= thresh);
+    assign flank_step  = busy_q && !resolved_valid_q;
 
     assign flank_offer = flank_step && flank_peak;
-    assign flank_neg   = flank_q.value[flank_q.index][EST_W-1];
-    assign flank_mag   = MAG_W'(flank_here);
-    assign flank_lag   = 10'(work_q.main_lag) + 10'(FIRST) + 10'(flank_q.index)
-                       + (((flank_half == 2'b01) && (work_q.half_main == 2'b11)) ? 10'd1 : 10'd0)
-                       - (((flank_half == 2'b11) && (work_q.half_main == 2'b01)) ? 10'd1 : 10'd0);
-    assign flank_busy  = flank_q.busy;
+    assign flank_neg   = value_q[index_q][EST_W-1];
+    assign flank_mag   = kept_of(flank_here, work_q.scale);
+    logic signed [2:0] flank_shift;
+
+    assign flank_shift   = $signed({flank_half[1], flank_half}) - $signed({work_q.half_main[1], work_q.half_main});
+    assign flank_between = flank_shift[0];
+    assign flank_lag     = 10'(work_q.main_lag) + 10'(FIRST) + 10'(index_q) + 10'($signed(flank_shift >>> 1));
+    assign flank_busy  = busy_q || ready_q;
 
     always_ff @(posedge clk_g or negedge rst_n) begin
       if (!rst_n) begin
-        flank_q      <= '0;
-        flank_park_q <= '0;
-      end else if (swap) begin
-        flank_q      <= flank_park_q;
-        flank_park_q <= flank_q;
+        value_q  <= '0;
+        g_prev_q <= '0;
+        busy_q   <= 1'b0;
+        index_q  <= '0;
+        ready_q  <= 1'b0;
       end else begin
-        if (mag_valid_q) begin
-          flank_q.history <= {flank_q.history[DEPTH-2:0], mag_s_q};
-          for (int j = 0; j < COUNT; j++) begin
-            if (mag_lag_q == 10'(work_q.main_lag) + 10'(FIRST + j)) begin
-              flank_q.slot[j] <= mag_s_q;
+        ready_q <= 1'b0;
+        if (v_valid_q) begin
+          g_prev_q <= g_now;
+          if (v_flank_q) begin
+            for (int j = 0; j < COUNT; j++) begin
+              if (k_now == 10'(FIRST + j)) begin
+                value_q[j] <= f_now;
+              end
             end
+            ready_q <= (k_now == 10'(FIRST));
           end
         end
-        if (trail_found) begin
-          flank_q.value <= mirror_value;
-          flank_q.busy  <= 1'b1;
-          flank_q.index <= 3'd1;
+        if (ready_q) begin
+          busy_q  <= 1'b1;
+          index_q <= 3'd1;
         end else if (flank_step) begin
-          flank_q.busy  <= (flank_q.index != 3'(COUNT - 2));
-          flank_q.index <= flank_q.index + 3'd1;
+          busy_q  <= (index_q != 3'(COUNT - 2));
+          index_q <= index_q + 3'd1;
         end
       end
     end
   end else begin : g_no_flank
     assign flank_offer = 1'b0;
+    assign flank_between = 1'b0;
     assign flank_lag   = '0;
     assign flank_neg   = 1'b0;
     assign flank_mag   = '0;
@@ -685,17 +1035,17 @@ module gcr_tap_select
   // one comparison of |u| joined to the inverted lag.
   logic [CANDIDATES-1:0] cand_above;
   logic [CANDIDATES-1:0] cand_here;
-  logic                  cand_offer;
   logic                  offer_valid;
+  logic                  offer_between;
   logic [9:0]            offer_lag;
   logic                  offer_neg;
   logic [MAG_W-1:0]      offer_mag;
 
-  assign cand_offer  = resolved_valid_q && (resolved_lag_q >= 10'(work_q.main_lag) + 10'd10);
-  assign offer_valid = cand_offer || flank_offer;
-  assign offer_lag   = cand_offer ? resolved_lag_q : flank_lag;
-  assign offer_neg   = cand_offer ? resolved_neg_q : flank_neg;
-  assign offer_mag   = cand_offer ? resolved_mag_q : flank_mag;
+  assign offer_valid = resolved_valid_q || flank_offer;
+  assign offer_lag   = resolved_valid_q ? resolved_lag_q : flank_lag;
+  assign offer_between = resolved_valid_q ? resolved_between_q : flank_between;
+  assign offer_neg   = resolved_valid_q ? resolved_neg_q : flank_neg;
+  assign offer_mag   = resolved_valid_q ? resolved_mag_q : flank_mag;
 
   always_comb begin
     for (int i = 0; i < CANDIDATES; i++) begin
@@ -707,12 +1057,22 @@ module gcr_tap_select
     end
   end
 
-  assign stream_busy = (|read_en_q) || phantom_q || (|return_valid_q) || in_valid_q || mag_valid_q
-                    || peak_valid_q || link_valid_q || remainder_valid_q || resolved_valid_q || flank_busy;
+  assign stream_busy = (|read_en_q) || phantom_q || (|tag_pipe_q) || cap_tag_q.valid || v_valid_q || mag_valid_q
+                    || resolved_valid_q || flank_busy;
 
   // ============================================================================
   // Analysis state update
   // ============================================================================
+
+  logic scan_final_q;
+
+  always_ff @(posedge clk_g or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_final_q <= 1'b0;
+    end else begin
+      scan_final_q <= scan_done_q;
+    end
+  end
 
   always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
@@ -729,55 +1089,54 @@ module gcr_tap_select
       end
 
       if (begin_service && (begin_pass == 2'd0)) begin
-        work_q.uncorr     <= 1'b0;
-        work_q.cand_valid <= '0;
+        work_q.uncorr       <= 1'b0;
+        work_q.cand_valid   <= '0;
+        work_q.recent_valid <= '0;
       end
 
-      if (return_take && !return_is_phantom && return_uncorr) begin
+      if (word_uncorr) begin
         work_q.uncorr <= 1'b1;
       end
 
-      // ---------------------------------------------------------------- main peak
-      if (mag_valid_q && (mag_lag_q <= 10'd7)) begin
-        if ((mag_lag_q == 10'd0) || (mag_s_q > $signed(work_q.main))) begin
-          work_q.main     <= mag_s_q;
+      // ---------------------------------------------------------------- main peak and width
+      if (mag_valid_q && mag_scan_q && (mag_lag_q <= 10'd7)) begin
+        if ((mag_lag_q == 10'd0) || ($signed(mag_v_q) > $signed(work_q.main))) begin
+          work_q.main     <= mag_v_q;
           work_q.main_lag <= mag_lag_q[2:0];
         end
       end
 
-      // The main peak's half-lag place is taken with the word after it,
-      // again for each later and larger main peak.
-      if (mag_valid_q && (mag_lag_q <= 10'd8) && (mag_lag_q == 10'(work_q.main_lag) + 10'd1)) begin
-        work_q.half_main <= (work_q.main_lag == 3'd0) ? 2'b00 : peak_half;
+      if (mag_valid_q && mag_scan_q && (mag_lag_q == 10'd9)) begin
+        work_q.half_main <= (work_q.main_lag == 3'd0) ? 2'b00 : half_slope(main_top_q, main_slope_q);
       end
 
-      if (mag_valid_q && (mag_lag_q == 10'd8)) begin
-        work_q.thresh       <= $signed(work_q.main) >>> shift_q;
-        work_q.main_fail    <= ($signed(work_q.main) <= 0);
-        work_q.recent_valid <= '0;
-        work_q.width_set    <= 1'b0;
+      // A larger word at lag 8 puts the main peak beyond the lags searched.
+      if (mag_valid_q && mag_scan_q && (mag_lag_q == 10'd8)) begin
+        work_q.shift     <= shift_q;
+        work_q.scale     <= scale_of(work_q.main);
+        work_q.main_fail <= ($signed(work_q.main) <= 0)
+                         || ((work_q.main_lag == 3'd7) && ($signed(mag_v_q) > $signed(work_q.main)));
+      end
+
+      if (scan_done_q) begin
+        work_q.main_fail <= work_q.main_fail || !width_ok;
+        work_q.width2    <= width_raw[7:0];
       end
 
       // ---------------------------------------------------------------- neighbours
       if (mag_valid_q) begin
         work_q.prev_rising <= (mag_step_q > 0);
         work_q.prev_rise   <= mag_step_q;
-        work_q.prev_s      <= mag_s_q;
+        work_q.prev_v      <= mag_v_q;
+        work_q.prev_held   <= mag_held_q;
       end
 
-      // ---------------------------------------------------------------- sync trailing edge
-      if (trail_found) begin
-        work_q.width_set    <= 1'b1;
-        work_q.width        <= trail_width;
-        work_q.leftover_neg <= leftover[EST_W-1];
-        work_q.leftover_big <= leftover_big;
-      end
-
-      // ---------------------------------------------------------------- recent peaks
-      if (resolve_now) begin
-        work_q.recent_valid <= {work_q.recent_valid[RECENT-2:0], 1'b1};
-        work_q.recent_lag   <= {work_q.recent_lag[RECENT-2:0], remainder_lag_q};
-        work_q.recent_rem   <= {work_q.recent_rem[RECENT-2:0], remainder_q};
+      // ---------------------------------------------------------------- recent triangles
+      if (resolved_valid_q && resolved_store_q) begin
+        work_q.recent_valid[resolved_slot_q]  <= 1'b1;
+        work_q.recent_centre[resolved_slot_q] <= resolved_centre_q;
+        work_q.recent_height[resolved_slot_q] <= part_height;
+        work_q.recent_slope[resolved_slot_q]  <= part_slope;
       end
 
       // ---------------------------------------------------------------- candidates
@@ -787,6 +1146,7 @@ module gcr_tap_select
             work_q.cand_valid[i] <= 1'b1;
             work_q.cand_lag[i]   <= offer_lag;
             work_q.cand_neg[i]   <= offer_neg;
+            work_q.cand_between[i] <= offer_between;
             work_q.cand_mag[i]   <= offer_mag;
           end
         end
@@ -795,6 +1155,7 @@ module gcr_tap_select
             work_q.cand_valid[i] <= work_q.cand_valid[i-1];
             work_q.cand_lag[i]   <= work_q.cand_lag[i-1];
             work_q.cand_neg[i]   <= work_q.cand_neg[i-1];
+            work_q.cand_between[i] <= work_q.cand_between[i-1];
             work_q.cand_mag[i]   <= work_q.cand_mag[i-1];
           end
         end
@@ -1062,7 +1423,9 @@ module gcr_tap_select
     logic [3:0] tap;
   } place_t;
 
-  function automatic place_t place_group(input logic [9:0] base, input logic used, input logic [9:0] delay);
+  // A peak between two lags needs its tap and the next one in the group.
+  function automatic place_t place_group(input logic [9:0] base, input logic used, input logic [9:0] delay,
+                                         input logic between);
     logic signed [11:0] offset;
     place_t             result;
     offset = $signed({2'b00, delay}) - $signed({2'b00, base});
@@ -1071,7 +1434,7 @@ module gcr_tap_select
       result.len   = 8'd255;
       result.tap   = 4'd0;
     end else begin
-      result.reach = (offset >= 12'sd0) && (offset <= REACH_MAX);
+      result.reach = (offset >= 12'sd0) && (offset <= REACH_MAX - 12'(between));
       if (offset < 12'sd2) begin
         result.len = 8'd0;
       end else if (offset > 12'sd257) begin
@@ -1112,7 +1475,15 @@ module gcr_tap_select
   logic [3:0]            group_a_tap_q;
   logic [CANDIDATES-1:0] group_a_mask_q;
 
-  assign place_a = place_group(BASE_A, item_used_q[0], item_delay_q[0]);
+  function automatic logic between_of(input logic [2:0] index, input logic [CANDIDATES-1:0] between);
+    between_of = 1'b0;
+    for (int i = 0; i < CANDIDATES; i++) begin
+      if (index == 3'(i))
+        between_of = between[i];
+    end
+  endfunction
+
+  assign place_a = place_group(BASE_A, item_used_q[0], item_delay_q[0], between_of(item_index_q[0], work_q.cand_between));
 
   always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
@@ -1156,7 +1527,8 @@ module gcr_tap_select
   logic [3:0]       group_b_tap_q [2];
   logic [MAG_W:0]   group_b_pair_q [3];
 
-  assign place_b = place_group(group_a_base_q, group_a_used_q[1], group_a_delay_q[0]);
+  assign place_b = place_group(group_a_base_q, group_a_used_q[1], group_a_delay_q[0],
+                               between_of(group_a_index_q[1], work_q.cand_between));
 
   // The set's sum of |u| is formed in groups B and C from its mask. The
   // candidates do not change while the search runs.
@@ -1215,7 +1587,8 @@ module gcr_tap_select
   logic [3:0]       group_c_tap_q [3];
   logic [SET_W-1:0] group_c_sum_q;
 
-  assign place_c = place_group(group_b_base_q, group_b_used_q[2], group_b_delay_q);
+  assign place_c = place_group(group_b_base_q, group_b_used_q[2], group_b_delay_q,
+                               between_of(group_b_index_q[2], work_q.cand_between));
 
   always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
@@ -1300,7 +1673,7 @@ module gcr_tap_select
   logic [10:0]           quotient;
   logic                  divide_needed;
   logic [2:0]            divide_index;
-  logic [MAG_W-1:0]      divide_mag;
+  logic [EST_W-1:0]      divide_mag;
   logic                  divide_neg;
   logic signed [C_W-1:0] coef_q [3];
 
@@ -1317,7 +1690,7 @@ module gcr_tap_select
     divide_neg = 1'b0;
     for (int i = 0; i < CANDIDATES; i++) begin
       if (divide_index == 3'(i)) begin
-        divide_mag = work_q.cand_mag[i];
+        divide_mag = (EST_W'(work_q.cand_mag[i]) << work_q.scale) >> work_q.cand_between[i];
         divide_neg = work_q.cand_neg[i];
       end
     end
@@ -1327,7 +1700,7 @@ module gcr_tap_select
   assign divide_end   = (state_q == S_DIVIDE) && (divide_group_q == 2'd3);
 
   gcr_divider #(
-    .MAG_W (MAG_W)
+    .MAG_W (EST_W)
   ) u_divider (
     .clk       (clk_g),
     .rst_n     (rst_n),
@@ -1377,35 +1750,35 @@ module gcr_tap_select
       width_q        <= '0;
       shift_q        <= '0;
       grant_q        <= '0;
-      read_en_q      <= '0;
-      read_addr_q    <= '0;
-      phantom_q      <= 1'b0;
       done_q         <= '0;
       result_valid_q <= '0;
     end else begin
-      phantom_q      <= 1'b0;
       done_q         <= '0;
       result_valid_q <= '0;
       case (state_q)
         S_IDLE: begin
           if (begin_service) begin
-            channel_q                <= begin_channel;
-            pass_q                   <= begin_pass;
-            width_q                  <= begin_channel ? sel_w_1 : sel_w_0;
-            shift_q                  <= begin_channel ? peak_shift_1 : peak_shift_0;
-            grant_q[begin_channel]   <= 1'b1;
-            read_en_q[begin_channel] <= 1'b1;
-            read_addr_q              <= '0;
-            state_q                  <= S_READ;
+            channel_q              <= begin_channel;
+            pass_q                 <= begin_pass;
+            width_q                <= begin_channel ? sel_w_1 : sel_w_0;
+            shift_q                <= begin_channel ? peak_shift_1 : peak_shift_0;
+            grant_q[begin_channel] <= 1'b1;
+            state_q                <= (begin_pass == 2'd0) ? S_SCAN : S_READ;
+          end
+        end
+        S_SCAN: begin
+          if (9'(lag_q) == scan_end) begin
+            state_q <= S_SCAN_DRAIN;
+          end
+        end
+        S_SCAN_DRAIN: begin
+          if (scan_final_q) begin
+            state_q <= S_READ;
           end
         end
         S_READ: begin
-          if (read_addr_q == 8'd255) begin
-            read_en_q <= '0;
-            phantom_q <= (pass_q == 2'd2);
-            state_q   <= S_DRAIN;
-          end else begin
-            read_addr_q <= read_addr_q + 8'd1;
+          if (issue_end_q) begin
+            state_q <= S_DRAIN;
           end
         end
         S_DRAIN: begin
@@ -1447,6 +1820,7 @@ module gcr_tap_select
     end
   end
 
+
   // ============================================================================
   // Results
   // ============================================================================
@@ -1457,6 +1831,7 @@ module gcr_tap_select
   logic [7:0]       res_len_q  [2][3];
   logic [2:0]       res_use_q  [2];
   logic [3:0]       res_tap_q  [2][3];
+  logic [2:0]       res_pair_q [2];
   logic [C_W-1:0]   res_coef_q [2][3];
   logic [EST_W-1:0] res_main_q [2];
   logic             result_load;
@@ -1471,6 +1846,7 @@ module gcr_tap_select
       for (int c = 0; c < 2; c++) begin
         res_fail_q[c] <= 1'b0;
         res_use_q[c]  <= '0;
+        res_pair_q[c] <= '0;
         res_main_q[c] <= '0;
         for (int g = 0; g < 3; g++) begin
           res_len_q[c][g]  <= 8'd255;
@@ -1482,6 +1858,9 @@ module gcr_tap_select
       res_fail_q[channel_q] <= work_q.main_fail || work_q.uncorr;
       res_main_q[channel_q] <= work_q.main;
       res_use_q[channel_q]  <= result_ok ? best_used_q : 3'b000;
+      for (int g = 0; g < 3; g++) begin
+        res_pair_q[channel_q][g] <= result_ok && best_used_q[g] && between_of(best_index_q[g], work_q.cand_between);
+      end
       for (int g = 0; g < 3; g++) begin
         res_len_q[channel_q][g]  <= result_ok ? best_len_q[g] : 8'd255;
         res_tap_q[channel_q][g]  <= result_ok ? best_tap_q[g] : 4'd0;
@@ -1498,6 +1877,7 @@ module gcr_tap_select
   assign res_tap_a_0  = res_tap_q[0][0];
   assign res_tap_b_0  = res_tap_q[0][1];
   assign res_tap_c_0  = res_tap_q[0][2];
+  assign res_pair_0   = res_pair_q[0];
   assign res_coef_a_0 = res_coef_q[0][0];
   assign res_coef_b_0 = res_coef_q[0][1];
   assign res_coef_c_0 = res_coef_q[0][2];
@@ -1511,6 +1891,7 @@ module gcr_tap_select
   assign res_tap_a_1  = res_tap_q[1][0];
   assign res_tap_b_1  = res_tap_q[1][1];
   assign res_tap_c_1  = res_tap_q[1][2];
+  assign res_pair_1   = res_pair_q[1];
   assign res_coef_a_1 = res_coef_q[1][0];
   assign res_coef_b_1 = res_coef_q[1][1];
   assign res_coef_c_1 = res_coef_q[1][2];

@@ -112,6 +112,7 @@ module lufira_gcr #(
   logic [7:0]  sel_w_0;
   logic        sel_grant_0;
   logic        sel_rd_en_0;
+  logic        sel_rd_quiet_0;
   logic [7:0]  sel_rd_addr_0;
   logic [23:0] sel_rd_data_0;
   logic        sel_rd_uncorr_0;
@@ -125,6 +126,7 @@ module lufira_gcr #(
   logic [3:0]  res_tap_a_0;
   logic [3:0]  res_tap_b_0;
   logic [3:0]  res_tap_c_0;
+  logic [2:0]  res_pair_0;
   logic [11:0] res_coef_a_0;
   logic [11:0] res_coef_b_0;
   logic [11:0] res_coef_c_0;
@@ -185,6 +187,7 @@ module lufira_gcr #(
   logic [7:0]  sel_w_1;
   logic        sel_grant_1;
   logic        sel_rd_en_1;
+  logic        sel_rd_quiet_1;
   logic [7:0]  sel_rd_addr_1;
   logic [23:0] sel_rd_data_1;
   logic        sel_rd_uncorr_1;
@@ -198,6 +201,7 @@ module lufira_gcr #(
   logic [3:0]  res_tap_a_1;
   logic [3:0]  res_tap_b_1;
   logic [3:0]  res_tap_c_1;
+  logic [2:0]  res_pair_1;
   logic [11:0] res_coef_a_1;
   logic [11:0] res_coef_b_1;
   logic [11:0] res_coef_c_1;
@@ -415,6 +419,7 @@ module lufira_gcr #(
     .sel_w           (sel_w_0),
     .sel_grant       (sel_grant_0),
     .sel_rd_en       (sel_rd_en_0),
+    .sel_rd_quiet    (sel_rd_quiet_0),
     .sel_rd_addr     (sel_rd_addr_0),
     .sel_rd_data     (sel_rd_data_0),
     .sel_rd_uncorr   (sel_rd_uncorr_0),
@@ -429,6 +434,7 @@ module lufira_gcr #(
     .res_tap_a       (res_tap_a_0),
     .res_tap_b       (res_tap_b_0),
     .res_tap_c       (res_tap_c_0),
+    .res_pair        (res_pair_0),
     .res_coef_a      (res_coef_a_0),
     .res_coef_b      (res_coef_b_0),
     .res_coef_c      (res_coef_c_0),
@@ -501,6 +507,7 @@ module lufira_gcr #(
     .sel_w           (sel_w_1),
     .sel_grant       (sel_grant_1),
     .sel_rd_en       (sel_rd_en_1),
+    .sel_rd_quiet    (sel_rd_quiet_1),
     .sel_rd_addr     (sel_rd_addr_1),
     .sel_rd_data     (sel_rd_data_1),
     .sel_rd_uncorr   (sel_rd_uncorr_1),
@@ -515,6 +522,7 @@ module lufira_gcr #(
     .res_tap_a       (res_tap_a_1),
     .res_tap_b       (res_tap_b_1),
     .res_tap_c       (res_tap_c_1),
+    .res_pair        (res_pair_1),
     .res_coef_a      (res_coef_a_1),
     .res_coef_b      (res_coef_b_1),
     .res_coef_c      (res_coef_c_1),
@@ -538,6 +546,7 @@ module lufira_gcr #(
     .sel_w_0         (sel_w_0),
     .sel_grant_0     (sel_grant_0),
     .sel_rd_en_0     (sel_rd_en_0),
+    .sel_rd_quiet_0  (sel_rd_quiet_0),
     .sel_rd_addr_0   (sel_rd_addr_0),
     .sel_rd_data_0   (sel_rd_data_0),
     .sel_rd_uncorr_0 (sel_rd_uncorr_0),
@@ -551,6 +560,7 @@ module lufira_gcr #(
     .res_tap_a_0     (res_tap_a_0),
     .res_tap_b_0     (res_tap_b_0),
     .res_tap_c_0     (res_tap_c_0),
+    .res_pair_0      (res_pair_0),
     .res_coef_a_0    (res_coef_a_0),
     .res_coef_b_0    (res_coef_b_0),
     .res_coef_c_0    (res_coef_c_0),
@@ -560,6 +570,7 @@ module lufira_gcr #(
     .sel_w_1         (sel_w_1),
     .sel_grant_1     (sel_grant_1),
     .sel_rd_en_1     (sel_rd_en_1),
+    .sel_rd_quiet_1  (sel_rd_quiet_1),
     .sel_rd_addr_1   (sel_rd_addr_1),
     .sel_rd_data_1   (sel_rd_data_1),
     .sel_rd_uncorr_1 (sel_rd_uncorr_1),
@@ -573,6 +584,7 @@ module lufira_gcr #(
     .res_tap_a_1     (res_tap_a_1),
     .res_tap_b_1     (res_tap_b_1),
     .res_tap_c_1     (res_tap_c_1),
+    .res_pair_1      (res_pair_1),
     .res_coef_a_1    (res_coef_a_1),
     .res_coef_b_1    (res_coef_b_1),
     .res_coef_c_1    (res_coef_c_1),
