@@ -84,6 +84,55 @@ module lufira_gcr_tb #(
   );
 
   // ==========================================================================
+  // Video between two samples
+  // ==========================================================================
+
+  // The package's source draws whole samples. With half_pulse set, the
+  // last sample of every sync pulse is drawn at half the sync level, so the
+  // pulse is sync_width - 0.5 samples wide. A half echo is the mean of the
+  // picture at its delay and at the delay after it.
+  class bench_video extends gcr_video;
+    bit half_pulse;
+    int tip_level = -300;
+    int half_delay [$];
+    int half_gain  [$];
+
+    function new(input int unsigned seed);
+      super.new(seed);
+    endfunction
+
+    // width in half samples
+    function void set_pulse(input int half_samples);
+      sync_width = (half_samples + 1) / 2;
+      half_pulse = half_samples % 2;
+    endfunction
+
+    function int next();
+      int     x;
+      int     index;
+      longint total;
+      if (half_pulse)
+        sync_level = (kind != KIND_BROAD && lag == sync_width - 1) ? tip_level / 2 : tip_level;
+      x = super.next();
+      if (half_delay.size() == 0)
+        return x;
+
+      // drawn again in 1/512 of a code, which holds half of an odd gain
+      index = sample - 1;
+      total = longint'(clean_at(index)) * 512;
+      foreach (echo_delay[k])
+        if (index >= echo_delay[k])
+          total += 2 * longint'(echo_gain[k]) * clean_at(index - echo_delay[k]);
+      foreach (half_delay[k])
+        for (int t = 0; t < 2; t++)
+          if (index >= half_delay[k] + t)
+            total += longint'(half_gain[k]) * clean_at(index - half_delay[k] - t);
+      x = int'((total + 256) >>> 9) + drawn_noise;
+      return (x > 511) ? 511 : (x < -512) ? -512 : x;
+    endfunction
+  endclass
+
+  // ==========================================================================
   // Run settings
   // ==========================================================================
 
@@ -105,7 +154,7 @@ module lufira_gcr_tb #(
 
   model_t      model;
   gcr_random   random;
-  gcr_video    video [2];
+  bench_video  video [2];
 
   // ==========================================================================
   // Bench state
@@ -2018,16 +2067,12 @@ module lufira_gcr_tb #(
   endfunction
 
   // Channel 0 gets a sync of -215 under a slicer level of -211, an echo of
-  // 1.21 at delay 7 and one of -0.54 at delay 48. The main peak lies at lag
-  // 7 on the rising flank of the echo, whose own peak at lag 9 stays below
-  // the bound max(Lm + 3, 8). The sync trailing edge is found at lag 50
-  // (Wc = 43), and the next negative peak, placed at lag 52, lies exactly Wc
-  // after lag 9. Lag 9 holds no resolved peak, so the one at lag 52 keeps
-  // its whole value of -1.48 M and ranks at delay 45. Noise is off so that
-  // the sums are exact.
+  // 1.21 at delay 7 and one of -0.54 at delay 48. The largest word of lags
+  // 0 to 7 lies at lag 7 on the rising flank of the echo, whose own peak at
+  // lag 9 is larger, so the main peak lies beyond the lags searched and the
+  // estimate fails. Noise is off so that the sums are exact.
   task automatic flank_peak_field();
     int     field;
-    longint u;
 
     wait_next_field(field);
     stop_traffic();
@@ -2041,16 +2086,15 @@ module lufira_gcr_tb #(
     wait_position(video[0].field_line(field) + video[0].broad_lines + video[0].blank_lines + 2, 0);
     if (model.channel[0].result.main_lag != 7)
       fail($sformatf("channel 0: main peak at lag %0d, the case needs lag 7", model.channel[0].result.main_lag));
-    if (!ranks_delay(0, 45, u) || u >= -model.channel[0].result.main_peak)
-      fail("channel 0: the peak one width after lag 9 does not rank with its whole value");
-    $display("channel 0: main peak %0d at lag 7, delay 45 ranks with %0d", model.channel[0].result.main_peak, u);
+    if (model.channel[0].result.success)
+      fail("channel 0: a word at lag 8 above the main peak at lag 7 must fail the estimate");
+    $display("channel 0: main peak %0d at lag 7, estimate failed", model.channel[0].result.main_peak);
     check_selection(0);
   endtask
 
   // Channel 0 gets a back porch of -160 under a slicer level of -250. The
   // sync's rise to the porch gives only -0.47 M, so no trailing edge is
-  // found up to Lm + W + 8 and Wc = W. The rise at the porch's end, of
-  // -0.53 M at delay 200, is then an ordinary peak that ranks.
+  // found up to Lm + W + 8 and the estimate fails.
   // Channel 1 carries a ringing echo, +0.375 at delay 95 and -0.375 at 98
   // with -0.125 at 93 and +0.125 at 100. It is symmetric about delay 96.5,
   // so the peaks at delays 95 and 98 have exactly equal |u|. They lie too
@@ -2073,8 +2117,8 @@ module lufira_gcr_tb #(
     resume_traffic();
 
     wait_position(video[0].field_line(field) + video[0].broad_lines + video[0].blank_lines + 2, 0);
-    if (model.channel[0].w_latched != 44 || !ranks_delay(0, 200, u) || -2 * u < model.channel[0].result.main_peak)
-      fail($sformatf("channel 0: W %0d, the rise at the porch's end must rank at delay 200 with at least M / 2",
+    if (model.channel[0].w_latched != 44 || model.channel[0].result.success)
+      fail($sformatf("channel 0: W %0d, with no sync trailing edge up to Lm + W + 8 the estimate must fail",
                      model.channel[0].w_latched));
     check_selection(0);
 
@@ -2845,13 +2889,22 @@ module lufira_gcr_tb #(
   ghost_sample_t ghost_pending  [$];
   longint        ghost_in       [2][int];
   longint        ghost_out      [2][int];
+  int            ghost_half_delay [2][$];
+  int            ghost_half_gain  [2][$];
+  int            ghost_pulse;
+  bit            ghost_derived;
 
   localparam real GHOST_FLOOR_DB = -60.0;
   localparam int  GHOST_TAIL     = 40;
   localparam int  GHOST_WINDOW   = 8;
 
+  int            ghost_tail = GHOST_TAIL;
+
   // Case file: one setting a line, '#' starts a comment. "channel N" selects
-  // the channel that the later echo, mu, residual and settle lines set.
+  // the channel that the later echo, mu, residual and settle lines set. An
+  // echo at a delay of a whole sample and a half is the mean of the two
+  // samples around it. Where ghost_derived is set, the run derives its own
+  // limits and checks the echoes itself.
   task automatic read_ghost_case(input string path);
     int    file;
     int    channel;
@@ -2860,6 +2913,7 @@ module lufira_gcr_tb #(
     int    third;
     int    fourth;
     real   level;
+    real   delay;
     string text;
     string key;
 
@@ -2874,7 +2928,10 @@ module lufira_gcr_tb #(
       ghost_residual[c] = 0.0;
       ghost_delay[c].delete();
       ghost_gain[c].delete();
+      ghost_half_delay[c].delete();
+      ghost_half_gain[c].delete();
     end
+    ghost_pulse = 88;
 
     while ($fgets(text, file) > 0) begin
       if ($sscanf(text, "%s", key) != 1 || key.substr(0, 0) == "#")
@@ -2917,10 +2974,26 @@ module lufira_gcr_tb #(
         "mu":
           void'($sscanf(text, "%s %d", key, ghost_mu[channel]));
         "echo": begin
-          if ($sscanf(text, "%s %d %d", key, first, second) != 3)
+          if ($sscanf(text, "%s %f %d", key, delay, second) != 3)
             fail($sformatf("%s: echo needs a delay and a gain: %s", path, text));
-          ghost_delay[channel].push_back(first);
-          ghost_gain[channel].push_back(second);
+          first = $rtoi(delay);
+          if (delay == real'(first)) begin
+            ghost_delay[channel].push_back(first);
+            ghost_gain[channel].push_back(second);
+          end else if (delay == real'(first) + 0.5) begin
+            ghost_half_delay[channel].push_back(first);
+            ghost_half_gain[channel].push_back(second);
+          end else
+            fail($sformatf("%s: echo delays are whole or half samples: %s", path, text));
+        end
+        "sync": begin
+          if ($sscanf(text, "%s %f", key, delay) != 2 || delay * 2.0 != real'($rtoi(delay * 2.0)))
+            fail($sformatf("%s: sync needs a width of whole or half samples: %s", path, text));
+          ghost_pulse = $rtoi(delay * 2.0);
+        end
+        "taps": begin
+          if ($sscanf(text, "%s %d", key, first) != 2 || first != TAPS)
+            fail($sformatf("%s needs the design built with TAPS = %0d, not %0d", path, first, TAPS));
         end
         "residual": begin
           void'($sscanf(text, "%s %f", key, level));
@@ -2936,7 +3009,7 @@ module lufira_gcr_tb #(
 
     if (ghost_lines <= 0)
       fail($sformatf("%s: no line count", path));
-    for (int c = 0; c < 2; c++) begin
+    for (int c = 0; c < 2 && !ghost_derived; c++) begin
       if (ghost_delay[c].size() == 0 || ghost_settle[c] < 0 || ghost_residual[c] >= 0.0)
         fail($sformatf("%s: channel %0d needs echoes, a residual limit below 0 dB and a settle limit", path, c));
     end
@@ -3007,7 +3080,7 @@ module lufira_gcr_tb #(
     return 10.0 * $log10(ratio);
   endfunction
 
-  // Residual over the last GHOST_TAIL picture lines. Settling is read on
+  // Residual over the last ghost_tail picture lines. Settling is read on
   // windows of GHOST_WINDOW picture lines, since single lines scatter by a
   // few dB: a channel has settled at the last line of the first window
   // after which no window misses the residual limit, counted in lines from
@@ -3021,14 +3094,14 @@ module lufira_gcr_tb #(
     name = $sformatf("ghost_ch%0d", channel);
     foreach (ghost_in[channel][line])
       lines.push_back(line);
-    if (lines.size() < GHOST_TAIL)
-      fail($sformatf("%s: %0d picture lines measured, %0d needed", name, lines.size(), GHOST_TAIL));
+    if (lines.size() < ghost_tail)
+      fail($sformatf("%s: %0d picture lines measured, %0d needed", name, lines.size(), ghost_tail));
     if (ghost_lock[channel] < 0)
       fail($sformatf("%s: the channel never locked", name));
 
     input_energy  = 0;
     output_energy = 0;
-    for (int i = lines.size() - GHOST_TAIL; i < lines.size(); i++) begin
+    for (int i = lines.size() - ghost_tail; i < lines.size(); i++) begin
       input_energy  += ghost_in[channel][lines[i]];
       output_energy += ghost_out[channel][lines[i]];
     end
@@ -3452,14 +3525,15 @@ module lufira_gcr_tb #(
 
   // Read while the placed groups are still held, so that each far group
   // holds the estimator's coefficient at its peak alone.
-  task automatic check_echo_groups(input int channel);
-    int    base;
-    int    used;
-    int    length [3];
-    int    start;
-    int    loaded [3];
-    int    value  [3];
-    string placed;
+  task automatic read_groups(input  int    channel,
+                             output int    used,
+                             output int    loaded [3],
+                             output int    value  [3],
+                             output bit    paired [3],
+                             output string placed);
+    int base;
+    int length [3];
+    int start;
 
     base = channel_base(channel);
     reg_read_value(base + REG_SEL_USE, used);
@@ -3472,23 +3546,45 @@ module lufira_gcr_tb #(
       start     = start + TAPS + length[g];
       loaded[g] = -1;
       value[g]  = 0;
+      paired[g] = 0;
       if (!used[g])
         continue;
+      // A peak between two lags loads two neighbouring taps alike.
       for (int t = 0; t < TAPS; t++) begin
         int coef;
         reg_read_value(coef_address(channel, g + 1, t), coef);
         coef = int'($signed(16'(coef)));
         if (coef != 0) begin
-          if (loaded[g] >= 0)
+          if (loaded[g] >= 0 && (paired[g] || start + t != loaded[g] + 1 || coef != value[g]))
             fail($sformatf("channel %0d: group %0d holds two loaded taps", channel, g));
-          loaded[g] = start + t;
-          value[g]  = coef;
+          if (loaded[g] >= 0) begin
+            paired[g] = 1;
+          end else begin
+            loaded[g] = start + t;
+            value[g]  = coef;
+          end
         end
       end
-      placed = {placed, $sformatf(" %s from %0d with %0d at %0d;", g == 0 ? "A" : g == 1 ? "B" : "C",
-                                  start, value[g], loaded[g])};
+      placed = {placed, $sformatf(" %s from %0d with %0d at %0d%s;", g == 0 ? "A" : g == 1 ? "B" : "C",
+                                  start, value[g], loaded[g], paired[g] ? $sformatf(" and %0d", loaded[g] + 1) : "")};
     end
-    $display("channel %0d: groups%s", channel, placed == "" ? " none" : placed);
+    if (placed == "")
+      placed = " none";
+  endtask
+
+  // An echo of a whole sample must be loaded at its delay alone. One
+  // between two samples may be loaded at either of them, or at both.
+  task automatic check_echo_groups(input int channel);
+    int    base;
+    int    used;
+    int    loaded [3];
+    int    value  [3];
+    bit    paired [3];
+    string placed;
+
+    base = channel_base(channel);
+    read_groups(channel, used, loaded, value, paired, placed);
+    $display("channel %0d: groups%s", channel, placed);
 
     foreach (video[channel].echo_delay[k]) begin
       bit found;
@@ -3496,12 +3592,23 @@ module lufira_gcr_tb #(
         continue;
       found = 0;
       for (int g = 0; g < 3; g++)
-        if (loaded[g] == video[channel].echo_delay[k] && sgn(value[g]) == sgn(video[channel].echo_gain[k]))
+        if (loaded[g] == video[channel].echo_delay[k] && !paired[g] && sgn(value[g]) == sgn(video[channel].echo_gain[k]))
           found = 1;
       if (!found)
         fail($sformatf("channel %0d: the echo at delay %0d (%0d/256) has no group loaded at its delay, groups:%s",
-                       channel, video[channel].echo_delay[k], video[channel].echo_gain[k],
-                       placed == "" ? " none" : placed));
+                       channel, video[channel].echo_delay[k], video[channel].echo_gain[k], placed));
+    end
+    foreach (video[channel].half_delay[k]) begin
+      bit found;
+      found = 0;
+      for (int g = 0; g < 3; g++)
+        if ((loaded[g] == video[channel].half_delay[k] || (loaded[g] == video[channel].half_delay[k] + 1 && !paired[g])) &&
+            sgn(value[g]) == sgn(video[channel].half_gain[k]))
+          found = 1;
+      if (!found)
+        fail($sformatf("channel %0d: the echo at delay %0d.5 (%0d/256) has no group loaded at %0d or %0d, groups:%s",
+                       channel, video[channel].half_delay[k], video[channel].half_gain[k],
+                       video[channel].half_delay[k], video[channel].half_delay[k] + 1, placed));
     end
     for (int g = 0; g < 3; g++) begin
       bit on_echo;
@@ -3509,7 +3616,10 @@ module lufira_gcr_tb #(
         continue;
       on_echo = 0;
       foreach (video[channel].echo_delay[k])
-        if (video[channel].echo_delay[k] == loaded[g])
+        if (video[channel].echo_delay[k] == loaded[g] && !paired[g])
+          on_echo = 1;
+      foreach (video[channel].half_delay[k])
+        if (loaded[g] == video[channel].half_delay[k] || (loaded[g] == video[channel].half_delay[k] + 1 && !paired[g]))
           on_echo = 1;
       if (!on_echo)
         fail($sformatf("channel %0d: group %0d is loaded at delay %0d, where no echo lies, groups:%s",
@@ -3604,6 +3714,227 @@ module lufira_gcr_tb #(
   endtask
 
   // ==========================================================================
+  // Runs: peak analysis on the test picture of section 6.2
+  // ==========================================================================
+
+  // Every run takes the picture and registers of the specification, section
+  // 6.2, at 297 enables in 320 cycles. The first estimate is checked at the
+  // ports while its groups are held, and the residual over the picture lines
+  // of the last two fields must be at most the larger of -30 dB and R of
+  // that section for the groups in use, the near group included.
+  localparam real PEAK_FLOOR_DB = -30.0;
+
+  // R as section 6.2 writes it, with c = 8 * gain for a gain in 1/256
+  function automatic real peak_limit(input int channel, input int groups);
+    real echoes;
+    real derived;
+    echoes = 0.0;
+    for (int k = 0; k < ghost_gain[channel].size(); k++)
+      echoes += 64.0 * ghost_gain[channel][k] * ghost_gain[channel][k];
+    for (int k = 0; k < ghost_half_gain[channel].size(); k++)
+      echoes += 64.0 * ghost_half_gain[channel][k] * ghost_half_gain[channel][k];
+    derived = 10.0 * $log10(groups * 9 * 4.0 / echoes);
+    return (derived > PEAK_FLOOR_DB) ? derived : PEAK_FLOOR_DB;
+  endfunction
+
+  // Runs the picture up to line 13, lag 100, where the groups of the first
+  // estimate are still held.
+  task automatic peak_start();
+    for (int c = 0; c < 2; c++) begin
+      if (ghost_delay[c].size() + ghost_half_delay[c].size() == 0)
+        fail($sformatf("channel %0d has no echo", c));
+      video[c].restart();
+      set_echo(c, ghost_delay[c], ghost_gain[c]);
+      video[c].half_delay = ghost_half_delay[c];
+      video[c].half_gain  = ghost_half_gain[c];
+      video[c].set_pulse(ghost_pulse);
+    end
+    configure_channels(2, 9, 7, 7);
+    for (int c = 0; c < 2; c++)
+      reg_write_value(channel_base(c) + REG_LMS_MU, ghost_mu[c]);
+
+    ghost_tail    = 2 * video[0].picture_lines;
+    ghost_lock    = '{-1, -1};
+    ghost_monitor = 1;
+    fork
+      ghost_watch();
+    join_none
+    gap_mode = GAP_WORKLOAD;
+    traffic  = 1;
+    wait_position(video[0].field_line(0) + video[0].broad_lines + video[0].blank_lines, 100);
+  endtask
+
+  task automatic peak_finish(output real residual [2], output real limit [2]);
+    wait_position(ghost_lines, 0);
+    traffic = 0;
+    drain_outputs();
+    repeat (8)
+      @(posedge core_clk);
+    ghost_monitor = 0;
+    for (int c = 0; c < 2; c++) begin
+      int used;
+      int settle;
+      ghost_coefficients(c);
+      check_coefficients(c);
+      reg_read_value(channel_base(c) + REG_PLACE_USE, used);
+      limit[c]          = peak_limit(c, 1 + $countones(3'(used)));
+      ghost_residual[c] = limit[c];
+      ghost_figures(c, residual[c], settle);
+      $display("FIGURE peak_ch%0d_residual_db %0.1f", c, residual[c]);
+      $display("FIGURE peak_ch%0d_limit_db %0.1f", c, limit[c]);
+      $display("FIGURE peak_ch%0d_settle_lines %0d", c, settle);
+    end
+  endtask
+
+  task automatic run_peak_case(input string path);
+    real   residual [2];
+    real   limit    [2];
+    string misses;
+
+    new_video(10, 40);
+    for (int c = 0; c < 2; c++)
+      video[c].noise = 0;
+    ghost_derived = 1;
+    read_ghost_case(path);
+    $display("%s: TAPS %0d, sync pulse of %0.1f samples", path, TAPS, ghost_pulse / 2.0);
+    peak_start();
+    for (int c = 0; c < 2; c++)
+      check_echo_groups(c);
+
+    peak_finish(residual, limit);
+    misses = "";
+    for (int c = 0; c < 2; c++)
+      if (residual[c] > limit[c])
+        misses = {misses, $sformatf(" channel %0d residual %0.1f dB above %0.1f dB;", c, residual[c], limit[c])};
+    if (misses != "")
+      fail($sformatf("%s:%s", path, misses));
+  endtask
+
+  task automatic run_peak_series(input string name, input int cases);
+    if (test_case < 1 || test_case > cases)
+      fail($sformatf("sel_%s has cases 1 to %0d, not %0d", name, cases, test_case));
+    run_peak_case($sformatf("tests/cases/selector_%s_%0d.txt", name, test_case));
+  endtask
+
+  // A failed estimate changes STATUS and EST_FAILED alone, so no group is
+  // placed and every far coefficient stays 0.
+  task automatic check_failed_estimates(input int channel, input int estimates);
+    int    base;
+    int    status;
+    int    done;
+    int    failed;
+    int    selected;
+    int    in_use;
+    string loaded;
+
+    base = channel_base(channel);
+    reg_read_value(base + REG_STATUS, status);
+    reg_read_value(base + REG_EST_DONE, done);
+    reg_read_value(base + REG_EST_FAILED, failed);
+    reg_read_value(base + REG_SEL_USE, selected);
+    reg_read_value(base + REG_PLACE_USE, in_use);
+    loaded = "";
+    for (int g = 1; g < 4; g++)
+      for (int t = 0; t < TAPS; t++) begin
+        int coef;
+        reg_read_value(coef_address(channel, g, t), coef);
+        if (coef != 0)
+          loaded = {loaded, $sformatf(" group %0d tap %0d %0d;", g, t, $signed(16'(coef)))};
+      end
+    if (loaded == "")
+      loaded = " 0";
+    $display("channel %0d: STATUS %04h, EST_DONE %0d, EST_FAILED %0d, SEL_USE %0d, PLACE_USE %0d, far coefficients%s",
+             channel, status, done, failed, selected, in_use, loaded);
+    if (failed != estimates || done != 0 || !status[4] || selected != 0 || in_use != 0 || loaded != " 0")
+      fail($sformatf("channel %0d: every estimate on pulses of %0.1f samples must fail, but after %0d of them EST_DONE reads %0d, EST_FAILED %0d, STATUS[4] %0d, SEL_USE %0d, PLACE_USE %0d, far coefficients%s",
+                     channel, ghost_pulse / 2.0, estimates, done, failed, status[4], selected, in_use, loaded));
+    check_status(channel);
+    reg_check(base + REG_SEL_USE);
+    reg_check(base + REG_PLACE_USE);
+    check_coefficients(channel);
+  endtask
+
+  // Pulses too narrow for the estimate. One estimate runs in every field.
+  task automatic run_sel_narrow();
+    real residual [2];
+    real limit    [2];
+
+    new_video(10, 40);
+    for (int c = 0; c < 2; c++)
+      video[c].noise = 0;
+    ghost_derived = 1;
+    read_ghost_case("tests/cases/selector_narrow.txt");
+    peak_start();
+    for (int c = 0; c < 2; c++)
+      check_failed_estimates(c, 1);
+    peak_finish(residual, limit);
+    for (int c = 0; c < 2; c++)
+      check_failed_estimates(c, ghost_lines / video[c].field_lines());
+  endtask
+
+  // One echo a channel from the plusargs, +gain on channel 0 and -gain on
+  // channel 1, at +delay, on pulses of +pulse samples for +fields fields.
+  // The verdict is the residual alone, and each channel prints one line for
+  // the sweep's table.
+  task automatic run_sel_sweep();
+    int    delay;
+    int    gain;
+    int    fields;
+    real   pulse;
+    real   residual [2];
+    real   limit    [2];
+    int    used     [2];
+    int    loaded   [3];
+    int    value    [3];
+    bit    paired   [3];
+    string placed   [2];
+    string misses;
+
+    if (!$value$plusargs("delay=%d", delay) || !$value$plusargs("gain=%d", gain) ||
+        !$value$plusargs("pulse=%f", pulse) || !$value$plusargs("fields=%d", fields))
+      fail("sel_sweep needs +delay, +gain, +pulse and +fields");
+    if (pulse * 2.0 != real'($rtoi(pulse * 2.0)) || fields < 2)
+      fail($sformatf("sel_sweep needs a pulse of whole or half samples and two fields or more, not %0.2f and %0d", pulse, fields));
+
+    new_video(10, 40);
+    ghost_derived = 1;
+    for (int c = 0; c < 2; c++) begin
+      video[c].broad_lines  = 3;
+      video[c].blank_lines  = 10;
+      video[c].picture_mode = PICTURE_BARS;
+      video[c].edge_low     = 0;
+      video[c].edge_high    = 300;
+      video[c].bar_period   = 128;
+      video[c].bar_width    = 16;
+      video[c].noise        = 0;
+      ghost_mu[c]    = 16;
+      ghost_delay[c] = '{delay};
+      ghost_gain[c]  = '{(c == 0) ? gain : -gain};
+      ghost_half_delay[c].delete();
+      ghost_half_gain[c].delete();
+    end
+    ghost_pulse = $rtoi(pulse * 2.0);
+    ghost_lines = fields * video[0].field_lines();
+    $display("sel_sweep: TAPS %0d, sync pulse of %0.1f samples, echo %0d/256 at %0d, %0d fields",
+             TAPS, pulse, gain, delay, fields);
+    peak_start();
+    for (int c = 0; c < 2; c++)
+      read_groups(c, used[c], loaded, value, paired, placed[c]);
+
+    peak_finish(residual, limit);
+    misses = "";
+    for (int c = 0; c < 2; c++) begin
+      $display("SWEEP %4d %6.1f %6d %5d %9.1f %9.1f  %s %s", TAPS, pulse, delay, ghost_gain[c][0],
+               residual[c], limit[c], (residual[c] > limit[c]) ? "miss " : "pass ",
+               placed[c].substr(1, placed[c].len() - 1));
+      if (residual[c] > limit[c])
+        misses = {misses, $sformatf(" channel %0d residual %0.1f dB above %0.1f dB;", c, residual[c], limit[c])};
+    end
+    if (misses != "")
+      fail($sformatf("sel_sweep:%s", misses));
+  endtask
+
+  // ==========================================================================
   // Watchdog
   // ==========================================================================
 
@@ -3693,6 +4024,12 @@ module lufira_gcr_tb #(
       "sel_near":  run_sel_near();
       "sel_edge":  run_sel_edge();
       "sel_slope": run_sel_slope();
+      "sel_dark":  run_peak_series("dark", 2);
+      "sel_pair":  run_peak_series("pair", 6);
+      "sel_half":  run_peak_series("half", 2);
+      "sel_flank": run_peak_series("flank", 2);
+      "sel_narrow": run_sel_narrow();
+      "sel_sweep": run_sel_sweep();
       "status":    run_status();
       "reset_transfer": run_reset_transfer();
       "est_clear_a": run_est_clear_a();

@@ -1,17 +1,37 @@
 # ============================================================================
-# corrected.mk : testbench runs of the rules corrected in release 4.2
+# corrected.mk : testbench runs of the corrected rules
 # ============================================================================
 
 # Each run checks one corrected rule at the ports. It must pass on the RTL
 # and on the routed netlist, and fail on release 4.0's RTL, which breaks the
-# rule; the last target shows that each run can fail.
+# rule. The peak runs must also fail on release 4.2's RTL. The two release
+# targets show that each run can fail.
 CORRECTED_DIR     ?= $(FLOW_ROOT)/build/corrected
 CORRECTED_NETLIST ?= $(ORFS_RESULTS)/6_final.v
 CORRECTED_BENCH   := $(FLOW_ROOT)/model/gcr_model.sv $(FLOW_ROOT)/tb/gcr_tb_pkg.sv $(FLOW_ROOT)/tb/lufira_gcr_tb.sv
 CORRECTED_OLD     ?= ffeab07
 
 # name, then plusargs with ',' for a space; runs that need another TAPS are
-# listed apart, since the routed netlist has the delivered TAPS alone
+# listed apart, since the routed netlist has the delivered TAPS alone. The
+# peak runs check the peak analysis of the specification, section 5.4, on
+# six fields of the picture of section 6.2.
+PEAK_RUNS := \
+  sel_dark_1:+test=sel_dark,+case=1,+seed=24 \
+  sel_dark_2:+test=sel_dark,+case=2,+seed=24 \
+  sel_pair_1:+test=sel_pair,+case=1,+seed=24 \
+  sel_pair_2:+test=sel_pair,+case=2,+seed=24 \
+  sel_pair_3:+test=sel_pair,+case=3,+seed=24 \
+  sel_pair_4:+test=sel_pair,+case=4,+seed=24 \
+  sel_pair_5:+test=sel_pair,+case=5,+seed=24 \
+  sel_pair_6:+test=sel_pair,+case=6,+seed=24 \
+  sel_half_1:+test=sel_half,+case=1,+seed=24 \
+  sel_half_2:+test=sel_half,+case=2,+seed=24
+PEAK_RUNS_TAPS := \
+  sel_flank_1:+test=sel_flank,+case=1,+seed=24,-G,TAPS=4,+define+GCR_TB_SET_TAPS \
+  sel_flank_2:+test=sel_flank,+case=2,+seed=24,-G,TAPS=4,+define+GCR_TB_SET_TAPS \
+  sel_narrow:+test=sel_narrow,+seed=24,-G,TAPS=4,+define+GCR_TB_SET_TAPS
+PEAK_NAMES := $(foreach run,$(PEAK_RUNS) $(PEAK_RUNS_TAPS),$(firstword $(subst :, ,$(run))))
+
 CORRECTED_RUNS := \
   est_clear_a:+test=est_clear_a,+seed=21 \
   est_clear_b:+test=est_clear_b,+seed=21 \
@@ -26,30 +46,34 @@ CORRECTED_RUNS := \
   sel_edge_4:+test=sel_edge,+case=4,+seed=23 \
   sel_slope_1:+test=sel_slope,+case=1,+seed=23 \
   sel_slope_2:+test=sel_slope,+case=2,+seed=23 \
-  reset_transfer:+test=reset_transfer,+seed=21
+  reset_transfer:+test=reset_transfer,+seed=21 \
+  $(PEAK_RUNS)
 CORRECTED_RUNS_TAPS := \
-  sel_near:+test=sel_near,+seed=23,-G,TAPS=4,+define+GCR_TB_SET_TAPS
+  sel_near:+test=sel_near,+seed=23,-G,TAPS=4,+define+GCR_TB_SET_TAPS \
+  $(PEAK_RUNS_TAPS)
 
 CORRECTED_PERIOD ?= 6.25
 
-.PHONY: corrected corrected-rtl corrected-netlist corrected-release-4-0
+.PHONY: corrected corrected-rtl corrected-netlist corrected-release-4-0 corrected-release-4-2
 
 corrected: corrected-rtl corrected-netlist
 
 # One shell loop over the runs: $(1) folder of the runs, $(2) design files,
-# $(3) runs, $(4) 0 where every run must pass, 1 where every run must fail.
-# Each run has a folder of its own, in which the case files are found as
-# from the project's root.
+# $(3) runs, $(4) 0 where every run must pass, 1 where every run must fail,
+# $(5) names of runs that must fail whatever $(4) says. Each run has a
+# folder of its own, in which the case files are found as from the
+# project's root.
 define corrected_loop
 	@status=0; for run in $(3); do \
 	  name=$${run%%:*}; args=$$(echo "$${run#*:}" | tr , ' '); dir=$(1)/$$name; \
+	  expect=$(4); case " $(5) " in *" $$name "*) expect=1;; esac; \
 	  rm -rf $$dir; mkdir -p $$dir; ln -s $(FLOW_ROOT)/tests $$dir/tests; \
 	  printf '%s\n' $(2) $(CORRECTED_BENCH) $(foreach model,$(GATE_MODELS),-v $(model)) +define+FUNCTIONAL -I $$dir > $$dir/files.f; \
 	  ( cd $$dir && $(SIM_EXE) sim -f files.f --top lufira_gcr_tb -nospecify --threads $(SIM_THREADS) \
 	    --seed 1 $$args +period_ns=$(CORRECTED_PERIOD) > sim.log 2>&1 ); code=$$?; \
-	  if [ $(4) = 0 ] && [ $$code = 0 ] && tail -1 $$dir/sim.log | grep -qx "BENCH PASS"; then \
+	  if [ $$expect = 0 ] && [ $$code = 0 ] && tail -1 $$dir/sim.log | grep -qx "BENCH PASS"; then \
 	    echo "pass    $$name"; \
-	  elif [ $(4) = 1 ] && [ $$code != 0 ] && grep -q "BENCH FAIL" $$dir/sim.log; then \
+	  elif [ $$expect = 1 ] && [ $$code != 0 ] && grep -q "BENCH FAIL" $$dir/sim.log; then \
 	    echo "caught  $$name: $$(grep -m1 -o 'BENCH FAIL.*' $$dir/sim.log | cut -c1-150)"; \
 	  else \
 	    tail -5 $$dir/sim.log; echo "MISSED  $$name (exit $$code)"; status=1; \
@@ -68,8 +92,10 @@ corrected-netlist:
 	@echo "corrected-netlist: $(words $(CORRECTED_RUNS)) runs PASS on the routed netlist; $(words $(CORRECTED_RUNS_TAPS)) run with another TAPS runs on the RTL alone"
 
 # Release 4.0's RTL from the repository's history, with today's testbench
-# and model: every run must fail.
+# and model: every run of release 4.2 must fail. Release 4.0 already places
+# some peak runs' echoes (sel_flank_1), so they are left to release 4.2.
 CORRECTED_OLD_RTL = $(CORRECTED_DIR)/release_4_0/rtl
+CORRECTED_OLD_RUNS = $(filter-out $(PEAK_RUNS) $(PEAK_RUNS_TAPS),$(CORRECTED_RUNS) $(CORRECTED_RUNS_TAPS))
 
 corrected-release-4-0:
 	@test -n "$(RTL_FILES)" || { echo "corrected-release-4-0: no RTL files from $(DESIGN_JSON)"; exit 1; }
@@ -77,5 +103,76 @@ corrected-release-4-0:
 	mkdir -p $(CORRECTED_OLD_RTL)
 	cd $(FLOW_ROOT) && for file in $(notdir $(RTL_FILES)); do \
 	  git show $(CORRECTED_OLD):rtl/$$file > $(CORRECTED_OLD_RTL)/$$file || exit 1; done
-	$(call corrected_loop,$(CORRECTED_DIR)/release_4_0,$(addprefix $(CORRECTED_OLD_RTL)/,$(notdir $(RTL_FILES))),$(CORRECTED_RUNS) $(CORRECTED_RUNS_TAPS),1)
-	@echo "corrected-release-4-0: $(words $(CORRECTED_RUNS) $(CORRECTED_RUNS_TAPS)) runs FAIL on release 4.0's RTL"
+	$(call corrected_loop,$(CORRECTED_DIR)/release_4_0,$(addprefix $(CORRECTED_OLD_RTL)/,$(notdir $(RTL_FILES))),$(CORRECTED_OLD_RUNS),1)
+	@echo "corrected-release-4-0: $(words $(CORRECTED_OLD_RUNS)) runs FAIL on release 4.0's RTL"
+
+# Release 4.2's RTL and model from the repository's history, with today's
+# testbench: release 4.2's own runs must pass and the peak runs must fail.
+# The model goes with its RTL, so that a peak run fails at its own check and
+# not at the first sample that today's model places differently.
+CORRECTED_4_2     ?= 7711627
+CORRECTED_4_2_DIR  = $(CORRECTED_DIR)/release_4_2
+
+corrected-release-4-2: CORRECTED_BENCH = $(CORRECTED_4_2_DIR)/model/gcr_model.sv $(FLOW_ROOT)/tb/gcr_tb_pkg.sv $(FLOW_ROOT)/tb/lufira_gcr_tb.sv
+
+corrected-release-4-2:
+	@test -n "$(RTL_FILES)" || { echo "corrected-release-4-2: no RTL files from $(DESIGN_JSON)"; exit 1; }
+	rm -rf $(CORRECTED_4_2_DIR)
+	mkdir -p $(CORRECTED_4_2_DIR)/rtl $(CORRECTED_4_2_DIR)/model
+	cd $(FLOW_ROOT) && for file in $(notdir $(RTL_FILES)); do \
+	  git show $(CORRECTED_4_2):rtl/$$file > $(CORRECTED_4_2_DIR)/rtl/$$file || exit 1; done
+	cd $(FLOW_ROOT) && git show $(CORRECTED_4_2):model/gcr_model.sv > $(CORRECTED_4_2_DIR)/model/gcr_model.sv
+	$(call corrected_loop,$(CORRECTED_4_2_DIR),$(addprefix $(CORRECTED_4_2_DIR)/rtl/,$(notdir $(RTL_FILES))),$(CORRECTED_RUNS) $(CORRECTED_RUNS_TAPS),0,$(PEAK_NAMES))
+	@echo "corrected-release-4-2: $(words $(CORRECTED_RUNS) $(CORRECTED_RUNS_TAPS)) runs on release 4.2's RTL, $(words $(PEAK_NAMES)) of them FAIL as they must"
+
+# ============================================================================
+# Peak analysis sweep
+# ============================================================================
+
+# Single echoes of 0.12 and 0.2 (31 and 51 in 1/256) at every delay of the
+# two ranges, on pulses of 44 and 44.5 samples, at TAPS 9 and 4. A run
+# carries +gain on channel 0 and -gain on channel 1, so 416 runs hold the
+# 832 cases, and each case is one line of the table. Each must reach the
+# residual limit of the peak runs. Not part of CI.
+SWEEP_DIR     ?= $(FLOW_ROOT)/build/corrected/sweep
+SWEEP_TABLE   ?= $(FLOW_ROOT)/build/corrected/selector_sweep.txt
+SWEEP_RTL     ?= $(RTL_FILES)
+SWEEP_JOBS    ?= 12
+SWEEP_THREADS := 1
+SWEEP_FIELDS  := 6
+SWEEP_DELAYS  := $(shell seq 28 62) $(shell seq 80 96)
+SWEEP_RUNS    := $(foreach taps,9 4,$(foreach pulse,44 44.5,$(foreach gain,31 51,\
+                   $(foreach delay,$(SWEEP_DELAYS),t$(taps)_w$(pulse)_g$(gain)_d$(delay)))))
+
+.PHONY: selector-sweep
+
+# One run, named t<TAPS>_w<pulse>_g<gain>_d<delay>. Its exit status is kept
+# beside the log, and the table reads both.
+$(SWEEP_DIR)/%/sim.log:
+	@mkdir -p $(@D)
+	@printf '%s\n' $(SWEEP_RTL) $(CORRECTED_BENCH) $(foreach model,$(GATE_MODELS),-v $(model)) +define+FUNCTIONAL -I $(@D) > $(@D)/files.f
+	@set -- $(subst _, ,$*); \
+	cd $(@D) && $(SIM_EXE) sim -f files.f --top lufira_gcr_tb -nospecify --threads $(SWEEP_THREADS) --seed 1 \
+	  -G TAPS=$${1#t} +define+GCR_TB_SET_TAPS +test=sel_sweep +seed=25 +pulse=$${2#w} +gain=$${3#g} +delay=$${4#d} \
+	  +fields=$(SWEEP_FIELDS) +period_ns=$(CORRECTED_PERIOD) > run.log 2>&1; echo $$? > sim.status; mv run.log sim.log
+
+selector-sweep:
+	@test -n "$(SWEEP_RTL)" || { echo "selector-sweep: no RTL files from $(DESIGN_JSON)"; exit 1; }
+	rm -rf $(SWEEP_DIR)
+	@$(MAKE) --no-print-directory -j $(SWEEP_JOBS) $(foreach run,$(SWEEP_RUNS),$(SWEEP_DIR)/$(run)/sim.log)
+	@{ printf '%4s %6s %6s %5s %9s %9s  %-5s %s\n' TAPS pulse delay gain residual limit check groups; \
+	  for run in $(SWEEP_RUNS); do \
+	    dir=$(SWEEP_DIR)/$$run; \
+	    if [ "$$(cat $$dir/sim.status)" = 0 ] || grep -q '^SWEEP .* miss ' $$dir/sim.log; then \
+	      sed -n 's/^SWEEP //p' $$dir/sim.log; \
+	    else \
+	      set -- $$(echo $$run | tr _ ' '); message=$$(grep -m1 -o 'BENCH FAIL.*' $$dir/sim.log || grep -m1 'error' $$dir/sim.log || tail -1 $$dir/sim.log); \
+	      for sign in '' -; do \
+	        printf '%4s %6.1f %6s %5s %9s %9s  %-5s %s\n' $${1#t} $${2#w} $${4#d} $$sign$${3#g} - - error "$$message"; \
+	      done; \
+	    fi; \
+	  done; } > $(SWEEP_TABLE)
+	@cases=$$(($$(wc -l < $(SWEEP_TABLE)) - 1)); misses=$$(awk 'NR > 1 && $$7 != "pass"' $(SWEEP_TABLE) | wc -l); \
+	awk 'NR > 1 && $$7 != "pass"' $(SWEEP_TABLE) | head -40; \
+	echo "selector-sweep: $$cases cases, $$misses missed, table in $(SWEEP_TABLE)"; \
+	test $$cases = $$((2 * $(words $(SWEEP_RUNS)))) && test $$misses = 0
