@@ -596,6 +596,12 @@ module gcr_tap_select
   // words. The first sum is held, then the lower and the higher of the
   // first two, and the gap after the chain leaves the median, b, in the
   // running sum.
+  // The main peak's next-lag flag, its slope, max(M - l, M - r) or M - r at
+  // lag 0, and its top difference, which the chain's registers keep
+  logic                    main_next;
+  logic signed [EST_W:0]   main_slope_now;
+  logic signed [EST_W+1:0] top_difference;
+
   logic signed [EST_W-1:0] side_y_q;
   logic signed [EST_W+2:0] chain_sum_q;
   logic signed [EST_W+2:0] chain_low_q;
@@ -665,6 +671,15 @@ module gcr_tap_select
   // from the main window, or with the recent triangles. A scan word is
   // taken as it is.
   logic                    main_take;
+  logic                    v_valid_q;
+  logic [EST_W-1:0]        v_q;
+  logic [EST_W-1:0]        v_s_q;
+  logic [9:0]              v_lag_q;
+  logic                    v_scan_q;
+  logic                    v_held_q;
+  logic                    v_flank_q;
+  logic signed [EST_W-1:0] v_flank_s_q;
+
   logic signed [EST_W+4:0] dark_raw;
   logic signed [EST_W+4:0] word_raw;
   logic [EST_W-1:0]        v_now;
@@ -687,15 +702,6 @@ module gcr_tap_select
                     && tri_far_sum_q && (tri_sum_q != '0)
                     && (word_raw[EST_W+4] == tri_sum_q[TRI_W-1]) && (held_margin[EST_W+5] != tri_sum_q[TRI_W-1])
                     && (held_margin != '0);
-
-  logic                    v_valid_q;
-  logic [EST_W-1:0]        v_q;
-  logic [EST_W-1:0]        v_s_q;
-  logic [9:0]              v_lag_q;
-  logic                    v_scan_q;
-  logic                    v_held_q;
-  logic                    v_flank_q;
-  logic signed [EST_W-1:0] v_flank_s_q;
 
   always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
@@ -768,10 +774,8 @@ module gcr_tap_select
   // width below the accepted range, and so does one missed there.
   logic [EST_W-1:0]        thresh;
   logic [9:0]              peak_at;
-  logic signed [EST_W+1:0] top_difference;
   logic signed [EST_W:0]   main_slope_q;
   logic signed [EST_W+1:0] main_top_q;
-  logic                    main_next;
   logic                    trail_set_q;
   logic [8:0]              trail_lag_q;
   logic [1:0]              trail_half_q;
@@ -801,8 +805,6 @@ module gcr_tap_select
                    + $signed({{9{trail_half_q[1]}}, trail_half_q}) - $signed({{9{work_q.half_main[1]}}, work_q.half_main});
   assign width_ok  = trail_set_q && (width_raw >= $signed(11'(WC2_MIN))) && (width_raw <= $signed(11'(WC2_MAX)));
 
-  // The main peak's slope, max(M - l, M - r), or M - r at lag 0
-  logic signed [EST_W:0] main_slope_now;
 
   // The main peak's slope and top difference are kept in the chain's
   // registers, which the scan leaves free.
@@ -849,6 +851,19 @@ module gcr_tap_select
                    && (mag_step_q <= 0)
                    && (peak_mag >= thresh);
   assign peak_half  = half_lag($signed(work_q.prev_rise), mag_step_q);
+  // The resolved peak, registered
+  logic             resolved_valid_q;
+  logic             resolved_between_q;
+  logic             resolved_store_q;
+  logic             resolved_slot_q;
+  logic [1:0]       resolved_half_q;
+  logic [11:0]      resolved_centre_q;
+  logic [EST_W-1:0] resolved_u_q;
+  logic [EST_W:0]   resolved_slope_q;
+  logic [9:0]       resolved_lag_q;
+  logic             resolved_neg_q;
+  logic [MAG_W-1:0] resolved_mag_q;
+
   // h - hm in half lags: an odd difference puts the peak between two lags,
   // taken at the lower one
   logic signed [2:0]       peak_shift;
@@ -893,17 +908,6 @@ module gcr_tap_select
     slot_first = !slot_free[0];
   end
 
-  logic             resolved_valid_q;
-  logic             resolved_between_q;
-  logic             resolved_store_q;
-  logic             resolved_slot_q;
-  logic [1:0]       resolved_half_q;
-  logic [11:0]      resolved_centre_q;
-  logic [EST_W-1:0] resolved_u_q;
-  logic [EST_W:0]   resolved_slope_q;
-  logic [9:0]       resolved_lag_q;
-  logic             resolved_neg_q;
-  logic [MAG_W-1:0] resolved_mag_q;
 
   always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
