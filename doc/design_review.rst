@@ -430,10 +430,10 @@ with sync widths of whole and half samples, sloped edges and noise of +-1
 code, and worked the resets and clock edges by hand. The review came after
 the RTL of release 4.2 was written. The wording items were fixed in the
 plan. The peak-analysis items show faults of the rules of section 5.4 at
-sync widths between two samples and at echo pairs that cancel, which no
-run of the testbench covers, and are open. The table gives each case
-with the reviewer's severity, the fix or the reason for none, and the
-check or run that covers it.
+sync widths between two samples and at echo pairs that cancel. Release
+4.3 replaces those rules, and each item names the runs that now cover it.
+The table gives each case with the reviewer's severity, the fix or the
+reason for none, and the check or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -447,28 +447,28 @@ check or run that covers it.
    * - V1
      - Rule 6 takes the leftover ``at`` as a flag. A sync pulse of 44.5 samples with 1-sample edges leaves ``at = +0.076 M`` with no echo, far above ``TH >>> 3``, so one echo of -0.10 at delay 84 is taken for the trailing edge of an echo at 40 (+0.10) and a false candidate appears at 128. Echoes of +0.10 at 40 and -0.10 at 48 cancel ``at`` and both are lost.
      - high
-     - Open. A fix compares ``at`` with the share that the correlator's step response gives a merged echo at that offset, and raises the bound above the error of a width between two samples. Not in release 4.2, whose tests use whole-sample widths.
-     - none; reviewer's computation only
+     - Mended in release 4.3. The leftover is gone: the width is measured in half lags, the main window removes the sync trailing edge with its own words, and an echo on the edge's left flank is found in the dark region from the trailing edges after it (specification, section 5.4, rule 4).
+     - ``sel_half`` runs 1 and 2, the selector sweep
    * - V2
      - With a width of 44.5 samples the sync trailing edge is flat over lags 44 and 45, noise picks 45, and the half-lag rule leaves ``P = L``. For echoes of +0.15 at 150 and +0.12 at 194.5, the remainder at ``P - Wc`` misses by one lag, the second echo is lost (16 of 30 noise seeds), and its trailing edge starts a chain of false peaks one width apart.
      - high
-     - Open. A fix keeps every lag and ``Wc`` in half lags and matches ``P - Wc`` within one half lag. Not in release 4.2.
-     - none; reviewer's computation only
+     - Mended in release 4.3. ``Wc`` is kept in half lags, a width between two samples takes the mean of two words, and every trailing edge is removed as a triangle placed to half a lag, so no remainder is matched at a whole lag.
+     - ``sel_half`` run 2
    * - V3
      - An echo found at its own trailing edge by rule 6 does not join the recent list. Echoes of +0.164 at 46 and +0.12 at 90: the peak at 90 holds both, rule 6 offers 46 with ``u = 0.043 M`` (below ``TH``), both echoes are lost and a false -0.12 is placed at 134.
      - high
-     - Open. A fix enters the merged echo into the recent list at ``P - Wc`` and forms the next peak's remainder from it. Not in release 4.2.
-     - none; reviewer's computation only
+     - Mended in release 4.3. The first echo lies in the dark region and is found there at its own falling edge, its triangle removes its trailing edge, and the second echo leaves its own peak.
+     - ``sel_pair`` runs 5 and 6
    * - V4
      - Rule 7 at ``TAPS`` 4 to 7: an echo at delay ``Wc - k`` shows in ``f(k)``, so one echo of +0.15 at 36 also places a false +0.15 at delay 8.
      - high for builds with ``TAPS`` of 7 or less; none at the delivered 9
-     - Open. A fix leaves out any ``k`` whose ``Lt + h(Lm) - k`` lies within one lag of a resolved peak. The delivered ``TAPS`` = 9 has no rule 7 (its logic is not built).
-     - ``sel_near`` covers the rule's intended case only
+     - Mended in release 4.3. The flank takes ``s - v`` on the mirror, so an echo of the dark region is removed from it, and only words of the estimate are used (specification, section 5.4, rule 6). The delivered ``TAPS`` = 9 has no flank logic.
+     - ``sel_flank`` runs 1 and 2, ``sel_near``
    * - V5
      - Two equal echoes one width apart (+0.12 at 150 and at 194) leave exactly 0 at the second's lag, no local peak, and a false -0.12 at 238.
      - medium
-     - Open. A fix evaluates the lag at exactly ``P - Wc`` of every resolved peak as a peak. Not in release 4.2.
-     - none; reviewer's computation only
+     - Mended in release 4.3. The first echo's triangle is added at the second's lag before the search, so the second echo leaves its own peak there.
+     - ``sel_pair`` runs 1 and 2
    * - V6
      - Interface 2.2 did not say that the request level is withdrawn when an acknowledge is taken, so a host that holds ``reg_req`` through a core reset could expect a second service.
      - medium

@@ -889,10 +889,11 @@ know them before integration.
   is static with ideal supplies at the TopMetal1 pins. The decap size is a
   charge estimate, not the result of a dynamic drop analysis.
 - The spare flops have not been used in a change. A change of release
-  2.1's size maps onto release 4.0's spares only with wires of up to
-  386 um, beyond the metal-only ECO's reach of 350 um, and it was mapped,
-  not built, so its timing is unknown.
-- At the fast grade the SRAM read capture has +0.156 ns at the slow
+  2.1's size maps onto release 4.3's spares within the metal-only ECO's
+  reach of 350 um (119 spares, 3 stand-ins; each spare lies a median of
+  130 um and at most 379 um from its gate's drivers and loads), but it was
+  mapped, not built, so its timing is unknown.
+- At the fast grade the SRAM read capture has +0.106 ns at the slow
   corner: the 256x32 SRAM's clock to read data is most of the period.
 - The fast grade signs off as SIGNOFF OPEN: the testbench's counter-clear
   run can't find its register clock phase at 5.555 ns, so the coverage
