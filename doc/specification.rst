@@ -1198,6 +1198,12 @@ Release  Change                                      Reason
                                                      with sloped sync edges
 4.2      core-alive synchronizer cleared by          a core reset could split the register
          ``reg_rst_n`` alone (section 8.2)           port's view of an acknowledge
+4.3      peak analysis on the falling edges, with    release 4.2 lost or misplaced echoes 6
+         every trailing edge removed before the      to 8 lags from the sync width, echo
+         search (section 5.4); each word's errors    pairs one width apart, echoes on sync
+         counted once (section 5.7)                  pulses between two samples and, with
+                                                     ``TAPS`` of 7 or less, echoes seen again
+                                                     on the main peak's flank
 =======  ==========================================  ==========================================
 
 11 Release 2.1
