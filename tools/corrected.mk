@@ -3,8 +3,9 @@
 # ============================================================================
 
 # Each run checks one corrected rule at the ports. It must pass on the RTL
-# and on the routed netlist, and fail on release 4.0's RTL, which breaks the
-# rule. The peak runs must also fail on release 4.2's RTL. The two release
+# and on the routed netlist. Release 4.2's runs must fail on release 4.0's
+# RTL, which breaks their rules, and the peak runs of release 4.3 must fail
+# on release 4.2's RTL, where release 4.2's own runs pass. The two release
 # targets show that each run can fail.
 CORRECTED_DIR     ?= $(FLOW_ROOT)/build/corrected
 CORRECTED_NETLIST ?= $(ORFS_RESULTS)/6_final.v
