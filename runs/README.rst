@@ -73,6 +73,17 @@ L10e   selector narrowed    sign-off timing       +0.893 / +0.198     0      +0.
 M5     ``1ef1499``          coverage, mutants     n/a                 n/a    n/a             n/a       n/a          n/a             ``release_4_2.rst``
 R12    L10 = L10e, 6.25 ns  SIGNOFF PASS          +0.893 (sign-off)   0      +0.081          0         0            2.254           ``release_4_2.rst``
 G10    L10, clone, both     PASS, OPEN (listed)   +0.893 / +0.198     0      +0.081          0         0            2.254           ``release_4_2.rst``
+L11a   4.3 rules, first     placement figure      not kept            n/a    not kept        n/a       n/a          2.299 (est.)    ``release_4_3.rst``
+L11b   triangle sum early   placement figure      not kept            n/a    not kept        n/a       n/a          2.268 (est.)    ``release_4_3.rst``
+L11c   16-bit candidates    placement, setup      missed, not kept    n/a    not kept        n/a       n/a          2.215 (est.)    ``release_4_3.rst``
+L11d   resolved peak        sign-off timing       +0.872 / +0.177     0      +0.072          0         0 (router)   2.238           ``release_4_3.rst``
+       registered
+L11e   ``dd06f16``, pair    sign-off timing       +0.801 / +0.106     0      +0.062          0         0 (router)   2.234           ``release_4_3.rst``
+       start
+R13    L11 = L11e, 6.25 ns  SIGNOFF PASS          +0.801 (sign-off)   0      +0.062          0         0            2.234           ``release_4_3.rst``
+R14    L11, 5.555 ns        stopped (memory)      n/a                 n/a    n/a             0         n/a          2.234           ``release_4_3.rst``
+R15    L11, 5.555 ns        SIGNOFF OPEN          +0.106 (sign-off)   0      +0.062          0         0            2.234           ``release_4_3.rst``
+G11    L11, clone, 6.25 ns  PASS, ``--release``   +0.801 (sign-off)   0      +0.062          0         0            2.234           ``release_4_3.rst``
 =====  ===================  ====================  ==================  =====  ==============  ========  ===========  ==============  =========================
 
 H0 to H6 are the layout runs of release 2.0, one change at a time, each
@@ -118,6 +129,19 @@ run at the standard grade with ``--record``, and G10 a whole ``make
 signoff`` on a clean clone, both grades in turn: the standard grade passed
 with ``--release`` and every own check, and the fast grade was SIGNOFF
 OPEN with its two listed checks (``release_4_2.rst``).
+
+L11a to L11e are the layout runs of release 4.3, each built from a copy
+of the tree, with partial sign-off runs (placement, slack at both grades,
+power). The builds of L11a to L11c were removed before their timing
+figures were copied; their area is the placement figure plus the SRAMs'
+0.537 mm2 (est.). L11d's and L11e's WNS is given at both grades. L11 is
+L11e built by ``make final`` from main, bit for bit (DEF md5
+``29574c9e``). R13 is L11's whole sign-off run at the standard grade
+with ``--record`` on a clean clone. R14, the fast grade's whole run with
+``--record`` started beside R13, was ended by the kernel when the two
+runs' DRCs took all 48 GB; R15 is that run again, after R13's DRC, with
+the fast grade's own checks. G11 is the standard half of ``make signoff``
+on a clean clone of ``b4d0ee6`` (``release_4_3.rst``).
 
 E2 is the metal-only ECO of L7 for release 2.1, on release 2.0's spare
 cells, after the attempts E2a to E2c. R5 is its whole sign-off run in the
