@@ -447,7 +447,7 @@ reason for none, and the check or run that covers it.
    * - V1
      - Rule 6 takes the leftover ``at`` as a flag. A sync pulse of 44.5 samples with 1-sample edges leaves ``at = +0.076 M`` with no echo, far above ``TH >>> 3``, so one echo of -0.10 at delay 84 is taken for the trailing edge of an echo at 40 (+0.10) and a false candidate appears at 128. Echoes of +0.10 at 40 and -0.10 at 48 cancel ``at`` and both are lost.
      - high
-     - Mended in release 4.3. The leftover is gone: the width is measured in half lags, the main window removes the sync trailing edge with its own words, and an echo on the edge's left flank is found in the dark region from the trailing edges after it (specification, section 5.4, rule 4).
+     - Mended in release 4.3. The leftover is gone: the width is measured in half lags, the main window removes the sync trailing edge with its own words, and an echo on the edge's left flank is found in the dark region: from the trailing edges after it where the main window's first value shows an echo near the window or the chain agrees, and from the dark region's own words before the seam otherwise (specification, section 5.4, rule 4, as release 4.4 mends it).
      - ``sel_half`` runs 1 and 2, the selector sweep
    * - V2
      - With a width of 44.5 samples the sync trailing edge is flat over lags 44 and 45, noise picks 45, and the half-lag rule leaves ``P = L``. For echoes of +0.15 at 150 and +0.12 at 194.5, the remainder at ``P - Wc`` misses by one lag, the second echo is lost (16 of 30 noise seeds), and its trailing edge starts a chain of false peaks one width apart.
@@ -494,3 +494,56 @@ reason for none, and the check or run that covers it.
      - low
      - Wording: the request is then served again after the reset (interface description, section 2.2). The models' reset checks are stated from release 4.2's views (integration notes, section 8).
      - ``make views-check``
+
+7 Release 4.4 peak analysis
+===========================
+
+A report against release 4.3's rules of the specification, section 5.4,
+gave three cases in which legal input loses echoes that release 4.2
+cancelled, each worked from the rules and simulated on release 4.3's
+RTL. Release 4.4 mends each at its cause in the specification, the model
+and the RTL. The table gives each case, the mend, and the runs that
+cover it; the rows W4 to W6 are the limits that the mended rules still
+have, with the runs that were tried. The sweeps are those of
+``make selector-sweeps``; their tables are in the run record of release
+4.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - W1
+     - One echo on sync pulses of 53 to 127 samples, at delays where the dark region's chain has fewer than three places in pass 0 (+0.15 at 195 on pulses of 100 samples, -0.2 at 234 on pulses of 60): the echo's own peak, one width after a dark-region lag, is resolved there as a false echo of the opposite sign, whose triangle removes the real peak and starts a chain of false echoes one width apart.
+     - high
+     - Mended. The dark region takes the chain only where an echo lies near the window, which the main window's first value shows exactly, or where the chain agrees (its later places hold words within ``TH >>> 1`` of 0); otherwise it takes its own words before the seam and 0 from it on, so an echo one or two widths after it stays where it lies.
+     - ``sel_wide`` runs 1 to 3 (run 3 at ``TAPS`` 4); ``make selector-sweep-wide``
+   * - W2
+     - Two echoes at the places of one dark-region chain (-0.15 at 127 and -0.12 at 171; +0.12 at 125 and at 213): two of the three sums hold an echo, the median takes one, and a false echo is resolved in the dark region, whose triangles remove both real echoes.
+     - high
+     - Mended by the same rule: the chain's later places hold an echo, no echo lies near the window, and the dark region is left empty of echoes.
+     - ``sel_chain`` runs 1 and 2; ``make selector-sweep-pairs``
+   * - W3
+     - Three echoes within one sync width (+0.15 at 215, -0.21 at 233 and 248; +0.10 at 100 and 120, +0.20 at 140): the third resolved peak finds no place in the recent list, its trailing edge is resolved as a false echo, and false echoes one width apart crowd the real ones out of the candidates.
+     - high
+     - Mended. The peak that finds no place marks its trailing edge, and a peak within a lag and a half of the mark is not resolved. The recent list keeps its two triangles, which costs less area than a third.
+     - ``sel_three`` runs 1 and 2; ``make selector-sweep-triples``
+   * - W4
+     - An echo in the dark region near the window with a second echo one width after it, or a second echo at the chain's places when pulses of 53 samples or more leave fewer than three places in pass 0.
+     - low: two echoes in one narrow relation, outside the report's cases
+     - None: the dark region has one equation for two unknowns there; the chain's value is taken, as in release 4.3.
+     - the model comparison's random sets (random and extra sets), which give the same placements as the reference
+   * - W5
+     - A fourth resolved peak within one sync width takes the mark from the third, whose trailing edge is then resolved as an echo.
+     - low: four echoes within one width are more than the three far groups can cancel
+     - None.
+     - none
+   * - W6
+     - With ``TAPS`` of 7 or less and pulses of 80 samples or more, one echo ten or eleven samples before the sync width, just left of the dark region, leaves its flank in the dark region's own words, so ``g`` holds it and rule 6 resolves a false echo on the main peak's flank (12 of 616 single echoes of +-0.12 and +-0.2 at delays ``W - 14`` to ``W - 4`` in the reference, all at delays ``W - 11`` and ``W - 10``; release 4.3 placed them).
+     - low for builds with ``TAPS`` of 7 or less; none at the delivered 9
+     - None in release 4.4; the delays lie below the swept range (``W - 4`` to 300).
+     - the reference's sweep of those delays

@@ -312,16 +312,25 @@ what is left, the analysis value ``v(L)`` of each lag ``L``.
    * Main window, ``x + o <= L <= x + Lm + 16``:
      ``v(L) = s(L) + s(L - x)`` when ``o = 0``, and
      ``v(L) = s(L) + ((s(L - x) + s(L - x - 1)) >>> 1)`` when ``o = 1``.
-   * Dark region, ``Lt - 9 <= L <= x + o - 1``: from the lags after it.
-     With ``y = L + x`` and the chain values ``c(j)`` at half lags
-     ``2y + j Wc2`` for ``j`` = 1 to 3 (``s`` there, or the mean
-     ``(s(t) + s(t + 1)) >>> 1`` of its two lags at an odd half lag),
-     taken while both lags lie in pass 0, the sums are
+   * Dark region, ``Lt - 9 <= L <= x + o - 1``: from the lags after it,
+     or from its own words. With ``y = L + x`` and the chain values
+     ``c(j)`` at half lags ``2y + j Wc2`` for ``j`` = 1 to 3 (``s``
+     there, or the mean ``(s(t) + s(t + 1)) >>> 1`` of its two lags at
+     an odd half lag), taken while both lags lie in pass 0, the sums are
      ``S(j) = -(c(1) + ... + c(j))`` and ``b`` is the median of
      ``S(1)``, ``S(2)`` and ``S(3)``, ``S(2)`` when only two exist,
-     ``S(1)`` when one does, and 0 when none does. Then
-     ``v(L) = b - s(y)`` when ``o = 0``, and
-     ``v(L) = 2 (b - s(y)) - v(L - 1)`` when ``o = 1``.
+     ``S(1)`` when one does, and 0 when none does. The chain agrees when
+     it has two or three places and every word read at its second and
+     third places (both words at an odd half lag) has
+     ``|s| <= TH >>> 1``. An echo lies
+     near the window when the window's first value ``v(x + o)``, formed
+     as below, has ``|v(x + o)| >= TH >>> 4``. With such an echo, or
+     where the chain agrees, ``v(L) = b - s(y)`` when ``o = 0``, and
+     ``v(L) = 2 (b - s(y)) - v(L - 1)`` when ``o = 1``. Otherwise
+     ``v(L) = s(L)`` before the seam and 0 from it on. The seam is the
+     first lag of the run of lags from lag 9 up to ``Lt`` in which ``s``
+     falls at every lag (``s(L) < s(L - 1)``) that has
+     ``s(L) <= -(TH >>> 1)``.
    * Elsewhere: ``v(L) = s(L) + t(L)``, with ``t(L)`` the sum of the
      triangles of the recent peaks (rule 5).
 
@@ -338,8 +347,12 @@ what is left, the analysis value ``v(L)`` of each lag ``L``.
    resolved peak is offered to the candidate list and joins the recent
    list, which holds two triangles. It takes
    the place of a triangle whose reach ends before ``L``
-   (``c2 + Wc2 + 13 < 2 L``), and with no such place it leaves no
-   triangle. Its triangle has the centre ``c2 = 2 L + h`` in half lags, slope ``d``
+   (``c2 + Wc2 + 13 < 2 L``). With no such place it leaves no triangle
+   and sets the mark to its trailing edge, ``c2 + Wc2``, in place of an
+   earlier mark. A peak at lag ``L`` with ``|2 L - (c2 + Wc2)| <= 3``
+   for the mark is that trailing edge: it is not resolved, and it clears
+   the mark, whatever the triangles' test above gives. Its triangle has
+   the centre ``c2 = 2 L + h`` in half lags, slope ``d``
    (the rise ``|v(L)| - |v(L - 1)|`` when ``h = 1``, the fall
    ``|v(L)| - |v(L + 1)|`` when ``h = -1``, else the larger of the two),
    and height ``A = u`` when ``h = 0``, else
@@ -377,13 +390,28 @@ overlap at the second's lag, then leave their own peaks in ``v``.
 
 The sync trailing edge's left flank holds the main peak's rising side at
 negative lags, which the estimate does not record, so the forward sum
-cannot be formed there. In the dark region the analysis takes ``q`` from
-the trailing edges that follow instead: ``q(y) = -s(y + Wc) + q(y + Wc)``,
-carried up to three widths. Where an echo lies at one of those places
-the sums differ, and the median of the three keeps the two that agree,
-so a single echo at two, three or four widths from the dark region does
-not misplace it. With ``o = 1`` a trailing edge is the mean of two lags of
-``q``, so the dark region is formed lag by lag from the one before.
+cannot be formed there. The analysis decides from what it does record
+whether that flank holds an echo. An echo in the dark region's lags near
+the window reaches past them into the main window, whose first value is
+exact, so ``|v(x + o)|`` shows it (an echo of ``TH`` four lags before
+the window gives about ``0.4 TH`` there, against the limit of
+``TH / 16``). Then ``q`` is taken from the trailing edges that follow:
+``q(y) = -s(y + Wc) + q(y + Wc)``, carried up to three widths while the
+words lie in pass 0, the median keeping a single echo at one of the
+places from misplacing it. Where the words at the chain's later places
+are small, the chain holds no echo and gives ``q`` exactly, so it is
+taken too, which keeps
+the flank of an echo left of the dark region whole. Otherwise the dark
+region holds no echo near the window, and its falling edges are 0 where
+the sync trailing edge's flank is large. Before the seam the flank is
+below ``TH / 2`` and ``s`` is taken as it is, so an echo in the lags far
+from the window, or its flank, stays in ``v``. An echo one or two widths
+after the dark region, and two echoes at the chain's places, therefore
+leave the dark region empty rather than resolving their trailing edges as
+echoes there, and the chain does not need its places in pass 0, which
+pulses of 53 samples or more leave out. With ``o = 1`` a trailing edge is
+the mean of two lags of ``q``, so the chain's value is formed lag by lag
+from the one before.
 
 Every later trailing edge is predicted from its falling edge's peak as a
 triangle, the shape of the correlator's response to a step: a peak of
@@ -394,7 +422,11 @@ picture's edges are sloped the peaks are rounder than a triangle, and a
 triangle that removes too much leaves a peak of its own sign on its
 flank. Such a peak is smaller than the triangle there, which is why it is
 not resolved, since it would otherwise start a chain of false peaks one
-sync width apart. A peak
+sync width apart. Two triangles serve two echoes within one width; a
+third, which finds no place, leaves its trailing edge in ``v``, and the
+mark keeps that trailing edge from being resolved as an echo one width
+later, so three echoes within one width, as many as the far groups, are
+placed. A peak
 before ``Lm + 10`` belongs to a near echo, which the near group covers;
 its trailing edge lies in the main window.
 
@@ -406,11 +438,17 @@ alone, echoes in the dark region removed, so ``f`` holds the echoes on
 the main peak's flank alone. With ``TAPS`` of 8 or more the near group
 covers every delay up to 9 and rule 6 does not apply.
 
-The rules assume that no more than one of the three places of the dark
-region's sums holds an echo, that a falling edge of the picture has the
-shape of the main peak's, and that no more than two resolved peaks have triangles in
-reach at once. Outside these, echoes can be
-misplaced; the design review, section 7, gives the cases tried.
+The triangles take a falling edge of the picture to have the shape of
+the main peak's. An echo in the dark region near the window leaves the
+chain's value in ``v``, which misplaces it when a second echo lies one
+width after it (where ``s(y)`` holds both) and, with pulses of 53 samples
+or more, when nothing else in pass 0 tells the two apart. A fourth
+resolved peak within one width takes the mark from the third, whose
+trailing edge is then resolved. With ``TAPS`` of 7 or less and pulses of
+80 samples or more, an echo ten or eleven samples before the sync width,
+just left of the dark region, can leave its flank in ``g`` and a false
+echo on the main peak's flank. The design review, section 7, gives the
+runs of each.
 
 5.5 Placement
 -------------
@@ -1204,6 +1242,11 @@ Release  Change                                      Reason
          counted once (section 5.7)                  pulses between two samples and, with
                                                      ``TAPS`` of 7 or less, echoes seen again
                                                      on the main peak's flank
+4.4      the dark region from its own words where    release 4.3 lost one echo on sync pulses
+         no echo lies near the window and the        of 53 to 127 samples, echo pairs at the
+         chain disagrees; the mark of a              places of one dark-region chain, and
+         trailing edge left without a triangle       three echoes within one sync width, and
+         (section 5.4)                               placed false groups
 =======  ==========================================  ==========================================
 
 11 Release 2.1

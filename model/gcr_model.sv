@@ -23,6 +23,7 @@ package gcr_model_pkg;
   localparam int TRIANGLE_REACH = 13;
   localparam int WIDTH_HALF_MIN = 72;
   localparam int WIDTH_HALF_MAX = 254;
+  localparam int NEAR_SHIFT     = 4;
 
   // lag of a flywheel start, which comes four samples after the expected one
   localparam int FLYWHEEL_LAG = 4;
@@ -358,6 +359,11 @@ package gcr_model_pkg;
     int          n_latched;
     int          w_latched;
     int          scale;
+    // dark region: an echo near the window, the seam of the sync trailing
+    // edge's flank, and the threshold the chain's sums agree within
+    bit          dark_near;
+    int          dark_seam;
+    longint      dark_agree;
     bit          failing;
     bit          line_scheduled;
     logic [31:0] sram    [256];
@@ -685,40 +691,49 @@ package gcr_model_pkg;
     endfunction
 
     // falling edge at lag y of the dark region in half units, from the
-    // trailing edges one, two and three widths later
-    function longint dark_base(ref longint sums [LAGS], input int y, input int width_halves);
+    // trailing edges one, two and three widths later; agreed is set when two
+    // or three places exist and every word at the second and third lies
+    // within dark_agree of 0
+    function longint dark_base(ref longint sums [LAGS], input int y, input int width_halves, output bit agreed);
       longint chain [3];
       longint total;
+      longint low;
+      longint high;
       int     found;
       int     half;
+      bit     calm;
       total = 0;
       found = 0;
+      calm  = 1;
       half  = 2 * y + width_halves;
       for (int j = 0; j < 3; j++) begin
         // both lags in pass 0
         if ((half + 1) / 2 > 255)
           break;
+        if (j > 0) begin
+          calm &= abs_long(sums[half / 2]) <= dark_agree;
+          if (half % 2 != 0)
+            calm &= abs_long(sums[half / 2 + 1]) <= dark_agree;
+        end
         total -= (half % 2 == 0) ? 2 * sums[half / 2] : sums[half / 2] + sums[half / 2 + 1];
         chain[found] = total;
         found++;
         half += width_halves;
       end
 
+      agreed = (found >= 2) && calm;
+      if (found < 2)
+        return (found == 0) ? 0 : chain[0];
+      low  = (chain[0] < chain[1]) ? chain[0] : chain[1];
+      high = (chain[0] < chain[1]) ? chain[1] : chain[0];
+      if (found == 2)
+        return chain[1];
       // median of three
-      if (found == 3) begin
-        longint low;
-        longint high;
-        low  = (chain[0] < chain[1]) ? chain[0] : chain[1];
-        high = (chain[0] < chain[1]) ? chain[1] : chain[0];
-        if (chain[2] < low)
-          return low;
-        if (chain[2] > high)
-          return high;
-        return chain[2];
-      end
-      if (found == 0)
-        return 0;
-      return chain[found - 1];
+      if (chain[2] < low)
+        return low;
+      if (chain[2] > high)
+        return high;
+      return chain[2];
     endfunction
 
     // predicted trailing edge of a recent peak at a lag
@@ -781,8 +796,13 @@ package gcr_model_pkg;
       if (region_of(lag, main_lag, trail_lag, width_halves) == REGION_DARK) begin
         int     y;
         longint base;
+        bit     agreed;
         y    = lag + width;
-        base = dark_base(sums, y, width_halves);
+        base = dark_base(sums, y, width_halves, agreed);
+        // No echo near the window and no agreeing chain: the falling edges
+        // are 0 on the sync trailing edge's flank and the words before it.
+        if (!dark_near && !agreed)
+          return (lag >= dark_seam) ? 0 : sums[lag];
         if (odd == 0)
           return sat_bits((base >>> 1) - sums[y], 24);
         return sat_bits(base - 2 * sums[y] - value[lag - 1], 24);
@@ -815,6 +835,8 @@ package gcr_model_pkg;
       longint    value [LAGS];
       triangle_t recent [RECENT];
       int        recent_count;
+      bit        mark_valid;
+      int        mark;
       int        cand_lag     [CANDIDATES];
       longint    cand_u       [CANDIDATES];
       bit        cand_between [CANDIDATES];
@@ -887,8 +909,31 @@ package gcr_model_pkg;
         return outcome;
       end
 
+      // dark region: the main window's first value, and the seam, the first
+      // lag of the run of falling words that ends at the sync trailing edge
+      // with a word at or below -(TH >>> 1)
+      begin
+        int     width;
+        int     odd;
+        longint first_value;
+        width = width_halves >>> 1;
+        odd   = width_halves & 1;
+        first_value = (odd == 0) ? sums[width] + sums[0] : sums[width + 1] + ((sums[1] + sums[0]) >>> 1);
+        dark_near  = abs_long(first_value) >= (threshold >>> NEAR_SHIFT);
+        dark_agree = threshold >>> 1;
+        dark_seam  = -1;
+        for (int l = 9; l <= trail_lag; l++) begin
+          if (sums[l] >= sums[l - 1])
+            dark_seam = -1;
+          else if (dark_seam < 0 && sums[l] <= -(threshold >>> 1))
+            dark_seam = l;
+        end
+      end
+
       // analysis values, peaks and candidates
       recent_count = 0;
+      mark_valid   = 0;
+      mark         = 0;
       cand_count   = 0;
       first        = max_int(main_lag + 3, 8);
       value[first - 1] = form_value(sums, value, recent, recent_count, first - 1, main_lag, trail_lag, width_halves);
@@ -916,6 +961,13 @@ package gcr_model_pkg;
         lag  = peak_lag(l, half, half_main);
         if (lag < main_lag + 10)
           continue;
+
+        // A peak within a lag and a half of the trailing edge of a resolved
+        // peak that found no place in the recent list is that trailing edge.
+        if (mark_valid && abs_long(2 * l - mark) <= 3) begin
+          mark_valid = 0;
+          continue;
+        end
 
         // A peak off a triangle's centre and of its sign can be what a rounder
         // edge leaves, so it must reach twice the triangles' sum to resolve.
@@ -963,6 +1015,10 @@ package gcr_model_pkg;
           recent[recent_count].height = sat_bits(((half == 0) ? u : sat_bits(u + sgn(u) * (slope >>> 1), 24)) >>> scale, 16);
           recent[recent_count].slope  = ((slope >>> scale) > 65535) ? 65535 : (slope >>> scale);
           recent_count++;
+        end else begin
+          // no place: the peak's trailing edge, c2 + Wc2, is marked
+          mark       = 2 * l + half + width_halves;
+          mark_valid = 1;
         end
 
         offer(cand_lag, cand_u, cand_between, cand_count, lag, kept(u), (half - half_main) & 1);

@@ -71,6 +71,7 @@ module gcr_tap_select
   localparam int FLANK_END  = 10;
   localparam int WC2_MIN    = 72;
   localparam int WC2_MAX    = 254;
+  localparam int NEAR_SHIFT = 4;
   // Candidates keep min(|u| >> b, 65535), and a set of at most three sums
   // below 2^18. Triangles keep 16-bit heights and slopes.
   localparam int MAG_W      = 16;
@@ -171,6 +172,8 @@ module gcr_tap_select
     logic [RECENT-1:0][11:0]          recent_centre;
     logic [RECENT-1:0][PART_W-1:0]    recent_height;
     logic [RECENT-1:0][PART_W-1:0]    recent_slope;
+    logic                             mark_valid;
+    logic [11:0]                      mark;
     logic [CANDIDATES-1:0]            cand_valid;
     logic [CANDIDATES-1:0][9:0]       cand_lag;
     logic [CANDIDATES-1:0]            cand_neg;
@@ -264,11 +267,15 @@ module gcr_tap_select
     K_CHAIN_LOW,
     K_CHAIN_HIGH,
     K_FLANK,
+    K_NEAR,
     K_NONE
   } kind_t;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     P_FLANK,
+    P_NEAR_PREV,
+    P_NEAR_WIN,
+    P_NEAR,
     P_Y,
     P_CHAIN,
     P_GAP,
@@ -283,6 +290,7 @@ module gcr_tap_select
     logic       scan;
     logic       phantom;
     logic       dark;
+    logic       seam;
     logic       window;
     logic       flank;
     logic [7:0] lag;
@@ -299,7 +307,10 @@ module gcr_tap_select
   logic        chain_high_q;
   logic        phantom_q;
   logic        issue_end_q;
+  logic        near_issued_q;
   logic [8:0]  scan_end;
+  logic [8:0]  seam_q;
+  logic        seam_valid_q;
 
   assign sel_rd_en_0    = read_en_q[0];
   assign sel_rd_en_1    = read_en_q[1];
@@ -360,8 +371,11 @@ module gcr_tap_select
   assign flank_word = 9'(10'(work_q.main_lag) + mirror_base - 10'(lag_q));
 
   // ---------------------------------------------------------------- slot order
+  // The first lag of the dark region reads the main window's first value,
+  // v(x + o), before its own words.
   function automatic phase_t after_flank(input region_t region);
-    return (region.dark) ? P_Y : (region.window && width_odd) ? P_WIN_PREV : (region.window) ? P_WIN : P_MAIN;
+    return (region.dark && !near_issued_q) ? (width_odd ? P_NEAR_PREV : P_NEAR_WIN)
+         : (region.dark) ? P_Y : (region.window && width_odd) ? P_WIN_PREV : (region.window) ? P_WIN : P_MAIN;
   endfunction
 
   function automatic phase_t first_phase(input region_t region);
@@ -391,15 +405,17 @@ module gcr_tap_select
       chain_high_q  <= 1'b0;
       phantom_q     <= 1'b0;
       issue_end_q   <= 1'b0;
+      near_issued_q <= 1'b0;
     end else begin
       read_en_q    <= '0;
       read_quiet_q <= 1'b0;
       read_tag_q   <= '0;
       phantom_q    <= 1'b0;
       if (begin_service) begin
-        lag_q       <= '0;
-        phase_q     <= P_MAIN;
-        issue_end_q <= 1'b0;
+        lag_q         <= '0;
+        phase_q       <= P_MAIN;
+        issue_end_q   <= 1'b0;
+        near_issued_q <= 1'b0;
       end else if (state_q == S_SCAN) begin
         read_en_q[channel_q] <= 1'b1;
         read_addr_q          <= lag_q;
@@ -416,6 +432,27 @@ module gcr_tap_select
             read_quiet_q <= 1'b1;
             read_tag_q   <= '{valid: 1'b1, kind: K_FLANK, default: '0};
             phase_q      <= after_flank(region_now);
+          end
+          // v(x + o): the window's words at lags o - 1 (o = 1) and o,
+          // then its own word at x + o
+          P_NEAR_PREV: begin
+            read_addr_q  <= 8'd0;
+            read_quiet_q <= 1'b1;
+            read_tag_q   <= '{valid: 1'b1, kind: K_WIN_PREV, default: '0};
+            phase_q      <= P_NEAR_WIN;
+          end
+          P_NEAR_WIN: begin
+            read_addr_q  <= 8'(width_odd);
+            read_quiet_q <= 1'b1;
+            read_tag_q   <= '{valid: 1'b1, kind: K_WIN, default: '0};
+            phase_q      <= P_NEAR;
+          end
+          P_NEAR: begin
+            read_addr_q   <= window_lo[7:0];
+            read_quiet_q  <= 1'b1;
+            read_tag_q    <= '{valid: 1'b1, kind: K_NEAR, window: 1'b1, default: '0};
+            near_issued_q <= 1'b1;
+            phase_q       <= P_Y;
           end
           P_Y: begin
             read_addr_q   <= 8'(lag_q + width_half);
@@ -461,7 +498,8 @@ module gcr_tap_select
           default: begin
             read_addr_q <= lag_q;
             read_tag_q  <= '{valid: 1'b1, kind: K_MAIN, scan: 1'b0, phantom: 1'b0,
-                             dark: region_now.dark, window: region_now.window, flank: region_now.flank, lag: lag_q};
+                             dark: region_now.dark, seam: !seam_valid_q || ({1'b0, lag_q} >= seam_q),
+                             window: region_now.window, flank: region_now.flank, lag: lag_q};
             lag_q       <= lag_q + 8'd1;
             issue_end_q <= (lag_q == 8'd255);
             phase_q     <= first_phase(region_next);
@@ -610,9 +648,22 @@ module gcr_tap_select
   logic signed [EST_W-1:0] flank_s_q;
   logic signed [EST_W+2:0] chain_step;
   logic signed [EST_W+2:0] chain_capped;
+  logic                    near_q;
+  logic                    agreed_q;
+  logic                    small_q;
+  logic                    word_small;
+  logic [EST_W-1:0]        thresh;
+  logic signed [EST_W+4:0] word_raw;
 
   assign chain_step   = chain_sum_q - ((cap_tag_q.kind == K_CHAIN) ? ((EST_W + 3)'(word) <<< 1) : (EST_W + 3)'(word));
   assign chain_capped = (chain_high_q2 <= chain_sum_q) ? chain_high_q2 : chain_sum_q;
+
+  // The chain agrees when it has two or three places and every word read
+  // at its second and third places lies within TH >>> 1 of 0. An echo lies
+  // near the window when |v(x + o)| >= TH >>> 4, v(x + o) being the window's
+  // value formed from the word at x + o and the window's correction.
+  assign word_small = ($signed({word[EST_W-1], word}) <= $signed({2'b00, thresh[EST_W-1:1]}))
+                   && ($signed({word[EST_W-1], word}) >= -$signed({2'b00, thresh[EST_W-1:1]}));
 
   always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
@@ -622,6 +673,13 @@ module gcr_tap_select
       chain_high_q2 <= '0;
       chain_taken_q <= '0;
       flank_s_q     <= '0;
+      near_q        <= 1'b0;
+      agreed_q      <= 1'b0;
+      small_q       <= 1'b0;
+    end else if (begin_service) begin
+      near_q        <= 1'b0;
+      agreed_q      <= 1'b0;
+      small_q       <= 1'b0;
     end else if (main_next) begin
       chain_low_q   <= (EST_W + 3)'(main_slope_now);
       chain_high_q2 <= (EST_W + 3)'(top_difference);
@@ -631,11 +689,16 @@ module gcr_tap_select
           side_y_q      <= word;
           chain_sum_q   <= '0;
           chain_taken_q <= '0;
+          small_q       <= 1'b1;
         end
         K_CHAIN_LOW: begin
           chain_sum_q <= chain_step;
+          if (chain_taken_q != 2'd0)
+            small_q <= small_q && word_small;
         end
         K_CHAIN, K_CHAIN_HIGH: begin
+          if (chain_taken_q != 2'd0)
+            small_q <= small_q && word_small;
           chain_sum_q   <= chain_step;
           chain_taken_q <= chain_taken_q + 2'd1;
           if (chain_taken_q == 2'd0) begin
@@ -648,6 +711,10 @@ module gcr_tap_select
         K_NONE: begin
           if (chain_taken_q == 2'd3)
             chain_sum_q <= (chain_low_q >= chain_capped) ? chain_low_q : chain_capped;
+          agreed_q <= chain_taken_q[1] && small_q;
+        end
+        K_NEAR: begin
+          near_q <= (word_raw >= $signed({5'd0, thresh >> NEAR_SHIFT})) || (word_raw <= -$signed({5'd0, thresh >> NEAR_SHIFT}));
         end
         K_WIN_PREV: begin
           side_y_q <= word;
@@ -681,7 +748,6 @@ module gcr_tap_select
   logic signed [EST_W-1:0] v_flank_s_q;
 
   logic signed [EST_W+4:0] dark_raw;
-  logic signed [EST_W+4:0] word_raw;
   logic [EST_W-1:0]        v_now;
   logic signed [EST_W+5:0] held_margin;
   logic                    held_now;
@@ -691,8 +757,13 @@ module gcr_tap_select
   assign dark_raw  = width_odd ? (EST_W + 5)'(chain_sum_q) - ((EST_W + 5)'(side_y_q) <<< 1) - (EST_W + 5)'($signed(v_q))
                                : ((EST_W + 5)'(chain_sum_q) >>> 1) - (EST_W + 5)'(side_y_q);
   assign word_raw  = (EST_W + 5)'(word) + (cap_tag_q.window ? (EST_W + 5)'(chain_high_q2) : (EST_W + 5)'(tri_sum_q));
+  // With no echo near the window and no agreeing chain, the dark region
+  // takes the word before the seam and 0 from it on.
+  logic signed [EST_W+4:0] dark_plain;
+
+  assign dark_plain = cap_tag_q.seam ? '0 : (EST_W + 5)'(word);
   assign v_now     = (cap_tag_q.scan || cap_tag_q.phantom) ? cap_word_q
-                   : sat24(32'(cap_tag_q.dark ? dark_raw : word_raw));
+                   : sat24(32'(!cap_tag_q.dark ? word_raw : (near_q || agreed_q) ? dark_raw : dark_plain));
 
   // Where v holds triangles, s + t with the sign of t and less than twice
   // it in size, more than a lag from a triangle's centre, is held: the
@@ -772,7 +843,6 @@ module gcr_tap_select
   // place are taken at Lm + 1, again for each later and larger main peak.
   // The trailing edge is sought from lag 8 on: one found before it gives a
   // width below the accepted range, and so does one missed there.
-  logic [EST_W-1:0]        thresh;
   logic [9:0]              peak_at;
   logic signed [EST_W:0]   main_slope_q;
   logic signed [EST_W+1:0] main_top_q;
@@ -821,10 +891,24 @@ module gcr_tap_select
       trail_half_q <= '0;
       scan_done_q  <= 1'b0;
       dark_lo_q    <= '0;
+      seam_q       <= '0;
+      seam_valid_q <= 1'b0;
     end else if (begin_service) begin
-      trail_set_q <= 1'b0;
-      scan_done_q <= 1'b0;
+      trail_set_q  <= 1'b0;
+      scan_done_q  <= 1'b0;
+      seam_valid_q <= 1'b0;
     end else begin
+      // The seam: the first lag, from lag 9 up to the sync trailing edge, of
+      // the run of falling words that ends there with a word at or below
+      // -(TH >>> 1). The scan's value is its word, and prev_v the word before.
+      if (mag_valid_q && mag_scan_q && (mag_lag_q >= 10'd9) && !trail_set_q && !trail_test) begin
+        if ($signed(mag_v_q) >= $signed(work_q.prev_v))
+          seam_valid_q <= 1'b0;
+        else if (!seam_valid_q && ($signed({mag_v_q[EST_W-1], mag_v_q}) + $signed({2'b00, thresh[EST_W-1:1]}) <= 0)) begin
+          seam_valid_q <= 1'b1;
+          seam_q       <= mag_lag_q[8:0];
+        end
+      end
       scan_done_q <= mag_valid_q && mag_scan_q && (mag_lag_q[8:0] == scan_end);
       if (trail_test) begin
         trail_set_q  <= 1'b1;
@@ -870,7 +954,23 @@ module gcr_tap_select
 
   assign peak_shift = $signed({peak_half[1], peak_half}) - $signed({work_q.half_main[1], work_q.half_main});
   assign peak_place = peak_at + 10'($signed(peak_shift >>> 1));
-  assign resolve_now = peak_found && !work_q.prev_held && (peak_place >= 10'(work_q.main_lag) + 10'd10);
+  // A peak within a lag of the mark, the trailing edge of a resolved peak
+  // that found no place in the recent list, is that trailing edge: it is
+  // not resolved, and it clears the mark.
+  // The test is made a stage early, on the value stage's lag less one,
+  // which is the lag that the peak stage decides next.
+  logic signed [13:0] mark_distance;
+  logic               mark_hit;
+
+  assign mark_distance = $signed({2'b00, v_lag_q, 1'b0}) - 14'sd2 - $signed({2'b00, work_q.mark});
+
+  always_ff @(posedge clk_g or negedge rst_n) begin
+    if (!rst_n)
+      mark_hit <= 1'b0;
+    else
+      mark_hit <= work_q.mark_valid && (mark_distance >= -14'sd3) && (mark_distance <= 14'sd3);
+  end
+  assign resolve_now = peak_found && !work_q.prev_held && (peak_place >= 10'(work_q.main_lag) + 10'd10) && !mark_hit;
 
   // Slope and height of the peak's triangle
   assign peak_fall   = (EST_W + 1)'(-mag_step_q);
@@ -1096,6 +1196,7 @@ module gcr_tap_select
         work_q.uncorr       <= 1'b0;
         work_q.cand_valid   <= '0;
         work_q.recent_valid <= '0;
+        work_q.mark_valid   <= 1'b0;
       end
 
       if (word_uncorr) begin
@@ -1136,6 +1237,13 @@ module gcr_tap_select
       end
 
       // ---------------------------------------------------------------- recent triangles
+      if (peak_found && (peak_place >= 10'(work_q.main_lag) + 10'd10) && mark_hit) begin
+        work_q.mark_valid <= 1'b0;
+      end
+      if (resolved_valid_q && !resolved_store_q) begin
+        work_q.mark_valid <= 1'b1;
+        work_q.mark       <= resolved_centre_q;
+      end
       if (resolved_valid_q && resolved_store_q) begin
         work_q.recent_valid[resolved_slot_q]  <= 1'b1;
         work_q.recent_centre[resolved_slot_q] <= resolved_centre_q;

@@ -3872,10 +3872,32 @@ module lufira_gcr_tb #(
       check_failed_estimates(c, ghost_lines / video[c].field_lines());
   endtask
 
-  // One echo a channel from the plusargs, +gain on channel 0 and -gain on
-  // channel 1, at +delay, on pulses of +pulse samples for +fields fields.
-  // The verdict is the residual alone, and each channel prints one line for
-  // the sweep's table.
+  // Echoes of a sweep run from a plusarg: delay:gain pairs joined by commas.
+  task automatic sweep_echoes(input string text, output int delays [$], output int gains [$]);
+    int    start;
+    int    delay;
+    int    gain;
+    string part;
+    delays.delete();
+    gains.delete();
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        part = text.substr(start, i - 1);
+        if ($sscanf(part, "%d:%d", delay, gain) != 2 || delay < 1 || gain == 0)
+          fail($sformatf("sel_sweep: an echo is delay:gain with a gain in 1/256, not '%s' in '%s'", part, text));
+        delays.push_back(delay);
+        gains.push_back(gain);
+        start = i + 1;
+      end
+    end
+  endtask
+
+  // A sweep run from the plusargs: one echo a channel, +gain on channel 0
+  // and -gain on channel 1, at +delay; or the echoes of +echoes0 and
+  // +echoes1, as delay:gain pairs. Sync pulses of +pulse samples, +fields
+  // fields. The verdict is the residual alone, and each channel prints one
+  // line for the sweep's table.
   task automatic run_sel_sweep();
     int    delay;
     int    gain;
@@ -3888,13 +3910,21 @@ module lufira_gcr_tb #(
     int    value    [3];
     bit    paired   [3];
     string placed   [2];
+    string lists    [2];
+    string delays   [2];
+    string gains    [2];
     string misses;
 
-    if (!$value$plusargs("delay=%d", delay) || !$value$plusargs("gain=%d", gain) ||
-        !$value$plusargs("pulse=%f", pulse) || !$value$plusargs("fields=%d", fields))
-      fail("sel_sweep needs +delay, +gain, +pulse and +fields");
+    if (!$value$plusargs("pulse=%f", pulse) || !$value$plusargs("fields=%d", fields))
+      fail("sel_sweep needs +pulse and +fields");
     if (pulse * 2.0 != real'($rtoi(pulse * 2.0)) || fields < 2)
       fail($sformatf("sel_sweep needs a pulse of whole or half samples and two fields or more, not %0.2f and %0d", pulse, fields));
+    if ($value$plusargs("echoes0=%s", lists[0]) && $value$plusargs("echoes1=%s", lists[1])) begin
+    end else if ($value$plusargs("delay=%d", delay) && $value$plusargs("gain=%d", gain)) begin
+      lists[0] = $sformatf("%0d:%0d", delay, gain);
+      lists[1] = $sformatf("%0d:%0d", delay, -gain);
+    end else
+      fail("sel_sweep needs +delay and +gain, or +echoes0 and +echoes1");
 
     new_video(10, 40);
     ghost_derived = 1;
@@ -3908,15 +3938,20 @@ module lufira_gcr_tb #(
       video[c].bar_width    = 16;
       video[c].noise        = 0;
       ghost_mu[c]    = 16;
-      ghost_delay[c] = '{delay};
-      ghost_gain[c]  = '{(c == 0) ? gain : -gain};
+      sweep_echoes(lists[c], ghost_delay[c], ghost_gain[c]);
       ghost_half_delay[c].delete();
       ghost_half_gain[c].delete();
+      delays[c] = "";
+      gains[c]  = "";
+      foreach (ghost_delay[c][k]) begin
+        delays[c] = {delays[c], (k > 0) ? "/" : "", $sformatf("%0d", ghost_delay[c][k])};
+        gains[c]  = {gains[c], (k > 0) ? "/" : "", $sformatf("%0d", ghost_gain[c][k])};
+      end
     end
     ghost_pulse = $rtoi(pulse * 2.0);
     ghost_lines = fields * video[0].field_lines();
-    $display("sel_sweep: TAPS %0d, sync pulse of %0.1f samples, echo %0d/256 at %0d, %0d fields",
-             TAPS, pulse, gain, delay, fields);
+    $display("sel_sweep: TAPS %0d, sync pulse of %0.1f samples, echoes %s and %s, %0d fields",
+             TAPS, pulse, lists[0], lists[1], fields);
     peak_start();
     for (int c = 0; c < 2; c++)
       read_groups(c, used[c], loaded, value, paired, placed[c]);
@@ -3924,7 +3959,7 @@ module lufira_gcr_tb #(
     peak_finish(residual, limit);
     misses = "";
     for (int c = 0; c < 2; c++) begin
-      $display("SWEEP %4d %6.1f %6d %5d %9.1f %9.1f  %s %s", TAPS, pulse, delay, ghost_gain[c][0],
+      $display("SWEEP %4d %6.1f %6s %5s %9.1f %9.1f  %s %s", TAPS, pulse, delays[c], gains[c],
                residual[c], limit[c], (residual[c] > limit[c]) ? "miss " : "pass ",
                placed[c].substr(1, placed[c].len() - 1));
       if (residual[c] > limit[c])
@@ -4028,6 +4063,9 @@ module lufira_gcr_tb #(
       "sel_pair":  run_peak_series("pair", 6);
       "sel_half":  run_peak_series("half", 2);
       "sel_flank": run_peak_series("flank", 2);
+      "sel_wide":  run_peak_series("wide", 3);
+      "sel_chain": run_peak_series("chain", 2);
+      "sel_three": run_peak_series("three", 2);
       "sel_narrow": run_sel_narrow();
       "sel_sweep": run_sel_sweep();
       "status":    run_status();
