@@ -33,6 +33,20 @@ PEAK_RUNS_TAPS := \
   sel_narrow:+test=sel_narrow,+seed=24,-G,TAPS=4,+define+GCR_TB_SET_TAPS
 PEAK_NAMES := $(foreach run,$(PEAK_RUNS) $(PEAK_RUNS_TAPS),$(firstword $(subst :, ,$(run))))
 
+# The runs of release 4.4's peak analysis: one echo on sync pulses of 60
+# and 100 samples, two echoes at the places of one dark-region chain, and
+# three echoes within one sync width. Each must fail on release 4.3's RTL.
+PEAK44_RUNS := \
+  sel_wide_1:+test=sel_wide,+case=1,+seed=26 \
+  sel_wide_2:+test=sel_wide,+case=2,+seed=26 \
+  sel_chain_1:+test=sel_chain,+case=1,+seed=26 \
+  sel_chain_2:+test=sel_chain,+case=2,+seed=26 \
+  sel_three_1:+test=sel_three,+case=1,+seed=26 \
+  sel_three_2:+test=sel_three,+case=2,+seed=26
+PEAK44_RUNS_TAPS := \
+  sel_wide_3:+test=sel_wide,+case=3,+seed=26,-G,TAPS=4,+define+GCR_TB_SET_TAPS
+PEAK44_NAMES := $(foreach run,$(PEAK44_RUNS) $(PEAK44_RUNS_TAPS),$(firstword $(subst :, ,$(run))))
+
 CORRECTED_RUNS := \
   est_clear_a:+test=est_clear_a,+seed=21 \
   est_clear_b:+test=est_clear_b,+seed=21 \
@@ -48,14 +62,16 @@ CORRECTED_RUNS := \
   sel_slope_1:+test=sel_slope,+case=1,+seed=23 \
   sel_slope_2:+test=sel_slope,+case=2,+seed=23 \
   reset_transfer:+test=reset_transfer,+seed=21 \
-  $(PEAK_RUNS)
+  $(PEAK_RUNS) \
+  $(PEAK44_RUNS)
 CORRECTED_RUNS_TAPS := \
   sel_near:+test=sel_near,+seed=23,-G,TAPS=4,+define+GCR_TB_SET_TAPS \
-  $(PEAK_RUNS_TAPS)
+  $(PEAK_RUNS_TAPS) \
+  $(PEAK44_RUNS_TAPS)
 
 CORRECTED_PERIOD ?= 6.25
 
-.PHONY: corrected corrected-rtl corrected-netlist corrected-release-4-0 corrected-release-4-2
+.PHONY: corrected corrected-rtl corrected-netlist corrected-release-4-0 corrected-release-4-2 corrected-release-4-3
 
 corrected: corrected-rtl corrected-netlist
 
@@ -96,7 +112,7 @@ corrected-netlist:
 # and model: every run of release 4.2 must fail. Release 4.0 already places
 # some peak runs' echoes (sel_flank_1), so they are left to release 4.2.
 CORRECTED_OLD_RTL = $(CORRECTED_DIR)/release_4_0/rtl
-CORRECTED_OLD_RUNS = $(filter-out $(PEAK_RUNS) $(PEAK_RUNS_TAPS),$(CORRECTED_RUNS) $(CORRECTED_RUNS_TAPS))
+CORRECTED_OLD_RUNS = $(filter-out $(PEAK_RUNS) $(PEAK_RUNS_TAPS) $(PEAK44_RUNS) $(PEAK44_RUNS_TAPS),$(CORRECTED_RUNS) $(CORRECTED_RUNS_TAPS))
 
 corrected-release-4-0:
 	@test -n "$(RTL_FILES)" || { echo "corrected-release-4-0: no RTL files from $(DESIGN_JSON)"; exit 1; }
@@ -108,11 +124,13 @@ corrected-release-4-0:
 	@echo "corrected-release-4-0: $(words $(CORRECTED_OLD_RUNS)) runs FAIL on release 4.0's RTL"
 
 # Release 4.2's RTL and model from the repository's history, with today's
-# testbench: release 4.2's own runs must pass and the peak runs must fail.
+# testbench: release 4.2's own runs must pass and release 4.3's peak runs
+# must fail. Release 4.4's runs are left to release 4.3's target.
 # The model goes with its RTL, so that a peak run fails at its own check and
 # not at the first sample that today's model places differently.
 CORRECTED_4_2     ?= 7711627
 CORRECTED_4_2_DIR  = $(CORRECTED_DIR)/release_4_2
+CORRECTED_4_2_RUNS = $(filter-out $(PEAK44_RUNS) $(PEAK44_RUNS_TAPS),$(CORRECTED_RUNS) $(CORRECTED_RUNS_TAPS))
 
 corrected-release-4-2: CORRECTED_BENCH = $(CORRECTED_4_2_DIR)/model/gcr_model.sv $(FLOW_ROOT)/tb/gcr_tb_pkg.sv $(FLOW_ROOT)/tb/lufira_gcr_tb.sv
 
@@ -123,8 +141,26 @@ corrected-release-4-2:
 	cd $(FLOW_ROOT) && for file in $(notdir $(RTL_FILES)); do \
 	  git show $(CORRECTED_4_2):rtl/$$file > $(CORRECTED_4_2_DIR)/rtl/$$file || exit 1; done
 	cd $(FLOW_ROOT) && git show $(CORRECTED_4_2):model/gcr_model.sv > $(CORRECTED_4_2_DIR)/model/gcr_model.sv
-	$(call corrected_loop,$(CORRECTED_4_2_DIR),$(addprefix $(CORRECTED_4_2_DIR)/rtl/,$(notdir $(RTL_FILES))),$(CORRECTED_RUNS) $(CORRECTED_RUNS_TAPS),0,$(PEAK_NAMES))
-	@echo "corrected-release-4-2: $(words $(CORRECTED_RUNS) $(CORRECTED_RUNS_TAPS)) runs on release 4.2's RTL, $(words $(PEAK_NAMES)) of them FAIL as they must"
+	$(call corrected_loop,$(CORRECTED_4_2_DIR),$(addprefix $(CORRECTED_4_2_DIR)/rtl/,$(notdir $(RTL_FILES))),$(CORRECTED_4_2_RUNS),0,$(PEAK_NAMES))
+	@echo "corrected-release-4-2: $(words $(CORRECTED_4_2_RUNS)) runs on release 4.2's RTL, $(words $(PEAK_NAMES)) of them FAIL as they must"
+
+# Release 4.3's RTL and model from the repository's history, with today's
+# testbench: the earlier releases' runs must pass and release 4.4's peak
+# runs must fail.
+CORRECTED_4_3     ?= a0f14f7
+CORRECTED_4_3_DIR  = $(CORRECTED_DIR)/release_4_3
+
+corrected-release-4-3: CORRECTED_BENCH = $(CORRECTED_4_3_DIR)/model/gcr_model.sv $(FLOW_ROOT)/tb/gcr_tb_pkg.sv $(FLOW_ROOT)/tb/lufira_gcr_tb.sv
+
+corrected-release-4-3:
+	@test -n "$(RTL_FILES)" || { echo "corrected-release-4-3: no RTL files from $(DESIGN_JSON)"; exit 1; }
+	rm -rf $(CORRECTED_4_3_DIR)
+	mkdir -p $(CORRECTED_4_3_DIR)/rtl $(CORRECTED_4_3_DIR)/model
+	cd $(FLOW_ROOT) && for file in $(notdir $(RTL_FILES)); do \
+	  git show $(CORRECTED_4_3):rtl/$$file > $(CORRECTED_4_3_DIR)/rtl/$$file || exit 1; done
+	cd $(FLOW_ROOT) && git show $(CORRECTED_4_3):model/gcr_model.sv > $(CORRECTED_4_3_DIR)/model/gcr_model.sv
+	$(call corrected_loop,$(CORRECTED_4_3_DIR),$(addprefix $(CORRECTED_4_3_DIR)/rtl/,$(notdir $(RTL_FILES))),$(CORRECTED_RUNS) $(CORRECTED_RUNS_TAPS),0,$(PEAK44_NAMES))
+	@echo "corrected-release-4-3: $(words $(CORRECTED_RUNS) $(CORRECTED_RUNS_TAPS)) runs on release 4.3's RTL, $(words $(PEAK44_NAMES)) of them FAIL as they must"
 
 # ============================================================================
 # Peak analysis sweep
@@ -177,3 +213,83 @@ selector-sweep:
 	awk 'NR > 1 && $$7 != "pass"' $(SWEEP_TABLE) | head -40; \
 	echo "selector-sweep: $$cases cases, $$misses missed, table in $(SWEEP_TABLE)"; \
 	test $$cases = $$((2 * $(words $(SWEEP_RUNS)))) && test $$misses = 0
+
+# ============================================================================
+# Peak analysis sweeps of release 4.4
+# ============================================================================
+
+# scripts/sweep_sets.py lists the runs of each set: one echo at every delay
+# from W - 4 to 300 on pulses of 36 to 127 samples at TAPS 9 and 4 (wide),
+# echo pairs one and two widths apart (pairs), and random sets of three
+# echoes within one width (triples). Each channel of a run is one case and
+# one line of the set's table, and must reach the residual limit of the
+# peak runs. The triples run on release 4.2's RTL and model too: a set
+# that release 4.2 brings to its limit must reach it here. Not part of CI.
+SWEEP44_SETS    := wide pairs triples
+SWEEP44_DIR     ?= $(FLOW_ROOT)/build/corrected/sweep44
+SWEEP44_TRIPLES ?= 120
+
+.PHONY: selector-sweeps $(addprefix selector-sweep-,$(SWEEP44_SETS))
+
+selector-sweeps: $(addprefix selector-sweep-,$(SWEEP44_SETS))
+
+# $(1) set, $(2) folder, $(3) design files, $(4) model. Runs every run of
+# the set with SWEEP_JOBS side by side and writes the set's table.
+define sweep44_runs
+	rm -rf $(2); mkdir -p $(2)
+	python3 $(FLOW_ROOT)/scripts/sweep_sets.py $(1) --count $(SWEEP44_TRIPLES) > $(2)/runs.txt
+	printf '%s\n' $(3) $(4) $(FLOW_ROOT)/tb/gcr_tb_pkg.sv $(FLOW_ROOT)/tb/lufira_gcr_tb.sv \
+	  $(foreach model,$(GATE_MODELS),-v $(model)) +define+FUNCTIONAL > $(2)/files.txt
+	SIM_EXE=$(SIM_EXE) SWEEP_PERIOD=$(CORRECTED_PERIOD) xargs -P $(SWEEP_JOBS) -L 1 \
+	  $(FLOW_ROOT)/tools/sweep_run.sh $(2) $(2)/files.txt < $(2)/runs.txt
+	{ printf '%4s %6s %12s %12s %9s %9s  %-5s %s\n' TAPS pulse delays gains residual limit check groups; \
+	  while read name taps pulse first second; do \
+	    dir=$(2)/$$name; \
+	    if [ "$$(cat $$dir/sim.status 2>/dev/null)" = 0 ] || grep -q '^SWEEP .* miss ' $$dir/sim.log 2>/dev/null; then \
+	      sed -n 's/^SWEEP //p' $$dir/sim.log; \
+	    else \
+	      message=$$(grep -m1 -o 'BENCH FAIL.*' $$dir/sim.log 2>/dev/null || tail -1 $$dir/sim.log 2>/dev/null || echo 'no log'); \
+	      for echoes in $$first $$second; do \
+	        printf '%4s %6s %12s %12s %9s %9s  %-5s %s %s\n' $$taps $$pulse "$$echoes" - - - error "$$name:" "$$message"; \
+	      done; \
+	    fi; \
+	  done < $(2)/runs.txt; } > $(2).txt
+endef
+
+# The table must hold two lines a run, each one a pass.
+define sweep44_verdict
+	@runs=$$(wc -l < $(2)/runs.txt); cases=$$(($$(wc -l < $(2).txt) - 1)); \
+	misses=$$(awk 'NR > 1 && $$7 != "pass"' $(2).txt | wc -l); \
+	awk 'NR > 1 && $$7 != "pass"' $(2).txt | head -40; \
+	echo "selector-sweep-$(1): $$cases cases, $$misses missed, table in $(2).txt"; \
+	test $$cases = $$((2 * runs)) && test $$misses = 0
+endef
+
+selector-sweep-wide selector-sweep-pairs:
+	@test -n "$(SWEEP_RTL)" || { echo "$@: no RTL files from $(DESIGN_JSON)"; exit 1; }
+	$(call sweep44_runs,$(subst selector-sweep-,,$@),$(SWEEP44_DIR)/$(subst selector-sweep-,,$@),$(SWEEP_RTL),$(FLOW_ROOT)/model/gcr_model.sv)
+	$(call sweep44_verdict,$(subst selector-sweep-,,$@),$(SWEEP44_DIR)/$(subst selector-sweep-,,$@))
+
+# The triples on this design and on release 4.2's. A set lost here is one
+# whose line passes on release 4.2 and misses on this design.
+SWEEP44_4_2 = $(SWEEP44_DIR)/release_4_2
+
+selector-sweep-triples:
+	@test -n "$(SWEEP_RTL)" || { echo "$@: no RTL files from $(DESIGN_JSON)"; exit 1; }
+	rm -rf $(SWEEP44_4_2)/rtl $(SWEEP44_4_2)/model; mkdir -p $(SWEEP44_4_2)/rtl $(SWEEP44_4_2)/model
+	cd $(FLOW_ROOT) && for file in $(notdir $(SWEEP_RTL)); do \
+	  git show $(CORRECTED_4_2):rtl/$$file > $(SWEEP44_4_2)/rtl/$$file || exit 1; done
+	cd $(FLOW_ROOT) && git show $(CORRECTED_4_2):model/gcr_model.sv > $(SWEEP44_4_2)/model/gcr_model.sv
+	$(call sweep44_runs,triples,$(SWEEP44_DIR)/triples,$(SWEEP_RTL),$(FLOW_ROOT)/model/gcr_model.sv)
+	$(call sweep44_runs,triples,$(SWEEP44_4_2)/triples,$(addprefix $(SWEEP44_4_2)/rtl/,$(notdir $(SWEEP_RTL))),$(SWEEP44_4_2)/model/gcr_model.sv)
+	@here=$(SWEEP44_DIR)/triples.txt; old=$(SWEEP44_4_2)/triples.txt; \
+	sets=$$(($$(wc -l < $$here) - 1)); \
+	test $$sets = $$((2 * $$(wc -l < $(SWEEP44_DIR)/triples/runs.txt))) && test $$(($$(wc -l < $$old) - 1)) = $$sets \
+	  || { echo "selector-sweep-triples: a table is short"; exit 1; }; \
+	paste -d '|' $$old $$here | awk -F'|' 'NR > 1 { split($$1, a, " "); split($$2, b, " "); \
+	  if (a[3] != b[3] || a[4] != b[4]) { print "sets differ: " $$0; bad++ } \
+	  if (a[7] == "pass") old++; if (b[7] == "pass") new++; \
+	  if (a[7] == "pass" && b[7] != "pass") { print "lost: " $$2; lost++ } \
+	  if (b[7] == "error" || a[7] == "error") { print "error: " $$0; bad++ } } \
+	  END { printf "selector-sweep-triples: %d sets, %d reach the limit on release 4.2, %d here, %d lost\n", NR - 1, old, new, lost; \
+	        exit (lost + bad > 0) }'
