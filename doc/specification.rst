@@ -324,7 +324,7 @@ what is left, the analysis value ``v(L)`` of each lag ``L``.
      third places (both words at an odd half lag) has
      ``|s| <= TH >>> 1``. An echo lies
      near the window when the window's first value ``v(x + o)``, formed
-     as below, has ``|v(x + o)| >= TH >>> 4``. With such an echo, or
+     as in the main window, has ``|v(x + o)| >= TH >>> 4``. With such an echo, or
      where the chain agrees, ``v(L) = b - s(y)`` when ``o = 0``, and
      ``v(L) = 2 (b - s(y)) - v(L - 1)`` when ``o = 1``. Otherwise
      ``v(L) = s(L)`` before the seam and 0 from it on. The seam is the
@@ -408,8 +408,8 @@ below ``TH / 2`` and ``s`` is taken as it is, so an echo in the lags far
 from the window, or its flank, stays in ``v``. An echo one or two widths
 after the dark region, and two echoes at the chain's places, therefore
 leave the dark region empty rather than resolving their trailing edges as
-echoes there, and the chain does not need its places in pass 0, which
-pulses of 53 samples or more leave out. With ``o = 1`` a trailing edge is
+echoes there, and this needs no chain place in pass 0, which pulses of 53
+samples or more leave out. With ``o = 1`` a trailing edge is
 the mean of two lags of ``q``, so the chain's value is formed lag by lag
 from the one before.
 
@@ -439,10 +439,10 @@ the main peak's flank alone. With ``TAPS`` of 8 or more the near group
 covers every delay up to 9 and rule 6 does not apply.
 
 The triangles take a falling edge of the picture to have the shape of
-the main peak's. An echo in the dark region near the window leaves the
-chain's value in ``v``, which misplaces it when a second echo lies one
-width after it (where ``s(y)`` holds both) and, with pulses of 53 samples
-or more, when nothing else in pass 0 tells the two apart. A fourth
+the main peak's. An echo in the dark region near the window takes the
+chain's value, which misplaces it when a second echo lies one width after
+it (``s(y)`` holds both) and no chain place in pass 0 tells the two
+apart, as with pulses of 53 samples or more. A fourth
 resolved peak within one width takes the mark from the third, whose
 trailing edge is then resolved. With ``TAPS`` of 7 or less and pulses of
 80 samples or more, an echo ten or eleven samples before the sync width,
