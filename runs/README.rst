@@ -84,6 +84,11 @@ R13    L11 = L11e, 6.25 ns  SIGNOFF PASS          +0.801 (sign-off)   0      +0.
 R14    L11, 5.555 ns        stopped (memory)      n/a                 n/a    n/a             0         n/a          2.234           ``release_4_3.rst``
 R15    L11, 5.555 ns        SIGNOFF OPEN          +0.106 (sign-off)   0      +0.062          0         0            2.234           ``release_4_3.rst``
 G11    L11, clone, 6.25 ns  PASS, ``--release``   +0.801 (sign-off)   0      +0.062          0         0            2.234           ``release_4_3.rst``
+L12a   4.4 rules, mark      sign-off timing       +0.849 / +0.154     0      +0.073          n/a       n/a          2.259 (est.)    ``release_4_4.rst``
+L12b   ``114832f``          sign-off timing       +0.903 / +0.208     0      +0.086          0         0 (router)   2.254           ``release_4_4.rst``
+R16    L12 = L12b, 6.25 ns  SIGNOFF PASS          +0.903 (sign-off)   0      +0.086          0         0            2.254           ``release_4_4.rst``
+G12    L12, clone, both     PASS, ``--release``;  +0.903 / +0.208     0      +0.086          0         0            2.254           ``release_4_4.rst``
+       grades               fast OPEN
 =====  ===================  ====================  ==================  =====  ==============  ========  ===========  ==============  =========================
 
 H0 to H6 are the layout runs of release 2.0, one change at a time, each
@@ -129,6 +134,17 @@ run at the standard grade with ``--record``, and G10 a whole ``make
 signoff`` on a clean clone, both grades in turn: the standard grade passed
 with ``--release`` and every own check, and the fast grade was SIGNOFF
 OPEN with its two listed checks (``release_4_2.rst``).
+
+L12a and L12b are the layout runs of release 4.4, built in main's build
+with partial sign-off runs (placement and size; slack and electrical at
+both grades); L12a's area is its placement figure plus the SRAMs' 0.537
+mm2 (est.), and its routing was not checked. L12 is L12b, rebuilt bit for
+bit (DEF md5 ``c6ead29c``) on clean clones. R16 is L12's whole sign-off
+run at the standard grade with ``--record`` on a clean clone of
+``ea4babb``, and G12 a whole ``make signoff`` as one command on a clean
+clone of ``9b0c3e8``: the standard grade passed with ``--release`` and
+every own check, and the fast grade was SIGNOFF OPEN with its two listed
+checks (``release_4_4.rst``).
 
 L11a to L11e are the layout runs of release 4.3, each built from a copy
 of the tree, with partial sign-off runs (placement, slack at both grades,
