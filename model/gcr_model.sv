@@ -363,6 +363,7 @@ package gcr_model_pkg;
     // edge's flank, and the threshold the chain's sums agree within
     bit          dark_near;
     int          dark_seam;
+    int          dark_half_main;
     longint      dark_agree;
     bit          failing;
     bit          line_scheduled;
@@ -590,6 +591,11 @@ package gcr_model_pkg;
       longint slope;
     } triangle_t;
 
+    // the last resolved peak's triangle, for its falling side in the dark
+    // region
+    triangle_t side_peak;
+    bit        side_valid;
+
     function bit assign_groups(input  int count_members,
                                input  int delay [3],
                                input  bit between [3],
@@ -692,9 +698,10 @@ package gcr_model_pkg;
 
     // falling edge at lag y of the dark region in half units, from the
     // trailing edges one, two and three widths later; agreed is set when two
-    // or three places exist and every word at the second and third lies
-    // within dark_agree of 0
-    function longint dark_base(ref longint sums [LAGS], input int y, input int width_halves, output bit agreed);
+    // or three places exist and every word at them lies within dark_agree of
+    // 0; places is the number of places in pass 0
+    function longint dark_base(ref longint sums [LAGS], input int y, input int width_halves, output bit agreed,
+                               output int places);
       longint chain [3];
       longint total;
       longint low;
@@ -710,11 +717,9 @@ package gcr_model_pkg;
         // both lags in pass 0
         if ((half + 1) / 2 > 255)
           break;
-        if (j > 0) begin
-          calm &= abs_long(sums[half / 2]) <= dark_agree;
-          if (half % 2 != 0)
-            calm &= abs_long(sums[half / 2 + 1]) <= dark_agree;
-        end
+        calm &= abs_long(sums[half / 2]) <= dark_agree;
+        if (half % 2 != 0)
+          calm &= abs_long(sums[half / 2 + 1]) <= dark_agree;
         total -= (half % 2 == 0) ? 2 * sums[half / 2] : sums[half / 2] + sums[half / 2 + 1];
         chain[found] = total;
         found++;
@@ -722,6 +727,7 @@ package gcr_model_pkg;
       end
 
       agreed = (found >= 2) && calm;
+      places = found;
       if (found < 2)
         return (found == 0) ? 0 : chain[0];
       low  = (chain[0] < chain[1]) ? chain[0] : chain[1];
@@ -795,14 +801,28 @@ package gcr_model_pkg;
       // dark region
       if (region_of(lag, main_lag, trail_lag, width_halves) == REGION_DARK) begin
         int     y;
+        int     places;
         longint base;
         bit     agreed;
         y    = lag + width;
-        base = dark_base(sums, y, width_halves, agreed);
-        // No echo near the window and no agreeing chain: the falling edges
-        // are 0 on the sync trailing edge's flank and the words before it.
-        if (!dark_near && !agreed)
+        base = dark_base(sums, y, width_halves, agreed, places);
+        // No echo near the window and no agreeing chain: the last resolved
+        // peak's falling side where it reaches, else the words before the
+        // seam and 0 from it on.
+        if (!dark_near && !agreed) begin
+          if (side_valid && (2 * lag - side_peak.centre <= TRIANGLE_REACH) && (2 * lag - side_peak.centre >= -TRIANGLE_REACH))
+            return triangle(side_peak, lag, 0);
           return (lag >= dark_seam) ? 0 : sums[lag];
+        end
+        // An echo near the window and no chain place in pass 0: the sync
+        // trailing edge's flank is the main peak's side, mirrored.
+        if (places == 0) begin
+          int mirror;
+          mirror = 4 * main_lag + 2 * dark_half_main + width_halves - 2 * lag;
+          if (mirror % 2 == 0)
+            return sat_bits(sums[lag] + sums[mirror / 2], 24);
+          return sat_bits(sums[lag] + ((sums[mirror / 2] + sums[mirror / 2 + 1]) >>> 1), 24);
+        end
         if (odd == 0)
           return sat_bits((base >>> 1) - sums[y], 24);
         return sat_bits(base - 2 * sums[y] - value[lag - 1], 24);
@@ -920,6 +940,7 @@ package gcr_model_pkg;
         odd   = width_halves & 1;
         first_value = (odd == 0) ? sums[width] + sums[0] : sums[width + 1] + ((sums[1] + sums[0]) >>> 1);
         dark_near  = abs_long(first_value) >= (threshold >>> NEAR_SHIFT);
+        dark_half_main = half_main;
         dark_agree = threshold >>> 1;
         dark_seam  = -1;
         for (int l = 9; l <= trail_lag; l++) begin
@@ -932,6 +953,7 @@ package gcr_model_pkg;
 
       // analysis values, peaks and candidates
       recent_count = 0;
+      side_valid   = 0;
       mark_valid   = 0;
       mark         = 0;
       cand_count   = 0;
@@ -970,7 +992,8 @@ package gcr_model_pkg;
         end
 
         // A peak off a triangle's centre and of its sign can be what a rounder
-        // edge leaves, so it must reach twice the triangles' sum to resolve.
+        // edge leaves, where the word holds less than the triangles remove, so
+        // it resolves only where the word has the triangles' sign too.
         if (region_of(l, main_lag, trail_lag, width_halves) == REGION_OTHER) begin
           longint covered;
           bit     off_centre;
@@ -987,7 +1010,7 @@ package gcr_model_pkg;
                 off_centre = 1;
             end
           end
-          if (off_centre && sgn(covered) == sgn(sums[l] + covered) && abs_long(sums[l] + covered) < 2 * abs_long(covered))
+          if (off_centre && sgn(covered) == sgn(sums[l] + covered) && abs_long(sums[l] + covered) <= abs_long(covered))
             continue;
         end
 
@@ -1010,10 +1033,12 @@ package gcr_model_pkg;
           end
           recent_count = kept;
         end
+        side_peak.centre = 2 * l + half;
+        side_peak.height = sat_bits(((half == 0) ? u : sat_bits(u + sgn(u) * (slope >>> 1), 24)) >>> scale, 16);
+        side_peak.slope  = ((slope >>> scale) > 65535) ? 65535 : (slope >>> scale);
+        side_valid       = 1;
         if (recent_count < RECENT) begin
-          recent[recent_count].centre = 2 * l + half;
-          recent[recent_count].height = sat_bits(((half == 0) ? u : sat_bits(u + sgn(u) * (slope >>> 1), 24)) >>> scale, 16);
-          recent[recent_count].slope  = ((slope >>> scale) > 65535) ? 65535 : (slope >>> scale);
+          recent[recent_count] = side_peak;
           recent_count++;
         end else begin
           // no place: the peak's trailing edge, c2 + Wc2, is marked

@@ -291,6 +291,7 @@ module gcr_tap_select
     logic       phantom;
     logic       dark;
     logic       seam;
+    logic       mirror;
     logic       window;
     logic       flank;
     logic [7:0] lag;
@@ -305,6 +306,7 @@ module gcr_tap_select
   logic [10:0] chain_pos_q;
   logic [1:0]  chain_count_q;
   logic        chain_high_q;
+  logic        mirror_read_q;
   logic        phantom_q;
   logic        issue_end_q;
   logic        near_issued_q;
@@ -383,14 +385,22 @@ module gcr_tap_select
   endfunction
 
   // A chain position is read while both of its words lie in pass 0, for
-  // three positions at most. A gap follows the chain, for its median.
+  // three positions at most; a lag with none reads the mirror half lag
+  // through the same slots. A gap follows the chain, for its median.
   logic [10:0] chain_first;
   logic [10:0] chain_next;
   logic        chain_more;
 
   assign chain_first = {2'b00, lag_q, 1'b0} + {2'b00, width_half, 1'b0} + 11'(work_q.width2);
   assign chain_next  = chain_pos_q + 11'(work_q.width2);
-  assign chain_more  = (chain_next <= 11'd510) && (chain_count_q != 2'd2);
+  assign chain_more  = (chain_next <= 11'd510) && (chain_count_q != 2'd2) && !mirror_read_q;
+
+  // With no chain position in pass 0, the dark region's lag reads the main
+  // peak's side at its mirror half lag 4 Lm + 2 hm + Wc2 - 2 L, which is
+  // 2 (Lm + k) - o with Lm + k the flank's word, through the chain's reads.
+  logic [10:0] mirror_pos;
+
+  assign mirror_pos = {2'b00, flank_word, 1'b0} - 11'(width_odd);
 
   always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
@@ -403,6 +413,7 @@ module gcr_tap_select
       chain_pos_q   <= '0;
       chain_count_q <= '0;
       chain_high_q  <= 1'b0;
+      mirror_read_q <= 1'b0;
       phantom_q     <= 1'b0;
       issue_end_q   <= 1'b0;
       near_issued_q <= 1'b0;
@@ -458,10 +469,11 @@ module gcr_tap_select
             read_addr_q   <= 8'(lag_q + width_half);
             read_quiet_q  <= 1'b1;
             read_tag_q    <= '{valid: 1'b1, kind: K_Y, default: '0};
-            chain_pos_q   <= chain_first;
+            chain_pos_q   <= (chain_first <= 11'd510) ? chain_first : mirror_pos;
             chain_count_q <= '0;
             chain_high_q  <= 1'b0;
-            phase_q       <= (chain_first <= 11'd510) ? P_CHAIN : P_GAP;
+            mirror_read_q <= (chain_first > 11'd510);
+            phase_q       <= P_CHAIN;
           end
           P_CHAIN: begin
             read_quiet_q <= 1'b1;
@@ -499,6 +511,7 @@ module gcr_tap_select
             read_addr_q <= lag_q;
             read_tag_q  <= '{valid: 1'b1, kind: K_MAIN, scan: 1'b0, phantom: 1'b0,
                              dark: region_now.dark, seam: !seam_valid_q || ({1'b0, lag_q} >= seam_q),
+                             mirror: (chain_first > 11'd510),
                              window: region_now.window, flank: region_now.flank, lag: lag_q};
             lag_q       <= lag_q + 8'd1;
             issue_end_q <= (lag_q == 8'd255);
@@ -659,7 +672,7 @@ module gcr_tap_select
   assign chain_capped = (chain_high_q2 <= chain_sum_q) ? chain_high_q2 : chain_sum_q;
 
   // The chain agrees when it has two or three places and every word read
-  // at its second and third places lies within TH >>> 1 of 0. An echo lies
+  // at them lies within TH >>> 1 of 0. An echo lies
   // near the window when |v(x + o)| >= TH >>> 4, v(x + o) being the window's
   // value formed from the word at x + o and the window's correction.
   assign word_small = ($signed({word[EST_W-1], word}) <= $signed({2'b00, thresh[EST_W-1:1]}))
@@ -693,12 +706,10 @@ module gcr_tap_select
         end
         K_CHAIN_LOW: begin
           chain_sum_q <= chain_step;
-          if (chain_taken_q != 2'd0)
-            small_q <= small_q && word_small;
+          small_q     <= small_q && word_small;
         end
         K_CHAIN, K_CHAIN_HIGH: begin
-          if (chain_taken_q != 2'd0)
-            small_q <= small_q && word_small;
+          small_q       <= small_q && word_small;
           chain_sum_q   <= chain_step;
           chain_taken_q <= chain_taken_q + 2'd1;
           if (chain_taken_q == 2'd0) begin
@@ -749,7 +760,6 @@ module gcr_tap_select
 
   logic signed [EST_W+4:0] dark_raw;
   logic [EST_W-1:0]        v_now;
-  logic signed [EST_W+5:0] held_margin;
   logic                    held_now;
 
   // With no chain position in pass 0, b is 0.
@@ -757,22 +767,37 @@ module gcr_tap_select
   assign dark_raw  = width_odd ? (EST_W + 5)'(chain_sum_q) - ((EST_W + 5)'(side_y_q) <<< 1) - (EST_W + 5)'($signed(v_q))
                                : ((EST_W + 5)'(chain_sum_q) >>> 1) - (EST_W + 5)'(side_y_q);
   assign word_raw  = (EST_W + 5)'(word) + (cap_tag_q.window ? (EST_W + 5)'(chain_high_q2) : (EST_W + 5)'(tri_sum_q));
+  // With an echo near the window and no chain position in pass 0, the
+  // dark region adds the main peak's side at the mirror half lag, whose
+  // sum S = s(t) + s(t + 1) (2 s(t) at a whole lag) the chain's registers
+  // hold negated: v = s + floor(S / 2) = s - ceil(-S / 2).
+  logic signed [EST_W+4:0] dark_mirror;
+
+  assign dark_mirror = (EST_W + 5)'(word) - (((EST_W + 5)'(chain_sum_q) + (EST_W + 5)'(1)) >>> 1);
+
+  // The last resolved peak's side (below, after the peak registers)
+  logic                    side_reach;
+  logic signed [EST_W+4:0] side_value;
+
   // With no echo near the window and no agreeing chain, the dark region
-  // takes the word before the seam and 0 from it on.
+  // takes the last resolved peak's side where it reaches, else the word
+  // before the seam and 0 from it on.
   logic signed [EST_W+4:0] dark_plain;
 
-  assign dark_plain = cap_tag_q.seam ? '0 : (EST_W + 5)'(word);
+  assign dark_plain = side_reach ? side_value : cap_tag_q.seam ? '0 : (EST_W + 5)'(word);
   assign v_now     = (cap_tag_q.scan || cap_tag_q.phantom) ? cap_word_q
-                   : sat24(32'(!cap_tag_q.dark ? word_raw : (near_q || agreed_q) ? dark_raw : dark_plain));
+                   : sat24(32'(!cap_tag_q.dark ? word_raw
+                               : near_q ? (cap_tag_q.mirror ? dark_mirror : dark_raw)
+                               : agreed_q ? dark_raw : dark_plain));
 
-  // Where v holds triangles, s + t with the sign of t and less than twice
-  // it in size, more than a lag from a triangle's centre, is held: the
-  // difference s + t - 2t has the sign opposite to t's.
-  assign held_margin = (EST_W + 6)'(word_raw) - ((EST_W + 6)'(tri_sum_q) <<< 1);
+  // Where v holds triangles, a peak more than a lag from a triangle's
+  // centre with s + t of the sign of t is held unless s has that sign too,
+  // that is unless |s + t| > |t|.
   assign held_now    = !cap_tag_q.dark && !cap_tag_q.window && !cap_tag_q.phantom && !cap_tag_q.scan
                     && tri_far_sum_q && (tri_sum_q != '0)
-                    && (word_raw[EST_W+4] == tri_sum_q[TRI_W-1]) && (held_margin[EST_W+5] != tri_sum_q[TRI_W-1])
-                    && (held_margin != '0);
+                    && (word_raw[EST_W+4] == tri_sum_q[TRI_W-1])
+                    && ((word == '0) || (word[EST_W-1] != tri_sum_q[TRI_W-1]));
+
 
   always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
@@ -992,6 +1017,35 @@ module gcr_tap_select
   assign part_height    = (height_shifted > 24'sd32767) ? 16'h7FFF
                         : (height_shifted < -24'sd32768) ? 16'h8000 : height_shifted[PART_W-1:0];
   assign part_slope     = (slope_shifted > 25'd65535) ? 16'hFFFF : slope_shifted[PART_W-1:0];
+
+  // The last resolved peak of the pass, whose falling side the dark region
+  // takes where it reaches: its triangle at its own centre c2, with
+  // e = |2 L - c2| <= 13. The peak registers keep c2 + Wc2, and they change
+  // only when the next peak resolves, after this lag's value is formed.
+  logic                    side_valid_q;
+  logic signed [12:0]      side_distance;
+  logic [12:0]             side_e;
+  logic [PART_W+3:0]       side_product;
+  logic signed [PART_W+3:0] side_rest;
+
+  assign side_distance = $signed({2'b00, pass_q, cap_tag_q.lag, 1'b0}) + $signed({5'd0, work_q.width2})
+                       - $signed({1'b0, resolved_centre_q});
+  assign side_e        = side_distance[12] ? 13'(-side_distance) : 13'(side_distance);
+  assign side_reach    = side_valid_q && (side_e <= 13'(TRI_SPAN));
+  assign side_product  = (PART_W + 4)'(side_e[3:0]) * (PART_W + 4)'(part_slope);
+  assign side_rest     = part_height[PART_W-1] ? (PART_W + 4)'($signed(part_height)) + $signed({1'b0, side_product[PART_W+3:1]})
+                                               : (PART_W + 4)'($signed(part_height)) - $signed({1'b0, side_product[PART_W+3:1]});
+  assign side_value    = (side_rest[PART_W+3] != part_height[PART_W-1]) ? '0
+                       : (EST_W + 5)'(side_rest) <<< work_q.scale;
+
+  always_ff @(posedge clk_g or negedge rst_n) begin
+    if (!rst_n)
+      side_valid_q <= 1'b0;
+    else if (begin_service)
+      side_valid_q <= 1'b0;
+    else if (resolved_valid_q)
+      side_valid_q <= 1'b1;
+  end
 
   // A resolved peak takes the first slot whose triangle's reach has ended.
   // With no slot free the peak is offered but leaves no triangle.

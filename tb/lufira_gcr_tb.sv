@@ -4066,6 +4066,10 @@ module lufira_gcr_tb #(
       "sel_wide":  run_peak_series("wide", 3);
       "sel_chain": run_peak_series("chain", 2);
       "sel_three": run_peak_series("three", 2);
+      "sel_held":  run_peak_series("held", 2);
+      "sel_places": run_peak_series("places", 2);
+      "sel_darkpair": run_peak_series("darkpair", 2);
+      "sel_left":  run_peak_series("left", 4);
       "sel_narrow": run_sel_narrow();
       "sel_sweep": run_sel_sweep();
       "status":    run_status();
