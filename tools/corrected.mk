@@ -47,6 +47,25 @@ PEAK44_RUNS_TAPS := \
   sel_wide_3:+test=sel_wide,+case=3,+seed=26,-G,TAPS=4,+define+GCR_TB_SET_TAPS
 PEAK44_NAMES := $(foreach run,$(PEAK44_RUNS) $(PEAK44_RUNS_TAPS),$(firstword $(subst :, ,$(run))))
 
+# The runs of release 4.5's peak analysis: two echoes near one trailing
+# edge, two echoes at the places of one dark-region chain, an echo pair in
+# the dark region, and one echo left of the dark region at TAPS 4 and 5.
+# Each must fail on release 4.4's RTL but sel_left_4, the last case at
+# TAPS 9, which release 4.4 already places.
+PEAK45_RUNS := \
+  sel_held_1:+test=sel_held,+case=1,+seed=27 \
+  sel_held_2:+test=sel_held,+case=2,+seed=27 \
+  sel_places_1:+test=sel_places,+case=1,+seed=27 \
+  sel_places_2:+test=sel_places,+case=2,+seed=27 \
+  sel_darkpair_1:+test=sel_darkpair,+case=1,+seed=27 \
+  sel_darkpair_2:+test=sel_darkpair,+case=2,+seed=27 \
+  sel_left_4:+test=sel_left,+case=4,+seed=27
+PEAK45_RUNS_TAPS := \
+  sel_left_1:+test=sel_left,+case=1,+seed=27,-G,TAPS=4,+define+GCR_TB_SET_TAPS \
+  sel_left_2:+test=sel_left,+case=2,+seed=27,-G,TAPS=4,+define+GCR_TB_SET_TAPS \
+  sel_left_3:+test=sel_left,+case=3,+seed=27,-G,TAPS=5,+define+GCR_TB_SET_TAPS
+PEAK45_NAMES := $(filter-out sel_left_4,$(foreach run,$(PEAK45_RUNS) $(PEAK45_RUNS_TAPS),$(firstword $(subst :, ,$(run)))))
+
 CORRECTED_RUNS := \
   est_clear_a:+test=est_clear_a,+seed=21 \
   est_clear_b:+test=est_clear_b,+seed=21 \
@@ -63,15 +82,17 @@ CORRECTED_RUNS := \
   sel_slope_2:+test=sel_slope,+case=2,+seed=23 \
   reset_transfer:+test=reset_transfer,+seed=21 \
   $(PEAK_RUNS) \
-  $(PEAK44_RUNS)
+  $(PEAK44_RUNS) \
+  $(PEAK45_RUNS)
 CORRECTED_RUNS_TAPS := \
   sel_near:+test=sel_near,+seed=23,-G,TAPS=4,+define+GCR_TB_SET_TAPS \
   $(PEAK_RUNS_TAPS) \
-  $(PEAK44_RUNS_TAPS)
+  $(PEAK44_RUNS_TAPS) \
+  $(PEAK45_RUNS_TAPS)
 
 CORRECTED_PERIOD ?= 6.25
 
-.PHONY: corrected corrected-rtl corrected-netlist corrected-release-4-0 corrected-release-4-2 corrected-release-4-3
+.PHONY: corrected corrected-rtl corrected-netlist corrected-release-4-0 corrected-release-4-2 corrected-release-4-3 corrected-release-4-4
 
 corrected: corrected-rtl corrected-netlist
 
@@ -112,7 +133,7 @@ corrected-netlist:
 # and model: every run of release 4.2 must fail. Release 4.0 already places
 # some peak runs' echoes (sel_flank_1), so they are left to release 4.2.
 CORRECTED_OLD_RTL = $(CORRECTED_DIR)/release_4_0/rtl
-CORRECTED_OLD_RUNS = $(filter-out $(PEAK_RUNS) $(PEAK_RUNS_TAPS) $(PEAK44_RUNS) $(PEAK44_RUNS_TAPS),$(CORRECTED_RUNS) $(CORRECTED_RUNS_TAPS))
+CORRECTED_OLD_RUNS = $(filter-out $(PEAK_RUNS) $(PEAK_RUNS_TAPS) $(PEAK44_RUNS) $(PEAK44_RUNS_TAPS) $(PEAK45_RUNS) $(PEAK45_RUNS_TAPS),$(CORRECTED_RUNS) $(CORRECTED_RUNS_TAPS))
 
 corrected-release-4-0:
 	@test -n "$(RTL_FILES)" || { echo "corrected-release-4-0: no RTL files from $(DESIGN_JSON)"; exit 1; }
@@ -125,12 +146,12 @@ corrected-release-4-0:
 
 # Release 4.2's RTL and model from the repository's history, with today's
 # testbench: release 4.2's own runs must pass and release 4.3's peak runs
-# must fail. Release 4.4's runs are left to release 4.3's target.
+# must fail. Release 4.4's and 4.5's runs are left to the later targets.
 # The model goes with its RTL, so that a peak run fails at its own check and
 # not at the first sample that today's model places differently.
 CORRECTED_4_2     ?= 7711627
 CORRECTED_4_2_DIR  = $(CORRECTED_DIR)/release_4_2
-CORRECTED_4_2_RUNS = $(filter-out $(PEAK44_RUNS) $(PEAK44_RUNS_TAPS),$(CORRECTED_RUNS) $(CORRECTED_RUNS_TAPS))
+CORRECTED_4_2_RUNS = $(filter-out $(PEAK44_RUNS) $(PEAK44_RUNS_TAPS) $(PEAK45_RUNS) $(PEAK45_RUNS_TAPS),$(CORRECTED_RUNS) $(CORRECTED_RUNS_TAPS))
 
 corrected-release-4-2: CORRECTED_BENCH = $(CORRECTED_4_2_DIR)/model/gcr_model.sv $(FLOW_ROOT)/tb/gcr_tb_pkg.sv $(FLOW_ROOT)/tb/lufira_gcr_tb.sv
 
@@ -146,9 +167,10 @@ corrected-release-4-2:
 
 # Release 4.3's RTL and model from the repository's history, with today's
 # testbench: the earlier releases' runs must pass and release 4.4's peak
-# runs must fail.
+# runs must fail. Release 4.5's runs are left to release 4.4's target.
 CORRECTED_4_3     ?= a0f14f7
 CORRECTED_4_3_DIR  = $(CORRECTED_DIR)/release_4_3
+CORRECTED_4_3_RUNS = $(filter-out $(PEAK45_RUNS) $(PEAK45_RUNS_TAPS),$(CORRECTED_RUNS) $(CORRECTED_RUNS_TAPS))
 
 corrected-release-4-3: CORRECTED_BENCH = $(CORRECTED_4_3_DIR)/model/gcr_model.sv $(FLOW_ROOT)/tb/gcr_tb_pkg.sv $(FLOW_ROOT)/tb/lufira_gcr_tb.sv
 
@@ -159,8 +181,26 @@ corrected-release-4-3:
 	cd $(FLOW_ROOT) && for file in $(notdir $(RTL_FILES)); do \
 	  git show $(CORRECTED_4_3):rtl/$$file > $(CORRECTED_4_3_DIR)/rtl/$$file || exit 1; done
 	cd $(FLOW_ROOT) && git show $(CORRECTED_4_3):model/gcr_model.sv > $(CORRECTED_4_3_DIR)/model/gcr_model.sv
-	$(call corrected_loop,$(CORRECTED_4_3_DIR),$(addprefix $(CORRECTED_4_3_DIR)/rtl/,$(notdir $(RTL_FILES))),$(CORRECTED_RUNS) $(CORRECTED_RUNS_TAPS),0,$(PEAK44_NAMES))
-	@echo "corrected-release-4-3: $(words $(CORRECTED_RUNS) $(CORRECTED_RUNS_TAPS)) runs on release 4.3's RTL, $(words $(PEAK44_NAMES)) of them FAIL as they must"
+	$(call corrected_loop,$(CORRECTED_4_3_DIR),$(addprefix $(CORRECTED_4_3_DIR)/rtl/,$(notdir $(RTL_FILES))),$(CORRECTED_4_3_RUNS),0,$(PEAK44_NAMES))
+	@echo "corrected-release-4-3: $(words $(CORRECTED_4_3_RUNS)) runs on release 4.3's RTL, $(words $(PEAK44_NAMES)) of them FAIL as they must"
+
+# Release 4.4's RTL and model from the repository's history, with today's
+# testbench: the earlier releases' runs and sel_left_4 must pass and
+# release 4.5's other peak runs must fail.
+CORRECTED_4_4     ?= c235889
+CORRECTED_4_4_DIR  = $(CORRECTED_DIR)/release_4_4
+
+corrected-release-4-4: CORRECTED_BENCH = $(CORRECTED_4_4_DIR)/model/gcr_model.sv $(FLOW_ROOT)/tb/gcr_tb_pkg.sv $(FLOW_ROOT)/tb/lufira_gcr_tb.sv
+
+corrected-release-4-4:
+	@test -n "$(RTL_FILES)" || { echo "corrected-release-4-4: no RTL files from $(DESIGN_JSON)"; exit 1; }
+	rm -rf $(CORRECTED_4_4_DIR)
+	mkdir -p $(CORRECTED_4_4_DIR)/rtl $(CORRECTED_4_4_DIR)/model
+	cd $(FLOW_ROOT) && for file in $(notdir $(RTL_FILES)); do \
+	  git show $(CORRECTED_4_4):rtl/$$file > $(CORRECTED_4_4_DIR)/rtl/$$file || exit 1; done
+	cd $(FLOW_ROOT) && git show $(CORRECTED_4_4):model/gcr_model.sv > $(CORRECTED_4_4_DIR)/model/gcr_model.sv
+	$(call corrected_loop,$(CORRECTED_4_4_DIR),$(addprefix $(CORRECTED_4_4_DIR)/rtl/,$(notdir $(RTL_FILES))),$(CORRECTED_RUNS) $(CORRECTED_RUNS_TAPS),0,$(PEAK45_NAMES))
+	@echo "corrected-release-4-4: $(words $(CORRECTED_RUNS) $(CORRECTED_RUNS_TAPS)) runs on release 4.4's RTL, $(words $(PEAK45_NAMES)) of them FAIL as they must"
 
 # ============================================================================
 # Peak analysis sweep
@@ -229,15 +269,25 @@ SWEEP44_SETS    := wide pairs triples
 SWEEP44_DIR     ?= $(FLOW_ROOT)/build/corrected/sweep44
 SWEEP44_TRIPLES ?= 120
 
-.PHONY: selector-sweeps $(addprefix selector-sweep-,$(SWEEP44_SETS))
+# Release 4.5's sets (scripts/sweep_sets.py): two echoes near one trailing
+# edge (held), two echoes one and two widths apart on pulses of 44 to 80
+# samples (places), an echo pair in the dark region on pulses of 70 to 127
+# samples (darkpair), and one echo left of the dark region at TAPS 4 and 5
+# (left). held and places take every SWEEP45_STEP-th first delay.
+SWEEP45_SETS    := held places darkpair left
+SWEEP45_STEP    ?= 4
+
+.PHONY: selector-sweeps selector-sweeps-4-5 $(addprefix selector-sweep-,$(SWEEP44_SETS) $(SWEEP45_SETS))
 
 selector-sweeps: $(addprefix selector-sweep-,$(SWEEP44_SETS))
+
+selector-sweeps-4-5: $(addprefix selector-sweep-,$(SWEEP45_SETS))
 
 # $(1) set, $(2) folder, $(3) design files, $(4) model. Runs every run of
 # the set with SWEEP_JOBS side by side and writes the set's table.
 define sweep44_runs
 	rm -rf $(2); mkdir -p $(2)
-	python3 $(FLOW_ROOT)/scripts/sweep_sets.py $(1) --count $(SWEEP44_TRIPLES) > $(2)/runs.txt
+	python3 $(FLOW_ROOT)/scripts/sweep_sets.py $(1) --count $(SWEEP44_TRIPLES) --step $(SWEEP45_STEP) > $(2)/runs.txt
 	printf '%s\n' $(3) $(4) $(FLOW_ROOT)/tb/gcr_tb_pkg.sv $(FLOW_ROOT)/tb/lufira_gcr_tb.sv \
 	  $(foreach model,$(GATE_MODELS),-v $(model)) +define+FUNCTIONAL > $(2)/files.txt
 	SIM_EXE=$(SIM_EXE) SWEEP_PERIOD=$(CORRECTED_PERIOD) xargs -P $(SWEEP_JOBS) -L 1 \
@@ -265,7 +315,7 @@ define sweep44_verdict
 	test $$cases = $$((2 * runs)) && test $$misses = 0
 endef
 
-selector-sweep-wide selector-sweep-pairs:
+selector-sweep-wide selector-sweep-pairs $(addprefix selector-sweep-,$(SWEEP45_SETS)):
 	@test -n "$(SWEEP_RTL)" || { echo "$@: no RTL files from $(DESIGN_JSON)"; exit 1; }
 	$(call sweep44_runs,$(subst selector-sweep-,,$@),$(SWEEP44_DIR)/$(subst selector-sweep-,,$@),$(SWEEP_RTL),$(FLOW_ROOT)/model/gcr_model.sv)
 	$(call sweep44_verdict,$(subst selector-sweep-,,$@),$(SWEEP44_DIR)/$(subst selector-sweep-,,$@))
@@ -293,3 +343,47 @@ selector-sweep-triples:
 	  if (b[7] == "error" || a[7] == "error") { print "error: " $$0; bad++ } } \
 	  END { printf "selector-sweep-triples: %d sets, %d reach the limit on release 4.2, %d here, %d lost\n", NR - 1, old, new, lost; \
 	        exit (lost + bad > 0) }'
+
+# ============================================================================
+# Peak analysis sweeps on the model
+# ============================================================================
+
+# Every set of scripts/sweep_sets.py but the triples (judged against release
+# 4.2 on the RTL) with every first delay, on the model's
+# peak analysis and placement alone: tb/gcr_sel_harness.sv forms each case's
+# sums and scripts/sweep_model.py judges the placements (each echo beyond
+# the near group started at its delay within 25%, nothing else). The
+# testbench's runs of the sets above measure the residual on the RTL; the
+# harness covers the delays that they step over, in about a minute.
+# selector-sweeps-model-fault runs the sets on release 4.4's model, which
+# must miss cases of release 4.5's sets. Not part of CI.
+MODEL_SWEEP_DIR  ?= $(FLOW_ROOT)/build/corrected/sweep_model
+MODEL_SWEEP_SETS := wide pairs $(SWEEP45_SETS)
+
+.PHONY: selector-sweeps-model selector-sweeps-model-fault
+
+# $(1) folder, $(2) model
+define model_sweep_runs
+	rm -rf $(1); mkdir -p $(1)
+	taps=$$(python3 $(FLOW_ROOT)/scripts/sweep_model.py cases $(1) $(MODEL_SWEEP_SETS)) || exit 1; \
+	for t in $$taps; do \
+	  ( cd $(1) && $(SIM_EXE) sim $(2) $(FLOW_ROOT)/tb/gcr_sel_harness.sv --top gcr_sel_harness -G TAPS=$$t \
+	      +cases=cases_$$t.txt > result_$$t.log 2>&1 ) || { tail -5 $(1)/result_$$t.log; exit 1; }; \
+	done
+endef
+
+selector-sweeps-model:
+	$(call model_sweep_runs,$(MODEL_SWEEP_DIR),$(FLOW_ROOT)/model/gcr_model.sv)
+	@python3 $(FLOW_ROOT)/scripts/sweep_model.py judge $(MODEL_SWEEP_DIR) $(MODEL_SWEEP_SETS) > $(MODEL_SWEEP_DIR).txt; \
+	  code=$$?; cat $(MODEL_SWEEP_DIR).txt; exit $$code
+
+selector-sweeps-model-fault:
+	rm -rf $(MODEL_SWEEP_DIR)_4_4; mkdir -p $(MODEL_SWEEP_DIR)_4_4
+	cd $(FLOW_ROOT) && git show $(CORRECTED_4_4):model/gcr_model.sv > $(MODEL_SWEEP_DIR)_4_4/gcr_model.sv
+	$(call model_sweep_runs,$(MODEL_SWEEP_DIR)_4_4/run,$(MODEL_SWEEP_DIR)_4_4/gcr_model.sv)
+	@python3 $(FLOW_ROOT)/scripts/sweep_model.py judge $(MODEL_SWEEP_DIR)_4_4/run $(MODEL_SWEEP_SETS) --show 0 > $(MODEL_SWEEP_DIR)_4_4.txt; \
+	  code=$$?; cat $(MODEL_SWEEP_DIR)_4_4.txt; \
+	  if [ $$code = 1 ] && grep -q 'sweep_model held: .* [1-9][0-9]* not placed' $(MODEL_SWEEP_DIR)_4_4.txt \
+	     && grep -q 'sweep_model left: .* [1-9][0-9]* not placed' $(MODEL_SWEEP_DIR)_4_4.txt; then \
+	    echo "selector-sweeps-model-fault: release 4.4's model misses release 4.5's cases, as it must"; \
+	  else echo "selector-sweeps-model-fault: MISSED (exit $$code)"; exit 1; fi
