@@ -591,8 +591,8 @@ package gcr_model_pkg;
       longint slope;
     } triangle_t;
 
-    // the last resolved peak's triangle, for its falling side in the dark
-    // region
+    // the latest triangle placed in the recent list, for its falling side
+    // in the dark region
     triangle_t side_peak;
     bit        side_valid;
 
@@ -806,9 +806,9 @@ package gcr_model_pkg;
         bit     agreed;
         y    = lag + width;
         base = dark_base(sums, y, width_halves, agreed, places);
-        // No echo near the window and no agreeing chain: the last resolved
-        // peak's falling side where it reaches, else the words before the
-        // seam and 0 from it on.
+        // No echo near the window and no agreeing chain: the latest
+        // triangle's falling side where it reaches, else the words before
+        // the seam and 0 from it on.
         if (!dark_near && !agreed) begin
           if (side_valid && (2 * lag - side_peak.centre <= TRIANGLE_REACH) && (2 * lag - side_peak.centre >= -TRIANGLE_REACH))
             return triangle(side_peak, lag, 0);
@@ -1033,12 +1033,13 @@ package gcr_model_pkg;
           end
           recent_count = kept;
         end
-        side_peak.centre = 2 * l + half;
-        side_peak.height = sat_bits(((half == 0) ? u : sat_bits(u + sgn(u) * (slope >>> 1), 24)) >>> scale, 16);
-        side_peak.slope  = ((slope >>> scale) > 65535) ? 65535 : (slope >>> scale);
-        side_valid       = 1;
         if (recent_count < RECENT) begin
-          recent[recent_count] = side_peak;
+          recent[recent_count].centre = 2 * l + half;
+          recent[recent_count].height = sat_bits(((half == 0) ? u : sat_bits(u + sgn(u) * (slope >>> 1), 24)) >>> scale, 16);
+          recent[recent_count].slope  = ((slope >>> scale) > 65535) ? 65535 : (slope >>> scale);
+          // the latest triangle, whose falling side the dark region takes
+          side_peak  = recent[recent_count];
+          side_valid = 1;
           recent_count++;
         end else begin
           // no place: the peak's trailing edge, c2 + Wc2, is marked

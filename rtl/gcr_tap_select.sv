@@ -279,6 +279,7 @@ module gcr_tap_select
     P_Y,
     P_CHAIN,
     P_GAP,
+    P_WAIT,
     P_WIN_PREV,
     P_WIN,
     P_MAIN
@@ -493,7 +494,13 @@ module gcr_tap_select
           P_GAP: begin
             read_en_q  <= '0;
             read_tag_q <= '{valid: 1'b1, kind: K_NONE, default: '0};
-            phase_q    <= P_MAIN;
+            phase_q    <= P_WAIT;
+          end
+          // one cycle more, so that the last resolved peak's side is formed
+          // in time (below)
+          P_WAIT: begin
+            read_en_q <= '0;
+            phase_q   <= P_MAIN;
           end
           P_WIN_PREV: begin
             read_addr_q  <= 8'(lag_q - width_half - 8'd1);
@@ -585,6 +592,11 @@ module gcr_tap_select
   assign tri_tag = read_tag_q;
   assign tri_lag = {pass_q, tri_tag.lag};
 
+  // the latest triangle's side (below, after the peak registers)
+  tag_t                     side_tag;
+  logic                     side_keep;
+  logic signed [PART_W+3:0] side_rest;
+
   always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
       tri_within_q  <= '0;
@@ -633,6 +645,10 @@ module gcr_tap_select
           if (tri_keep_q[i])
             total = total + TRI_W'($signed(tri_rest_q[i]));
         end
+        // A dark-region lag, where v holds no triangles, takes the latest
+        // triangle's side (below) through the same scale.
+        if (side_tag.dark)
+          total = side_keep ? TRI_W'(side_rest) : '0;
         tri_sum_q     <= total <<< work_q.scale;
         tri_far_sum_q <= tri_far_any_q;
       end
@@ -1018,33 +1034,55 @@ module gcr_tap_select
                         : (height_shifted < -24'sd32768) ? 16'h8000 : height_shifted[PART_W-1:0];
   assign part_slope     = (slope_shifted > 25'd65535) ? 16'hFFFF : slope_shifted[PART_W-1:0];
 
-  // The last resolved peak of the pass, whose falling side the dark region
-  // takes where it reaches: its triangle at its own centre c2, with
-  // e = |2 L - c2| <= 13. The peak registers keep c2 + Wc2, and they change
-  // only when the next peak resolves, after this lag's value is formed.
-  logic                    side_valid_q;
-  logic signed [12:0]      side_distance;
-  logic [12:0]             side_e;
-  logic [PART_W+3:0]       side_product;
-  logic signed [PART_W+3:0] side_rest;
+  // The latest triangle of the recent list, whose falling side the dark
+  // region takes where it reaches: its triangle at its own centre c2, with
+  // e = |2 L - c2| <= 13 (a slot keeps c2 + Wc2). A slot is written a cycle
+  // after its peak resolves, and the side is formed in the cycle before the
+  // lag's own word is captured, from the word's tag then in the read pipe,
+  // and scaled with the triangles' sum, which a dark-region lag does not
+  // use. A dark-region lag reads at least five slots (y, a chain or mirror
+  // word, the gap, a wait and its own word), so the triangle of a peak two
+  // lags before is written by then, and that of the peak one lag before,
+  // decided after this lag's value, is not.
+  logic                     side_valid_q;
+  logic                     side_slot_q;
+  logic                     side_reach_q;
+  logic [11:0]              side_centre;
+  logic [PART_W-1:0]        side_height;
+  logic [PART_W-1:0]        side_slope;
+  logic signed [12:0]       side_distance;
+  logic [12:0]              side_e;
+  logic [PART_W+3:0]        side_product;
 
-  assign side_distance = $signed({2'b00, pass_q, cap_tag_q.lag, 1'b0}) + $signed({5'd0, work_q.width2})
-                       - $signed({1'b0, resolved_centre_q});
+  assign side_tag      = tag_pipe_q[SEL_RD_LAT-1];
+  assign side_centre   = work_q.recent_centre[side_slot_q];
+  assign side_height   = work_q.recent_height[side_slot_q];
+  assign side_slope    = work_q.recent_slope[side_slot_q];
+  assign side_distance = $signed({2'b00, pass_q, side_tag.lag, 1'b0}) + $signed({5'd0, work_q.width2})
+                       - $signed({1'b0, side_centre});
   assign side_e        = side_distance[12] ? 13'(-side_distance) : 13'(side_distance);
-  assign side_reach    = side_valid_q && (side_e <= 13'(TRI_SPAN));
-  assign side_product  = (PART_W + 4)'(side_e[3:0]) * (PART_W + 4)'(part_slope);
-  assign side_rest     = part_height[PART_W-1] ? (PART_W + 4)'($signed(part_height)) + $signed({1'b0, side_product[PART_W+3:1]})
-                                               : (PART_W + 4)'($signed(part_height)) - $signed({1'b0, side_product[PART_W+3:1]});
-  assign side_value    = (side_rest[PART_W+3] != part_height[PART_W-1]) ? '0
-                       : (EST_W + 5)'(side_rest) <<< work_q.scale;
+  assign side_product  = (side_e[0] ? (PART_W + 4)'(side_slope) : '0) + (side_e[1] ? (PART_W + 4)'(side_slope) << 1 : '0)
+                       + (side_e[2] ? (PART_W + 4)'(side_slope) << 2 : '0) + (side_e[3] ? (PART_W + 4)'(side_slope) << 3 : '0);
+  assign side_rest     = side_height[PART_W-1] ? (PART_W + 4)'($signed(side_height)) + $signed({1'b0, side_product[PART_W+3:1]})
+                                               : (PART_W + 4)'($signed(side_height)) - $signed({1'b0, side_product[PART_W+3:1]});
+  assign side_keep     = (side_rest[PART_W+3] == side_height[PART_W-1]);
+  assign side_reach    = side_reach_q;
+  assign side_value    = (EST_W + 5)'(tri_sum_q);
 
   always_ff @(posedge clk_g or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       side_valid_q <= 1'b0;
-    else if (begin_service)
-      side_valid_q <= 1'b0;
-    else if (resolved_valid_q)
-      side_valid_q <= 1'b1;
+      side_slot_q  <= 1'b0;
+      side_reach_q <= 1'b0;
+    end else begin
+      if (begin_service) begin
+        side_valid_q <= 1'b0;
+      end else if (resolved_valid_q && resolved_store_q) begin
+        side_valid_q <= 1'b1;
+        side_slot_q  <= resolved_slot_q;
+      end
+      side_reach_q <= side_valid_q && side_tag.dark && (side_e <= 13'(TRI_SPAN));
+    end
   end
 
   // A resolved peak takes the first slot whose triangle's reach has ended.

@@ -16,7 +16,7 @@
 #            pulses of 44 samples, TAPS 9; one set a channel, drawn from a
 #            fixed seed so that every run of the script gives the same sets
 # Release 4.5 (every fourth first delay where the set says 'steps of 4'; the
-# step can be set with --step):
+# step can be set with --step, and --sample keeps every n-th run of a set):
 #   held     two echoes, +-0.12/+-0.12, +-0.15/+-0.12 and +-0.12/+-0.15, the
 #            second W - 4 to W + 4 after the first, the first at delays 100
 #            to 260 in steps of 4, pulses of 36, 44 and 60 samples, TAPS 9;
@@ -116,12 +116,14 @@ def main():
     parser.add_argument("set", choices=("wide", "pairs", "triples", "held", "places", "darkpair", "left"))
     parser.add_argument("--count", type=int, default=120, help="sets of three echoes (even)")
     parser.add_argument("--step", type=int, default=4, help="step of the first delay in held and places")
+    parser.add_argument("--sample", type=int, default=1, help="keep every SAMPLE-th run, from the first")
     args = parser.parse_args()
     runs = {"wide": wide, "pairs": pairs, "triples": lambda: triples(args.count),
             "held": lambda: held(args.step), "places": lambda: places(args.step),
             "darkpair": darkpair, "left": left}[args.set]()
-    for name, taps, pulse, first, second in runs:
-        print(name, taps, pulse, first, second)
+    for index, (name, taps, pulse, first, second) in enumerate(runs):
+        if index % args.sample == 0:
+            print(name, taps, pulse, first, second)
 
 
 if __name__ == "__main__":
