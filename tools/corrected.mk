@@ -273,9 +273,12 @@ SWEEP44_TRIPLES ?= 120
 # edge (held), two echoes one and two widths apart on pulses of 44 to 80
 # samples (places), an echo pair in the dark region on pulses of 70 to 127
 # samples (darkpair), and one echo left of the dark region at TAPS 4 and 5
-# (left). held and places take every SWEEP45_STEP-th first delay.
+# (left). held and places take every SWEEP45_STEP-th first delay, and
+# SWEEP_SAMPLE above 1 keeps every n-th run of any set.
 SWEEP45_SETS    := held places darkpair left
 SWEEP45_STEP    ?= 4
+# every SWEEP_SAMPLE-th run of a set (1: all)
+SWEEP_SAMPLE    ?= 1
 
 .PHONY: selector-sweeps selector-sweeps-4-5 $(addprefix selector-sweep-,$(SWEEP44_SETS) $(SWEEP45_SETS))
 
@@ -287,7 +290,7 @@ selector-sweeps-4-5: $(addprefix selector-sweep-,$(SWEEP45_SETS))
 # the set with SWEEP_JOBS side by side and writes the set's table.
 define sweep44_runs
 	rm -rf $(2); mkdir -p $(2)
-	python3 $(FLOW_ROOT)/scripts/sweep_sets.py $(1) --count $(SWEEP44_TRIPLES) --step $(SWEEP45_STEP) > $(2)/runs.txt
+	python3 $(FLOW_ROOT)/scripts/sweep_sets.py $(1) --count $(SWEEP44_TRIPLES) --step $(SWEEP45_STEP) --sample $(SWEEP_SAMPLE) > $(2)/runs.txt
 	printf '%s\n' $(3) $(4) $(FLOW_ROOT)/tb/gcr_tb_pkg.sv $(FLOW_ROOT)/tb/lufira_gcr_tb.sv \
 	  $(foreach model,$(GATE_MODELS),-v $(model)) +define+FUNCTIONAL > $(2)/files.txt
 	SIM_EXE=$(SIM_EXE) SWEEP_PERIOD=$(CORRECTED_PERIOD) xargs -P $(SWEEP_JOBS) -L 1 \
