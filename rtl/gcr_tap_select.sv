@@ -1036,52 +1036,52 @@ module gcr_tap_select
 
   // The latest triangle of the recent list, whose falling side the dark
   // region takes where it reaches: its triangle at its own centre c2, with
-  // e = |2 L - c2| <= 13 (a slot keeps c2 + Wc2). A slot is written a cycle
-  // after its peak resolves, and the side is formed in the cycle before the
+  // e = 2 L - c2 <= 13 (a peak two lags or more before L gives e >= 3). Its
+  // centre, height and slope are kept when its slot is written, a cycle
+  // after the peak resolves, and the side is formed in the cycle before the
   // lag's own word is captured, from the word's tag then in the read pipe,
   // and scaled with the triangles' sum, which a dark-region lag does not
   // use. A dark-region lag reads at least five slots (y, a chain or mirror
   // word, the gap, a wait and its own word), so the triangle of a peak two
-  // lags before is written by then, and that of the peak one lag before,
+  // lags before is kept by then, and that of the peak one lag before,
   // decided after this lag's value, is not.
   logic                     side_valid_q;
-  logic                     side_slot_q;
+  logic [11:0]              side_centre_q;
+  logic [PART_W-1:0]        side_height_q;
+  logic [PART_W-1:0]        side_slope_q;
   logic                     side_reach_q;
-  logic [11:0]              side_centre;
-  logic [PART_W-1:0]        side_height;
-  logic [PART_W-1:0]        side_slope;
   logic signed [12:0]       side_distance;
-  logic [12:0]              side_e;
+  logic [3:0]               side_e;
   logic [PART_W+3:0]        side_product;
 
   assign side_tag      = tag_pipe_q[SEL_RD_LAT-1];
-  assign side_centre   = work_q.recent_centre[side_slot_q];
-  assign side_height   = work_q.recent_height[side_slot_q];
-  assign side_slope    = work_q.recent_slope[side_slot_q];
-  assign side_distance = $signed({2'b00, pass_q, side_tag.lag, 1'b0}) + $signed({5'd0, work_q.width2})
-                       - $signed({1'b0, side_centre});
-  assign side_e        = side_distance[12] ? 13'(-side_distance) : 13'(side_distance);
-  assign side_product  = (side_e[0] ? (PART_W + 4)'(side_slope) : '0) + (side_e[1] ? (PART_W + 4)'(side_slope) << 1 : '0)
-                       + (side_e[2] ? (PART_W + 4)'(side_slope) << 2 : '0) + (side_e[3] ? (PART_W + 4)'(side_slope) << 3 : '0);
-  assign side_rest     = side_height[PART_W-1] ? (PART_W + 4)'($signed(side_height)) + $signed({1'b0, side_product[PART_W+3:1]})
-                                               : (PART_W + 4)'($signed(side_height)) - $signed({1'b0, side_product[PART_W+3:1]});
-  assign side_keep     = (side_rest[PART_W+3] == side_height[PART_W-1]);
+  assign side_distance = $signed({2'b00, pass_q, side_tag.lag, 1'b0}) - $signed({1'b0, side_centre_q});
+  assign side_e        = side_distance[3:0];
+  assign side_product  = (side_e[0] ? (PART_W + 4)'(side_slope_q) : '0) + (side_e[1] ? (PART_W + 4)'(side_slope_q) << 1 : '0)
+                       + (side_e[2] ? (PART_W + 4)'(side_slope_q) << 2 : '0) + (side_e[3] ? (PART_W + 4)'(side_slope_q) << 3 : '0);
+  assign side_rest     = side_height_q[PART_W-1] ? (PART_W + 4)'($signed(side_height_q)) + $signed({1'b0, side_product[PART_W+3:1]})
+                                                 : (PART_W + 4)'($signed(side_height_q)) - $signed({1'b0, side_product[PART_W+3:1]});
+  assign side_keep     = (side_rest[PART_W+3] == side_height_q[PART_W-1]);
   assign side_reach    = side_reach_q;
   assign side_value    = (EST_W + 5)'(tri_sum_q);
 
   always_ff @(posedge clk_g or negedge rst_n) begin
     if (!rst_n) begin
-      side_valid_q <= 1'b0;
-      side_slot_q  <= 1'b0;
-      side_reach_q <= 1'b0;
+      side_valid_q  <= 1'b0;
+      side_centre_q <= '0;
+      side_height_q <= '0;
+      side_slope_q  <= '0;
+      side_reach_q  <= 1'b0;
     end else begin
       if (begin_service) begin
         side_valid_q <= 1'b0;
       end else if (resolved_valid_q && resolved_store_q) begin
-        side_valid_q <= 1'b1;
-        side_slot_q  <= resolved_slot_q;
+        side_valid_q  <= 1'b1;
+        side_centre_q <= resolved_centre_q - 12'(work_q.width2);
+        side_height_q <= part_height;
+        side_slope_q  <= part_slope;
       end
-      side_reach_q <= side_valid_q && side_tag.dark && (side_e <= 13'(TRI_SPAN));
+      side_reach_q <= side_valid_q && side_tag.dark && !side_distance[12] && (side_distance <= 13'sd13);
     end
   end
 
