@@ -534,9 +534,9 @@ have, with the runs that were tried. The sweeps are those of
      - ``sel_three`` runs 1 and 2; ``make selector-sweep-triples``
    * - W4
      - An echo in the dark region near the window with a second echo one width after it, or a second echo at the chain's places when pulses of 53 samples or more leave fewer than three places in pass 0.
-     - low: two echoes in one narrow relation, outside the report's cases
-     - None: the dark region has one equation for two unknowns there; the chain's value is taken, as in release 4.3.
-     - the model comparison's random sets (random and extra sets), which give the same placements as the reference
+     - high: a report against release 4.4 placed false groups with such pairs on pulses of 52 to 65 and of 86 to 127 samples
+     - Mended in release 4.5 (section 8, rows X2 and X3): the chain agrees only where every place's word is small, and with no chain place the dark region takes the main peak's side, mirrored, in place of ``-s(y)``. Release 4.2's handling of these pairs showed that the rules can tell them apart.
+     - section 8
    * - W5
      - A fourth resolved peak within one sync width takes the mark from the third, whose trailing edge is then resolved as an echo.
      - low: four echoes within one width are more than the three far groups can cancel
@@ -544,6 +544,71 @@ have, with the runs that were tried. The sweeps are those of
      - none
    * - W6
      - With ``TAPS`` of 7 or less and pulses of 80 samples or more, one echo ten or eleven samples before the sync width, just left of the dark region, leaves its flank in the dark region's own words, so ``g`` holds it and rule 6 resolves a false echo on the main peak's flank (12 of 616 single echoes of +-0.12 and +-0.2 at delays ``W - 14`` to ``W - 4`` in the reference, all at delays ``W - 11`` and ``W - 10``; release 4.3 placed them).
-     - low for builds with ``TAPS`` of 7 or less; none at the delivered 9
-     - None in release 4.4; the delays lie below the swept range (``W - 4`` to 300).
-     - the reference's sweep of those delays
+     - medium for builds with ``TAPS`` of 4 and 5; none at 6 to 9. A report against release 4.4 found it from pulses of 65 samples on: 250 of 2,700 single echoes at delays ``W - 14`` to ``W - 6`` on pulses of 53 to 127 samples at ``TAPS`` 4 and 186 at ``TAPS`` 5
+     - Mended in release 4.5 (section 8, row X4): the dark region takes the latest triangle's falling side where it reaches, so ``g`` holds the sync trailing edge's flank alone.
+     - section 8
+
+8 Release 4.5 peak analysis
+===========================
+
+A report against release 4.4's rules of the specification, section 5.4,
+gave four kinds of legal input that lose echoes and place false groups,
+each worked from the rules and simulated on release 4.4's RTL. Release
+4.5 mends each at its cause in the specification, the model and the RTL.
+The table gives each case, the mend and the runs; the rows X5 to X8 are
+the limits that the mended rules still have. ``make
+selector-sweeps-model`` judges the placements of every case of the
+report's sweeps on the model; ``make selector-sweeps-4-5`` measures the
+residual of the same sets in the testbench; the run record of release
+4.5 says which of their cases ran.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - X1
+     - Two echoes of one sign, the second two or three samples off the first one's trailing edge (+0.12 at 100 and 146 on pulses of 44 samples; -0.15 at 160 and -0.12 at 201): rule 5's held test, ``|s + t| < 2 |t|``, holds the second echo like the flank that a triangle leaves, and its own trailing edge is resolved as a false echo one width later.
+     - high
+     - Mended. A peak off a triangle's centre with ``s + t`` of the triangle's sign is held only where ``s`` does not have that sign: a flank that the triangle leaves has ``s`` of the opposite sign, a real echo larger than the edge's flank there has the triangle's.
+     - ``sel_held`` runs 1 and 2; sets ``held`` of both sweeps
+   * - X2
+     - Two echoes of one sign one width apart at the first and second places of one dark-region chain, pulses of 52 to 65 samples (-0.15 at 174 and -0.12 at 234 on 60 samples; +0.15 at 152 and +0.12 at 205 on 53): the second place's word is small, the chain agrees, and ``S(2)`` carries the first echo into the dark region.
+     - high
+     - Mended. The chain agrees only where the word at every place, the first too, is within ``TH >>> 1`` of 0.
+     - ``sel_places`` runs 1 and 2; sets ``places``
+   * - X3
+     - An echo in the dark region near the window and a second one width after it, pulses of 86 samples or more (+0.15 at 91 and +0.12 at 191 on 100 samples; +0.12 at 120 and -0.12 at 247 on 127): with no chain place in pass 0 the dark region takes ``-s(y)``, which holds both echoes.
+     - high
+     - Mended. With no chain place the dark region takes ``s(L)`` plus the main peak's side at the mirror half lag, which is the sync trailing edge's flank negated.
+     - ``sel_darkpair`` runs 1 and 2; sets ``darkpair``
+   * - X4
+     - One echo 10 or 11 samples before the sync width on pulses of 65 to 127 samples at ``TAPS`` 4 and 5 (-0.2 at 90 on 100 samples; -0.12 at 70 on 80): the dark region's value is 0 from the seam on, so the echo's flank past the seam stays in ``g`` and rule 6 resolves a false echo at delay 7.
+     - medium: ``TAPS`` 4 and 5 only
+     - Mended. Where the falling side of the latest triangle of the recent list reaches a dark-region lag with no echo near the window and no agreeing chain, ``v`` takes that side.
+     - ``sel_left`` runs 1 to 4 (1 and 2 at ``TAPS`` 4, 3 at 5, 4 at 9); sets ``left``
+   * - X5
+     - The mirror of X3 takes the main peak's side to hold the sync pulse alone. An echo at delays up to about 17, whose response lies on that side, moves the value of a dark-region echo near the window on pulses of 86 samples or more. In the model's placements of 30,000 random echo pairs (``TAPS`` 4 to 10, pulses of 36 to 127 samples), 10 that release 4.4 placed are lost, each with one echo at delays 12 to 15 and the other in the dark region near the window, against 370 more pairs placed; of 20,000 random sets of three echoes (``TAPS`` 4 and 9), 9 are lost, each with one echo at delay 12 or 13, against 678 more placed.
+     - low: two echoes in one narrow relation
+     - None in release 4.5.
+     - the random pairs and sets of three of the model's placements (scratch runs through the harness of ``make selector-sweeps-model``, not a make target)
+   * - X6
+     - With ``TAPS`` of 7 or less and the mirror of X3 in use, ``g = s - v`` is the mirrored side itself, so rule 6 finds no echo on the main peak's flank in such a picture.
+     - low: ``TAPS`` of 7 or less, with a dark-region echo near the window on pulses of 86 samples or more
+     - None.
+     - none
+   * - X7
+     - An echo two or three lags from a trailing edge of its own sign that is smaller than the edge's flank there (for example +0.12 beside the trailing edge of +0.2) is held like a flank, and its trailing edge is resolved as a false echo one width later. Three of release 4.4's 120 random sets of three echoes are not placed on the model for this reason.
+     - low: outside the report's gains (+-0.12 and +-0.15)
+     - None.
+     - the triples of ``make selector-sweep-triples``
+   * - X8
+     - A second echo within six lags after an echo resolved left of the dark region's seam is replaced there by the first one's side, and a peak that finds no place in the recent list leaves no side; a fourth resolved peak within one width takes the mark from the third (W5).
+     - low
+     - None.
+     - none
+

@@ -320,13 +320,19 @@ what is left, the analysis value ``v(L)`` of each lag ``L``.
      ``S(j) = -(c(1) + ... + c(j))`` and ``b`` is the median of
      ``S(1)``, ``S(2)`` and ``S(3)``, ``S(2)`` when only two exist,
      ``S(1)`` when one does, and 0 when none does. The chain agrees when
-     it has two or three places and every word read at its second and
-     third places (both words at an odd half lag) has
-     ``|s| <= TH >>> 1``. An echo lies
+     it has two or three places and every word read at its places (both
+     words at an odd half lag) has ``|s| <= TH >>> 1``. An echo lies
      near the window when the window's first value ``v(x + o)``, formed
-     as in the main window, has ``|v(x + o)| >= TH >>> 4``. With such an echo, or
-     where the chain agrees, ``v(L) = b - s(y)`` when ``o = 0``, and
+     as in the main window, has ``|v(x + o)| >= TH >>> 4``. With such an
+     echo and no chain place, ``v(L) = s(L) + s(z / 2)`` with the mirror
+     half lag ``z = 4 Lm + 2 hm + Wc2 - 2 L``, or
+     ``v(L) = s(L) + ((s(t) + s(t + 1)) >>> 1)`` with ``t = (z - 1) / 2``
+     when ``z`` is odd. With such an echo and a chain place, or where the
+     chain agrees, ``v(L) = b - s(y)`` when ``o = 0``, and
      ``v(L) = 2 (b - s(y)) - v(L - 1)`` when ``o = 1``. Otherwise
+     ``v(L)`` is the falling side of the latest triangle placed in the
+     recent list (rule 5) where it reaches ``L``: that triangle at its own
+     centre, with ``e = |2 L - c2| <= 13`` and no width added. Where it does not reach,
      ``v(L) = s(L)`` before the seam and 0 from it on. The seam is the
      first lag of the run of lags from lag 9 up to ``Lt`` in which ``s``
      falls at every lag (``s(L) < s(L - 1)``) that has
@@ -343,7 +349,7 @@ what is left, the analysis value ``v(L)`` of each lag ``L``.
    the main window nor the dark region): when a recent triangle reaches
    ``L`` with ``2 < e <= 13`` (``e`` as below), and ``s(L) + t(L)`` has
    the sign of ``t(L)``, the peak is resolved only when
-   ``|s(L) + t(L)| >= 2 |t(L)|``. A
+   ``|s(L) + t(L)| > |t(L)|``, that is when ``s(L)`` has that sign too. A
    resolved peak is offered to the candidate list and joins the recent
    list, which holds two triangles. It takes
    the place of a triangle whose reach ends before ``L``
@@ -398,20 +404,29 @@ the window gives about ``0.4 TH`` there, against the limit of
 ``TH / 16``). Then ``q`` is taken from the trailing edges that follow:
 ``q(y) = -s(y + Wc) + q(y + Wc)``, carried up to three widths while the
 words lie in pass 0, the median keeping a single echo at one of the
-places from misplacing it. Where the words at the chain's later places
-are small, the chain holds no echo and gives ``q`` exactly, so it is
-taken too, which keeps
-the flank of an echo left of the dark region whole. Otherwise the dark
-region holds no echo near the window, and its falling edges are 0 where
-the sync trailing edge's flank is large. Before the seam the flank is
-below ``TH / 2`` and ``s`` is taken as it is, so an echo in the lags far
-from the window, or its flank, stays in ``v``. An echo one or two widths
+places from misplacing it. Pulses of 86 samples or more leave no chain
+place in pass 0, and ``-s(y)`` alone would hold an echo one width after
+the dark region as well as the dark-region echo's own trailing edge.
+There the sync trailing edge's flank is taken from the main peak's side
+instead: the trailing edge is the falling edge negated, and the falling
+edge of a sync pulse is symmetric about its peak, so the flank at ``L``
+is the negated word at the mirror half lag ``z``, and ``s(L)`` plus that
+word is ``q(L)``. Where every word at the chain's places is small, the
+chain holds no echo and gives ``q`` exactly, so it is taken too, which
+keeps the flank of an echo left of the dark region whole; a large word
+at the first place, such as two echoes of one sign one width apart at
+the first and second places leave, stops the chain from agreeing.
+Otherwise the dark region holds no echo near the window, and its
+falling edges are 0 where the sync trailing edge's flank is large. Before
+the seam the flank is below ``TH / 2`` and ``s`` is taken as it is, so an
+echo in the lags far from the window stays in ``v``. Its flank, which
+runs past the seam, is the falling side of the triangle that its peak
+leaves, so ``v`` takes that side where it reaches, and ``g = s - v`` of
+rule 6 holds the sync trailing edge's flank alone. An echo one or two widths
 after the dark region, and two echoes at the chain's places, therefore
 leave the dark region empty rather than resolving their trailing edges as
-echoes there, and this needs no chain place in pass 0, which pulses of 53
-samples or more leave out. With ``o = 1`` a trailing edge is
-the mean of two lags of ``q``, so the chain's value is formed lag by lag
-from the one before.
+echoes there. With ``o = 1`` a trailing edge is the mean of two lags of
+``q``, so the chain's value is formed lag by lag from the one before.
 
 Every later trailing edge is predicted from its falling edge's peak as a
 triangle, the shape of the correlator's response to a step: a peak of
@@ -420,9 +435,11 @@ for five lags. The triangle is placed to half a lag, so it also serves
 echoes between two samples and pulses between two samples. Where the
 picture's edges are sloped the peaks are rounder than a triangle, and a
 triangle that removes too much leaves a peak of its own sign on its
-flank. Such a peak is smaller than the triangle there, which is why it is
-not resolved, since it would otherwise start a chain of false peaks one
-sync width apart. Two triangles serve two echoes within one width; a
+flank. There the word ``s`` holds less than the triangle removes, so it
+has the opposite sign, and the peak is not resolved, since it would
+otherwise start a chain of false peaks one sync width apart. A real echo
+near a trailing edge of its own sign leaves a word of the triangle's
+sign where it is larger than that edge's flank, and is resolved. Two triangles serve two echoes within one width; a
 third, which finds no place, leaves its trailing edge in ``v``, and the
 mark keeps that trailing edge from being resolved as an echo one width
 later, so three echoes within one width, as many as the far groups, are
@@ -439,16 +456,19 @@ the main peak's flank alone. With ``TAPS`` of 8 or more the near group
 covers every delay up to 9 and rule 6 does not apply.
 
 The triangles take a falling edge of the picture to have the shape of
-the main peak's. An echo in the dark region near the window takes the
-chain's value, which misplaces it when a second echo lies one width after
-it (``s(y)`` holds both) and no chain place in pass 0 tells the two
-apart, as with pulses of 53 samples or more. A fourth
-resolved peak within one width takes the mark from the third, whose
-trailing edge is then resolved. With ``TAPS`` of 7 or less and pulses of
-80 samples or more, an echo ten or eleven samples before the sync width,
-just left of the dark region, can leave its flank in ``g`` and a false
-echo on the main peak's flank. The design review, section 7, gives the
-runs of each.
+the main peak's, and the mirror takes the main peak's side to hold the
+sync pulse alone. An echo at delays up to about 17, whose response lies
+on that side, therefore moves the value of a dark-region echo near the
+window on pulses of 86 samples or more, and with ``TAPS`` of 7 or less
+``g`` is then that side itself, so rule 6 finds no echo on the main
+peak's flank in such a picture. An echo two or three lags from a trailing
+edge of its own sign that is smaller than the edge's flank there is held
+like a flank, and its own trailing edge is then resolved as a false echo
+one width later. A second echo within six lags after an echo resolved
+left of the dark region's seam is replaced there by the first one's
+side, and a peak that finds no place in the recent list leaves no side. A fourth resolved peak within one width takes the mark from the
+third, whose trailing edge is then resolved. The design review, sections
+7 and 8, gives the runs of each.
 
 5.5 Placement
 -------------
@@ -1247,6 +1267,13 @@ Release  Change                                      Reason
          chain disagrees; the mark of a              places of one dark-region chain, and
          trailing edge left without a triangle       three echoes within one sync width, and
          (section 5.4)                               placed false groups
+4.5      the held test by the word's sign, the       release 4.4 lost echoes two or three
+         chain's agreement at every place, the       samples off another's trailing edge,
+         mirrored main peak's side with no chain     pairs one width apart at a chain's
+         place, a resolved peak's falling side in    places, pairs in the dark region on
+         the dark region (section 5.4)               pulses of 86 samples or more, and at
+                                                     ``TAPS`` 4 and 5 echoes just left of
+                                                     the dark region, and placed false groups
 =======  ==========================================  ==========================================
 
 11 Release 2.1
