@@ -592,7 +592,7 @@ residual of the same sets in the testbench; the run record of release
      - Mended. Where the falling side of the latest triangle of the recent list reaches a dark-region lag with no echo near the window and no agreeing chain, ``v`` takes that side.
      - ``sel_left`` runs 1 to 4 (1 and 2 at ``TAPS`` 4, 3 at 5, 4 at 9); sets ``left``
    * - X5
-     - The mirror of X3 takes the main peak's side to hold the sync pulse alone. An echo at delays up to about 17, whose response lies on that side, moves the value of a dark-region echo near the window on pulses of 86 samples or more. In the model's placements of 30,000 random echo pairs (``TAPS`` 4 to 10, pulses of 36 to 127 samples), 10 that release 4.4 placed are lost, each with one echo at delays 12 to 15 and the other in the dark region near the window, against 370 more pairs placed; of 20,000 random sets of three echoes (``TAPS`` 4 and 9), 9 are lost, each with one echo at delay 12 or 13, against 678 more placed.
+     - The mirror of X3 takes the main peak's side to hold the sync pulse alone. An echo at delays up to about 17, whose response lies on that side, moves the value of a dark-region echo near the window on pulses of 86 samples or more. In the model's placements of 30,000 random echo pairs (``TAPS`` 4 to 10, pulses of 36 to 127 samples), 10 that release 4.4 placed are lost, 9 of them with one echo at delays 12 to 15 and the other in the dark region near the window (the tenth: a chain place that holds another echo's rising side leaves a false peak whose trailing edge the held test now resolves), against 370 more pairs placed; of 20,000 random sets of three echoes (``TAPS`` 4 and 9), 9 are lost, each with one echo at delay 12 or 13, against 678 more placed.
      - low: two echoes in one narrow relation
      - None in release 4.5.
      - the random pairs and sets of three of the model's placements (scratch runs through the harness of ``make selector-sweeps-model``, not a make target)

@@ -400,33 +400,34 @@ cannot be formed there. The analysis decides from what it does record
 whether that flank holds an echo. An echo in the dark region's lags near
 the window reaches past them into the main window, whose first value is
 exact, so ``|v(x + o)|`` shows it (an echo of ``TH`` four lags before
-the window gives about ``0.4 TH`` there, against the limit of
-``TH / 16``). Then ``q`` is taken from the trailing edges that follow:
-``q(y) = -s(y + Wc) + q(y + Wc)``, carried up to three widths while the
-words lie in pass 0, the median keeping a single echo at one of the
-places from misplacing it. Pulses of 86 samples or more leave no chain
-place in pass 0, and ``-s(y)`` alone would hold an echo one width after
-the dark region as well as the dark-region echo's own trailing edge.
-There the sync trailing edge's flank is taken from the main peak's side
-instead: the trailing edge is the falling edge negated, and the falling
-edge of a sync pulse is symmetric about its peak, so the flank at ``L``
-is the negated word at the mirror half lag ``z``, and ``s(L)`` plus that
-word is ``q(L)``. Where every word at the chain's places is small, the
-chain holds no echo and gives ``q`` exactly, so it is taken too, which
-keeps the flank of an echo left of the dark region whole; a large word
-at the first place, such as two echoes of one sign one width apart at
-the first and second places leave, stops the chain from agreeing.
-Otherwise the dark region holds no echo near the window, and its
-falling edges are 0 where the sync trailing edge's flank is large. Before
-the seam the flank is below ``TH / 2`` and ``s`` is taken as it is, so an
-echo in the lags far from the window stays in ``v``. Its flank, which
-runs past the seam, is the falling side of the triangle that its peak
-leaves, so ``v`` takes that side where it reaches, and ``g = s - v`` of
-rule 6 holds the sync trailing edge's flank alone. An echo one or two widths
-after the dark region, and two echoes at the chain's places, therefore
-leave the dark region empty rather than resolving their trailing edges as
-echoes there. With ``o = 1`` a trailing edge is the mean of two lags of
-``q``, so the chain's value is formed lag by lag from the one before.
+the window gives about ``0.4 TH`` there, against the limit of ``TH /
+16``). Then ``q`` is taken from the trailing edges that follow: ``q(y) =
+-s(y + Wc) + q(y + Wc)``, carried up to three widths while the words lie
+in pass 0, the median keeping a single echo at one of the places from
+misplacing it. Pulses of 86 samples or more leave no chain place in pass
+0, and ``-s(y)`` alone would hold an echo one width after the dark
+region as well as the dark-region echo's own trailing edge. There the
+sync trailing edge's flank is taken from the main peak's side instead:
+the trailing edge is the falling edge negated, and the falling edge of a
+sync pulse is symmetric about its peak, so the flank at ``L`` is the
+negated word at the mirror half lag ``z``, and ``s(L)`` plus that word
+is ``q(L)``. Where every word at the chain's places is small, the chain
+holds no echo and gives ``q`` exactly, so it is taken too, which keeps
+the flank of an echo left of the dark region whole; a large word at the
+first place, such as two echoes of one sign one width apart at the first
+and second places leave, stops the chain from agreeing. Otherwise the
+dark region holds no echo near the window, and its falling edges are 0
+where the sync trailing edge's flank is large. Before the seam the flank
+is below ``TH / 2`` and ``s`` is taken as it is, so an echo in the lags
+far from the window stays in ``v``. Its flank, which runs past the seam,
+is the falling side of the triangle that its peak leaves, so ``v`` takes
+that side where it reaches, and ``g = s - v`` of rule 6 holds the sync
+trailing edge's flank alone. With no echo near the window, an echo one
+or two widths after the dark region and two echoes at the chain's
+places, whose first place then holds a large word, therefore leave the
+dark region empty rather than resolving their trailing edges as echoes
+there. With ``o = 1`` a trailing edge is the mean of two lags of ``q``,
+so the chain's value is formed lag by lag from the one before.
 
 Every later trailing edge is predicted from its falling edge's peak as a
 triangle, the shape of the correlator's response to a step: a peak of

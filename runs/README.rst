@@ -89,6 +89,9 @@ L12b   ``114832f``          sign-off timing       +0.903 / +0.208     0      +0.
 R16    L12 = L12b, 6.25 ns  SIGNOFF PASS          +0.903 (sign-off)   0      +0.086          0         0            2.254           ``release_4_4.rst``
 G12    L12, clone, both     PASS, ``--release``;  +0.903 / +0.208     0      +0.086          0         0            2.254           ``release_4_4.rst``
        grades               fast OPEN
+L13a   4.5 rules, first     sign-off timing       +0.635 (sign-off)   0      +0.068          0         0 (router)   2.260           ``release_4_5.rst``
+L13b   side from the slot   sign-off timing       +0.612 / -0.083     n/a    +0.073          0         0 (router)   2.245           ``release_4_5.rst``
+L13c   ``8ff1f56``          sign-off timing       +0.831 / +0.136     0      +0.078          0         0 (router)   2.241           ``release_4_5.rst``
 =====  ===================  ====================  ==================  =====  ==============  ========  ===========  ==============  =========================
 
 H0 to H6 are the layout runs of release 2.0, one change at a time, each
@@ -145,6 +148,11 @@ run at the standard grade with ``--record`` on a clean clone of
 clone of ``9b0c3e8``: the standard grade passed with ``--release`` and
 every own check, and the fast grade was SIGNOFF OPEN with its two listed
 checks (``release_4_4.rst``).
+
+L13a to L13c are the layout runs of release 4.5, built in main's build
+with partial sign-off runs (placement and size; slack and electrical at
+both grades, L13a's at the standard grade alone). L13 is L13c, rebuilt
+bit for bit (DEF md5 ``784bd19b``) on clean clones.
 
 L11a to L11e are the layout runs of release 4.3, each built from a copy
 of the tree, with partial sign-off runs (placement, slack at both grades,
