@@ -2893,6 +2893,7 @@ module lufira_gcr_tb #(
   int            ghost_half_gain  [2][$];
   int            ghost_pulse;
   bit            ghost_derived;
+  string         ghost_groups   [2];
 
   localparam real GHOST_FLOOR_DB = -60.0;
   localparam int  GHOST_TAIL     = 40;
@@ -2930,13 +2931,14 @@ module lufira_gcr_tb #(
       ghost_gain[c].delete();
       ghost_half_delay[c].delete();
       ghost_half_gain[c].delete();
+      ghost_groups[c] = "";
     end
     ghost_pulse = 88;
 
     while ($fgets(text, file) > 0) begin
       if ($sscanf(text, "%s", key) != 1 || key.substr(0, 0) == "#")
         continue;
-      if (key inside {"mu", "echo", "residual", "settle"} && channel < 0)
+      if (key inside {"mu", "echo", "residual", "settle", "groups"} && channel < 0)
         fail($sformatf("%s: %s comes before any channel line", path, key));
       case (key)
         "lines":
@@ -3001,6 +3003,22 @@ module lufira_gcr_tb #(
         end
         "settle":
           void'($sscanf(text, "%s %d", key, ghost_settle[channel]));
+        // the groups as read_groups prints them, less the leading space
+        "groups": begin
+          int from;
+          from = 0;
+          while (from < text.len() && text[from] inside {" ", "\t"})
+            from++;
+          from += 6;
+          while (from < text.len() && text[from] inside {" ", "\t"})
+            from++;
+          ghost_groups[channel] = text.substr(from, text.len() - 1);
+          while (ghost_groups[channel].len() > 0 &&
+                 ghost_groups[channel][ghost_groups[channel].len() - 1] inside {" ", "\t", "\n", "\r"})
+            ghost_groups[channel] = ghost_groups[channel].substr(0, ghost_groups[channel].len() - 2);
+          if (ghost_groups[channel] == "")
+            fail($sformatf("%s: groups needs the groups' text: %s", path, text));
+        end
         default:
           fail($sformatf("%s: unknown setting %s", path, key));
       endcase
@@ -3810,6 +3828,43 @@ module lufira_gcr_tb #(
       fail($sformatf("%s:%s", path, misses));
   endtask
 
+  // A case in which the rules of section 5.4 do not place a group on each
+  // echo, run for the rules' own placement: the groups read at the ports
+  // must be those of the case file's groups lines, which the reference
+  // model gives, and the coefficients and output samples must match the
+  // model as in every run. The residual is printed and not judged.
+  task automatic run_rule_case(input string path);
+    real   residual [2];
+    real   limit    [2];
+    int    used;
+    int    loaded   [3];
+    int    value    [3];
+    bit    paired   [3];
+    string placed;
+
+    new_video(10, 40);
+    for (int c = 0; c < 2; c++)
+      video[c].noise = 0;
+    ghost_derived = 1;
+    read_ghost_case(path);
+    for (int c = 0; c < 2; c++)
+      if (ghost_groups[c] == "")
+        fail($sformatf("%s: channel %0d needs a groups line", path, c));
+    $display("%s: TAPS %0d, sync pulse of %0.1f samples", path, TAPS, ghost_pulse / 2.0);
+    peak_start();
+    for (int c = 0; c < 2; c++) begin
+      read_groups(c, used, loaded, value, paired, placed);
+      placed = placed.substr(1, placed.len() - 1);
+      $display("channel %0d: groups %s", c, placed);
+      if (placed != ghost_groups[c])
+        fail($sformatf("%s: channel %0d placed '%s', the rules give '%s'", path, c, placed, ghost_groups[c]));
+    end
+
+    peak_finish(residual, limit);
+    for (int c = 0; c < 2; c++)
+      $display("channel %0d: residual %0.1f dB, not judged (limit of an echo run: %0.1f dB)", c, residual[c], limit[c]);
+  endtask
+
   task automatic run_peak_series(input string name, input int cases);
     if (test_case < 1 || test_case > cases)
       fail($sformatf("sel_%s has cases 1 to %0d, not %0d", name, cases, test_case));
@@ -4070,6 +4125,11 @@ module lufira_gcr_tb #(
       "sel_places": run_peak_series("places", 2);
       "sel_darkpair": run_peak_series("darkpair", 2);
       "sel_left":  run_peak_series("left", 4);
+      "sel_side": begin
+        if (test_case != 1)
+          fail($sformatf("sel_side has case 1, not %0d", test_case));
+        run_rule_case("tests/cases/selector_side_1.txt");
+      end
       "sel_narrow": run_sel_narrow();
       "sel_sweep": run_sel_sweep();
       "status":    run_status();
