@@ -51,7 +51,10 @@ PEAK44_NAMES := $(foreach run,$(PEAK44_RUNS) $(PEAK44_RUNS_TAPS),$(firstword $(s
 # edge, two echoes at the places of one dark-region chain, an echo pair in
 # the dark region, and one echo left of the dark region at TAPS 4 and 5.
 # Each must fail on release 4.4's RTL but sel_left_4, the last case at
-# TAPS 9, which release 4.4 already places.
+# TAPS 9, which release 4.4 already places. sel_side_1 checks the rules'
+# own placement of an echo pair that they do not resolve, where at TAPS 9
+# the dark region's side decides it; release 4.4, which has no side,
+# places its false group elsewhere.
 PEAK45_RUNS := \
   sel_held_1:+test=sel_held,+case=1,+seed=27 \
   sel_held_2:+test=sel_held,+case=2,+seed=27 \
@@ -59,7 +62,8 @@ PEAK45_RUNS := \
   sel_places_2:+test=sel_places,+case=2,+seed=27 \
   sel_darkpair_1:+test=sel_darkpair,+case=1,+seed=27 \
   sel_darkpair_2:+test=sel_darkpair,+case=2,+seed=27 \
-  sel_left_4:+test=sel_left,+case=4,+seed=27
+  sel_left_4:+test=sel_left,+case=4,+seed=27 \
+  sel_side_1:+test=sel_side,+case=1,+seed=27
 PEAK45_RUNS_TAPS := \
   sel_left_1:+test=sel_left,+case=1,+seed=27,-G,TAPS=4,+define+GCR_TB_SET_TAPS \
   sel_left_2:+test=sel_left,+case=2,+seed=27,-G,TAPS=4,+define+GCR_TB_SET_TAPS \
@@ -201,6 +205,24 @@ corrected-release-4-4:
 	cd $(FLOW_ROOT) && git show $(CORRECTED_4_4):model/gcr_model.sv > $(CORRECTED_4_4_DIR)/model/gcr_model.sv
 	$(call corrected_loop,$(CORRECTED_4_4_DIR),$(addprefix $(CORRECTED_4_4_DIR)/rtl/,$(notdir $(RTL_FILES))),$(CORRECTED_RUNS) $(CORRECTED_RUNS_TAPS),0,$(PEAK45_NAMES))
 	@echo "corrected-release-4-4: $(words $(CORRECTED_RUNS) $(CORRECTED_RUNS_TAPS)) runs on release 4.4's RTL, $(words $(PEAK45_NAMES)) of them FAIL as they must"
+
+# The side mutant: a copy of the RTL whose latest triangle's slope register
+# reads bit 14 inverted (the sign-off mutant check's survivor of run R17),
+# on which sel_side_1 must fail while sel_left_4 passes as on the RTL.
+CORRECTED_SIDE_DIR = $(CORRECTED_DIR)/side_mutant
+SIDE_MUTANT_RUNS   = $(filter sel_side_1:% sel_left_4:%,$(PEAK45_RUNS))
+
+.PHONY: corrected-side-mutant
+
+corrected-side-mutant:
+	@test -n "$(RTL_FILES)" || { echo "corrected-side-mutant: no RTL files from $(DESIGN_JSON)"; exit 1; }
+	rm -rf $(CORRECTED_SIDE_DIR); mkdir -p $(CORRECTED_SIDE_DIR)/rtl
+	cp $(RTL_FILES) $(CORRECTED_SIDE_DIR)/rtl/
+	sed -i "/assign side_product/,/;$$/s/(side_slope_q)/(side_slope_q ^ (PART_W)'(1 << 14))/g" $(CORRECTED_SIDE_DIR)/rtl/gcr_tap_select.sv
+	@test $$(grep -c "side_slope_q ^ (PART_W)'(1 << 14)" $(CORRECTED_SIDE_DIR)/rtl/gcr_tap_select.sv) = 2 \
+	  || { echo "corrected-side-mutant: the slope's four reads in side_product were not found"; exit 1; }
+	$(call corrected_loop,$(CORRECTED_SIDE_DIR),$(addprefix $(CORRECTED_SIDE_DIR)/rtl/,$(notdir $(RTL_FILES))),$(SIDE_MUTANT_RUNS),0,sel_side_1)
+	@echo "corrected-side-mutant: sel_side_1 FAILS on the side mutant as it must, sel_left_4 passes"
 
 # ============================================================================
 # Peak analysis sweep
