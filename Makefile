@@ -131,7 +131,7 @@ SIGNOFF_CHECKS      := check-floorplan check-floorplan-final check-flow gate-che
                        views-lef-compare views-model-compare window-shares status-listed status-listed-fault \
                        gate-check gate-check-fault reg-file-counters reg-file-counters-fault \
                        counter-clear counter-clear-fault status-netlist corrected corrected-release-4-0 \
-                       corrected-release-4-2 corrected-release-4-3 corrected-release-4-4 selector-sweep \
+                       corrected-release-4-2 corrected-release-4-3 corrected-release-4-4 corrected-side-mutant selector-sweep \
                        selector-sweeps-model selector-sweeps-model-fault \
                        eco-spares-map eco-spares-map-fault eco-spares-clock-fault
 SIGNOFF_CHECKS_LATE := own-checks power-units power-units-fault shift-crossings shift-crossings-fault

@@ -76,6 +76,9 @@ to_ns   = "steady_to_ns"
 # of each channel in mid-count, at saturation and in the cycle of an
 # increment. The corrected-rule runs check the rules of release 4.2 at the
 # ports (make corrected; sel_near needs another TAPS and runs there alone).
+# sel_side checks the rules' placement of an echo pair that the dark
+# region's side of release 4.5 decides at TAPS 9; without it the mutant
+# check of run R17 left an inverted bit of the side's slope alive.
 # The bench holds twelve runs at most.
 [[extra_bench]]
 top      = "lufira_gcr_tb"
@@ -95,4 +98,4 @@ plusargs = ["+test=est_clear_a +seed=21", "+test=est_clear_b +seed=21", "+test=e
             "+test=flywheel_echo +seed=22",
             "+test=sel_edge +case=1 +seed=23", "+test=sel_edge +case=2 +seed=23", "+test=sel_edge +case=3 +seed=23",
             "+test=sel_edge +case=4 +seed=23", "+test=sel_slope +case=1 +seed=23", "+test=sel_slope +case=2 +seed=23",
-            "+test=reset_transfer +seed=21"]
+            "+test=reset_transfer +seed=21", "+test=sel_side +case=1 +seed=27"]
