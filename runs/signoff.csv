@@ -2,19 +2,19 @@ name,figure,value
 lufira_gcr,bench_steady_from_ns,137800
 lufira_gcr,bench_steady_to_ns,271138
 lufira_gcr,bench_throughput_ksps,148500
-lufira_gcr,cell_area_um2,1.71599e+06
+lufira_gcr,cell_area_um2,1.70306e+06
 lufira_gcr,core_area_um2,3.18132e+06
 lufira_gcr,die_area_um2,3.40544e+06
-lufira_gcr,excepted_endpoints,19952
+lufira_gcr,excepted_endpoints,20056
 lufira_gcr,exceptions,19
-lufira_gcr,hold_slack_ns,0.086492
+lufira_gcr,hold_slack_ns,0.077988
 lufira_gcr,max_delays_ns,83.287
 lufira_gcr,period_ns,6.25
-lufira_gcr,power_mw,100.344
-lufira_gcr,setup_slack_ns,0.903064
-lufira_gcr,synth_cells,107884
-lufira_gcr,timed_endpoints,70752
-lufira_gcr,wire_length_um,4.55997e+06
+lufira_gcr,power_mw,99.3118
+lufira_gcr,setup_slack_ns,0.83137
+lufira_gcr,synth_cells,105147
+lufira_gcr,timed_endpoints,71116
+lufira_gcr,wire_length_um,4.61438e+06
 lufira_gcr-fast,bench_steady_from_ns,122955
 lufira_gcr-fast,bench_steady_to_ns,241442
 lufira_gcr-fast,bench_throughput_ksps,167049
