@@ -555,7 +555,7 @@ A report against release 4.4's rules of the specification, section 5.4,
 gave four kinds of legal input that lose echoes and place false groups,
 each worked from the rules and simulated on release 4.4's RTL. Release
 4.5 mends each at its cause in the specification, the model and the RTL.
-The table gives each case, the mend and the runs; the rows X5 to X8 are
+The table gives each case, the mend and the runs; the rows X5 to X9 are
 the limits that the mended rules still have. ``make
 selector-sweeps-model`` judges the placements of every case of the
 report's sweeps on the model; ``make selector-sweeps-4-5`` measures the
@@ -611,4 +611,9 @@ residual of the same sets in the testbench; the run record of release
      - low
      - None.
      - none
+   * - X9
+     - Two echoes of opposite sign three or four samples apart (+0.12 at 86 and -0.12 at 90 on pulses of 100 samples): their responses nearly cancel, so the rules resolve one peak between them, load one paired group with a third of their size, and resolve the pair's trailing edges one width later as a false echo; the residual is -7.8 dB (run ``sel_side_1``). Release 4.4 places the same groups but for the false group's size. The sign-off mutant check of run R17 left an inverted bit of the side's slope alive, since at ``TAPS`` 9 the side changes a placement only in such cases: on the model's placements of 1,251,200 echo pairs with the first echo 0 to 16 samples before the sync width and the second 1 to 8 samples after it (``TAPS`` 9, every pulse from 36 to 127 samples, gains of +-0.09 to +-0.25), that mutant changes the groups of 1,748, and in each of them the rules place at most one of the two echoes (scratch runs through the harness of ``make selector-sweeps-model``, not a make target).
+     - medium: a legal input left at -8 dB, in release 4.4 too
+     - None in release 4.5. ``sel_side_1`` checks the rules' placement, not the residual, so that the side is tested at ``TAPS`` 9.
+     - ``sel_side`` run 1 (in the bench's extra runs and ``make corrected``); ``make corrected-side-mutant``
 

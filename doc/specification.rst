@@ -467,9 +467,12 @@ edge of its own sign that is smaller than the edge's flank there is held
 like a flank, and its own trailing edge is then resolved as a false echo
 one width later. A second echo within six lags after an echo resolved
 left of the dark region's seam is replaced there by the first one's
-side, and a peak that finds no place in the recent list leaves no side. A fourth resolved peak within one width takes the mark from the
-third, whose trailing edge is then resolved. The design review, sections
-7 and 8, gives the runs of each.
+side, and a peak that finds no place in the recent list leaves no side.
+A fourth resolved peak within one width takes the mark from the third,
+whose trailing edge is then resolved. Two echoes of opposite sign three
+or four samples apart nearly cancel: one peak is resolved between them
+and their trailing edges one width later as a false echo. The design
+review, sections 7 and 8, gives the runs of each.
 
 5.5 Placement
 -------------
