@@ -18,19 +18,19 @@ lufira_gcr,wire_length_um,4.61438e+06
 lufira_gcr-fast,bench_steady_from_ns,122955
 lufira_gcr-fast,bench_steady_to_ns,241442
 lufira_gcr-fast,bench_throughput_ksps,167049
-lufira_gcr-fast,cell_area_um2,1.71599e+06
+lufira_gcr-fast,cell_area_um2,1.70306e+06
 lufira_gcr-fast,core_area_um2,3.18132e+06
 lufira_gcr-fast,die_area_um2,3.40544e+06
-lufira_gcr-fast,excepted_endpoints,19952
+lufira_gcr-fast,excepted_endpoints,20056
 lufira_gcr-fast,exceptions,19
-lufira_gcr-fast,hold_slack_ns,0.086492
+lufira_gcr-fast,hold_slack_ns,0.077988
 lufira_gcr-fast,max_delays_ns,82.592
 lufira_gcr-fast,period_ns,5.555
-lufira_gcr-fast,power_mw,112.899
-lufira_gcr-fast,setup_slack_ns,0.208064
-lufira_gcr-fast,synth_cells,107884
-lufira_gcr-fast,timed_endpoints,70752
-lufira_gcr-fast,wire_length_um,4.55997e+06
+lufira_gcr-fast,power_mw,111.739
+lufira_gcr-fast,setup_slack_ns,0.13637
+lufira_gcr-fast,synth_cells,105147
+lufira_gcr-fast,timed_endpoints,71116
+lufira_gcr-fast,wire_length_um,4.61438e+06
 lufira_gcr_1_1,bench_steady_from_ns,137800
 lufira_gcr_1_1,bench_steady_to_ns,271138
 lufira_gcr_1_1,bench_throughput_ksps,148500
