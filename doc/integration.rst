@@ -889,14 +889,14 @@ know them before integration.
   is static with ideal supplies at the TopMetal1 pins. The decap size is a
   charge estimate, not the result of a dynamic drop analysis.
 - The spare flops have not been used in a change. A change of release
-  2.1's size does not map onto release 4.4's spares within the metal-only
+  2.1's size does not map onto release 4.5's spares within the metal-only
   ECO's reach of 350 um: one nor2b_1 of it finds no free spare within
   that reach (listed in ``signoff/pending``). At 450 um it maps with 119
-  spares and 3 stand-ins, each spare a median of 128 um and at most 370
-  um from its gate's drivers and loads. It was mapped, not built, so its
-  timing is unknown.
-- At the fast grade the SRAM read capture has +0.208 ns at the slow
-  corner (run G12 of release 4.4): the 256x32 SRAM's clock to read
+  spares and 2 stand-ins, each spare a median of 128 um and at most 350
+  um from its gate's drivers and loads (run G13 of release 4.5). It was
+  mapped, not built, so its timing is unknown.
+- At the fast grade the SRAM read capture has +0.136 ns at the slow
+  corner (run G13 of release 4.5): the 256x32 SRAM's clock to read
   data is most of the period.
 - The fast grade signs off as SIGNOFF OPEN: the testbench's counter-clear
   run can't find its register clock phase at 5.555 ns, so the coverage

@@ -92,6 +92,10 @@ G12    L12, clone, both     PASS, ``--release``;  +0.903 / +0.208     0      +0.
 L13a   4.5 rules, first     sign-off timing       +0.635 (sign-off)   0      +0.068          0         0 (router)   2.260           ``release_4_5.rst``
 L13b   side from the slot   sign-off timing       +0.612 / -0.083     n/a    +0.073          0         0 (router)   2.245           ``release_4_5.rst``
 L13c   ``8ff1f56``          sign-off timing       +0.831 / +0.136     0      +0.078          0         0 (router)   2.241           ``release_4_5.rst``
+R17    L13 = L13c, 6.25 ns  SIGNOFF PASS          +0.831 (sign-off)   0      +0.078          0         0            2.241           ``release_4_5.rst``
+M6     ``3d21b42``          mutants               n/a                 n/a    n/a             n/a       n/a          n/a             ``release_4_5.rst``
+G13    L13, clone, both     PASS, ``--release``;  +0.831 / +0.136     0      +0.078          0         0            2.241           ``release_4_5.rst``
+       grades               fast OPEN
 =====  ===================  ====================  ==================  =====  ==============  ========  ===========  ==============  =========================
 
 H0 to H6 are the layout runs of release 2.0, one change at a time, each
@@ -152,7 +156,15 @@ checks (``release_4_4.rst``).
 L13a to L13c are the layout runs of release 4.5, built in main's build
 with partial sign-off runs (placement and size; slack and electrical at
 both grades, L13a's at the standard grade alone). L13 is L13c, rebuilt
-bit for bit (DEF md5 ``784bd19b``) on clean clones.
+bit for bit (DEF md5 ``784bd19b``) on clean clones. R17 is L13's whole
+sign-off run at the standard grade with ``--record`` on a clean clone of
+``3baeb5d`` (71 minutes). M6 is the mutant check alone (``--only
+mutants``, not ``--release``) in main's build at ``3d21b42``, with
+``sel_side_1`` among the extra runs: survivors 14 and 95, mutant 22
+caught by ``sel_side_1``. G13 is a whole ``make signoff`` as one command
+on a clean clone of ``3d21b42`` (3 hours 4 minutes): the standard grade
+passed with ``--release`` and every own check, and the fast grade was
+SIGNOFF OPEN with its two listed checks (``release_4_5.rst``).
 
 L11a to L11e are the layout runs of release 4.3, each built from a copy
 of the tree, with partial sign-off runs (placement, slack at both grades,
